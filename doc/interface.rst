@@ -1,0 +1,299 @@
+Ongara-HTR interface
+====================
+
+Ongara-HTR has one core clock (``clk``, 136 MHz) and one host clock (``hclk``,
+25 MHz, asynchronous). Every functional pin but ``evt_ready``, the clocks and
+the resets goes through a register in the top that is placed at the die edge.
+This document gives everything that can be seen at the pins and registers. A
+testbench written from it alone must be able to check the design.
+
+Top-level ports
+---------------
+
+===================== ===== ====== ======================================================
+Port                  Dir   Width  Meaning
+===================== ===== ====== ======================================================
+``clk``               in    1      core clock, 7.35 ns
+``rst_n``             in    1      core reset, active low, asynchronous assert
+``hclk``              in    1      host clock, 40 ns
+``hrst_n``            in    1      host reset, active low, asynchronous assert
+``host_req``          in    1      request, four-phase handshake on ``hclk``
+``host_we``           in    1      1 for a write
+``host_addr``         in    16     word address (one address per 32-bit word)
+``host_wdata``        in    32     write data
+``host_ack``          out   1      acknowledge
+``host_rdata``        out   32     read data, valid while ``host_ack`` is 1
+``lane_i``            in    128    lane k in-phase sample, bits 8k+7 to 8k, signed
+``lane_q``            in    128    lane k quadrature sample, bits 8k+7 to 8k, signed
+``lane_stb``          in    16     lane k sample strobe, one cycle per sample
+``tune_chan``         out   112    lane k channel, bits 7k+6 to 7k
+``tune_load``         out   16     lane k load pulse, one cycle
+``evt_data``          out   64     event word
+``evt_valid``         out   1      event word valid
+``evt_ready``         in    1      DMA ready
+``test_mode``         in    1      0 in function, 1 in scan test
+``scan_en``           in    1      scan shift enable
+``scan_in``           in    15     scan chain inputs
+``scan_out``          out   15     scan chain outputs
+===================== ===== ====== ======================================================
+
+Lanes 4s to 4s+3 belong to slice s. Lane inputs are sampled by the port
+registers at every rising edge of ``clk``. A sample counts in the cycle in
+which its ``lane_stb`` bit is 1. The converter bank gives one sample every 34
+cycles. The lanes accept samples down to 16 cycles apart, which lets a
+testbench run short slots.
+
+An event word moves at a rising edge of ``clk`` at which both ``evt_valid``
+and ``evt_ready`` are 1. While ``evt_valid`` is 1 and ``evt_ready`` is 0,
+``evt_data`` holds its value. ``evt_ready`` may change in any cycle.
+
+Scan chains 0 to 11 belong to the slices (chains 3s to 3s+2 to slice s),
+chains 12 and 13 to the top's ``clk`` domain and chain 14 to its ``hclk``
+domain. In function, ``test_mode`` and ``scan_en`` are 0.
+
+Register port
+-------------
+
+The host raises ``host_req`` with ``host_we``, ``host_addr`` and
+``host_wdata`` valid, and holds them until it sees ``host_ack`` high. It then
+lowers ``host_req`` and waits until ``host_ack`` is low before the next
+request. ``host_rdata`` is valid while ``host_ack`` is high. The host-side
+address, data and write registers load only when a new request is seen while
+the port is idle, so the values may change once ``host_ack`` is seen.
+
+The core completes every access within 64 core cycles of the cycle in which
+the synchronized request is seen. With both clocks at their nominal rates an
+access takes about 12 host cycles from ``host_req`` to ``host_ack``.
+
+Address ``host_addr[15:12]`` selects a region: 0 for the top's registers and
+s+1 for slice s. Regions 5 to 15 read as 0 and ignore writes, and so do
+unlisted addresses inside a region. An access that fails (a slice access
+during memory BIST, a write to a full queue) reads ``32'hBAD0_0001``, changes
+nothing and sets ``STATUS.access_error``.
+
+Top registers (region 0)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ============= ==== ==========================================================
+Address Name          Type Fields
+======= ============= ==== ==========================================================
+0x000   ``ID``        RO   ``32'h4854_5201``
+0x001   ``CONFIG``    RO   [3:0] hop kernels per slice, [7:4] slices (4), [12:8] lanes (16)
+0x002   ``CTRL``      RW   [3:0] ``track_en`` per slice, [4] ``search_en``; reset 0
+0x003   ``STATUS``    RO   [3:0] search busy per slice, [6:4] jobs queued, [7] job queue
+                           full, [8] BIST busy, [9] BIST done, [10] BIST refused, [11]
+                           BIST pass, [12] job refused, [13] ``access_error``. Bits 9,
+                           10, 12 and 13 are sticky and clear when ``STATUS`` is read
+0x004   ``TB_CYCLES`` RW   [5:0] cycles per sample, reset 34, legal 16 to 63
+0x005   ``TB_SAMPLES``RW   [10:0] samples per half slot, reset 1250, legal 300 to 2047
+0x006   ``TB_CLKN``   RO   [27:0] native clock CLKN
+0x008   ``EVT_DROPS`` RW   [15:0] detect events dropped (saturating); any write clears
+0x009   ``EVT_COUNT`` RO   [31:0] event words sent since reset
+0x010   ``JOB_PICO``  RW   [1:0] slice, [13:8] piconet, [16] mode (0 sweep, 1 refine)
+0x011   ``JOB_BASE``  RW   [27:0] first clock offset of a sweep
+0x012   ``JOB_COUNT`` RW   [27:0] hypotheses in a sweep, rounded up to a multiple of
+                           the kernels per slice; ignored in refine
+0x013   ``JOB_THRESH``RW   [8:0] match count a hypothesis needs to survive
+0x014   ``JOB_PUSH``  WO   any write queues the job held in 0x010 to 0x013
+0x020   ``BIST_CTRL`` WO   write 1 to bit 0 to start memory BIST
+0x021   ``BIST_FAIL`` RO   [11:0] fail per SRAM, bit 3s for slice s piconet table,
+                           3s+1 hit log, 3s+2 hypothesis store
+======= ============= ==== ==========================================================
+
+Slice registers (region s+1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== =============== ==== =======================================================
+Address         Name            Type Fields
+=============== =============== ==== =======================================================
+0x000           ``SL_THRESH``   RW   [6:0] correlator detect threshold, reset 56
+0x001           ``SL_LISTEN``   RW   [6:0], [14:8], [22:16], [30:24] listen channel of lanes
+                                     0 to 3, reset 0
+0x002           ``SL_STATUS``   RO   [8:0] hits in the log, [9] search busy, [11:10] map
+                                     updates queued, [12] map refused (sticky, clears on read)
+0x003           ``SL_HIT_DROPS``RW   [15:0] hits dropped because the log was full; any write
+                                     clears
+0x004           ``SL_DET_DROPS``RW   [15:0] detect records dropped for want of credit; any
+                                     write clears
+0x010           ``MAP_LO``      RW   staged map bits 31 to 0
+0x011           ``MAP_MID``     RW   staged map bits 63 to 32
+0x012           ``MAP_HI``      RW   [14:0] staged map bits 78 to 64
+0x013           ``MAP_INSTANT`` RW   [27:0] AFH instant, as CLKN
+0x014           ``MAP_COMMIT``  WO   [5:0] piconet; queues the staged map for that piconet
+0x400 to 0x5FF  piconet table   RW   entry e at 0x400 + 2e (bits 31 to 0) and 0x401 + 2e
+                                     (bits 63 to 32)
+0x800 to 0x9FF  hit log         RO   entry e at 0x800 + 2e (bits 31 to 0) and 0x801 + 2e
+                                     (bits 47 to 32)
+0xC00 to 0xCFF  hypotheses      RO   entry e at 0xC00 + e
+=============== =============== ==== =======================================================
+
+A write to the low half of a piconet table entry goes into a holding register.
+A write to the high half writes the whole 64-bit entry from the holding
+register and the new high half.
+
+Piconet table
+-------------
+
+Piconet p (0 to 63) of a slice occupies entries 4p to 4p+3.
+
+===== ============================================================================
+Entry Contents
+===== ============================================================================
+4p    [27:0] address (UAP bits 3 to 0 above LAP bits 23 to 0), [55:28] clock offset
+      (piconet CLK = CLKN + offset, modulo 2^28), [57:56] state (0 empty, 1 search,
+      2 track), [63:58] 0
+4p+1  [63:0] sync word, first transmitted bit in bit 0
+4p+2  [63:0] channel map bits 63 to 0 (bit c set: channel c used)
+4p+3  [14:0] channel map bits 78 to 64, [21:15] N, the number of used channels
+      (20 to 79), [63:22] 0
+===== ============================================================================
+
+Host writes to entries 4p+2 and 4p+3 take effect at once and must hold a
+consistent N. Maps for piconets in the track state are changed through the
+staging registers instead: the slice computes N, queues the update (two
+entries), and writes entries 4p+2 and 4p+3 in two back-to-back cycles at the
+start of the first half slot whose CLKN is at or after the instant (modulo
+2^28, an instant up to 2^27 ticks in the past counts as now). A
+``MAP_COMMIT`` that finds the queue full is refused: it fails as described
+above and sets ``SL_STATUS.map_refused``. Every predicted channel of a slot
+whose clock is at or after an instant uses the new map, including predictions
+made before the instant.
+
+Hop selection
+-------------
+
+Channels are numbered 0 to 78. The channel of a piconet in a slot is the
+connection-state hop selection of the Bluetooth Core Specification, Volume 2
+Part B, section 2.6, computed from the piconet CLK at the start of the slot
+(CLK bit 0 is 0) and the 28 address bits. Where the basic channel is unused in
+the map, the AFH remap index selects from the used channels, taken as the
+even used channels in ascending order followed by the odd used channels in
+ascending order.
+
+Timebase
+--------
+
+The timebase counts core cycles within a sample (0 to ``TB_CYCLES`` - 1),
+samples within a half slot (0 to ``TB_SAMPLES`` - 1) and half slots (CLKN,
+28 bits, wrapping). Let E1 be the first rising edge of ``clk`` after ``rst_n``
+rises. In the cycle after edge En the timebase holds the count n - 2 (0 for n
+below 2), split into those fields. Changing ``TB_CYCLES`` or ``TB_SAMPLES``
+takes effect when the field concerned next returns to 0.
+
+Lanes and detects
+-----------------
+
+A lane forms d(n) = I(n)Q(n-1) - Q(n)I(n-1) from consecutive samples and
+slices it to b(n) = 1 when d(n) is greater than 0. It keeps the last 256 bits
+h, newest in h[0]. At each sample the correlator counts the j in 0 to 63 for
+which h[4j] equals bit 63-j of the lane's sync word, so a sync word sent with
+four samples a symbol gives 64 at the sample that completes it. A detect is
+declared when the count is at least ``SL_THRESH``, unless the lane declared
+one in the previous three samples. Its margin is the count minus the
+threshold, limited to 31. The history is cleared when the lane changes
+piconet.
+
+Each detect is stamped with a timebase value. Its detect latency is the stamp
+minus the timebase value of the cycle in which the completing sample was on the
+lane pins, counted in cycles. It is the same for every detect and at most 12.
+
+Lane allocation and tuning
+--------------------------
+
+A slice with ``CTRL.track_en`` set follows its table in windows of 16 half
+slots, aligned so that a window starts when CLKN modulo 16 is 0. For each
+window the allocator gives lane l (0 to 3) the l-th piconet in the track
+state, in order of piconet number. A lane left over listens for the first,
+second, and so on piconet in the search state, on its ``SL_LISTEN`` channel.
+A lane with neither is idle and its tuning does not change.
+
+A tracking lane pulses ``tune_load`` at every half slot of the window in
+which its piconet starts a slot ((CLKN + offset) bit 0 is 0), with
+``tune_chan`` set to that slot's channel. A listening lane pulses
+``tune_load`` once at the start of the window. The pulse comes within 16
+cycles of the change of CLKN, as seen at the pins. Assignments and sync words
+for a window are read during the window before, so a table change takes
+effect at the second window boundary after it.
+
+Every detect gives a detect event. A detect on a listening lane also writes a
+hit to the slice's hit log: CLKN of the stamp, the listen channel, the piconet,
+the lane and the margin. Hits wait in a four-entry buffer. When the log is
+full, or the buffer is full, a hit is dropped and ``SL_HIT_DROPS`` counts it.
+
+Search
+------
+
+A job names a slice, a piconet in the search state, a mode and a threshold.
+The top queues up to four jobs and, while ``CTRL.search_en`` is set, starts
+each on its slice when the slice is idle. Jobs for one slice start in the
+order queued. A job pushed to a full queue is refused and sets
+``STATUS.job_refused``.
+
+At its start a search locks the hits present in the log. New hits go to the
+remaining entries and never overwrite locked ones. A pass streams every
+locked hit past the kernels, one hit a cycle; hits of other piconets are read
+and skipped. Each kernel holds one hypothesis, a clock offset o, and counts
+the hits for which the hop channel of CLK = hit CLKN + o equals the hit's
+channel. A hypothesis survives when its count is at least the job's threshold.
+
+- A sweep checks offsets ``JOB_BASE`` to ``JOB_BASE`` + ``JOB_COUNT`` - 1,
+  ``HOP_KERNELS`` at a time. The hypothesis store is emptied at the start,
+  and each survivor is written to it with survival count 1.
+- A refine checks the hypotheses in the store, and keeps the survivors with
+  their survival count increased by one (limited to 15).
+
+Each survivor gives a survivor event. When the last pass ends the slice sends
+a search-done event, frees the locked hits, and is idle again. At most 256
+hypotheses are stored; later survivors give events and are not stored.
+
+Event words
+-----------
+
+============ ========================================================================
+Type [63:60] Fields
+============ ========================================================================
+1, detect    [59:56] lane (0 to 15), [55:50] piconet, [49:45] margin, [44:39] cycle in
+             sample, [38:28] sample in half slot, [27:0] CLKN (the stamp)
+2, survivor  [59:58] slice, [57:52] piconet, [51:43] match count, [42:39] survival
+             count, [38:28] 0, [27:0] clock offset
+3, done      [59:58] slice, [57:52] piconet, [51:43] survivors (0 to 256), [42:28] 0,
+             [27:0] hypotheses checked
+============ ========================================================================
+
+Each slice's events leave in the order the slice made them. The slices are
+merged round robin. The top's event buffer holds 32 words. A detect event
+that finds 28 or more words waiting is dropped and counted in ``EVT_DROPS``;
+survivor and done events wait instead and are never dropped.
+
+Memory BIST
+-----------
+
+A write of 1 to ``BIST_CTRL`` starts March C- on all twelve SRAMs at once, if
+``CTRL`` is 0, no job is queued or running and no slice access is in flight.
+Otherwise it is refused and sets ``STATUS.bist_refused``. While BIST runs
+(``STATUS.bist_busy``), every access to a slice region fails, and writes to
+``CTRL`` and ``JOB_PUSH`` are ignored. BIST ends with every table cleared:
+piconets empty, hit log empty, hypothesis store empty. ``BIST_FAIL`` then
+holds the result, and ``STATUS.bist_pass`` is 1 when it is 0.
+
+Resets
+------
+
+``rst_n`` resets the core domain: every slice, the timebase, the scheduler,
+the merge and formatter, BIST and the core side of the register port. SRAM
+contents are kept. Its minimum length is 4 core cycles. While it is low the
+register port does not acknowledge, lane samples are ignored, ``evt_valid``
+is 0 and ``tune_load`` is 0. A host access that meets a core reset is carried
+out after the reset ends, so a write may take effect twice; a read returns
+its value after the reset.
+
+``hrst_n`` resets the host side of the register port. Its minimum length is
+16 host cycles, which covers the longest core access and the return of the
+acknowledge, so a request after a host reset never meets a stale
+acknowledge. An access that was running when ``hrst_n`` fell is completed by
+the core and its acknowledge is discarded. The core domain is not affected.
+
+Both resets may be asserted together, in any order and at any time.
+
+When ``test_mode`` is 1 both reset synchronizers pass their pin straight
+through, and the tester holds the resets high during shift.
