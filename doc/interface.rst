@@ -74,58 +74,58 @@ nothing and sets ``STATUS.access_error``.
 Top registers (region 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-======= ============= ==== ==========================================================
-Address Name          Type Fields
-======= ============= ==== ==========================================================
-0x000   ``ID``        RO   ``32'h4854_5201``
-0x001   ``CONFIG``    RO   [3:0] hop kernels per slice, [7:4] slices (4), [12:8] lanes (16)
-0x002   ``CTRL``      RW   [3:0] ``track_en`` per slice, [4] ``search_en``; reset 0
-0x003   ``STATUS``    RO   [3:0] search busy per slice, [6:4] jobs queued, [7] job queue
-                           full, [8] BIST busy, [9] BIST done, [10] BIST refused, [11]
-                           BIST pass, [12] job refused, [13] ``access_error``. Bits 9,
-                           10, 12 and 13 are sticky and clear when ``STATUS`` is read
-0x004   ``TB_CYCLES`` RW   [5:0] cycles per sample, reset 34, legal 16 to 63
-0x005   ``TB_SAMPLES``RW   [10:0] samples per half slot, reset 1250, legal 300 to 2047
-0x006   ``TB_CLKN``   RO   [27:0] native clock CLKN
-0x008   ``EVT_DROPS`` RW   [15:0] detect events dropped (saturating); any write clears
-0x009   ``EVT_COUNT`` RO   [31:0] event words sent since reset
-0x010   ``JOB_PICO``  RW   [1:0] slice, [13:8] piconet, [16] mode (0 sweep, 1 refine)
-0x011   ``JOB_BASE``  RW   [27:0] first clock offset of a sweep
-0x012   ``JOB_COUNT`` RW   [27:0] hypotheses in a sweep, rounded up to a multiple of
-                           the kernels per slice; ignored in refine
-0x013   ``JOB_THRESH``RW   [8:0] match count a hypothesis needs to survive
-0x014   ``JOB_PUSH``  WO   any write queues the job held in 0x010 to 0x013
-0x020   ``BIST_CTRL`` WO   write 1 to bit 0 to start memory BIST
-0x021   ``BIST_FAIL`` RO   [11:0] fail per SRAM, bit 3s for slice s piconet table,
-                           3s+1 hit log, 3s+2 hypothesis store
-======= ============= ==== ==========================================================
+======= =============== ==== ==========================================================
+Address Name            Type Fields
+======= =============== ==== ==========================================================
+0x000   ``ID``          RO   ``32'h4854_5201``
+0x001   ``CONFIG``      RO   [3:0] hop kernels per slice, [7:4] slices (4), [12:8] lanes (16)
+0x002   ``CTRL``        RW   [3:0] ``track_en`` per slice, [4] ``search_en``; reset 0
+0x003   ``STATUS``      RO   [3:0] search busy per slice, [6:4] jobs queued, [7] job queue
+                             full, [8] BIST busy, [9] BIST done, [10] BIST refused, [11]
+                             BIST pass, [12] job refused, [13] ``access_error``. Bits 9,
+                             10, 12 and 13 are sticky and clear when ``STATUS`` is read
+0x004   ``TB_CYCLES``   RW   [5:0] cycles per sample, reset 34, legal 16 to 63
+0x005   ``TB_SAMPLES``  RW   [10:0] samples per half slot, reset 1250, legal 300 to 2047
+0x006   ``TB_CLKN``     RO   [27:0] native clock CLKN
+0x008   ``EVT_DROPS``   RW   [15:0] detect events dropped (saturating); any write clears
+0x009   ``EVT_COUNT``   RO   [31:0] event words sent since reset
+0x010   ``JOB_PICO``    RW   [1:0] slice, [13:8] piconet, [16] mode (0 sweep, 1 refine)
+0x011   ``JOB_BASE``    RW   [27:0] first clock offset of a sweep
+0x012   ``JOB_COUNT``   RW   [27:0] hypotheses in a sweep, rounded up to a multiple of
+                             the kernels per slice; ignored in refine
+0x013   ``JOB_THRESH``  RW   [8:0] match count a hypothesis needs to survive
+0x014   ``JOB_PUSH``    WO   any write queues the job held in 0x010 to 0x013
+0x020   ``BIST_CTRL``   WO   write 1 to bit 0 to start memory BIST
+0x021   ``BIST_FAIL``   RO   [11:0] fail per SRAM, bit 3s for slice s piconet table,
+                             3s+1 hit log, 3s+2 hypothesis store
+======= =============== ==== ==========================================================
 
 Slice registers (region s+1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============== =============== ==== =======================================================
-Address         Name            Type Fields
-=============== =============== ==== =======================================================
-0x000           ``SL_THRESH``   RW   [6:0] correlator detect threshold, reset 56
-0x001           ``SL_LISTEN``   RW   [6:0], [14:8], [22:16], [30:24] listen channel of lanes
-                                     0 to 3, reset 0
-0x002           ``SL_STATUS``   RO   [8:0] hits in the log, [9] search busy, [11:10] map
-                                     updates queued, [12] map refused (sticky, clears on read)
-0x003           ``SL_HIT_DROPS``RW   [15:0] hits dropped because the log was full; any write
-                                     clears
-0x004           ``SL_DET_DROPS``RW   [15:0] detect records dropped for want of credit; any
-                                     write clears
-0x010           ``MAP_LO``      RW   staged map bits 31 to 0
-0x011           ``MAP_MID``     RW   staged map bits 63 to 32
-0x012           ``MAP_HI``      RW   [14:0] staged map bits 78 to 64
-0x013           ``MAP_INSTANT`` RW   [27:0] AFH instant, as CLKN
-0x014           ``MAP_COMMIT``  WO   [5:0] piconet; queues the staged map for that piconet
-0x400 to 0x5FF  piconet table   RW   entry e at 0x400 + 2e (bits 31 to 0) and 0x401 + 2e
-                                     (bits 63 to 32)
-0x800 to 0x9FF  hit log         RO   entry e at 0x800 + 2e (bits 31 to 0) and 0x801 + 2e
-                                     (bits 47 to 32)
-0xC00 to 0xCFF  hypotheses      RO   entry e at 0xC00 + e
-=============== =============== ==== =======================================================
+=============== ================ ==== =======================================================
+Address         Name             Type Fields
+=============== ================ ==== =======================================================
+0x000           ``SL_THRESH``    RW   [6:0] correlator detect threshold, reset 56
+0x001           ``SL_LISTEN``    RW   [6:0], [14:8], [22:16], [30:24] listen channel of lanes
+                                      0 to 3, reset 0
+0x002           ``SL_STATUS``    RO   [8:0] hits in the log, [9] search busy, [11:10] map
+                                      updates queued, [12] map refused (sticky, clears on read)
+0x003           ``SL_HIT_DROPS`` RW   [15:0] hits dropped because the log was full; any write
+                                      clears
+0x004           ``SL_DET_DROPS`` RW   [15:0] detect records dropped for want of credit; any
+                                      write clears
+0x010           ``MAP_LO``       RW   staged map bits 31 to 0
+0x011           ``MAP_MID``      RW   staged map bits 63 to 32
+0x012           ``MAP_HI``       RW   [14:0] staged map bits 78 to 64
+0x013           ``MAP_INSTANT``  RW   [27:0] AFH instant, as CLKN
+0x014           ``MAP_COMMIT``   WO   [5:0] piconet; queues the staged map for that piconet
+0x400 to 0x5FF  piconet table    RW   entry e at 0x400 + 2e (bits 31 to 0) and 0x401 + 2e
+                                      (bits 63 to 32)
+0x800 to 0x9FF  hit log          RO   entry e at 0x800 + 2e (bits 31 to 0) and 0x801 + 2e
+                                      (bits 47 to 32)
+0xC00 to 0xCFF  hypotheses       RO   entry e at 0xC00 + e
+=============== ================ ==== =======================================================
 
 A write to the low half of a piconet table entry goes into a holding register.
 A write to the high half writes the whole 64-bit entry from the holding
@@ -145,7 +145,7 @@ Entry Contents
 4p+1  [63:0] sync word, first transmitted bit in bit 0
 4p+2  [63:0] channel map bits 63 to 0 (bit c set: channel c used)
 4p+3  [14:0] channel map bits 78 to 64, [21:15] N, the number of used channels
-      (20 to 79), [63:22] 0
+      (20 to 79), [22] adapted hopping, [63:23] 0
 ===== ============================================================================
 
 Host writes to entries 4p+2 and 4p+3 take effect at once and must hold a
@@ -170,6 +170,22 @@ the map, the AFH remap index selects from the used channels, taken as the
 even used channels in ascending order followed by the odd used channels in
 ascending order.
 
+A piconet whose adapted-hopping bit is 0 uses basic hopping and its map is
+not read. With the bit set it uses adapted hopping, in which a
+slave-to-master slot uses the channel of the master-to-slave slot before it
+(CLK bit 1 is taken as 0). A staged map sets the bit when it is committed.
+
+Hit and hypothesis words
+------------------------
+
+=========== ==============================================================
+Word        Fields
+=========== ==============================================================
+hit, 48     [27:0] CLKN, [34:28] channel, [40:35] piconet, [42:41] lane,
+            [47:43] margin
+hypothesis  [27:0] clock offset, [31:28] survival count
+=========== ==============================================================
+
 Timebase
 --------
 
@@ -184,7 +200,8 @@ Lanes and detects
 -----------------
 
 A lane forms d(n) = I(n)Q(n-1) - Q(n)I(n-1) from consecutive samples and
-slices it to b(n) = 1 when d(n) is greater than 0. It keeps the last 256 bits
+slices it to its sign bit, b(n) = 1 when d(n) is negative, which is a
+positive frequency step. It keeps the last 256 bits
 h, newest in h[0]. At each sample the correlator counts the j in 0 to 63 for
 which h[4j] equals bit 63-j of the lane's sync word, so a sync word sent with
 four samples a symbol gives 64 at the sample that completes it. A detect is
@@ -242,7 +259,8 @@ channel. A hypothesis survives when its count is at least the job's threshold.
 - A refine checks the hypotheses in the store, and keeps the survivors with
   their survival count increased by one (limited to 15).
 
-Each survivor gives a survivor event. When the last pass ends the slice sends
+Each survivor gives a survivor event. The survivors of one pass leave in
+kernel order, which for a sweep is ascending offset. When the last pass ends the slice sends
 a search-done event, frees the locked hits, and is idle again. At most 256
 hypotheses are stored; later survivors give events and are not stored.
 

@@ -26,7 +26,7 @@ package htr_pkg;
   parameter int HIT_WORD_W = 48;
   parameter int HYP_WORD_W = 32;
 
-  // piconet states in table word 3
+  // piconet states, table entry 4p bits 57:56
   parameter logic [1:0] PICO_EMPTY = 2'd0;
   parameter logic [1:0] PICO_SEARCH = 2'd1;
   parameter logic [1:0] PICO_TRACK = 2'd2;
