@@ -1,0 +1,119 @@
+// Result merge
+module htr_result_merge
+  import htr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [SLICES-1:0] det_valid,
+  input  logic [SLICES-1:0][63:0] det_data,
+  output logic [SLICES-1:0] det_credit,
+  output logic [SLICES-1:0] fifo_busy,
+  input  logic space,
+  output logic out_valid,
+  output logic [63:0] out_data
+);
+
+  localparam int DEPTH = 4;
+
+  // Per-slice record FIFOs
+  logic [SLICES-1:0][DEPTH-1:0][61:0] entry;
+  logic [SLICES-1:0][1:0] write_ptr;
+  logic [SLICES-1:0][1:0] read_ptr;
+  logic [SLICES-1:0][2:0] fill;
+  logic [SLICES-1:0][61:0] head;
+  logic [SLICES-1:0][61:0] next_head;
+  logic [SLICES-1:0] head_detect;
+  logic [SLICES-1:0] eligible;
+  logic [SLICES-1:0] grant;
+  logic [1:0] grant_index;
+  logic [1:0] last_grant;
+  logic [1:0] candidate;
+  logic granted;
+  logic [61:0] granted_head;
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_fifo
+    assign head[s] = entry[s][read_ptr[s]];
+    assign next_head[s] = entry[s][2'(read_ptr[s] + 1'b1)];
+
+    // Hold back non-detects when full
+    assign eligible[s] = (fill[s] != 3'd0) && (head_detect[s] || space);
+
+    // Register the head type
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_detect[s] <= 1'b0;
+      end else if (grant[s] && (fill[s] >= 3'd2)) begin
+        head_detect[s] <= next_head[s][61:58] == EVT_DETECT;
+      end else if (grant[s] || (fill[s] == 3'd0)) begin
+        head_detect[s] <= det_data[s][63:60] == EVT_DETECT;
+      end
+    end
+
+    // Store a record
+    always_ff @(posedge clk) begin
+      if (det_valid[s]) begin
+        entry[s][write_ptr[s]] <= {det_data[s][63:60], det_data[s][57:0]};
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_ptr[s] <= '0;
+        read_ptr[s] <= '0;
+        fill[s] <= '0;
+        det_credit[s] <= 1'b0;
+      end else begin
+        if (det_valid[s]) begin
+          write_ptr[s] <= write_ptr[s] + 1'b1;
+        end
+        if (grant[s]) begin
+          read_ptr[s] <= read_ptr[s] + 1'b1;
+        end
+        fill[s] <= fill[s] + 3'(det_valid[s]) - 3'(grant[s]);
+        det_credit[s] <= grant[s];
+      end
+    end
+
+    assign fifo_busy[s] = fill[s] != 3'd0;
+  end
+
+  // Grant round robin
+  always_comb begin
+    grant = '0;
+    grant_index = '0;
+    granted = 1'b0;
+    candidate = last_grant;
+    for (int step = 0; step < SLICES; step++) begin
+      candidate = candidate + 1'b1;
+      if (!granted && eligible[candidate]) begin
+        granted = 1'b1;
+        grant_index = candidate;
+      end
+    end
+    if (granted) begin
+      grant[grant_index] = 1'b1;
+    end
+  end
+
+  assign granted_head = head[grant_index];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      last_grant <= 2'(SLICES - 1);
+    end else begin
+      out_valid <= granted;
+      if (granted) begin
+        last_grant <= grant_index;
+      end
+    end
+  end
+
+  // Fill the slice field
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      out_data <= {granted_head[61:58], grant_index, granted_head[57:0]};
+    end
+  end
+
+endmodule
