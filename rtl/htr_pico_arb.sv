@@ -1,0 +1,212 @@
+// Piconet table arbiter
+module htr_pico_arb
+  import htr_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic func_hold,
+  output logic busy,
+
+  // staged map commit from slice control
+  input  logic commit_req,
+  input  logic [PICO_W-1:0] commit_pico,
+  input  logic [MAP_W-1:0] commit_map,
+  input  logic [6:0] commit_n,
+  output logic commit_ack,
+
+  // context reads
+  input  logic alloc_ctx_req,
+  input  logic [PICO_W-1:0] alloc_ctx_pico,
+  output logic alloc_ctx_valid,
+  input  logic match_ctx_req,
+  input  logic [PICO_W-1:0] match_ctx_pico,
+  output logic match_ctx_valid,
+  output logic [ADDR_W-1:0] ctx_addr,
+  output logic [CLK_W-1:0] ctx_offset,
+  output logic [1:0] ctx_state,
+  output logic [63:0] ctx_sync,
+  output logic [MAP_W-1:0] ctx_map,
+  output logic [6:0] ctx_n,
+  output logic ctx_adapted,
+
+  // host access from slice control
+  input  logic host_req,
+  input  logic host_we,
+  input  logic [7:0] host_addr,
+  input  logic [63:0] host_wdata,
+  output logic host_done,
+  output logic [63:0] host_rdata,
+
+  // piconet table wrapper
+  output logic ram_req,
+  output logic ram_we,
+  output logic [7:0] ram_addr,
+  output logic [63:0] ram_wdata,
+  input  logic [63:0] ram_rdata
+);
+
+  // Fixed priority, decided only between sequences so that a running one
+  // always completes: staged-map commit, allocator context read, matcher
+  // context read, host. A context read is four reads that nothing can split,
+  // so a commit never lands between the words that one reader gets.
+  // A commit writes its map with the adapted-hopping bit set.
+  typedef enum logic [2:0] {
+    OWNER_NONE,
+    OWNER_COMMIT,
+    OWNER_ALLOC,
+    OWNER_MATCH,
+    OWNER_HOST
+  } owner_t;
+
+  owner_t owner;
+  logic [2:0] step;
+  logic [PICO_W-1:0] pico;
+  logic [1:0] read_word [2];
+  logic [1:0] read_pending;
+  logic is_context;
+
+  assign busy = owner != OWNER_NONE;
+  assign is_context = (owner == OWNER_ALLOC) || (owner == OWNER_MATCH);
+
+  // Grant, issue and finish sequences
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner <= OWNER_NONE;
+      step <= 3'd0;
+      ram_req <= 1'b0;
+      commit_ack <= 1'b0;
+      alloc_ctx_valid <= 1'b0;
+      match_ctx_valid <= 1'b0;
+      host_done <= 1'b0;
+    end else begin
+      commit_ack <= 1'b0;
+      alloc_ctx_valid <= 1'b0;
+      match_ctx_valid <= 1'b0;
+      host_done <= 1'b0;
+      step <= step + 3'd1;
+      case (owner)
+        OWNER_NONE: begin
+          step <= 3'd0;
+          if (!func_hold) begin
+            if (commit_req) begin
+              owner <= OWNER_COMMIT;
+              ram_req <= 1'b1;
+            end else if (alloc_ctx_req) begin
+              owner <= OWNER_ALLOC;
+              ram_req <= 1'b1;
+            end else if (match_ctx_req) begin
+              owner <= OWNER_MATCH;
+              ram_req <= 1'b1;
+            end else if (host_req) begin
+              owner <= OWNER_HOST;
+              ram_req <= 1'b1;
+            end
+          end
+        end
+        OWNER_COMMIT: begin
+          if (step == 3'd1) begin
+            ram_req <= 1'b0;
+            commit_ack <= 1'b1;
+          end
+          if (step == 3'd2) begin
+            owner <= OWNER_NONE;
+          end
+        end
+        OWNER_ALLOC, OWNER_MATCH: begin
+          if (step == 3'd3) begin
+            ram_req <= 1'b0;
+          end
+          if (step == 3'd5) begin
+            alloc_ctx_valid <= owner == OWNER_ALLOC;
+            match_ctx_valid <= owner == OWNER_MATCH;
+          end
+          if (step == 3'd6) begin
+            owner <= OWNER_NONE;
+          end
+        end
+        OWNER_HOST: begin
+          ram_req <= 1'b0;
+          if (step == 3'd1) begin
+            host_done <= 1'b1;
+          end
+          if (step == 3'd2) begin
+            owner <= OWNER_NONE;
+          end
+        end
+        default: begin
+          owner <= OWNER_NONE;
+        end
+      endcase
+    end
+  end
+
+  // Drive address and data from registers, one word a cycle
+  always_ff @(posedge clk) begin
+    if (owner == OWNER_NONE) begin
+      if (commit_req) begin
+        pico <= commit_pico;
+        ram_we <= 1'b1;
+        ram_addr <= {commit_pico, 2'd2};
+        ram_wdata <= commit_map[63:0];
+      end else if (alloc_ctx_req) begin
+        pico <= alloc_ctx_pico;
+        ram_we <= 1'b0;
+        ram_addr <= {alloc_ctx_pico, 2'd0};
+      end else if (match_ctx_req) begin
+        pico <= match_ctx_pico;
+        ram_we <= 1'b0;
+        ram_addr <= {match_ctx_pico, 2'd0};
+      end else if (host_req) begin
+        ram_we <= host_we;
+        ram_addr <= host_addr;
+        ram_wdata <= host_wdata;
+      end
+    end else if (owner == OWNER_COMMIT && step == 3'd0) begin
+      ram_addr <= {pico, 2'd3};
+      ram_wdata <= {41'd0, 1'b1, commit_n, commit_map[78:64]};
+    end else if (is_context && step < 3'd3) begin
+      ram_addr <= {pico, step[1:0] + 2'd1};
+    end
+  end
+
+  // Track which context word each read returns, two cycles later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 2'b00;
+    end else begin
+      read_pending <= {read_pending[0], ram_req & ~ram_we & is_context};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_word[0] <= ram_addr[1:0];
+    read_word[1] <= read_word[0];
+  end
+
+  // Collect the four context words
+  always_ff @(posedge clk) begin
+    if (read_pending[1]) begin
+      case (read_word[1])
+        2'd0: begin
+          ctx_addr <= ram_rdata[27:0];
+          ctx_offset <= ram_rdata[55:28];
+          ctx_state <= ram_rdata[57:56];
+        end
+        2'd1: begin
+          ctx_sync <= ram_rdata;
+        end
+        2'd2: begin
+          ctx_map[63:0] <= ram_rdata;
+        end
+        default: begin
+          ctx_map[78:64] <= ram_rdata[14:0];
+          ctx_n <= ram_rdata[21:15];
+          ctx_adapted <= ram_rdata[22];
+        end
+      endcase
+    end
+  end
+
+  assign host_rdata = ram_rdata;
+
+endmodule
