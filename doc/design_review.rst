@@ -1,0 +1,229 @@
+Ongara-HTR design review
+========================
+
+The plan was reviewed against the requirements before any design work. Each
+fault below was found by working a concrete case through the plan (areas and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards) and was
+checked against the kit's files or the plan's own figures. The plan was then
+changed as each fix says, and no requirement was eased. The last column names
+the testbench run (``+test=NAME``), script or sign-off check that covers the
+case.
+
+.. list-table:: Findings of the first review
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A slice of 1,380 x 600 um leaves 614,000 um² beside its SRAMs for
+       about 424,000 um² of cells, which is 69%, with the kernel half near
+       80%. The top's column sat between 30% and 42%.
+     - serious
+     - Outline derived from cell area at 56% with scan flops (slice 1,520 x
+       640 um), recomputed from the first synthesis.
+     - CI floorplan check of utilization per level and per slice region at
+       global placement
+   * - DR2
+     - Reducing 16 x CLK[27:7] modulo a variable N takes about 19
+       compare-and-subtract steps of 1.9 to 3.0 ns at the slow corner, so a
+       kernel needs 11 to 13 stages instead of six.
+     - serious
+     - The matcher reduces each hit's clock once and each hypothesis is
+       reduced when loaded. The kernel adds the remainders, corrects carry
+       and wrap, and ends with at most three conditional subtractions.
+     - Hop-kernel testbench against the model for every N from 20 to 79 and
+       across the 2^28 wrap, slow-corner setup in sign-off
+   * - DR3
+     - With ``evt_ready`` registered, a word taken at one edge is still shown
+       in the next cycle and is taken twice, or a word is lost. The same
+       happens on ``det_*`` between slice and merge.
+     - serious
+     - ``evt_ready`` drives the skid buffer's load enable directly (about
+       3.4 ns of path). ``det_*`` runs on credits into a 4-entry FIFO per
+       slice.
+     - ``+test=evt_stall``
+   * - DR4
+     - In a search the matcher reads the hit log every cycle, so ``A_MEN`` is
+       1 when ``A_BIST_EN`` rises two cycles after the start write. Host
+       accesses during BIST were acknowledged and lost.
+     - serious
+     - BIST is accepted only with ``CTRL`` at 0, no job and no slice access
+       in flight, and is refused otherwise. The collar holds both enables
+       low for two cycles on each side of every ``A_BIST_EN`` edge. Slice
+       accesses during BIST fail, and BIST clears the tables.
+     - Wrapper assertion of the ``A_BIST_EN`` rule in every run,
+       ``+test=bist_mid_search``, ``+test=bist`` on the final netlist
+   * - DR5
+     - ``hrst_n`` during a core access sends address 0 or mixed bits to a
+       slice. ``rst_n`` between the acknowledge and the host's sample clears
+       the read data. A request after a host reset meets the old acknowledge.
+     - serious
+     - Host hold registers and the core's read-data register have no reset
+       and load only on a new request while idle. The core finishes every
+       started access within 64 cycles, and the minimum ``hrst_n`` covers
+       that bound.
+     - ``+test=reset_core``, ``+test=reset_host``, ``+test=reset_both``
+   * - DR6
+     - A 0 shifted into the second stage of the ``rst_n`` synchronizer clears
+       every core flop during shift, slices included.
+     - serious
+     - With ``test_mode`` at 1 each synchronizer passes its pin, which the
+       tester holds inactive.
+     - Scan shift simulation through all 15 chains on the final netlists
+   * - DR7
+     - The map spans two 64-bit words written in three 32-bit transfers.
+       Between them, a change from 79 to 20 channels leaves 27 used bits
+       with N still 79, and about 43% of remapped predictions find no k-th
+       channel.
+     - serious
+     - Slice control stages the map, its N and its instant, and commits them
+       at the instant in two back-to-back writes that nothing can split.
+     - ``+test=map_change``
+   * - DR8
+     - A lane gate opened only on a strobe advances each stage once in 34
+       cycles, so the detect comes 274 cycles late. With its enable register
+       behind the gate, the lane never wakes.
+     - serious
+     - The lane gate is enabled by the OR of the stage-valid bits, computed
+       on the slice clock.
+     - ``detect_latency_cycles`` in every run, clock-gating coverage script
+   * - DR9
+     - CLKN (28 bits), channel (7), lane (2), piconet (6) and a 7-bit score
+       make 50 bits, two more than the hit log word.
+     - minor
+     - The score is stored as a 5-bit margin above the threshold.
+     - ``+test=hitlog``, hit words against the model
+   * - DR10
+     - Lane hits arrive while the matcher reads the hit log every cycle, and
+       a pass needs up to 16 hypothesis-store cycles, so one-port SRAMs
+       cannot serve a hit per cycle.
+     - minor
+     - Hits wait in a 4-entry buffer with a stated priority, stalls count in
+       the throughput, a sweep takes its hypotheses from an offset counter,
+       and the throughput is stated for passes of 32 hits or more.
+     - ``+test=workload`` (at least 0.9 of a check per kernel per cycle),
+       ``+test=hitlog`` for a full buffer
+   * - DR11
+     - Neighbouring sample phases give counts such as 62, 64 and 63, so a
+       plain threshold fires up to three times per access code.
+     - minor
+     - No further detect on the lane for three samples.
+     - ``+test=tracking``, one detect per access code
+   * - DR12
+     - A popcount registered every two adder levels takes five stages and
+       uses up the latency margin.
+     - minor
+     - The popcount is registered every three or four levels, in three
+       stages.
+     - Detect latency goals (at most 12 cycles, no spread over the runs)
+   * - DR13
+     - The slice, fed over its whole TopMetal1 pin area, drops well under
+       0.1%, while the top carries about 120 mA per rail from six points
+       (about 1.5% with a tap off a trunk), so the split did not follow the
+       currents.
+     - minor
+     - Top 1.4% and slice 0.2% at full load, a TopMetal1 corridor through
+       every slice, each tap above a trunk.
+     - ``signoff`` ir at both levels, the IR-sum script at 1.25 times full
+       load
+   * - DR14
+     - About 23,000 flops do not fit in eight chains of fewer than 2,500
+       flops.
+     - minor
+     - Three chains per slice and three in the top (two on ``clk``, one on
+       ``hclk``), fifteen in all.
+     - Scan shift simulation, CI scan check of chain count and length
+   * - DR15
+     - SRAM input hold is 1.05 ns on data and 0.85 ns on address at the slow
+       corner, against 0.4 to 0.5 ns of flop clock-to-output, and no delay
+       cells were budgeted.
+     - minor
+     - About 150 delay cells per SRAM in the wrapper budget, rows kept
+       beside the pin rows, ``A_BM`` tied high.
+     - Hold slack at every corner in sign-off
+   * - DR16
+     - The kernel half of the slice was packed much denser than the lane
+       half.
+     - minor
+     - The boundary between the halves is a placement region drawn by cell
+       area.
+     - Per-region utilization in the CI floorplan check, congestion map at
+       global route
+
+A later reading of the plan, done the same way, found six more cases. The
+RTL is not written yet, so no fix is built.
+
+.. list-table:: Findings of the later reading
+   :header-rows: 1
+   :widths: 5 28 8 27 19 13
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A sweep of 2^28 offsets takes seconds, while four listening lanes
+       turn the 256-entry log over in tens of milliseconds, so new hits
+       overwrote hits that the sweep was still reading.
+     - serious
+     - A search locks the hits present at its start. New hits go only to
+       free entries, and a hit that finds none is dropped and counted in
+       ``SL_HIT_DROPS``.
+     - ``+test=hitlog``
+     - fixed in the plan, not built yet
+   * - R2
+     - Lanes retune on the analyzer's slot grid rather than the piconet's.
+       A piconet whose slots start late in the analyzer's slot has its
+       access code cut by a retune (about 11% of phases), and with 20 ppm of
+       drift every piconet is lost for seconds at a time.
+     - serious
+     - Partly fixed. Each lane retunes on its own piconet's half-slot parity
+       ((CLKN + offset) bit 0), but the phase inside the half slot is neither
+       stored nor tracked. The full fix (store each piconet's sample phase,
+       update it from detects, retune just before the piconet's slot) is
+       written into the specification as the next change.
+     - ``+test=tracking`` covers the parity. No run covers late phases yet.
+     - open
+   * - R3
+     - A credit returned while the slice's clock was gated was lost, and the
+       slice's record port hung once its credits were gone.
+     - serious
+     - The slice gate stays open while the slice's merge FIFO holds a record
+       and for 4 cycles after each credit pulse, besides the other busy
+       conditions of the specification.
+     - ``+test=hitlog``, start and stop cycles with stalled events
+     - fixed in the plan, not built yet
+   * - R4
+     - Predictions made before an AFH instant used the old map for slots
+       after it.
+     - serious
+     - Each predicted slot uses the map in force at its CLKN, so slots at or
+       after a staged instant are predicted with the staged map.
+     - ``+test=map_change``
+     - fixed in the plan, not built yet
+   * - R5
+     - A map commit could fall between the allocator's reads of one
+       piconet's context and give it half of each map.
+     - serious
+     - A context read is one unsplittable sequence, and a commit waits for
+       it.
+     - An assertion in the table arbiter and ``+test=map_change``. The
+       exact-cycle collision needs a directed case, which is not written
+       yet.
+     - fixed in the plan, not built yet
+   * - R6
+     - Overlapping AFH updates for different piconets had no defined storage
+       or outcome.
+     - serious
+     - A queue of two staged updates, each committed at its own instant. A
+       commit to a full queue is refused at once and sets
+       ``SL_STATUS.map_refused``.
+     - ``+test=map_change``
+     - fixed in the plan, not built yet

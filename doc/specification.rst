@@ -1,0 +1,853 @@
+Ongara-HTR specification
+========================
+
+Ongara-HTR follows up to 256 Bluetooth BR/EDR piconets at once. It sits in a
+protocol-analyzer chip between the radio's down-converter bank and the
+capture DMA, and it is built in IHP SG13G2 for a 136 MHz core clock. Sixteen
+GFSK lanes demodulate one narrowband stream each and look for access codes.
+A hop-kernel array predicts the channel of every tracked piconet for the
+coming slots and steers the lanes there. The same kernels test clock
+hypotheses for piconets whose clock is not yet known, against channel hits
+that the lanes have logged. Detections and search results leave the block as
+64-bit event words on a valid/ready stream.
+
+The hop function and its adaptive-hopping remap are those of the Bluetooth
+Core Specification, Volume 2 Part B, section 2.6. Everything that can be
+seen at the pins and registers is specified in Ongara-HTR interface, and
+this document does not repeat it. It describes how the design produces that
+behaviour, where each part sits on the die, and the budgets that the
+implementation must meet.
+
+Levels and units
+----------------
+
+The design has two levels. Their names are used for the module, the design
+description, the sign-off configuration, the limits and the build folder.
+
+======= ============= ============================== ================== ===========
+Level   Module        Instances                      Cells (estimate)   SRAMs
+======= ============= ============================== ================== ===========
+slice   ``htr_slice`` ``u_slice0`` to ``u_slice3``   17,500 each        3 each
+top     ``htr_top``   the block itself               13,000 own, 83,000 12, all in
+                                                     with the slices    the slices
+======= ============= ============================== ================== ===========
+
+The slice is hardened once and placed four times with the same orientation.
+Slice s serves lanes 4s to 4s+3 and holds 64 piconets of its own. The package
+``htr_pkg`` holds the common widths, the record types and the sizing
+parameter ``HOP_KERNELS`` (default 8, allowed 4 to 12). After the first
+synthesis, ``HOP_KERNELS`` is set to the value whose slice cell count comes
+nearest 17,500, and ``CONFIG`` reports it.
+
+.. list-table:: Slice units
+   :header-rows: 1
+   :widths: 24 26 12 38
+
+   * - Unit
+     - Module
+     - Cells (estimate)
+     - Job
+   * - Hop-kernel array
+     - ``htr_hop_kernel`` x ``HOP_KERNELS``
+     - 8,000 at 8
+     - hop channel of one (clock, address) pair per kernel per cycle, with
+       the AFH remap
+   * - Matcher
+     - ``htr_matcher``
+     - 2,000
+     - hit stream, clock reduction, hypothesis banks, match counts,
+       survivors, hit log and hypothesis store ports
+   * - GFSK lanes
+     - ``htr_gfsk_lane`` x 4
+     - 5,600
+     - discriminator, slicer, 64-bit access-code correlator, detect records
+   * - Lane allocator
+     - ``htr_lane_alloc``
+     - 1,000
+     - lane assignment per window, channel predictions, tuning words
+   * - SRAM wrappers and BIST collar
+     - ``htr_sram_pico``, ``htr_sram_hit``, ``htr_sram_hyp``,
+       ``htr_slice_bist``
+     - 600
+     - macro instances, enables, hold delay cells, local BIST compare
+   * - Slice control
+     - ``htr_slice_ctrl``
+     - 300
+     - core-side register access, staged map queue, piconet table arbiter,
+       record queue and credits, unit clock gates
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 24 26 12 38
+
+   * - Unit
+     - Module
+     - Cells (estimate)
+     - Job
+   * - Timebase
+     - ``htr_timebase``
+     - 400
+     - cycle in sample, sample in half slot, CLKN, and the time bus
+   * - Search scheduler
+     - ``htr_search_sched``
+     - 2,000
+     - job queue, job start per slice
+   * - Result merge
+     - ``htr_result_merge``
+     - 1,500
+     - one 4-entry FIFO per slice fed on credit, round-robin merge
+   * - Event formatter
+     - ``htr_event_fmt``
+     - 3,500
+     - slice and lane fields, 32-entry event FIFO, drop counter, output skid
+       buffer
+   * - Memory BIST controller
+     - ``htr_mbist``
+     - 1,500
+     - March C- over all 12 SRAMs in parallel, pass and fail per SRAM
+   * - Register port
+     - ``htr_reg_port``
+     - 2,600
+     - host handshake, crossing into ``clk``, top registers, bus to the
+       slices
+   * - Port registers and slice clock gates
+     - ``htr_west_io`` and others
+     - 1,500
+     - a register on every lane, tuning, register-port and event pin, one
+       clock gate per slice
+
+Search
+------
+
+A search finds the clock offset of a piconet whose address is known but whose
+clock is not. The lanes that listen for a piconet log a hit for every access
+code they detect, with the analyzer's CLKN and the channel. A hypothesis is a
+clock offset o. It is right when the hop channel for CLK = CLKN + o matches
+the channel of most of the piconet's hits. Each kernel holds one hypothesis
+and the matcher streams the logged hits past all kernels, one hit per cycle,
+so a slice makes ``HOP_KERNELS`` (hypothesis, hit) checks per cycle. The
+scheduler in the top queues the jobs and starts each with ``srch_start`` when
+its slice is idle.
+
+Hit log and locking
+~~~~~~~~~~~~~~~~~~~
+
+The hit log is a ring of 256 entries with a head (oldest hit), a tail (next
+free entry) and a lock mark. A hit from the lanes first waits in the slice's
+4-entry hit buffer and is then written at the tail. When a search starts, the
+lock mark is set to the tail, and the entries from the head to the lock mark
+are the locked hits of that search. New hits still go to the tail and never
+overwrite a locked entry. A hit that finds all 256 entries in use, or the
+buffer full, is dropped and counted in ``SL_HIT_DROPS``. When the search ends,
+the head moves to the lock mark, which frees the locked hits. Hits logged
+during the search stay for the next one.
+
+The lock is needed because a long sweep outlasts the log many times over. A
+sweep of 2^27 offsets with 8 kernels and 32 hits takes 2^29 cycles (3.9 s),
+while four listening lanes can fill 256 entries in about 40 ms.
+
+Hop kernel
+~~~~~~~~~~
+
+The channel depends on CLK[27:7] through the term 16 x CLK[27:7] reduced
+modulo 79, and under AFH modulo N as well, where N is the number of used
+channels (20 to 79). A reduction by a variable modulus takes about 19
+compare-and-subtract steps, which would make the kernel 11 to 13 stages deep.
+The kernel therefore never reduces a 21-bit value. Write the hit's native
+clock as CLKN = 128 H + h and the offset as o = 128 G + g, with h and g below
+128. Then
+
+- c = 1 when h + g is 128 or more (the carry out of bit 6),
+- w = 1 when CLKN + o is 2^28 or more (the wrap of the 28-bit clock),
+- 16 x CLK[27:7] = 16 H + 16 G + 16 c - 2^25 w.
+
+For a modulus M (79, or N) the matcher supplies the hit remainder
+R_H = 16 H mod M, and the hypothesis brings its own remainder
+R_G = 16 G mod M, computed once when it is loaded. The rest of the hop
+function adds only terms that are constant for a piconet or small. For
+M = 79 and M = N at once, the kernel forms the sum ::
+
+   T = Z + (E mod M) + Y1 (32 mod M) + R_H + R_G + 16 c + w ((M - 2^25 mod M) mod M)
+
+Z is the output of the permutation stage (0 to 31), E the 7-bit address term
+and Y1 bit 1 of the slot clock. The terms in parentheses are constants of the
+piconet's context and are computed when the context is loaded. Every term but
+Z and 16 c is below M, so T is at most 5M + 42, which is below 8M for every M
+from 20 to 79. Three conditional subtractions of 4M, 2M and M therefore give
+the index T mod M. The last two are done as one step, in which T is compared
+with M, 2M and 3M at the same time and the matching multiple is subtracted.
+
+The basic index i (M = 79) gives the basic channel from the register bank
+order, which lists the even channels before the odd ones. When the map marks
+that channel unused, the remapped index k (M = N) selects the k-th used
+channel in the same order. The map is kept in register-bank order, split into
+ten 8-bit groups, and the prefix counts of the groups are context constants.
+The kernel compares k with the ten prefix counts to find the group and then
+picks the bit inside the group. The match count (9 bits, saturating at 511)
+is updated in the last stage, in a single cycle, so consecutive hits never
+wait for each other.
+
+========= ==================================================================
+Stage     Work (first estimate, to be confirmed by trial synthesis)
+========= ==================================================================
+K1        clock sum CLKN + o, bits 13 to 0, and the carry c
+K2        clock sum bits 27 to 14 and the wrap w, partial sum R_H + R_G + 16 c
+K3        X + A, XOR with B, butterflies P13 to P7, add E mod M and the wrap term
+K4        butterflies P6 to P0, add the Y1 term
+K5        T = Z + partial sum, subtract 4M
+K6        compare with M, 2M and 3M and subtract, giving the indices i and k
+K7        basic channel and its map bit, group of k from the prefix counts
+K8        bit within the group, choice of basic or remapped channel
+K9        compare with the hit's channel, match count update
+========= ==================================================================
+
+Matcher
+~~~~~~~
+
+The matcher owns the ports of the hit log and the hypothesis store. It feeds
+the kernels a stream of slots, one per cycle. A slot is a locked hit of the
+job's piconet, a locked hit of another piconet (read and passed with its
+count enable off, so it is not a check), a prediction for the allocator, or a
+hypothesis load of a refine. Every slot first passes the reducer, a pipeline
+of about eight stages with two or three compare-and-subtract steps each. It
+forms 16 v mod 79 and 16 v mod M, where v is bits 27 to 7 of the slot's clock
+value (a hit's CLKN, a prediction clock or an offset), and carries M along
+with the slot.
+
+The matcher holds two context sets, one for the job and one for the
+allocator's current prediction, and each slot carries a bit that selects one.
+A context set holds the address terms, N, the map in register-bank order with
+its group prefix counts, and the constants of the sum T. The job's context is
+read once at the start of the search and is used for the whole job, so a map
+written during a search affects only later jobs.
+
+Passes and register banks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass streams every locked hit once, in log order. Each kernel has two
+register banks, each holding an offset and its two remainders. One bank
+serves the running pass while the next pass's hypotheses are loaded into the
+other. Every slot carries the number of its bank, so the switch needs no idle
+cycle. The last hit of a pass carries an end mark. When it leaves K9, every
+kernel compares its count with ``JOB_THRESH``, hands a survivor to the
+matcher's survivor queue and clears its count. The next pass's first hit
+enters K1 in the cycle after the last hit of the pass before.
+
+The survivor queue holds ``HOP_KERNELS`` entries. Each survivor becomes a
+survivor record, and is written to the hypothesis store while fewer than 256
+entries are in use. When the queue is still busy with the previous pass at the
+end of a pass, the stream stops until it is free.
+
+Sweep and refine
+~~~~~~~~~~~~~~~~
+
+A sweep takes its hypotheses from an offset counter, so it never reads the
+hypothesis store. The counter starts at ``JOB_BASE``, whose two remainders
+pass the reducer once at the start of the job. Each later offset is the one
+before plus 1, and its remainders are updated without a reduction. When the
+low 7 bits wrap to 0, 16 is added and M is subtracted if the result reaches
+M. When the offset wraps at 2^28, both remainders become 0. The counter fills
+one kernel's load bank per cycle, so the load bank is full after
+``HOP_KERNELS`` cycles. The store is emptied at the start and every survivor
+is written with survival count 1. The top rounds ``JOB_COUNT`` up to a
+multiple of ``HOP_KERNELS``, so every pass is full.
+
+A refine reads the stored hypotheses, ``HOP_KERNELS`` per pass. Each one
+takes a reducer slot for its remainders, so a refine pass lasts L +
+``HOP_KERNELS`` cycles for L locked hits. Survivors are written back in
+order from entry 0 with their survival count increased by one (at most 15).
+The survivors of the passes so far never outnumber the entries read, so a
+write never overtakes a read. In the last pass, kernels without a hypothesis
+are marked empty and give no survivor.
+
+When the last pass has drained, the matcher sends the search-done record,
+frees the locked hits and lowers ``srch_running``.
+
+Throughput
+~~~~~~~~~~
+
+The search throughput is measured at the pins, in a sustained sweep on every
+slice at once. The testbench fills each slice's hit log with at least 32 hits
+of one piconet, queues one sweep of at least 1,024 passes for that piconet on
+each slice, and then sets ``CTRL.search_en``. For slice s, the checks are the
+hypotheses checked (from its done event) times the hits in its log (from
+``SL_STATUS``, read before the start). Its cycles run from the first core clock
+edge after ``host_req`` rises for the ``CTRL`` write to the edge at which its
+done event moves on ``evt_data``. Start-up, stalls and the event
+path all count. The figure ``hypothesis_checks_per_cycle`` is the sum over
+the slices of checks divided by cycles, and ``hop_kernels`` is 4 x
+``HOP_KERNELS``. Their ratio must be at least 0.9.
+
+A sweep loses cycles only to a hit written from a full buffer, a host read of
+the hit log, a prediction slot, a survivor queue that is still busy, and the
+start and end of the job, including the register write and the event path
+(about a hundred cycles). At 32 hits per pass and 1,024 passes these cost
+well under 1% of the window.
+
+Tracking
+--------
+
+A slice with ``CTRL.track_en`` set follows its piconets in windows of 16 half
+slots. During the window before, the allocator reads the state word of every
+piconet, chooses the assignments that Ongara-HTR interface, section Lane
+allocation and tuning, defines, and reads the context of each chosen piconet
+as one unsplittable sequence of four words. At the window start it gives each
+lane its sync word. A lane clears its history when its piconet changes.
+
+Predictions
+~~~~~~~~~~~
+
+During the last half slot of the window before, the allocator asks the
+kernels for the channels of each tracked piconet. The request carries the
+address, the map, N, and the slot clock of the piconet's first slot in the
+window (the first even value of CLKN + offset from the window start). Kernel k
+uses the offset 2k, whose high part is 0, so R_G is 0, and gives the channel
+of the slot 2k half slots later. The matcher passes the request as one
+prediction slot, which costs the search one cycle. One request covers the
+eight slots of a window at ``HOP_KERNELS`` of 8 or more, and two are needed
+below that. The channels wait in the allocator until their slots come.
+
+Each slot is predicted with the map in force at that slot's CLKN. This is the
+newest queued update of that piconet whose instant is at or before the slot's
+CLKN, or else the map from the table. A slot's CLKN s is at or after an
+instant i when (s - i) mod 2^28 is below 2^27. The allocator makes one
+request for each map in force during the window (at most three) and takes
+each slot's channel from the request with its map. When slice control commits
+a map for a piconet between that piconet's context read and its last
+prediction, the allocator reads the context again and repeats the
+predictions.
+
+Tuning
+~~~~~~
+
+A tracking lane loads its tuning word at every half slot of the window in
+which (CLKN + offset) bit 0 is 0, that is, on its own piconet's slot parity.
+The allocator registers the word in the cycle after the time bus tick, and
+the pulse reaches the pins through the slice's output register and the top's
+port register, three cycles after the tick. A listening lane loads once, at
+the window start.
+
+Slot phase (next change)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes retune at the analyzer's half-slot boundary, which is right for the
+piconet's slot parity but not for its phase inside the half slot. A piconet
+whose slots begin late in the analyzer's slot has its access code cut by the
+retune. This happens for about 11% of slot phases, and because clocks drift
+by up to 20 ppm against each other, every piconet passes through those phases
+and is lost for seconds at a time. The next change fixes this as follows:
+
+- Each piconet's sample phase (the sample in half slot at which its slots
+  begin, 11 bits) is stored in entry 4p+3, bits 32 to 22.
+- Every detect of a tracked piconet updates its phase to the stamp's sample
+  field less the 272 samples of the preamble and sync word, modulo
+  ``TB_SAMPLES``.
+- The allocator loads each lane's tuning word a fixed number of samples
+  before its piconet's slot begins, rather than at the analyzer's boundary.
+  The advance is set by the converter bank's settling time.
+
+This change alters entry 4p+3 of Ongara-HTR interface, section Piconet table,
+so it is made in both documents together. It is not built yet.
+
+Lanes
+-----
+
+A lane takes one strobed sample of 8-bit I and Q every 34 cycles (4 Msps,
+four samples per symbol). The discriminator forms I(n)Q(n-1) - Q(n)I(n-1)
+and the slicer keeps its sign. The correlator holds the last 256 slicer bits,
+which are 64 symbols at each of the four sample phases, and compares the 64
+taps of the current phase with the sync word. The popcount is a carry-save
+tree registered every three or four adder levels. A detect is declared when
+the count reaches ``SL_THRESH``. The lane then declares no other detect for
+three samples, because the sample phases next to the symbol centre see the
+same access code.
+
+=========== ===========================================================
+Cycle       Stage
+=========== ===========================================================
+0           sample on the lane pins
+1           port register in the top's west strip
+2           slice input register
+3           discriminator products
+4           difference and slicer bit
+5           history shift and XNOR with the sync word
+6 to 8      popcount, three registered stages
+9           threshold compare and hold-off
+10          detect record with its stamp
+=========== ===========================================================
+
+The detect latency is exactly 10 cycles, two below the limit of 12. To make
+the stamp the time of cycle 10 without any correction, the timebase counter
+runs two counts ahead of the timebase values that Ongara-HTR interface,
+section Timebase, defines (it leaves reset two counts ahead). The time bus
+passes the top's register and the slice's input register, as the samples do,
+so every slice sees exactly the defined value of the current cycle. Host
+reads of ``TB_CLKN`` are asynchronous, so the advance cannot be seen there.
+
+A lane's clock gate is enabled by the OR of its stage-valid bits, computed on
+the slice clock. The slice input register (cycle 2) sits outside the lane
+gate, so a strobe wakes the lane, which then runs for about ten cycles and
+stops until the next sample.
+
+Records and events
+------------------
+
+Each lane holds its last detect record until slice control moves it into the
+slice's 4-entry record queue. Records enter the queue one per cycle, lanes in
+order of number, with the matcher's survivor and done records among them, in
+the order they are made. A detect record that finds the queue full is dropped
+and counted in ``SL_DET_DROPS``. The matcher's records wait instead, and the
+matcher stops its stream while one waits.
+
+The queue sends a record on ``det_*`` only while it holds a credit. It holds
+four credits after reset, one for each entry of the slice's FIFO in the
+result merge, and the merge returns one on ``det_credit`` when a record
+leaves that FIFO. The merge serves the four FIFOs round robin. The formatter
+fills in the slice and the high lane bits, and queues the word in its
+32-entry FIFO, which feeds a two-entry skid buffer at the pins. ``evt_ready``
+drives the skid buffer's load enable directly, because a registered ready
+would send a word twice or lose one.
+
+Memories
+--------
+
+============== ====================================== ================================
+Instance       Macro                                  Contents
+============== ====================================== ================================
+``u_pico_ram`` ``RM_IHPSG13_1P_256x64_c2_bm_bist``    piconet table, 64 piconets of
+                                                      four words
+``u_hit_ram``  ``RM_IHPSG13_1P_256x48_c2_bm_bist``    hit log, 256 hits
+``u_hyp_ram``  ``RM_IHPSG13_1P_256x32_c2_bm_bist``    hypothesis store, 256 offsets
+                                                      with survival counts
+============== ====================================== ================================
+
+Each macro stands behind its own wrapper. The wrapper ties ``A_DLY``, ``A_BM``
+and ``A_BIST_BM`` high, so every write is a whole word, drives ``A_BIST_CLK``
+from the same gated clock as ``A_CLK``, and asserts ``A_MEN`` only in a cycle
+with a read or a write. ``A_DOUT`` goes straight into a register placed
+beside the macro, so read data is valid two cycles after the request. The
+word formats are those of the package and of Ongara-HTR interface.
+
+Every macro has one port, and its users are arbitrated with a fixed priority.
+In the hit log and the hypothesis store, a host read that meets a write to
+the same entry goes first and returns the old word. In the piconet table the
+host comes last, so a host read that meets a commit returns the new map.
+
+.. list-table:: Piconet table priority (arbiter in slice control)
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Order
+     - Requester
+     - Access
+   * - 1
+     - a sequence already started
+     - runs to its end, up to four cycles
+   * - 2
+     - staged-map commit
+     - entries 4p+2 and 4p+3 in two back-to-back writes
+   * - 3
+     - allocator
+     - context read of entries 4p to 4p+3 in four cycles, or one state read
+   * - 4
+     - matcher
+     - context read of entries 4p to 4p+3 in four cycles
+   * - 5
+     - host
+     - one read, or one 64-bit write
+
+The allocator and the matcher each start at most one sequence in any 16
+cycles, and at most two commits are due at one half-slot start. A host access
+to the table therefore waits at most 4 + 2 x 2 + 4 + 4 = 16 cycles, which
+keeps the slice's reply within its 48 cycles. An assertion in the arbiter
+checks that no commit write falls inside a context read.
+
+.. list-table:: Hit log priority (matcher)
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Order
+     - Requester
+     - Access
+   * - 1
+     - host
+     - one read
+   * - 2
+     - hit buffer, full (``hit_urgent``)
+     - write of the oldest hit at the tail
+   * - 3
+     - matcher
+     - pass reads, one per cycle
+   * - 4
+     - hit buffer, not full
+     - write of the oldest hit at the tail
+
+.. list-table:: Hypothesis store priority (matcher)
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Order
+     - Requester
+     - Access
+   * - 1
+     - host
+     - one read
+   * - 2
+     - matcher
+     - refine loads and survivor writes
+
+Staged map updates
+~~~~~~~~~~~~~~~~~~
+
+Slice control keeps a queue of two staged updates. ``MAP_COMMIT`` copies the
+staged map, its instant and the piconet into a free entry and counts N from
+the map. When both entries are in use, ``MAP_COMMIT`` is refused at once and
+sets ``SL_STATUS.map_refused``. At the start of every half slot, an entry
+whose instant has come is committed as two back-to-back writes, and when
+both are due the older goes first. Two updates for one piconet are allowed,
+and each is committed at its own instant.
+
+Slice control raises ``det_busy`` while an update is queued, so that the
+slice clock stays on until the commit.
+
+Clocks, resets and modes
+------------------------
+
+============ ======== ============================= ============================
+Clock        Port     Functional mode (``func``)    Scan shift mode (``shift``)
+============ ======== ============================= ============================
+core         ``clk``  7.35 ns (136 MHz)             40 ns, from the tester
+host         ``hclk`` 40 ns (25 MHz), asynchronous  40 ns, from the tester
+============ ======== ============================= ============================
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on every clock in
+both modes. In ``shift``, ``test_mode`` and ``scan_en`` are 1 by case
+analysis, and in ``func`` both are 0. Memory BIST runs in ``func``.
+
+``rst_n`` resets the core domain and ``hrst_n`` the host side of the register
+port. Both assert asynchronously and are released through two-flop
+synchronizers (``htr_reset_sync``) in the top. When ``test_mode`` is 1 each
+synchronizer's output is the raw pin, which the tester holds inactive, so a
+shifted 0 never resets the chains. SRAM contents survive a core reset, but
+the hit log and the hypothesis store count as empty after it, because their
+pointers are reset.
+
+The host-side address, data and write registers have no reset and load only
+when a new request is seen while the port is idle. The request is
+synchronized into ``clk``, and the core captures the held values when the
+synchronized request rises. The core finishes every access that it has
+started, within 64 core cycles. A slice replies within 48 of them, and the
+register port's decode and registers take the rest. The core's read-data
+register has no reset either, so a core reset between the acknowledge and the
+host's sample cannot clear it. The acknowledge is synchronized back into
+``hclk``. The minimum length of ``hrst_n`` (640 ns) covers the longest access
+(64 x 7.35 = 470 ns), the request synchronizer (15 ns) and the acknowledge
+synchronizer (80 ns), 565 ns in all. A request after a host reset therefore
+never meets a stale acknowledge.
+
+Memory BIST is accepted only when ``CTRL`` is 0, no job is queued or running
+and no slice access is in flight. The controller raises ``bist_mode``, waits
+8 cycles, runs March C- and lowers ``bist_mode`` 8 cycles after the last
+operation. The slice collar raises ``A_BIST_EN`` after ``bist_mode`` and holds
+``A_MEN`` and ``A_BIST_MEN`` low for two cycles on each side of every
+``A_BIST_EN`` edge, as the macro requires. While BIST runs, the register port
+answers slice accesses itself with the failure of Ongara-HTR interface. March
+C- ends with every word 0, so the piconet table is left empty, and the
+matcher empties the hit log and the store when ``bist_mode`` falls.
+
+Clock gating
+------------
+
+Gates are ``sg13g2_slgcp_1`` behind ``htr_clock_gate``, with ``SCE`` driven by
+``test_mode``. Every gate's enable comes straight from a register clocked by
+the gate's parent clock and is computed one cycle ahead, because a gate high
+in the tree is clocked early and its enable is the worst setup path. No
+enable net crosses the slice boundary. At least 90% of the flops at each level
+are behind a gate.
+
+============ ======================================= ==============================
+Level        Gates                                   Enable
+============ ======================================= ==============================
+1 (top)      one per slice, at its east edge, and    slice busy conditions below,
+             one per top unit and per slice's group  unit activity
+             of west port registers
+2 (slice)    one per lane, one for the matcher, one  lane stage-valid bits, the
+             for the allocator                       matcher's registered OR
+3 (groups)   register groups, from synthesis         the group's load enable
+============ ======================================= ==============================
+
+The matcher's gate is open in the cycle after any of ``busy``,
+``srch_req``, ``pred_req``, ``hit_valid``, ``host_req`` or ``bist_mode`` is 1.
+Every request to the matcher is therefore a level held until its
+acknowledge, and ``busy`` is 1 whenever anything inside is in motion.
+
+The slice gate stops the whole slice, its port registers included. The top
+therefore opens it one cycle before it sends a request or a credit
+(``cfg_valid``, ``srch_start``, ``det_credit``, ``bist_valid``), and keeps it
+open while any of these holds:
+
+- the slice's FIFO in the result merge holds a record,
+- a ``det_credit`` pulse was sent in the last 4 cycles,
+- a register access to the slice is outstanding,
+- a job runs on the slice,
+- ``cfg_track_en`` is 1,
+- ``det_busy`` is 1,
+- BIST runs.
+
+The 4 cycles after a credit cover the slice's input register, its credit
+counter, the ``det_busy`` register and the top's enable register. Without
+them a credit returned to a stopped slice is lost, and its record port hangs
+once all four credits are gone.
+
+In idle (``CTRL`` 0 and empty tables) every slice gate is closed and no SRAM
+enable is asserted.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Path or item
+     - Budget
+     - Note
+   * - core clock period
+     - 7.35 ns
+     - slow corner, 1.08 V, 125 C
+   * - placed worst slack at the slow corner
+     - -0.37 ns or better
+     - 5% of the period, with scan flops, gates, 5% OCV and uncertainty
+   * - SRAM read
+     - 5.2 to 5.4 ns
+     - ``A_DOUT`` into a register beside the macro, no logic between
+   * - SRAM input hold
+     - 1.05 ns data, 0.85 ns address
+     - about 150 delay cells per SRAM against 0.4 to 0.5 ns clock-to-output
+   * - lane samples in
+     - 3.3 ns input delay
+     - into the west port registers
+   * - tuning words out
+     - 2.9 ns output delay
+     - from the west port registers
+   * - events in and out
+     - 3.7 ns
+     - ``evt_ready`` to the skid buffer's load enable has 7.35 - 3.7 - 0.22
+       = 3.43 ns
+   * - register port
+     - 16 ns in and out
+     - on ``hclk``
+   * - slice boundary
+     - half the period on each side
+     - every slice port registered next to its pin
+   * - logic between flops
+     - 12 to 15 gate levels
+     - pipelined in the RTL before the first full run
+   * - clock insertion delay
+     - 5.1 ns at most
+     - from ``clk`` to any register, flat across the levels (estimate 3.3
+       to 4.4 ns)
+
+Floorplan
+---------
+
+The figures below are first estimates from the unit budgets. They are
+recomputed from the first synthesis with scan flops, and the outline goes
+into the limits when the RTL is frozen. Utilization is standard-cell area
+after placement (scan flops in, before the clock tree) over core area less
+macro and channel area. It is 56% in the slice and 61% in the top.
+
+Slice outline
+~~~~~~~~~~~~~
+
+A slice has about 4,900 flops at 63.5 um² each as scan flops and 12,600
+other cells at about 9 um², which is 311,150 + 113,400 = 424,550 um² of cells.
+At 56% they need 758,100 um² of placeable area. The three SRAMs add
+
+- 256x64: 784.48 x 118.78 = 93,180 um²,
+- 256x48: 596.48 x 118.78 = 70,850 um²,
+- 256x32: 416.64 x 118.78 = 49,489 um²,
+
+or 213,519 um² in all, so the slice needs 971,600 um². The shape follows from
+the die. Four slices are stacked with three 30 um channels, and a 40 um power
+ring, a 20 um west strip and a 170 um east column are added (see below). For
+a slice of w x h the die is (w + 270) um wide and (4h + 170) um high. A ratio
+of 1.5 gives h = 634 um and w = 1,533 um, which is rounded to 1,520 x 640 um
+(972,800 um², 55.9%). The width holds the piconet table and the hypothesis
+store side by side on the north edge (1,201 um) with 319 um to spare, and
+leaves 640 - 2 x 118.78 = 402 um of logic rows between the north and south
+SRAM strips.
+
+Top and die
+~~~~~~~~~~~
+
+The top has about 3,500 flops and 9,500 other cells, which is 222,250 + 85,500
+= 307,750 um² of cells, and at 61% it needs 504,500 um². Its cells stand in
+two places. The west strip holds only the 400 lane and tuning port registers
+and their gates (about 26,300 um²). At 20 um wide and 2,650 um long it is
+half full, whereas a 40 um strip would be a quarter full and would push the
+east column to 71%. The east column holds the other 281,450 um². At 170 um
+wide (450,500 um²) it reaches 62.5%, and the top as a whole 307,750 / 503,500
+= 61.1%.
+
+========================= ================== ===================================
+Item                      Size (um)          Derivation
+========================= ================== ===================================
+slice                     1,520 x 640        cell area at 56% plus three SRAMs
+channels between slices   30                 three, no standard cells
+west strip                20 x 2,650         400 port registers, about 50%
+east column               170 x 2,650        rest of the top, 62.5%
+power ring                40 on each side    TopMetal1 and TopMetal2 ring
+block                     1,790 x 2,730      ratio 1.53
+========================= ================== ===================================
+
+The slices stand one above the other along the west side, slice 0 at the
+south, all in the same orientation. The west strip lies between the west
+edge and the slices, so every lane pin is a few tens of microns from its
+slice. The east column lies against the slices' east edges. The merge and
+formatter sit at its middle near the event pins, the register port and BIST
+controller at its north end under the north pins, and the timebase and
+scheduler in between. Each slice's clock gate sits at that slice's east edge.
+No standard cell is placed in the channels.
+
+Inside the slice
+~~~~~~~~~~~~~~~~
+
+============== ========================= =============== ======================
+Instance       Position                  Orientation     Pins face
+============== ========================= =============== ======================
+``u_pico_ram`` north edge, x 0 to 784    R0              south
+``u_hyp_ram``  north edge, x 1,103 to    R0              south
+               1,520
+``u_hit_ram``  south edge, x 924 to      MX              north
+               1,520
+============== ========================= =============== ======================
+
+The lanes and the allocator take the west end, next to the lane pins, and
+the kernel array and the matcher take the rest. The kernels therefore sit
+between the hit log that feeds them and the hypothesis store that they
+update. The boundary between the two parts is a placement region drawn by
+cell area, so that both sides are near 56%. All other slice pins are on the
+east edge, within the 402 um band between the SRAM strips. The rows beside
+each pin row are kept for the hold delay cells. Each SRAM blocks Metal1 to
+Metal4, so the popcount trees and the hit broadcast get cell padding, and the
+hit word is registered once per pair of kernels.
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree starts at ``clk`` in the middle of the east edge and runs along
+the east column. It reaches the west strip through the middle channel
+without buffers in the channel. The slice's clock pin is on its east edge,
+behind the slice's gate, and the top balances each slice's clock latency
+against its own registers.
+
+Power grid and IR drop
+----------------------
+
+The slice has Metal1 rails, Metal5 straps over the SRAMs that cross the
+macros' Metal4 supply pins, and TopMetal1 straps, which are its supply pins.
+The macros' ``VDD!`` and ``VDDARRAY!`` join the slice's VDD and ``VSS!`` its
+VSS. A TopMetal1 corridor about 40 um wide at the middle of the slice is kept
+free of the slice's own straps.
+
+The top carries power on a TopMetal1 and TopMetal2 ring, on TopMetal2 straps
+across the whole die that join each slice's TopMetal1 pins, and on three
+TopMetal1 trunks running north to south: in the west strip, in the slices'
+corridor and in the east column. The supply enters at six taps per rail,
+three on the north edge and three on the south, each above one of the
+trunks. These taps are the sources for sign-off. TopMetal2 lines wider than
+5 um keep 5 um of spacing where they run side by side for over 50 um, in the
+straps and in the ring (the kit's TM2.bR).
+
+The static drop must be 2% or less at 1.25 times full-load power. Static drop
+scales with current, so at the full-load workload the two levels share 2% /
+1.25 = 1.6%, and their drops add.
+
+========= ===================== ============================ ==========================
+Level     At full load          At 1.25 times full load      Estimate
+========= ===================== ============================ ==========================
+top       1.4%                  1.75%                        about 120 mA per rail over
+                                                             more than 1 mm from 6 taps
+slice     0.2%                  0.25%                        well under 0.1%, fed over
+                                                             its whole TopMetal1 area
+sum       1.6%                  2.0%
+========= ===================== ============================ ==========================
+
+Test
+----
+
+The design has full scan with fifteen chains, shifted at 25 MHz. Chains are
+stitched by location after placement, never cross between the ``clk`` and
+``hclk`` domains and never end on a synchronizer's first stage.
+
+========== ================================ ===================================
+Chains     Domain                           Flops per chain (estimate)
+========== ================================ ===================================
+0 to 11    slice s has chains 3s to 3s+2,   about 1,650
+           ``clk``, ending at slice pins
+12, 13     top, ``clk``                     about 1,700
+14         top, ``hclk``                    about 100
+========== ================================ ===================================
+
+Memory BIST runs March C- on all 12 SRAMs in parallel from one register write
+and reports pass or fail per SRAM.
+
+Verification
+------------
+
+The reference model in ``model/`` and this specification come before the
+RTL. The top-level testbench is self-checking and written from Ongara-HTR
+interface and this document, and it sees only the pins. The slice has its own
+sign-off configuration and is tested where it stands in the top's testbench.
+Each run is selected with ``+test=NAME``.
+
+=================== ==========================================================
+Run                 What it shows
+=================== ==========================================================
+``workload``        four slices sweeping and sixteen lanes demodulating, the
+                    throughput figure, activity for full-load power and IR
+``tracking``        one slice tracking four piconets with search off, every
+                    predicted channel, one detect per access code, activity
+                    for tracking power
+``idle``            no piconets and search off, activity for idle power, no
+                    SRAM enable
+``bist``            March C- passing on all 12 SRAMs, tables cleared after it
+``bist_mid_search`` BIST refused during a search, slice accesses failing
+                    during BIST
+``reset_core``      ``rst_n`` at its minimum length in mid-traffic and in
+                    every cycle of a transfer, an access in the first cycle
+                    after
+``reset_host``      the same for ``hrst_n``
+``reset_both``      both resets at their minimum lengths, together and in
+                    either order, from a random start state
+``evt_stall``       random ``evt_ready`` stalls, every event seen exactly once
+``map_change``      staged map updates during tracking, two queued at once and
+                    a refused third, every predicted channel
+``hitlog``          hit log filling, locking during a search, drops, hit
+                    words against the model, start and stop with stalled
+                    events
+=================== ==========================================================
+
+The testbench prints these figures, which the locked limits read.
+
+========================================== ===================================
+Line                                       Meaning
+========================================== ===================================
+``FIGURE hypothesis_checks_per_cycle X``   checks per cycle over all slices,
+                                           as defined under Throughput
+``FIGURE hop_kernels X``                   kernels in the block, 4 x
+                                           ``HOP_KERNELS``
+``FIGURE detect_latency_cycles X``         largest detect latency in the run
+                                           (the smallest must equal it)
+========================================== ===================================
+
+An assertion in every SRAM wrapper checks the ``A_BIST_EN`` rule in every
+run. The hop kernel has a
+testbench of its own against the model, for every N from 20 to 79 and for
+offsets across the 2^28 wrap. The project's own scripts measure what the
+``signoff`` command does not: idle and tracking power against full load, IR at
+1.25 times full load summed over the levels, clock-gating coverage, SRAM
+enables in idle, channel widths, TopMetal2 spacing, insertion delay, flat
+timing across the levels, a scan shift through every chain and a four-state
+reset simulation.
