@@ -1,0 +1,243 @@
+# Ongara-HTR build
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+THREADS ?= 2
+PLATFORM := ihp-sg13g2
+
+SIGNOFF ?= signoff
+OPENROAD ?= openroad
+VERILATOR ?= verilator
+PYTHON ?= python3
+
+.PHONY: all lint bench bench-top bench-slice synth-slice synth-top slice-views flow-slice flow-top place-slice place-top \
+  gate-slice gate-top early early-slice early-top check-floorplan check-floorplan-slice \
+  check-floorplan-top check-floorplan-bad ci signoff clean FORCE
+
+all: ci
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so stages
+# follow the content of their inputs and not their dates.
+STAMPS := build/stamps
+
+$(STAMPS)/%.sha1: FORCE
+	@mkdir -p $(@D)
+	$(if $(strip $(INPUTS_$*)),,$(error no inputs are listed for the stamp $*))
+	@sha1sum $(sort $(INPUTS_$*)) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $* changed"; fi
+
+FORCE:
+
+# Sources
+RTL := $(wildcard rtl/*.sv)
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_MODELS := $(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(sram).v) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := $(FLOW_HOME)/platforms/$(PLATFORM)/verilog/sg13g2_stdcell.v
+
+# Lint the whole design with the kit's models
+# The kit's models carry specify blocks and timescales, which say nothing of the RTL.
+lint:
+	@echo "Linting htr_top"
+	$(VERILATOR) --lint-only --timing -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module htr_top \
+	  $(DESIGN_FILES) $(SRAM_MODELS) $(CELL_MODELS)
+	@echo "Lint clean"
+
+# Bench at both levels
+# Mutants join the bench checks once every bench run passes.
+MUTANTS ?= 0
+comma := ,
+BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+bench: bench-top bench-slice
+
+bench-top:
+	$(SIGNOFF) run signoff/htr_top.toml --only $(BENCH_CHECKS) -j $(THREADS) --out build/signoff-top-bench
+
+bench-slice:
+	$(SIGNOFF) run signoff/htr_slice.toml --only $(BENCH_CHECKS) -j $(THREADS) --out build/signoff-slice-bench
+
+# ORFS runs
+SLICE_RESULTS := build/htr_slice/results/$(PLATFORM)/htr_slice/base
+SLICE_LOGS := build/htr_slice/logs/$(PLATFORM)/htr_slice/base
+SLICE_SETTINGS := build/settings/htr_slice/objects/$(PLATFORM)/htr_slice/base/vars.tcl
+SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/htr_slice/config.mk WORK_HOME=$(CURDIR)/build/htr_slice NUM_CORES=$(THREADS)
+
+TOP_RESULTS := build/htr_top/results/$(PLATFORM)/htr_top/base
+TOP_LOGS := build/htr_top/logs/$(PLATFORM)/htr_top/base
+TOP_SETTINGS := build/settings/htr_top/objects/$(PLATFORM)/htr_top/base/vars.tcl
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/htr_top/config.mk WORK_HOME=$(CURDIR)/build/htr_top NUM_CORES=$(THREADS)
+
+# Keep ORFS from judging the synthesized netlist by the dates of its sources,
+# which the stamps have already judged by content.
+KEEP_SYNTH = -o $(CURDIR)/$(1)/1_synth.odb -o $(CURDIR)/$(1)/1_synth.sdc -o $(CURDIR)/$(1)/1_2_yosys.v
+
+# Slice synthesis and placement
+INPUTS_slice-synth = $(RTL) flow/htr_slice/config.mk $(wildcard flow/common/*) constraints/htr_slice.sdc
+INPUTS_slice-place = $(SLICE_RESULTS)/1_2_yosys.v $(wildcard flow/htr_slice/* flow/common/*) constraints/htr_slice.sdc
+$(STAMPS)/slice-place.sha1: $(SLICE_RESULTS)/1_2_yosys.v
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(STAMPS)/slice-synth.sha1
+	@echo "Synthesizing htr_slice"
+	$(SLICE_FLOW) clean_synth
+	$(SLICE_FLOW) synth
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(STAMPS)/slice-place.sha1
+	@echo "Placing htr_slice through global placement"
+	$(SLICE_FLOW) clean_floorplan clean_place
+	$(SLICE_FLOW) $(call KEEP_SYNTH,$(SLICE_RESULTS)) $(CURDIR)/$@
+
+synth-slice: $(SLICE_RESULTS)/1_2_yosys.v
+
+# Slice views for the top
+# CI writes them from the placed slice. Each corner gets a session of its own,
+# since one that holds several corners gives every view the slow timing.
+SLICE_VIEW_SOURCE ?= 3_3_place_gp
+SLICE_CORNERS := slow typ fast
+SLICE_VIEWS := $(SLICE_RESULTS)/htr_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_RESULTS)/htr_slice_$(corner).lib)
+INPUTS_slice-views = $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb constraints/htr_slice.sdc
+$(STAMPS)/slice-views.sha1: $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb
+
+$(SLICE_VIEWS) &: $(STAMPS)/slice-views.sha1
+	@echo "Writing the slice views from $(SLICE_VIEW_SOURCE)"
+	for corner in $(SLICE_CORNERS); do \
+	  $(SLICE_FLOW) CORNERS=$$corner ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) do-generate_abstract || exit 1; \
+	done
+
+slice-views: $(SLICE_VIEWS)
+
+# Top synthesis and placement
+# The slice is a black box in synthesis, so its views only need to exist.
+INPUTS_top-synth = $(RTL) flow/htr_top/config.mk $(wildcard flow/common/*) constraints/htr_top.sdc
+INPUTS_top-place = $(TOP_RESULTS)/1_2_yosys.v $(SLICE_VIEWS) $(wildcard flow/htr_top/* flow/common/*) constraints/htr_top.sdc
+$(STAMPS)/top-place.sha1: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_VIEWS)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/top-synth.sha1 | $(SLICE_VIEWS)
+	@echo "Synthesizing htr_top"
+	$(TOP_FLOW) clean_synth
+	$(TOP_FLOW) synth
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(STAMPS)/top-place.sha1
+	@echo "Placing htr_top through global placement"
+	$(TOP_FLOW) clean_floorplan clean_place
+	$(TOP_FLOW) $(call KEEP_SYNTH,$(TOP_RESULTS)) $(CURDIR)/$@
+
+synth-top: $(TOP_RESULTS)/1_2_yosys.v
+
+# Flow settings as ORFS resolves them, written apart from the flow's own work
+$(SLICE_SETTINGS): $(STAMPS)/slice-place.sha1
+	$(SLICE_FLOW) WORK_HOME=$(CURDIR)/build/settings/htr_slice vars
+
+$(TOP_SETTINGS): $(STAMPS)/top-place.sha1
+	$(TOP_FLOW) WORK_HOME=$(CURDIR)/build/settings/htr_top vars
+
+# Placement gate
+# A placed level must have every endpoint constrained, every SDC name matched,
+# every macro legal and every supply pin on the grid.
+define gate
+	@echo "Gating the $(1) placement"
+	CHECK_ODB=$(2)/3_3_place_gp.odb CHECK_SETTINGS=$(3) CHECK_LOGS=$(4) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_placed.tcl
+endef
+
+gate-slice: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_SETTINGS)
+	$(call gate,slice,$(SLICE_RESULTS),$(SLICE_SETTINGS),$(SLICE_LOGS))
+
+gate-top: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SETTINGS)
+	$(call gate,top,$(TOP_RESULTS),$(TOP_SETTINGS),$(TOP_LOGS))
+
+flow-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
+flow-top: $(TOP_RESULTS)/3_3_place_gp.odb
+
+place-slice: flow-slice gate-slice
+place-top: flow-top gate-top
+
+# Constraints and taps before routing
+# CI places the top as well, on slice views written from the placed slice.
+# With PLACE_TOP=0 the top is judged on its netlist instead.
+PLACE_TOP ?= 1
+
+early: early-slice early-top
+
+early-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) run signoff/htr_slice.toml --early $< -j $(THREADS) --out build/signoff-slice-early
+
+TOP_EARLY_INPUT := $(if $(filter 1,$(PLACE_TOP)),$(TOP_RESULTS)/3_3_place_gp.odb,$(TOP_RESULTS)/1_2_yosys.v)
+
+early-top: $(TOP_EARLY_INPUT)
+	$(SIGNOFF) run signoff/htr_top.toml --early $< -j $(THREADS) --out build/signoff-top-early
+
+# Floorplan and scan targets
+define floorplan
+	@echo "Checking the $(1) floorplan"
+	CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_SETTINGS=$(3) CHECK_LIMITS=signoff/htr_$(1).limits.toml \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+endef
+
+check-floorplan: check-floorplan-slice $(if $(filter 1,$(PLACE_TOP)),check-floorplan-top)
+
+check-floorplan-slice: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_SETTINGS)
+	$(call floorplan,slice,$<,$(SLICE_SETTINGS))
+
+check-floorplan-top: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SETTINGS)
+	$(call floorplan,top,$<,$(TOP_SETTINGS))
+
+# The check must reject slice settings that route above Metal5
+BAD_LAYER := tests/cases/floorplan_wrong_layer
+BAD_LAYER_WORK := build/check-floorplan-bad
+BAD_LAYER_SETTINGS := $(BAD_LAYER_WORK)/objects/$(PLATFORM)/htr_slice/base/vars.tcl
+
+check-floorplan-bad: $(SLICE_RESULTS)/3_3_place_gp.odb
+	@echo "Checking the slice floorplan against $(BAD_LAYER), which must fail"
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BAD_LAYER)/config.mk \
+	  WORK_HOME=$(CURDIR)/$(BAD_LAYER_WORK) vars
+	@if CHECK_LEVEL=slice CHECK_ODB=$< CHECK_SETTINGS=$(BAD_LAYER_SETTINGS) CHECK_LIMITS=signoff/htr_slice.limits.toml \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(BAD_LAYER_WORK)/check.log 2>&1; then \
+	  cat $(BAD_LAYER_WORK)/check.log; echo "The floorplan check passed settings it must reject"; exit 1; fi
+	@cat $(BAD_LAYER_WORK)/check.log
+	@grep -q "^FAIL  routing_layers .*MAX_ROUTING_LAYER TopMetal1" $(BAD_LAYER_WORK)/check.log || \
+	  { echo "The floorplan check failed, but not on the routing layer"; exit 1; }
+	@echo "The floorplan check rejected the wrong routing layer as it must"
+
+# CI
+# Every step runs even when another fails, except those that need a database
+# that failed to build. A marker under build/ci records each step that passed.
+CI_STEPS := lint bench-top bench-slice flow-slice gate-slice early-slice check-floorplan-slice check-floorplan-bad \
+  $(if $(filter 1,$(PLACE_TOP)),flow-top gate-top) early-top $(if $(filter 1,$(PLACE_TOP)),check-floorplan-top)
+
+build/ci/gate-slice build/ci/early-slice build/ci/check-floorplan-slice build/ci/check-floorplan-bad: build/ci/flow-slice
+build/ci/flow-top: build/ci/flow-slice
+build/ci/gate-top build/ci/check-floorplan-top: build/ci/flow-top
+build/ci/early-top: build/ci/flow-slice $(if $(filter 1,$(PLACE_TOP)),build/ci/flow-top)
+
+build/ci/%:
+	@echo "== $*"
+	@$(MAKE) --no-print-directory $*
+	@mkdir -p $(@D)
+	@touch $@
+
+ci:
+	@rm -rf build/ci
+	@$(MAKE) --no-print-directory -k $(addprefix build/ci/,$(CI_STEPS)) || true
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ -e build/ci/$$step ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Failed or not run: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Full sign-off
+# Rebuilding every level to GDS and running the whole sign-off is not
+# written yet, so this target fails rather than pass on partial work.
+signoff:
+	@echo "make signoff: the full rebuild to GDS and the sign-off run of both levels are not implemented yet"
+	@exit 1
+
+clean:
+	rm -rf build/htr_slice build/htr_top build/stamps build/settings build/ci build/check-floorplan-bad build/signoff-*
