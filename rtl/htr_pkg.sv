@@ -2,7 +2,7 @@
 package htr_pkg;
 
   // sizing
-  parameter int HOP_KERNELS = 8;
+  parameter int HOP_KERNELS = 4;
   parameter int SLICES = 4;
   parameter int LANES_PER_SLICE = 4;
   parameter int LANES = SLICES * LANES_PER_SLICE;
