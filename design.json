@@ -32,16 +32,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.35, "target_ns": 7.35},
-    {"port": "hclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 7.35,
+      "target_ns": 7.35
+    },
+    {
+      "port": "hclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hrst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "htr_top_tb",
-    "files": ["tb/htr_tb_pkg.sv", "tb/htr_tb_bench.sv", "tb/htr_top_tb.sv"],
+    "files": [
+      "tb/htr_tb_pkg.sv",
+      "tb/htr_tb_bench.sv",
+      "tb/htr_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=tracking",
@@ -53,7 +77,8 @@
       "+test=evt_stall",
       "+test=map_change",
       "+test=bist_mid_search",
-      "+test=hitlog"
+      "+test=hitlog",
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",
@@ -65,10 +90,20 @@
     "htr_slice"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/htr_top/config.mk", "sdc": ["constraints/htr_top.sdc"]},
-  "goal": {"figure": "hypothesis_check_efficiency", "claimed": null},
+  "flow": {
+    "config": "flow/htr_top/config.mk",
+    "sdc": [
+      "constraints/htr_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "hypothesis_check_efficiency",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["Bluetooth Core Specification, Volume 2 Part B, section 2.6"]
+    "documents": [
+      "Bluetooth Core Specification, Volume 2 Part B, section 2.6"
+    ]
   }
 }

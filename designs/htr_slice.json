@@ -20,8 +20,18 @@
     "rtl/htr_sram_pico.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.35, "target_ns": 7.35}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.35,
+      "target_ns": 7.35
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "htr_top_tb",
     "files": [
@@ -41,7 +51,9 @@
       "tb/htr_top_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
@@ -54,7 +66,8 @@
       "+test=evt_stall",
       "+test=map_change",
       "+test=bist_mid_search",
-      "+test=hitlog"
+      "+test=hitlog",
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",
@@ -65,10 +78,20 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/htr_slice/config.mk", "sdc": ["constraints/htr_slice.sdc"]},
-  "goal": {"figure": "bench_max_detect_latency_cycles", "claimed": null},
+  "flow": {
+    "config": "flow/htr_slice/config.mk",
+    "sdc": [
+      "constraints/htr_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_detect_latency_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["Bluetooth Core Specification, Volume 2 Part B, section 2.6"]
+    "documents": [
+      "Bluetooth Core Specification, Volume 2 Part B, section 2.6"
+    ]
   }
 }
