@@ -12,7 +12,7 @@ OPENROAD ?= openroad
 VERILATOR ?= verilator
 PYTHON ?= python3
 
-.PHONY: all lint bench bench-top bench-slice synth-slice synth-top slice-views flow-slice flow-top place-slice place-top \
+.PHONY: all lint model-test kernel-test bench bench-top bench-slice synth-slice synth-top slice-views flow-slice flow-top place-slice place-top \
   gate-slice gate-top early early-slice early-top check-floorplan check-floorplan-slice \
   check-floorplan-top check-floorplan-bad ci signoff clean FORCE
 
@@ -46,6 +46,15 @@ lint:
 	$(VERILATOR) --lint-only --timing -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module htr_top \
 	  $(DESIGN_FILES) $(SRAM_MODELS) $(CELL_MODELS)
 	@echo "Lint clean"
+
+# Model and kernel unit tests
+model-test:
+	@echo "Testing the reference model"
+	$(PYTHON) tests/model/test_model.py
+
+kernel-test:
+	@echo "Testing the hop kernel against the model"
+	$(PYTHON) tests/kernel/run_kernel_test.py
 
 # Bench at both levels
 # Mutants join the bench checks once every bench run passes.
@@ -208,7 +217,7 @@ check-floorplan-bad: $(SLICE_RESULTS)/3_3_place_gp.odb
 # CI
 # Every step runs even when another fails, except those that need a database
 # that failed to build. A marker under build/ci records each step that passed.
-CI_STEPS := lint bench-top bench-slice flow-slice gate-slice early-slice check-floorplan-slice check-floorplan-bad \
+CI_STEPS := lint model-test kernel-test bench-top bench-slice flow-slice gate-slice early-slice check-floorplan-slice check-floorplan-bad \
   $(if $(filter 1,$(PLACE_TOP)),flow-top gate-top) early-top $(if $(filter 1,$(PLACE_TOP)),check-floorplan-top)
 
 build/ci/gate-slice build/ci/early-slice build/ci/check-floorplan-slice build/ci/check-floorplan-bad: build/ci/flow-slice

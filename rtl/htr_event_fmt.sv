@@ -43,7 +43,16 @@ module htr_event_fmt
   assign waiting_with_input = waiting + 6'(in_valid);
 
   // Reserve room for the merge word
-  assign space = waiting_with_input < 6'(WORDS);
+  // The flag is registered to keep it off the merge's grant path, so it
+  // counts one more word than is waiting: the word the merge may send in the
+  // cycle that the flag is read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      space <= 1'b0;
+    end else begin
+      space <= (waiting_with_input + 6'd1) < 6'(WORDS);
+    end
+  end
 
   // Drop detects at the high-water mark
   assign is_detect = in_data[63:60] == EVT_DETECT;

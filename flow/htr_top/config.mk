@@ -1,0 +1,88 @@
+# Ongara-HTR top
+
+export DESIGN_NAME = htr_top
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export HTR_FLOW_DIR := $(PROJECT_DIR)/flow
+
+# Sources and constraints
+# The slice is a hardened block. Its RTL is left out, so that synthesis takes
+# the slice from its Liberty view.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/htr_pkg.sv \
+  $(filter-out %/htr_pkg.sv %/htr_slice.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/htr_top.sdc
+export HTR_SDC_FILE = $(SDC_FILE)
+
+# Slice views
+SLICE_RESULTS ?= $(PROJECT_DIR)/build/htr_slice/results/ihp-sg13g2/htr_slice/base
+export ADDITIONAL_LEFS = $(SLICE_RESULTS)/htr_slice.lef
+export ADDITIONAL_SLOW_LIBS = $(SLICE_RESULTS)/htr_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SLICE_RESULTS)/htr_slice_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SLICE_RESULTS)/htr_slice_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS = $(SLICE_RESULTS)/6_final.gds
+
+# Corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_SCRIPT = $(HTR_FLOW_DIR)/common/synth.tcl
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7350
+export CLOCK_GATE_MIN_FLOPS = 4
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# Four slices of 2024.64 x 812.7 um stand on the west with channels of seven
+# rows (26.46 um) and a 40.32 um strip for the lane registers. The east
+# column is 146.4 um wide, so that the top's 380,000 um2 of globally placed
+# cells fill 61% of the rows.
+export DIE_AREA = 0 0 2251.68 3375.54
+export CORE_AREA = 20.16 22.68 2231.52 3352.86
+export MAKE_TRACKS = $(HTR_FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(HTR_FLOW_DIR)/common/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(HTR_FLOW_DIR)/common/scan_replace.tcl
+export SCAN_CHAINS = 3
+export SLICE_CHANNEL = 26.46
+export WEST_STRIP = 40.32
+export MACRO_PLACEMENT_TCL = $(HTR_FLOW_DIR)/htr_top/macros.tcl
+# Rows are cut a channel's width above and below each slice, so that no
+# cell is placed in the channels.
+export MACRO_KEEPOUT_X = 0
+export MACRO_KEEPOUT_Y = $(SLICE_CHANNEL)
+export TAPCELL_TCL = $(HTR_FLOW_DIR)/common/rows.tcl
+export PDN_TCL = $(HTR_FLOW_DIR)/htr_top/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(HTR_FLOW_DIR)/htr_top/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Placement
+# The east column holds nearly all of the top's cells, so the placer's target
+# is set for the column alone.
+export PLACE_DENSITY = 0.80
+export GPL_ROUTABILITY_DRIVEN = 1
+# Buffers that timing-driven placement adds join no fence, and the placer
+# then pushes those on the lane nets out of the west strip.
+export GPL_TIMING_DRIVEN = 0
+export POST_RESIZE_TCL = $(HTR_FLOW_DIR)/common/placed_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(HTR_FLOW_DIR)/common/region_cells.tcl
+# Buffers on the few nets that cross to the west strip can be left over a
+# slice, far from any row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {5000 400}
+export POST_DETAIL_PLACE_TCL = $(HTR_FLOW_DIR)/common/placed_report.tcl
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HTR_FLOW_DIR)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
