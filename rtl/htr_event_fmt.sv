@@ -43,14 +43,14 @@ module htr_event_fmt
   assign waiting_with_input = waiting + 6'(in_valid);
 
   // Reserve room for the merge word
-  // The flag is registered to keep it off the merge's grant path, so it
-  // counts one more word than is waiting: the word the merge may send in the
-  // cycle that the flag is read.
+  // The flag is registered to keep it off the merge's grant path. A grant
+  // reaches the buffer two cycles later, so the flag counts the two words
+  // that the merge may still have on their way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       space <= 1'b0;
     end else begin
-      space <= (waiting_with_input + 6'd1) < 6'(WORDS);
+      space <= (waiting_with_input + 6'd2) < 6'(WORDS);
     end
   end
 

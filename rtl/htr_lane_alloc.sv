@@ -32,7 +32,9 @@ module htr_lane_alloc
   input  logic [6:0] staged_n [2],
   input  logic [CLK_W-1:0] staged_instant [2],
   input  logic staged_push,
+  input  logic [PICO_W-1:0] staged_push_pico,
   input  logic commit_pending,
+  input  logic commit_active,
   output logic lock,
 
   // channel prediction by the matcher
@@ -62,15 +64,18 @@ module htr_lane_alloc
   localparam logic [CLK_W-1:0] PASS_STEP = CLK_W'(2 * KERNELS);
   localparam logic [CLK_W-1:0] PASS_REWIND = CLK_W'(2 * KERNELS * (PASSES - 1));
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ALLOC_IDLE,
     ALLOC_REQUEST,
     ALLOC_CONTEXT,
+    ALLOC_PASS,
     ALLOC_PREDICT,
     ALLOC_STAGED,
     ALLOC_MASK,
     ALLOC_NEXT,
-    ALLOC_DONE
+    ALLOC_DONE,
+    ALLOC_REFRESH,
+    ALLOC_LOAD
   } alloc_state_t;
 
   alloc_state_t state;
@@ -80,23 +85,52 @@ module htr_lane_alloc
   logic [1:0] slot_lane;
   logic [CLK_W-1:4] window_next;
   logic restart;
+  logic scan_start;
+  logic scan_lock;
   logic window_start;
   logic tick_delayed;
 
-  // context of the piconet being predicted
+  // piconet and window being predicted
+  logic [PICO_W-1:0] pico_id;
   logic [ADDR_W-1:0] pico_addr;
   logic [MAP_W-1:0] pico_map;
   logic [6:0] pico_n;
   logic pico_adapted;
   logic pico_odd;
+  logic [CLK_W-1:4] slot_window;
   logic [1:0] map_source;
   logic staged_index;
   logic [$clog2(SLOTS+1)-1:0] slot_base;
   logic [CLK_W-1:0] since_instant;
   logic since_upper_ones;
   logic [SLOTS-1:0] staged_slots;
+  logic [SLOTS-1:0] slot_mask;
+  logic [SLOTS-1:0] slot_ahead;
   logic [SLOTS-1:0] write_slots;
+  logic [SLOTS-1:0] pass_slots;
+  logic pass_last;
   logic staged_match;
+
+  // re-prediction of lanes whose piconet has a newly queued map
+  logic [3:0] refresh_running;
+  logic [3:0] refresh_next;
+  logic [3:0] mark_running;
+  logic [3:0] mark_next;
+  logic refresh_wanted;
+  logic pick_running;
+  logic [1:0] pick_lane;
+  logic [3:0] pick_clear;
+  logic refresh;
+  logic refresh_ahead;
+  logic refresh_stale;
+  logic [1:0] refresh_lane;
+  logic refresh_bank;
+  logic refresh_from_next;
+  logic refresh_write;
+  logic resume_done;
+  logic preempt;
+  logic source_end;
+  logic chain_end;
 
   // assignments for the next window
   logic [3:0] next_active;
@@ -109,6 +143,12 @@ module htr_lane_alloc
   // assignments in force
   logic [3:0] lane_odd;
   logic [CHAN_W-1:0] lane_chan [4][SLOTS];
+
+  // address and first slot clock of each lane, one bank per window
+  logic running_bank;
+  logic pick_bank;
+  logic [ADDR_W-1:0] context_addr [2][4];
+  logic [CLK_W-1:0] context_clock [2][4];
 
   assign slot_lane = found[1:0];
   assign window_start = tick & (clkn[3:0] == 4'd0);
@@ -132,28 +172,88 @@ module htr_lane_alloc
     end
   end
 
-  assign staged_match = staged_valid[staged_index] & (staged_pico[staged_index] == scan_pico);
+  assign staged_match = staged_valid[staged_index] & (staged_pico[staged_index] == pico_id);
 
   // Pick the slots that this pass writes
+  // A re-prediction of the running window skips passes whose slots have all
+  // started, so that the first pass it makes covers the next slot due.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      write_slots[s] = (s >= int'(slot_base)) && (s < int'(slot_base) + KERNELS) && ((map_source == 2'd0) || staged_slots[s]);
+      write_slots[s] = (s >= int'(slot_base)) && (s < int'(slot_base) + KERNELS) && slot_mask[s];
+      slot_ahead[s] = (5'(2 * s) + {4'd0, pico_odd}) > {1'b0, clkn[3:0]};
+      pass_slots[s] = write_slots[s] && (!refresh || refresh_ahead || (!refresh_stale && slot_ahead[s]));
     end
   end
 
-  // Scan the table, predict and fill the next window
+  assign pass_last = int'(slot_base) + KERNELS >= SLOTS;
+
+  // Mark the lanes that follow the piconet of a map being queued
+  // A MAP_COMMIT acknowledged at least 512 cycles before its instant reaches
+  // every slot at or after the instant. That covers a prediction pass already
+  // in flight (up to about 350 cycles while a search streams 256 hits) and the
+  // lane's own pass. Each further commit of the slice inside that time adds
+  // 512 cycles, and a later commit takes effect from the first slot still ahead.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      mark_running[l] = staged_push && lane_active[l] && !lane_listen[l] && (lane_pico[l] == staged_push_pico);
+      mark_next[l] = staged_push && next_active[l] && !next_listen[l] && (next_pico[l] == staged_push_pico);
+    end
+  end
+
+  // Pick a lane to re-predict, the running window first
+  assign refresh_wanted = (refresh_running != 4'd0) || (refresh_next != 4'd0);
+  assign pick_running = refresh_running != 4'd0;
+  assign pick_bank = pick_running ? running_bank : ~running_bank;
+
+  always_comb begin
+    logic [3:0] waiting;
+    waiting = pick_running ? refresh_running : refresh_next;
+    pick_lane = 2'd0;
+    for (int l = 3; l >= 0; l--) begin
+      if (waiting[l]) begin
+        pick_lane = 2'(l);
+      end
+    end
+    pick_clear = 4'd0;
+    pick_clear[pick_lane] = (state == ALLOC_REFRESH) && !commit_active;
+  end
+
+  // Hold commits while a piconet is read or a marked lane waits, so its staged entry stays queued
+  assign lock = scan_lock | refresh | refresh_wanted;
+
+  // Find where the predictions of a piconet or a re-predicted lane end
+  assign preempt = !refresh && refresh_wanted;
+  assign source_end = pass_last && !preempt && ((state == ALLOC_PASS && pass_slots == '0) || (state == ALLOC_PREDICT && pred_done));
+  assign chain_end = (source_end && map_source == 2'd2) || (state == ALLOC_STAGED && !staged_match && staged_index);
+
+  // Start a scan of the table for the next window
+  always_comb begin
+    case (state)
+      ALLOC_IDLE: scan_start = 1'b1;
+      ALLOC_DONE: scan_start = window_start || restart;
+      ALLOC_NEXT: scan_start = window_start || restart;
+      default: scan_start = 1'b0;
+    endcase
+  end
+
+  // Scan the table, predict the next window and re-predict marked lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ALLOC_IDLE;
       ctx_req <= 1'b0;
       pred_req <= 1'b0;
-      lock <= 1'b0;
+      scan_lock <= 1'b0;
       restart <= 1'b0;
       found <= 3'd0;
       next_active <= 4'd0;
+      refresh <= 1'b0;
+      refresh_running <= 4'd0;
+      refresh_next <= 4'd0;
     end else if (!track_en) begin
       restart <= 1'b0;
       next_active <= 4'd0;
+      refresh_running <= 4'd0;
+      refresh_next <= 4'd0;
       if (ctx_req && ctx_valid) begin
         ctx_req <= 1'b0;
       end
@@ -161,30 +261,44 @@ module htr_lane_alloc
         pred_req <= 1'b0;
       end
       if ((!ctx_req || ctx_valid) && (!pred_req || pred_done)) begin
-        lock <= 1'b0;
+        scan_lock <= 1'b0;
+        refresh <= 1'b0;
         state <= ALLOC_IDLE;
       end
     end else begin
-      // Scan again when a new staged map arrives, since it can change slots already predicted
-      if ((window_start || staged_push) && state != ALLOC_IDLE && state != ALLOC_DONE) begin
+      // Queue marked lanes, and hand those of the next window on at its start
+      refresh_running <= (refresh_running & ~(pick_running ? pick_clear : 4'd0)) | mark_running;
+      refresh_next <= (refresh_next & ~(pick_running ? 4'd0 : pick_clear)) | mark_next;
+      if (window_start) begin
+        refresh_running <= (refresh_next & ~(pick_running ? 4'd0 : pick_clear)) | mark_next;
+        refresh_next <= 4'd0;
+      end
+
+      // Retarget a re-prediction that a window start overtakes
+      if (window_start && refresh) begin
+        refresh_ahead <= 1'b0;
+        refresh_stale <= refresh_stale | ~refresh_ahead;
+      end
+
+      if (window_start && state != ALLOC_IDLE && state != ALLOC_DONE) begin
         restart <= 1'b1;
       end
+
       case (state)
-        ALLOC_IDLE, ALLOC_DONE: begin
-          if (state == ALLOC_IDLE || window_start || staged_push) begin
-            window_next <= clkn[CLK_W-1:4] + 24'd1;
-            search_phase <= 1'b0;
-            scan_pico <= '0;
-            found <= 3'd0;
-            next_active <= 4'd0;
-            state <= ALLOC_REQUEST;
+        ALLOC_DONE: begin
+          if (refresh_wanted) begin
+            resume_done <= 1'b1;
+            state <= ALLOC_REFRESH;
           end
         end
         ALLOC_REQUEST: begin
-          if (!commit_pending) begin
+          if (refresh_wanted) begin
+            resume_done <= 1'b0;
+            state <= ALLOC_REFRESH;
+          end else if (!commit_pending) begin
             ctx_req <= 1'b1;
             ctx_pico <= scan_pico;
-            lock <= ~search_phase;
+            scan_lock <= ~search_phase;
             state <= ALLOC_CONTEXT;
           end
         end
@@ -192,22 +306,27 @@ module htr_lane_alloc
           if (ctx_valid) begin
             ctx_req <= 1'b0;
             state <= ALLOC_NEXT;
-            if (!search_phase && ctx_state == PICO_TRACK) begin
+            if (!search_phase && ctx_state == PICO_TRACK && preempt) begin
+              resume_done <= 1'b0;
+              state <= ALLOC_REFRESH;
+            end else if (!search_phase && ctx_state == PICO_TRACK) begin
+              pico_id <= scan_pico;
               pico_addr <= ctx_addr;
               pico_map <= ctx_map;
               pico_n <= ctx_n;
               pico_adapted <= ctx_adapted;
               pico_odd <= ctx_offset[0];
+              slot_window <= window_next;
               pred_clk <= {window_next, 4'd0} + ctx_offset + {27'd0, ctx_offset[0]};
               map_source <= 2'd0;
               slot_base <= '0;
+              slot_mask <= '1;
               next_active[slot_lane] <= 1'b1;
               next_listen[slot_lane] <= 1'b0;
               next_odd[slot_lane] <= ctx_offset[0];
               next_pico[slot_lane] <= scan_pico;
               next_sync[slot_lane] <= ctx_sync;
-              pred_req <= 1'b1;
-              state <= ALLOC_PREDICT;
+              state <= ALLOC_PASS;
             end
             if (search_phase && ctx_state == PICO_SEARCH) begin
               next_active[slot_lane] <= 1'b1;
@@ -218,67 +337,70 @@ module htr_lane_alloc
             end
           end
         end
+        ALLOC_PASS: begin
+          // Keep the lane's address and first slot clock for a later re-prediction
+          if (!refresh && map_source == 2'd0 && slot_base == '0 && !window_start) begin
+            context_addr[~running_bank][slot_lane] <= pico_addr;
+            context_clock[~running_bank][slot_lane] <= pred_clk;
+          end
+          if (preempt) begin
+            resume_done <= 1'b0;
+            state <= ALLOC_REFRESH;
+          end else if (pass_slots != '0) begin
+            pred_req <= 1'b1;
+            state <= ALLOC_PREDICT;
+          end else if (!pass_last) begin
+            slot_base <= slot_base + ($clog2(SLOTS+1))'(KERNELS);
+            pred_clk <= pred_clk + PASS_STEP;
+          end else begin
+            pred_clk <= pred_clk - PASS_REWIND;
+            staged_index <= map_source[0];
+            state <= ALLOC_STAGED;
+          end
+        end
         ALLOC_PREDICT: begin
           if (pred_done) begin
-            for (int s = 0; s < SLOTS; s++) begin
-              if (write_slots[s]) begin
-                next_chan[slot_lane][s] <= pred_chan[CHAN_W*(s - int'(slot_base)) +: CHAN_W];
+            pred_req <= 1'b0;
+            if (!refresh || (refresh_ahead && !window_start)) begin
+              for (int s = 0; s < SLOTS; s++) begin
+                if (write_slots[s]) begin
+                  next_chan[refresh ? refresh_lane : slot_lane][s] <= pred_chan[CHAN_W*(s - int'(slot_base)) +: CHAN_W];
+                end
               end
             end
-            if (int'(slot_base) + KERNELS < SLOTS) begin
+            if (preempt) begin
+              resume_done <= 1'b0;
+              state <= ALLOC_REFRESH;
+            end else if (!pass_last) begin
               slot_base <= slot_base + ($clog2(SLOTS+1))'(KERNELS);
               pred_clk <= pred_clk + PASS_STEP;
+              state <= ALLOC_PASS;
             end else begin
-              pred_req <= 1'b0;
               pred_clk <= pred_clk - PASS_REWIND;
-              staged_index <= (map_source == 2'd0) ? 1'b0 : 1'b1;
-              state <= (map_source == 2'd2) ? ALLOC_NEXT : ALLOC_STAGED;
-              if (map_source == 2'd2) begin
-                found <= found + 3'd1;
-                lock <= 1'b0;
-              end
+              staged_index <= map_source[0];
+              state <= ALLOC_STAGED;
             end
           end
         end
         ALLOC_STAGED: begin
-          since_instant <= {window_next, 3'd0, pico_odd} - staged_instant[staged_index];
+          since_instant <= {slot_window, 3'd0, pico_odd} - staged_instant[staged_index];
           if (staged_match) begin
             state <= ALLOC_MASK;
-          end else if (staged_index) begin
-            found <= found + 3'd1;
-            lock <= 1'b0;
-            state <= ALLOC_NEXT;
-          end else begin
+          end else if (!staged_index) begin
             staged_index <= 1'b1;
           end
         end
         ALLOC_MASK: begin
-          if (staged_slots != '0) begin
-            map_source <= {staged_index, ~staged_index};
-            slot_base <= '0;
-            pred_req <= 1'b1;
-            state <= ALLOC_PREDICT;
-          end else if (staged_index) begin
-            found <= found + 3'd1;
-            lock <= 1'b0;
-            state <= ALLOC_NEXT;
-          end else begin
-            staged_index <= 1'b1;
-            state <= ALLOC_STAGED;
-          end
+          map_source <= {staged_index, ~staged_index};
+          slot_base <= '0;
+          slot_mask <= staged_slots;
+          state <= ALLOC_PASS;
         end
         ALLOC_NEXT: begin
-          lock <= 1'b0;
+          scan_lock <= 1'b0;
           scan_pico <= scan_pico + 6'd1;
           state <= ALLOC_REQUEST;
-          if (restart || window_start || staged_push) begin
-            restart <= 1'b0;
-            window_next <= clkn[CLK_W-1:4] + 24'd1;
-            search_phase <= 1'b0;
-            scan_pico <= '0;
-            found <= 3'd0;
-            next_active <= 4'd0;
-          end else if (found == 3'd4 || scan_pico == 6'd63) begin
+          if (found == 3'd4 || scan_pico == 6'd63) begin
             scan_pico <= '0;
             if (!search_phase && found != 3'd4) begin
               search_phase <= 1'b1;
@@ -287,10 +409,63 @@ module htr_lane_alloc
             end
           end
         end
+        // Pick a marked lane, and let an interrupted scan read its piconet again afterwards
+        ALLOC_REFRESH: begin
+          if (!refresh_wanted) begin
+            state <= resume_done ? ALLOC_DONE : ALLOC_REQUEST;
+          end else if (!commit_active) begin
+            refresh <= 1'b1;
+            refresh_lane <= pick_lane;
+            refresh_bank <= pick_bank;
+            refresh_from_next <= ~pick_running;
+            refresh_ahead <= ~pick_running & ~window_start;
+            refresh_stale <= pick_running & window_start;
+            state <= ALLOC_LOAD;
+          end
+        end
+        // Load its stored context, selected by registers to keep the wide multiplexer off the pick
+        ALLOC_LOAD: begin
+          pico_addr <= context_addr[refresh_bank][refresh_lane];
+          pred_clk <= context_clock[refresh_bank][refresh_lane];
+          if (refresh_from_next) begin
+            pico_id <= next_pico[refresh_lane];
+            pico_odd <= next_odd[refresh_lane];
+            slot_window <= window_next;
+          end else begin
+            pico_id <= lane_pico[refresh_lane];
+            pico_odd <= lane_odd[refresh_lane];
+            slot_window <= clkn[CLK_W-1:4];
+          end
+          staged_index <= 1'b0;
+          state <= ALLOC_STAGED;
+        end
         default: begin
           state <= ALLOC_IDLE;
         end
       endcase
+
+      // Close the piconet or the re-prediction
+      if (chain_end) begin
+        scan_lock <= 1'b0;
+        refresh <= 1'b0;
+        if (refresh) begin
+          state <= resume_done ? ALLOC_DONE : ALLOC_REQUEST;
+        end else begin
+          found <= found + 3'd1;
+          state <= ALLOC_NEXT;
+        end
+      end
+
+      if (scan_start) begin
+        restart <= 1'b0;
+        window_next <= clkn[CLK_W-1:4] + 24'd1;
+        search_phase <= 1'b0;
+        scan_pico <= '0;
+        found <= 3'd0;
+        next_active <= 4'd0;
+        refresh_next <= 4'd0;
+        state <= ALLOC_REQUEST;
+      end
     end
   end
 
@@ -299,11 +474,13 @@ module htr_lane_alloc
     if (!rst_n) begin
       lane_active <= 4'd0;
       lane_clear <= 4'd0;
+      running_bank <= 1'b0;
     end else if (!track_en) begin
       lane_active <= 4'd0;
       lane_clear <= 4'd0;
     end else if (window_start) begin
       lane_active <= next_active;
+      running_bank <= ~running_bank;
       for (int l = 0; l < 4; l++) begin
         lane_clear[l] <= next_active[l] & (~lane_active[l] | (next_pico[l] != lane_pico[l]));
       end
@@ -311,6 +488,9 @@ module htr_lane_alloc
       lane_clear <= 4'd0;
     end
   end
+
+  // Write a re-prediction into the running window, including one made for the window that starts now
+  assign refresh_write = track_en && state == ALLOC_PREDICT && pred_done && refresh && !refresh_stale && (refresh_ahead == window_start);
 
   always_ff @(posedge clk) begin
     if (track_en && window_start) begin
@@ -321,6 +501,13 @@ module htr_lane_alloc
         lane_sync[l] <= next_sync[l];
         for (int s = 0; s < SLOTS; s++) begin
           lane_chan[l][s] <= next_chan[l][s];
+        end
+      end
+    end
+    if (refresh_write) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (write_slots[s]) begin
+          lane_chan[refresh_lane][s] <= pred_chan[CHAN_W*(s - int'(slot_base)) +: CHAN_W];
         end
       end
     end

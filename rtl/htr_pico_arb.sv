@@ -209,4 +209,10 @@ module htr_pico_arb
 
   assign host_rdata = ram_rdata;
 
+  // Check that sequences are never split
+  // A context read issues its four reads on consecutive cycles with no write
+  // among them, and a commit issues its two writes back to back.
+  assert property (@(posedge clk) disable iff (!rst_n) (is_context && step <= 3'd3) |-> (ram_req && !ram_we));
+  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_COMMIT && step <= 3'd1) |-> (ram_req && ram_we));
+
 endmodule

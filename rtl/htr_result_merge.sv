@@ -20,7 +20,6 @@ module htr_result_merge
   logic [SLICES-1:0][1:0] write_ptr;
   logic [SLICES-1:0][1:0] read_ptr;
   logic [SLICES-1:0][2:0] fill;
-  logic [SLICES-1:0][61:0] head;
   logic [SLICES-1:0][61:0] next_head;
   logic [SLICES-1:0] head_detect;
   logic [SLICES-1:0] eligible;
@@ -29,10 +28,12 @@ module htr_result_merge
   logic [1:0] last_grant;
   logic [1:0] candidate;
   logic granted;
-  logic [61:0] granted_head;
+  logic pick_valid;
+  logic [1:0] pick_slice;
+  logic [1:0] pick_entry;
+  logic [61:0] picked;
 
   for (genvar s = 0; s < SLICES; s++) begin : gen_fifo
-    assign head[s] = entry[s][read_ptr[s]];
     assign next_head[s] = entry[s][2'(read_ptr[s] + 1'b1)];
 
     // Hold back non-detects when full
@@ -95,24 +96,47 @@ module htr_result_merge
     end
   end
 
-  assign granted_head = head[grant_index];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_grant <= 2'(SLICES - 1);
+    end else if (granted) begin
+      last_grant <= grant_index;
+    end
+  end
+
+  // Read the granted entry a cycle after the grant
+  // This keeps the grant off the long wires to the formatter. The entry is
+  // still intact then, because its slot is written again only after the
+  // credit returned at the grant has reached the slice and a new record has
+  // come back, which takes at least three cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_slice <= '0;
+      pick_entry <= '0;
+    end else begin
+      pick_valid <= granted;
+      if (granted) begin
+        pick_slice <= grant_index;
+        pick_entry <= read_ptr[grant_index];
+      end
+    end
+  end
+
+  assign picked = entry[pick_slice][pick_entry];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      last_grant <= 2'(SLICES - 1);
     end else begin
-      out_valid <= granted;
-      if (granted) begin
-        last_grant <= grant_index;
-      end
+      out_valid <= pick_valid;
     end
   end
 
   // Fill the slice field
   always_ff @(posedge clk) begin
-    if (granted) begin
-      out_data <= {granted_head[61:58], grant_index, granted_head[57:0]};
+    if (pick_valid) begin
+      out_data <= {picked[61:58], pick_slice, picked[57:0]};
     end
   end
 

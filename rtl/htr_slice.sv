@@ -127,6 +127,7 @@ module htr_slice
   logic [6:0] staged_n [2];
   logic [CLK_W-1:0] staged_instant [2];
   logic staged_push;
+  logic [PICO_W-1:0] staged_push_pico;
   logic commit_pending;
   logic commit_req;
   logic [PICO_W-1:0] commit_pico;
@@ -282,6 +283,7 @@ module htr_slice
     .staged_n(staged_n),
     .staged_instant(staged_instant),
     .staged_push(staged_push),
+    .staged_push_pico(staged_push_pico),
     .commit_pending(commit_pending),
     .alloc_lock(alloc_lock),
     .commit_req(commit_req),
@@ -379,7 +381,9 @@ module htr_slice
     .staged_n(staged_n),
     .staged_instant(staged_instant),
     .staged_push(staged_push),
+    .staged_push_pico(staged_push_pico),
     .commit_pending(commit_pending),
+    .commit_active(commit_req),
     .lock(alloc_lock),
     .pred_req(pred_req),
     .pred_addr(pred_addr),
@@ -512,6 +516,8 @@ module htr_slice
   );
 
   // Record queue to the merge
+  // A queued map update counts as busy, so the top keeps the slice clock
+  // running until the update is committed at its instant.
   htr_det_queue u_det_queue (
     .clk(clk),
     .rst_n(rst_n),
@@ -526,7 +532,7 @@ module htr_slice
     .credit_return(det_credit_q),
     .det_valid(det_valid),
     .det_data(det_data),
-    .units_busy((|lane_busy) | match_busy | hit_buffer_busy),
+    .units_busy((|lane_busy) | match_busy | hit_buffer_busy | (|staged_valid)),
     .det_busy(det_busy),
     .drop(det_drop)
   );

@@ -33,6 +33,7 @@ module htr_slice_ctrl
   output logic [6:0] staged_n [2],
   output logic [CLK_W-1:0] staged_instant [2],
   output logic staged_push,
+  output logic [PICO_W-1:0] staged_push_pico,
   output logic commit_pending,
   input  logic alloc_lock,
 
@@ -306,6 +307,7 @@ module htr_slice_ctrl
   // change the queue before the push, so a push never finds it full.
   assign push = state == CFG_COUNT2;
   assign staged_push = push;
+  assign staged_push_pico = cfg_wdata[PICO_W-1:0];
   assign pop = commit_ack;
   assign queue_fill = {1'b0, staged_valid[0]} + {1'b0, staged_valid[1]};
   assign write_head = push & (~staged_valid[0] | (pop & ~staged_valid[1]));

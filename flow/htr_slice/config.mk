@@ -42,9 +42,11 @@ export REMOVE_ABC_BUFFERS = 1
 # The outline keeps standard cells at 56% of the core less the SRAMs, scan
 # flops and placement repair included. Synthesis with four kernels gave
 # 742,700 um2 after scan replacement, and repair added 6% at eight kernels.
-# The aspect ratio lets four slices stack into a die near 1.5:1.
-export DIE_AREA = 0 0 2024.64 812.7
-export CORE_AREA = 2.88 3.78 2021.76 808.92
+# The allocator's stored lane contexts then took the placed cells from 54.7%
+# to 58.6% of a 2,024.64 um outline, so the slice is 82 um wider. The aspect
+# ratio lets four slices stack into a die near 1.5:1.
+export DIE_AREA = 0 0 2106.72 812.7
+export CORE_AREA = 2.88 3.78 2103.84 808.92
 export MAKE_TRACKS = $(HTR_FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(HTR_FLOW_DIR)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(HTR_FLOW_DIR)/common/scan_replace.tcl

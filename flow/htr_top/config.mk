@@ -37,12 +37,12 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# Four slices of 2024.64 x 812.7 um stand on the west with channels of seven
+# Four slices of 2106.72 x 812.7 um stand on the west with channels of seven
 # rows (26.46 um) and a 40.32 um strip for the lane registers. The east
 # column is 146.4 um wide, so that the top's 380,000 um2 of globally placed
 # cells fill 61% of the rows.
-export DIE_AREA = 0 0 2251.68 3375.54
-export CORE_AREA = 20.16 22.68 2231.52 3352.86
+export DIE_AREA = 0 0 2333.76 3375.54
+export CORE_AREA = 20.16 22.68 2313.6 3352.86
 export MAKE_TRACKS = $(HTR_FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(HTR_FLOW_DIR)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(HTR_FLOW_DIR)/common/scan_replace.tcl
