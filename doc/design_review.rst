@@ -155,8 +155,9 @@ case.
      - Per-region utilization in the CI floorplan check, congestion map at
        global route
 
-A later reading of the plan, done the same way, found six more cases. The
-RTL is not written yet, so no fix is built.
+A later reading of the plan, done the same way, found six more cases. Each
+fix below is built in the RTL, and the run named with it passes, except for
+the part of R2 that is still open.
 
 .. list-table:: Findings of the later reading
    :header-rows: 1
@@ -177,7 +178,7 @@ RTL is not written yet, so no fix is built.
        free entries, and a hit that finds none is dropped and counted in
        ``SL_HIT_DROPS``.
      - ``+test=hitlog``
-     - fixed in the plan, not built yet
+     - fixed
    * - R2
      - Lanes retune on the analyzer's slot grid rather than the piconet's.
        A piconet whose slots start late in the analyzer's slot has its
@@ -199,25 +200,31 @@ RTL is not written yet, so no fix is built.
        and for 4 cycles after each credit pulse, besides the other busy
        conditions of the specification.
      - ``+test=hitlog``, start and stop cycles with stalled events
-     - fixed in the plan, not built yet
+     - fixed
    * - R4
      - Predictions made before an AFH instant used the old map for slots
        after it.
      - serious
      - Each predicted slot uses the map in force at its CLKN, so slots at or
-       after a staged instant are predicted with the staged map.
-     - ``+test=map_change``
-     - fixed in the plan, not built yet
+       after a staged instant are predicted with the staged map. A commit
+       that arrives after the slots were predicted makes the allocator
+       predict the tracking lane's remaining slots again, which is
+       guaranteed from a lead of 512 cycles.
+     - ``+test=map_change``, with a map staged inside the window whose
+       predictions were already made
+     - fixed
    * - R5
      - A map commit could fall between the allocator's reads of one
        piconet's context and give it half of each map.
      - serious
      - A context read is one unsplittable sequence, and a commit waits for
        it.
-     - An assertion in the table arbiter and ``+test=map_change``. The
-       exact-cycle collision needs a directed case, which is not written
-       yet.
-     - fixed in the plan, not built yet
+     - Assertions in the table arbiter (a context read issues its four reads
+       on consecutive cycles with no write among them, and a commit issues
+       its two writes back to back), checked in every bench run, and
+       ``+test=map_change``. No directed case forces the exact-cycle
+       collision, so the assertions carry the proof.
+     - fixed
    * - R6
      - Overlapping AFH updates for different piconets had no defined storage
        or outcome.
@@ -225,5 +232,5 @@ RTL is not written yet, so no fix is built.
      - A queue of two staged updates, each committed at its own instant. A
        commit to a full queue is refused at once and sets
        ``SL_STATUS.map_refused``.
-     - ``+test=map_change``
-     - fixed in the plan, not built yet
+     - ``+test=map_change`` and ``+test=regs``
+     - fixed

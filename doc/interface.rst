@@ -157,7 +157,11 @@ start of the first half slot whose CLKN is at or after the instant (modulo
 ``MAP_COMMIT`` that finds the queue full is refused: it fails as described
 above and sets ``SL_STATUS.map_refused``. Every predicted channel of a slot
 whose clock is at or after an instant uses the new map, including predictions
-made before the instant.
+made before the instant. This is guaranteed when the ``MAP_COMMIT`` write is
+acknowledged at least 512 core cycles before CLKN reaches the instant, plus
+512 cycles for each further ``MAP_COMMIT`` to the same slice in that time. A
+map committed with less lead, or after its instant, takes effect from the
+first slot that can still be predicted.
 
 Hop selection
 -------------
@@ -230,7 +234,9 @@ which its piconet starts a slot ((CLKN + offset) bit 0 is 0), with
 ``tune_load`` once at the start of the window. The pulse comes within 16
 cycles of the change of CLKN, as seen at the pins. Assignments and sync words
 for a window are read during the window before, so a table change takes
-effect at the second window boundary after it.
+effect at the second window boundary after it at the latest. Setting
+``CTRL.track_en`` starts the lanes in the same way. Clearing it stops them at
+once, in the middle of a window, with no further ``tune_load``.
 
 Every detect gives a detect event. A detect on a listening lane also writes a
 hit to the slice's hit log: CLKN of the stamp, the listen channel, the piconet,
@@ -274,7 +280,7 @@ Type [63:60] Fields
              sample, [38:28] sample in half slot, [27:0] CLKN (the stamp)
 2, survivor  [59:58] slice, [57:52] piconet, [51:43] match count, [42:39] survival
              count, [38:28] 0, [27:0] clock offset
-3, done      [59:58] slice, [57:52] piconet, [51:43] survivors (0 to 256), [42:28] 0,
+3, done      [59:58] slice, [57:52] piconet, [51:43] survivors stored (0 to 256), [42:28] 0,
              [27:0] hypotheses checked
 ============ ========================================================================
 

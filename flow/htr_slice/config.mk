@@ -64,6 +64,7 @@ export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(HTR_FLOW_DIR)/common/connect_supplies.tcl
 export POST_RESIZE_TCL = $(HTR_FLOW_DIR)/common/placed_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(HTR_FLOW_DIR)/common/region_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(HTR_FLOW_DIR)/common/placed_report.tcl

@@ -40,8 +40,10 @@ place_macro -macro_name [$pico getName] -orientation R0 \
   -location [list $core_lx [expr {$core_uy - $height}]]
 
 # Put the hypothesis store in the north-east corner, pins facing south
+# Leave one site free at the east edge, because place_macro moves the macro
+# 0.42 um east onto the track grid.
 lassign [macro_size $hyp] width height
-set x [expr {floor(($core_ux - $width) / $site) * $site}]
+set x [expr {floor(($core_ux - $width) / $site) * $site - $site}]
 place_macro -macro_name [$hyp getName] -orientation R0 \
   -location [list $x [expr {$core_uy - $height}]]
 

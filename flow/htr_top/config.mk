@@ -68,6 +68,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Buffers that timing-driven placement adds join no fence, and the placer
 # then pushes those on the lane nets out of the west strip.
 export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(HTR_FLOW_DIR)/common/connect_supplies.tcl
 export POST_RESIZE_TCL = $(HTR_FLOW_DIR)/common/placed_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(HTR_FLOW_DIR)/common/region_cells.tcl
 # Buffers on the few nets that cross to the west strip can be left over a
