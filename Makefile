@@ -12,7 +12,7 @@ OPENROAD ?= openroad
 VERILATOR ?= verilator
 PYTHON ?= python3
 
-.PHONY: all lint model-test kernel-test bench bench-top bench-slice synth-slice synth-top slice-views flow-slice flow-top place-slice place-top \
+.PHONY: all placed lint model-test kernel-test bench bench-top bench-slice synth-slice synth-top slice-views flow-slice flow-top place-slice place-top \
   gate-slice gate-top early early-slice early-top check-floorplan check-floorplan-slice \
   check-floorplan-top check-floorplan-bad ci signoff clean FORCE
 
@@ -58,7 +58,7 @@ kernel-test:
 
 # Bench at both levels
 # Mutants join the bench checks once every bench run passes.
-MUTANTS ?= 0
+MUTANTS ?= 1
 comma := ,
 BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
@@ -160,6 +160,17 @@ gate-slice: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_SETTINGS)
 
 gate-top: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_SETTINGS)
 	$(call gate,top,$(TOP_RESULTS),$(TOP_SETTINGS),$(TOP_LOGS))
+
+# Placement with repair and legalization, for the placed timing of each level
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	@echo "Repairing and legalizing the htr_slice placement"
+	$(SLICE_FLOW) $(call KEEP_SYNTH,$(SLICE_RESULTS)) -o $(CURDIR)/$< $(CURDIR)/$@
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	@echo "Repairing and legalizing the htr_top placement"
+	$(TOP_FLOW) $(call KEEP_SYNTH,$(TOP_RESULTS)) -o $(CURDIR)/$< $(CURDIR)/$@
+
+placed: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 
 flow-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
 flow-top: $(TOP_RESULTS)/3_3_place_gp.odb

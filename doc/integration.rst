@@ -1,12 +1,12 @@
 Ongara-HTR integration notes
 ============================
 
-Ongara-HTR is delivered as one hard block with its own power ring, about
-1,790 x 2,730 um by first estimate (the LEF gives the final outline). Place
-it with its west edge against the radio's down-converter bank and its east
-edge toward the capture DMA. It needs two clocks, two resets and one supply
-pair (VDD and VSS). The pins, registers and event formats are specified in
-Ongara-HTR interface, and the design itself in Ongara-HTR specification.
+Ongara-HTR is delivered as one hard block of 2,333.76 x 3,375.54 um with its
+own power ring. Place it with its west edge against the radio's down-converter
+bank and its east edge toward the capture DMA. It needs two clocks, two resets
+and one supply pair (VDD and VSS). The pins, registers and event formats are
+specified in Ongara-HTR interface, and the design itself in Ongara-HTR
+specification.
 
 Pins
 ----
@@ -87,15 +87,16 @@ The block takes its supply from the chip's TopMetal2 straps at six taps per
 rail, three on the north edge and three on the south. Each tap sits above
 one of the block's three TopMetal1 trunks, which run north to south in the
 west strip, through the middle of the slices and in the east column. The
-positions below are first estimates, measured from the block's south-west
-corner, and the LEF gives the final ones.
+positions below follow from the floorplan (a 40.32 um west strip, slices
+2,106.72 um wide and a 146.4 um east column). They are measured from the
+block's south-west corner, and the LEF gives the exact ones.
 
 =============== ============== ===========================================
 Trunk           x (um)         Taps
 =============== ============== ===========================================
-west strip      about 50       VDD and VSS, north and south
-slice middle    about 820      VDD and VSS, north and south
-east column     about 1,665    VDD and VSS, north and south
+west strip      about 40       VDD and VSS, north and south
+slice middle    about 1,115    VDD and VSS, north and south
+east column     about 2,240    VDD and VSS, north and south
 =============== ============== ===========================================
 
 The block's static drop is held to 2% per rail at 1.25 times its full-load
@@ -145,7 +146,8 @@ Step   Address      Data                                               Purpose
 2      0x1403       sync word bits 63 to 32                            entry 1
 3      0x1404       map bits 31 to 0                                   entry 2
 4      0x1405       map bits 63 to 32                                  entry 2
-5      0x1406       map bits 78 to 64 in [14:0], N in [21:15]          entry 3
+5      0x1406       map bits 78 to 64 in [14:0], N in [21:15],         entry 3
+                    adapted hopping in [22]
 6      0x1407       0                                                  entry 3
 7      0x1400       address in [27:0], offset bits 3 to 0 in [31:28]   entry 0
 8      0x1401       offset bits 27 to 4 in [23:0], 2 in [25:24]        entry 0, track state
@@ -154,8 +156,10 @@ Step   Address      Data                                               Purpose
 
 Lane 0 follows the piconet from the second window boundary after step 9,
 which is at most 32 half slots (10 ms) later, and detect events arrive with
-lane 0 and piconet 0. For a piconet without AFH, the map is all ones and N is
-79, so the word of step 5 is 0x0027_FFFF.
+lane 0 and piconet 0. For a piconet without AFH, bit 22 is 0 and the map is
+not read, but N must still agree with the map. With the map all ones and N
+at 79 the word of step 5 is 0x0027_FFFF. For a piconet that uses AFH, write
+its map and N and set bit 22 (0x0040_0000) in the word of step 5.
 
 To find the clock of piconet 1 of slice 0, with lane 0 listening on channel
 c (no piconet of slice 0 is in the track state here):
@@ -167,7 +171,7 @@ Step   Address      Data                                               Purpose
 2      0x140B       sync word bits 63 to 32                            entry 5
 3      0x140C       map bits 31 to 0                                   entry 6
 4      0x140D       map bits 63 to 32                                  entry 6
-5      0x140E       map bits 78 to 64 and N, as above                  entry 7
+5      0x140E       map bits 78 to 64, N and bit 22, as above          entry 7
 6      0x140F       0                                                  entry 7
 7      0x1408       address in [27:0]                                  entry 4
 8      0x1409       1 in [25:24]                                       entry 4, search state
@@ -185,7 +189,7 @@ Step   Address      Data                                               Purpose
 
 Survivor events (type 2) follow, and then a done event (type 3). A sweep
 takes about ``JOB_COUNT`` x L / ``HOP_KERNELS`` core cycles for L hits in the
-log, which is about 4 s for the job above with 32 hits and 8 kernels. A refine
+log, which is about 8 s for the job above with 32 hits and 4 kernels. A refine
 job (step 12 with 0x0001_0100) then checks the survivors against the hits
 logged since the sweep started. The other half of the offsets needs a second
 sweep with ``JOB_BASE`` at 0x0800_0000, because ``JOB_COUNT`` cannot hold
@@ -197,14 +201,20 @@ track state, and the slice follows the piconet.
 What the firmware must know
 ---------------------------
 
-- The detect latency is constant. A detect's stamp is the timebase value 10
+- The detect latency is constant. A detect's stamp is the timebase value 8
   core cycles after the completing sample was on the lane pins, for every
-  detect, so clock recovery can use the stamps without correction.
+  detect, so clock recovery can use the stamps with one fixed correction.
 - Map changes of a tracked piconet go through the staging registers
   (``MAP_LO``, ``MAP_MID``, ``MAP_HI``, ``MAP_INSTANT``, then
   ``MAP_COMMIT``), never through direct writes to entries 4p+2 and 4p+3.
   ``MAP_INSTANT`` is in the analyzer's CLKN, so subtract the piconet's
-  offset from an instant given in the piconet's clock.
+  offset from an instant given in the piconet's clock. A committed map sets
+  the adapted-hopping bit of entry 4p+3.
+- The new map is guaranteed for every slot at or after the instant when the
+  ``MAP_COMMIT`` write is acknowledged at least 512 core cycles (about
+  3.8 us) before CLKN reaches the instant, plus 512 cycles for each further
+  ``MAP_COMMIT`` to the same slice in that time. A map committed with less
+  lead takes effect from the first slot that can still be predicted.
 - Each slice queues two map updates. A third is refused, which sets
   ``SL_STATUS.map_refused`` and ``STATUS.access_error``, so check them after
   every ``MAP_COMMIT`` and repeat it once an update has been committed.

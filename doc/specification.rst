@@ -24,57 +24,102 @@ Levels and units
 The design has two levels. Their names are used for the module, the design
 description, the sign-off configuration, the limits and the build folder.
 
-======= ============= ============================== ================== ===========
-Level   Module        Instances                      Cells (estimate)   SRAMs
-======= ============= ============================== ================== ===========
-slice   ``htr_slice`` ``u_slice0`` to ``u_slice3``   17,500 each        3 each
-top     ``htr_top``   the block itself               13,000 own, 83,000 12, all in
-                                                     with the slices    the slices
-======= ============= ============================== ================== ===========
+======= ============= ============================== ================== ==================== ============
+Level   Module        Instances                      Cells (estimate)   Logic cells (built)  SRAMs
+======= ============= ============================== ================== ==================== ============
+slice   ``htr_slice`` ``u_slice0`` to ``u_slice3``   17,500 each        31,103 each          3 each
+top     ``htr_top``   the block itself               13,000 own, 83,000 11,323 own, 135,735  12, all in
+                                                     with the slices    with the slices      the slices
+======= ============= ============================== ================== ==================== ============
+
+The built counts are those of the placed slice at four kernels and of the
+placed top, without buffers and ties (see Placement runs). The slice has
+7,368 scan flops and the top's own logic 4,519.
 
 The slice is hardened once and placed four times with the same orientation.
 Slice s serves lanes 4s to 4s+3 and holds 64 piconets of its own. The package
 ``htr_pkg`` holds the common widths, the record types and the sizing
-parameter ``HOP_KERNELS`` (default 8, allowed 4 to 12). After the first
-synthesis, ``HOP_KERNELS`` is set to the value whose slice cell count comes
-nearest 17,500, and ``CONFIG`` reports it.
+parameter ``HOP_KERNELS`` (allowed 4 to 12), which ``CONFIG`` reports.
+
+``HOP_KERNELS`` is 4, the allowed count whose slice comes nearest 17,500
+cells. Trial synthesis of the slice gave the counts below (see Kernel count
+trial). All lie far above 17,500, so the rule chose 4. Each kernel still
+makes one check per cycle, so a slice checks 4 hypotheses against a hit in
+every cycle and the design 16.
+
+============ ===========
+HOP_KERNELS  Logic cells
+============ ===========
+4            31,106
+6            34,708
+8            37,934
+12           44,874
+============ ===========
+
+The unit counts below come from the same trial at 8 kernels. Every unit that
+holds state came out larger than its estimate. The allocator, slice control,
+table arbiter, detect queue and hit buffer hold state that the first estimates
+did not count, namely the double-buffered sync words and predictions, the
+two-entry map queue and the stored lane contexts.
 
 .. list-table:: Slice units
    :header-rows: 1
-   :widths: 24 26 12 38
+   :widths: 22 24 10 10 34
 
    * - Unit
      - Module
      - Cells (estimate)
+     - Cells at 8 kernels
      - Job
    * - Hop-kernel array
      - ``htr_hop_kernel`` x ``HOP_KERNELS``
      - 8,000 at 8
+     - 14,166
      - hop channel of one (clock, address) pair per kernel per cycle, with
        the AFH remap
    * - Matcher
-     - ``htr_matcher``
+     - ``htr_matcher``, ``htr_clk_reduce``, ``htr_hop_context``
      - 2,000
-     - hit stream, clock reduction, hypothesis banks, match counts,
-       survivors, hit log and hypothesis store ports
+     - 7,051
+     - hit stream, clock reduction (2,678 cells), context unit (802 cells),
+       hypothesis loads, survivors, hit log and hypothesis store ports
    * - GFSK lanes
      - ``htr_gfsk_lane`` x 4
      - 5,600
+     - 9,296
      - discriminator, slicer, 64-bit access-code correlator, detect records
    * - Lane allocator
      - ``htr_lane_alloc``
      - 1,000
-     - lane assignment per window, channel predictions, tuning words
+     - 3,444
+     - lane assignment per window, channel predictions and re-predictions,
+       tuning words
+   * - Slice control
+     - ``htr_slice_ctrl``
+     - 300
+     - 2,292
+     - core-side register access, staged map queue, unit clock gates
+   * - Table arbiter
+     - ``htr_pico_arb``
+     - (none)
+     - 757
+     - piconet table sequences and priority
+   * - Detect queue
+     - ``htr_det_queue``
+     - (none)
+     - 1,259
+     - record queue and credits
+   * - Hit buffer
+     - ``htr_hit_buffer``
+     - (none)
+     - 943
+     - four hits on their way to the hit log
    * - SRAM wrappers and BIST collar
      - ``htr_sram_pico``, ``htr_sram_hit``, ``htr_sram_hyp``,
        ``htr_slice_bist``
      - 600
+     - 165 and 346
      - macro instances, enables, hold delay cells, local BIST compare
-   * - Slice control
-     - ``htr_slice_ctrl``
-     - 300
-     - core-side register access, staged map queue, piconet table arbiter,
-       record queue and credits, unit clock gates
 
 .. list-table:: Top units
    :header-rows: 1
@@ -106,7 +151,7 @@ nearest 17,500, and ``CONFIG`` reports it.
      - 1,500
      - March C- over all 12 SRAMs in parallel, pass and fail per SRAM
    * - Register port
-     - ``htr_reg_port``
+     - ``htr_reg_host``, ``htr_reg_core``
      - 2,600
      - host handshake, crossing into ``clk``, top registers, bus to the
        slices
@@ -143,7 +188,7 @@ the head moves to the lock mark, which frees the locked hits. Hits logged
 during the search stay for the next one.
 
 The lock is needed because a long sweep outlasts the log many times over. A
-sweep of 2^27 offsets with 8 kernels and 32 hits takes 2^29 cycles (3.9 s),
+sweep of 2^27 offsets with 4 kernels and 32 hits takes 2^30 cycles (7.9 s),
 while four listening lanes can fill 256 entries in about 40 ms.
 
 Hop kernel
@@ -162,44 +207,48 @@ clock as CLKN = 128 H + h and the offset as o = 128 G + g, with h and g below
 - 16 x CLK[27:7] = 16 H + 16 G + 16 c - 2^25 w.
 
 For a modulus M (79, or N) the matcher supplies the hit remainder
-R_H = 16 H mod M, and the hypothesis brings its own remainder
-R_G = 16 G mod M, computed once when it is loaded. The rest of the hop
-function adds only terms that are constant for a piconet or small. For
-M = 79 and M = N at once, the kernel forms the sum ::
+R_H = (16 H + E) mod M, where E is the 7-bit address term, and the
+hypothesis brings its own remainder R_G = 16 G mod M, computed once when it
+is loaded. The kernel forms ::
 
-   T = Z + (E mod M) + Y1 (32 mod M) + R_H + R_G + 16 c + w ((M - 2^25 mod M) mod M)
+   F = (R_H + R_G + C) mod M
+   index = (Z + F) mod M
 
-Z is the output of the permutation stage (0 to 31), E the 7-bit address term
-and Y1 bit 1 of the slot clock. The terms in parentheses are constants of the
-piconet's context and are computed when the context is loaded. Every term but
-Z and 16 c is below M, so T is at most 5M + 42, which is below 8M for every M
-from 20 to 79. Three conditional subtractions of 4M, 2M and M therefore give
-the index T mod M. The last two are done as one step, in which T is compared
-with M, 2M and 3M at the same time and the matching multiple is subtracted.
+C is the correction (16 c + 32 Y1 - 2^25 w) mod M, where Y1 is bit 1 of the
+slot clock. It takes one of eight values, selected by w, c and Y1. For 79 the
+eight values are fixed, and for N they are context constants. Z is the output
+of the permutation stage (0 to 31). R_H + R_G + C is below 3M, and Z + F is
+below M + 32, which is below 3M for every M from 20 to 79. Each of the two
+reductions is therefore one step, in which the value is compared with M and 2M
+and the matching multiple is subtracted. The kernel forms F and the index for
+M = 79 (the basic index i) and for M = N (the remap index k) side by side.
 
-The basic index i (M = 79) gives the basic channel from the register bank
-order, which lists the even channels before the odd ones. When the map marks
-that channel unused, the remapped index k (M = N) selects the k-th used
+The basic index i gives the basic channel from the register bank order,
+which lists the even channels before the odd ones. A piconet uses adapted
+hopping only when bit 22 of its entry 4p+3 is set. In that case, when the
+map marks the basic channel unused, the remap index k selects the k-th used
 channel in the same order. The map is kept in register-bank order, split into
 ten 8-bit groups, and the prefix counts of the groups are context constants.
-The kernel compares k with the ten prefix counts to find the group and then
-picks the bit inside the group. The match count (9 bits, saturating at 511)
-is updated in the last stage, in a single cycle, so consecutive hits never
-wait for each other.
+The kernel compares k with the nine prefix counts to find the group and then
+picks the bit inside the group. The 9-bit match count is updated in the last
+stage in a single cycle, so consecutive hits never wait for each other.
 
-========= ==================================================================
-Stage     Work (first estimate, to be confirmed by trial synthesis)
-========= ==================================================================
-K1        clock sum CLKN + o, bits 13 to 0, and the carry c
-K2        clock sum bits 27 to 14 and the wrap w, partial sum R_H + R_G + 16 c
-K3        X + A, XOR with B, butterflies P13 to P7, add E mod M and the wrap term
-K4        butterflies P6 to P0, add the Y1 term
-K5        T = Z + partial sum, subtract 4M
-K6        compare with M, 2M and 3M and subtract, giving the indices i and k
-K7        basic channel and its map bit, group of k from the prefix counts
-K8        bit within the group, choice of basic or remapped channel
-K9        compare with the hit's channel, match count update
-========= ==================================================================
+======= ======================================================================
+Stage   Work
+======= ======================================================================
+1       clock sum CLKN + o in carry-select sections, the two remainder sums
+        R_H + R_G
+2       permutation input, butterflies P13 to P7, correction add
+3       butterflies P6 to P0, F for 79 and for N
+4       basic index mod 79 and remap index mod N
+5       basic channel, its map bit, and the remap group from the prefix counts
+6       k-th used channel and final channel, which is also the prediction
+7       compare with the hit's channel, one-cycle update of the match count
+======= ======================================================================
+
+The context unit (``htr_hop_context``) computes the constants of a context
+once, in 31 steps on one modular adder. They are 2^25 mod N, the eight
+corrections, the nine group prefix counts, N and 3N.
 
 Matcher
 ~~~~~~~
@@ -208,18 +257,28 @@ The matcher owns the ports of the hit log and the hypothesis store. It feeds
 the kernels a stream of slots, one per cycle. A slot is a locked hit of the
 job's piconet, a locked hit of another piconet (read and passed with its
 count enable off, so it is not a check), a prediction for the allocator, or a
-hypothesis load of a refine. Every slot first passes the reducer, a pipeline
-of about eight stages with two or three compare-and-subtract steps each. It
-forms 16 v mod 79 and 16 v mod M, where v is bits 27 to 7 of the slot's clock
-value (a hit's CLKN, a prediction clock or an offset), and carries M along
-with the slot.
+hypothesis load of a refine. A slot's clock value passes the clock reduction
+(``htr_clk_reduce``), six stages with two radix-4 steps each. For a clock
+value X (a hit's CLKN or a prediction clock) it forms (16 X[27:7] + E) mod 79
+and mod N, and for an offset 16 G mod 79 and mod N.
 
-The matcher holds two context sets, one for the job and one for the
-allocator's current prediction, and each slot carries a bit that selects one.
-A context set holds the address terms, N, the map in register-bank order with
-its group prefix counts, and the constants of the sum T. The job's context is
-read once at the start of the search and is used for the whole job, so a map
-written during a search affects only later jobs.
+The kernels work on one context at a time, and the context, the modulus N
+included, stays fixed through a pass. The job's context is read once at the
+start of the search and is used for the whole job, so a map written during a
+search affects only later jobs. A prediction brings its own context from the
+allocator, so it waits for the running pass to end and runs between two
+passes.
+
+=================================== ==============================================
+Item                                Cycles
+=================================== ==============================================
+hit path, log read to count update  16
+first check after a job starts      about 69, plus the context read
+sweep pass of H hits                H
+refine pass of H hits               H + ``HOP_KERNELS``
+prediction during a job             about 80 to 100 stream cycles
+prediction with the matcher idle    about 47
+=================================== ==============================================
 
 Passes and register banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,33 +287,33 @@ A pass streams every locked hit once, in log order. Each kernel has two
 register banks, each holding an offset and its two remainders. One bank
 serves the running pass while the next pass's hypotheses are loaded into the
 other. Every slot carries the number of its bank, so the switch needs no idle
-cycle. The last hit of a pass carries an end mark. When it leaves K9, every
-kernel compares its count with ``JOB_THRESH``, hands a survivor to the
-matcher's survivor queue and clears its count. The next pass's first hit
-enters K1 in the cycle after the last hit of the pass before.
+cycle. The last hit of a pass carries an end mark. When it leaves stage 7,
+every kernel moves its count into a result register and clears it. The next
+pass's first hit enters stage 1 in the cycle after the last hit of the pass
+before.
 
-The survivor queue holds ``HOP_KERNELS`` entries. Each survivor becomes a
-survivor record, and is written to the hypothesis store while fewer than 256
-entries are in use. When the queue is still busy with the previous pass at the
-end of a pass, the stream stops until it is free.
+The result registers form a shift chain, so the counts of a pass leave in
+kernel order. Each count is compared with ``JOB_THRESH`` as it reaches the
+head of the chain. A survivor becomes a survivor record, and is written to
+the hypothesis store while fewer than 256 entries are in use.
 
 Sweep and refine
 ~~~~~~~~~~~~~~~~
 
 A sweep takes its hypotheses from an offset counter, so it never reads the
 hypothesis store. The counter starts at ``JOB_BASE``, whose two remainders
-pass the reducer once at the start of the job. Each later offset is the one
-before plus 1, and its remainders are updated without a reduction. When the
-low 7 bits wrap to 0, 16 is added and M is subtracted if the result reaches
-M. When the offset wraps at 2^28, both remainders become 0. The counter fills
-one kernel's load bank per cycle, so the load bank is full after
+pass the clock reduction once at the start of the job. Each later offset is
+the one before plus 1, and its remainders are updated without a reduction.
+When the low 7 bits wrap to 0, 16 is added and M is subtracted if the result
+reaches M. When the offset wraps at 2^28, both remainders become 0. The
+counter fills one kernel's load bank per cycle, so the load bank is full after
 ``HOP_KERNELS`` cycles. The store is emptied at the start and every survivor
 is written with survival count 1. The top rounds ``JOB_COUNT`` up to a
 multiple of ``HOP_KERNELS``, so every pass is full.
 
 A refine reads the stored hypotheses, ``HOP_KERNELS`` per pass. Each one
-takes a reducer slot for its remainders, so a refine pass lasts L +
-``HOP_KERNELS`` cycles for L locked hits. Survivors are written back in
+takes a slot of the stream for its remainders, so a refine pass lasts H +
+``HOP_KERNELS`` cycles for H locked hits. Survivors are written back in
 order from entry 0 with their survival count increased by one (at most 15).
 The survivors of the passes so far never outnumber the entries read, so a
 write never overtakes a read. In the last pass, kernels without a hypothesis
@@ -279,10 +338,16 @@ the slices of checks divided by cycles, and ``hop_kernels`` is 4 x
 ``HOP_KERNELS``. Their ratio must be at least 0.9.
 
 A sweep loses cycles only to a hit written from a full buffer, a host read of
-the hit log, a prediction slot, a survivor queue that is still busy, and the
-start and end of the job, including the register write and the event path
-(about a hundred cycles). At 32 hits per pass and 1,024 passes these cost
-well under 1% of the window.
+the hit log, a prediction (about 80 to 100 stream cycles each), and the start
+and end of the job, including the register write and the event path.
+
+======================================== ===========================
+Run                                      Checks per kernel per cycle
+======================================== ===========================
+matcher unit testbench, 32 hits a pass   0.997
+top-level testbench, run ``workload``    0.996 (15.93 checks per
+                                         cycle over 16 kernels)
+======================================== ===========================
 
 Tracking
 --------
@@ -297,25 +362,31 @@ lane its sync word. A lane clears its history when its piconet changes.
 Predictions
 ~~~~~~~~~~~
 
-During the last half slot of the window before, the allocator asks the
-kernels for the channels of each tracked piconet. The request carries the
-address, the map, N, and the slot clock of the piconet's first slot in the
-window (the first even value of CLKN + offset from the window start). Kernel k
-uses the offset 2k, whose high part is 0, so R_G is 0, and gives the channel
-of the slot 2k half slots later. The matcher passes the request as one
-prediction slot, which costs the search one cycle. One request covers the
-eight slots of a window at ``HOP_KERNELS`` of 8 or more, and two are needed
-below that. The channels wait in the allocator until their slots come.
+During the last half slot of the window before, the allocator asks the kernels
+for the channels of each tracked piconet. The request carries the address, the
+map, N, the adapted-hopping bit and the slot clock of the piconet's first slot
+in the window (the first even value of CLKN + offset from the window start).
+Kernel k uses the offset 2k, whose high part is 0, so R_G is 0, and gives the
+channel of the slot 2k half slots later. With four kernels a request covers
+four of the eight slots of a window, so a window takes two requests for each
+map. A prediction waits for the running pass to end (see Matcher). The
+channels wait in the allocator until their slots come.
 
 Each slot is predicted with the map in force at that slot's CLKN. This is the
 newest queued update of that piconet whose instant is at or before the slot's
 CLKN, or else the map from the table. A slot's CLKN s is at or after an
-instant i when (s - i) mod 2^28 is below 2^27. The allocator makes one
-request for each map in force during the window (at most three) and takes
-each slot's channel from the request with its map. When slice control commits
-a map for a piconet between that piconet's context read and its last
-prediction, the allocator reads the context again and repeats the
-predictions.
+instant i when (s - i) mod 2^28 is below 2^27. The allocator makes requests
+with the table's map and with each queued update of the piconet, and takes
+each slot's channel from the request with its map. From its context request to
+its last prediction pass for a lane, the allocator holds a lock that keeps a
+due commit waiting (see Memories).
+
+A map can also be queued after a lane's slots were predicted. The allocator
+therefore keeps each lane's address and first-slot clock for the running and
+the next window. When a ``MAP_COMMIT`` arrives for a piconet that a lane
+tracks, the allocator predicts that lane's remaining slots again with the
+staged map, from the instant on. The new map is guaranteed from a lead of 512
+core cycles, under the rule of Ongara-HTR interface, section Piconet table.
 
 Tuning
 ~~~~~~
@@ -338,7 +409,8 @@ by up to 20 ppm against each other, every piconet passes through those phases
 and is lost for seconds at a time. The next change fixes this as follows:
 
 - Each piconet's sample phase (the sample in half slot at which its slots
-  begin, 11 bits) is stored in entry 4p+3, bits 32 to 22.
+  begin, 11 bits) is stored in the free bits of entry 4p+3, above the
+  adapted-hopping bit (bit 22).
 - Every detect of a tracked piconet updates its phase to the stamp's sample
   field less the 272 samples of the preamble and sync word, modulo
   ``TB_SAMPLES``.
@@ -352,15 +424,15 @@ so it is made in both documents together. It is not built yet.
 Lanes
 -----
 
-A lane takes one strobed sample of 8-bit I and Q every 34 cycles (4 Msps,
-four samples per symbol). The discriminator forms I(n)Q(n-1) - Q(n)I(n-1)
-and the slicer keeps its sign. The correlator holds the last 256 slicer bits,
-which are 64 symbols at each of the four sample phases, and compares the 64
-taps of the current phase with the sync word. The popcount is a carry-save
-tree registered every three or four adder levels. A detect is declared when
-the count reaches ``SL_THRESH``. The lane then declares no other detect for
-three samples, because the sample phases next to the symbol centre see the
-same access code.
+A lane takes one strobed sample of 8-bit I and Q every 34 cycles (4 Msps, four
+samples per symbol). The discriminator forms d(n) = I(n)Q(n-1) - Q(n)I(n-1),
+and the slicer output is the sign bit of d(n). The correlator holds the last
+256 slicer bits, which are 64 symbols at each of the four sample phases, and
+compares the 64 taps of the current phase with the sync word. The popcount is
+a carry-save tree registered every three or four adder levels. A detect is
+declared when the count reaches ``SL_THRESH``. The lane then declares no other
+detect for three samples, because the sample phases next to the symbol centre
+see the same access code.
 
 =========== ===========================================================
 Cycle       Stage
@@ -376,13 +448,13 @@ Cycle       Stage
 10          detect record with its stamp
 =========== ===========================================================
 
-The detect latency is exactly 10 cycles, two below the limit of 12. To make
-the stamp the time of cycle 10 without any correction, the timebase counter
-runs two counts ahead of the timebase values that Ongara-HTR interface,
-section Timebase, defines (it leaves reset two counts ahead). The time bus
-passes the top's register and the slice's input register, as the samples do,
-so every slice sees exactly the defined value of the current cycle. Host
-reads of ``TB_CLKN`` are asynchronous, so the advance cannot be seen there.
+The detect record is loaded in cycle 10. Its stamp is taken from the slice's
+registered copy of the time bus, which the top drives straight from the
+timebase registers, so the stamp is the timebase value of cycle 8 and the
+detect latency is 8 cycles, four below the limit of 12. The top-level
+testbench measures 8 cycles in every run (``FIGURE
+detect_latency_cycles``). The timebase counts exactly as Ongara-HTR
+interface, section Timebase, defines.
 
 A lane's clock gate is enabled by the OR of its stage-valid bits, computed on
 the slice clock. The slice input register (cycle 2) sits outside the lane
@@ -392,12 +464,12 @@ stops until the next sample.
 Records and events
 ------------------
 
-Each lane holds its last detect record until slice control moves it into the
-slice's 4-entry record queue. Records enter the queue one per cycle, lanes in
-order of number, with the matcher's survivor and done records among them, in
-the order they are made. A detect record that finds the queue full is dropped
-and counted in ``SL_DET_DROPS``. The matcher's records wait instead, and the
-matcher stops its stream while one waits.
+Each lane holds its last detect record until the detect queue
+(``htr_det_queue``) takes it into its four entries. Records enter the queue
+one per cycle, lanes in order of number, with the matcher's survivor and done
+records among them, in the order they are made. A detect record that finds the
+queue full is dropped and counted in ``SL_DET_DROPS``. The matcher's records
+wait instead, and the matcher stops its stream while one waits.
 
 The queue sends a record on ``det_*`` only while it holds a credit. It holds
 four credits after reset, one for each entry of the slice's FIFO in the
@@ -407,6 +479,15 @@ fills in the slice and the high lane bits, and queues the word in its
 32-entry FIFO, which feeds a two-entry skid buffer at the pins. ``evt_ready``
 drives the skid buffer's load enable directly, because a registered ready
 would send a word twice or lose one.
+
+Two changes keep the merge's grant off the long wires to the formatter. The
+merge reads the granted FIFO entry one cycle after the grant, from
+registered slice and entry numbers. The entry is still intact then, because
+its slot is refilled only after the returned credit has reached the slice and
+a new record has come back, which takes at least three cycles. The
+formatter's ``space`` flag is a register, and it counts the two words that
+the merge may still have on their way. Together the two changes took the
+top's placed worst slack from -0.59 ns to -0.03 ns (see Placement runs).
 
 Memories
 --------
@@ -433,7 +514,7 @@ In the hit log and the hypothesis store, a host read that meets a write to
 the same entry goes first and returns the old word. In the piconet table the
 host comes last, so a host read that meets a commit returns the new map.
 
-.. list-table:: Piconet table priority (arbiter in slice control)
+.. list-table:: Piconet table priority (``htr_pico_arb``)
    :header-rows: 1
    :widths: 8 30 62
 
@@ -445,7 +526,8 @@ host comes last, so a host read that meets a commit returns the new map.
      - runs to its end, up to four cycles
    * - 2
      - staged-map commit
-     - entries 4p+2 and 4p+3 in two back-to-back writes
+     - entries 4p+2 and 4p+3 in two back-to-back writes, which set the
+       adapted-hopping bit
    * - 3
      - allocator
      - context read of entries 4p to 4p+3 in four cycles, or one state read
@@ -456,11 +538,17 @@ host comes last, so a host read that meets a commit returns the new map.
      - host
      - one read, or one 64-bit write
 
-The allocator and the matcher each start at most one sequence in any 16
-cycles, and at most two commits are due at one half-slot start. A host access
-to the table therefore waits at most 4 + 2 x 2 + 4 + 4 = 16 cycles, which
-keeps the slice's reply within its 48 cycles. An assertion in the arbiter
-checks that no commit write falls inside a context read.
+A running sequence always completes, and the order above decides only between
+sequences. A due commit also waits while the allocator holds its lock for one
+lane, from its context request to its last prediction pass. The allocator and
+the matcher each start at most one sequence in any 16 cycles, and at most two
+commits are due at one half-slot start. A host access to the table therefore
+waits at most 4 + 2 x 2 + 4 + 4 = 16 cycles, which keeps the slice's reply
+within its 48 cycles.
+
+Assertions in the arbiter check in every testbench run that a context read
+issues four consecutive reads with no write among them, and that the two
+writes of a commit are back to back.
 
 .. list-table:: Hit log priority (matcher)
    :header-rows: 1
@@ -504,11 +592,13 @@ staged map, its instant and the piconet into a free entry and counts N from
 the map. When both entries are in use, ``MAP_COMMIT`` is refused at once and
 sets ``SL_STATUS.map_refused``. At the start of every half slot, an entry
 whose instant has come is committed as two back-to-back writes, and when
-both are due the older goes first. Two updates for one piconet are allowed,
-and each is committed at its own instant.
+both are due the older goes first. The commit sets the adapted-hopping bit
+in entry 4p+3, and it waits while the allocator holds its lock. Two updates
+for one piconet are allowed, and each is committed at its own instant.
 
-Slice control raises ``det_busy`` while an update is queued, so that the
-slice clock stays on until the commit.
+The slice's ``det_busy`` also stays high while an update is queued, so the
+top keeps the slice clock running until the update is committed at its
+instant.
 
 Clocks, resets and modes
 ------------------------
@@ -572,9 +662,13 @@ Level        Gates                                   Enable
              one per top unit and per slice's group  unit activity
              of west port registers
 2 (slice)    one per lane, one for the matcher, one  lane stage-valid bits, the
-             for the allocator                       matcher's registered OR
+             for the table arbiter, one for the      matcher's registered OR, unit
+             allocator                               activity
 3 (groups)   register groups, from synthesis         the group's load enable
 ============ ======================================= ==============================
+
+The placed slice has 175 clock gates, of which 168 were inferred by synthesis
+(see Placement runs).
 
 The matcher's gate is open in the cycle after any of ``busy``,
 ``srch_req``, ``pred_req``, ``hit_valid``, ``host_req`` or ``bist_mode`` is 1.
@@ -651,18 +745,20 @@ Timing budgets
 Floorplan
 ---------
 
-The figures below are first estimates from the unit budgets. They are
-recomputed from the first synthesis with scan flops, and the outline goes
-into the limits when the RTL is frozen. Utilization is standard-cell area
-after placement (scan flops in, before the clock tree) over core area less
-macro and channel area. It is 56% in the slice and 61% in the top.
+Utilization is standard-cell area after placement (scan flops in, before the
+clock tree) over core area less macro and channel area. It is 56% in the slice
+and 61% in the top. The derivation below comes from the first unit estimates.
+The slice came out far larger than estimated, so the built outline was derived
+from the synthesized area instead, and the built figures stand beside the
+estimates.
 
 Slice outline
 ~~~~~~~~~~~~~
 
-A slice has about 4,900 flops at 63.5 um² each as scan flops and 12,600
-other cells at about 9 um², which is 311,150 + 113,400 = 424,550 um² of cells.
-At 56% they need 758,100 um² of placeable area. The three SRAMs add
+By first estimate a slice has about 4,900 flops at 63.5 um² each as scan
+flops and 12,600 other cells at about 9 um², which is 311,150 + 113,400 =
+424,550 um² of cells. At 56% they need 758,100 um² of placeable area. The
+three SRAMs add
 
 - 256x64: 784.48 x 118.78 = 93,180 um²,
 - 256x48: 596.48 x 118.78 = 70,850 um²,
@@ -678,60 +774,82 @@ store side by side on the north edge (1,201 um) with 319 um to spare, and
 leaves 640 - 2 x 118.78 = 402 um of logic rows between the north and south
 SRAM strips.
 
+The placed slice at four kernels has 31,103 logic cells with 7,368 scan
+flops (see Placement runs). Its outline was first 2,024.64 x 812.70 um.
+Storing each lane's context for two windows then raised its utilization to
+58.6%, so the slice was widened to 2,106.72 um. The height leaves 812.70 -
+2 x 118.78 = 575 um of logic rows between the SRAM strips. The first clean
+placement on the widened outline gave the figures below (see Placement
+runs).
+
+============================== ================= ======================
+Figure                         First estimate    Built
+============================== ================= ======================
+outline                        1,520 x 640 um    2,106.72 x 812.70 um
+logic rows between the SRAMs   402 um            575 um
+utilization                    55.9%             55.8%
+lane region / rest             near 56% each     54.2% / 57.2%
+============================== ================= ======================
+
 Top and die
 ~~~~~~~~~~~
 
-The top has about 3,500 flops and 9,500 other cells, which is 222,250 + 85,500
-= 307,750 um² of cells, and at 61% it needs 504,500 um². Its cells stand in
-two places. The west strip holds only the 400 lane and tuning port registers
-and their gates (about 26,300 um²). At 20 um wide and 2,650 um long it is
-half full, whereas a 40 um strip would be a quarter full and would push the
-east column to 71%. The east column holds the other 281,450 um². At 170 um
-wide (450,500 um²) it reaches 62.5%, and the top as a whole 307,750 / 503,500
-= 61.1%.
+By first estimate the top has about 3,500 flops and 9,500 other cells, which
+is 222,250 + 85,500 = 307,750 um² of cells, and at 61% it needs 504,500 um².
+Its cells stand in two places. The west strip holds only the 400 lane and
+tuning port registers and their gates (about 26,300 um²). At 20 um wide and
+2,650 um long it is half full, whereas a 40 um strip would be a quarter full
+and would push the east column to 71%. The east column holds the other
+281,450 um². At 170 um wide (450,500 um²) it reaches 62.5%, and the top as a
+whole 307,750 / 503,500 = 61.1%.
 
-========================= ================== ===================================
-Item                      Size (um)          Derivation
-========================= ================== ===================================
-slice                     1,520 x 640        cell area at 56% plus three SRAMs
-channels between slices   30                 three, no standard cells
-west strip                20 x 2,650         400 port registers, about 50%
-east column               170 x 2,650        rest of the top, 62.5%
-power ring                40 on each side    TopMetal1 and TopMetal2 ring
-block                     1,790 x 2,730      ratio 1.53
-========================= ================== ===================================
+The built top has 11,323 logic cells of its own with 4,519 scan flops. Its
+die is 2,333.76 x 3,375.54 um, with a 40.32 um west strip and a 146.4 um
+east column, and its utilization at global placement is 61.5% (see
+Placement runs).
+
+========================= =================== ===================== ===================================
+Item                      First estimate (um) Built (um)            Derivation of the estimate
+========================= =================== ===================== ===================================
+slice                     1,520 x 640         2,106.72 x 812.70     cell area at 56% plus three SRAMs
+channels between slices   30                  26.46 (seven rows)    three, no standard cells
+west strip                20 x 2,650          40.32 wide            400 port registers, about 50%
+east column               170 x 2,650         146.4 wide            rest of the top, 62.5%
+power ring                40 on each side                           TopMetal1 and TopMetal2 ring
+block                     1,790 x 2,730       2,333.76 x 3,375.54   ratio 1.53 (built 1.45)
+========================= =================== ===================== ===================================
 
 The slices stand one above the other along the west side, slice 0 at the
-south, all in the same orientation. The west strip lies between the west
-edge and the slices, so every lane pin is a few tens of microns from its
-slice. The east column lies against the slices' east edges. The merge and
-formatter sit at its middle near the event pins, the register port and BIST
-controller at its north end under the north pins, and the timebase and
-scheduler in between. Each slice's clock gate sits at that slice's east edge.
-No standard cell is placed in the channels.
+south, all in the same orientation. The west strip lies between the west edge
+and the slices, so every lane pin is a few tens of microns from its slice.
+The east column lies against the slices' east edges.
+The merge and formatter sit at its middle near the event pins, the register
+port and BIST controller at its north end under the north pins, and the
+timebase and scheduler in between. Each slice's clock gate sits at that
+slice's east edge. No standard cell is placed in the channels.
 
 Inside the slice
 ~~~~~~~~~~~~~~~~
 
-============== ========================= =============== ======================
-Instance       Position                  Orientation     Pins face
-============== ========================= =============== ======================
-``u_pico_ram`` north edge, x 0 to 784    R0              south
-``u_hyp_ram``  north edge, x 1,103 to    R0              south
-               1,520
-``u_hit_ram``  south edge, x 924 to      MX              north
-               1,520
-============== ========================= =============== ======================
+============== ================================= =============== ======================
+Instance       Position                          Orientation     Pins face
+============== ================================= =============== ======================
+``u_pico_ram`` north-west corner                 R0              south
+``u_hyp_ram``  north-east corner                 R0              south
+``u_hit_ram``  south edge, under the kernels     MX              north
+============== ================================= =============== ======================
 
 The lanes and the allocator take the west end, next to the lane pins, and
 the kernel array and the matcher take the rest. The kernels therefore sit
 between the hit log that feeds them and the hypothesis store that they
-update. The boundary between the two parts is a placement region drawn by
-cell area, so that both sides are near 56%. All other slice pins are on the
-east edge, within the 402 um band between the SRAM strips. The rows beside
-each pin row are kept for the hold delay cells. Each SRAM blocks Metal1 to
-Metal4, so the popcount trees and the hit broadcast get cell padding, and the
-hit word is registered once per pair of kernels.
+update. The boundary between the two parts is a placement region drawn from
+the synthesized cell area, so that both sides reach about the same
+utilization. All other slice pins are on the east edge, within the band
+between the SRAM strips. The rows beside each pin row are kept for the hold
+delay cells. Each SRAM blocks Metal1 to Metal4. A trial global route of the
+four-kernel slice had no overflow (Metal3 at 50%), so no cell padding was
+added (see Placement runs). The hit word is registered once per pair of
+kernels.
 
 Clock tree
 ~~~~~~~~~~
@@ -781,14 +899,17 @@ The design has full scan with fifteen chains, shifted at 25 MHz. Chains are
 stitched by location after placement, never cross between the ``clk`` and
 ``hclk`` domains and never end on a synchronizer's first stage.
 
-========== ================================ ===================================
-Chains     Domain                           Flops per chain (estimate)
-========== ================================ ===================================
+========== ================================ =================================
+Chains     Domain                           Flops per chain (first estimate)
+========== ================================ =================================
 0 to 11    slice s has chains 3s to 3s+2,   about 1,650
            ``clk``, ending at slice pins
 12, 13     top, ``clk``                     about 1,700
 14         top, ``hclk``                    about 100
-========== ================================ ===================================
+========== ================================ =================================
+
+As built, each slice has 7,368 scan flops on its three chains and the top
+4,519 on its three (see Placement runs).
 
 Memory BIST runs March C- on all 12 SRAMs in parallel from one register write
 and reports pass or fail per SRAM.
@@ -800,7 +921,9 @@ The reference model in ``model/`` and this specification come before the
 RTL. The top-level testbench is self-checking and written from Ongara-HTR
 interface and this document, and it sees only the pins. The slice has its own
 sign-off configuration and is tested where it stands in the top's testbench.
-Each run is selected with ``+test=NAME``.
+Each run is selected with ``+test=NAME``. The testbench has the twelve runs
+below, which take about 19 s together on the RTL, and every one of them
+passes.
 
 =================== ==========================================================
 Run                 What it shows
@@ -813,8 +936,6 @@ Run                 What it shows
 ``idle``            no piconets and search off, activity for idle power, no
                     SRAM enable
 ``bist``            March C- passing on all 12 SRAMs, tables cleared after it
-``bist_mid_search`` BIST refused during a search, slice accesses failing
-                    during BIST
 ``reset_core``      ``rst_n`` at its minimum length in mid-traffic and in
                     every cycle of a transfer, an access in the first cycle
                     after
@@ -824,9 +945,15 @@ Run                 What it shows
 ``evt_stall``       random ``evt_ready`` stalls, every event seen exactly once
 ``map_change``      staged map updates during tracking, two queued at once and
                     a refused third, every predicted channel
+``bist_mid_search`` BIST refused during a search, slice accesses failing
+                    during BIST
 ``hitlog``          hit log filling, locking during a search, drops, hit
                     words against the model, start and stop with stalled
                     events
+``regs``            top and slice registers read back, unlisted addresses and
+                    unused regions, the table's holding register, a full job
+                    queue and a refused push, the hypothesis store read back,
+                    a staged map on a searched piconet
 =================== ==========================================================
 
 The testbench prints these figures, which the locked limits read.
@@ -843,9 +970,15 @@ Line                                       Meaning
 ========================================== ===================================
 
 An assertion in every SRAM wrapper checks the ``A_BIST_EN`` rule in every
-run. The hop kernel has a
-testbench of its own against the model, for every N from 20 to 79 and for
-offsets across the 2^28 wrap. The project's own scripts measure what the
+run, and the table arbiter's assertions (see Memories) run as well.
+
+Two further tests stand apart from the testbench. The kernel test
+(``tests/kernel``) checks the hop kernel against the reference model for
+every N from 20 to 79 and for offsets across the 2^28 wrap. The model test
+(``tests/model``) checks the reference model against the sample data of the
+Bluetooth Core Specification, Volume 2 Part G.
+
+The project's own scripts measure what the
 ``signoff`` command does not: idle and tracking power against full load, IR at
 1.25 times full load summed over the levels, clock-gating coverage, SRAM
 enables in idle, channel widths, TopMetal2 spacing, insertion delay, flat
