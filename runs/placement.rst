@@ -73,8 +73,41 @@ Storing each lane's context for two windows, so that a map commit can
 re-predict slots already predicted, added about 500 flops to the allocator
 (83,643 to 123,357 um2 at synthesis) and raised the slice's placed
 utilization to 58.6% on the 2,024.64 um outline, with WNS +0.08 ns. The
-slice was widened to 2,106.72 um and the top to 2,333.76 um to keep 56%.
-The figures of that floorplan are in the run table.
+slice was widened to 2,106.72 um and the top to 2,333.76 x 3,375.54 um to
+keep 56%.
+
+Clean checkout
+--------------
+
+A clean checkout of commit ``f4d4b9b`` was built with an empty HOME by
+``.ci/run`` (14 of 14 CI steps passed, 7 min 22 s on 6 threads) and then
+``make placed``. The figures are the flow's own reports after repair and
+legalization.
+
+=================================== ============ ============
+Figure                              Slice        Top
+=================================== ============ ============
+Placed cells                        44,871       18,476
+Logic cells (no buffers or ties)    33,099       11,649
+Flops (all scan)                    7,875        4,525
+Clock gates                         219          88
+Cell area                           827,943 um2  406,848 um2
+Utilization, core less macros       56.0%        61.5% (global placement)
+Lane region                         54.6%        (none)
+Channels between slices             (none)       26.46 um
+WNS / TNS, slow corner, func        +0.07 / 0 ns -0.28 / -0.57 ns
+=================================== ============ ============
+
+The top's two worst paths are the release of the core reset synchronizer
+into ``u_slice3`` (-0.28 ns, against the slice's 30% reset budget) and the
+merge's read of the granted entry into ``out_data`` (-0.24 ns). Both are
+inside this stage's limit and must be closed before routing.
+
+The layout pictures ``htr_slice_placed.png`` and ``htr_top_placed.png`` were
+drawn by ``scripts/layout_picture.tcl`` from the four-kernel placements on
+the 2,024.64 um outline. Drawing them again from the clean checkout failed on
+this machine (GUI-0078, the offscreen display wrote no image), so they do not
+show the final outline yet.
 
 Not checked at this stage: hold, the clock tree, routing, IR drop and
 power.
