@@ -103,11 +103,9 @@ into ``u_slice3`` (-0.28 ns, against the slice's 30% reset budget) and the
 merge's read of the granted entry into ``out_data`` (-0.24 ns). Both are
 inside this stage's limit and must be closed before routing.
 
-The layout pictures ``htr_slice_placed.png`` and ``htr_top_placed.png`` were
-drawn by ``scripts/layout_picture.tcl`` from the four-kernel placements on
-the 2,024.64 um outline. Drawing them again from the clean checkout failed on
-this machine (GUI-0078, the offscreen display wrote no image), so they do not
-show the final outline yet.
+The layout pictures ``htr_slice_placed.png`` and ``htr_top_placed.png`` are
+drawn by ``scripts/layout_picture.tcl`` from these two placed databases
+(``3_place.odb``), with signal wiring and TopMetal2 hidden.
 
 Not checked at this stage: hold, the clock tree, routing, IR drop and
 power.
