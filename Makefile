@@ -12,7 +12,7 @@ OPENROAD ?= openroad
 VERILATOR ?= verilator
 PYTHON ?= python3
 
-.PHONY: all placed lint model-test kernel-test bench bench-top bench-slice synth-slice synth-top slice-views flow-slice flow-top place-slice place-top \
+.PHONY: all placed pictures lint model-test kernel-test bench bench-top bench-slice synth-slice synth-top slice-views flow-slice flow-top place-slice place-top \
   gate-slice gate-top early early-slice early-top check-floorplan check-floorplan-slice \
   check-floorplan-top check-floorplan-bad ci signoff clean FORCE
 
@@ -171,6 +171,13 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_FLOW) $(call KEEP_SYNTH,$(TOP_RESULTS)) -o $(CURDIR)/$< $(CURDIR)/$@
 
 placed: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+
+# Layout pictures of the placed levels, committed in runs/
+pictures: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_PNG=runs/htr_slice_placed.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit scripts/layout_picture.tcl
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=runs/htr_top_placed.png PICTURE_WIDTH=500 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit scripts/layout_picture.tcl
 
 flow-slice: $(SLICE_RESULTS)/3_3_place_gp.odb
 flow-top: $(TOP_RESULTS)/3_3_place_gp.odb
