@@ -1,21 +1,22 @@
 Runs
-====
+========================= ===== ========== ======== ======== ==== ================== === ====================================== =============================
 
-Each row is one run that decided something. Timing is the slow corner
-(1.08 V, 125 C) with placement parasitics and ideal clocks, after placement
-repair. Hold, overflow and DRC are not measured before the clock tree and
-routing, which no run has reached yet, so their cells are empty.
+Each row is one run that  ecide somethin   . Timing is the s ow c rner
+(1.08 V, 125 C) with plac ment  arasitics  and idea clocks,  afte placement
+repair. Hold, overflow an DRC   re not me  sured be ore the  lock tree and
+routing, which no run has reach d yet, so  their ce ls are e pty.
 
-========================= ===== ========= ======== ======== ==== ================== === ====================================== ==================
-Run                       Level Stage     WNS (ns) TNS (ns) Hold Overflow           DRC Area or utilization                    Record
-========================= ===== ========= ======== ======== ==== ================== === ====================================== ==================
-Kernel count trial        slice synthesis n/a                                           31,106 to 44,874 logic cells           Kernel count trial
-Eight kernels             slice placement +0.18    0                                    39,274 logic cells                     Placement runs
-Four kernels              slice placement +0.31    0             0 in a trial route     54.7%                                  Placement runs
-First top                 top   placement -0.59    -1.23                                61.1% at global placement              Placement runs
-Space flag registered     top   placement -0.32    -0.32                                                                       Placement runs
-Merge reads a cycle later top   placement -0.03    -0.03                                                                       Placement runs
-Stored lane contexts      slice placement +0.08    0                                    58.6% on the old outline               Placement runs
-Clean checkout f4d4b9b    slice placement +0.07    0                                    827,943 um2, 56.0%                     Placement runs
-Clean checkout f4d4b9b    top   placement -0.28    -0.57                                406,848 um2, 61.5% at global placement Placement runs
-========================= ===== ========= ======== ======== ==== ================== === ====================================== ==================
+========================= ===== ========== ======== ======== ==== ================== === ====================================== =============================
+Run                       Level Stage      WNS (ns) TNS (ns) Hold Overflow           DRC Area or utilization                    Record
+========================= ===== ========== ======== ======== ==== ================== === ====================================== =============================
+Kernel count trial        slice synthesis  n/a                                           31,106 to 44,874 logic cells           Kernel count trial
+Eight kernels             slice placement  +0.18    0                                    39,274 logic cells                     Placement runs
+Four kernels              slice placement  +0.31    0             0 in a trial route     54.7%                                  Placement runs
+First top                 top   placement  -0.59    -1.23                                61.1% at global placement              Placement runs
+Space flag registered     top   placement  -0.32    -0.32                                                                       Placement runs
+Merge reads a cycle later top   placement  -0.03    -0.03                                                                       Placement runs
+Stored lane contexts      slice placement  +0.08    0                                    58.6% on the old outline               Placement runs
+Clean checkout f4d4b9b    slice placement  +0.07    0                                    827,943 um2, 56.0%                     Placement runs
+Clean checkout f4d4b9b    top   placement  -0.28    -0.57                                406,848 um2, 61.5% at global placement Placement runs
+Clock tree trial f4d4b9b  slice clock tree n/a                                           stopped at DPL-0036                    Clock tree trial on the slice
+========================= ===== ========== ======== ======== ==== ================== === ====================================== =============================
