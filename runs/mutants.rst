@@ -1,41 +1,77 @@
 Mutation runs
 =============
 
-``signoff run --only mutants`` was run at both levels on commit ``ad31b00``
-with the twelve bench runs. The bars are 26 of 30 mutants caught over all
-modules and 14 of 20 in control logic.
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
+control logic, and needs 26 and 14 of them caught by the twelve bench runs.
+It was run on the top's draw before and after the bench gained checks aimed
+at the survivors, and on the slice's draw after them (the slice's first run,
+on commit ``ad31b00``, gave the same 23 and 12).
 
-===== ======= ============ ============== ==========
-Level Draw    Caught       Survived       Bar
-===== ======= ============ ============== ==========
-top   all     21           9              26 of 30
-top   control 14           6              14 of 20
-slice all     23           7              26 of 30
-slice control 12           8              14 of 20
-===== ======= ============ ============== ==========
+===== ====================== ============ ================ ========
+Level Bench                  All, caught  Control, caught  Time
+===== ====================== ============ ================ ========
+top   ad31b00                21 of 30     14 of 20         10 min
+top   strengthened bench     24 of 30     16 of 20         12 min
+slice strengthened bench     23 of 30     12 of 20         5 min
+===== ====================== ============ ================ ========
 
-The top's run took 10 minutes on 8 threads and the slice's 6 minutes on 6.
-Each survivor below is answered by a better test, never by a change of the
-design.
+The new checks caught five of the top's survivors: staged maps at several
+instants in slice 2 (2 and 104), two queued map updates with different N in
+slice 3 (94), a sweep of 2^18 + 4 offsets whose done event must count every
+offset (18), and 256 survivor events under a full event stall on slice 0
+(21). The control draw of the top now meets its bar. Both levels miss the
+bar over all modules, and the slice misses the control bar, so both stand
+in ``signoff/pending``.
+
+Survivors that no test at the pins can show, as far as was found:
+
+- a BIST background bit stuck at 0 (top 14), because the same bit is
+  written and expected, so fault-free SRAM models pass and the tables are
+  still cleared
+- ``A_REN`` high on writes (top 19, slice 13), because no read data is used
+  in the cycle after a write
+- a clock gate's test enable inverted (top 26), which only keeps the gate
+  open in function
+- power-only enables that keep a unit clocked longer (slice 103 and 104)
+
+Survivors that need a test not yet written:
+
+- job dispatch to a slice whose previous job has not left the merge (top 5
+  and 93), where the specification does not yet say when a slice counts as
+  idle
+- a map commit landing in the one cycle that the allocator spends resuming
+  its scan (top 28), and the preemption branch of the allocator (top 103)
+- clearing ``CTRL.track_en`` within a cycle of a detect (top 17)
+- host reads of the hit log while a sweep streams (top 92), which a first
+  attempt did not catch
+- kernel clock bits 19 to 25 and the wrap correction (slice 0 and 26), which
+  need hits with large CLKN, while the timebase starts at 0 after reset and
+  CLKN cannot be written
+- the slice's BIST guard counter (slice 10, 95, 12) and the context unit's
+  step control (slice 91, 97), the matcher's context wait (slice 94), a
+  lane's record channel and stage valid (slice 8, 99), the allocator's scan
+  start (slice 29) and the refusal flag of slice control (slice 106)
+
+A probe while writing the event-stall checks found one mismatch that is
+still open: with slice 0 listening through a full stall, ``SL_HIT_DROPS``
+read 358 against the bench's 348. It may be hits dropped because the
+four-entry hit buffer was full, which the specification allows and the
+bench does not model, or a fault in the design. That check was taken out of
+the run and the case is not resolved.
 
 Survivors, top
 --------------
 
-- 2 (all): ``rtl/htr_lane_alloc.sv:171``, ``'since_instant[CLK_W-1] ^ ((low_sum > 6'd31) & since_upper_ones)' inverted``
 - 5 (all): ``rtl/htr_search_sched.sv:68``, ``'slice_searching[entry_slice[j]]' stuck at 0 in '!slice_searching[entry_slice[j]]'``
 - 14 (all): ``rtl/htr_slice_bist.sv:113``, ``u_slice2.u_bist.ram_bist_data stuck at 0``
 - 17 (all): ``rtl/htr_top.sv:302``, ``'!track_en[s]' inverted in 'track_last[s] && !track_en[s]'``
-- 18 (all): ``rtl/htr_slice.sv:253``, ``bit 18 of the value after 'if (srch_start) begin' stuck at 0``
 - 19 (all): ``rtl/htr_sram_hit.sv:30``, ``u_slice1.u_hit_ram.we stuck at 0 in '~we'``
-- 21 (all): ``rtl/htr_det_queue.sv:78``, ``'fill_after_pop == 3'(e)' stuck at 1 in 'push && (fill_after_pop == 3'(e))'``
 - 26 (all): ``rtl/htr_clock_gate.sv:10``, ``u_slice0.u_ctrl.g_lane_gate[0].u_gate.test_enable inverted at pin SCE of u_slice1.u_ctrl.u_alloc_gate.u_cell``
 - 28 (all): ``rtl/htr_lane_alloc.sv:340``, ``bit 0 of a constant inverted in 'ALLOC_PASS: begin'``
 - 92 (control): ``rtl/htr_matcher.sv:284``, ``u_slice3.u_matcher.stream_grant stuck at 1 in 'stream_want && stream_grant'``
 - 93 (control): ``rtl/htr_search_sched.sv:68``, ``'slice_searching[entry_slice[j]]' stuck at 0``
-- 94 (control): ``rtl/htr_slice_ctrl.sv:332``, ``u_slice3.u_ctrl.pop stuck at 0 as the condition of 'end else if (pop) begin'``
 - 95 (control): ``rtl/htr_lane_alloc.sv:252``, ``u_slice0.track_en stuck at 1 as the condition of 'end else if (!track_en) begin'``
 - 103 (control): ``rtl/htr_lane_alloc.sv:309``, ``'!search_phase && ctx_state == PICO_TRACK && preempt' stuck at 0 as the condition of 'if (!search_phase && ctx_state == PICO_TRACK && preempt) begin'``
-- 104 (control): ``rtl/htr_lane_alloc.sv:252``, ``u_slice2.track_en inverted as the condition of 'end else if (!track_en) begin'``
 
 Survivors, slice
 ----------------

@@ -44,9 +44,13 @@ the stage limit at both levels; the floorplan and scan checks pass.
 
 Open:
 
-- Mutants. The top's draw catches 21 of 30 (26 needed) and 14 of 20 in control
-  logic; the slice's draw 23 of 30 and 12 of 20. Survivors are listed in the
-  mutation run record and get better tests next.
+- Mutants. The top's draw catches 24 of 30 over all modules (26 needed) and
+  16 of 20 in control logic (met); the slice's draw 23 of 30 and 12 of 20.
+  The survivors, which ones no pin-level test can show, and what each of the
+  others needs, are in the mutation run record.
+- One mismatch found while writing the event-stall checks is unresolved:
+  `SL_HIT_DROPS` read 358 against the bench's 348 with slice 0 listening
+  through a full stall (the mutation run record).
 - Everything after placement: scan stitching, clock trees, routing, GDS,
   hand-off views, the whole sign-off run, and the project's own scripts for
   power, IR, clock gating, SRAM enables in idle, TopMetal2 spacing, insertion
