@@ -97,8 +97,12 @@ export CLOCK_TRUNK_SPACING = Metal2 0.21 Metal3 0.5 Metal4 0.5 Metal5 0.5 TopMet
 # The tree ignores the slices' latency, which the slices' own trees cover,
 # and keeps its buffers off the slices. The trunk's net is marked do-not-touch,
 # which clock-net repair would break (RSZ-3006), so that repair is left out.
+# The tree gives its root nets no wider spacing: in the second pass, 253 such
+# nets, most of them the event store's gated clocks, held most of the
+# detailed router's last markers (shorts on Metal2 at the column's east edge).
+# The trunk keeps its own rule.
 export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 200 \
-  -sink_clustering_size 8 -obstruction_aware -no_insertion_delay
+  -sink_clustering_size 8 -obstruction_aware -no_insertion_delay -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HTR_FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
@@ -110,6 +114,7 @@ export HOLD_SLACK_MARGIN = 0.03
 export SKIP_INCREMENTAL_REPAIR = 1
 export ECO_REPAIR_DESIGN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(HTR_FLOW_DIR)/htr_top/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HTR_FLOW_DIR)/htr_top/post_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
