@@ -927,7 +927,7 @@ RTL. The top-level testbench is self-checking and written from Ongara-HTR
 interface and this document, and it sees only the pins. The slice has its own
 sign-off configuration and is tested where it stands in the top's testbench.
 Each run is selected with ``+test=NAME``. The testbench has the twelve runs
-below, which take about 19 s together on the RTL, and every one of them
+below, which take about 21 s together on the RTL, and every one of them
 passes.
 
 =================== ==========================================================
@@ -954,7 +954,9 @@ Run                 What it shows
                     during BIST
 ``hitlog``          hit log filling, locking during a search, drops, hit
                     words against the model, start and stop with stalled
-                    events
+                    events, every count of sweeps across the 2^28 wrap and
+                    a carry into CLK bit 19, a sweep that keeps its piconet
+                    while the slice's tracking starts
 ``regs``            top and slice registers read back, unlisted addresses and
                     unused regions, the table's holding register, a full job
                     queue and a refused push, the hypothesis store read back,

@@ -3,54 +3,155 @@ Mutation runs
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
 control logic, and needs 26 and 14 of them caught by the twelve bench runs.
-It was run on the top's draw before and after the bench gained checks aimed
-at the survivors, and on the slice's draw after them (the slice's first run,
-on commit ``ad31b00``, gave the same 23 and 12).
+The draw follows the RTL's text, so bench changes leave it in place. The
+slice's draw mutates the slice module, which stands in all four slices of
+the bench, while the top's draw names one slice instance for each mutant
+inside a slice.
 
-===== ====================== ============ ================ ========
-Level Bench                  All, caught  Control, caught  Time
-===== ====================== ============ ================ ========
-top   ad31b00                21 of 30     14 of 20         10 min
-top   strengthened bench     24 of 30     16 of 20         12 min
-slice strengthened bench     23 of 30     12 of 20         5 min
-===== ====================== ============ ================ ========
+========= ================================= ============ ================ ========
+Level     Bench                             All, caught  Control, caught  Time
+========= ================================= ============ ================ ========
+top       ``ad31b00``                       21 of 30     14 of 20         10 min
+top       strengthened bench                24 of 30     16 of 20         12 min
+slice     strengthened bench (``9991cae``)  23 of 30     12 of 20         13 min
+slice     boundary sweeps (``3e61ab2``)     25 of 30     14 of 20         14 min
+top       boundary sweeps (``3e61ab2``)     24 of 30     16 of 20         22 min
+========= ================================= ============ ================ ========
 
-The new checks caught five of the top's survivors: staged maps at several
-instants in slice 2 (2 and 104), two queued map updates with different N in
-slice 3 (94), a sweep of 2^18 + 4 offsets whose done event must count every
-offset (18), and 256 survivor events under a full event stall on slice 0
-(21). The control draw of the top now meets its bar. Both levels miss the
-bar over all modules, and the slice misses the control bar, so both stand
-in ``signoff/pending``.
+The last two rows were run with
+``signoff run signoff/htr_slice.toml --only lock,design,bench,coverage,mutants``
+into ``build/signoff-slice-mut`` and the same for the top into
+``build/signoff-top-mut``. The two rows before them were repeated on
+``9991cae`` (``build/signoff-slice-base`` and ``build/signoff-top-base``)
+and gave the same counts.
 
-Survivors that no test at the pins can show, as far as was found:
+Boundary sweeps
+---------------
 
-- a BIST background bit stuck at 0 (top 14), because the same bit is
-  written and expected, so fault-free SRAM models pass and the tables are
-  still cleared
-- ``A_REN`` high on writes (top 19, slice 13), because no read data is used
-  in the cycle after a write
-- a clock gate's test enable inverted (top 26), which only keeps the gate
-  open in function
-- power-only enables that keep a unit clocked longer (slice 103 and 104)
+Every logged hit has a small CLKN and its lane's listen channel, so nearly
+every offset of a sweep counted no hit, and the survivors of a job hid the
+other counts. Since ``3e61ab2`` the ``hitlog`` run ends with two sweeps at
+threshold 0, which report the match count of every offset. Before each job the bench
+gives the searched piconet an address (and, for the adapted piconet, a map
+of 55 channels) under which one offset of the sweep hops onto the listen
+channel for every logged hit, so that this offset counts 30 to 60 hits.
 
-Survivors that need a test not yet written:
+- Slice 1 sweeps 128 offsets across a carry into CLK bit 19, far from the
+  2^28 wrap.
+- Slice 0 sweeps 512 offsets of its adapted piconet up to the 2^28 wrap,
+  with the counting offset in the last pass and a remapped channel there.
+- Slice 0's tracking is started while its sweep runs, so that the
+  allocator reads every piconet of the slice between the job's first and
+  last pass.
 
-- job dispatch to a slice whose previous job has not left the merge (top 5
-  and 93), where the specification does not yet say when a slice counts as
-  idle
-- a map commit landing in the one cycle that the allocator spends resuming
-  its scan (top 28), and the preemption branch of the allocator (top 103)
-- clearing ``CTRL.track_en`` within a cycle of a detect (top 17)
-- host reads of the hit log while a sweep streams (top 92), which a first
-  attempt did not catch
-- kernel clock bits 19 to 25 and the wrap correction (slice 0 and 26), which
-  need hits with large CLKN, while the timebase starts at 0 after reset and
-  CLKN cannot be written
-- the slice's BIST guard counter (slice 10, 95, 12) and the context unit's
-  step control (slice 91, 97), the matcher's context wait (slice 94), a
-  lane's record channel and stage valid (slice 8, 99), the allocator's scan
-  start (slice 29) and the refusal flag of slice control (slice 106)
+Run alone against the slice's draw, these caught the kernel's upper clock
+section (0, ``htr_hop_kernel.sv:153``) and wrap select (26, line 157), the
+context unit's end of sequence (97, ``htr_hop_context.sv:115``) and the
+matcher's context capture (94, ``htr_matcher.sv:543``). The slice's control
+draw now meets its bar. The ``hitlog`` run takes 3.9 s instead of 2.1 s on
+the RTL, and every run passes with no mutant on.
+
+Slice survivors
+---------------
+
+None of these can be shown at the pins by a test of the specified
+behaviour, as far as was found.
+
+- 8 (``htr_gfsk_lane.sv:147``, lane 3 ``rec_chan`` bit 2) toggles the bit
+  at every edge of the lane clock after the sample loads it. The lane clock
+  runs for exactly five edges after that load, so the bit is right again
+  when the gate closes, and the hit buffer takes it later. The next sample
+  comes at least 16 cycles later, after the take.
+- 10 (``htr_slice_bist.sv:108``) and 95 (line 86) change the collar's
+  guard cycles. The controller starts its operations 10 cycles after
+  ``bist_mode`` and keeps ``STATUS.bist_busy`` for 10 cycles after it,
+  while the collar needs 5 and 3, so no operation or slice access reaches
+  a guard cycle.
+- 12 (``htr_sram_hit.sv:33``, ``A_BIST_MEN`` always on) repeats the
+  collar's last operation during the guard cycles after ``A_BIST_EN``
+  rises. March C- then writes every word again, so nothing is left of it.
+- 13 (``htr_sram_hyp.sv:32``, ``A_REN`` on writes) changes the macro's
+  output after a write. Every reader takes the data in the one cycle that
+  belongs to its own read.
+- 29 (``htr_lane_alloc.sv:459``) queues lane 3 of the next window for a
+  new prediction at every scan start. The scan writes that lane's channels
+  afterwards, so only the lock on commits lasts a few cycles longer, which
+  the specification allows.
+- 91 (``htr_hop_context.sv:128``) never writes the wrap correction for
+  modulus N with Y1 set. Under adapted hopping Y1 is taken as 0, and only
+  adapted hopping uses modulus N, so that correction is never selected.
+  The mutant is equivalent, but the proof did not finish.
+- 99 (``htr_gfsk_lane.sv:147``, lane 3 ``sample_listen``) takes the
+  listening role of a sample up to its detect rather than at stage 4. It
+  differs only for a sample that completes within a few cycles of the
+  window start at which the lane changes role. The specification does not
+  say which role applies to such a sample, so no requirement was written
+  for it.
+- 103 (``htr_matcher.sv:1056``) and 104 (``htr_slice.sv:535``) keep the
+  matcher's clock or the slice's clock running longer, which changes power
+  only.
+- 106 (``htr_slice_ctrl.sv:167``) pulses ``cfg_done`` and ``cfg_err`` during
+  BIST without a request. The register port answers slice accesses itself
+  during BIST and reads ``cfg_done`` only while it waits for a slice.
+
+Top survivors
+-------------
+
+The new sweeps run in slices 0 and 1, and no top survivor lies there, so
+the top keeps 24 of 30 and 16 of 20. Its all-modules bar cannot be reached
+by a test of the specified behaviour, as far as was found: of the six
+survivors of that draw, none shows at the pins.
+
+- 5 and 93 (``htr_search_sched.sv:68``) drop ``srch_busy`` from the dispatch
+  rule. The scheduler still holds a slice's job as running until its done
+  record leaves the merge, and the slice lowers ``srch_busy`` when it makes
+  that record, so the dropped term never decides a dispatch.
+- 13 (``u_slice2``, ``htr_slice_bist.sv:113``) sticks the BIST background
+  at 0. The same bit is written and expected, so fault-free SRAM models
+  pass and the tables are still cleared.
+- 17 (``htr_top.sv:316``) ends the slice clock's linger one cycle earlier
+  after ``track_en`` falls. The slice registers ``track_en`` low at the
+  first edge, its allocator stops at the second, and the west registers
+  mask the tuning pins with ``track_en``. Runs that cleared and set
+  ``track_en`` at random phases 160 times over four slices with tracking
+  and detects gave the same tuning pulses and events, cycle for cycle, as
+  the unmutated design.
+- 22 (``u_slice1``, ``A_REN`` on hit log writes) is the top's copy of slice
+  survivor 13.
+- 26 (``htr_clock_gate.sv:10``) keeps a gate open in function, which
+  changes power only.
+- 28 (``u_slice2``, ``htr_lane_alloc.sv:340``) mutates a compare that only
+  feeds ``resume_done``. The one write it loses is the clear when a
+  re-prediction preempts the scan in ``ALLOC_PASS``, a state that lasts one
+  cycle per prediction pass, after an earlier re-prediction that started
+  from a finished scan. The bench cannot aim a ``MAP_COMMIT`` at one cycle
+  of the allocator's scan, and the random runs above did not show it.
+
+In the control draw, which meets its bar:
+
+- 92 (``u_slice3``, ``htr_matcher.sv:284``) lets the pass read the hit log
+  in the cycle that a host read takes. It needs a slice 3 pass whose counts
+  are reported while the host reads that log. A try during the workload
+  refine found that slice 3's refine keeps no survivor, so it was left out.
+  The address targeting of the boundary sweeps on slice 3 would catch it,
+  at the cost of a window of listening there.
+- 95 (``u_slice0``, ``htr_lane_alloc.sv:252``) keeps the allocator scanning
+  and predicting while tracking is off. Lanes and tuning still stop, and on
+  restart the lanes may start a window earlier, which the interface allows
+  (at the second window boundary at the latest). The random runs above gave
+  the same pins as the unmutated design.
+- 103 (``u_slice3``, ``htr_lane_alloc.sv:309``) takes a preemption one
+  cycle later, in ``ALLOC_PASS``, after writing the same next-window
+  assignment that the resumed scan writes again.
+
+Notes
+-----
+
+The context unit computes four constants that the kernels never select:
+``rem_32``, ``rem_48`` and the wrap corrections with Y1 set (indices 1, 3,
+5 and 7 of the modulus-N corrections), for the reason given under
+survivor 91. This costs four 7-bit registers and four steps of the 31-step
+sequence. The design is unchanged here.
 
 A probe while writing the event-stall checks found one mismatch that is
 still open: with slice 0 listening through a full stall, ``SL_HIT_DROPS``
@@ -58,36 +159,3 @@ read 358 against the bench's 348. It may be hits dropped because the
 four-entry hit buffer was full, which the specification allows and the
 bench does not model, or a fault in the design. That check was taken out of
 the run and the case is not resolved.
-
-Survivors, top
---------------
-
-- 5 (all): ``rtl/htr_search_sched.sv:68``, ``'slice_searching[entry_slice[j]]' stuck at 0 in '!slice_searching[entry_slice[j]]'``
-- 14 (all): ``rtl/htr_slice_bist.sv:113``, ``u_slice2.u_bist.ram_bist_data stuck at 0``
-- 17 (all): ``rtl/htr_top.sv:302``, ``'!track_en[s]' inverted in 'track_last[s] && !track_en[s]'``
-- 19 (all): ``rtl/htr_sram_hit.sv:30``, ``u_slice1.u_hit_ram.we stuck at 0 in '~we'``
-- 26 (all): ``rtl/htr_clock_gate.sv:10``, ``u_slice0.u_ctrl.g_lane_gate[0].u_gate.test_enable inverted at pin SCE of u_slice1.u_ctrl.u_alloc_gate.u_cell``
-- 28 (all): ``rtl/htr_lane_alloc.sv:340``, ``bit 0 of a constant inverted in 'ALLOC_PASS: begin'``
-- 92 (control): ``rtl/htr_matcher.sv:284``, ``u_slice3.u_matcher.stream_grant stuck at 1 in 'stream_want && stream_grant'``
-- 93 (control): ``rtl/htr_search_sched.sv:68``, ``'slice_searching[entry_slice[j]]' stuck at 0``
-- 95 (control): ``rtl/htr_lane_alloc.sv:252``, ``u_slice0.track_en stuck at 1 as the condition of 'end else if (!track_en) begin'``
-- 103 (control): ``rtl/htr_lane_alloc.sv:309``, ``'!search_phase && ctx_state == PICO_TRACK && preempt' stuck at 0 as the condition of 'if (!search_phase && ctx_state == PICO_TRACK && preempt) begin'``
-
-Survivors, slice
-----------------
-
-- 0 (all): ``rtl/htr_hop_kernel.sv:153``, ``u_matcher.g_kernel[0].u_kernel.hit_clkn[25] stuck at 1 in '{1'b0, hit_clkn[25:19]} + {1'b0, active_offset[25:19]}'``
-- 8 (all): ``rtl/htr_gfsk_lane.sv:147``, ``bit 2 of the value after 'if (stage_valid[4]) begin' inverted``
-- 10 (all): ``rtl/htr_slice_bist.sv:108``, ``'guard_count == 2'd0' stuck at 1 in 'op_valid & mode & (state == BIST_ON) & (guard_count == 2'd0)'``
-- 12 (all): ``rtl/htr_sram_hit.sv:31``, ``u_hit_ram.macro_bist_men stuck at 1``
-- 13 (all): ``rtl/htr_sram_hyp.sv:30``, ``u_hyp_ram.we stuck at 0 in '~we'``
-- 26 (all): ``rtl/htr_hop_kernel.sv:157``, ``'&clock_top[1:0] && clock_high_1[7]' stuck at 1``
-- 29 (all): ``rtl/htr_lane_alloc.sv:459``, ``bit 3 of a constant inverted in 'if (scan_start) begin'``
-- 91 (control): ``rtl/htr_hop_context.sv:128``, ``'step == 5'(27 + i)' stuck at 0 in 'end else if (running) begin'``
-- 94 (control): ``rtl/htr_matcher.sv:543``, ``'state == ST_CONTEXT && ctx_valid' stuck at 1 as the condition of 'if (state == ST_CONTEXT && ctx_valid) begin'``
-- 95 (control): ``rtl/htr_slice_bist.sv:86``, ``'guard_count != 2'd0' inverted``
-- 97 (control): ``rtl/htr_hop_context.sv:115``, ``the value after 'end else if (running) begin' stuck at 1``
-- 99 (control): ``rtl/htr_gfsk_lane.sv:147``, ``g_lane[3].u_lane.stage_valid[4] stuck at 1 as the condition of 'if (stage_valid[4]) begin'``
-- 103 (control): ``rtl/htr_matcher.sv:1056``, ``u_matcher.pred_done inverted in 'assign busy = state != ST_IDLE || result_state != RS_IDLE || host_busy || host_done'``
-- 104 (control): ``rtl/htr_slice.sv:535``, ``'|staged_valid' stuck at 1``
-- 106 (control): ``rtl/htr_slice_ctrl.sv:167``, ``cfg_valid_q stuck at 1 as the condition of 'if (func_hold) begin'``

@@ -109,8 +109,9 @@ Open:
   clock-gate change above is built.
 - IR summed over the levels at 1.25 x full load is over the 2% limit
   (first pass).
-- Mutants: slice 23 of 30 and 12 of 20, top 24 of 30 (control met at 16 of
-  20); survivors and what each needs are in the mutation run record.
+- Mutants: slice 25 of 30 (control met at 14 of 20), top 24 of 30 (control
+  met at 16 of 20); the mutation run record gives each survivor and why no
+  test at the pins shows it.
 - The slot-phase case of the design review (R2): lanes retune on the
   piconet's half-slot parity but not yet on its phase within a half slot.
 
