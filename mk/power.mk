@@ -150,9 +150,13 @@ power-levels: $(POWER_REPORTS)/htr_slice.done $(POWER_REPORTS)/htr_top.done
 POWER_RATIO_ARGS = --reports $(POWER_REPORTS) --stage $(OWN_STAGE) --parasitics $(OWN_PARASITICS) \
   --windows $(foreach workload,$(POWER_WORKLOADS),$(workload)=$(POWER_WORK)/rtl/$(workload).window)
 
+# Keep the RTL windows, which the ratios read after the sub-make has ended
+POWER_WINDOWS = $(foreach workload,$(POWER_WORKLOADS),$(POWER_WORK)/rtl/$(workload).window)
+.SECONDARY: $(POWER_WINDOWS)
+
 own-power:
 	@echo "Power ratios: stage $(OWN_STAGE), parasitics $(OWN_PARASITICS)"
-	$(call power_guard,$(POWER_WORK),power_ratio,$(POWER_MAKE) power-levels && \
+	$(call power_guard,$(POWER_WORK),power_ratio,$(POWER_MAKE) power-levels $(POWER_WINDOWS) && \
 	  $(PYTHON) scripts/own/power_ratios.py $(POWER_RATIO_ARGS) --report $(POWER_WORK)/report.txt --summary $(POWER_WORK)/summary.txt)
 
 # The check must fail on reports with idle at 40% of full load, and on
