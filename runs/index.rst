@@ -31,4 +31,7 @@ Top, 80.64 um strip       top   global rt. n/a                      0           
 Slice second pass         slice sign-off   -1.45    -55.94   -0.017 0                  0   984,820 um2 of cells                   Second pass to GDS
 Early top, placed views   top   routing    n/a                      0                  426 2,484 hold buffers                     Second pass to GDS
 Top second pass           top   routing    -1.31                    0                  57  est. WNS; 1,600 hold buffers; no GDS   Second pass to GDS
+Slice whole run 6792170   slice sign-off   -1.45    -55.94   -0.017 0                  0   984,820 um2 of cells                   Third pass to GDS
+Top third pass 9991cae    top   sign-off   -2.03    -231     -0.343 0                  0   531,274 um2 of cells                   Third pass to GDS
+Top whole run 3a53f83     top   sign-off   -2.03    -231     -0.343 0                  0   same layout, bench of 3a53f83          Third pass to GDS
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
