@@ -12,106 +12,92 @@ kernel array, the matcher, the lane allocator and three SRAMs, and is hardened
 once and placed four times. The top (`htr_top`) holds the timebase, search
 scheduler, result merge, event formatter, memory BIST and the register port.
 
-![Routed top level, first pass](runs/htr_top_routed.png)
+![Routed top level, third pass](runs/htr_top_routed.png)
 
 ## Status
 
-Both levels have been taken to routing twice, to meet every class of
-violation early. The design is not signed off. In the second pass (the
-second-pass run record in `runs/`) the slice was rebuilt from a clean build
-folder to GDS and judged by a whole `signoff run`, with a verdict on every
-check. The top was placed on the views of that slice and routed to 57
-router markers, but the router's second run after the antenna round stayed
-in a one-thread iteration until the pass ended, so the top has no GDS of
-this pass. The top's figures below are those of the first pass (the
-first-pass run record), whose routed top had partial sign-off runs but no
-whole one. Every miss stands in `signoff/pending` with its figure and
-cause.
+Both levels have a GDS from committed files and a whole `signoff run` with
+a verdict on every check. The design is not signed off. The slice is that
+of the second pass (RTL of commit `c6a3546`, flow files of commit
+`492256f`). The top was built on its views in the third pass (flow files of
+commit `9991cae`), routed clean in 41 minutes on 10 threads, and passes
+`drc`, `lvs`, `routing`, `macros` and `ir`. The third-pass run record in
+`runs/` gives every figure below, and every miss stands in `signoff/pending`
+with its figure and cause.
 
-The RTL is frozen at commit `c6a3546`, from which the slice of the second
-pass was built (the RTL is unchanged at `0dc8d9f`). Its last changes gate
-the SRAM read and write enables with the memory enable, for the idle check,
-and disable the matcher's assertions in reset, for the top's netlist
-simulation. Later RTL changes need a reason from a report, a review or a
-failing test. The first of them is written and held back: the slice's unit
-and lane clock gates open in reset (commit `b26aac3`, taken back in
-`0dc8d9f`), for the top's netlist simulation, where a slice whose reset is
-low from time zero keeps its matcher's random state. It needs a slice
-rebuild.
+Whole runs: the slice gives `SIGNOFF OPEN` (23 passed; open `mutants`,
+`gatesim`, `rtl`, `slack`, `electrical`) on commit `6792170`, and the top
+gives `SIGNOFF OPEN` (23 passed; open `mutants`, `gatesim`, `antenna`,
+`slack`, `clocks`, `electrical`, and `levels` because the slice is open) on
+commit `3a53f83`. The slice's `gatesim` was open on a race in the bench,
+which commit `3a53f83` corrects; on that commit the slice's bench checks
+(`--only lock,design,bench,coverage,gatesim,mutants`) pass 24 of 24 netlist
+runs, so its row is removed, and its whole run has not been repeated.
 
-The slice of the second pass was built with the flow files of commit
-`492256f`. The test command passed on a clean checkout of commit `edea013`
-with an empty HOME (14 of 14 steps in 51 minutes, on 3 threads beside the
-flow runs, with mutants and coverage).
+The RTL is frozen at commit `c6a3546` and unchanged since. Later RTL changes
+need a reason from a report, a review or a failing test. The first of them
+is written and held back: the slice's unit and lane clock gates open in
+reset (commit `b26aac3`, taken back in `0dc8d9f`). It needs a slice rebuild.
+The top's netlist simulation fails from random starts on assertions just
+after reset, which that change is expected to mend, and with it the bench's
+`evt_stall` and `hitlog` pass on the RTL from 32 random starts each.
+
+The test command passed on a clean checkout of commit `3a53f83` with an
+empty HOME (14 of 14 steps in 46 minutes, on 3 threads beside the sign-off
+runs).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func | met | slice -1.446 ns (165 endpoints); top -3.811 ns (837 endpoints, first pass) | sign-off `slack` at each level |
-| Hold | met | slice -0.017 ns at the fast corner (2 endpoints); top -1.445 ns at the slow corner (49 endpoints, first pass) | sign-off `slack` at each level |
-| Static IR drop, each level, on sign-off power | slice 0.2%, top 1.4% | slice passes; top 1.433% on VDD (first pass) | sign-off `ir` at each level |
-| Static IR drop at 1.25 x full load, summed | 2% | 2.85% VDD, 3.15% VSS (first pass, routed slice beside the placed top, a development run) | own `ir_sum` |
-| Idle power | 15% of full load | 1.52% of standard-cell power (same development run) | own `power` |
-| Tracking power | 35% of full load | 10.95% of total (same run) | own `power` |
-| Flops behind clock gates | 90% | slice 97.18%, top 97.02% (first pass) | own `clock_gating`, final databases |
-| SRAM enables in idle | never | first pass: read enables always asserted; the RTL now gates them, not yet measured | own `sram_idle` |
-| Channels between slices | 30 um | 26.46 um (first pass) | own `channels`, final top |
-| TopMetal2 spacing | 5 um beside wide lines | no violation (first pass) | own `tm2_spacing`, final top GDS |
-| Insertion delay, flat from `clk`, slow | 5.1 ns | 7.81 ns at the top's registers (first pass; check fails) | own `insertion_delay`, final databases |
-| Flat timing across the levels | met | func slow setup -4.42 ns, hold -1.43 ns; fast hold -0.66 ns (first pass; check fails) | own `flat_timing`, final databases |
-| Scan shift through every chain | all 15 chains | 15 of 15 chains, no fault (first pass) | own `scan_shift`, final netlists |
-| Four-state reset | no control output unknown | no output unknown (first pass) | own `four_state_reset`, final netlists |
-| Utilization, slice / top | 56% / 33% | 56.05% / 32.65% (first pass) | own `utilization` |
+| Setup, slow corner, func | met | slice -1.446 ns (165 endpoints); top -2.034 ns (433 endpoints) | sign-off `slack` at each level |
+| Hold | met | slice -0.017 ns at the fast corner (2 endpoints); top -0.343 ns at the slow corner (73), -0.198 ns at the fast corner (141) | sign-off `slack` at each level |
+| Static IR drop, each level, on sign-off power | slice 0.2%, top 1.4% | slice passes; top 1.314% | sign-off `ir` at each level |
+| Static IR drop at 1.25 x full load, summed | 2% | 6.155% on VDD, 5.500% on VSS (top 5.736%, slice 0.419%) | own `ir_sum`, final databases |
+| Idle power | 15% of full load | 3.07% of standard-cell power | own `power`, final netlists |
+| Tracking power | 35% of full load | 12.36% of total | own `power`, final netlists |
+| Flops behind clock gates | 90% | slice 97.18%, top 97.02% | own `clock_gating`, final databases |
+| SRAM enables in idle | never | 0 cycles on all 12 macros | own `sram_idle`, final netlists |
+| Channels between slices | 30 um | 26.46 um | own `channels`, final top |
+| TopMetal2 spacing | 5 um beside wide lines | no violation | own `tm2_spacing`, final top GDS |
+| Insertion delay, flat from `clk`, slow | 5.1 ns | 4.681 ns | own `insertion_delay`, final databases |
+| Flat timing across the levels | met | func slow setup -2.217 ns, hold -0.884 ns; fast hold -0.398 ns | own `flat_timing`, final databases |
+| Scan shift through every chain | all 15 chains | 15 of 15 chains, no fault | own `scan_shift`, final netlists |
+| Four-state reset | no control output unknown | no output unknown | own `four_state_reset`, final netlists |
+| Utilization, slice / top | 56% / 33% | 55.96% / 32.67% | own `utilization` |
 | Lane sample to stamped detect | 12 cycles, constant | 8 cycles in every run | bench |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | bench, +test=workload |
 | Synthesized cells, slice / top | 52,500 / 39,000 (1.5 x plan) | 34,890 / 12,348 | sign-off `size` |
 | Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, in CI |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 23 / 12; top 24 / 16 of 20 | sign-off `mutants` |
-
-The slice's second whole run (21 checks pass) leaves `slack`,
-`electrical`, `gatesim`, `rtl` and `mutants` open. `antenna` and `clocks`
-passed their items and failed only on pending rows that no longer had a
-miss under them, which are now removed. `drc`, `lvs`, `routing`, `equiv`,
-`crossings`, `power` (15.97 mW), `ir`, `grid` and `macros` pass.
-
-The first pass's routed top passed `equiv`, `structure`, `placement`,
-`crossings`, `grid`, `parasitics`, `constrained`, `exceptions`, `sdc`,
-`corners`, `power` and `rtl`, and failed `antenna` (77 nets),
-`electrical`, `slack`, `macros`, `clocks` (port skew 1.72 ns), `routing`
-(39 markers), `ir`, `drc` (21 Metal2 and Metal3 markers), `lvs` (wires
-touching the slice's inner Metal3, shorts by the event formatter) and
-`gatesim` (0 of 24, on a matcher assertion before reset).
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 25 / 14; top 24 / 16 | sign-off `mutants`, commit `3a53f83` |
 
 Open:
 
-- The top has no GDS of the second pass. Its detailed router reached 0
-  markers, the antenna round added 140 diodes, and the router's second run
-  then stayed over 35 minutes on one thread in a guide-tile iteration with
-  57 markers. Its whole sign-off run and the own checks that need both final
-  databases were not run in this pass.
-- The top's new clock tree (a trunk through the middle channel to the west
-  strip, the slices' gates buffered at their clock pins, the top's
-  registers on one root buffer) is built but not yet judged after routing.
-  In a development run on the first pass's placement it clocked the east
-  column's registers 2.6 to 4.25 ns after `clk` and the strip's at 3.74 ns
-  on average.
-- The repair stage on the routed database routes every net again from
-  scratch, which undid its setup repair on the slice (+0.051 ns before,
-  -1.446 ns after) and would take the top another hour. The top's pass is
-  meant to run with `TOP_ECO=0` until that is mended.
+- Top setup: the slices' `cfg_rdata` outputs drive 450 to 500 fF of wire
+  to the register port unbuffered. Top hold: the west strip's lane
+  registers into the slices. The top's slew repair after global routing and
+  its repair stage are left out (`TOP_ECO=0`), so 307 slew pins, 129 load
+  pins and two lane-clock buffers with a fanout of 16 remain.
+- Top port skew 1.227 ns at the slow corner (the event formatter's `sent`
+  register) and one antenna net (the west strip's clock net, ratio 418).
+- The summed IR drop at 1.25 x full load (6.155%): the top's grid carries
+  the slices' current with two TopMetal1 trunks and sparse TopMetal2 straps.
+- Flat timing across the levels fails on the same paths, and on output hold
+  at `tune_load` against a reference register inside a slice.
 - The slice: setup -1.446 ns and hold -0.017 ns, one slew pin, 15 load pins
-  and a clock buffer with a fanout of 16.
-- Gate-level simulation of the slice fails `evt_stall` from two random
-  starts (one match counted too many just after a sweep remainder step) and
-  `hitlog` from one (the bench's own precondition, a test margin), on both
-  netlists, and sign-off's `rtl` check finds 72 lane `group_count`
-  registers that differ from the RTL. Neither is traced yet.
+  and a clock buffer with a fanout of 16. The repair stage routes every net
+  again from scratch, which undid its setup repair (+0.051 ns before).
+- The slice's `rtl` check pairs registers by name, and synthesis widens
+  three small register arrays into rows whose names collide with the RTL's;
+  a proof with the rows mapped back finds them equal. The next synthesis
+  keeps them apart.
 - Gate-level simulation of the top fails from random starts until the
   clock-gate change above is built.
-- IR summed over the levels at 1.25 x full load is over the 2% limit
-  (first pass).
-- Mutants: slice 25 of 30 (control met at 14 of 20), top 24 of 30 (control
-  met at 16 of 20); the mutation run record gives each survivor and why no
-  test at the pins shows it.
+- Mutants over all modules: slice 25 of 30 and top 24 of 30, against 26;
+  the mutation run record gives each survivor and why no test at the pins
+  shows it.
+- The bench settles two to four hits a run from the slice's own hit count,
+  where a hit meets a full log as a search ends; the window's bounds are the
+  bench's figures, since the specification does not say when a hit is
+  judged against a full log.
 - The slot-phase case of the design review (R2): lanes retune on the
   piconet's half-slot parity but not yet on its phase within a half slot.
 
