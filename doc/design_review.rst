@@ -234,3 +234,66 @@ the part of R2 that is still open.
        ``SL_STATUS.map_refused``.
      - ``+test=map_change`` and ``+test=regs``
      - fixed
+
+The revision after the first full pass removed the top's lane and tuning
+port registers, ordered the east column by data flow at 61% and resized the
+power grid. It was read the same way, from the requirements, the plan and
+the change alone, and gave four more cases.
+
+.. list-table:: Findings on the revision after the first full pass
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR17
+     - With the port registers inside the slice, a path counted from the
+       ``clk`` pin leaves the tuning outputs no slack behind 3.6 ns of
+       tree, and the lane inputs miss hold by 0.4 ns. Counted from the mean
+       arrival at the top's registers, setup keeps about 3 ns only while
+       those registers sit at the arrival of the slices' boundary
+       registers, and lane-input hold stays near -0.15 ns with 5% OCV.
+     - serious
+     - The top's tree keeps the delay line at its root, so its registers
+       stay at the slices' arrival. Lane-input hold is repaired with delay
+       cells in the west buffer strip's rows.
+     - Sign-off ``slack`` and ``clocks`` (port skew) at the top at both
+       corners, and the west port paths read at the first placed trial of
+       the new floorplan
+     - open
+   * - DR18
+     - The grid was sized from the trunk model alone. At 171 mA per rail
+       (1.25 times the first pass's full load), 30 um of TopMetal1 trunk
+       gives 50 mV of the 68.8 mV measured, so 19 mV came from the ring,
+       taps, TopMetal2 straps and vias, and 100 um of trunk alone cannot
+       reach the top's 21 mV. The slice dropped 0.34% against its 0.2%.
+     - serious
+     - The first pass's IR map is split into its parts and each part is
+       sized from its share. About 150 um of TopMetal1 per rail, most of it
+       in corridors through the slices, and wider slice straps.
+     - Sign-off ``ir`` at both levels on the full-load window, and the
+       project's summed IR check at 1.25 times full load
+     - open
+   * - DR19
+     - The east column was sized from the first pass's top area, which
+       still held about 25,400 um² of port registers, and at about 180 um
+       and 64% local density it is narrower and denser than the 196.8 um
+       column that overflowed at the event store.
+     - serious
+     - The area is recomputed without the port registers, the column is
+       proven by a clean global route at 61% before the outline is fixed,
+       and the event store is treated at its cause.
+     - CI floorplan check at 61%, and the top's global-route overflow
+     - open
+   * - DR20
+     - Not every port of the top had a buffer, and ``evt_ready`` fans out
+       to the skid buffer's load enables inside its 3.4 ns.
+     - minor
+     - Every port is buffered, and the ``evt_ready`` tree is budgeted in
+       that path.
+     - Sign-off ``electrical`` and ``slack`` at the top
+     - open
