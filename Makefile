@@ -318,15 +318,22 @@ build/ci/flow-top: build/ci/flow-slice
 build/ci/gate-top build/ci/check-floorplan-top: build/ci/flow-top
 build/ci/early-top: build/ci/flow-slice $(if $(filter 1,$(PLACE_TOP)),build/ci/flow-top)
 
+# Run the benches beside the flow
+# The two levels' bench checks and the placement chain run side by side, each
+# on half the threads, since bench builds and placement are largely serial.
+CI_JOBS ?= 3
+CI_HALF := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
 build/ci/%:
-	@echo "== $*"
-	@$(MAKE) --no-print-directory $*
+	@echo "== $* (started)"
+	@$(MAKE) --no-print-directory $* THREADS=$(CI_HALF)
 	@mkdir -p $(@D)
 	@touch $@
+	@echo "== $* (passed)"
 
 ci:
 	@rm -rf build/ci
-	@$(MAKE) --no-print-directory -k $(addprefix build/ci/,$(CI_STEPS)) || true
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(addprefix build/ci/,$(CI_STEPS)) || true
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if [ -e build/ci/$$step ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Failed or not run: $$step"; fi; \
