@@ -156,8 +156,7 @@ case.
        global route
 
 A later reading of the plan, done the same way, found six more cases. Each
-fix below is built in the RTL, and the run named with it passes, except for
-the part of R2 that is still open.
+fix below is built in the RTL, and the run named with it covers it.
 
 .. list-table:: Findings of the later reading
    :header-rows: 1
@@ -185,13 +184,20 @@ the part of R2 that is still open.
        access code cut by a retune (about 11% of phases), and with 20 ppm of
        drift every piconet is lost for seconds at a time.
      - serious
-     - Partly fixed. Each lane retunes on its own piconet's half-slot parity
-       ((CLKN + offset) bit 0), but the phase inside the half slot is neither
-       stored nor tracked. The full fix (store each piconet's sample phase,
-       update it from detects, retune just before the piconet's slot) is
-       written into the specification as the next change.
-     - ``+test=tracking`` covers the parity. No run covers late phases yet.
-     - open
+     - Each piconet's sample phase is stored in bits 33 to 23 of entry
+       4p+3 and set by every detect on a lane that tracks it (stamp sample
+       less 272, modulo ``TB_SAMPLES``), through a read and write-back of the
+       entry at the table's lowest priority. Each lane loads once per slot,
+       24 samples (``TUNE_ADVANCE``) before the slot begins at its phase, in
+       the slot's half slot or the one before, with one load per pair of
+       half slots so that a drifting phase never skips or repeats a slot. The
+       first slot of a window can be loaded in the last half slot of the
+       window before, from the next assignment.
+     - ``+test=tracking``, with a directed late-phase and drift case added
+       to it from the specification (section Slot phase); the table
+       arbiter's assertions for the commit's and the phase write's
+       read-and-write sequences in every run
+     - fixed
    * - R3
      - A credit returned while the slice's clock was gated was lost, and the
        slice's record port hung once its credits were gone.
@@ -221,7 +227,8 @@ the part of R2 that is still open.
        it.
      - Assertions in the table arbiter (a context read issues its four reads
        on consecutive cycles with no write among them, and a commit issues
-       its two writes back to back), checked in every bench run, and
+       its two writes back to back after its read of entry 4p+3), checked in
+       every bench run, and
        ``+test=map_change``. No directed case forces the exact-cycle
        collision, so the assertions carry the proof.
      - fixed

@@ -145,23 +145,44 @@ Entry Contents
 4p+1  [63:0] sync word, first transmitted bit in bit 0
 4p+2  [63:0] channel map bits 63 to 0 (bit c set: channel c used)
 4p+3  [14:0] channel map bits 78 to 64, [21:15] N, the number of used channels
-      (20 to 79), [22] adapted hopping, [63:23] 0
+      (20 to 79), [22] adapted hopping, [33:23] sample phase (0 to
+      ``TB_SAMPLES`` - 1), [63:34] 0
 ===== ============================================================================
 
 Host writes to entries 4p+2 and 4p+3 take effect at once and must hold a
 consistent N. Maps for piconets in the track state are changed through the
 staging registers instead: the slice computes N, queues the update (two
-entries), and writes entries 4p+2 and 4p+3 in two back-to-back cycles at the
-start of the first half slot whose CLKN is at or after the instant (modulo
-2^28, an instant up to 2^27 ticks in the past counts as now). A
-``MAP_COMMIT`` that finds the queue full is refused: it fails as described
-above and sets ``SL_STATUS.map_refused``. Every predicted channel of a slot
-whose clock is at or after an instant uses the new map, including predictions
-made before the instant. This is guaranteed when the ``MAP_COMMIT`` write is
-acknowledged at least 512 core cycles before CLKN reaches the instant, plus
-512 cycles for each further ``MAP_COMMIT`` to the same slice in that time. A
-map committed with less lead, or after its instant, takes effect from the
-first slot that can still be predicted.
+entries), and at the start of the first half slot whose CLKN is at or after
+the instant (modulo 2^28, an instant up to 2^27 ticks in the past counts as
+now) reads entry 4p+3 and two cycles later writes entries 4p+2 and 4p+3 in two
+back-to-back cycles, keeping the sample phase. A ``MAP_COMMIT`` that finds the
+queue full is refused: it fails as described above and sets
+``SL_STATUS.map_refused``. Every predicted channel of a slot whose clock is at
+or after an instant uses the new map, including predictions made before the
+instant. This is guaranteed when the ``MAP_COMMIT`` write is acknowledged at
+least 512 core cycles before CLKN reaches the instant, plus 512 cycles for
+each further ``MAP_COMMIT`` to the same slice in that time. A map committed
+with less lead, or after its instant, takes effect from the first slot that
+can still be predicted. Because a slot's ``tune_load`` can come up to 296
+samples before CLKN reaches the slot's half slot (see Lane allocation and
+tuning), the 512 cycles count from the first ``tune_load`` of a slot at or
+after the instant, so the ``MAP_COMMIT`` must be acknowledged 512 core cycles
+plus 296 samples before CLKN reaches the instant (10,576 cycles at
+``TB_CYCLES`` 34).
+
+The sample phase is the sample of the analyzer's half slot at which the
+piconet's slots begin. The slice writes it at every detect of a piconet on a
+lane that tracks it (not a listening lane): the detect's sample in half slot
+(event bits 38 to 28) less 272, plus ``TB_SAMPLES`` when that sample is below
+272. The write reads entry 4p+3 and writes it back with only the phase
+changed, at the lowest priority of the table (below host accesses), normally
+within 24 cycles of the detect. A phase that a later detect of the same lane
+replaces before its write starts is not written, and a waiting write is
+dropped when its lane changes piconet at a window start or ``CTRL.track_en``
+is cleared. A host write of entry 4p+3 sets the phase with the rest of the
+word and must give a phase below ``TB_SAMPLES``, and BIST leaves it 0. Phases
+count in samples of the current half-slot length, so ``TB_SAMPLES`` is changed
+only while ``CTRL.track_en`` is 0 for the slice.
 
 Hop selection
 -------------
@@ -228,11 +249,36 @@ state, in order of piconet number. A lane left over listens for the first,
 second, and so on piconet in the search state, on its ``SL_LISTEN`` channel.
 A lane with neither is idle and its tuning does not change.
 
-A tracking lane pulses ``tune_load`` at every half slot of the window in
-which its piconet starts a slot ((CLKN + offset) bit 0 is 0), with
-``tune_chan`` set to that slot's channel. A listening lane pulses
-``tune_load`` once at the start of the window. The pulse comes within 16
-cycles of the change of CLKN, as seen at the pins. Assignments and sync words
+A tracking lane pulses ``tune_load`` once for each slot of its piconet, with
+``tune_chan`` set to that slot's channel, a fixed advance A = 24 samples
+before the slot begins. A is a constant of the design, not a register. Let T
+be ``TB_SAMPLES`` and P the piconet's sample phase (entry 4p+3). A slot is
+the half slot s of the window with (s + offset) bit 0 equal to 0, and its
+channel is that of CLK = s + offset. Its pulse comes at sample
+t = (P - A) mod T of half slot s - 1 when P < A or P >= T - 272 (an early
+load), and of half slot s otherwise. The pulse comes within 16 cycles after
+the timebase reaches sample t of that half slot, as seen at the pins (3
+cycles in the design, and 4 for a pulse that falls due in the first cycle of
+a window, which only a slot at the window's first half slot with t = 0 or
+loaded at once can).
+
+Each slot gets exactly one pulse, also while the phase changes: the lane
+loads once in each pair of half slots (s - 1, s), at sample t of half slot
+s - 1 when the load is early there, else at sample t of half slot s, or at
+the start of half slot s when a phase change made the load early after
+sample t of half slot s - 1 had passed. The phase a lane uses is its last
+detect's (see Piconet table), or, for a piconet that the lane did not follow
+in the window before, the table's phase as read during that window. The
+slice takes T from the length of the half slot before.
+
+The first slot of a window, for a piconet with offset bit 0 equal to 0, is
+loaded in the last half slot of the window before when its load is early.
+The lane then follows its next window's assignment in that half slot, and a
+slot of its running assignment not yet loaded there is not loaded. A lane
+that listens in the running window makes that load at the window start
+instead, within 16 cycles of the change of CLKN. A listening lane pulses
+``tune_load`` once at the start of the window, within 16 cycles of the change
+of CLKN as seen at the pins. Assignments and sync words
 for a window are read during the window before, so a table change takes
 effect at the second window boundary after it at the latest. Setting
 ``CTRL.track_en`` starts the lanes in the same way. Clearing it stops them at

@@ -362,8 +362,11 @@ lane its sync word. A lane clears its history when its piconet changes.
 Predictions
 ~~~~~~~~~~~
 
-During the last half slot of the window before, the allocator asks the kernels
-for the channels of each tracked piconet. The request carries the address, the
+During the window before, right after it reads a tracked piconet's context in
+the scan that starts at that window's first half slot, the allocator asks the
+kernels for the channels of the piconet. They must be in place before the
+window's first load, which can come in the last half slot of the window
+before (see Slot phase). The request carries the address, the
 map, N, the adapted-hopping bit and the slot clock of the piconet's first slot
 in the window (the first even value of CLKN + offset from the window start).
 Kernel k uses the offset 2k, whose high part is 0, so R_G is 0, and gives the
@@ -391,35 +394,136 @@ core cycles, under the rule of Ongara-HTR interface, section Piconet table.
 Tuning
 ~~~~~~
 
-A tracking lane loads its tuning word at every half slot of the window in
-which (CLKN + offset) bit 0 is 0, that is, on its own piconet's slot parity.
-The allocator registers the word in the cycle after the time bus tick, and
-the pulse reaches the pins through the slice's output register and the top's
-port register, three cycles after the tick. A listening lane loads once, at
-the window start.
+A listening lane loads once, at the window start. The allocator registers
+the word in the cycle after the time bus tick, and the pulse reaches the
+pins through the slice's output register and the top's port register, three
+cycles after the tick.
 
-Slot phase (next change)
-~~~~~~~~~~~~~~~~~~~~~~~~
+A tracking lane loads its tuning word once for each slot of its piconet, a
+fixed advance before the slot begins at the piconet's sample phase (see Slot
+phase). Before review case R2 it loaded at the analyzer's half-slot boundary
+on the piconet's slot parity, and a piconet whose slots began late in the
+analyzer's half slot had its access code cut by the retune. This happened
+for about 11% of phases, and with clocks 20 ppm apart every piconet passed
+through those phases and was lost for seconds at a time.
 
-The lanes retune at the analyzer's half-slot boundary, which is right for the
-piconet's slot parity but not for its phase inside the half slot. A piconet
-whose slots begin late in the analyzer's slot has its access code cut by the
-retune. This happens for about 11% of slot phases, and because clocks drift
-by up to 20 ppm against each other, every piconet passes through those phases
-and is lost for seconds at a time. The next change fixes this as follows:
+Slot phase
+~~~~~~~~~~
 
-- Each piconet's sample phase (the sample in half slot at which its slots
-  begin, 11 bits) is stored in the free bits of entry 4p+3, above the
-  adapted-hopping bit (bit 22).
-- Every detect of a tracked piconet updates its phase to the stamp's sample
-  field less the 272 samples of the preamble and sync word, modulo
-  ``TB_SAMPLES``.
-- The allocator loads each lane's tuning word a fixed number of samples
-  before its piconet's slot begins, rather than at the analyzer's boundary.
-  The advance is set by the converter bank's settling time.
+Let T be ``TB_SAMPLES`` and A the tuning advance, 24 samples. The sample phase
+P of a piconet (0 to T - 1) is the sample of the analyzer's half slot at which
+the piconet's slots begin. It is stored in bits 33 to 23 of entry 4p+3, above
+the adapted-hopping bit (Ongara-HTR interface, section Piconet table).
 
-This change alters entry 4p+3 of Ongara-HTR interface, section Piconet table,
-so it is made in both documents together. It is not built yet.
+Slot clock. A slot's CLKN is the half slot s with s + offset even, and its
+channel is that of CLK = s + offset, as the predictions have always made it.
+A search finds the offset from hits stamped with the CLKN of the detect, so
+s is the half slot in which the slot's access code completes. A slot
+therefore begins at sample P of half slot s when P is below T - 272, and at
+sample P of half slot s - 1 when P is T - 272 or more (a late phase, whose
+access code completes after the next tick). The wrap of P at T is thus
+continuous: a phase that drifts from T - 1 to 0 moves the slot's start by one
+sample, from the end of half slot s - 1 to the start of half slot s, with
+the same slot clock. The jump of the slot's start by one half slot lies at
+P = T - 272, where the access code's end crosses the tick and the searched
+offset itself would change by one.
+
+Tune point. The load for slot s comes at sample t = (P - A) mod T. It lies
+in half slot s - 1 (an early load) when P is below A or P is T - 272 or more,
+and in half slot s otherwise. Since A is at most 300 - 272 = 28, t is never
+negative for a late phase, and a load never lies two half slots before its
+slot.
+
+Phase update. Every detect on a lane that tracks a piconet (not a listening
+lane), for the piconet the lane follows, sets the phase to the stamp's sample
+field less 272, plus T when the field is below 272. T is taken from the time
+bus: the slice registers the last sample number before each CLKN change, so it
+uses the length of the half slot before (reset 1,250). The lane's own phase
+register takes the value in the cycle after the detect queue takes the record
+(one to four cycles after the detect) and acts on its loads from then on.
+``TB_SAMPLES`` should change only while tracking is off, since the stored
+phases count in the old length. The table is written by a phase write (see
+Memories). The detect comes at the first sample of the last sync symbol, up to
+four samples before the sample that ends the access code, and the stamp is
+taken eight cycles after that sample reached the pins, when the timebase may
+have moved on by one sample. The phase therefore reads up to four samples
+early and never late.
+
+One load per slot. Each lane is armed at the start of every pair of half
+slots (s - 1, s) of its piconet and makes exactly one load in the pair: in
+half slot s - 1 when the load is early and the time bus reaches sample t, in
+half slot s when it is not early and the time bus reaches sample t, and at
+the start of half slot s when it was early but not yet made, because the
+phase moved the tune point behind the time bus. A phase that drifts across
+the analyzer's boundary, where the tune point moves from half slot s to
+half slot s - 1 or back, therefore never skips a slot and never loads one
+twice. The tune point is compared with the time bus on every cycle, so a
+phase that moves by a detect takes effect for the next load not yet made.
+
+Lane phase. A lane that keeps its piconet from one window to the next keeps
+its phase register. A lane that takes a piconet it did not follow in the
+window before starts from the phase in the table, read with the piconet's
+context during the window before.
+
+Window rule. The slots of a window are unchanged: for each lane the eight
+slots whose CLKN lies in the window, predicted during the window before. For
+a piconet of even slot parity (offset bit 0 is 0) the pair of the window's
+first slot spans the window boundary. When its load is early it falls in the
+last half slot of the window before, at sample T - 296 or later, and the
+allocator makes it from the next window's assignment and channel. So in the
+last half slot a lane follows its next assignment when that tracks a piconet
+of even slot parity and the lane does not listen in the running window. A
+slot of the running assignment not yet loaded in that half slot (only when
+the lane changes from a piconet of odd parity to one of even parity) is not
+loaded. A lane that listens in the running window makes the first load at
+the window start, at once when it is early. The sync word, the piconet and
+the history clear still change at the window start, so the first access code
+of a piconet new to a lane, when it begins in the half slot before, is not
+detected.
+
+The scan for the next window starts at the first half slot of the window
+before, and its predictions therefore end long before sample T - 296 of the
+last half slot, which is now the point by which they must be made. A map
+re-predicted for a ``MAP_COMMIT`` must likewise be in place before the first
+load of a slot at or after its instant, up to 296 samples before CLKN
+reaches the instant, so the lead of Ongara-HTR interface, section Piconet
+table, counts from there.
+
+Advance. A is the constant ``TUNE_ADVANCE`` of ``htr_pkg``, 24 samples (6 us
+at 4 Msps), not a register. It is derived from the converter bank's settling
+time, 2 us (8 samples) from a ``tune_load`` pulse at the pins until its
+samples are on the new channel:
+
+=============================================== =========
+Item                                            Samples
+=============================================== =========
+converter bank settling after ``tune_load``     8
+allocator to the pins (3 cycles) and the bank   1
+phase read late                                 0
+drift reserve: 187 ms without a detect at       15
+20 ppm (80 samples a second)
+advance A                                       24
+=============================================== =========
+
+The upper bound is 28, so that a late phase's load stays in the half slot
+before its slot at the smallest ``TB_SAMPLES`` (300). A load later than
+planned by up to 8 more samples still gives a detect, because the 16 samples
+of the preamble are not correlated. A load earlier than planned costs nothing
+while the lane holds its channel until the slot's access code has ended.
+
+Load timing. The allocator compares t with the sample field of the slice's
+registered copy of the time bus and registers the pulse and the channel in
+the cycle after the copy first shows sample t of the load's half slot, so
+``tune_load`` reaches the pins through the top's port register three cycles
+after the timebase registers hold (CLKN, t, cycle 0), one cycle sooner than
+a listening lane's load after its tick. A load made at once at the start of
+half slot s comes at the same time as one with t = 0. In the first cycle of
+a window (the tick of a CLKN with bits 3 to 0 at 0) no load falls due, so a
+load due there comes one cycle later. Internally the lanes keep the detect
+sample (P + 272, modulo T) instead of P, so that the tune point needs no
+modulo: a load is early when that sample is below 296, and the time bus has
+reached t when its sample plus 296, less T for an early load, is at least
+the lane's detect sample.
 
 Lanes
 -----
@@ -526,8 +630,9 @@ host comes last, so a host read that meets a commit returns the new map.
      - runs to its end, up to four cycles
    * - 2
      - staged-map commit
-     - entries 4p+2 and 4p+3 in two back-to-back writes, which set the
-       adapted-hopping bit
+     - a read of entry 4p+3, one idle cycle, and entries 4p+2 and 4p+3 in
+       two back-to-back writes, which set the adapted-hopping bit and keep
+       the sample phase read in the first cycle (four cycles)
    * - 3
      - allocator
      - context read of entries 4p to 4p+3 in four cycles, or one state read
@@ -537,18 +642,44 @@ host comes last, so a host read that meets a commit returns the new map.
    * - 5
      - host
      - one read, or one 64-bit write
+   * - 6
+     - sample phase write (allocator)
+     - a read of entry 4p+3, two idle cycles, and a write of entry 4p+3 with
+       the new phase in bits 33 to 23 and bits 22 to 0 as read (four cycles)
 
 A running sequence always completes, and the order above decides only between
 sequences. A due commit also waits while the allocator holds its lock for one
 lane, from its context request to its last prediction pass. The allocator and
 the matcher each start at most one sequence in any 16 cycles, and at most two
 commits are due at one half-slot start. A host access to the table therefore
-waits at most 4 + 2 x 2 + 4 + 4 = 16 cycles, which keeps the slice's reply
-within its 48 cycles.
+waits at most 4 + 2 x 4 + 4 + 4 = 20 cycles, which keeps the slice's reply
+within its 48 cycles. A phase write delays a host access only as the running
+sequence.
+
+Every macro write is a whole word, so the two writers of entry 4p+3 that do
+not own the whole word, the commit and the phase write, read it first and
+write it back inside their own sequence, and neither can lose the other's
+field. A host write of entry 4p+3 writes the phase too.
+
+A phase write is requested for each detect that sets a lane's phase (see
+Slot phase). Each lane has one waiting write, which the allocator requests
+lowest lane first, one at a time. It offers the lane's piconet and phase
+until the arbiter grants the request, and the arbiter keeps both from the
+grant in its address and data registers. A newer detect on the same lane
+before the grant replaces the value, so the table takes the newest phase. A waiting
+write is dropped when its lane changes piconet at a window start or
+``CTRL.track_en`` is cleared before it is requested. A requested write is
+always carried out. At priority 6 it waits at most for the running sequence,
+two commits, one allocator and one matcher read and one host access, 24
+cycles of table accesses, so the table's phase lags a detect by no more than
+that, except for a dropped write. The arbiter's clock gate is opened by a
+waiting request as by any other.
 
 Assertions in the arbiter check in every testbench run that a context read
-issues four consecutive reads with no write among them, and that the two
-writes of a commit are back to back.
+issues four consecutive reads with no write among them, that a commit reads
+entry 4p+3 in its first cycle, is idle in its second and writes in its third
+and fourth cycles back to back, and that a phase write reads entry 4p+3 in its
+first cycle, is idle for two cycles and writes entry 4p+3 in its fourth.
 
 .. list-table:: Hit log priority (matcher)
    :header-rows: 1
@@ -591,10 +722,11 @@ Slice control keeps a queue of two staged updates. ``MAP_COMMIT`` copies the
 staged map, its instant and the piconet into a free entry and counts N from
 the map. When both entries are in use, ``MAP_COMMIT`` is refused at once and
 sets ``SL_STATUS.map_refused``. At the start of every half slot, an entry
-whose instant has come is committed as two back-to-back writes, and when
-both are due the older goes first. The commit sets the adapted-hopping bit
-in entry 4p+3, and it waits while the allocator holds its lock. Two updates
-for one piconet are allowed, and each is committed at its own instant.
+whose instant has come is committed as a read of entry 4p+3 and two
+back-to-back writes, and when both are due the older goes first. The commit
+sets the adapted-hopping bit in entry 4p+3, and it waits while the allocator
+holds its lock. Two updates for one piconet are allowed, and each is committed
+at its own instant.
 
 The slice's ``det_busy`` also stays high while an update is queued, so the
 top keeps the slice clock running until the update is committed at its
@@ -936,8 +1068,8 @@ Run                 What it shows
 ``workload``        four slices sweeping and sixteen lanes demodulating, the
                     throughput figure, activity for full-load power and IR
 ``tracking``        one slice tracking four piconets with search off, every
-                    predicted channel, one detect per access code, activity
-                    for tracking power
+                    predicted channel, every load at its piconet's phase,
+                    one detect per access code, activity for tracking power
 ``idle``            no piconets and search off, activity for idle power, no
                     SRAM enable
 ``bist``            March C- passing on all 12 SRAMs, tables cleared after it

@@ -10,6 +10,8 @@ module htr_lane_alloc
   output logic busy,
 
   input  logic [CLK_W-1:0] clkn,
+  input  logic [SAMPLE_W-1:0] sample,
+  input  logic [SAMPLE_W-1:0] samples_last,
   input  logic tick,
   input  logic [CHAN_W-1:0] listen_chan [4],
 
@@ -24,6 +26,19 @@ module htr_lane_alloc
   input  logic [MAP_W-1:0] ctx_map,
   input  logic [6:0] ctx_n,
   input  logic ctx_adapted,
+  input  logic [SAMPLE_W-1:0] ctx_phase,
+
+  // detect records of the lanes, for the sample phase
+  input  logic [3:0] det_take,
+  input  logic [3:0] hit_pending,
+  input  logic [PICO_W-1:0] det_pico [4],
+  input  logic [SAMPLE_W-1:0] det_sample [4],
+
+  // sample phase writes through the table arbiter, taken at the grant
+  output logic phase_req,
+  output logic [PICO_W-1:0] phase_pico,
+  output logic [SAMPLE_W-1:0] phase_value,
+  input  logic phase_ack,
 
   // staged map updates, held while lock is set
   input  logic [1:0] staged_valid,
@@ -143,6 +158,41 @@ module htr_lane_alloc
   // assignments in force
   logic [3:0] lane_odd;
   logic [CHAN_W-1:0] lane_chan [4][SLOTS];
+
+  // sample phase of each lane, in force and for the next window
+  // Lanes keep the detect sample (phase plus 272, modulo the half-slot
+  // length), from which the tune point needs no modulo.
+  logic [SAMPLE_W-1:0] lane_mark [4];
+  logic [SAMPLE_W-1:0] next_mark [4];
+  logic [SAMPLE_W:0] ctx_mark_sum;
+  logic [SAMPLE_W-1:0] ctx_mark;
+  logic [SAMPLE_W-1:0] write_mark;
+  logic [SAMPLE_W-1:0] late_limit;
+  logic [3:0] run_track;
+  logic [3:0] next_track;
+  logic [3:0] same_pico;
+
+  // phase updates from detects
+  logic [3:0] det_track;
+  logic [3:0] phase_wait;
+  logic [1:0] phase_lane;
+  logic [1:0] write_lane;
+
+  // load schedule of each tracking lane
+  logic last_half_slot;
+  logic [SAMPLE_W:0] reach_late;
+  logic [SAMPLE_W+1:0] reach_early;
+  logic [SAMPLE_W+1:0] reach [4];
+  logic [3:0] cross_start;
+  logic [3:0] crossing;
+  logic [3:0] sched_next;
+  logic [SAMPLE_W-1:0] sched_mark [4];
+  logic [3:0] early;
+  logic [3:0] armed;
+  logic [3:0] first_half;
+  logic [3:0] due;
+  logic [2:0] due_index [4];
+  logic [3:0] listen_load;
 
   // address and first slot clock of each lane, one bank per window
   logic running_bank;
@@ -326,6 +376,7 @@ module htr_lane_alloc
               next_odd[slot_lane] <= ctx_offset[0];
               next_pico[slot_lane] <= scan_pico;
               next_sync[slot_lane] <= ctx_sync;
+              next_mark[slot_lane] <= ctx_mark;
               state <= ALLOC_PASS;
             end
             if (search_phase && ctx_state == PICO_SEARCH) begin
@@ -513,7 +564,124 @@ module htr_lane_alloc
     end
   end
 
-  // Pulse the tuning of each lane one cycle after the half slot starts
+  // Convert the table's phase to a detect sample
+  assign ctx_mark_sum = {1'b0, ctx_phase} + (SAMPLE_W+1)'(ACCESS_SAMPLES);
+  assign ctx_mark = (ctx_mark_sum > {1'b0, samples_last}) ? SAMPLE_W'(ctx_mark_sum - {1'b0, samples_last} - 1'b1) : ctx_mark_sum[SAMPLE_W-1:0];
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      run_track[l] = lane_active[l] & ~lane_listen[l];
+      next_track[l] = next_active[l] & ~next_listen[l];
+      same_pico[l] = run_track[l] & next_track[l] & (next_pico[l] == lane_pico[l]);
+      det_track[l] = det_take[l] & ~hit_pending[l] & run_track[l] & (det_pico[l] == lane_pico[l]);
+    end
+  end
+
+  // Keep a lane's phase while it keeps its piconet, else take the table's
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (track_en && window_start && !same_pico[l]) begin
+        lane_mark[l] <= next_mark[l];
+      end else if (track_en && det_track[l]) begin
+        lane_mark[l] <= det_sample[l];
+      end
+    end
+  end
+
+  // Write new phases to the table, lowest lane first
+  // A waiting write is dropped when its lane changes piconet. The arbiter
+  // takes the piconet and phase at its grant.
+  always_comb begin
+    phase_lane = 2'd0;
+    for (int l = 3; l >= 0; l--) begin
+      if (phase_wait[l]) begin
+        phase_lane = 2'(l);
+      end
+    end
+  end
+
+  assign write_mark = lane_mark[write_lane];
+  assign phase_pico = lane_pico[write_lane];
+  assign late_limit = samples_last - SAMPLE_W'(ACCESS_SAMPLES - 1);
+  assign phase_value = (write_mark >= SAMPLE_W'(ACCESS_SAMPLES)) ? (write_mark - SAMPLE_W'(ACCESS_SAMPLES)) : (write_mark + late_limit);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_wait <= 4'd0;
+      phase_req <= 1'b0;
+    end else begin
+      if (phase_req && phase_ack) begin
+        phase_req <= 1'b0;
+      end
+      if (!track_en) begin
+        phase_wait <= 4'd0;
+      end else if (window_start) begin
+        phase_wait <= (phase_wait | det_track) & same_pico;
+      end else if (!phase_req && phase_wait != 4'd0) begin
+        phase_req <= 1'b1;
+        phase_wait <= (phase_wait & ~(4'd1 << phase_lane)) | det_track;
+      end else begin
+        phase_wait <= phase_wait | det_track;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_en && !window_start && !phase_req && phase_wait != 4'd0) begin
+      write_lane <= phase_lane;
+    end
+  end
+
+  // Schedule the tracking loads
+  // A lane is armed once for each pair of half slots (s-1, s) and loads once
+  // in it, so a drifting phase never skips or repeats a slot. The load is
+  // early (in s-1) when the detect sample is below 272 + TUNE_ADVANCE. The
+  // pair that spans a window start belongs to the next window's assignment.
+  assign last_half_slot = clkn[3:0] == 4'd15;
+  assign reach_late = {1'b0, sample} + (SAMPLE_W+1)'(ACCESS_SAMPLES + TUNE_ADVANCE);
+  assign reach_early = {2'b00, sample} + (SAMPLE_W+2)'(ACCESS_SAMPLES + TUNE_ADVANCE - 1) - {2'b00, samples_last};
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      cross_start[l] = tick & last_half_slot & next_track[l] & ~next_odd[l] & ~(lane_active[l] & lane_listen[l]);
+      sched_next[l] = crossing[l] | cross_start[l] | window_start;
+      sched_mark[l] = (sched_next[l] & ~same_pico[l]) ? next_mark[l] : lane_mark[l];
+      early[l] = sched_mark[l] < SAMPLE_W'(ACCESS_SAMPLES + TUNE_ADVANCE);
+      first_half[l] = crossing[l] | (clkn[0] != lane_odd[l]);
+      reach[l] = first_half[l] ? reach_early : {1'b0, reach_late};
+      due[l] = armed[l] & ~window_start & ((first_half[l] | ~early[l]) ? (early[l] == first_half[l]) & ~reach[l][SAMPLE_W+1] & (reach[l][SAMPLE_W:0] >= {1'b0, sched_mark[l]}) : 1'b1);
+      due_index[l] = lane_odd[l] ? clkn[3:1] : (clkn[3:1] + {2'd0, clkn[0]});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 4'd0;
+      crossing <= 4'd0;
+    end else if (!track_en) begin
+      armed <= 4'd0;
+      crossing <= 4'd0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (tick) begin
+          crossing[l] <= cross_start[l];
+        end
+        if (window_start) begin
+          armed[l] <= next_track[l] & (next_odd[l] | ~crossing[l] | armed[l]);
+        end else if (cross_start[l]) begin
+          armed[l] <= 1'b1;
+        end else if (tick && run_track[l] && clkn[0] != lane_odd[l] && !last_half_slot) begin
+          armed[l] <= 1'b1;
+        end else if (due[l]) begin
+          armed[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Load the tuning words
+  assign listen_load = {4{tick_delayed & (clkn[3:0] == 4'd0)}} & lane_active & lane_listen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_delayed <= 1'b0;
@@ -521,11 +689,7 @@ module htr_lane_alloc
     end else begin
       tick_delayed <= tick & track_en;
       for (int l = 0; l < 4; l++) begin
-        if (lane_listen[l]) begin
-          tune_load[l] <= tick_delayed & lane_active[l] & (clkn[3:0] == 4'd0);
-        end else begin
-          tune_load[l] <= tick_delayed & lane_active[l] & (clkn[0] == lane_odd[l]);
-        end
+        tune_load[l] <= listen_load[l] | (due[l] & track_en);
       end
     end
   end
@@ -535,17 +699,17 @@ module htr_lane_alloc
       tune_chan <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        if (tick_delayed && lane_active[l]) begin
-          if (lane_listen[l] && clkn[3:0] == 4'd0) begin
-            tune_chan[CHAN_W*l +: CHAN_W] <= listen_chan[l];
-          end else if (!lane_listen[l] && clkn[0] == lane_odd[l]) begin
-            tune_chan[CHAN_W*l +: CHAN_W] <= lane_chan[l][clkn[3:1]];
-          end
+        if (listen_load[l]) begin
+          tune_chan[CHAN_W*l +: CHAN_W] <= listen_chan[l];
+        end else if (due[l] && track_en && crossing[l]) begin
+          tune_chan[CHAN_W*l +: CHAN_W] <= next_chan[l][0];
+        end else if (due[l] && track_en) begin
+          tune_chan[CHAN_W*l +: CHAN_W] <= lane_chan[l][due_index[l]];
         end
       end
     end
   end
 
-  assign busy = (state != ALLOC_IDLE) | ctx_req | pred_req | (|lane_active) | (|tune_load) | (|lane_clear) | tick_delayed;
+  assign busy = (state != ALLOC_IDLE) | ctx_req | pred_req | phase_req | (|lane_active) | (|tune_load) | (|lane_clear) | tick_delayed;
 
 endmodule

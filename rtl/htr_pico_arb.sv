@@ -21,6 +21,13 @@ module htr_pico_arb
   input  logic match_ctx_req,
   input  logic [PICO_W-1:0] match_ctx_pico,
   output logic match_ctx_valid,
+
+  // sample phase write from the allocator, taken at the grant
+  input  logic phase_req,
+  input  logic [PICO_W-1:0] phase_pico,
+  input  logic [SAMPLE_W-1:0] phase_value,
+  output logic phase_ack,
+
   output logic [ADDR_W-1:0] ctx_addr,
   output logic [CLK_W-1:0] ctx_offset,
   output logic [1:0] ctx_state,
@@ -28,6 +35,7 @@ module htr_pico_arb
   output logic [MAP_W-1:0] ctx_map,
   output logic [6:0] ctx_n,
   output logic ctx_adapted,
+  output logic [SAMPLE_W-1:0] ctx_phase,
 
   // host access from slice control
   input  logic host_req,
@@ -47,15 +55,18 @@ module htr_pico_arb
 
   // Fixed priority, decided only between sequences so that a running one
   // always completes: staged-map commit, allocator context read, matcher
-  // context read, host. A context read is four reads that nothing can split,
-  // so a commit never lands between the words that one reader gets.
-  // A commit writes its map with the adapted-hopping bit set.
+  // context read, host, sample phase write. A context read is four reads that
+  // nothing can split, so a commit never lands between the words that one
+  // reader gets. A commit writes its map with the adapted-hopping bit set.
+  // Commits and phase writes read entry 4p+3 first and keep the other's
+  // field, since every macro write is a whole word.
   typedef enum logic [2:0] {
     OWNER_NONE,
     OWNER_COMMIT,
     OWNER_ALLOC,
     OWNER_MATCH,
-    OWNER_HOST
+    OWNER_HOST,
+    OWNER_PHASE
   } owner_t;
 
   owner_t owner;
@@ -78,11 +89,13 @@ module htr_pico_arb
       alloc_ctx_valid <= 1'b0;
       match_ctx_valid <= 1'b0;
       host_done <= 1'b0;
+      phase_ack <= 1'b0;
     end else begin
       commit_ack <= 1'b0;
       alloc_ctx_valid <= 1'b0;
       match_ctx_valid <= 1'b0;
       host_done <= 1'b0;
+      phase_ack <= 1'b0;
       step <= step + 3'd1;
       case (owner)
         OWNER_NONE: begin
@@ -100,15 +113,41 @@ module htr_pico_arb
             end else if (host_req) begin
               owner <= OWNER_HOST;
               ram_req <= 1'b1;
+            end else if (phase_req) begin
+              owner <= OWNER_PHASE;
+              ram_req <= 1'b1;
             end
           end
         end
+        // Read entry 4p+3 in step 0, write 4p+2 and 4p+3 in steps 2 and 3
         OWNER_COMMIT: begin
+          if (step == 3'd0) begin
+            ram_req <= 1'b0;
+          end
           if (step == 3'd1) begin
+            ram_req <= 1'b1;
+          end
+          if (step == 3'd3) begin
             ram_req <= 1'b0;
             commit_ack <= 1'b1;
           end
+          if (step == 3'd4) begin
+            owner <= OWNER_NONE;
+          end
+        end
+        // Read entry 4p+3 in step 0, write it back in step 3
+        OWNER_PHASE: begin
+          if (step == 3'd0) begin
+            ram_req <= 1'b0;
+          end
           if (step == 3'd2) begin
+            ram_req <= 1'b1;
+          end
+          if (step == 3'd3) begin
+            ram_req <= 1'b0;
+            phase_ack <= 1'b1;
+          end
+          if (step == 3'd4) begin
             owner <= OWNER_NONE;
           end
         end
@@ -145,9 +184,8 @@ module htr_pico_arb
     if (owner == OWNER_NONE) begin
       if (commit_req) begin
         pico <= commit_pico;
-        ram_we <= 1'b1;
-        ram_addr <= {commit_pico, 2'd2};
-        ram_wdata <= commit_map[63:0];
+        ram_we <= 1'b0;
+        ram_addr <= {commit_pico, 2'd3};
       end else if (alloc_ctx_req) begin
         pico <= alloc_ctx_pico;
         ram_we <= 1'b0;
@@ -160,10 +198,21 @@ module htr_pico_arb
         ram_we <= host_we;
         ram_addr <= host_addr;
         ram_wdata <= host_wdata;
+      end else if (phase_req) begin
+        ram_we <= 1'b0;
+        ram_addr <= {phase_pico, 2'd3};
+        ram_wdata[33:23] <= phase_value;
       end
-    end else if (owner == OWNER_COMMIT && step == 3'd0) begin
+    end else if (owner == OWNER_COMMIT && step == 3'd1) begin
+      ram_we <= 1'b1;
+      ram_addr <= {pico, 2'd2};
+      ram_wdata <= commit_map[63:0];
+    end else if (owner == OWNER_COMMIT && step == 3'd2) begin
       ram_addr <= {pico, 2'd3};
-      ram_wdata <= {41'd0, 1'b1, commit_n, commit_map[78:64]};
+      ram_wdata <= {30'd0, ram_rdata[33:23], 1'b1, commit_n, commit_map[78:64]};
+    end else if (owner == OWNER_PHASE && step == 3'd2) begin
+      ram_we <= 1'b1;
+      ram_wdata <= {30'd0, ram_wdata[33:23], ram_rdata[22:0]};
     end else if (is_context && step < 3'd3) begin
       ram_addr <= {pico, step[1:0] + 2'd1};
     end
@@ -202,6 +251,7 @@ module htr_pico_arb
           ctx_map[78:64] <= ram_rdata[14:0];
           ctx_n <= ram_rdata[21:15];
           ctx_adapted <= ram_rdata[22];
+          ctx_phase <= ram_rdata[33:23];
         end
       endcase
     end
@@ -211,8 +261,14 @@ module htr_pico_arb
 
   // Check that sequences are never split
   // A context read issues its four reads on consecutive cycles with no write
-  // among them, and a commit issues its two writes back to back.
+  // among them, a commit its two writes back to back after reading entry
+  // 4p+3, and a phase write its read and write of entry 4p+3 alone.
   assert property (@(posedge clk) disable iff (!rst_n) (is_context && step <= 3'd3) |-> (ram_req && !ram_we));
-  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_COMMIT && step <= 3'd1) |-> (ram_req && ram_we));
+  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_COMMIT && step == 3'd0) |-> (ram_req && !ram_we && ram_addr[1:0] == 2'd3));
+  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_COMMIT && step == 3'd1) |-> !ram_req);
+  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_COMMIT && (step == 3'd2 || step == 3'd3)) |-> (ram_req && ram_we));
+  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && step == 3'd0) |-> (ram_req && !ram_we && ram_addr[1:0] == 2'd3));
+  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && (step == 3'd1 || step == 3'd2)) |-> !ram_req);
+  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && step == 3'd3) |-> (ram_req && ram_we && ram_addr[1:0] == 2'd3));
 
 endmodule

@@ -26,6 +26,13 @@ package htr_pkg;
   parameter int HIT_WORD_W = 48;
   parameter int HYP_WORD_W = 32;
 
+  // tuning advance in samples: a tracking lane loads its tuning word this many
+  // samples before its piconet's slot begins (specification, Tuning)
+  parameter int TUNE_ADVANCE = 24;
+
+  // samples of the preamble and sync word, from a slot's start to its detect
+  parameter int ACCESS_SAMPLES = 272;
+
   // piconet states, table entry 4p bits 57:56
   parameter logic [1:0] PICO_EMPTY = 2'd0;
   parameter logic [1:0] PICO_SEARCH = 2'd1;

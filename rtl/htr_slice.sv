@@ -96,6 +96,7 @@ module htr_slice
   logic [MARGIN_W-1:0] lane_rec_margin [4];
   timestamp_t lane_rec_stamp [4];
   logic [CLK_W-1:0] lane_rec_clkn [4];
+  logic [SAMPLE_W-1:0] lane_rec_sample [4];
 
   // allocator
   logic [3:0] assign_active;
@@ -116,6 +117,11 @@ module htr_slice
   logic pred_adapted;
   logic pred_done;
   logic [HOP_KERNELS*CHAN_W-1:0] pred_chan;
+  logic [SAMPLE_W-1:0] samples_last;
+  logic phase_req;
+  logic [PICO_W-1:0] phase_pico;
+  logic [SAMPLE_W-1:0] phase_value;
+  logic phase_ack;
 
   // slice control
   logic func_hold;
@@ -153,6 +159,7 @@ module htr_slice
   logic [MAP_W-1:0] ctx_map;
   logic [6:0] ctx_n;
   logic ctx_adapted;
+  logic [SAMPLE_W-1:0] ctx_phase;
 
   // matcher
   logic match_busy;
@@ -259,6 +266,17 @@ module htr_slice
     end
   end
 
+  // Half-slot length for the sample phase, from the time bus
+  // In the cycle of a tick on the time bus, the registered copy still holds
+  // the last sample of the half slot that ends, which is TB_SAMPLES - 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      samples_last <= SAMPLE_W'(1249);
+    end else if (time_tick) begin
+      samples_last <= now.sample;
+    end
+  end
+
   // Control, registers and unit clock gates
   htr_slice_ctrl u_ctrl (
     .clk(clk),
@@ -315,6 +333,7 @@ module htr_slice
     .match_hit_valid(hit_valid),
     .match_ctx_req(match_ctx_req),
     .alloc_ctx_req(alloc_ctx_req),
+    .alloc_phase_req(phase_req),
     .table_busy(table_busy),
     .track_en(track_en),
     .alloc_busy(alloc_busy),
@@ -354,6 +373,7 @@ module htr_slice
     );
 
     assign lane_rec_clkn[l] = lane_rec_stamp[l].clkn;
+    assign lane_rec_sample[l] = lane_rec_stamp[l].sample;
   end
 
   // Lane allocator
@@ -363,6 +383,8 @@ module htr_slice
     .track_en(track_en),
     .busy(alloc_busy),
     .clkn(now.clkn),
+    .sample(now.sample),
+    .samples_last(samples_last),
     .tick(tick),
     .listen_chan(listen_chan),
     .ctx_req(alloc_ctx_req),
@@ -375,6 +397,15 @@ module htr_slice
     .ctx_map(ctx_map),
     .ctx_n(ctx_n),
     .ctx_adapted(ctx_adapted),
+    .ctx_phase(ctx_phase),
+    .det_take(lane_det_take),
+    .hit_pending(lane_hit_pending),
+    .det_pico(lane_rec_pico),
+    .det_sample(lane_rec_sample),
+    .phase_req(phase_req),
+    .phase_pico(phase_pico),
+    .phase_value(phase_value),
+    .phase_ack(phase_ack),
     .staged_valid(staged_valid),
     .staged_pico(staged_pico),
     .staged_map(staged_map),
@@ -419,6 +450,10 @@ module htr_slice
     .match_ctx_req(match_ctx_req),
     .match_ctx_pico(match_ctx_pico),
     .match_ctx_valid(match_ctx_valid),
+    .phase_req(phase_req),
+    .phase_pico(phase_pico),
+    .phase_value(phase_value),
+    .phase_ack(phase_ack),
     .ctx_addr(ctx_addr),
     .ctx_offset(ctx_offset),
     .ctx_state(ctx_state),
@@ -426,6 +461,7 @@ module htr_slice
     .ctx_map(ctx_map),
     .ctx_n(ctx_n),
     .ctx_adapted(ctx_adapted),
+    .ctx_phase(ctx_phase),
     .host_req(table_req),
     .host_we(table_we),
     .host_addr(table_addr),

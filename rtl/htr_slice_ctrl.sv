@@ -73,6 +73,7 @@ module htr_slice_ctrl
   input  logic match_hit_valid,
   input  logic match_ctx_req,
   input  logic alloc_ctx_req,
+  input  logic alloc_phase_req,
   input  logic table_busy,
   input  logic track_en,
   input  logic alloc_busy,
@@ -407,7 +408,7 @@ module htr_slice_ctrl
       alloc_gate_enable <= 1'b0;
     end else begin
       match_gate_enable <= match_busy | match_srch_req | match_pred_req | match_hit_valid | match_host_req | func_hold;
-      table_gate_enable <= commit_req | alloc_ctx_req | match_ctx_req | table_req | table_busy | func_hold;
+      table_gate_enable <= commit_req | alloc_ctx_req | match_ctx_req | table_req | alloc_phase_req | table_busy | func_hold;
       alloc_gate_enable <= track_en | alloc_busy;
     end
   end
