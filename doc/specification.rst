@@ -447,7 +447,9 @@ Memories). The detect comes at the first sample of the last sync symbol, up to
 four samples before the sample that ends the access code, and the stamp is
 taken eight cycles after that sample reached the pins, when the timebase may
 have moved on by one sample. The phase therefore reads up to four samples
-early and never late.
+early and never late. This holds for a threshold well above the chance count
+of 32, since a lower one can declare a detect before the sync word has ended,
+and the phase then follows that detect.
 
 One load per slot. Each lane is armed at the start of every pair of half
 slots (s - 1, s) of its piconet and makes exactly one load in the pair: in
