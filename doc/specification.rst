@@ -480,8 +480,9 @@ the lane changes from a piconet of odd parity to one of even parity) is not
 loaded. A lane that listens in the running window makes the first load at
 the window start, at once when it is early. The sync word, the piconet and
 the history clear still change at the window start, so the first access code
-of a piconet new to a lane, when it begins in the half slot before, is not
-detected.
+of a piconet new to a lane, when it begins in the half slot before, loses
+its samples before the window start and gives a detect only when the rest
+still reaches the threshold.
 
 The scan for the next window starts at the first half slot of the window
 before, and its predictions therefore end long before sample T - 296 of the
