@@ -664,19 +664,21 @@ not own the whole word, the commit and the phase write, read it first and
 write it back inside their own sequence, and neither can lose the other's
 field. A host write of entry 4p+3 writes the phase too.
 
-A phase write is requested for each detect that sets a lane's phase (see
-Slot phase). Each lane has one waiting write, which the allocator requests
-lowest lane first, one at a time. It offers the lane's piconet and phase
-until the arbiter grants the request, and the arbiter keeps both from the
-grant in its address and data registers. A newer detect on the same lane
-before the grant replaces the value, so the table takes the newest phase. A waiting
-write is dropped when its lane changes piconet at a window start or
-``CTRL.track_en`` is cleared before it is requested. A requested write is
-always carried out. At priority 6 it waits at most for the running sequence,
-two commits, one allocator and one matcher read and one host access, 24
-cycles of table accesses, so the table's phase lags a detect by no more than
-that, except for a dropped write. The arbiter's clock gate is opened by a
-waiting request as by any other.
+A phase write is requested for each detect that sets a lane's phase (see Slot
+phase). Each lane has one waiting write, which the allocator requests lowest
+lane first, one at a time. It offers the lane's piconet and phase until the
+arbiter grants the request, and the arbiter keeps both from the grant in its
+address and data registers. A newer detect on the same lane before the grant
+replaces the value, so the table takes the newest phase. A waiting write is
+dropped when its lane changes piconet at a window start or ``CTRL.track_en``
+is cleared before it is requested. A requested write is always carried out,
+with the piconet and phase of its lane at the grant, so a lane that changes
+piconet between request and grant writes the new piconet's phase as read from
+the table. At priority 6 it waits at most for the running sequence, two
+commits, one allocator and one matcher read and one host access, 24 cycles of
+table accesses, so the table's phase lags a detect by no more than that,
+except for a dropped write. The arbiter's clock gate is opened by a waiting
+request as by any other.
 
 Assertions in the arbiter check in every testbench run that a context read
 issues four consecutive reads with no write among them, that a commit reads
