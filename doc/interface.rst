@@ -243,6 +243,40 @@ hit to the slice's hit log: CLKN of the stamp, the listen channel, the piconet,
 the lane and the margin. Hits wait in a four-entry buffer. When the log is
 full, or the buffer is full, a hit is dropped and ``SL_HIT_DROPS`` counts it.
 
+Hits of one slice meet the log in order of stamp, and of lane number for equal
+stamps. Each hit is judged once, in its judging cycle. If the log holds 256
+entries then (locked and unlocked together, the count in ``SL_STATUS``), the
+hit is dropped. Otherwise it is written. Let stamp + n be the cycle in which
+the timebase holds the hit's stamp plus n. The judging cycle of a hit is the
+later of stamp + 3 and two cycles after the judging cycle of the slice's
+previous hit. A hit that is written while a search pass or a host read
+holds the log's port waits for the port, and the next hit is then judged two cycles after
+that hit's write. When the slice's search core has been idle for some cycles
+(no search running, no prediction and no host access to its memories), the
+judging cycle is one later, because the core's clock gate opens first. No
+search ends in such a cycle, so the extra cycle changes no outcome.
+
+A search's start frees nothing and so decides no drop. The hits it locks are
+those in the log when the slice takes the job, which a testbench reads from
+``SL_STATUS`` with the lanes quiet before it starts the search. A search's
+end frees its locked hits. Let E be the cycle in which the search's done
+event first shows on ``evt_data``. When the done event meets no other word on
+its way to the pins and ``evt_ready`` is 1, cycle E - 7 is the last in which
+the log counts the locked hits, and from cycle E - 6 on both the count in
+``SL_STATUS`` and its bit 9 show the end. A hit judged in cycle E - 7 or
+earlier meets the log as it was before the end, and a hit judged in cycle
+E - 6 or later meets the freed log. For a hit with no other hit ahead of it,
+a stamp of E - 10 or earlier can still be dropped, and a stamp of E - 9 or
+later cannot. When other words delay the done event, the locked hits are
+freed earlier than E - 6 by that delay. ``SL_STATUS`` read afterwards then
+tells how many of the hits judged in between were written, since they meet
+the log in order.
+
+The buffer drops a hit only while a search pass streams the log's locked hits
+and a second hit comes within two cycles of the one that filled it, for
+example from two lanes that detect the same access code. It never drops a hit
+while the log is full.
+
 Search
 ------
 

@@ -191,6 +191,54 @@ The lock is needed because a long sweep outlasts the log many times over. A
 sweep of 2^27 offsets with 4 kernels and 32 hits takes 2^30 cycles (7.9 s),
 while four listening lanes can fill 256 entries in about 40 ms.
 
+Hits against a full log
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A hit is judged once, by the matcher, in the first cycle in which it is at
+the head of the hit buffer while the matcher's clock runs and no earlier hit
+is still leaving the buffer. In that cycle the matcher compares the log's
+count of entries in use (locked and unlocked together, the count that
+``SL_STATUS`` shows) with 256. At 256 the hit is dropped and counted in
+``SL_HIT_DROPS``. Below 256 it is written, either at once or, while a pass
+holds the port, when the buffer fills. It is never judged again.
+
+=========== ==================================================================
+Cycle       Step
+=========== ==================================================================
+stamp       the timebase value that the detect record carries
+stamp + 2   detect record held by the lane and taken into the hit buffer
+stamp + 3   hit judged, when the buffer was empty and the matcher's clock ran
+=========== ==================================================================
+
+Here stamp + n is the cycle in which the timebase holds the stamp plus n.
+Each of the following adds to the judging cycle:
+
+- a lower-numbered lane whose hit waits in the same cycle adds 1, because the
+  buffer takes one lane a cycle, lowest number first,
+- a hit ahead in the buffer adds 2, because the matcher takes one hit in two
+  cycles (its ready is registered),
+- a stopped matcher clock adds 1, because the unit gate's enable is
+  registered. The matcher's clock runs during a search and for at least two
+  cycles after its done record.
+
+A search's start changes no count, so it never decides a drop. The locked
+hits are those counted at the cycle in which the matcher accepts the job, and
+a hit written in that cycle is not locked. A search's end frees its locked
+hits at the clock edge that ends the cycle in which the matcher makes the
+done record. The same edge clears ``SL_STATUS`` bit 9 and lowers its count.
+A hit judged in the done record's cycle or earlier therefore meets the old
+count, and a hit judged one cycle later meets the new one. Ongara-HTR
+interface, section Lanes and detects, gives this rule at the pins.
+
+The buffer drops a hit that reaches it in a cycle in which it holds four hits
+and none leaves. This happens only while a pass holds the hit log's port,
+because the buffer's writes then wait until it is full, and two hits then
+arrive within two cycles (two lanes that detect the same access code in one
+cycle, for example). While the log is full the buffer cannot fill, since a
+drop needs no port cycle and the matcher takes a hit every two cycles, far
+faster than lanes detect. A buffer drop and a log drop in the same cycle add
+2 to ``SL_HIT_DROPS``.
+
 Hop kernel
 ~~~~~~~~~~
 
