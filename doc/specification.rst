@@ -723,6 +723,12 @@ The matcher's gate is open in the cycle after any of ``busy``,
 Every request to the matcher is therefore a level held until its
 acknowledge, and ``busy`` is 1 whenever anything inside is in motion.
 
+The unit and lane gate enables in the slice reset to 1, so every unit is
+clocked while ``rst_n`` is low and its gate closes in the first cycle after
+release in which the unit is idle. A gate held closed through reset would
+leave a unit's registers without a clock, so a slice reset from power-up
+could keep a random state in registers that have no reset.
+
 The slice gate stops the whole slice, its port registers included. The top
 therefore opens it one cycle before it sends a request or a credit
 (``cfg_valid``, ``srch_start``, ``det_credit``, ``bist_valid``), and keeps it

@@ -87,7 +87,7 @@ module htr_gfsk_lane
   // Open the lane gate one cycle ahead of every stage that loads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     end else begin
       gate_enable <= (sample_valid & assign_active) | (|stage_valid[8:3]);
     end

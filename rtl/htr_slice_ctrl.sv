@@ -402,9 +402,9 @@ module htr_slice_ctrl
   // Compute unit gate enables one cycle ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      match_gate_enable <= 1'b0;
-      table_gate_enable <= 1'b0;
-      alloc_gate_enable <= 1'b0;
+      match_gate_enable <= 1'b1;
+      table_gate_enable <= 1'b1;
+      alloc_gate_enable <= 1'b1;
     end else begin
       match_gate_enable <= match_busy | match_srch_req | match_pred_req | match_hit_valid | match_host_req | func_hold;
       table_gate_enable <= commit_req | alloc_ctx_req | match_ctx_req | table_req | table_busy | func_hold;
