@@ -263,8 +263,10 @@ is loaded. The kernel forms ::
    index = (Z + F) mod M
 
 C is the correction (16 c + 32 Y1 - 2^25 w) mod M, where Y1 is bit 1 of the
-slot clock. It takes one of eight values, selected by w, c and Y1. For 79 the
-eight values are fixed, and for N they are context constants. Z is the output
+slot clock. For 79 it takes one of eight fixed values, selected by w, c and
+Y1. Only adapted hopping uses the remap index, and adapted hopping takes Y1
+as 0, so for N the correction takes one of four values, selected by w and c,
+which are context constants. Z is the output
 of the permutation stage (0 to 31). R_H + R_G + C is below 3M, and Z + F is
 below M + 32, which is below 3M for every M from 20 to 79. Each of the two
 reductions is therefore one step, in which the value is compared with M and 2M
@@ -295,8 +297,8 @@ Stage   Work
 ======= ======================================================================
 
 The context unit (``htr_hop_context``) computes the constants of a context
-once, in 31 steps on one modular adder. They are 2^25 mod N, the eight
-corrections, the nine group prefix counts, N and 3N.
+once, in 27 steps on one modular adder. They are 2^25 mod N, the four
+corrections for N, the nine group prefix counts, N and 3N.
 
 Matcher
 ~~~~~~~
@@ -321,11 +323,11 @@ passes.
 Item                                Cycles
 =================================== ==============================================
 hit path, log read to count update  16
-first check after a job starts      about 69, plus the context read
+first check after a job starts      about 65, plus the context read
 sweep pass of H hits                H
 refine pass of H hits               H + ``HOP_KERNELS``
-prediction during a job             about 80 to 100 stream cycles
-prediction with the matcher idle    about 47
+prediction during a job             about 72 to 92 stream cycles
+prediction with the matcher idle    about 43
 =================================== ==============================================
 
 Passes and register banks
@@ -386,7 +388,7 @@ the slices of checks divided by cycles, and ``hop_kernels`` is 4 x
 ``HOP_KERNELS``. Their ratio must be at least 0.9.
 
 A sweep loses cycles only to a hit written from a full buffer, a host read of
-the hit log, a prediction (about 80 to 100 stream cycles each), and the start
+the hit log, a prediction (about 72 to 92 stream cycles each), and the start
 and end of the job, including the register write and the event path.
 
 ======================================== ===========================

@@ -11,20 +11,18 @@ module htr_hop_context
   output logic [CHAN_W-1:0] modulus,
   output logic [8:0] modulus_times_3,
   output logic [9*CHAN_W-1:0] prefix,
-  output logic [8*CHAN_W-1:0] correction
+  output logic [4*CHAN_W-1:0] correction
 );
 
-  // Steps 0 to 24 double W up to 2^25 mod N, steps 25 and 26 form 32 and
-  // 48 mod N, and steps 27 to 30 subtract W from the four wrap-free
-  // corrections. Steps 1 to 9 also count the used channels of groups 0 to 8.
-  localparam int LAST_STEP = 30;
+  // Steps 0 to 24 double W up to 2^25 mod N, and steps 25 and 26 subtract W
+  // from the two wrap-free corrections. Steps 1 to 9 also count the used
+  // channels of groups 0 to 8.
+  localparam int LAST_STEP = 26;
 
   logic running;
   logic [4:0] step;
   logic [CHAN_W-1:0] wrap_rem;
-  logic [CHAN_W-1:0] rem_32;
-  logic [CHAN_W-1:0] rem_48;
-  logic [CHAN_W-1:0] wrapped [4];
+  logic [CHAN_W-1:0] wrapped [2];
   logic [CHAN_W-1:0] group_before [1:9];
 
   // Order the map as the register bank, even channels then odd
@@ -49,19 +47,11 @@ module htr_hop_context
     term_a = wrap_rem;
     term_b = wrap_rem;
     if (step == 5'd25) begin
-      term_a = 7'd16;
-      term_b = 7'd16;
-    end else if (step == 5'd26) begin
-      term_a = rem_32;
-      term_b = 7'd16;
-    end else if (step >= 5'd27) begin
+      term_a = 7'd0;
       term_b = minus_wrap;
-      case (step)
-        5'd27: term_a = 7'd0;
-        5'd28: term_a = rem_32;
-        5'd29: term_a = 7'd16;
-        default: term_a = rem_48;
-      endcase
+    end else if (step == 5'd26) begin
+      term_a = 7'd16;
+      term_b = minus_wrap;
     end
   end
 
@@ -131,14 +121,8 @@ module htr_hop_context
       if (step < 5'd25) begin
         wrap_rem <= mod_sum;
       end
-      if (step == 5'd25) begin
-        rem_32 <= mod_sum;
-      end
-      if (step == 5'd26) begin
-        rem_48 <= mod_sum;
-      end
-      for (int i = 0; i < 4; i++) begin
-        if (step == 5'(27 + i)) begin
+      for (int i = 0; i < 2; i++) begin
+        if (step == 5'(25 + i)) begin
           wrapped[i] <= mod_sum;
         end
       end
@@ -150,16 +134,14 @@ module htr_hop_context
     end
   end
 
-  // Pack the outputs, corrections indexed by {wrap, carry, y1}
+  // Pack the outputs, corrections indexed by {wrap, carry}
   for (genvar g = 1; g < 10; g++) begin : g_prefix
     assign prefix[CHAN_W*(g-1)+:CHAN_W] = group_before[g];
   end
   assign correction[0*CHAN_W+:CHAN_W] = 7'd0;
-  assign correction[1*CHAN_W+:CHAN_W] = rem_32;
-  assign correction[2*CHAN_W+:CHAN_W] = 7'd16;
-  assign correction[3*CHAN_W+:CHAN_W] = rem_48;
-  for (genvar i = 0; i < 4; i++) begin : g_wrapped
-    assign correction[CHAN_W*(4+i)+:CHAN_W] = wrapped[i];
+  assign correction[1*CHAN_W+:CHAN_W] = 7'd16;
+  for (genvar i = 0; i < 2; i++) begin : g_wrapped
+    assign correction[CHAN_W*(2+i)+:CHAN_W] = wrapped[i];
   end
 
 endmodule

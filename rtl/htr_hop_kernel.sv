@@ -15,7 +15,7 @@ module htr_hop_kernel
   input  logic [CHAN_W-1:0] ctx_n,
   input  logic ctx_adapted,
   input  logic [9*CHAN_W-1:0] ctx_prefix,
-  input  logic [8*CHAN_W-1:0] ctx_correction,
+  input  logic [4*CHAN_W-1:0] ctx_correction,
 
   // hit, first stage
   input  logic [CLK_W-1:0] hit_clkn,
@@ -217,7 +217,10 @@ module htr_hop_kernel
       default: correction_79 = 7'd76;
     endcase
   end
-  assign correction_n = ctx_correction[CHAN_W*correction_select+:CHAN_W];
+
+  // Select the modulus-N correction by wrap and carry alone. Only adapted
+  // hopping uses the remap index, and it takes Y1 as 0.
+  assign correction_n = ctx_correction[CHAN_W*correction_select[2:1]+:CHAN_W];
 
   logic [4:0] s2_z;
   logic [6:0] s2_control;

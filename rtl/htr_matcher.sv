@@ -138,7 +138,7 @@ module htr_matcher
   logic [CHAN_W-1:0] context_modulus;
   logic [8:0] context_modulus_times_3;
   logic [9*CHAN_W-1:0] context_prefix;
-  logic [8*CHAN_W-1:0] context_correction;
+  logic [4*CHAN_W-1:0] context_correction;
 
   // Hit log ring and hypothesis store
   logic [RAM_ADDR_W-1:0] log_write;

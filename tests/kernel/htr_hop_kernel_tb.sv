@@ -20,7 +20,7 @@ module htr_hop_kernel_tb;
   logic [CHAN_W-1:0] modulus;
   logic [8:0] modulus_times_3;
   logic [9*CHAN_W-1:0] prefix;
-  logic [8*CHAN_W-1:0] correction;
+  logic [4*CHAN_W-1:0] correction;
   logic [6:0] e_term;
 
   assign e_term = {addr[13], addr[11], addr[9], addr[7], addr[5], addr[3], addr[1]};
