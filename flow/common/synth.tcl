@@ -4,18 +4,32 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map register arrays without widening them
+# A widened array becomes rows of several elements, whose names collide with
+# the RTL's element names, so the equivalence check pairs the wrong registers.
+# The synth command's own memory pass widens, so the arrays are collected and
+# mapped here, after the coarse steps that narrow them, each element a
+# register of its own.
+yosys proc
+opt_expr
+opt_clean
+opt -nodffe -nosdff
+wreduce
+opt_clean
+memory -nomap -nowiden
+
+# Refuse inferred memories, which belong behind the SRAM wrappers
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+memory_map
+
 # Keep every module, so that placement can find a unit's cells by its instance
 synth -run :fine
 keep_hierarchy
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run coarse:fine {*}$synth_args
-
-# Refuse inferred memories, which belong behind the SRAM wrappers
-json -o $::env(RESULTS_DIR)/mem.json
-exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
-  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
-
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
