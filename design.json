@@ -27,8 +27,7 @@
     "rtl/htr_sram_pico.sv",
     "rtl/htr_sync2.sv",
     "rtl/htr_timebase.sv",
-    "rtl/htr_top.sv",
-    "rtl/htr_west_io.sv"
+    "rtl/htr_top.sv"
   ],
   "inc": [],
   "clocks": [

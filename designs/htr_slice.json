@@ -45,7 +45,6 @@
       "rtl/htr_sync2.sv",
       "rtl/htr_timebase.sv",
       "rtl/htr_top.sv",
-      "rtl/htr_west_io.sv",
       "tb/htr_tb_pkg.sv",
       "tb/htr_tb_bench.sv",
       "tb/htr_top_tb.sv"

@@ -201,7 +201,7 @@ track state, and the slice follows the piconet.
 What the firmware must know
 ---------------------------
 
-- The detect latency is constant. A detect's stamp is the timebase value 8
+- The detect latency is constant. A detect's stamp is the timebase value 7
   core cycles after the completing sample was on the lane pins, for every
   detect, so clock recovery can use the stamps with one fixed correction.
 - Map changes of a tracked piconet go through the staging registers

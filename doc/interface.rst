@@ -2,8 +2,10 @@ Ongara-HTR interface
 ====================
 
 Ongara-HTR has one core clock (``clk``, 136 MHz) and one host clock (``hclk``,
-25 MHz, asynchronous). Every functional pin but ``evt_ready``, the clocks and
-the resets goes through a register in the top that is placed at the die edge.
+25 MHz, asynchronous). Every register-port and event pin but ``evt_ready``
+goes through a register in the top that is placed at the die edge. Every lane
+and tuning pin goes through a port buffer to a register at the west edge of
+its slice.
 This document gives everything that can be seen at the pins and registers. A
 testbench written from it alone must be able to check the design.
 
@@ -216,7 +218,7 @@ piconet.
 
 Each detect is stamped with a timebase value. Its detect latency is the stamp
 minus the timebase value of the cycle in which the completing sample was on the
-lane pins, counted in cycles. It is the same for every detect and at most 12.
+lane pins, counted in cycles. It is 7 cycles for every detect.
 
 Lane allocation and tuning
 --------------------------

@@ -156,10 +156,10 @@ two-entry map queue and the stored lane contexts.
      - host handshake, crossing into ``clk``, top registers, bus to the
        slices
    * - Port registers and slice clock gates
-     - ``htr_west_io`` and others
+     - in ``htr_top``
      - 1,500
-     - a register on every lane, tuning, register-port and event pin, one
-       clock gate per slice
+     - a register on every register-port and event pin, one clock gate per
+       slice
 
 Search
 ------
@@ -444,9 +444,10 @@ Tuning
 A tracking lane loads its tuning word at every half slot of the window in
 which (CLKN + offset) bit 0 is 0, that is, on its own piconet's slot parity.
 The allocator registers the word in the cycle after the time bus tick, and
-the pulse reaches the pins through the slice's output register and the top's
-port register, three cycles after the tick. A listening lane loads once, at
-the window start.
+the pulse leaves the slice's output register for the pins two cycles after
+the tick. The slice masks the pulse with its registered copy of
+``cfg_track_en``, so no pulse follows the end of tracking. A listening lane
+loads once, at the window start.
 
 Slot phase (next change)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,26 +489,28 @@ see the same access code.
 Cycle       Stage
 =========== ===========================================================
 0           sample on the lane pins
-1           port register in the top's west strip
-2           slice input register
-3           discriminator products
-4           difference and slicer bit
-5           history shift and XNOR with the sync word
-6 to 8      popcount, three registered stages
-9           threshold compare and hold-off
-10          detect record with its stamp
+1           slice input register, the port register of the lane pins
+2           discriminator products
+3           difference and slicer bit
+4           history shift and XNOR with the sync word
+5 to 7      popcount, three registered stages
+8           threshold compare and hold-off
+9           detect record with its stamp
 =========== ===========================================================
 
-The detect record is loaded in cycle 10. Its stamp is taken from the slice's
+Each lane pin passes through one port buffer in the top straight to the
+slice's pin, so the slice's input register is the port register. It loads a
+strobe only while the slice's registered copy of ``cfg_track_en`` is 1. The
+detect record is loaded in cycle 9. Its stamp is taken from the slice's
 registered copy of the time bus, which the top drives straight from the
-timebase registers, so the stamp is the timebase value of cycle 8 and the
-detect latency is 8 cycles, four below the limit of 12. The top-level
-testbench measures 8 cycles in every run (``FIGURE
-detect_latency_cycles``). The timebase counts exactly as Ongara-HTR
-interface, section Timebase, defines.
+timebase registers, so the stamp is the timebase value of cycle 7 and the
+detect latency is 7 cycles, five below the limit of 12. The top-level
+testbench measured 7 cycles in every one of its 12 runs on the RTL without
+the top's lane registers (``FIGURE detect_latency_cycles``, Verilator). The
+timebase counts exactly as Ongara-HTR interface, section Timebase, defines.
 
 A lane's clock gate is enabled by the OR of its stage-valid bits, computed on
-the slice clock. The slice input register (cycle 2) sits outside the lane
+the slice clock. The slice input register (cycle 1) sits outside the lane
 gate, so a strobe wakes the lane, which then runs for about ten cycles and
 stops until the next sample.
 
@@ -709,8 +712,7 @@ are behind a gate.
 Level        Gates                                   Enable
 ============ ======================================= ==============================
 1 (top)      one per slice, at its east edge, and    slice busy conditions below,
-             one per top unit and per slice's group  unit activity
-             of west port registers
+             one per top unit                        unit activity
 2 (slice)    one per lane, one for the matcher, one  lane stage-valid bits, the
              for the table arbiter, one for the      matcher's registered OR, unit
              allocator                               activity
@@ -776,10 +778,10 @@ Timing budgets
      - about 150 delay cells per SRAM against 0.4 to 0.5 ns clock-to-output
    * - lane samples in
      - 3.3 ns input delay
-     - into the west port registers
+     - through a port buffer into the slice's input registers
    * - tuning words out
      - 2.9 ns output delay
-     - from the west port registers
+     - from the slice's allocator registers through a port buffer
    * - events in and out
      - 3.7 ns
      - ``evt_ready`` to the skid buffer's load enable has 7.35 - 3.7 - 0.22

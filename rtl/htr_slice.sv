@@ -63,6 +63,7 @@ module htr_slice
   logic [11:0] cfg_addr_q;
   logic [31:0] cfg_wdata_q;
   logic track_en;
+  logic [3:0] alloc_tune_load;
   logic srch_start_q;
   logic [5:0] srch_pico_q;
   logic srch_mode_q;
@@ -221,7 +222,7 @@ module htr_slice
       bist_check_q <= 1'b0;
       bist_clear_q <= 1'b0;
     end else begin
-      sample_valid <= lane_stb;
+      sample_valid <= lane_stb & {4{track_en}};
       now <= {time_clkn, time_sample, time_cycle};
       tick <= time_tick;
       cfg_valid_q <= cfg_valid;
@@ -240,7 +241,7 @@ module htr_slice
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (lane_stb[l]) begin
+      if (lane_stb[l] && track_en) begin
         sample_i[l] <= lane_i[8*l +: 8];
         sample_q[l] <= lane_q[8*l +: 8];
       end
@@ -399,8 +400,12 @@ module htr_slice
     .lane_sync(assign_sync),
     .lane_clear(assign_clear),
     .tune_chan(tune_chan),
-    .tune_load(tune_load)
+    .tune_load(alloc_tune_load)
   );
+
+  // Mask the load pulses as tracking stops
+  // The allocator can still pulse once in the cycle after track_en falls.
+  assign tune_load = alloc_tune_load & {4{track_en}};
 
   // Piconet table arbiter
   htr_pico_arb u_arb (

@@ -26,9 +26,6 @@ module htr_top
   output logic [14:0] scan_out
 );
 
-  localparam int SLICE_LANE_W = 8 * LANES_PER_SLICE;
-  localparam int SLICE_TUNE_W = CHAN_W * LANES_PER_SLICE;
-
   logic core_rst_n;
   logic host_rst_n;
 
@@ -108,11 +105,6 @@ module htr_top
   logic bist_clear;
   logic [3*SLICES-1:0] bist_fail;
 
-  logic [SLICES-1:0][SLICE_LANE_W-1:0] slice_lane_i;
-  logic [SLICES-1:0][SLICE_LANE_W-1:0] slice_lane_q;
-  logic [SLICES-1:0][LANES_PER_SLICE-1:0] slice_lane_stb;
-  logic [SLICES-1:0][SLICE_TUNE_W-1:0] slice_tune_chan;
-  logic [SLICES-1:0][LANES_PER_SLICE-1:0] slice_tune_load;
   logic [SLICES-1:0][2:0] slice_scan_out;
 
   logic [SLICES-1:0] track_last;
@@ -352,75 +344,6 @@ module htr_top
     .gclk(slice_clk[3])
   );
 
-  // Lane and tuning registers
-  htr_west_io u_west_io0 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .test_mode(test_mode),
-    .track_en(track_en[0]),
-    .lane_i_pin(lane_i[31:0]),
-    .lane_q_pin(lane_q[31:0]),
-    .lane_stb_pin(lane_stb[3:0]),
-    .lane_i(slice_lane_i[0]),
-    .lane_q(slice_lane_q[0]),
-    .lane_stb(slice_lane_stb[0]),
-    .tune_chan_slice(slice_tune_chan[0]),
-    .tune_load_slice(slice_tune_load[0]),
-    .tune_chan_pin(tune_chan[27:0]),
-    .tune_load_pin(tune_load[3:0])
-  );
-
-  htr_west_io u_west_io1 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .test_mode(test_mode),
-    .track_en(track_en[1]),
-    .lane_i_pin(lane_i[63:32]),
-    .lane_q_pin(lane_q[63:32]),
-    .lane_stb_pin(lane_stb[7:4]),
-    .lane_i(slice_lane_i[1]),
-    .lane_q(slice_lane_q[1]),
-    .lane_stb(slice_lane_stb[1]),
-    .tune_chan_slice(slice_tune_chan[1]),
-    .tune_load_slice(slice_tune_load[1]),
-    .tune_chan_pin(tune_chan[55:28]),
-    .tune_load_pin(tune_load[7:4])
-  );
-
-  htr_west_io u_west_io2 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .test_mode(test_mode),
-    .track_en(track_en[2]),
-    .lane_i_pin(lane_i[95:64]),
-    .lane_q_pin(lane_q[95:64]),
-    .lane_stb_pin(lane_stb[11:8]),
-    .lane_i(slice_lane_i[2]),
-    .lane_q(slice_lane_q[2]),
-    .lane_stb(slice_lane_stb[2]),
-    .tune_chan_slice(slice_tune_chan[2]),
-    .tune_load_slice(slice_tune_load[2]),
-    .tune_chan_pin(tune_chan[83:56]),
-    .tune_load_pin(tune_load[11:8])
-  );
-
-  htr_west_io u_west_io3 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .test_mode(test_mode),
-    .track_en(track_en[3]),
-    .lane_i_pin(lane_i[127:96]),
-    .lane_q_pin(lane_q[127:96]),
-    .lane_stb_pin(lane_stb[15:12]),
-    .lane_i(slice_lane_i[3]),
-    .lane_q(slice_lane_q[3]),
-    .lane_stb(slice_lane_stb[3]),
-    .tune_chan_slice(slice_tune_chan[3]),
-    .tune_load_slice(slice_tune_load[3]),
-    .tune_chan_pin(tune_chan[111:84]),
-    .tune_load_pin(tune_load[15:12])
-  );
-
   // Slices
   htr_slice u_slice0 (
     .clk(slice_clk[0]),
@@ -429,11 +352,11 @@ module htr_top
     .scan_en(scan_en),
     .scan_in(scan_in[2:0]),
     .scan_out(slice_scan_out[0]),
-    .lane_i(slice_lane_i[0]),
-    .lane_q(slice_lane_q[0]),
-    .lane_stb(slice_lane_stb[0]),
-    .tune_chan(slice_tune_chan[0]),
-    .tune_load(slice_tune_load[0]),
+    .lane_i(lane_i[31:0]),
+    .lane_q(lane_q[31:0]),
+    .lane_stb(lane_stb[3:0]),
+    .tune_chan(tune_chan[27:0]),
+    .tune_load(tune_load[3:0]),
     .time_clkn(time_clkn),
     .time_sample(time_sample),
     .time_cycle(time_cycle),
@@ -474,11 +397,11 @@ module htr_top
     .scan_en(scan_en),
     .scan_in(scan_in[5:3]),
     .scan_out(slice_scan_out[1]),
-    .lane_i(slice_lane_i[1]),
-    .lane_q(slice_lane_q[1]),
-    .lane_stb(slice_lane_stb[1]),
-    .tune_chan(slice_tune_chan[1]),
-    .tune_load(slice_tune_load[1]),
+    .lane_i(lane_i[63:32]),
+    .lane_q(lane_q[63:32]),
+    .lane_stb(lane_stb[7:4]),
+    .tune_chan(tune_chan[55:28]),
+    .tune_load(tune_load[7:4]),
     .time_clkn(time_clkn),
     .time_sample(time_sample),
     .time_cycle(time_cycle),
@@ -519,11 +442,11 @@ module htr_top
     .scan_en(scan_en),
     .scan_in(scan_in[8:6]),
     .scan_out(slice_scan_out[2]),
-    .lane_i(slice_lane_i[2]),
-    .lane_q(slice_lane_q[2]),
-    .lane_stb(slice_lane_stb[2]),
-    .tune_chan(slice_tune_chan[2]),
-    .tune_load(slice_tune_load[2]),
+    .lane_i(lane_i[95:64]),
+    .lane_q(lane_q[95:64]),
+    .lane_stb(lane_stb[11:8]),
+    .tune_chan(tune_chan[83:56]),
+    .tune_load(tune_load[11:8]),
     .time_clkn(time_clkn),
     .time_sample(time_sample),
     .time_cycle(time_cycle),
@@ -564,11 +487,11 @@ module htr_top
     .scan_en(scan_en),
     .scan_in(scan_in[11:9]),
     .scan_out(slice_scan_out[3]),
-    .lane_i(slice_lane_i[3]),
-    .lane_q(slice_lane_q[3]),
-    .lane_stb(slice_lane_stb[3]),
-    .tune_chan(slice_tune_chan[3]),
-    .tune_load(slice_tune_load[3]),
+    .lane_i(lane_i[127:96]),
+    .lane_q(lane_q[127:96]),
+    .lane_stb(lane_stb[15:12]),
+    .tune_chan(tune_chan[111:84]),
+    .tune_load(tune_load[15:12]),
     .time_clkn(time_clkn),
     .time_sample(time_sample),
     .time_cycle(time_cycle),
