@@ -34,13 +34,15 @@ which commit `3a53f83` corrects; on that commit the slice's bench checks
 (`--only lock,design,bench,coverage,gatesim,mutants`) pass 24 of 24 netlist
 runs, so its row is removed, and its whole run has not been repeated.
 
-The RTL is frozen at commit `c6a3546` and unchanged since. Later RTL changes
-need a reason from a report, a review or a failing test. The first of them
-is written and held back: the slice's unit and lane clock gates open in
-reset (commit `b26aac3`, taken back in `0dc8d9f`). It needs a slice rebuild.
-The top's netlist simulation fails from random starts on assertions just
-after reset, which that change is expected to mend, and with it the bench's
-`evt_stall` and `hitlog` pass on the RTL from 32 random starts each.
+The RTL was frozen at commit `c6a3546`. Later RTL changes need a reason
+from a report, a review or a failing test, and four have been made since,
+none of them yet in a layout: the slice's unit and lane clock gates open in
+reset (for the top's netlist simulation from random starts), the top's lane
+and tuning port registers are gone and the slices' boundary registers take
+their place (the detect latency is now 7 cycles), the context unit no longer
+computes the four modulus-N corrections that no kernel selects, and
+synthesis maps register arrays unwidened (for the slice's `rtl` check). Both
+levels must be built again.
 
 The test command passed on a clean checkout of commit `3a53f83` with an
 empty HOME (14 of 14 steps in 46 minutes, on 3 threads beside the sign-off
@@ -63,7 +65,7 @@ runs).
 | Scan shift through every chain | all 15 chains | 15 of 15 chains, no fault | own `scan_shift`, final netlists |
 | Four-state reset | no control output unknown | no output unknown | own `four_state_reset`, final netlists |
 | Utilization, slice / top | 56% / 33% | 55.96% / 32.67% | own `utilization` |
-| Lane sample to stamped detect | 12 cycles, constant | 8 cycles in every run | bench |
+| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | bench, RTL without the top's lane registers |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | bench, +test=workload |
 | Synthesized cells, slice / top | 52,500 / 39,000 (1.5 x plan) | 34,890 / 12,348 | sign-off `size` |
 | Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, in CI |
