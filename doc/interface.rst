@@ -2,8 +2,10 @@ Ongara-HTR interface
 ====================
 
 Ongara-HTR has one core clock (``clk``, 136 MHz) and one host clock (``hclk``,
-25 MHz, asynchronous). Every functional pin but ``evt_ready``, the clocks and
-the resets goes through a register in the top that is placed at the die edge.
+25 MHz, asynchronous). Every register-port and event pin but ``evt_ready``
+goes through a register in the top that is placed at the die edge. Every lane
+and tuning pin goes through a port buffer to a register at the west edge of
+its slice.
 This document gives everything that can be seen at the pins and registers. A
 testbench written from it alone must be able to check the design.
 
@@ -237,7 +239,7 @@ piconet.
 
 Each detect is stamped with a timebase value. Its detect latency is the stamp
 minus the timebase value of the cycle in which the completing sample was on the
-lane pins, counted in cycles. It is the same for every detect and at most 12.
+lane pins, counted in cycles. It is 7 cycles for every detect.
 
 Lane allocation and tuning
 --------------------------
@@ -257,8 +259,8 @@ the half slot s of the window with (s + offset) bit 0 equal to 0, and its
 channel is that of CLK = s + offset. Its pulse comes at sample
 t = (P - A) mod T of half slot s - 1 when P < A or P >= T - 272 (an early
 load), and of half slot s otherwise. The pulse comes within 16 cycles after
-the timebase reaches sample t of that half slot, as seen at the pins (3
-cycles in the design, and 4 for a pulse that falls due in the first cycle of
+the timebase reaches sample t of that half slot, as seen at the pins (2
+cycles in the design, and 3 for a pulse that falls due in the first cycle of
 a window, which only a slot at the window's first half slot with t = 0 or
 loaded at once can).
 
@@ -288,6 +290,40 @@ Every detect gives a detect event. A detect on a listening lane also writes a
 hit to the slice's hit log: CLKN of the stamp, the listen channel, the piconet,
 the lane and the margin. Hits wait in a four-entry buffer. When the log is
 full, or the buffer is full, a hit is dropped and ``SL_HIT_DROPS`` counts it.
+
+Hits of one slice meet the log in order of stamp, and of lane number for equal
+stamps. Each hit is judged once, in its judging cycle. If the log holds 256
+entries then (locked and unlocked together, the count in ``SL_STATUS``), the
+hit is dropped. Otherwise it is written. Let stamp + n be the cycle in which
+the timebase holds the hit's stamp plus n. The judging cycle of a hit is the
+later of stamp + 3 and two cycles after the judging cycle of the slice's
+previous hit. A hit that is written while a search pass or a host read
+holds the log's port waits for the port, and the next hit is then judged two cycles after
+that hit's write. When the slice's search core has been idle for some cycles
+(no search running, no prediction and no host access to its memories), the
+judging cycle is one later, because the core's clock gate opens first. No
+search ends in such a cycle, so the extra cycle changes no outcome.
+
+A search's start frees nothing and so decides no drop. The hits it locks are
+those in the log when the slice takes the job, which a testbench reads from
+``SL_STATUS`` with the lanes quiet before it starts the search. A search's
+end frees its locked hits. Let E be the cycle in which the search's done
+event first shows on ``evt_data``. When the done event meets no other word on
+its way to the pins and ``evt_ready`` is 1, cycle E - 7 is the last in which
+the log counts the locked hits, and from cycle E - 6 on both the count in
+``SL_STATUS`` and its bit 9 show the end. A hit judged in cycle E - 7 or
+earlier meets the log as it was before the end, and a hit judged in cycle
+E - 6 or later meets the freed log. For a hit with no other hit ahead of it,
+a stamp of E - 10 or earlier can still be dropped, and a stamp of E - 9 or
+later cannot. When other words delay the done event, the locked hits are
+freed earlier than E - 6 by that delay. ``SL_STATUS`` read afterwards then
+tells how many of the hits judged in between were written, since they meet
+the log in order.
+
+The buffer drops a hit only while a search pass streams the log's locked hits
+and a second hit comes within two cycles of the one that filled it, for
+example from two lanes that detect the same access code. It never drops a hit
+while the log is full.
 
 Search
 ------

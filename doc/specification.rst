@@ -156,10 +156,10 @@ two-entry map queue and the stored lane contexts.
      - host handshake, crossing into ``clk``, top registers, bus to the
        slices
    * - Port registers and slice clock gates
-     - ``htr_west_io`` and others
+     - in ``htr_top``
      - 1,500
-     - a register on every lane, tuning, register-port and event pin, one
-       clock gate per slice
+     - a register on every register-port and event pin, one clock gate per
+       slice
 
 Search
 ------
@@ -191,6 +191,54 @@ The lock is needed because a long sweep outlasts the log many times over. A
 sweep of 2^27 offsets with 4 kernels and 32 hits takes 2^30 cycles (7.9 s),
 while four listening lanes can fill 256 entries in about 40 ms.
 
+Hits against a full log
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A hit is judged once, by the matcher, in the first cycle in which it is at
+the head of the hit buffer while the matcher's clock runs and no earlier hit
+is still leaving the buffer. In that cycle the matcher compares the log's
+count of entries in use (locked and unlocked together, the count that
+``SL_STATUS`` shows) with 256. At 256 the hit is dropped and counted in
+``SL_HIT_DROPS``. Below 256 it is written, either at once or, while a pass
+holds the port, when the buffer fills. It is never judged again.
+
+=========== ==================================================================
+Cycle       Step
+=========== ==================================================================
+stamp       the timebase value that the detect record carries
+stamp + 2   detect record held by the lane and taken into the hit buffer
+stamp + 3   hit judged, when the buffer was empty and the matcher's clock ran
+=========== ==================================================================
+
+Here stamp + n is the cycle in which the timebase holds the stamp plus n.
+Each of the following adds to the judging cycle:
+
+- a lower-numbered lane whose hit waits in the same cycle adds 1, because the
+  buffer takes one lane a cycle, lowest number first,
+- a hit ahead in the buffer adds 2, because the matcher takes one hit in two
+  cycles (its ready is registered),
+- a stopped matcher clock adds 1, because the unit gate's enable is
+  registered. The matcher's clock runs during a search and for at least two
+  cycles after its done record.
+
+A search's start changes no count, so it never decides a drop. The locked
+hits are those counted at the cycle in which the matcher accepts the job, and
+a hit written in that cycle is not locked. A search's end frees its locked
+hits at the clock edge that ends the cycle in which the matcher makes the
+done record. The same edge clears ``SL_STATUS`` bit 9 and lowers its count.
+A hit judged in the done record's cycle or earlier therefore meets the old
+count, and a hit judged one cycle later meets the new one. Ongara-HTR
+interface, section Lanes and detects, gives this rule at the pins.
+
+The buffer drops a hit that reaches it in a cycle in which it holds four hits
+and none leaves. This happens only while a pass holds the hit log's port,
+because the buffer's writes then wait until it is full, and two hits then
+arrive within two cycles (two lanes that detect the same access code in one
+cycle, for example). While the log is full the buffer cannot fill, since a
+drop needs no port cycle and the matcher takes a hit every two cycles, far
+faster than lanes detect. A buffer drop and a log drop in the same cycle add
+2 to ``SL_HIT_DROPS``.
+
 Hop kernel
 ~~~~~~~~~~
 
@@ -215,8 +263,10 @@ is loaded. The kernel forms ::
    index = (Z + F) mod M
 
 C is the correction (16 c + 32 Y1 - 2^25 w) mod M, where Y1 is bit 1 of the
-slot clock. It takes one of eight values, selected by w, c and Y1. For 79 the
-eight values are fixed, and for N they are context constants. Z is the output
+slot clock. For 79 it takes one of eight fixed values, selected by w, c and
+Y1. Only adapted hopping uses the remap index, and adapted hopping takes Y1
+as 0, so for N the correction takes one of four values, selected by w and c,
+which are context constants. Z is the output
 of the permutation stage (0 to 31). R_H + R_G + C is below 3M, and Z + F is
 below M + 32, which is below 3M for every M from 20 to 79. Each of the two
 reductions is therefore one step, in which the value is compared with M and 2M
@@ -247,8 +297,8 @@ Stage   Work
 ======= ======================================================================
 
 The context unit (``htr_hop_context``) computes the constants of a context
-once, in 31 steps on one modular adder. They are 2^25 mod N, the eight
-corrections, the nine group prefix counts, N and 3N.
+once, in 27 steps on one modular adder. They are 2^25 mod N, the four
+corrections for N, the nine group prefix counts, N and 3N.
 
 Matcher
 ~~~~~~~
@@ -273,11 +323,11 @@ passes.
 Item                                Cycles
 =================================== ==============================================
 hit path, log read to count update  16
-first check after a job starts      about 69, plus the context read
+first check after a job starts      about 65, plus the context read
 sweep pass of H hits                H
 refine pass of H hits               H + ``HOP_KERNELS``
-prediction during a job             about 80 to 100 stream cycles
-prediction with the matcher idle    about 47
+prediction during a job             about 72 to 92 stream cycles
+prediction with the matcher idle    about 43
 =================================== ==============================================
 
 Passes and register banks
@@ -338,7 +388,7 @@ the slices of checks divided by cycles, and ``hop_kernels`` is 4 x
 ``HOP_KERNELS``. Their ratio must be at least 0.9.
 
 A sweep loses cycles only to a hit written from a full buffer, a host read of
-the hit log, a prediction (about 80 to 100 stream cycles each), and the start
+the hit log, a prediction (about 72 to 92 stream cycles each), and the start
 and end of the job, including the register write and the event path.
 
 ======================================== ===========================
@@ -395,9 +445,10 @@ Tuning
 ~~~~~~
 
 A listening lane loads once, at the window start. The allocator registers
-the word in the cycle after the time bus tick, and the pulse reaches the
-pins through the slice's output register and the top's port register, three
-cycles after the tick.
+the word in the cycle after the time bus tick, and the pulse leaves the
+slice's output register for the pins two cycles after the tick. The slice
+masks every pulse with its registered copy of ``cfg_track_en``, so no pulse
+follows the end of tracking.
 
 A tracking lane loads its tuning word once for each slot of its piconet, a
 fixed advance before the slot begins at the piconet's sample phase (see Slot
@@ -501,7 +552,7 @@ samples are on the new channel:
 Item                                            Samples
 =============================================== =========
 converter bank settling after ``tune_load``     8
-allocator to the pins (3 cycles) and the bank   1
+allocator to the pins (2 cycles) and the bank   1
 phase read late                                 0
 drift reserve: 187 ms without a detect at       15
 20 ppm (80 samples a second)
@@ -517,7 +568,7 @@ while the lane holds its channel until the slot's access code has ended.
 Load timing. The allocator compares t with the sample field of the slice's
 registered copy of the time bus and registers the pulse and the channel in
 the cycle after the copy first shows sample t of the load's half slot, so
-``tune_load`` reaches the pins through the top's port register three cycles
+``tune_load`` reaches the pins from the slice's output register two cycles
 after the timebase registers hold (CLKN, t, cycle 0), one cycle sooner than
 a listening lane's load after its tick. A load made at once at the start of
 half slot s comes at the same time as one with t = 0. In the first cycle of
@@ -545,26 +596,28 @@ see the same access code.
 Cycle       Stage
 =========== ===========================================================
 0           sample on the lane pins
-1           port register in the top's west strip
-2           slice input register
-3           discriminator products
-4           difference and slicer bit
-5           history shift and XNOR with the sync word
-6 to 8      popcount, three registered stages
-9           threshold compare and hold-off
-10          detect record with its stamp
+1           slice input register, the port register of the lane pins
+2           discriminator products
+3           difference and slicer bit
+4           history shift and XNOR with the sync word
+5 to 7      popcount, three registered stages
+8           threshold compare and hold-off
+9           detect record with its stamp
 =========== ===========================================================
 
-The detect record is loaded in cycle 10. Its stamp is taken from the slice's
+Each lane pin passes through one port buffer in the top straight to the
+slice's pin, so the slice's input register is the port register. It loads a
+strobe only while the slice's registered copy of ``cfg_track_en`` is 1. The
+detect record is loaded in cycle 9. Its stamp is taken from the slice's
 registered copy of the time bus, which the top drives straight from the
-timebase registers, so the stamp is the timebase value of cycle 8 and the
-detect latency is 8 cycles, four below the limit of 12. The top-level
-testbench measures 8 cycles in every run (``FIGURE
-detect_latency_cycles``). The timebase counts exactly as Ongara-HTR
-interface, section Timebase, defines.
+timebase registers, so the stamp is the timebase value of cycle 7 and the
+detect latency is 7 cycles, five below the limit of 12. The top-level
+testbench measured 7 cycles in every one of its 12 runs on the RTL without
+the top's lane registers (``FIGURE detect_latency_cycles``, Verilator). The
+timebase counts exactly as Ongara-HTR interface, section Timebase, defines.
 
 A lane's clock gate is enabled by the OR of its stage-valid bits, computed on
-the slice clock. The slice input register (cycle 2) sits outside the lane
+the slice clock. The slice input register (cycle 1) sits outside the lane
 gate, so a strobe wakes the lane, which then runs for about ten cycles and
 stops until the next sample.
 
@@ -796,8 +849,7 @@ are behind a gate.
 Level        Gates                                   Enable
 ============ ======================================= ==============================
 1 (top)      one per slice, at its east edge, and    slice busy conditions below,
-             one per top unit and per slice's group  unit activity
-             of west port registers
+             one per top unit                        unit activity
 2 (slice)    one per lane, one for the matcher, one  lane stage-valid bits, the
              for the table arbiter, one for the      matcher's registered OR, unit
              allocator                               activity
@@ -811,6 +863,12 @@ The matcher's gate is open in the cycle after any of ``busy``,
 ``srch_req``, ``pred_req``, ``hit_valid``, ``host_req`` or ``bist_mode`` is 1.
 Every request to the matcher is therefore a level held until its
 acknowledge, and ``busy`` is 1 whenever anything inside is in motion.
+
+The unit and lane gate enables in the slice reset to 1, so every unit is
+clocked while ``rst_n`` is low and its gate closes in the first cycle after
+release in which the unit is idle. A gate held closed through reset would
+leave a unit's registers without a clock, so a slice reset from power-up
+could keep a random state in registers that have no reset.
 
 The slice gate stops the whole slice, its port registers included. The top
 therefore opens it one cycle before it sends a request or a credit
@@ -857,10 +915,10 @@ Timing budgets
      - about 150 delay cells per SRAM against 0.4 to 0.5 ns clock-to-output
    * - lane samples in
      - 3.3 ns input delay
-     - into the west port registers
+     - through a port buffer into the slice's input registers
    * - tuning words out
      - 2.9 ns output delay
-     - from the west port registers
+     - from the slice's allocator registers through a port buffer
    * - events in and out
      - 3.7 ns
      - ``evt_ready`` to the skid buffer's load enable has 7.35 - 3.7 - 0.22
