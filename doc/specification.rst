@@ -505,9 +505,9 @@ detect record is loaded in cycle 9. Its stamp is taken from the slice's
 registered copy of the time bus, which the top drives straight from the
 timebase registers, so the stamp is the timebase value of cycle 7 and the
 detect latency is 7 cycles, five below the limit of 12. The top-level
-testbench measured 7 cycles in every one of its 12 runs on the RTL without
-the top's lane registers (``FIGURE detect_latency_cycles``, Verilator). The
-timebase counts exactly as Ongara-HTR interface, section Timebase, defines.
+testbench gives 7 cycles in every run (``FIGURE detect_latency_cycles``) in
+sign-off's bench check of both levels on commit ``bf87b7f``. The timebase
+counts exactly as Ongara-HTR interface, section Timebase, defines.
 
 A lane's clock gate is enabled by the OR of its stage-valid bits, computed on
 the slice clock. The slice input register (cycle 1) sits outside the lane

@@ -65,7 +65,7 @@ runs).
 | Scan shift through every chain | all 15 chains | 15 of 15 chains, no fault | own `scan_shift`, final netlists |
 | Four-state reset | no control output unknown | no output unknown | own `four_state_reset`, final netlists |
 | Utilization, slice / top | 56% / 33% | 55.96% / 32.67% | own `utilization` |
-| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | bench, RTL without the top's lane registers |
+| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench` at both levels, commit `bf87b7f` |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | bench, +test=workload |
 | Synthesized cells, slice / top | 52,500 / 39,000 (1.5 x plan) | 34,890 / 12,348 | sign-off `size` |
 | Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, in CI |
