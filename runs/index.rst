@@ -34,4 +34,6 @@ Top second pass           top   routing    -1.31                    0           
 Slice whole run 6792170   slice sign-off   -1.45    -55.94   -0.017 0                  0   984,820 um2 of cells                   Third pass to GDS
 Top third pass 9991cae    top   sign-off   -2.03    -231     -0.343 0                  0   531,274 um2 of cells                   Third pass to GDS
 Top whole run 3a53f83     top   sign-off   -2.03    -231     -0.343 0                  0   same layout, bench of 3a53f83          Third pass to GDS
+Slice synthesis c373bb3   slice synthesis  n/a                                             34,251 cells, arrays unwidened         RTL changes after freeze
+Top synthesis bf87b7f     top   synthesis  n/a                                             11,887 cells, 272,249 um2              RTL changes after freeze
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
