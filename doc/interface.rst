@@ -251,11 +251,11 @@ entries then (locked and unlocked together, the count in ``SL_STATUS``), the
 hit is dropped. Otherwise it is written. Let stamp + n be the cycle in which
 the timebase holds the hit's stamp plus n. The judging cycle of a hit is the
 later of stamp + 3 and two cycles after the judging cycle of the slice's
-previous hit. A hit that is written while a search pass or a host read
-holds the log's port waits for the port, and the next hit is then judged two cycles after
-that hit's write. When the slice's search core has been idle for some cycles
-(no search running, no prediction and no host access to its memories), the
-judging cycle is one later, because the core's clock gate opens first. No
+previous hit. A hit that is written while a search pass or a host read holds
+the log's port waits for the port, and the next hit is then judged two cycles
+after that hit's write. When the slice's search core has been idle for some
+cycles (no search running, no prediction and no host access to its memories),
+the judging cycle is one later, because the core's clock gate opens first. No
 search ends in such a cycle, so the extra cycle changes no outcome.
 
 A search's start frees nothing and so decides no drop. The hits it locks are
