@@ -1,15 +1,27 @@
 Ongara-HTR integration notes
 ============================
 
-Ongara-HTR is delivered as one hard block of 2,520.48 x 3,375.54 um with its
-own power ring. Place it with its west edge against the radio's down-converter
-bank and its east edge toward the capture DMA. It needs two clocks, two resets
-and one supply pair (VDD and VSS). The pins, registers and event formats are
-specified in Ongara-HTR interface, and the design itself in Ongara-HTR
-specification.
+Ongara-HTR is delivered as one hard block (``htr_top``) with its own power
+ring. Inside it, four copies of the hardened slice (``htr_slice``) stand one
+above the other along the west side. Place the block with its west edge
+against the radio's down-converter bank and its east edge toward the capture
+DMA. It needs two clocks, two resets and one supply pair (VDD and VSS). The
+pins, registers and event formats are specified in Ongara-HTR interface, and
+the design itself in Ongara-HTR specification.
 
-Pins
-----
+Unless another source is named, a figure below comes from Ongara-HTR
+specification. Figures measured on a layout are those of the third pass to
+GDS (the run record of that name), the last full build. The next build
+removes the top's lane port registers and retunes the slice, so take its
+outline, pin positions and tap positions from its own LEF and views manifest.
+
+Block outline and pins
+----------------------
+
+The third pass built the block at 2,520.48 x 3,375.54 um (section Top and
+die). The slices stand one above the other with slice 0 at the south, so the
+lane and tuning pins of lanes 4s to 4s+3 lie along slice s. The converter
+bank's outputs for those lanes should leave it at the same height.
 
 ============ ============================================================ =====
 Edge         Pins                                                         Count
@@ -25,14 +37,16 @@ east         ``clk`` and ``rst_n`` at the middle, ``evt_data[63:0]``,     68
 south        none (supply taps only)                                      0
 ============ ============================================================ =====
 
-The four slices stand one above the other, slice 0 at the south. The lane
-and tuning pins of lanes 4s to 4s+3 lie along slice s, so the converter
-bank's outputs for those lanes should leave it at the same height.
+Port budgets
+------------
 
-The block was closed with the delays below outside it, and your chip must
-keep within them. An input delay is the time your logic may take from the
-clock edge to the pin, and an output delay the time it needs from the pin to
-its own register.
+The block was closed with the delays below outside it, and your chip must keep
+within them (section Timing budgets). An input delay is the time your logic
+may take from the clock edge to the pin, and an output delay is the time your
+logic needs from the pin to its own register. The block's constraints count
+both from the mean clock arrival at the block's registers, so your clock
+must reach the block's ``clk`` pin balanced against your own registers, with
+the block's insertion delay taken from its timing views.
 
 ============== ================= ========== ==================================
 Pins           Clock             Delay      Note
@@ -43,12 +57,13 @@ Pins           Clock             Delay      Note
                                  and out
 ``host_*``     ``hclk``          16 ns in
                                  and out
-test and scan  tester, 40 ns     16 ns in   in scan shift
+test and scan  tester, 40 ns     16 ns in   in scan shift only
                                  and out
 ============== ================= ========== ==================================
 
-``evt_ready`` drives a load enable inside the block with no register in
-between, so drive it from a flop in the DMA.
+``evt_ready`` drives the load enable of the event output stage with no
+register in between, which leaves it 7.35 - 3.7 - 0.22 = 3.43 ns inside the
+block. Drive it from a flop in the DMA.
 
 Clocks
 ------
@@ -60,16 +75,24 @@ Clock     Rate      Source
 ``hclk``  25 MHz    the host bus clock, asynchronous to ``clk``
 ========= ========= =================================================================
 
-Derive ``clk`` from the same reference as the converter bank's sample
-clock. The timebase counts 34 cycles per sample to form CLKN, the analyzer's
-native Bluetooth clock, so a ``clk`` that drifts against the samples makes
-CLKN drift as well. In scan shift the tester drives both clocks at 25 MHz.
+Derive ``clk`` from the same reference as the converter bank's sample clock.
+The timebase counts 34 cycles per sample to form CLKN, the analyzer's native
+Bluetooth clock, so a ``clk`` that drifts against the samples makes CLKN drift
+as well. Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both
+clocks. In scan shift the tester drives both clocks at 25 MHz, with
+``test_mode`` and ``scan_en`` at 1.
+
+The insertion delay from ``clk`` to any register, flat across the levels at
+the slow corner, must be 5.1 ns or less. The third pass measured 4.681 ns
+(own check ``insertion_delay``).
 
 Resets
 ------
 
 ``rst_n`` must be low for at least 4 core cycles and ``hrst_n`` for at least
-16 host cycles, as Ongara-HTR interface, section Resets, requires. Both
+16 host cycles (Ongara-HTR interface, section Resets). The ``hrst_n`` length
+(640 ns) covers the longest register access, 64 core cycles, and both
+handshake synchronizers (section Clocks, resets and modes). Both resets
 assert asynchronously and are released inside the block through
 synchronizers, so you can release them at any time and in either order, and
 you can assert either one alone. While ``rst_n`` is low the register port
@@ -80,48 +103,129 @@ A core reset keeps the SRAM contents. The piconet table survives it, and
 tracking resumes when you set ``CTRL`` again. The hit log and the hypothesis
 store count as empty after it.
 
+Detect latency
+--------------
+
+A detect's stamp is the timebase value a fixed number of core cycles after
+the completing sample was on the lane pins. The number is the same for every
+detect and at most 12 (Ongara-HTR interface, section Lanes and detects). In
+the third pass it was 8 cycles, as the testbench measured in every run
+(``FIGURE detect_latency_cycles``). The next build removes the top's lane
+port registers, which changes the count, so read the figure of your release
+from the specification's section Lanes, which states it for the built
+design, and apply it as one fixed correction in clock recovery.
+
 Power
 -----
 
 The block takes its supply from the chip's TopMetal2 straps at six taps per
-rail, three on the north edge and three on the south. Each tap sits above
-one of the block's three TopMetal1 trunks, which run north to south in the
-west strip, through the middle of the slices and in the east column. The
-positions below follow from the floorplan (an 80.64 um west strip, slices
-2,106.72 um wide and a 292.8 um east column). They are measured from the
-block's south-west corner, and the LEF gives the exact ones.
+rail, three on the north edge and three on the south. Each tap sits above one
+of the block's TopMetal1 trunks, which run north to south. The block's LEF
+carries its TopMetal2 straps as the VDD and VSS pins. In the third pass the
+trunks stood at the places below, measured from the block's south-west
+corner. The power grid is being widened for the next build, so take the
+positions from that build's LEF and from ``scripts/power_taps.tcl``, which
+prints the taps that sign-off uses.
 
-=============== ============== ===========================================
-Trunk           x (um)         Taps
-=============== ============== ===========================================
-west strip      about 60       VDD and VSS, north and south
-slice middle    about 1,154    VDD and VSS, north and south
-east column     about 2,354    VDD and VSS, north and south
-=============== ============== ===========================================
+=============== ====================== ===========================================
+Trunk           x, third pass (um)     Taps
+=============== ====================== ===========================================
+west strip      about 60               VDD and VSS, north and south
+slice corridor  about 1,154            VDD and VSS, north and south
+east column     about 2,354            VDD and VSS, north and south
+=============== ====================== ===========================================
 
-The block's static drop is held to 2% per rail at 1.25 times its full-load
-power, measured from these taps. Any drop in the chip's grid up to the taps
-comes on top of that. Where your TopMetal2 straps are wider than 5 um and run
-beside the block's for over 50 um, keep 5 um between them (the kit's TM2.bR).
+The static drop of the block must stay within 2% per rail at 1.25 times its
+full-load power, measured from these taps, with 1.75% for the top's grid and
+0.25% for the slice's (section Power grid and IR drop). Any drop in your grid
+up to the taps comes on top. The third pass missed this limit. Its summed
+drop was 6.155% on VDD (own check ``ir_sum``), because the top's grid was
+too sparse. Where your TopMetal2 straps are wider than 5 um and run beside
+the block's for over 50 um, keep 5 um between them (the kit's TM2.bR).
+
+Placing the slice
+-----------------
+
+This section is for the top's own floorplan, or for anyone who places the
+hardened slice again. The slice is one block with three SRAMs inside, and
+the top places four copies of it.
+
+============================ ========================================================
+Item                         Value
+============================ ========================================================
+outline                      2,106.72 x 812.70 um (section Slice outline)
+orientation                  R0 for all four copies, slice 0 at the south
+channels between copies      26.46 um (seven rows) in the third pass, 30 um at most
+signal pins                  Metal3, lane and tuning pins on the west edge, every
+                             other pin on the east edge between the SRAM strips
+                             (section Inside the slice)
+clock pin                    ``clk`` on the east edge, behind the top's slice gate
+supply pins                  VDD and VSS as TopMetal1 straps over the whole height
+routing                      Metal1 to Metal5 inside the slice, TopMetal1 for its
+                             straps only
+corridors                    gaps in the TopMetal1 obstruction of the LEF, kept
+                             free for the top's trunks
+============================ ========================================================
+
+Keep every copy in R0, so that the lane pins face the west strip and the
+other pins face the east column. Leave the channels free of standard cells and of
+the top's signal routing over the slices, so that repair buffers always land
+in rows. The slice's own pins are registered next to the pin, and each side
+of the boundary gets half the clock period, except ``rst_n``, where the top
+takes 30% (the slice's sign-off configuration).
+
+The slice LEF marks every used layer as one obstruction, except the
+TopMetal1 corridors, which the view recipe opens. In the third pass there was
+one corridor, 40 um wide, at x = 1,033.36 to 1,073.36 um in the slice. Run a
+TopMetal1 trunk pair through each corridor over the whole die height,
+channels included, and join the slice's TopMetal1 pins from the TopMetal2
+straps above with vias only. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined
+to VDD, and ``VSS!`` to VSS, inside the slice.
+
+Clock the slice from the top's tree at its east pin. The top balances each
+slice's latency, as the slice's timing views give it, against its own
+registers. Write those views from the routed slice, one OpenROAD session per
+corner, because a session that holds several corners gives every view the
+slow corner's clock-to-output and hides hold misses at the top.
 
 Hand-off views
 --------------
 
-The block's Makefile builds every view from a clean checkout.
+``make views`` writes the views of both levels from their final databases
+into ``build/views/htr_slice/`` and ``build/views/htr_top/``. It stops when
+an input is missing. Each folder holds a generated ``MANIFEST.txt`` that
+names every file, the database it came from (with its SHA-1), the commit and
+the command that made it.
 
-=========== ===================================================================
-View        Contents
-=========== ===================================================================
-GDS         full layout of the block, slices included
-LEF         abstract with the outline, signal pins, supply taps and
-            obstructions
-Liberty     timing model of the block at the slow (1.08 V, 125 C) and fast
-            (1.32 V, -55 C) corners
-netlist     Verilog of the top and the slice after scan insertion and routing
-SPEF        parasitics of the top and the slice at each corner
-SDC         constraints for functional mode (``func``) and scan shift
-            (``shift``)
-=========== ===================================================================
+=========== ========================= ==============================================
+View        Files                     Contents
+=========== ========================= ==============================================
+GDS         ``LEVEL.gds``             full layout, the top with the slices in it
+LEF         ``LEVEL.lef``             abstract with the outline, signal and supply
+                                      pins, obstructions, and for the slice its
+                                      TopMetal1 corridors
+Liberty     ``LEVEL_slow.lib``,       timing model at 1.08 V and 125 C, 1.20 V and
+            ``LEVEL_typ.lib``,        25 C, and 1.32 V and -40 C, each written in a
+            ``LEVEL_fast.lib``        session of its own
+netlist     ``LEVEL.v``               Verilog after scan insertion and routing, the
+                                      top with ``htr_slice`` as a macro
+SPEF        ``LEVEL_slow.spef``,      parasitics of the level's own nets, extracted
+            ``LEVEL_typ.spef``,       once and scaled to 1.12, 1.0 and 0.88 times
+            ``LEVEL_fast.spef``       nominal
+SDC         ``LEVEL_func.sdc``,       constraints of the function and scan shift
+            ``LEVEL_shift.sdc``       modes, resolved by ``write_sdc`` on the
+                                      extracted layout, with propagated clocks
+=========== ========================= ==============================================
+
+The kit characterizes the SRAMs' fast corner at -55 C, and the slice's fast
+model takes them as they are. The SDC files stand alone. Their port delays refer to the register clock
+pin nearest the mean clock arrival, by name, so they fit only the netlist
+beside them. The Liberty models are written with the flow's own constraints,
+which time both modes at once.
+
+The slice's LEF carries no antenna figures, so the top adds a diode at each
+slice input and at each gate that a slice output drives. Add the same at your
+level if you place the slice yourself.
 
 Starting the block
 ------------------
@@ -129,7 +233,9 @@ Starting the block
 After power-up the SRAM contents are random. Run memory BIST first (write 1
 to ``BIST_CTRL`` at 0x0020 and wait for ``STATUS.bist_done``). It tests all
 twelve SRAMs, leaves every table empty, and ``STATUS.bist_pass`` tells you
-whether they passed.
+whether they passed. On the third pass's final netlists, BIST finished
+2,689 core cycles (about 20 us) after the start write and passed on all
+twelve SRAMs (``make bist-netlist``).
 
 Addresses below are for slice 0 (region 1), so a slice register at local
 address a is at 0x1000 + a. A piconet table entry is written low half first
@@ -201,9 +307,8 @@ track state, and the slice follows the piconet.
 What the firmware must know
 ---------------------------
 
-- The detect latency is constant. A detect's stamp is the timebase value 8
-  core cycles after the completing sample was on the lane pins, for every
-  detect, so clock recovery can use the stamps with one fixed correction.
+- The detect latency is constant, so clock recovery can use the stamps with
+  one fixed correction (see Detect latency above).
 - Map changes of a tracked piconet go through the staging registers
   (``MAP_LO``, ``MAP_MID``, ``MAP_HI``, ``MAP_INSTANT``, then
   ``MAP_COMMIT``), never through direct writes to entries 4p+2 and 4p+3.
