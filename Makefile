@@ -342,7 +342,7 @@ ci:
 OWN_CHECKS := own-flat-timing own-insertion-delay own-scan-shift own-four-state-reset own-power own-ir-sum \
   own-sram-idle own-clock-gating own-utilization own-channels own-tm2-spacing bist-netlist
 OWN_BAD_CHECKS := $(addsuffix -bad,$(OWN_CHECKS))
-SIGNOFF_STEPS := final-slice final-top signoff-slice signoff-top $(OWN_CHECKS) $(OWN_BAD_CHECKS)
+SIGNOFF_STEPS := final-slice final-top signoff-slice signoff-top $(OWN_CHECKS) $(OWN_BAD_CHECKS) views views-bad
 
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/htr_slice.toml -j $(THREADS) --out build/signoff/htr_slice
