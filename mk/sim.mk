@@ -35,13 +35,17 @@ define sim_expect_fail
 	@echo "The $(3) check failed on its bad case for every expected reason"
 endef
 
-# Scan shift through every chain
+# Scan shift through every chain, and one capture
+# The capture is compared with the synthesized netlists, which hold no scan
+# flops, so the reference state is deposited there by flop name.
 SCAN_SHIFT = timeout $(SIM_TIMEOUT) $(PYTHON) tests/scan/run_scan_shift.py --threads $(THREADS) --timeout $(SIM_TIMEOUT)
-SCAN_INPUTS = --slice-netlist $(SIM_SLICE_NETLIST) --top-netlist $(SIM_TOP_NETLIST) --stage $(OWN_STAGE)
+SCAN_REFERENCE_STAGE ?= 1_2_yosys
+SCAN_INPUTS = --slice-netlist $(SIM_SLICE_NETLIST) --top-netlist $(SIM_TOP_NETLIST) --stage $(OWN_STAGE) \
+  --slice-reference $(SLICE_RESULTS)/$(SCAN_REFERENCE_STAGE).v --top-reference $(TOP_RESULTS)/$(SCAN_REFERENCE_STAGE).v
 SCAN_BAD := tests/cases/scan_shift_bad
 
 own-scan-shift:
-	@echo "Shifting every chain of the $(OWN_STAGE) netlists"
+	@echo "Shifting and capturing every chain of the $(OWN_STAGE) netlists"
 	$(call sim_run,$(SCAN_WORK),$(SCAN_SHIFT) $(SCAN_INPUTS) --work $(SCAN_WORK),scan_shift)
 
 own-scan-shift-bad:

@@ -409,6 +409,7 @@ class Design:
         self.top = modules[top]
         self.parent = [CONST0, CONST1, FLOATING]
         self.cells = []
+        self.hierarchy = {}
         self.instances_of_modules = set()
         self.missing = Counter()
         binding = {}
@@ -416,7 +417,7 @@ class Design:
             for key in port_bits(self.top, port):
                 binding[key] = self.new_net()
         self.port_nets = binding
-        self.flatten(self.top, "", binding)
+        self.flatten(self.top, "", binding, ())
         self.finish()
 
     def new_net(self):
@@ -440,7 +441,7 @@ class Design:
             first, second = second, first
         self.parent[second] = first
 
-    def flatten(self, module, prefix, binding):
+    def flatten(self, module, prefix, binding, segments):
         if module.resolved is None:
             module.resolved = (
                 [(resolve(module, left), resolve(module, right)) for left, right in module.assigns],
@@ -472,13 +473,14 @@ class Design:
                     connected = connections.get(port) or []
                     for key, outer in zip(reversed(keys), reversed(connected)):
                         child_binding[key] = net(outer)
-                self.flatten(child, path + "/", child_binding)
+                self.flatten(child, path + "/", child_binding, segments + (name,))
                 continue
             if cell not in self.library:
                 self.missing[cell] += 1
                 continue
             pins = {pin: [net(key) for key in keys] for pin, keys in connections.items() if keys}
             self.cells.append((cell, path, pins))
+            self.hierarchy[path] = segments + (name,)
 
     def finish(self):
         """Map every pin to its net's root and index the drivers."""
@@ -641,6 +643,7 @@ def trace_chains(design, chains, scan_in="scan_in", scan_out="scan_out", scan_en
         parity = 0
         visited = set()
         flops = []
+        parities = []
         while True:
             found = design.driver(net)
             where = f"at the scan input of {flops[-1][1]}" if flops else f"at {out_key}"
@@ -682,12 +685,15 @@ def trace_chains(design, chains, scan_in="scan_in", scan_out="scan_out", scan_en
             inverted_output = "N" in pin or "IQN" in cell_type.functions.get(pin, "")
             parity ^= int(inverted_output)
             flops.append((index, path))
+            parities.append(parity)
             net = design.pin(index, "SCD")
 
         flops.reverse()
+        parities.reverse()
         result["length"] = len(flops)
         result["inverted"] = parity
         result["flops"] = [path for _, path in flops]
+        result["to_output"] = parities
         if flops:
             result["first"] = flops[0][1]
             result["last"] = flops[-1][1]

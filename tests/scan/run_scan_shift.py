@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import random
 import re
 import subprocess
 import sys
@@ -28,11 +29,17 @@ SRAMS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "
 SYNCHRONIZERS = ["u_request_sync", "u_ack_sync", "u_core_reset_sync", "u_host_reset_sync", "u_slice_reset_sync"]
 
 # Inputs held during shift
-# Both clocks take the shift clock and every other input is 0.
-CLOCKS = ["clk", "hclk"]
-HELD = {"rst_n": 1, "hrst_n": 1, "test_mode": 1, "scan_en": 1}
+# Both clocks take the shift clock and every other input is 0. The capture
+# pulses clk alone with scan_en low, and drives the other inputs with a
+# random word.
+CLOCKS = {"clk": "shift_clock", "hclk": "host_clock"}
+HELD = {"rst_n": 1, "hrst_n": 1, "test_mode": 1}
+ENABLE = {"scan_en": "scan_enable"}
 SEEDS = [1, 2]
+CAPTURE_SEED = 3
 
+UNLOAD_LINE = re.compile(r"^UNLOAD (\d+) ([01]+)$")
+CAPTURED_LINE = re.compile(r"^CAPTURED (\d+) ([01xz])$")
 CHAIN_LINE = re.compile(
     r"^CHAIN (\d+) traced=(-?\d+) simulated=(-?\d+) inverted=(\d) random_checked=(\d+) random_mismatches=(\d+) "
     r"flush_checked=(\d+) flush_mismatches=(\d+) first_mismatch_cycle=(-?\d+)$")
@@ -59,12 +66,14 @@ def level_settings(args):
         case = Path(args.case)
         setting = json.loads(need(case / "case.json", "case description").read_text())
         setting["netlists"] = [str(case / name) for name in setting["netlists"]]
+        setting["reference"] = [str(case / name) for name in setting.get("reference", [])]
         setting.setdefault("name", case.name)
         setting.setdefault("expect", {})
         setting["expect"] = {int(chain): rule for chain, rule in setting["expect"].items()}
         return [setting]
     if "slice" in args.levels:
         levels.append({"name": "slice", "top": "htr_slice", "netlists": [args.slice_netlist], "chains": 3,
+                       "reference": [args.slice_reference],
                        "expect": {chain: {"clock": "clk"} for chain in range(3)}})
     if "top" in args.levels:
         expect = {chain: {"clock": "clk", "owner": f"u_slice{chain // 3}"} for chain in range(12)}
@@ -72,6 +81,7 @@ def level_settings(args):
         expect[13] = {"clock": "clk", "owner": ""}
         expect[14] = {"clock": "hclk", "owner": ""}
         levels.append({"name": "top", "top": "htr_top", "netlists": [args.top_netlist, args.slice_netlist],
+                       "reference": [args.top_reference, args.slice_reference],
                        "chains": 15, "expect": expect})
     return levels
 
@@ -115,17 +125,36 @@ def trace(setting):
     return design, results, off_chain, groups, problems
 
 
+def functional_inputs(top):
+    """The inputs that the capture drives with its random word, and their bit offsets."""
+    inputs = []
+    offset = 0
+    for port in top.ports:
+        if top.directions.get(port) != "input" or port in CLOCKS or port in HELD or port in ENABLE:
+            continue
+        if port == "scan_in":
+            continue
+        msb, lsb = top.ranges.get(port, (0, 0))
+        width = abs(msb - lsb) + 1
+        inputs.append((port, width, offset))
+        offset += width
+    return inputs, offset
+
+
 def write_includes(design, results, folder):
     """Write the chain parameters and the instance of the netlist under test."""
     chains = len(results)
     lengths = [result["length"] for result in results]
     inversion = "".join(str(result["inverted"]) for result in reversed(results))
     longest = max(lengths + [1])
+    inputs, width = functional_inputs(design.top)
     (folder / "scan_chains.svh").write_text(
         f"localparam int CHAINS = {chains};\n"
         f"localparam int LONGEST = {longest};\n"
         f"localparam int LENGTH [CHAINS] = '{{{', '.join(str(length) for length in lengths)}}};\n"
-        f"localparam logic [CHAINS-1:0] INVERT = {chains}'b{inversion};\n")
+        f"localparam logic [CHAINS-1:0] INVERT = {chains}'b{inversion};\n"
+        f"localparam int FUNCTIONAL_WIDTH = {max(width, 1)};\n")
+    offsets = {port: (width, offset) for port, width, offset in inputs}
 
     top = design.top
     lines = []
@@ -148,9 +177,13 @@ def write_includes(design, results, folder):
         elif direction == "output":
             connections.append(f".{port}()")
         elif port in CLOCKS:
-            connections.append(f".{port}(shift_clock)")
+            connections.append(f".{port}({CLOCKS[port]})")
         elif port in HELD:
             connections.append(f".{port}({width}'d{HELD[port]})")
+        elif port in ENABLE:
+            connections.append(f".{port}({ENABLE[port]})")
+        elif port in offsets:
+            connections.append(f".{port}(functional_inputs[{offsets[port][1] + width - 1}:{offsets[port][1]}])")
         else:
             connections.append(f".{port}({width}'d0)")
     outputs = len(scan_chains.port_bits(top, "scan_out")) if "scan_out" in top.directions else 0
@@ -218,14 +251,25 @@ def simulate(setting, design, results, models, work, threads, timeout):
     say(f"Built in {seconds:.0f} s")
 
     runs = []
+    unloaded = {}
+    load, inputs = write_capture_pattern(design, results, folder)
     for seed in SEEDS:
         log = folder / f"shift_seed{seed}.log"
-        say(f"Shifting with seed {seed} and random flop contents")
-        seconds = run([build / "Vscan_shift_tb", f"+seed={seed}", f"+verilator+seed+{seed + 10}",
-                       "+verilator+rand+reset+2"], log, timeout)
+        command = [build / "Vscan_shift_tb", f"+seed={seed}", f"+verilator+seed+{seed + 10}",
+                   "+verilator+rand+reset+2"]
+        if seed == SEEDS[0]:
+            say(f"Shifting with seed {seed} and random flop contents, then loading, capturing and unloading")
+            command += [f"+capture_load={load}", f"+capture_inputs={inputs}"]
+        else:
+            say(f"Shifting with seed {seed} and random flop contents")
+        seconds = run(command, log, timeout)
         chains = {}
         done = False
         for line in log.read_text(errors="replace").splitlines():
+            capture = UNLOAD_LINE.match(line)
+            if capture:
+                unloaded[int(capture.group(1))] = capture.group(2)
+                continue
             match = CHAIN_LINE.match(line)
             if match:
                 values = [int(value) for value in match.groups()]
@@ -239,7 +283,244 @@ def simulate(setting, design, results, models, work, threads, timeout):
             raise CheckFailure(f"the bench did not finish, see {log}")
         say(f"Shifted {cycles} cycles in {seconds:.1f} s")
         runs.append({"seed": seed, "seconds": seconds, "cycles": cycles, "chains": chains})
-    return runs
+    if sorted(unloaded) != list(range(len(results))):
+        raise CheckFailure(f"the capture unloaded {len(unloaded)} of {len(results)} chains, "
+                           f"see {folder / f'shift_seed{SEEDS[0]}.log'}")
+    return runs, unloaded
+
+
+def write_capture_pattern(design, results, folder):
+    """Write the random load and input word of the capture, one line per shift cycle."""
+    generator = random.Random(CAPTURE_SEED)
+    chains = len(results)
+    longest = max([result["length"] for result in results] + [1])
+    _, width = functional_inputs(design.top)
+    load = folder / "capture_load.mem"
+    inputs = folder / "capture_inputs.mem"
+    load.write_text("".join("".join(str(generator.getrandbits(1)) for _ in range(chains)) + "\n"
+                            for _ in range(longest)))
+    inputs.write_text("".join(str(generator.getrandbits(1)) for _ in range(max(width, 1))) + "\n")
+    return load, inputs
+
+
+def loaded_values(results, load_file):
+    """The state of every chain flop after the load, by chain and position."""
+    lines = load_file.read_text().split()
+    longest = len(lines)
+    chains = len(results)
+    values = []
+    for result in results:
+        chain = result["chain"]
+        column = chains - 1 - chain
+        values.append([int(lines[longest - 1 - position][column]) ^ result["inverted"] ^ parity
+                       for position, parity in enumerate(result["to_output"])])
+    return values
+
+
+def escaped(segment):
+    return segment if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", segment) else "\\" + segment + " "
+
+
+def gate_test_enables(reference):
+    """Clock gates whose SCE synthesis left on a tie-low cell, which scan insertion moves to test_mode."""
+    tied = []
+    for index, (cell, path, pins) in enumerate(reference.cells):
+        if reference.kind(index) != "clock_gate":
+            continue
+        found = reference.driver(reference.pin(index, "SCE"))
+        if found and found[0] == "cell" and reference.kind(found[1]) == "tie0":
+            tied.append(path)
+    return tied
+
+
+def write_reference_gates(path):
+    """Write the clock gate models with a flag that stands for SCE moved to test_mode."""
+    text = need(HERE / "sg13g2_clock_gates.v", "clock gate models").read_text()
+    changed = text.replace("  reg enable;\n\n  always_latch begin\n    if (!CLK) begin\n      enable = GATE | SCE;",
+                           "  reg enable;\n  reg scan_inserted = 1'b0;\n\n  always_latch begin\n    if (!CLK) begin\n"
+                           "      enable = GATE | SCE | scan_inserted;")
+    if changed == text:
+        raise CheckFailure("cannot find the enable latch of sg13g2_slgcp_1 in sg13g2_clock_gates.v")
+    path.write_text(changed.replace("// Clock gate cells for Verilator", "// Clock gate cells for the capture reference"))
+
+
+def reference_capture(setting, design, results, loaded, inputs_file, models, work, timeout):
+    """Apply the loaded state and the capture to the reference netlist in Icarus, by flop name."""
+    folder = work / setting["name"]
+    say(f"Reading the reference {', '.join(setting['reference'])}")
+    try:
+        reference = scan_chains.read_design(setting["reference"], libraries(), setting["top"])
+    except (scan_chains.NetlistError, OSError, ValueError) as error:
+        raise CheckFailure(f"cannot read the reference netlist: {error}")
+    flops = {path: index for index, (_, path, _) in enumerate(reference.cells)
+             if reference.kind(index) in ("flop", "scan_flop")}
+    registers = model_registers(models[0])
+
+    # Deposit every chain flop's loaded value into its namesake
+    deposits = []
+    reads = []
+    missing = []
+    for result, values in zip(results, loaded):
+        for position, (path, value) in enumerate(zip(result["flops"], values)):
+            index = flops.get(path)
+            if index is None:
+                missing.append(path)
+                continue
+            cell = reference.cells[index][0]
+            if "IQ" not in registers.get(cell, []):
+                raise CheckFailure(f"the model of {cell} has no state register IQ")
+            name = "dut." + ".".join(escaped(segment) for segment in reference.hierarchy[path])
+            deposits += [f"    {name}.{register} = 1'b{value};" for register in registers[cell]]
+            reads.append(f'    $display("CAPTURED {len(reads)} %b", {name}.IQ);')
+            result.setdefault("reference_index", {})[position] = len(reads) - 1
+
+    # Open the inferred clock gates in test mode, as scan insertion does
+    gates = gate_test_enables(reference)
+    test_enables = [f"    dut.{'.'.join(escaped(segment) for segment in reference.hierarchy[path])}.scan_inserted = 1'b1;"
+              for path in gates]
+
+    # Connect the reference top as the final one was connected at the capture
+    top = reference.top
+    inputs, width = functional_inputs(design.top)
+    offsets = {name: offset for name, _, offset in inputs}
+    word = inputs_file.read_text().split()[0]
+    connections = []
+    for port in top.ports:
+        direction = top.directions.get(port)
+        msb, lsb = top.ranges.get(port, (0, 0))
+        bits = abs(msb - lsb) + 1
+        if direction != "input":
+            connections.append(f".{port}()")
+        elif port == "clk":
+            connections.append(".clk(capture_clock)")
+        elif port in HELD:
+            connections.append(f".{port}({bits}'d{HELD[port]})")
+        elif port in offsets:
+            connections.append(f".{port}(functional_inputs[{offsets[port] + bits - 1}:{offsets[port]}])")
+        else:
+            connections.append(f".{port}({bits}'d0)")
+    absent = [name for name in offsets if name not in top.directions]
+    if absent:
+        raise CheckFailure(f"the reference top lacks the inputs {', '.join(absent)}")
+    bench = folder / "capture_reference_tb.sv"
+    bench.write_text("\n".join([
+        "// Capture on the reference netlist",
+        "`timescale 1ns/1ps",
+        "module capture_reference_tb;",
+        "  logic capture_clock = 1'b0;",
+        f"  logic [{max(width, 1) - 1}:0] functional_inputs = {max(width, 1)}'b{word};",
+        f"  {top.name} dut (",
+        ",\n".join(f"    {connection}" for connection in connections),
+        "  );",
+        "  initial begin",
+        *test_enables,
+        "    #1;",
+        *deposits,
+        "    #10 capture_clock = 1'b1;",
+        "    #10;",
+        *reads,
+        '    $display("BENCH DONE");',
+        "    $finish;",
+        "  end",
+        "endmodule",
+        ""]))
+    say(f"Deposited {len(reads)} flops of the reference, {len(missing)} without a namesake, "
+        f"and moved {len(gates)} inferred clock gates' SCE to test_mode")
+
+    say("Compiling the reference capture with Icarus")
+    image = folder / "capture_reference.vvp"
+    stubs = folder / "sram_unknown.v"
+    write_sram_stubs(stubs)
+    gate_models = folder / "reference_clock_gates.v"
+    write_reference_gates(gate_models)
+    seconds = run(["iverilog", "-g2012", "-s", "capture_reference_tb", "-o", image, bench]
+                  + [Path(name) for name in setting["reference"]] + [models[0], gate_models, stubs],
+                  folder / "capture_reference_compile.log", timeout)
+    say(f"Compiled in {seconds:.0f} s")
+    log = folder / "capture_reference.log"
+    seconds = run(["vvp", "-n", image], log, timeout)
+    captured = {}
+    done = False
+    for line in log.read_text(errors="replace").splitlines():
+        match = CAPTURED_LINE.match(line)
+        if match:
+            captured[int(match.group(1))] = match.group(2)
+        elif line.startswith("BENCH DONE"):
+            done = True
+    if not done or len(captured) != len(reads):
+        raise CheckFailure(f"the reference capture did not finish, see {log}")
+    say(f"Captured the reference in {seconds:.1f} s")
+    return captured, missing
+
+
+def model_registers(path):
+    """The registers of every cell model, which together hold a flop's state."""
+    registers = {}
+    module = None
+    for line in Path(path).read_text(errors="replace").splitlines():
+        found = re.match(r"^module (\w+)", line)
+        if found:
+            module = found.group(1)
+            registers[module] = []
+        declared = re.match(r"^\s*reg\s+(\w+);", line)
+        if declared and module:
+            registers[module].append(declared.group(1))
+    return registers
+
+
+def write_sram_stubs(path):
+    """Write the SRAMs as black boxes whose outputs are unknown."""
+    text = ["// SRAMs with unknown outputs"]
+    for sram in SRAMS:
+        width = int(re.search(r"x(\d+)_", sram).group(1))
+        text += [
+            f"module {sram} (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_DLY, A_DOUT, A_BM, A_BIST_CLK, A_BIST_EN,",
+            "    A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);",
+            "  input A_CLK, A_MEN, A_WEN, A_REN, A_DLY, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN;",
+            "  input [7:0] A_ADDR, A_BIST_ADDR;",
+            f"  input [{width - 1}:0] A_DIN, A_BM, A_BIST_DIN, A_BIST_BM;",
+            f"  output [{width - 1}:0] A_DOUT;",
+            "  assign A_DOUT = 'x;",
+            "endmodule",
+        ]
+    path.write_text("\n".join(text) + "\n")
+
+
+def judge_capture(setting, results, unloaded, captured, missing):
+    """Compare each unloaded bit with the reference flop it came from."""
+    rows = []
+    failures = []
+    if missing:
+        failures.append(f"{setting['name']} capture: {len(missing)} chain flops have no namesake in the reference, "
+                        f"first {missing[0]}")
+    for result in results:
+        chain = result["chain"]
+        bits = unloaded.get(chain, "")
+        length = result["length"]
+        compared = unknown = mismatches = 0
+        first = None
+        for position in range(length):
+            sample = length - 1 - position
+            index = result.get("reference_index", {}).get(position)
+            if index is None or sample >= len(bits):
+                continue
+            value = captured[index]
+            if value not in "01":
+                unknown += 1
+                continue
+            compared += 1
+            if int(bits[sample]) != int(value) ^ result["to_output"][position]:
+                mismatches += 1
+                if first is None:
+                    first = result["flops"][position]
+        if mismatches:
+            failures.append(f"{setting['name']} chain {chain} capture: {mismatches} of {compared} flops differ from "
+                            f"the reference, first {first}")
+        if length and compared == 0:
+            failures.append(f"{setting['name']} chain {chain} capture: no flop was compared")
+        rows.append(f"{chain:>5} {length:>6} {compared:>8} {unknown:>8} {mismatches:>10}  "
+                    f"{'FAIL' if mismatches or (length and not compared) else 'PASS'}")
+    return rows, failures
 
 
 def judge(setting, results, runs):
@@ -284,6 +565,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slice-netlist")
     parser.add_argument("--top-netlist")
+    parser.add_argument("--slice-reference")
+    parser.add_argument("--top-reference")
     parser.add_argument("--levels", default="slice,top")
     parser.add_argument("--case")
     parser.add_argument("--stage", default="")
@@ -304,6 +587,10 @@ def main():
         for setting in levels:
             for netlist in setting["netlists"]:
                 need(netlist or "", "netlist")
+            if not setting["reference"]:
+                raise CheckFailure(f"level {setting['name']} names no reference netlist for the capture")
+            for netlist in setting["reference"]:
+                need(netlist or "", "reference netlist")
         models = cell_models(work, args.timeout)
         report += [
             f"Cells: Verilog written by yosys read_liberty from {CELL_LIBERTY}, clock gates from sg13g2_clock_gates.v",
@@ -313,6 +600,11 @@ def main():
             f"Runs: seeds {', '.join(str(seed) for seed in SEEDS)}, each from random flop contents, "
             "random bits then runs of 0s, 1s and alternating bits",
             "Verilator has two states, so an unknown bit shows as one that depends on the starting contents",
+            f"Capture: a random load (seed {CAPTURE_SEED}), one clk pulse with scan_en low, hclk held and the "
+            "other inputs at a random word, then an unload",
+            "Capture reference: the same state deposited by flop name into the reference netlist in Icarus, "
+            "SCE of the inferred clock gates on test_mode as scan insertion leaves it, SRAM outputs unknown, "
+            "so flops that an SRAM feeds are not compared",
             "",
         ]
         for setting in levels:
@@ -322,8 +614,17 @@ def main():
                 domains = ", ".join(f"{domain} {count}" for domain, count in result["domains"]) or "-"
                 say(f"  chain {result['chain']:>2}: {result['length']} flops, {domains}"
                     + (f", {len(result['errors'])} faults" if result["errors"] else ""))
+            capture_rows = []
             if any(result["length"] for result in results):
-                runs = simulate(setting, design, results, models, work, args.threads, args.timeout)
+                runs, unloaded = simulate(setting, design, results, models, work, args.threads, args.timeout)
+                if any(result["latches"] for result in results):
+                    raise CheckFailure("a chain holds a latch, which the capture does not model")
+                folder = work / setting["name"]
+                loaded = loaded_values(results, folder / "capture_load.mem")
+                captured, missing = reference_capture(setting, design, results, loaded,
+                                                      folder / "capture_inputs.mem", models, work, args.timeout)
+                capture_rows, capture_failures = judge_capture(setting, results, unloaded, captured, missing)
+                problems += [failure[len(setting["name"]) + 1:] for failure in capture_failures]
             else:
                 say("No chain holds a flop, so nothing is shifted")
                 runs = []
@@ -345,6 +646,13 @@ def main():
                 f"{'Checked':>8} {'Mismatches':>10}  Verdict",
             ]
             report += rows
+            if capture_rows:
+                report += [
+                    "",
+                    f"Capture against {', '.join(setting['reference'])}",
+                    f"{'Chain':>5} {'Length':>6} {'Compared':>8} {'Unknown':>8} {'Mismatches':>10}  Verdict",
+                ]
+                report += capture_rows
             stages = [(result["chain"], stage) for result in results for stage in result["synchronizer_stages"]]
             if groups:
                 report.append("")
@@ -361,7 +669,7 @@ def main():
         failures.append(f"cannot run: {type(error).__name__}: {error}")
         cannot_run = True
 
-    report.append("Failures:" if failures else "Every chain shifted as traced.")
+    report.append("Failures:" if failures else "Every chain shifted as traced and captured as the reference.")
     report += [f"  {failure}" for failure in failures]
     verdict = "FAIL" if failures else "PASS"
     report.append(f"{verdict} {CHECK}")

@@ -12,11 +12,20 @@ module scan_shift_tb;
   localparam int WINDOW = LONGEST + 32;
 
   logic shift_clock = 1'b0;
+  logic host_enable = 1'b1;
+  logic scan_enable = 1'b1;
+  logic [FUNCTIONAL_WIDTH-1:0] functional_inputs = '0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
+  wire host_clock = shift_clock & host_enable;
   logic [CHAINS-1:0] sent [CYCLES];
   logic [CHAINS-1:0] seen [CYCLES];
+  logic [CHAINS-1:0] load [LONGEST];
+  logic [CHAINS-1:0] unload [LONGEST];
+  logic [FUNCTIONAL_WIDTH-1:0] capture_inputs [1];
   int seed = 1;
+  string load_file;
+  string inputs_file;
 
   `include "scan_dut.svh"
 
@@ -60,9 +69,48 @@ module scan_shift_tb;
       end
     end
     judge();
+    if ($value$plusargs("capture_load=%s", load_file) && $value$plusargs("capture_inputs=%s", inputs_file)) begin
+      capture();
+    end
     $display("BENCH DONE cycles=%0d", CYCLES);
     $finish;
   end
+
+  // Load a pattern, pulse clk once with scan_en low, and unload
+  // The enables change while the shift clock is low, so neither clock glitches.
+  task automatic capture();
+    string bits;
+    $readmemb(load_file, load);
+    $readmemb(inputs_file, capture_inputs);
+    $display("Loading the capture pattern from %s over %0d cycles", load_file, LONGEST);
+    for (int cycle = 0; cycle < LONGEST; cycle++) begin
+      @(negedge shift_clock);
+      scan_in = load[cycle];
+    end
+    @(negedge shift_clock);
+    scan_enable = 1'b0;
+    host_enable = 1'b0;
+    functional_inputs = capture_inputs[0];
+    $display("Capturing on clk with scan_en low and the inputs of %s", inputs_file);
+    @(negedge shift_clock);
+    scan_enable = 1'b1;
+    host_enable = 1'b1;
+    functional_inputs = '0;
+    $display("Unloading over %0d cycles", LONGEST);
+    for (int cycle = 0; cycle < LONGEST; cycle++) begin
+      if (cycle > 0) begin
+        @(negedge shift_clock);
+      end
+      unload[cycle] = scan_out;
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      bits = "";
+      for (int cycle = 0; cycle < LONGEST; cycle++) begin
+        bits = {bits, unload[cycle][chain] ? "1" : "0"};
+      end
+      $display("UNLOAD %0d %s", chain, bits);
+    end
+  endtask
 
   task automatic judge();
     for (int chain = 0; chain < CHAINS; chain++) begin
