@@ -40,13 +40,14 @@ south        none (supply taps only)                                      0
 Port budgets
 ------------
 
-The block was closed with the delays below outside it, and your chip must keep
-within them (section Timing budgets). An input delay is the time your logic
-may take from the clock edge to the pin, and an output delay is the time your
-logic needs from the pin to its own register. The block's constraints count
-both from the mean clock arrival at the block's registers, so your clock
-must reach the block's ``clk`` pin balanced against your own registers, with
-the block's insertion delay taken from its timing views.
+The block's constraints leave the delays below to the logic outside it, and
+your chip must keep within them (section Timing budgets). An input delay is
+the time your logic may take from the clock edge to the pin, and an output
+delay is the time your logic needs from the pin to its own register. Both
+count from the mean clock arrival at the block's registers. The budgets
+therefore hold when your registers at these pins are clocked together with
+the block's, which means that your tree reaches the block's ``clk`` pin
+earlier by the block's insertion delay, as its timing views give it.
 
 ============== ================= ========== ==================================
 Pins           Clock             Delay      Note
@@ -79,8 +80,7 @@ Derive ``clk`` from the same reference as the converter bank's sample clock.
 The timebase counts 34 cycles per sample to form CLKN, the analyzer's native
 Bluetooth clock, so a ``clk`` that drifts against the samples makes CLKN drift
 as well. Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both
-clocks. In scan shift the tester drives both clocks at 25 MHz, with
-``test_mode`` and ``scan_en`` at 1.
+clocks.
 
 The insertion delay from ``clk`` to any register, flat across the levels at
 the slow corner, must be 5.1 ns or less. The third pass measured 4.681 ns
@@ -102,6 +102,21 @@ does not acknowledge, lane samples are ignored, and ``evt_valid`` and
 A core reset keeps the SRAM contents. The piconet table survives it, and
 tracking resumes when you set ``CTRL`` again. The hit log and the hypothesis
 store count as empty after it.
+
+Scan test
+---------
+
+The block has fifteen scan chains (Ongara-HTR interface, section Top-level
+ports). Chains 0 to 11 run through the slices, three each, chains 12 and 13
+through the top's ``clk`` domain and chain 14 through its ``hclk`` domain.
+Shift them with both clocks at 25 MHz, ``test_mode`` and ``scan_en`` at 1
+and both resets held high, so that the reset synchronizers pass the pins
+through. For a capture, keep ``test_mode`` at 1, which opens every clock gate, and lower
+``scan_en`` for one clock pulse. Every flop is on a chain. In the third pass
+the slice chains held 2,625 flops each, chains 12 and 13 held 2,222 and
+2,223, and chain 14 held 88 (own check ``scan_shift``), so a load takes
+2,625 shift cycles. The SRAMs are not on the chains. They are tested by
+memory BIST.
 
 Detect latency
 --------------

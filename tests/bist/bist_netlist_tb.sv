@@ -76,8 +76,9 @@ module bist_netlist_tb;
     .scan_out(scan_out)
   );
 
-  // Fault of the SRAM model, written by the runner
+  // Fault of the SRAM model and the read-back of every SRAM, written by the runner
   `include "bist_fault.svh"
+  `include "bist_memories.svh"
 
   task automatic error(input string text);
     errors++;
@@ -207,6 +208,7 @@ module bist_netlist_tb;
       $display("SRAM %0d slice=%0d memory=%s result=%s", sram, sram / 3, memory[sram % 3],
                fails[sram] ? "FAIL" : "PASS");
     end
+    check_memories();
     $display("BENCH DONE errors=%0d end_ns=%0.2f", errors, $realtime);
     $finish;
   end

@@ -34,6 +34,7 @@ WORDS = 256
 Q_DELAY_NS = 0.01
 
 SRAM_LINE = re.compile(r"^SRAM (\d+) slice=(\d+) memory=(\w+) result=(PASS|FAIL)$")
+MEMORY_LINE = re.compile(r"^MEMORY (\d+) nonzero_words=(\d+)$")
 IGNORED = re.compile(r"sorry: ifnone with an edge-sensitive path")
 
 
@@ -134,6 +135,26 @@ def write_fault(fault, paths, folder):
             f"stuck at {value}")
 
 
+def write_memory_check(paths, folder):
+    """Write the task that counts the words left nonzero in every SRAM after BIST."""
+    lines = ["task automatic check_memories();", "  int nonzero;"]
+    for slice_index in range(SLICES):
+        for position, (memory, _, _) in enumerate(MEMORIES):
+            instance, _ = paths[memory]
+            array = f"dut.u_slice{slice_index}.{instance}.{BEHAVIOURAL_INSTANCE}.memory"
+            lines += [
+                "  nonzero = 0;",
+                f"  for (int word = 0; word < {WORDS}; word++) begin",
+                f"    if ({array}[word] !== '0) begin",
+                "      nonzero++;",
+                "    end",
+                "  end",
+                f'  $display("MEMORY {3 * slice_index + position} nonzero_words=%0d", nonzero);',
+            ]
+    lines.append("endtask")
+    (folder / "bist_memories.svh").write_text("\n".join(lines) + "\n")
+
+
 def simulate(netlists, models, work, timeout):
     bench = need(HERE / "bist_netlist_tb.sv", "bench")
     say(f"Compiling the bench on {', '.join(str(netlist) for netlist in netlists)}")
@@ -193,6 +214,7 @@ def main():
         fault = json.loads(need(args.fault, "fault description").read_text()) if args.fault else None
         paths = find_macros(args.slice_netlist, args.top_netlist)
         described = write_fault(fault, paths, work)
+        write_memory_check(paths, work)
         models = prepare_models(work)
         report += [
             f"Netlists: {args.top_netlist}, {args.slice_netlist} (four instances)",
@@ -200,6 +222,7 @@ def main():
             f"SRAMs: {SRAM_DIR}, FUNCTIONAL",
             "Simulator: Icarus Verilog, every flop and SRAM word starting at X",
             "Start: write of 1 to BIST_CTRL through the register port, STATUS polled to BIST done",
+            "Contents: every word of every SRAM model read after BIST, which must leave it 0",
             f"Fault: {described or 'none'}",
             "",
         ]
@@ -207,10 +230,14 @@ def main():
         log, compile_seconds, run_seconds = simulate(netlists, models, work, args.timeout)
 
         done = False
+        cleared = {}
         for line in log.read_text(errors="replace").splitlines():
             match = SRAM_LINE.match(line)
+            contents = MEMORY_LINE.match(line)
             if match:
                 results[int(match.group(1))] = (int(match.group(2)), match.group(3), match.group(4))
+            elif contents:
+                cleared[int(contents.group(1))] = int(contents.group(2))
             elif line.startswith("ERROR"):
                 failures.append(f"bench: {line[6:]}")
             elif line.startswith("BIST_CYCLES"):
@@ -221,16 +248,19 @@ def main():
                 done = True
         if not done:
             raise CheckFailure(f"the bench did not finish, see {log}")
-        if sorted(results) != list(range(3 * SLICES)):
-            raise CheckFailure(f"the bench reported {len(results)} SRAMs, expected {3 * SLICES}")
+        if sorted(results) != list(range(3 * SLICES)) or sorted(cleared) != list(range(3 * SLICES)):
+            raise CheckFailure(f"the bench reported {len(results)} SRAM results and {len(cleared)} SRAM contents, "
+                               f"expected {3 * SLICES} of each")
         report.append(f"Compile {compile_seconds:.1f} s, simulation {run_seconds:.1f} s, "
                       f"BIST done {figures.get('cycles', '-')} core cycles after the start write")
         report.append(f"BIST_FAIL {figures.get('fail', '-')}")
-        report += ["", "SRAM Slice Memory            Result"]
+        report += ["", "SRAM Slice Memory            Result  Words left nonzero"]
         for sram, (slice_index, memory, result) in sorted(results.items()):
-            report.append(f"SRAM {sram:>2} slice {slice_index} {memory:<17} {result}")
+            report.append(f"SRAM {sram:>2} slice {slice_index} {memory:<17} {result:<7} {cleared[sram]}")
             if result == "FAIL":
                 failures.append(f"slice {slice_index} {memory} (BIST_FAIL bit {sram}) failed March C-")
+            if cleared[sram]:
+                failures.append(f"slice {slice_index} {memory}: {cleared[sram]} words not cleared by BIST")
     except CheckFailure as error:
         failures.append(f"cannot run: {error}")
         cannot_run = True
