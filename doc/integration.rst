@@ -136,19 +136,22 @@ Power
 The block takes its supply from the chip's TopMetal2 straps at six taps per
 rail, three on the north edge and three on the south. Each tap sits above one
 of the block's TopMetal1 trunks, which run north to south. The block's LEF
-carries its TopMetal2 straps as the VDD and VSS pins. In the third pass the
-trunks stood at the places below, measured from the block's south-west
-corner. The power grid is being widened for the next build, so take the
-positions from that build's LEF and from ``scripts/power_taps.tcl``, which
-prints the taps that sign-off uses.
+carries its TopMetal2 straps as the VDD and VSS pins. The taps below are
+those of the third pass, as ``scripts/power_taps.tcl`` printed them from its
+final top, in um from the block's south-west corner. The power grid is being
+widened for the next build, so take the taps of your release from that
+script on its final database.
 
-=============== ====================== ===========================================
-Trunk           x, third pass (um)     Taps
-=============== ====================== ===========================================
-west strip      about 60               VDD and VSS, north and south
-slice corridor  about 1,154            VDD and VSS, north and south
-east column     about 2,354            VDD and VSS, north and south
-=============== ====================== ===========================================
+=============== ================= =================
+Trunk           VDD x             VSS x
+=============== ================= =================
+west strip      67.98             52.98
+slice corridor  1,161.66          1,146.66
+east column     2,361.42          2,346.42
+=============== ================= =================
+
+The south taps lie on the ring at y = 6.68 um (VDD) and 17.68 um (VSS), and
+the north taps at y = 3,368.86 um (VDD) and 3,357.86 um (VSS).
 
 The static drop of the block must stay within 2% per rail at 1.25 times its
 full-load power, measured from these taps, with 1.75% for the top's grid and
