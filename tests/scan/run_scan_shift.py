@@ -29,14 +29,15 @@ SRAMS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "
 SYNCHRONIZERS = ["u_request_sync", "u_ack_sync", "u_core_reset_sync", "u_host_reset_sync", "u_slice_reset_sync"]
 
 # Inputs held during shift
-# Both clocks take the shift clock and every other input is 0. The capture
-# pulses clk alone with scan_en low, and drives the other inputs with a
-# random word.
-CLOCKS = {"clk": "shift_clock", "hclk": "host_clock"}
+# Both clocks take the shift clock and every other input is 0. Each capture
+# pulses one clock with scan_en low, holds the other and drives the other
+# inputs with a random word. The clk capture follows the first shift run and
+# the hclk capture the second.
+CLOCKS = {"clk": "core_clock", "hclk": "host_clock"}
 HELD = {"rst_n": 1, "hrst_n": 1, "test_mode": 1}
 ENABLE = {"scan_en": "scan_enable"}
 SEEDS = [1, 2]
-CAPTURE_SEED = 3
+CAPTURE_SEEDS = {"clk": 3, "hclk": 4}
 
 UNLOAD_LINE = re.compile(r"^UNLOAD (\d+) ([01]+)$")
 CAPTURED_LINE = re.compile(r"^CAPTURED (\d+) ([01xz])$")
@@ -252,14 +253,17 @@ def simulate(setting, design, results, models, work, threads, timeout):
 
     runs = []
     unloaded = {}
-    load, inputs = write_capture_pattern(design, results, folder)
+    captures = dict(zip(SEEDS, capture_clocks(design)))
     for seed in SEEDS:
         log = folder / f"shift_seed{seed}.log"
         command = [build / "Vscan_shift_tb", f"+seed={seed}", f"+verilator+seed+{seed + 10}",
                    "+verilator+rand+reset+2"]
-        if seed == SEEDS[0]:
-            say(f"Shifting with seed {seed} and random flop contents, then loading, capturing and unloading")
-            command += [f"+capture_load={load}", f"+capture_inputs={inputs}"]
+        clock = captures.get(seed)
+        if clock:
+            say(f"Shifting with seed {seed} and random flop contents, then capturing on {clock}")
+            load, inputs = write_capture_pattern(design, results, folder, clock)
+            command += [f"+capture_load={load}", f"+capture_inputs={inputs}", f"+capture_clock={clock}"]
+            unloaded[clock] = {}
         else:
             say(f"Shifting with seed {seed} and random flop contents")
         seconds = run(command, log, timeout)
@@ -267,8 +271,8 @@ def simulate(setting, design, results, models, work, threads, timeout):
         done = False
         for line in log.read_text(errors="replace").splitlines():
             capture = UNLOAD_LINE.match(line)
-            if capture:
-                unloaded[int(capture.group(1))] = capture.group(2)
+            if capture and clock:
+                unloaded[clock][int(capture.group(1))] = capture.group(2)
                 continue
             match = CHAIN_LINE.match(line)
             if match:
@@ -283,20 +287,24 @@ def simulate(setting, design, results, models, work, threads, timeout):
             raise CheckFailure(f"the bench did not finish, see {log}")
         say(f"Shifted {cycles} cycles in {seconds:.1f} s")
         runs.append({"seed": seed, "seconds": seconds, "cycles": cycles, "chains": chains})
-    if sorted(unloaded) != list(range(len(results))):
-        raise CheckFailure(f"the capture unloaded {len(unloaded)} of {len(results)} chains, "
-                           f"see {folder / f'shift_seed{SEEDS[0]}.log'}")
+    for clock, chains in unloaded.items():
+        if sorted(chains) != list(range(len(results))):
+            raise CheckFailure(f"the capture on {clock} unloaded {len(chains)} of {len(results)} chains")
     return runs, unloaded
 
 
-def write_capture_pattern(design, results, folder):
-    """Write the random load and input word of the capture, one line per shift cycle."""
-    generator = random.Random(CAPTURE_SEED)
+def capture_clocks(design):
+    return [clock for clock in CLOCKS if design.top.directions.get(clock) == "input"]
+
+
+def write_capture_pattern(design, results, folder, clock):
+    """Write the random load and input word of a capture, one line per shift cycle."""
+    generator = random.Random(CAPTURE_SEEDS[clock])
     chains = len(results)
     longest = max([result["length"] for result in results] + [1])
     _, width = functional_inputs(design.top)
-    load = folder / "capture_load.mem"
-    inputs = folder / "capture_inputs.mem"
+    load = folder / f"capture_{clock}_load.mem"
+    inputs = folder / f"capture_{clock}_inputs.mem"
     load.write_text("".join("".join(str(generator.getrandbits(1)) for _ in range(chains)) + "\n"
                             for _ in range(longest)))
     inputs.write_text("".join(str(generator.getrandbits(1)) for _ in range(max(width, 1))) + "\n")
@@ -341,10 +349,11 @@ def write_reference_gates(path):
                            "      enable = GATE | SCE | scan_inserted;")
     if changed == text:
         raise CheckFailure("cannot find the enable latch of sg13g2_slgcp_1 in sg13g2_clock_gates.v")
-    path.write_text(changed.replace("// Clock gate cells for Verilator", "// Clock gate cells for the capture reference"))
+    path.write_text(changed.replace("// Clock gate cells for Verilator",
+                                    "// Clock gate cells for the capture reference"))
 
 
-def reference_capture(setting, design, results, loaded, inputs_file, models, work, timeout):
+def reference_capture(setting, design, results, loaded, inputs_file, clock, models, work, timeout):
     """Apply the loaded state and the capture to the reference netlist in Icarus, by flop name."""
     folder = work / setting["name"]
     say(f"Reading the reference {', '.join(setting['reference'])}")
@@ -376,8 +385,8 @@ def reference_capture(setting, design, results, loaded, inputs_file, models, wor
 
     # Open the inferred clock gates in test mode, as scan insertion does
     gates = gate_test_enables(reference)
-    test_enables = [f"    dut.{'.'.join(escaped(segment) for segment in reference.hierarchy[path])}.scan_inserted = 1'b1;"
-              for path in gates]
+    test_enables = [f"    dut.{'.'.join(escaped(segment) for segment in reference.hierarchy[path])}"
+                    f".scan_inserted = 1'b1;" for path in gates]
 
     # Connect the reference top as the final one was connected at the capture
     top = reference.top
@@ -391,8 +400,8 @@ def reference_capture(setting, design, results, loaded, inputs_file, models, wor
         bits = abs(msb - lsb) + 1
         if direction != "input":
             connections.append(f".{port}()")
-        elif port == "clk":
-            connections.append(".clk(capture_clock)")
+        elif port == clock:
+            connections.append(f".{port}(capture_clock)")
         elif port in HELD:
             connections.append(f".{port}({bits}'d{HELD[port]})")
         elif port in offsets:
@@ -402,7 +411,7 @@ def reference_capture(setting, design, results, loaded, inputs_file, models, wor
     absent = [name for name in offsets if name not in top.directions]
     if absent:
         raise CheckFailure(f"the reference top lacks the inputs {', '.join(absent)}")
-    bench = folder / "capture_reference_tb.sv"
+    bench = folder / f"capture_{clock}_reference_tb.sv"
     bench.write_text("\n".join([
         "// Capture on the reference netlist",
         "`timescale 1ns/1ps",
@@ -427,17 +436,17 @@ def reference_capture(setting, design, results, loaded, inputs_file, models, wor
     say(f"Deposited {len(reads)} flops of the reference, {len(missing)} without a namesake, "
         f"and moved {len(gates)} inferred clock gates' SCE to test_mode")
 
-    say("Compiling the reference capture with Icarus")
-    image = folder / "capture_reference.vvp"
+    say(f"Compiling the reference capture on {clock} with Icarus")
+    image = folder / f"capture_{clock}_reference.vvp"
     stubs = folder / "sram_unknown.v"
     write_sram_stubs(stubs)
     gate_models = folder / "reference_clock_gates.v"
     write_reference_gates(gate_models)
     seconds = run(["iverilog", "-g2012", "-s", "capture_reference_tb", "-o", image, bench]
                   + [Path(name) for name in setting["reference"]] + [models[0], gate_models, stubs],
-                  folder / "capture_reference_compile.log", timeout)
+                  folder / f"capture_{clock}_reference_compile.log", timeout)
     say(f"Compiled in {seconds:.0f} s")
-    log = folder / "capture_reference.log"
+    log = folder / f"capture_{clock}_reference.log"
     seconds = run(["vvp", "-n", image], log, timeout)
     captured = {}
     done = False
@@ -486,13 +495,13 @@ def write_sram_stubs(path):
     path.write_text("\n".join(text) + "\n")
 
 
-def judge_capture(setting, results, unloaded, captured, missing):
+def judge_capture(setting, results, unloaded, captured, missing, clock):
     """Compare each unloaded bit with the reference flop it came from."""
     rows = []
     failures = []
     if missing:
-        failures.append(f"{setting['name']} capture: {len(missing)} chain flops have no namesake in the reference, "
-                        f"first {missing[0]}")
+        failures.append(f"{setting['name']} capture on {clock}: {len(missing)} chain flops have no namesake "
+                        f"in the reference, first {missing[0]}")
     for result in results:
         chain = result["chain"]
         bits = unloaded.get(chain, "")
@@ -514,10 +523,10 @@ def judge_capture(setting, results, unloaded, captured, missing):
                 if first is None:
                     first = result["flops"][position]
         if mismatches:
-            failures.append(f"{setting['name']} chain {chain} capture: {mismatches} of {compared} flops differ from "
-                            f"the reference, first {first}")
+            failures.append(f"{setting['name']} chain {chain} capture on {clock}: {mismatches} of {compared} "
+                            f"flops differ from the reference, first {first}")
         if length and compared == 0:
-            failures.append(f"{setting['name']} chain {chain} capture: no flop was compared")
+            failures.append(f"{setting['name']} chain {chain} capture on {clock}: no flop was compared")
         rows.append(f"{chain:>5} {length:>6} {compared:>8} {unknown:>8} {mismatches:>10}  "
                     f"{'FAIL' if mismatches or (length and not compared) else 'PASS'}")
     return rows, failures
@@ -600,8 +609,8 @@ def main():
             f"Runs: seeds {', '.join(str(seed) for seed in SEEDS)}, each from random flop contents, "
             "random bits then runs of 0s, 1s and alternating bits",
             "Verilator has two states, so an unknown bit shows as one that depends on the starting contents",
-            f"Capture: a random load (seed {CAPTURE_SEED}), one clk pulse with scan_en low, hclk held and the "
-            "other inputs at a random word, then an unload",
+            "Capture: a random load, one pulse of clk (then of hclk) with scan_en low, the other clock held and "
+            "the other inputs at a random word, then an unload",
             "Capture reference: the same state deposited by flop name into the reference netlist in Icarus, "
             "SCE of the inferred clock gates on test_mode as scan insertion leaves it, SRAM outputs unknown, "
             "so flops that an SRAM feeds are not compared",
@@ -614,17 +623,20 @@ def main():
                 domains = ", ".join(f"{domain} {count}" for domain, count in result["domains"]) or "-"
                 say(f"  chain {result['chain']:>2}: {result['length']} flops, {domains}"
                     + (f", {len(result['errors'])} faults" if result["errors"] else ""))
-            capture_rows = []
+            capture_rows = {}
             if any(result["length"] for result in results):
                 runs, unloaded = simulate(setting, design, results, models, work, args.threads, args.timeout)
                 if any(result["latches"] for result in results):
                     raise CheckFailure("a chain holds a latch, which the capture does not model")
                 folder = work / setting["name"]
-                loaded = loaded_values(results, folder / "capture_load.mem")
-                captured, missing = reference_capture(setting, design, results, loaded,
-                                                      folder / "capture_inputs.mem", models, work, args.timeout)
-                capture_rows, capture_failures = judge_capture(setting, results, unloaded, captured, missing)
-                problems += [failure[len(setting["name"]) + 1:] for failure in capture_failures]
+                for clock in unloaded:
+                    loaded = loaded_values(results, folder / f"capture_{clock}_load.mem")
+                    captured, missing = reference_capture(setting, design, results, loaded,
+                                                          folder / f"capture_{clock}_inputs.mem", clock,
+                                                          models, work, args.timeout)
+                    capture_rows[clock], capture_failures = judge_capture(setting, results, unloaded[clock],
+                                                                          captured, missing, clock)
+                    problems += [failure[len(setting["name"]) + 1:] for failure in capture_failures]
             else:
                 say("No chain holds a flop, so nothing is shifted")
                 runs = []
@@ -646,13 +658,13 @@ def main():
                 f"{'Checked':>8} {'Mismatches':>10}  Verdict",
             ]
             report += rows
-            if capture_rows:
+            for clock, rows in capture_rows.items():
                 report += [
                     "",
-                    f"Capture against {', '.join(setting['reference'])}",
+                    f"Capture on {clock} against {', '.join(setting['reference'])}",
                     f"{'Chain':>5} {'Length':>6} {'Compared':>8} {'Unknown':>8} {'Mismatches':>10}  Verdict",
                 ]
-                report += capture_rows
+                report += rows
             stages = [(result["chain"], stage) for result in results for stage in result["synchronizer_stages"]]
             if groups:
                 report.append("")

@@ -12,11 +12,13 @@ module scan_shift_tb;
   localparam int WINDOW = LONGEST + 32;
 
   logic shift_clock = 1'b0;
+  logic core_enable = 1'b1;
   logic host_enable = 1'b1;
   logic scan_enable = 1'b1;
   logic [FUNCTIONAL_WIDTH-1:0] functional_inputs = '0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
+  wire core_clock = shift_clock & core_enable;
   wire host_clock = shift_clock & host_enable;
   logic [CHAINS-1:0] sent [CYCLES];
   logic [CHAINS-1:0] seen [CYCLES];
@@ -26,6 +28,7 @@ module scan_shift_tb;
   int seed = 1;
   string load_file;
   string inputs_file;
+  string capture_clock = "clk";
 
   `include "scan_dut.svh"
 
@@ -70,13 +73,14 @@ module scan_shift_tb;
     end
     judge();
     if ($value$plusargs("capture_load=%s", load_file) && $value$plusargs("capture_inputs=%s", inputs_file)) begin
+      void'($value$plusargs("capture_clock=%s", capture_clock));
       capture();
     end
     $display("BENCH DONE cycles=%0d", CYCLES);
     $finish;
   end
 
-  // Load a pattern, pulse clk once with scan_en low, and unload
+  // Load a pattern, pulse one clock with scan_en low, and unload
   // The enables change while the shift clock is low, so neither clock glitches.
   task automatic capture();
     string bits;
@@ -89,11 +93,13 @@ module scan_shift_tb;
     end
     @(negedge shift_clock);
     scan_enable = 1'b0;
-    host_enable = 1'b0;
+    core_enable = capture_clock == "clk";
+    host_enable = capture_clock == "hclk";
     functional_inputs = capture_inputs[0];
-    $display("Capturing on clk with scan_en low and the inputs of %s", inputs_file);
+    $display("Capturing on %s with scan_en low and the inputs of %s", capture_clock, inputs_file);
     @(negedge shift_clock);
     scan_enable = 1'b1;
+    core_enable = 1'b1;
     host_enable = 1'b1;
     functional_inputs = '0;
     $display("Unloading over %0d cycles", LONGEST);
