@@ -38,6 +38,7 @@ module bist_netlist_tb;
 
   int errors = 0;
   longint core_cycles = 0;
+  string memory [3] = '{"piconet_table", "hit_log", "hypothesis_store"};
 
   // Run both clocks, the host clock out of phase with the core clock
   always #(CLK_PERIOD / 2) clk = ~clk;
@@ -138,8 +139,7 @@ module bist_netlist_tb;
     logic [31:0] seen;
     logic [11:0] fails;
     longint start_cycle;
-    longint polls = 0;
-    string memory [3] = '{"piconet_table", "hit_log", "hypothesis_store"};
+    longint polls;
 
     $display("Resetting the core for %0d cycles and the host side for %0d cycles",
              CORE_RESET_CYCLES, HOST_RESET_CYCLES);
@@ -170,6 +170,7 @@ module bist_netlist_tb;
     start_cycle = core_cycles;
     write(R_BIST_CTRL, 32'h1);
     seen = '0;
+    polls = 0;
     do begin
       read(R_STATUS, status);
       seen |= status;
