@@ -235,11 +235,14 @@ SDC         ``LEVEL_func.sdc``,       constraints of the function and scan shift
                                       extracted layout, with propagated clocks
 =========== ========================= ==============================================
 
-The kit characterizes the SRAMs' fast corner at -55 C, and the slice's fast
-model takes them as they are. The SDC files stand alone. Their port delays refer to the register clock
-pin nearest the mean clock arrival, by name, so they fit only the netlist
-beside them. The Liberty models are written with the flow's own constraints,
-which time both modes at once.
+LEVEL is ``htr_slice`` or ``htr_top``. The Liberty models are written with
+the flow's own constraints, which time both modes at once, and with the
+nominal parasitics at every corner. The kit characterizes the SRAMs' fast
+corner at -55 C, and the slice's fast model takes them as they are.
+
+The SDC files stand alone. Their port delays refer to the register clock pin
+nearest the mean clock arrival, by name, so they fit only the netlist beside
+them.
 
 The slice's LEF carries no antenna figures, so the top adds a diode at each
 slice input and at each gate that a slice output drives. Add the same at your
