@@ -39,14 +39,19 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The outline keeps standard cells at 56% of the core less the SRAMs, scan
+# The outline keeps standard cells near 56% of the core less the SRAMs, scan
 # flops and placement repair included. Synthesis with four kernels gave
 # 742,700 um2 after scan replacement, and repair added 6% at eight kernels.
 # The allocator's stored lane contexts then took the placed cells from 54.7%
-# to 58.6% of a 2,024.64 um outline, so the slice is 82 um wider. The aspect
-# ratio lets four slices stack into a die near 1.5:1.
-export DIE_AREA = 0 0 2106.72 812.7
-export CORE_AREA = 2.88 3.78 2103.84 808.92
+# to 58.6% of a 2,024.64 um outline, so the slice grew to 2,106.72 um. The
+# slot-phase retune added about 1,500 cells, most of them in the allocator,
+# and left the placed cells at 57.2% of that outline, where global routing
+# kept 8 overflows at the boundary between the lanes and the kernels after
+# 30 rounds. The slice is therefore as wide as the outline limit of
+# 1.74 mm2 allows (2,140.8 x 812.7 um, 1,739,828 um2). The aspect ratio lets
+# four slices stack into a die near 1.5:1.
+export DIE_AREA = 0 0 2140.8 812.7
+export CORE_AREA = 2.88 3.78 2137.92 808.92
 export MAKE_TRACKS = $(HTR_FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(HTR_FLOW_DIR)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(HTR_FLOW_DIR)/common/scan_replace.tcl
