@@ -1,9 +1,11 @@
 # Global routing capacity
 
-# Reserve more of the lower layers
+# Reserve more of Metal2 than of the layers above
 # Crowded Metal2 slows the detailed router most. Adjustments of 0.65 and 0.5
 # on Metal2 and Metal3 left the slice overflowing after 90 rounds of the
-# global router, so these keep a little more room than placement assumed.
+# global router. With the slot-phase retune, 0.3 on Metal3 and 0.15 above
+# left 16 overflows after 30 rounds, all on the horizontal layers where the
+# lanes' region meets the kernels', so those layers keep less in reserve.
 set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1
