@@ -1,31 +1,41 @@
-# Fence members
+# Region members
 
-# Add new cells inside a fence to its group
+# Add new cells to the group of the region that holds them
 # Repair and clock buffers join no group, so the legalizer would otherwise
-# push them out of the fence, far from the pins that they drive. A cell up to
-# 10 um outside counts as inside, since beside a macro's pin at the fence
-# edge nothing else may be legal.
+# push them out of the region, far from the pins that they drive. A cell in
+# no region joins the nearest one within 10 um, since beside a macro's pin
+# at the region edge nothing else may be legal.
 set block [ord::get_db_block]
 set margin [expr {10 * [$block getDbUnitsPerMicron]}]
-set adopted 0
+set boxes {}
 foreach region [$block getRegions] {
   set groups [$region getGroups]
   if {[llength $groups] == 0} {
     continue
   }
-  set group [lindex $groups 0]
   foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin \
-          && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
-        $group addInst $inst
-        incr adopted
-      }
-    }
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
   }
 }
-puts "Added $adopted cells to fence groups"
+set adopted 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  set best ""
+  foreach box $boxes {
+    lassign $box lx ly ux uy group
+    set distance [expr {max($lx - $x, $x - $ux, 0) + max($ly - $y, $y - $uy, 0)}]
+    if {$distance <= $margin && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $group]
+    }
+  }
+  if {$best ne ""} {
+    [lindex $best 1] addInst $inst
+    incr adopted
+  }
+}
+puts "Added $adopted cells to region groups"

@@ -1,11 +1,11 @@
 # Top clock delay behind the slices
 
 # Put the top's own registers behind a branch of their own
-# The slices' gates, the west strip's trunk and the top's registers would
-# otherwise share one tree, whose leaves stand 1.8 ns from the root. The
-# slices and the strip then start 1.2 ns late. The top's registers hang on
-# a buffer at the root instead, below which the tree builder balances them
-# alone, while the root itself keeps a shallow tree.
+# The slices' gates and the top's registers would otherwise share one tree,
+# whose leaves stand 1.8 ns from the root, and the slices then start 1.2 ns
+# late. The top's registers hang on a buffer at the root instead, below
+# which the tree builder balances them alone, while the root itself keeps a
+# shallow tree.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]

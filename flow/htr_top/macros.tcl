@@ -21,7 +21,7 @@ if {[llength $slices] != 4} {
 }
 
 # Stack the slices on the west side, slice 0 at the south
-# A strip for the lane and tuning registers stays free between them and the
+# The strip for the lane and tuning buffers stays free between them and the
 # west edge.
 set slice_x [expr {$core_lx + $::env(WEST_STRIP)}]
 set slice_height [expr {[[[lindex $slices 0 1] getMaster] getHeight] / double($dbu)}]
@@ -37,31 +37,4 @@ foreach entry $slices {
   incr index
 }
 set slice_ux [expr {$slice_x + $slice_width}]
-puts [format "East column from x = %.2f um, %.2f um wide" $slice_ux [expr {$core_ux - $slice_ux}]]
-
-# Fence each slice's lane registers in the west strip beside it
-# The fences also keep the east column's overflow out of the strip.
-set index 0
-foreach entry $slices {
-  set wanted htr_west_io*u_west_io$index
-  set members {}
-  foreach modinst [$block getModInsts] {
-    if {[string match $wanted [[$modinst getMaster] getName]]} {
-      set members [[$modinst getMaster] getLeafInsts]
-    }
-  }
-  if {[llength $members] == 0} {
-    error "no cells of u_west_io$index"
-  }
-  set region [odb::dbRegion_create $block west_io$index]
-  $region setRegionType EXCLUSIVE
-  set ly [expr {$core_ly + $index * $pitch}]
-  odb::dbBox_create $region [expr {round($core_lx * $dbu)}] [expr {round($ly * $dbu)}] \
-    [expr {round($slice_x * $dbu)}] [expr {round(($ly + $slice_height) * $dbu)}]
-  set group [odb::dbGroup_create $region west_io_group$index]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts "Fence west_io$index holds [llength $members] cells"
-  incr index
-}
+puts [format "West strip %.2f um and east column %.2f um wide" $::env(WEST_STRIP) [expr {$core_ux - $slice_ux}]]

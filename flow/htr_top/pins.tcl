@@ -16,34 +16,41 @@ proc port_names {patterns} {
   return $names
 }
 
-# Find the slices by their master, in instance order
+# Find the slices by their master
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "htr_slice"} {
-    lappend slices [list [$inst getName] $inst]
+    lappend slices $inst
   }
 }
-set slices [lsort -dictionary -index 0 $slices]
+if {[llength $slices] != 4} {
+  error "expected four htr_slice instances, found [llength $slices]"
+}
+set column_lx [expr {[[[lindex $slices 0] getBBox] xMax] / double($dbu)}]
 
-# Put each slice's lanes on the west edge beside that slice
-set index 0
-foreach entry $slices {
-  set box [[lindex $entry 1] getBBox]
-  set ly [expr {[$box yMin] / double($dbu)}]
-  set uy [expr {[$box yMax] / double($dbu)}]
-  set names {}
-  for {set bit [expr {32 * $index}]} {$bit < 32 * ($index + 1)} {incr bit} {
-    lappend names lane_i\[$bit\] lane_q\[$bit\]
+# Put each lane and tuning pin on the west edge level with its slice pin
+# Each port's net runs straight to one slice pin, so the port buffer and a
+# few tens of microns of Metal3 are all that lie between them.
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {![string match {lane_*} [$bterm getName]] && ![string match {tune_*} [$bterm getName]]} {
+    continue
   }
-  for {set bit [expr {28 * $index}]} {$bit < 28 * ($index + 1)} {incr bit} {
-    lappend names tune_chan\[$bit\]
+  set pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "htr_slice"} {
+      set pin $iterm
+    }
   }
-  for {set bit [expr {4 * $index}]} {$bit < 4 * ($index + 1)} {incr bit} {
-    lappend names lane_stb\[$bit\] tune_load\[$bit\]
+  if {$pin eq ""} {
+    error "[$bterm getName] reaches no slice pin"
   }
-  set_io_pin_constraint -region left:$ly-$uy -pin_names $names
-  incr index
+  set box [$pin getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  place_pin -pin_name [$bterm getName] -layer Metal3 -location [list $die_lx $y] -force_to_die_boundary
+  incr placed
 }
+puts "Placed $placed lane and tuning pins beside their slice pins"
 
 # Put the core clock and reset at the middle of the east edge
 set middle [expr {($die_ly + $die_uy) / 2}]
@@ -51,9 +58,9 @@ set_io_pin_constraint -region right:[expr {$middle - 40.0}]-[expr {$middle + 40.
   -pin_names {clk rst_n}
 
 # Put the event stream on the east edge around them
-set_io_pin_constraint -region right:[expr {$middle - 400.0}]-[expr {$middle + 400.0}] \
+set_io_pin_constraint -region right:[expr {$middle - 200.0}]-[expr {$middle + 200.0}] \
   -pin_names [port_names {evt_*}]
 
-# Put the register port and the test pins on the north edge
+# Put the register port and the test pins on the north edge above the column
 set north [port_names {hclk hrst_n host_* test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -region top:* -pin_names $north
+set_io_pin_constraint -region top:$column_lx-$die_ux -pin_names $north

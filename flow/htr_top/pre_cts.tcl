@@ -29,4 +29,3 @@ proc ::place_on_row {block inst x y} {
 
 source $::env(HTR_FLOW_DIR)/htr_top/slice_gates.tcl
 source $::env(HTR_FLOW_DIR)/htr_top/clock_delay.tcl
-source $::env(HTR_FLOW_DIR)/htr_top/clock_trunk.tcl

@@ -31,7 +31,7 @@ foreach slice [$block getInsts] {
 # The slice's clock pin loads its gate with 190 fF, which took the gate
 # 1.04 ns at the slow corner. The tree builder skips a net with one sink,
 # so the buffer is placed here.
-set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+set master [[ord::get_db] findMaster $::env(SLICE_CLOCK_BUFFER)]
 foreach slice [$block getInsts] {
   if {[[$slice getMaster] getName] ne "htr_slice"} {
     continue
