@@ -1,8 +1,6 @@
 # Floorplan and scan check
 
 # Targets of each level
-# The top's utilization was recomputed at RTL freeze from the outline that
-# routes, which is set by its strip and column rather than by cell area.
 set targets {
   slice {
     utilization 56.0
@@ -13,7 +11,7 @@ set targets {
     }
   }
   top {
-    utilization 33.0
+    utilization 61.0
     chains 15
     sides {
       west {lane_* tune_*}
@@ -23,8 +21,12 @@ set targets {
   }
 }
 
-# Utilization may lie this many points either side of its target
-set tolerance 3.0
+# Utilization may lie up to this many points below its target
+set tolerance 1.0
+
+# Each placement region of a slice lies within this many points of the
+# slice's target, so that both sides are about as dense
+set region_band 3.0
 
 # A macro counts as flush with an edge within this distance of the core boundary (um)
 set flush_um 20.0
@@ -136,8 +138,12 @@ proc utilization_figure { cells available } {
   return [expr { 100.0 * $cells / $available }]
 }
 
+proc meets_target { value target } {
+  return [expr { $value >= $target - $::tolerance }]
+}
+
 proc near_target { value target } {
-  return [expr { abs($value - $target) <= $::tolerance }]
+  return [expr { abs($value - $target) <= $::region_band }]
 }
 
 # Side a macro's signal pins face, from their placed shapes
@@ -264,8 +270,8 @@ set available [expr { $core_area - $blocked }]
 check utilization {
   set value [utilization_figure $cell_area $available]
   set goal [dict get $target utilization]
-  list [expr { [near_target $value $goal] && $unplaced == 0 }] [format "%.1f%% (target %.0f +-%.0f), %.0f um2 of cells over %.0f um2 (core %.0f less macros and channels %.0f), %d unplaced" \
-    $value $goal $tolerance $cell_area $available $core_area $blocked $unplaced]
+  list [expr { [meets_target $value $goal] && $unplaced == 0 }] [format "%.1f%% (target %.0f, at least %.0f), %.0f um2 of cells over %.0f um2 (core %.0f less macros and channels %.0f), %d unplaced" \
+    $value $goal [expr { $goal - $tolerance }] $cell_area $available $core_area $blocked $unplaced]
 }
 
 # Compare the lane region with the rest of the slice

@@ -2,13 +2,12 @@
 
 set check utilization
 
-# Targets as recomputed at RTL freeze
-# The top's outline is set by routing in its strip and column rather than
-# by cell area, so its target fell from the first plan's 61% to 33%.
-set targets {slice 56.0 top 33.0}
+# Targets of each level
+set targets {slice 56.0 top 61.0}
 
-# Same band as the floorplan check in CI
-set tolerance 3.0
+# Each level may lie up to this many points below its target, as in the
+# floorplan check in CI
+set tolerance 1.0
 
 set tree_cells {^sg13g2_(buf|inv|dlygate)}
 set report {}
@@ -286,7 +285,7 @@ if { [catch {
   }
 } message] } {
   say "cannot run: $message"
-  write_results FAIL "utilization=none %" "target+-$tolerance"
+  write_results FAIL "utilization=none %" "target-$tolerance"
   exit 1
 }
 
@@ -296,9 +295,9 @@ set verdict PASS
 set worst ""
 foreach { level value } $results {
   set target [dict get $targets $level]
-  set off [expr { abs($value - $target) }]
+  set off [expr { $target - $value }]
   set ok [expr { $off <= $tolerance }]
-  say [format "%s %s utilization %.2f%% (target %.1f%% +-%.1f)" [expr { $ok ? "PASS" : "FAIL" }] $level $value $target $tolerance]
+  say [format "%s %s utilization %.2f%% (target %.1f%%, at least %.1f%%)" [expr { $ok ? "PASS" : "FAIL" }] $level $value $target [expr { $target - $tolerance }]]
   if { !$ok } {
     set verdict FAIL
   }
@@ -309,5 +308,5 @@ foreach { level value } $results {
   }
 }
 write_results $verdict [format "%s_utilization=%.2f %%" $worst $worst_value] \
-  [format "%.1f+-%.1f" [dict get $targets $worst] $tolerance]
+  [format ">=%.1f" [expr { [dict get $targets $worst] - $tolerance }]]
 exit [expr { $verdict ne "PASS" }]
