@@ -37,12 +37,23 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# Four slices of 2106.72 x 812.7 um stand on the west with channels of seven
-# rows (26.46 um). West of them a strip three rows wide takes the lane and
-# tuning port buffers, and the top's own logic fills a column on the east.
-# Strip and column together are sized for the specification's 61%.
-export DIE_AREA = 0 0 2321.28 3375.54
-export CORE_AREA = 20.16 22.68 2301.12 3352.86
+# Four slices stand on the west with channels of seven rows (26.46 um). West
+# of them a strip three rows wide takes the lane and tuning port buffers,
+# and the top's own logic fills a column on the east. Strip and column
+# together hold the top's 354,962 um2 of cells at global placement at the
+# specification's 61% over their 3,330.18 um height, so 174.24 um. The die
+# takes the slice's width from its LEF, with 20.16 um outside the core on
+# either side for the ring.
+export WEST_STRIP = 11.52
+export EAST_COLUMN = 162.72
+SLICE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(SLICE_RESULTS)/htr_slice.lef 2>/dev/null)
+ifeq ($(SLICE_WIDTH),)
+  $(error no SIZE in $(SLICE_RESULTS)/htr_slice.lef, which sets the top's outline)
+endif
+CORE_UX := $(shell awk 'BEGIN {printf "%.2f", 20.16 + $(WEST_STRIP) + $(SLICE_WIDTH) + $(EAST_COLUMN)}')
+DIE_UX := $(shell awk 'BEGIN {printf "%.2f", $(CORE_UX) + 20.16}')
+export DIE_AREA = 0 0 $(DIE_UX) 3375.54
+export CORE_AREA = 20.16 22.68 $(CORE_UX) 3352.86
 export MAKE_TRACKS = $(HTR_FLOW_DIR)/common/tracks.tcl
 export FASTROUTE_TCL = $(HTR_FLOW_DIR)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(HTR_FLOW_DIR)/common/scan_replace.tcl
@@ -51,7 +62,6 @@ export SCAN_CHAIN_CLOCKS = clk clk hclk
 export SCAN_PORT_OFFSET = 12
 export SCAN_STRIPE_UM = 100
 export SLICE_CHANNEL = 26.46
-export WEST_STRIP = 11.52
 export MACRO_PLACEMENT_TCL = $(HTR_FLOW_DIR)/htr_top/macros.tcl
 # Rows are cut a channel's width above and below each slice, so that no
 # cell is placed in the channels.
