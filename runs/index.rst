@@ -34,4 +34,7 @@ Top second pass           top   routing    -1.31                    0           
 Slice whole run 6792170   slice sign-off   -1.45    -55.94   -0.017 0                  0   984,820 um2 of cells                   Third pass to GDS
 Top third pass 9991cae    top   sign-off   -2.03    -231     -0.343 0                  0   531,274 um2 of cells                   Third pass to GDS
 Top whole run 3a53f83     top   sign-off   -2.03    -231     -0.343 0                  0   same layout, bench of 3a53f83          Third pass to GDS
+Top 61%, merge in band    top   global rt. -0.25    -3.78           34,639+, stopped       61.2% at global placement              Top floorplan at 61%
+Top 61%, store by entry   top   placement  -2.45    -255.6          not run                412,386 um2 placed                     Top floorplan at 61%
+Top 61%, store by bit     top   global rt. -0.06    -0.10           27,747, stopped        61.2%; 65.03% placed                   Top floorplan at 61%
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
