@@ -28,18 +28,29 @@ if {[llength $slices] != 4} {
 }
 set column_lx [expr {[[[lindex $slices 0] getBBox] xMax] / double($dbu)}]
 
+proc slice_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "htr_slice"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Put each lane and tuning pin on the west edge level with its slice pin
-# Each port's net runs straight to one slice pin, so the port buffer and a
-# few tens of microns of Metal3 are all that lie between them.
+# Each port's net runs to one slice pin, straight or through one register,
+# so the port buffer and a few tens of microns of Metal3 lie between them.
 set placed 0
 foreach bterm [$block getBTerms] {
   if {![string match {lane_*} [$bterm getName]] && ![string match {tune_*} [$bterm getName]]} {
     continue
   }
-  set pin ""
+  set pin [slice_pin [$bterm getNet]]
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "htr_slice"} {
-      set pin $iterm
+    foreach other [[$iterm getInst] getITerms] {
+      if {$pin eq "" && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+        set pin [slice_pin [$other getNet]]
+      }
     }
   }
   if {$pin eq ""} {

@@ -69,10 +69,19 @@ foreach {module name} {
   }
 }
 
+# Put the lane and tuning port buffers in the strip
+foreach bterm [$block getBTerms] {
+  if {![string match {lane_*} [$bterm getName]] && ![string match {tune_*} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    dict set group [[$iterm getInst] getName] strip
+  }
+}
+
 # Give each cell on the nets of one slice alone to that slice
 # This takes the clock gate and the register-bus, search and BIST stages of
-# each slice beside it. A port buffer on such a net goes to the strip when
-# its port is a lane or tuning pin.
+# each slice beside it.
 set merge {}
 foreach modinst [$block getModInsts] {
   if {[$modinst getName] eq "u_result_merge"} {
@@ -99,22 +108,14 @@ foreach slice $slices {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [dict exists $merge [$inst getName]]} {
+      set name [$inst getName]
+      if {[[$inst getMaster] isBlock] || [dict exists $merge $name]} {
         continue
       }
-      set name slice$index
-      foreach other [$inst getITerms] {
-        set other_net [signal_net $other]
-        if {$other_net eq ""} {
-          continue
-        }
-        foreach bterm [$other_net getBTerms] {
-          if {[string match {lane_*} [$bterm getName]] || [string match {tune_*} [$bterm getName]]} {
-            set name strip
-          }
-        }
+      if {[dict exists $group $name] && [dict get $group $name] eq "strip"} {
+        continue
       }
-      dict set group [$inst getName] $name
+      dict set group $name slice$index
     }
   }
   incr index
