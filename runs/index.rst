@@ -37,4 +37,5 @@ Top whole run 3a53f83     top   sign-off   -2.03    -231     -0.343 0           
 Top 61%, merge in band    top   global rt. -0.25    -3.78           34,639+, stopped       61.2% at global placement              Top floorplan at 61%
 Top 61%, store by entry   top   placement  -2.45    -255.6          not run                412,386 um2 placed                     Top floorplan at 61%
 Top 61%, store by bit     top   global rt. -0.06    -0.10           27,747, stopped        61.2%; 65.03% placed                   Top floorplan at 61%
+Top 200 um column, trial  top   global rt. -0.02    -0.02           15,663, stopped        50.4%, below target, diagnostic        Top floorplan at 61%
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

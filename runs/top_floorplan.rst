@@ -60,6 +60,7 @@ C   store entries in blocks, merge at the middle  -2.45 ns     1,624      not ru
 D   store by data bit, merge left free            -1.40 ns     711        not run     not run
 E   store by data bit, merge whole at the middle  -0.06 ns     662        -1.16 ns    27,747 overflow at round 10, stopped
 F   merge, store and output stage by data bit     -0.19 ns     1,085      not run     not run
+G   E on a 200.16 um column (50.4%), diagnostic   -0.02 ns     not taken  not kept    15,663 overflow at round 10, stopped
 === ============================================= ============ ========== =========== ===================================
 
 "Cut, peak" is the largest number of nets whose pins lie on both sides of a
@@ -116,6 +117,14 @@ Overflow in the column 4,959 (round 15)    7,347 (round 10)
 The router's congestion reports list at most 20,000 markers, and the sums
 marked "or more" come from reports that reached that limit.
 
+Trial G asked how wide the column must be for E's layout to route. At
+200.16 um (50.4%, below the target and run only to measure) the route still
+overflowed, 15,663 at round 10, nearly all of it vertical and between
+y = 1,800 and 2,400 um, where the store's north half meets the broadcast
+from the north and the slices' records on their way to the merge. Clock
+tree nets made 22% of the nets named in the congested cells there (15% in
+E), since each of the store's 30 gated clocks reaches all 64 bit rows.
+
 At y = 2,000 um in E, 626 nets cross. About 420 of them join slice pins to
 the top: 123 to the merge (``det_data`` of slices 2 and 3), 79 to the
 register port (``cfg_*``, most of them ``cfg_rdata`` on its way north), 64
@@ -160,6 +169,16 @@ made of the output registers' load enable. At A2 the path from the pin to
 0.22 ns of uncertainty. After the tree the gate's enable still has
 +1.45 ns at the slow corner.
 
+Checks on the committed flow
+----------------------------
+
+On the committed RTL, which still has the west port registers, the
+committed flow places the top with the scratch power grid: the placement
+gate passes, and the floorplan check passes every item at 66.0% (383,227
+um2 of cells, the registers included). On trial G's databases the floorplan
+check and the own utilization check both fail, as they must, at 50.4% and
+53.63% against at least 60%.
+
 Open
 ----
 
@@ -172,7 +191,11 @@ Open
   trial ran on the new slice views, and its LEF has more TopMetal1
   corridors.
 - The top's power grid script of this branch does not build on this
-  outline (PDN-0179).
+  outline (PDN-0179), so ``make ci`` fails at ``flow-top`` until the grid
+  that is sized for this outline lands.
+- No trial measured the global route with the planned grid, whose trunks
+  take TopMetal1 tracks from the column and whose via stacks down to the
+  Metal1 rails block part of Metal2 to Metal5 under them.
 
 Proposals for the RTL
 ---------------------
