@@ -39,11 +39,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # Four slices stand on the west with channels of seven rows (26.46 um). West
 # of them a strip three rows wide takes the lane and tuning port buffers,
-# and the top's own logic fills a column on the east. Strip and column
-# together hold the top's 354,962 um2 of cells at global placement at the
-# specification's 61% over their 3,330.18 um height, so 174.24 um. The die
-# takes the slice's width from its LEF, with 20.16 um outside the core on
-# either side for the ring.
+# and the top's own logic fills a column on the east. At the
+# specification's 61%, the top's 354,962 um2 of cells at global placement
+# need 174.7 um of strip and column over their 3,330.18 um height, taken as
+# 174.24 um on the site grid (61.2%). The die takes the slice's width from
+# its LEF, with 20.16 um outside the core on either side for the ring.
 export WEST_STRIP = 11.52
 export EAST_COLUMN = 162.72
 SLICE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(SLICE_RESULTS)/htr_slice.lef 2>/dev/null)
