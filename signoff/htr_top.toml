@@ -87,11 +87,11 @@ from = ["u_reg_core.core_rdata*"]
 reason = "held while the acknowledge is high, and loaded by the host side once its synchronized acknowledge rises"
 
 # Power on the full-load run
-# The supply enters at six taps per rail on the TopMetal2 ring, above the
-# three trunks. The points below are printed by scripts/power_taps.tcl from
-# the floorplan.
+# The supply enters at six taps per rail on the TopMetal2 ring, each above
+# one of the rail's TopMetal1 trunks. The points below are printed by
+# scripts/power_taps.tcl from the top's grid.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal2", 67.98, 6.68], ["TopMetal2", 1161.66, 6.68], ["TopMetal2", 2361.42, 6.68], ["TopMetal2", 67.98, 3368.86], ["TopMetal2", 1161.66, 3368.86], ["TopMetal2", 2361.42, 3368.86]]
-sources.VSS = [["TopMetal2", 52.98, 17.68], ["TopMetal2", 1146.66, 17.68], ["TopMetal2", 2346.42, 17.68], ["TopMetal2", 52.98, 3357.86], ["TopMetal2", 1146.66, 3357.86], ["TopMetal2", 2346.42, 3357.86]]
+sources.VDD = [["TopMetal2", 549.83, 6.18], ["TopMetal2", 1250.15, 6.18], ["TopMetal2", 1950.47, 6.18], ["TopMetal2", 549.83, 3369.36], ["TopMetal2", 1250.15, 3369.36], ["TopMetal2", 1950.47, 3369.36]]
+sources.VSS = [["TopMetal2", 577.39, 18.18], ["TopMetal2", 1277.71, 18.18], ["TopMetal2", 1978.03, 18.18], ["TopMetal2", 577.39, 3357.36], ["TopMetal2", 1277.71, 3357.36], ["TopMetal2", 1978.03, 3357.36]]

@@ -51,6 +51,32 @@ puts "ir: reading $database"
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Take the kit's resistances
+# The flow's set_layer_rc leaves its wire estimates in the database (Metal1
+# at ten times the kit's sheet resistance, vias at a tenth), so every layer
+# is set again from the kit's technology LEF.
+set tech_lef [need_file [file join [need_env PDK_ROOT] ihp-sg13g2 libs.ref sg13g2_stdcell lef sg13g2_tech.lef]]
+set stream [open $tech_lef]
+set layer ""
+set resistances {}
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^LAYER\s+(\S+)} $line -> name] } {
+    set layer $name
+  } elseif { $layer ne "" && [regexp {^END\s+(\S+)} $line -> name] && $name eq $layer } {
+    set layer ""
+  } elseif { $layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> value] } {
+    dict set resistances $layer $value
+  }
+}
+close $stream
+foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2} {
+  if { ![dict exists $resistances $name] } {
+    error "ir: $tech_lef gives no resistance for $name"
+  }
+  [[ord::get_db_tech] findLayer $name] setResistance [dict get $resistances $name]
+}
+puts "ir: resistances (ohm per square or per cut) from $tech_lef: $resistances"
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
@@ -95,49 +121,26 @@ if { $missing > 0 } {
 }
 puts [format "ir: expected power %.6e W (%s times full load, %d instances)" $expected $scale [dict size $powers]]
 
-# Place the supply taps
-# The top is fed at six taps per rail, three on the north and three on the
-# south segment of its TopMetal2 ring, each above a pair of TopMetal1 trunks.
-# The trunks stand in the west strip, in the slices' TopMetal1 corridor and
-# in the east column, found here as the floorplan finds them.
+# Read the supply taps
+# The top is fed at the sign-off sources of its configuration, six per rail
+# on the TopMetal2 ring, which scripts/power_taps.tcl prints from the grid.
 if { $level eq "htr_top" } {
-  set core [$block getCoreArea]
-  set slice ""
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] eq "htr_slice" } {
-      set slice $inst
-      break
-    }
-  }
-  if { $slice eq "" } {
-    error "ir: no htr_slice instance in $database"
-  }
-  set edges {}
+  set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+  set config [need_file [file join $root signoff htr_top.toml]]
+  set stream [open $config]
+  set text [read $stream]
+  close $stream
+  set sources {}
   foreach net {VDD VSS} {
-    foreach mpin [[[$slice getMaster] findMTerm $net] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if { [[$box getTechLayer] getName] eq "TopMetal1" } {
-          lappend edges [list [$box xMin] [$box xMax]]
-        }
-      }
+    if { ![regexp -line "^sources\\.$net\\s*=\\s*(.*)\$" $text -> list] } {
+      error "ir: $config gives no sources.$net"
     }
-  }
-  set edges [lsort -integer -index 0 $edges]
-  set gap 0
-  for {set index 1} {$index < [llength $edges]} {incr index} {
-    set left [lindex $edges [expr {$index - 1}] 1]
-    set right [lindex $edges $index 0]
-    if { $right - $left > $gap } {
-      set gap [expr {$right - $left}]
-      set corridor [expr {($left + $right) / 2}]
+    set points [regexp -all -inline {\[\s*"TopMetal2"\s*,\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]} $list]
+    if { [llength $points] != 18 } {
+      error "ir: sources.$net in $config has [expr {[llength $points] / 3}] TopMetal2 points, not six"
     }
+    dict set sources $net [lmap {match x y} $points {list $x $y}]
   }
-  set slice_box [$slice getBBox]
-  set centres [list \
-    [expr {([$core xMin] + [$slice_box xMin]) / 2}] \
-    [expr {[$slice_box xMin] + $corridor}] \
-    [expr {([$slice_box xMax] + [$core xMax]) / 2}]]
-  puts [format "ir: taps at x = %.1f, %.1f, %.1f um" {*}[lmap x $centres {expr {double($x) / $dbu}}]]
 }
 
 # Solve each rail
@@ -148,11 +151,11 @@ foreach net {VDD VSS} {
     continue
   }
 
-  # Find the ring segments outside the core, and count the trunks inside it
+  # Find the full-height trunks and the ring, and check each tap against them
+  set core [$block getCoreArea]
   set db_net [$block findNet $net]
-  set trunks 0
-  set south {}
-  set north {}
+  set trunks {}
+  set rings {}
   foreach swire [$db_net getSWires] {
     foreach box [$swire getWires] {
       if { [$box isVia] } {
@@ -162,39 +165,45 @@ foreach net {VDD VSS} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if { $layer eq "TopMetal1" && [$box getDY] > 0.8 * [$core dy] && $x > [$core xMin] && $x < [$core xMax] } {
-        incr trunks
-      } elseif { $layer eq "TopMetal2" && [$box getDX] > 0.8 * [$core dx] } {
-        if { $y < [$core yMin] } {
-          lappend south [list $y [$box getDY]]
-        } elseif { $y > [$core yMax] } {
-          lappend north [list $y [$box getDY]]
-        }
+        lappend trunks [list [$box xMin] [$box xMax]]
+      } elseif { $layer eq "TopMetal2" && [$box getDX] > 0.8 * [$core dx] && ($y < [$core yMin] || $y > [$core yMax]) } {
+        lappend rings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  puts "ir: $net has $trunks full-height TopMetal1 trunks inside the core (3 planned)"
-  set south [lsort -unique $south]
-  set north [lsort -unique $north]
-  if { [llength $south] != 1 || [llength $north] != 1 } {
-    error "ir: $net has [llength $south] south and [llength $north] north TopMetal2 ring segments, not one each"
+  puts "ir: $net has [llength $trunks] full-height TopMetal1 trunks inside the core"
+  foreach point [dict get $sources $net] {
+    lassign $point x y
+    set on_ring 0
+    foreach ring $rings {
+      lassign $ring lx ly ux uy
+      if { $x * $dbu > $lx && $x * $dbu < $ux && $y * $dbu > $ly && $y * $dbu < $uy } {
+        set on_ring 1
+      }
+    }
+    set on_trunk 0
+    foreach trunk $trunks {
+      lassign $trunk lx ux
+      if { $x * $dbu > $lx && $x * $dbu < $ux } {
+        set on_trunk 1
+      }
+    }
+    if { !$on_ring || !$on_trunk } {
+      error "ir: the $net tap at ($x, $y) um is not on a ring segment of $net above one of its trunks"
+    }
   }
 
   # Write the taps: x, y, size in um and the rail's voltage
+  # Each tap is a 6 um square.
   set voltage [expr {$net eq "VDD" ? $supply : 0.0}]
   set taps $out/$net.taps
   set stream [open $taps w]
-  foreach x $centres {
-    foreach line [concat $south $north] {
-      lassign $line y width
-      puts $stream [format "%.3f, %.3f, %.3f, %.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-        [expr {double($width) / $dbu}] $voltage]
-    }
+  foreach point [dict get $sources $net] {
+    lassign $point x y
+    puts $stream [format "%.3f, %.3f, 6.000, %.3f" $x $y $voltage]
   }
   close $stream
-  puts "ir: $net fed at six taps (x, y, size, volts):"
-  set stream [open $taps]
-  puts [string trim [read $stream]]
-  close $stream
+  puts "ir: $net taps at x = [join [lsort -real -unique [lmap point [dict get $sources $net] {lindex $point 0}]] {, }] um"
   analyze_power_grid -net $net -vsrc $taps -voltage_file $out/$net.csv
 }
 puts "ir: $level done"
