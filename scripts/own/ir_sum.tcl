@@ -205,5 +205,23 @@ foreach net {VDD VSS} {
   close $stream
   puts "ir: $net taps at x = [join [lsort -real -unique [lmap point [dict get $sources $net] {lindex $point 0}]] {, }] um"
   analyze_power_grid -net $net -vsrc $taps -voltage_file $out/$net.csv
+
+  # Save a picture of the VDD map on TopMetal2 when asked
+  # It needs a session started with -gui. Layers and cells are hidden, so
+  # only the map, the slices' outlines and the legend remain.
+  if { $net eq "VDD" && [info exists ::env(IR_PICTURE)] } {
+    gui::set_heatmap IRDrop Net VDD
+    gui::set_heatmap IRDrop Layer TopMetal2
+    gui::set_heatmap IRDrop ShowLegend 1
+    gui::set_heatmap IRDrop rebuild
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Heat Maps/IR Drop" visible true
+    set die [$block getDieArea]
+    puts "ir: writing $::env(IR_PICTURE)"
+    save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+      -width 800 $::env(IR_PICTURE)
+  }
 }
 puts "ir: $level done"
