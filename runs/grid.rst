@@ -137,6 +137,9 @@ T2      new grid, final top's instances, column     9.10 mV   9.60 mV   a clock 
         pair a fifth of the column                                      trunks at (2148, 2181) um
 T3      as T2, column pair a tenth of the column    9.24 mV   9.60 mV   same buffer; slices 4.3 to 6.8 mV,
                                                                         the middle two highest
+T4      as T1 on a strip of 11.52 um and a column   7.53 mV   7.29 mV   as T1; the strip's worst cell
+        of 177.12 um; no strip pair fits, so the                        7.3 mV
+        strip's rails reach the ring's west sides
 ======= =========================================== ========= ========= =====================================
 
 All are at 1.25 times full load. T3 is the committed grid. The TopMetal2 map

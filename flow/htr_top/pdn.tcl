@@ -96,12 +96,14 @@ foreach gap $corridors {
 }
 set strip_lx [expr {$core_lx - $ring_offset + $strip_clearance}]
 set strip_width [expr {floor(10 * ($slice_lx - $strip_lx - $strip_spacing - $strip_clearance) / 2) / 10.0}]
+set rail_extension {}
 if {$strip_width >= 2.0} {
   set trunks [linsert $trunks 0 [list \
     [expr {$strip_lx + $strip_width / 2}] \
     [expr {$slice_lx - $strip_clearance - $strip_width / 2}] $strip_width]]
 } else {
-  puts "The west strip leaves no room for a trunk pair"
+  puts "The west strip is too narrow for a trunk pair, so its rails reach the ring"
+  set rail_extension -extend_to_core_ring
 }
 set column_width [expr {floor(10 * ($core_ux - $slice_ux) * $column_share / 2) / 10.0}]
 set column_centre [expr {($slice_ux + $core_ux) / 2}]
@@ -129,7 +131,7 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width \
   -spacings $clearance -core_offsets $ring_offset
 
 # Rails, trunks and TopMetal2 straps
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins {*}$rail_extension
 foreach trunk $trunks {
   lassign $trunk vdd vss width
   add_pdn_stripe -grid core -layer TopMetal1 -width $width -spacing [expr {$vss - $vdd - $width}] \
