@@ -155,7 +155,9 @@ share 1.4%). The summed check on T3 and the slice gives::
 
 The own TopMetal2 spacing check passed on a GDS of T3's grid written from
 its DEF (smallest space beside a wide line 5.000 um, no violation), with
-TopMetal2 at 49% of the die.
+TopMetal2 at 49% of the die. The kit's DRC deck, run on that GDS with its
+TopVia1, TopMetal1, TopVia2 and TopMetal2 tables, found no violation. Every
+line stays under the 35 um plate above which the kit asks for slits.
 
 The picture was made by ``scripts/own/ir_sum.tcl`` in a GUI session::
 

@@ -80,7 +80,10 @@ if {[llength $corridors] < 2} {
 # a strip trunk without vias to the rails and could not repair the strip.
 # The column pair takes a tenth of the column's width, and the rest routes
 # signals. A fifth gave the same drop on the trial outline.
+# No line is wider than 30 um, since the kit asks for slits in a plate over
+# 35 um square.
 set clearance 5.0
+set widest 30.0
 set strip_spacing 2.0
 set strip_clearance 4.0
 set column_share 0.1
@@ -90,7 +93,7 @@ set ring_offset 1.0
 set trunks {}
 foreach gap $corridors {
   lassign $gap left right width
-  set trunk_width [expr {floor(10 * ($width - 3 * $clearance) / 2) / 10.0}]
+  set trunk_width [expr {min($widest, floor(10 * ($width - 3 * $clearance) / 2) / 10.0)}]
   lappend trunks [list [expr {$left + $clearance + $trunk_width / 2}] \
     [expr {$right - $clearance - $trunk_width / 2}] $trunk_width]
 }
