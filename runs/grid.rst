@@ -84,18 +84,22 @@ flow's own step (``do-2_4_floorplan_pdn`` on a copy of its
 ``2_3_floorplan_tapcell.odb``, which passed). An abstract written from that
 database was then cut by ``abstract_corridor.tcl``, which opened all six
 corridors. On the third pass's abstract, which has one, it stops with an
-error. The corridors as the slice's LEF shows them:
+error. The slice was widened to 2,140.8 um after this check, so the flow's
+floorplan steps were run once more from the third pass's synthesized slice
+on that outline, and its abstract was cut the same way. The corridors as
+the slice's LEF shows them:
 
-=========== ============= ===========
-Corridor    Centre (um)   Width (um)
-=========== ============= ===========
-0           177.94        60.03
-1           528.09        60.06
-2           878.25        60.06
-3           1228.41       60.06
-4           1578.57       60.06
-5           1928.73       60.06
-=========== ============= ===========
+=========== ========================== ==========================
+Corridor    2,106.72 um outline        2,140.8 um outline
+            centre (width), um         centre (width), um
+=========== ========================== ==========================
+0           177.94 (60.03)             180.79 (60.02)
+1           528.09 (60.06)             536.61 (60.07)
+2           878.25 (60.06)             892.44 (60.07)
+3           1228.41 (60.06)            1248.28 (60.07)
+4           1578.57 (60.06)            1604.12 (60.07)
+5           1928.73 (60.06)            1959.97 (60.07)
+=========== ========================== ==========================
 
 Each corridor has a VDD strap of the slice on its west side and a VSS strap
 on its east side, and the top's trunks keep 5 um to both. The via stacks
