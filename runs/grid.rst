@@ -175,9 +175,13 @@ Open and unchecked
 - The sources in ``signoff/htr_top.toml`` are those of the trial outline.
   Run ``scripts/power_taps.tcl`` on the top's floorplan once it is built,
   and copy its two lines there. ``ir_sum`` fails until they match.
-- Nothing was routed on the new grids. The slice's 12 um straps put a 12 um
-  Metal5 landing under every TopVia1 stack, and the column loses 22 um of its
-  TopMetal1 to its trunk pair. Congestion at both levels is unmeasured.
+- Nothing was routed on the new grids. In the slice the stacks under the
+  straps are as wide as the third pass's, but the Metal5 landing of each
+  TopVia1 array grows from 3.4 to 8.2 um along its rail. Ten columns against
+  five give 0.92 against 1.53 mV on VDD, so five would free 2 um of Metal2
+  and Metal4 under every strap if the slice's routing needs it. The column
+  loses 22 um of its TopMetal1 to its trunk pair. Congestion at both levels
+  is unmeasured.
 - pdngen dropped a strip trunk that stood 2 or 3 um from the ring or a slice
   and then failed to repair the strip (PDN-0179), so the strip pair keeps
   4 um to both. The cause was not found.
