@@ -146,24 +146,39 @@ T4      as T1 on a strip of 11.52 um and a column   7.53 mV   7.29 mV   as T1; t
         strip's rails reach the ring's west sides
 ======= =========================================== ========= ========= =====================================
 
-All are at 1.25 times full load. T3 is the committed grid. The TopMetal2 map
-(``runs/htr_top_ir.png``) is flat along each strap and falls from the middle
-toward the north and south rings, so what is left is the vertical path and
-the taps. At full load T3 drops 7.39 mV on VDD and 7.68 mV on VSS (0.64%,
-share 1.4%). The summed check on T3 and the slice gives::
+All are at 1.25 times full load. T5 then took the outline of the top's
+floorplan as it stands in the floorplan work (a strip of 11.52 um, the
+2,140.8 um slice with its corridors from the floorplan steps above, a column
+of 162.72 um, so a die of 2,355.36 x 3,375.54 um), made from the final top
+in the same way. Its taps are the sources now in ``signoff/htr_top.toml``.
 
-    | htr_top | 204.91 | 9.24 | 0.770 | 9.60 | 0.800 |
+======= =========================================== ========= ========= =====================================
+Trial   Grid and powers                             VDD       VSS       Map
+======= =========================================== ========= ========= =====================================
+T5      committed grid, final top's instances,      9.04 mV   9.27 mV   2.7 to 5.3 mV at the edges; the same
+        floorplan outline, rails to the ring in                         clock buffer at (2178, 2181) um
+        the strip, 143.1 um of trunk per rail
+======= =========================================== ========= ========= =====================================
+
+The TopMetal2 map of T5 at full load (``runs/htr_top_ir.png``) is flat
+along each strap and falls from the middle toward the north and south rings,
+so what is left is the vertical path and the taps. At full load T5 drops
+7.23 mV on VDD and 7.41 mV on VSS (0.62%, share 1.4%). The summed check on
+T5 and the slice gives::
+
+    | htr_top | 204.91 | 9.04 | 0.753 | 9.27 | 0.773 |
     | htr_slice | 52.61 | 1.19 | 0.099 | 1.28 | 0.107 |
-    | sum | | 10.43 | 0.869 | 10.88 | 0.907 |
-    PASS ir_sum ir_drop_sum_pct=0.907 % limit=2
+    | sum | | 10.23 | 0.852 | 10.55 | 0.879 |
+    Worst rail VSS: 10.55 mV, 0.879% of 1.2 V.
 
-The own TopMetal2 spacing check passed on a GDS of T3's grid written from
-its DEF (smallest space beside a wide line 5.000 um, no violation), with
-TopMetal2 at 49% of the die. The kit's DRC deck, run on that GDS with its
-TopVia1, TopMetal1, TopVia2 and TopMetal2 tables, found no violation. Every
-line stays under the 35 um plate above which the kit asks for slits.
+The own TopMetal2 spacing check passed on GDS files of the T3 and T5 grids
+written from their DEF (smallest space beside a wide line 5.000 um, no
+violation), with TopMetal2 at 49% of the die. The kit's DRC deck, run on
+both with its TopVia1, TopMetal1, TopVia2 and TopMetal2 tables, found no
+violation. Every line stays under the 35 um plate above which the kit asks
+for slits.
 
-The picture was made by ``scripts/own/ir_sum.tcl`` in a GUI session::
+The picture was made by ``scripts/own/ir_sum.tcl`` in a GUI session on T5::
 
     QT_QPA_PLATFORM=offscreen IR_PICTURE=runs/htr_top_ir.png IR_LEVEL=htr_top \
       IR_SCALE=1.0 IR_SUPPLY=1.2 IR_ODB=... IR_OUT=... IR_SLICE_POWERS=... \
@@ -172,9 +187,12 @@ The picture was made by ``scripts/own/ir_sum.tcl`` in a GUI session::
 Open and unchecked
 ------------------
 
-- The sources in ``signoff/htr_top.toml`` are those of the trial outline.
-  Run ``scripts/power_taps.tcl`` on the top's floorplan once it is built,
-  and copy its two lines there. ``ir_sum`` fails until they match.
+- The sources in ``signoff/htr_top.toml`` are those of T5. If the strip,
+  the column, the margins or the slice's width change, run
+  ``scripts/power_taps.tcl`` on the top's floorplan and copy its two lines
+  there. ``ir_sum`` fails until they match.
+- T5's slice level is the 2,106.72 um slice, since no placed slice exists
+  yet on the 2,140.8 um outline.
 - Nothing was routed on the new grids. In the slice the stacks under the
   straps are as wide as the third pass's, but the Metal5 landing of each
   TopVia1 array grows from 3.4 to 8.2 um along its rail. Ten columns against

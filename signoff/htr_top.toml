@@ -93,5 +93,5 @@ reason = "held while the acknowledge is high, and loaded by the host side once i
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal2", 549.83, 6.18], ["TopMetal2", 1250.15, 6.18], ["TopMetal2", 1950.47, 6.18], ["TopMetal2", 549.83, 3369.36], ["TopMetal2", 1250.15, 3369.36], ["TopMetal2", 1950.47, 3369.36]]
-sources.VSS = [["TopMetal2", 577.39, 18.18], ["TopMetal2", 1277.71, 18.18], ["TopMetal2", 1978.03, 18.18], ["TopMetal2", 577.39, 3357.36], ["TopMetal2", 1277.71, 3357.36], ["TopMetal2", 1978.03, 3357.36]]
+sources.VDD = [["TopMetal2", 554.50, 6.18], ["TopMetal2", 1266.18, 6.18], ["TopMetal2", 1977.86, 6.18], ["TopMetal2", 554.50, 3369.36], ["TopMetal2", 1266.18, 3369.36], ["TopMetal2", 1977.86, 3369.36]]
+sources.VSS = [["TopMetal2", 582.07, 18.18], ["TopMetal2", 1293.75, 18.18], ["TopMetal2", 2005.43, 18.18], ["TopMetal2", 582.07, 3357.36], ["TopMetal2", 1293.75, 3357.36], ["TopMetal2", 2005.43, 3357.36]]
