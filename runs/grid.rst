@@ -53,9 +53,9 @@ at a time (1e-6 ohm), on VDD at 1.25 times full load. The drop that a group
 removes is its part. The parts add to more than the total because the
 groups interact. The top's share at 1.25 times full load is 1.75% (21 mV).
 
-=========================== ========== ========== =================================================== =========
-Part                        Before     Share      New size                                            After
-=========================== ========== ========== =================================================== =========
+=========================== ========== ========== =================================================== ==========
+Part                        Before     Share      New size                                            After (T3)
+=========================== ========== ========== =================================================== ==========
 TopMetal1 trunks            30.5 mV    10 mV      146.7 um per rail: six 22.5 um corridor trunks,     4.85 mV
                                                   3.1 um in the strip, 8.6 um in the column, all
                                                   full height; slice straps 12 um
@@ -65,7 +65,7 @@ TopVia1 and TopVia2         6.6 mV     4 mV       trunk and strap crossings of 2
                                                   10 x 10 um, eight trunk pairs against three
 Metal1 to Metal5 and vias   2.0 mV     3 mV       unchanged: rails fed by the column pair             2.24 mV
 Total                       39.5 mV    21 mV                                                          9.24 mV
-=========================== ========== ========== =================================================== =========
+=========================== ========== ========== =================================================== ==========
 
 The trunk share follows from the plan's estimate: a load spread over
 H = 3,330 um and fed from both ends drops I x R / 8 at the middle, with
@@ -121,8 +121,7 @@ The corridors add the rail length across them, which the 0.2% share
 Top trials
 ----------
 
-The new floorplan was not yet in the repository, so the trials ran on an
-outline of 2,335.68 x 3,375.54 um made from the third pass's placed top: a
+The first trials ran on an outline of 2,335.68 x 3,375.54 um made from the third pass's placed top: a
 west strip of 15.36 um, the slices with the new abstract, an east column of
 173.28 um and the same margins (20.16 um and 22.68 um). The column's cells
 were squeezed to the new width and the strip's into the strip, without
@@ -146,8 +145,8 @@ T4      as T1 on a strip of 11.52 um and a column   7.53 mV   7.29 mV   as T1; t
         strip's rails reach the ring's west sides
 ======= =========================================== ========= ========= =====================================
 
-All are at 1.25 times full load. T5 then took the outline of the top's
-floorplan as it stands in the floorplan work (a strip of 11.52 um, the
+All are at 1.25 times full load. T5 then took the outline that the top's
+``config.mk`` sets (a strip of 11.52 um, the
 2,140.8 um slice with its corridors from the floorplan steps above, a column
 of 162.72 um, so a die of 2,355.36 x 3,375.54 um), made from the final top
 in the same way. Its taps are the sources now in ``signoff/htr_top.toml``.
@@ -198,7 +197,7 @@ Open and unchecked
   TopVia1 array grows from 3.4 to 8.2 um along its rail. Ten columns against
   five give 0.92 against 1.53 mV on VDD, so five would free 2 um of Metal2
   and Metal4 under every strap if the slice's routing needs it. The column
-  loses 22 um of its TopMetal1 to its trunk pair. Congestion at both levels
+  loses about 21 um of its TopMetal1 to its trunk pair. Congestion at both levels
   is unmeasured.
 - pdngen dropped a strip trunk that stood 2 or 3 um from the ring or a slice
   and then failed to repair the strip (PDN-0179), so the strip pair keeps
