@@ -199,6 +199,9 @@ Open and unchecked
   and Metal4 under every strap if the slice's routing needs it. The column
   loses about 21 um of its TopMetal1 to its trunk pair. Congestion at both levels
   is unmeasured.
+- With the 11.52 um strip the rails run on to the ring, so each rail has a
+  4 um via stack from Metal1 to TopMetal1 in the west margin, on the tracks
+  that the west pins' wires cross. Pin access there is unmeasured.
 - pdngen dropped a strip trunk that stood 2 or 3 um from the ring or a slice
   and then failed to repair the strip (PDN-0179), so the strip pair keeps
   4 um to both. The cause was not found.
