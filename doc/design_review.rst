@@ -304,3 +304,84 @@ the change alone, and gave four more cases.
        that path.
      - Sign-off ``electrical`` and ``slack`` at the top
      - open
+
+The top's column at 61% did not route (the top's floorplan run record), and
+a change was proposed to carry fewer slice signals along it: a read-data
+chain in place of four ``cfg_rdata`` buses, search commands written over the
+register bus, a timebase copy in each slice and a banked event store. The
+change was read from the requirements, the plan and the change alone before
+any of it was built. Every case below holds, and the change is not built.
+
+.. list-table:: Findings on the proposed column change
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Would be covered by
+   * - CR1
+     - A slice's own timebase copy stops while the top's slice gate is
+       closed. After 10 ms of idle the copy is 32 half slots behind, and a
+       slice that starts tracking stamps its detects 32 half slots off the
+       other slices. Loading 45 bits over the 32-bit bus takes two writes
+       while the counters run.
+     - serious
+     - Keep the slice's ``time_*`` pins and run one counting copy per slice
+       in the top's staging beside it, on the ungated clock, all loaded
+       from one start value on one pulse.
+     - Equal stamps on all four slices for one access code after gated
+       idle, a timebase write and a core reset, and an assertion that every
+       copy equals the timebase
+   * - CR2
+     - The slice has 172 um² of outline left under its 1.74 mm² limit, and
+       a timebase copy adds at least 18 flops and their logic at 56%.
+     - serious
+     - Make the change in the top only, so the slice is not rebuilt, or
+       remove as much cell area from the slice as it adds.
+     - Synthesized area of the slice against the outline limit
+   * - CR3
+     - A search start on its own pin reaches the slice two or three edges
+       before a parameter written over the bus in the cycle before, so the
+       pass starts with the old threshold.
+     - serious
+     - Make the start the last write of the sequence on the same bus, copy
+       the parameters into working registers at the start, and state the
+       order against host writes.
+     - Host writes in every cycle of a scheduler sequence, and an
+       assertion that the parameters in use at each start match the model
+   * - CR4
+     - A slice whose gate closes keeps its last read data, so an OR chain
+       returns slice 2's word on a later read of slice 0.
+     - serious
+     - Qualify each slice's read data in the top with a reset valid bit on
+       the ungated clock, and allow one read in the chain at a time.
+     - Reads of every ordered pair of slices with the gates closing in
+       between, and a core reset in each cycle of a read
+   * - CR5
+     - The chain and a second bus master lengthen the core's access bound,
+       and the minimum ``hrst_n`` length derived from it is not restated.
+     - serious
+     - Restate the bound with host-first arbitration, and the minimum
+       ``hrst_n`` from it.
+     - ``hrst_n`` at its new minimum in each cycle of the worst read
+   * - CR6
+     - A registered bank read puts one more word in flight, which the
+       two-entry skid buffer loses when ``evt_ready`` falls, and 256 to 512
+       new flops weigh on the gating figure.
+     - serious
+     - Count words in flight in the read rule (or a three-word skid), gate
+       each bank register on its bank holding data, and restate the store
+       depth.
+     - Random ``evt_ready`` against the model word for word, the gating
+       script, ``evt_ready`` timing at both corners
+   * - CR7
+     - On the figures of the failed route, the first three parts bring the
+       626 nets across the column's busiest cut to about 460, 70% of its
+       660 tracks, while a 200 um column at about 76% still overflowed. The
+       rest rests on the event store, which has no figure.
+     - serious
+     - Count the crossings on the changed netlist at every cut, and prove
+       the column by a global route, before the change is built.
+     - The top's global-route overflow at 61%
