@@ -157,7 +157,16 @@ Trial   Grid and powers                             VDD       VSS       Map
 T5      committed grid, final top's instances,      9.04 mV   9.27 mV   2.7 to 5.3 mV at the edges; the same
         floorplan outline, rails to the ring in                         clock buffer at (2178, 2181) um
         the strip, 143.1 um of trunk per rail
+T6      the flow's own floorplan steps on that      6.80 mV   6.67 mV   lane registers in the column near
+        outline, then global placement without                          mid-height (no fences yet)
+        pins and a legalization, on the third
+        pass's netlist (197.7 mW of matched names)
 ======= =========================================== ========= ========= =====================================
+
+T6's grid step printed the same trunks and ring as T5, and
+``scripts/power_taps.tcl`` printed the same sources on it. Its placement
+stopped at pin placement, which expects the netlist without the top's port
+registers, so the cells were legalized in a separate session.
 
 The TopMetal2 map of T5 at full load (``runs/htr_top_ir.png``) is flat
 along each strap and falls from the middle toward the north and south rings,
