@@ -7,7 +7,8 @@ after placement repair. Routed figures come from the sign-off command's
 timing at the slow corner on extracted parasitics, unless the row says
 otherwise.
 
-========================= ===== ========== ======== ======== ====== ================== === ====================================== ======================Run                       Level Stage      WNS (ns) TNS (ns) Hold   Overflow           DRC Area or utilization                    Record
+========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
+Run                       Level Stage      WNS (ns) TNS (ns) Hold   Overflow           DRC Area or utilization                    Record
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
 Kernel count trial        slice synthesis  n/a                                             31,106 to 44,874 logic cells           Kernel count trial
 Eight kernels             slice placement  +0.18    0                                      39,274 logic cells                     Placement runs
@@ -35,7 +36,6 @@ Top third pass 9991cae    top   sign-off   -2.03    -231     -0.343 0           
 Top whole run 3a53f83     top   sign-off   -2.03    -231     -0.343 0                  0   same layout, bench of 3a53f83          Third pass to GDS
 Slice synthesis c373bb3   slice synthesis  n/a                                             34,251 cells, arrays unwidened         RTL changes after freeze
 Top synthesis bf87b7f     top   synthesis  n/a                                             11,887 cells, 272,249 um2              RTL changes after freeze
-=======
 Top 61%, merge in band    top   global rt. -0.25    -3.78           34,639+, stopped       61.2% at global placement              Top floorplan at 61%
 Top 61%, store by entry   top   placement  -2.45    -255.6          not run                412,386 um2 placed                     Top floorplan at 61%
 Top 61%, store by bit     top   global rt. -0.06    -0.10           27,747, stopped        61.2%; 65.03% placed                   Top floorplan at 61%
