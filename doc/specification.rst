@@ -942,10 +942,10 @@ Floorplan
 
 Utilization is standard-cell area after placement (scan flops in, before the
 clock tree) over core area less macro and channel area. It is 56% in the slice
-and 61% in the top. The derivation below comes from the first unit estimates.
-The slice came out far larger than estimated, so the built outline was derived
-from the synthesized area instead, and the built figures stand beside the
-estimates.
+and 61% in the top, and the outlines follow from these two figures. The first
+outline was derived from the unit estimates. Both levels came out larger than
+estimated, so the outlines now set are derived from the placed cell area, and
+the estimates stand beside them.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -961,8 +961,8 @@ three SRAMs add
 
 or 213,519 um² in all, so the slice needs 971,600 um². The shape follows from
 the die. Four slices are stacked with three 30 um channels, and a 40 um power
-ring, a 20 um west strip and a 170 um east column are added (see below). For
-a slice of w x h the die is (w + 270) um wide and (4h + 170) um high. A ratio
+ring, a 20 um strip on the west and a 170 um east column are added. For a
+slice of w x h the die is (w + 270) um wide and (4h + 170) um high. A ratio
 of 1.5 gives h = 634 um and w = 1,533 um, which is rounded to 1,520 x 640 um
 (972,800 um², 55.9%). The width holds the piconet table and the hypothesis
 store side by side on the north edge (1,201 um) with 319 um to spare, and
@@ -972,61 +972,167 @@ SRAM strips.
 The placed slice at four kernels has 31,103 logic cells with 7,368 scan
 flops (see Placement runs). Its outline was first 2,024.64 x 812.70 um.
 Storing each lane's context for two windows then raised its utilization to
-58.6%, so the slice was widened to 2,106.72 um. The height leaves 812.70 -
-2 x 118.78 = 575 um of logic rows between the SRAM strips. The first clean
-placement on the widened outline gave the figures below (see Placement
-runs).
+58.6%, so the slice was widened to 2,106.72 um, where the first clean
+placement reached 55.8% (see Placement runs). That is the slice of all
+three passes to GDS.
 
-============================== ================= ======================
-Figure                         First estimate    Built
-============================== ================= ======================
-outline                        1,520 x 640 um    2,106.72 x 812.70 um
-logic rows between the SRAMs   402 um            575 um
-utilization                    55.9%             55.8%
-lane region / rest             near 56% each     54.2% / 57.2%
-============================== ================= ======================
+The slot-phase retune then added about 1,500 cells, most of them in the
+allocator. They took the placed cells to 57.2% of the 2,106.72 um outline,
+and a trial global route kept 8 overflows after 30 rounds at the boundary
+between the lanes and the kernels. These two figures come from a trial noted
+in the slice's flow configuration, which has no run record. The slice is
+therefore as wide as its outline limit of 1.74 mm² allows on the 0.48 um
+site grid, 2,140.8 x 812.7 um (1,739,828 um², 172 um² under the limit). The
+wider outline adds about 27,400 um² of core, which takes the same cells from
+57.2% to about 56.2% (an estimate, since no slice has yet been placed on this
+outline). The height is unchanged, so 812.70 - 2 x 118.78 = 575 um of logic
+rows remain between the SRAM strips, and four slices still stack into a die
+near 1.5:1 (see Top and die).
+
+============================== ================= ===================== ======================
+Figure                         First estimate    Previous outline      Outline now set
+============================== ================= ===================== ======================
+outline                        1,520 x 640 um    2,106.72 x 812.70 um  2,140.8 x 812.70 um
+logic rows between the SRAMs   402 um            575 um                575 um
+TopMetal1 corridors            one               one, 40 um wide       six, 60 um wide
+utilization                    55.9%             55.8%, then 57.2%     about 56.2% (estimate)
+lane region / rest             near 56% each     54.2% / 57.2%         not yet placed
+============================== ================= ===================== ======================
 
 Top and die
 ~~~~~~~~~~~
 
-By first estimate the top has about 3,500 flops and 9,500 other cells, which
-is 222,250 + 85,500 = 307,750 um² of cells, and at 61% it needs 504,500 um².
-Its cells stand in two places. The west strip holds only the 400 lane and
-tuning port registers and their gates (about 26,300 um²). At 20 um wide and
-2,650 um long it is half full, whereas a 40 um strip would be a quarter full
-and would push the east column to 71%. The east column holds the other
-281,450 um². At 170 um wide (450,500 um²) it reaches 62.5%, and the top as a
-whole 307,750 / 503,500 = 61.1%.
+The four slices stand one above the other along the west side, slice 0 at
+the south, all in R0, with channels of 26.46 um (seven rows) between them.
+No standard cell is placed in the channels. The core is exactly as high as
+the stack, 4 x 812.70 + 3 x 26.46 = 3,330.18 um. West of the slices a buffer
+strip of 11.52 um holds only the lane and tuning port buffers and the cells
+that repair adds on those nets. It has no register and no clock pin. East of
+the slices a column of 162.72 um holds the rest of the top. The ring stands
+in a margin of 20.16 um on the west and east sides and 22.68 um on the south
+and north sides.
 
-The first built top had a 40.32 um west strip and a 146.4 um east column
-and reached 61.5% at global placement. It did not route. The clock tree's
-buffers beside the event store found no legal site, the global router
-overflowed in the east column at 196.8 um, and the lane and tuning nets
-overflowed Metal2 in a 40.32 um strip. The built die is therefore
-2,520.48 x 3,375.54 um, with an 80.64 um west strip and a 292.8 um east
-column, and its utilization after placement is 32.65% (see First pass to
-GDS). The top's outline is set by routing in its strip and column rather
-than by its cell area.
+The strip and the column together are sized from the top's cell area. The
+top's cells at global placement, scan flops in and the lane and tuning port
+registers out, come to 354,962 um² (see Top floorplan at 61%, section
+Outline). At 61% they need 581,900 um² beside the slices, which over the
+core height is 174.7 um. On the 0.48 um site grid this is 174.24 um (363
+sites), and the top then stands at 354,962 / 580,251 = 61.2%. The strip
+takes 11.52 um of it (24 sites, about three row heights), which holds the
+400 port buffers level with their pins together with the repair buffers and
+hold delay cells on the same nets (456 cells in trial E of that record). The
+column takes the other 162.72 um.
 
-========================= =================== ===================== ===================================
-Item                      First estimate (um) Built (um)            Derivation of the estimate
-========================= =================== ===================== ===================================
-slice                     1,520 x 640         2,106.72 x 812.70     cell area at 56% plus three SRAMs
-channels between slices   30                  26.46 (seven rows)    three, no standard cells
-west strip                20 x 2,650          80.64 wide            400 port registers, about 50%
-east column               170 x 2,650         292.8 wide            rest of the top, 62.5%
-power ring                40 on each side                           TopMetal1 and TopMetal2 ring
-block                     1,790 x 2,730       2,520.48 x 3,375.54   ratio 1.53 (built 1.34)
-========================= =================== ===================== ===================================
+The die follows from the slice's width, which the flow reads from the
+slice's LEF, so a change of the slice's outline needs no edit at the top:
 
-The slices stand one above the other along the west side, slice 0 at the
-south, all in the same orientation. The west strip lies between the west edge
-and the slices, so every lane pin is a few tens of microns from its slice.
-The east column lies against the slices' east edges.
-The merge and formatter sit at its middle near the event pins, the register
-port and BIST controller at its north end under the north pins, and the
-timebase and scheduler in between. Each slice's clock gate sits at that
-slice's east edge. No standard cell is placed in the channels.
+- width 20.16 + 11.52 + 2,140.80 + 162.72 + 20.16 = 2,355.36 um,
+- height 22.68 + 3,330.18 + 22.68 = 3,375.54 um,
+- area 7.951 mm² against the limit of 8.05 mm², height to width 1.43.
+
+In the passes to GDS the lane and tuning port registers stood in the top,
+in a fenced strip of 80.64 um, which from the second pass had a clock trunk
+of its own through the middle channel. Routing in that strip and in the
+east column then set the outline rather than cell area, and the top reached
+only 32.65% in the first pass and 32.67% in the third (see First pass to GDS
+and Third pass to GDS). The port registers are now the slices'
+own boundary registers (see Lanes), so the strip holds buffers only.
+
+======================= =================== ===================== ===================== =====================================
+Item                    First estimate (um) Third pass (um)       Now set (um)          Derivation of the size now set
+======================= =================== ===================== ===================== =====================================
+slice                   1,520 x 640         2,106.72 x 812.70     2,140.8 x 812.70      the slice's outline limit
+channels between slices 30                  26.46 (seven rows)    26.46 (seven rows)    three, no standard cells
+buffer strip            20                  80.64, registers      11.52, buffers only   three row heights of port buffers
+east column             170                 292.8                 162.72                rest of 174.24 um at 61%
+ring margin             40                  20.16 and 22.68       20.16 and 22.68       7 um ring lines on two layers
+block                   1,790 x 2,730       2,520.48 x 3,375.54   2,355.36 x 3,375.54   slice width plus strip, column and
+                                                                                        margins
+utilization             61.1%               32.67%                61.2%                 at global placement
+======================= =================== ===================== ===================== =====================================
+
+Each lane and tuning pin is placed on the west edge on Metal3, level with
+its slice pin, so only its port buffer and a few tens of microns of wire lie
+between them. ``clk`` and ``rst_n`` are at the middle of the east edge, the
+event pins within 200 um of it, and the register port and test pins on the
+north edge above the column.
+
+East column
+~~~~~~~~~~~
+
+The top's placement regions are drawn before global placement, sized by
+cell area. The ports are buffered first, so that each lane and tuning buffer
+can join the strip's region. The cells are sorted into the groups below, and
+every region is exclusive.
+
+================ ============================================================= ==========================================
+Group            Cells                                                         Region
+================ ============================================================= ==========================================
+strip            lane and tuning port buffers                                  the whole strip
+slice s          cells on nets that reach slice s alone: its clock gate and    the column item beside slice s's pins
+                 its register-bus, search and BIST stages
+store banks      the event store by data bit, four bits a bank, each bit's     half of the bits south of the event
+                 30 flops with its read tree                                   group, half north of it
+event            the result merge, whole, and the rest of the event formatter  middle of the column, by the event pins
+                 with its output stage
+schedule         timebase and search scheduler                                 north of the store
+north            register port (both sides), BIST controller, host reset       north end, under the north pins
+                 synchronizer
+================ ============================================================= ==========================================
+
+A cell that belongs to no group joins the group that most of its neighbours
+on nets of up to 16 pins are in. Resets, scan enables and clocks carry no
+vote. Cells still left over join the event group. The items are stacked
+south to north at one density, each as high as its share of the column's
+cell area and cut on row boundaries. The regions are removed before the
+clock tree, because the tree's buffers join no group.
+
+Two choices in the column differ from the first floorplan, and both were
+decided on the trials of Top floorplan at 61%:
+
+- The result merge stays whole at the middle. Its round-robin grant reads
+  and updates all four FIFOs in one cycle, and with each FIFO beside its
+  slice that loop spanned 2.5 mm (-1.72 ns at placement, trial A1).
+- The event store is laid out by data bit and not by entry. A bit's 30 flops
+  share their D net, so the bit's write net and read tree stay in its bank,
+  and only the selects and the 30 gated clocks run along the column. This
+  cut the nets across the column's busiest line from 1,624 (trial C) to 662
+  (trial E), and trial E placed with a worst slack of -0.06 ns at the slow
+  corner.
+
+Routing of the column
+~~~~~~~~~~~~~~~~~~~~~
+
+This floorplan does not yet route at 61%. Trial E of Top floorplan at 61%,
+which is the committed layout, overflowed in global routing (27,747 at
+round 10, 7,347 of it in the column), and the run was stopped at round 12.
+A diagnostic column of 200.16 um (50.4%, below the target) still overflowed
+by 15,663 at round 10, nearly all of it vertical, between y = 1,800 and
+2,400 um.
+
+The cause is the slices' interfaces along the column. At y = 2,000 um in
+trial E, 626 nets cross against about 660 vertical tracks, and about 420 of
+them join slice pins to the top: ``det_data`` to the merge, ``cfg_*`` to the
+register port (most of it ``cfg_rdata``), ``srch_*`` from the scheduler, the
+time bus, and the repair buffers on these nets. Their number is set by the
+slices' pins and height, not by where the top's cells stand, so no layout of
+the column alone brings the crossings below about 80% of its tracks.
+
+A change to the RTL that carries fewer slice signals along the column was
+proposed: a read-data chain in place of four ``cfg_rdata`` buses, search
+commands written over the register bus, a timebase copy in each slice and a
+banked event store. It was reviewed before any part of it was built, and all
+seven failing cases found against it hold (Ongara-HTR design review, cases
+CR1 to CR7). The last of them finds that the first three parts would leave
+about 460 nets at the busiest line, 70% of its tracks, while the 200 um
+column overflowed at about 76%. The change is not built. Until a global
+route at 61% is clean, the top's outline is not proven, and design review
+case DR19 stays open.
+
+Every trial of that record ran on the previous slice's views (the
+2,106.72 um outline), and none of them had the power grid below, whose
+column trunks take about 21 um of the column's TopMetal1 and whose via
+stacks block part of Metal2 to Metal5 under every trunk.
 
 Inside the slice
 ~~~~~~~~~~~~~~~~
@@ -1048,49 +1154,206 @@ utilization. All other slice pins are on the east edge, within the band
 between the SRAM strips. The rows beside each pin row are kept for the hold
 delay cells. Each SRAM blocks Metal1 to Metal4. A trial global route of the
 four-kernel slice had no overflow (Metal3 at 50%), so no cell padding was
-added (see Placement runs). The hit word is registered once per pair of
-kernels.
+added (see Placement runs). With the slot-phase retune, the previous
+outline overflowed at the boundary between the lanes and the kernels (see
+Slice outline). The hit word is registered once per pair of kernels.
 
 Clock tree
 ~~~~~~~~~~
 
-The top's tree starts at ``clk`` in the middle of the east edge and runs along
-the east column. It reaches the west strip through the middle channel
-without buffers in the channel. The slice's clock pin is on its east edge,
-behind the slice's gate, and the top balances each slice's clock latency
-against its own registers.
+The top's tree starts at ``clk`` in the middle of the east edge and stays in
+the east column. No clock crosses a slice or a channel, and none reaches the
+buffer strip. The trunk through the middle channel that clocked the strip's
+port registers in the second and third passes is gone with those
+registers.
+
+Before the tree is built, each slice's clock gate is moved beside the
+slice's ``clk`` pin at its east edge, and an ``sg13g2_buf_16`` is placed
+between the gate and the pin. The pin is a heavy load for the gate (190 fF
+in the slice's timing view), and the tree builder leaves a net with one sink
+alone. The top's own registers hang on one ``sg13g2_buf_16`` stage at the
+root, placed 20 um west of the ``clk`` pin, and the tree builder balances
+them below it. The slice gates stay on the root's shallow tree, so the
+slices' clocks do not wait for the depth of the top's register tree.
+
+The tree builder does not add the slices' latency, which the slices' own
+trees cover. In the first pass a tree that balanced it clocked the top's
+registers 6.1 to 11.9 ns after the port (see First pass to GDS). The tree
+keeps its buffers off the slices, clusters up to 8 sinks, and places buffers
+up to 200 um apart. Its root nets get no wider spacing rule, because in the
+second pass such nets held most of the detailed router's last markers (see
+Third pass to GDS, section Top flow).
+
+After the tree, hold on the lane inputs is the tight side of the west ports,
+and hold repair puts its delay cells in the strip's rows. In trial E of Top
+floorplan at 61%, on the previous slice's views, four delay cells met it at
+both corners, and the worst setup after the tree was -1.16 ns at
+``u_search_sched/srch_start[0]``, which stands beside slice 0 and is fed
+from the scheduler at the north. No tree has been built on the outline now
+set, so its insertion delay is not yet measured. The third pass, whose tree
+still fed the strip through the middle channel, measured 4.681 ns against
+the limit of 5.1 ns (own check ``insertion_delay``).
 
 Power grid and IR drop
 ----------------------
 
-The slice has Metal1 rails, Metal5 straps over the SRAMs that cross the
-macros' Metal4 supply pins, and TopMetal1 straps, which are its supply pins.
-The macros' ``VDD!`` and ``VDDARRAY!`` join the slice's VDD and ``VSS!`` its
-VSS. A TopMetal1 corridor about 40 um wide at the middle of the slice is kept
-free of the slice's own straps.
-
-The top carries power on a TopMetal1 and TopMetal2 ring, on TopMetal2 straps
-across the whole die that join each slice's TopMetal1 pins, and on three
-TopMetal1 trunks running north to south: in the west strip, in the slices'
-corridor and in the east column. The supply enters at six taps per rail,
-three on the north edge and three on the south, each above one of the
-trunks. These taps are the sources for sign-off. TopMetal2 lines wider than
-5 um keep 5 um of spacing where they run side by side for over 50 um, in the
-straps and in the ring (the kit's TM2.bR).
-
 The static drop must be 2% or less at 1.25 times full-load power. Static drop
 scales with current, so at the full-load workload the two levels share 2% /
-1.25 = 1.6%, and their drops add.
+1.25 = 1.6%, and their drops add. The figures in millivolts are those of the
+1.2 V supply.
 
-========= ===================== ============================ ==========================
-Level     At full load          At 1.25 times full load      Estimate
-========= ===================== ============================ ==========================
-top       1.4%                  1.75%                        about 120 mA per rail over
-                                                             more than 1 mm from 6 taps
-slice     0.2%                  0.25%                        well under 0.1%, fed over
-                                                             its whole TopMetal1 area
-sum       1.6%                  2.0%
-========= ===================== ============================ ==========================
+========= ============== ========================= ======================
+Level     At full load   At 1.25 times full load   At 1.25 times, in mV
+========= ============== ========================= ======================
+top       1.4%           1.75%                     21
+slice     0.2%           0.25%                     3
+sum       1.6%           2.0%                      24
+========= ============== ========================= ======================
+
+The top's grid was sized from the third pass's drop, split into parts. The
+third pass's top was solved again with one group of layers made ideal at a
+time, on VDD at 1.25 times full load, and each part was then sized from a
+share of the 21 mV (see Power grid of both levels, section Split of the third pass's
+drop). These solves use the kit's layer resistances. The third pass's own
+summed check had read the database's values, which made it report 68.84 mV
+for the top where the kit's values give 39.54 mV.
+
+=========================== ============ ========
+Part                        Third pass   Share
+=========================== ============ ========
+TopMetal1 trunks            30.5 mV      10 mV
+TopMetal2 ring and straps   11.4 mV      4 mV
+TopVia1 and TopVia2         6.6 mV       4 mV
+Metal1 to Metal5 and vias   2.0 mV       3 mV
+total                       39.5 mV      21 mV
+=========================== ============ ========
+
+The parts add to more than the total, because the groups interact. The
+vertical TopMetal1 sets most of the drop, since every milliampere enters at
+the north and south edges and the TopMetal2 straps run east to west. For a
+load spread evenly over a height H and fed from both ends, the drop at the
+middle is I x R / 8, with R = 0.021 ohm/sq x H / W for a total trunk width W
+per rail. At 1.25 times the third pass's full load (163.9 mW at the typical
+corner) the current is about 171 mA per rail, and with H = 3,330 um a drop of
+10 mV needs W of about 150 um. The strip and the column have little room for
+it, so most of that width runs through corridors in the slices.
+
+Slice grid
+~~~~~~~~~~
+
+The slice has Metal1 rails, TopMetal1 straps 12 um wide, which are its supply
+pins, and Metal5 straps 2 um wide at a 15 um pitch over each SRAM. The Metal5
+straps cross the macros' Metal4 supply pins, which the rails never reach, and
+join the TopMetal1 straps above. The macros' ``VDD!`` and ``VDDARRAY!`` join
+the slice's VDD and ``VSS!`` its VSS. The slice routes signals on Metal1 to
+Metal5.
+
+Six TopMetal1 corridors, each 60 um wide, are kept free of the slice's own
+straps for the top's trunks. A corridor holds a VDD and a VSS trunk of
+22.5 um with 5 um between them and 5 um to the slice's straps on either side,
+so 2 x 22.5 + 3 x 5 = 60 um. The corridors are spread evenly over the core's
+width of 2,135.04 um, one in the middle of each sixth (a pitch of
+355.84 um), so no slice strap is more than about 178 um from a trunk.
+Between corridors the slice's straps alternate VDD and VSS at steps of about
+30 um, with a strap on each edge of a span, so no rail ends in a long stub.
+The straps were 4 um wide in the third pass. The via stacks from the rails to
+the straps are ten columns (4 um) wide, so the Metal2 and Metal4 tracks under
+the rest of a strap stay free.
+
+The slice's LEF covers every used layer with one obstruction, cut open in
+TopMetal1 at each corridor. On the 2,140.8 um outline the corridors lie at
+these centres, measured from the slice's west edge in its LEF (see Power
+grid of both levels, section Slice):
+
+========== ============= ============
+Corridor   Centre (um)   Width (um)
+========== ============= ============
+0          180.79        60.02
+1          536.61        60.07
+2          892.44        60.07
+3          1,248.28      60.07
+4          1,604.12      60.07
+5          1,959.97      60.07
+========== ============= ============
+
+Top grid
+~~~~~~~~
+
+The top routes signals on Metal2 to TopMetal1 and carries power on TopMetal1
+and TopMetal2. Its grid script finds the slices, the strip, the column and
+the corridors in the slice's abstract by query, so the grid follows the
+outline.
+
+================== ============== ======================================= =====================================
+Part               Layer          Size                                    Derivation
+================== ============== ======================================= =====================================
+ring               TopMetal1 and  7 um lines, 5 um apart, 1 um outside    (20.16 - 1 - 5) / 2 in the narrower
+                   TopMetal2      the core                                margin
+corridor trunks    TopMetal1      a 22.5 um pair in each of the six       (60 - 3 x 5) / 2, over the whole die
+                                  corridors                               height, channels included
+column trunks      TopMetal1      an 8.1 um pair, 5 um apart, at the      the pair takes a tenth of the column,
+                                  column's centre line                    and the rest routes signals
+strip              Metal1         no trunk pair, the rails run on to the  a pair 4 um from the ring and the
+                                  ring's west side                        slices would be 1.2 um wide
+straps             TopMetal2      20 um VDD and VSS lines 5 um apart,     25% of the height per rail, 41 pairs
+                                  pairs at an 80 um pitch over the die    on this core
+vias               Metal1 to      stacks at most ten columns wide         wider stacks would cut the Metal2
+                   TopMetal1                                              and Metal4 tracks under a trunk
+vias               TopMetal1 to   at every crossing, and from the straps  joins the slices' supply pins
+                   TopMetal2      to the slices' TopMetal1 pins
+================== ============== ======================================= =====================================
+
+Each rail has 6 x 22.5 + 8.1 = 143.1 um of full-height TopMetal1, which by
+the model above drops 10.4 mV, near the trunks' 10 mV share. TopMetal2 lines
+wider than 5 um keep 5 um of spacing where they run side by side for over
+50 um, in the straps and in the ring (the kit's TM2.bR). No line is wider
+than 30 um, because the kit asks for slits in a plate over 35 um square.
+
+Supply taps
+~~~~~~~~~~~
+
+The supply enters at six taps per rail on the TopMetal2 ring, three on the
+south edge and three on the north. Each tap lies above the rail's trunk
+nearest a sixth, a half and five sixths of the core's width, which on this
+outline are the trunks in corridors 1, 3 and 5. These taps are the sources
+for sign-off, and the taps script prints them from the top's floorplan. On
+the outline now set they are, in um from the die's south-west corner:
+
+====== ========================== ================= =================
+Rail   x                          y, south          y, north
+====== ========================== ================= =================
+VDD    554.50, 1,266.18, 1,977.86 6.18              3,369.36
+VSS    582.07, 1,293.75, 2,005.43 18.18             3,357.36
+====== ========================== ================= =================
+
+Estimates
+~~~~~~~~~
+
+No layout with this grid has been routed, so sign-off's ``ir``, ``grid`` and
+``drc`` have not run on it. The figures below are estimates from Power grid
+of both levels, solved with the kit's resistances on trial databases at the
+third pass's full-load powers (the top 163.93 mW with each slice as one
+instance, the busiest slice 42.09 mW), and are given at 1.25 times full
+load.
+
+======================================================== ========= =========
+Trial database                                           VDD       VSS
+======================================================== ========= =========
+top, T5: the third pass's final cells squeezed into the  9.04 mV   9.27 mV
+strip and column of the outline now set, not legalized
+top, T6: the flow's floorplan steps on that outline, the 6.80 mV   6.67 mV
+third pass's netlist placed globally and legalized
+slice with six corridors, 2,106.72 um outline             1.19 mV   1.28 mV
+sum of T5 and the slice, own ``ir_sum``                  10.23 mV  10.55 mV
+                                                         (0.852%)  (0.879%)
+======================================================== ========= =========
+
+On these trial databases the summed drop lies well inside the 2% limit, but
+it is no sign-off figure. The column's worst spot in T5 is a clock buffer of
+the squeezed placement, so the column's figure will move with the real
+placement. The own TopMetal2 spacing check passed on GDS written from the
+DEF of trials T3 and T5, and the kit's DRC deck, run with its TopVia1,
+TopMetal1, TopVia2 and TopMetal2 tables, found no violation on them.
 
 Test
 ----
