@@ -12,16 +12,21 @@ the design itself in Ongara-HTR specification.
 Unless another source is named, a figure below comes from Ongara-HTR
 specification. Figures measured on a layout are those of the third pass to
 GDS (the run record of that name), the last full build. The next build
-removes the top's lane port registers and retunes the slice, so take its
-outline, pin positions and tap positions from its own LEF and views manifest.
+removes the top's lane port registers, widens the slice and draws the top
+again at 61% (section Top and die). That floorplan does not yet route, so
+take the release's outline, pin positions and tap positions from its own
+LEF and views manifest.
 
 Block outline and pins
 ----------------------
 
-The third pass built the block at 2,520.48 x 3,375.54 um (section Top and
-die). The slices stand one above the other with slice 0 at the south, so the
-lane and tuning pins of lanes 4s to 4s+3 lie along slice s. The converter
-bank's outputs for those lanes should leave it at the same height.
+The third pass built the block at 2,520.48 x 3,375.54 um. The outline now
+set is 2,355.36 x 3,375.54 um, derived from the slice's width (section Top
+and die), but it is not yet proven by a route. The slices stand one above
+the other with slice 0 at the south, and each lane and tuning pin lies level
+with its slice pin, so the pins of lanes 4s to 4s+3 lie along slice s. The
+converter bank's outputs for those lanes should leave it at the same
+height.
 
 ============ ============================================================ =====
 Edge         Pins                                                         Count
@@ -84,7 +89,9 @@ clocks.
 
 The insertion delay from ``clk`` to any register, flat across the levels at
 the slow corner, must be 5.1 ns or less. The third pass measured 4.681 ns
-(own check ``insertion_delay``).
+(own check ``insertion_delay``) on a tree that still fed the west port
+registers through the middle channel. The next build's tree stays in the
+east column, and its insertion delay is not yet measured.
 
 Resets
 ------
@@ -132,32 +139,38 @@ Power
 -----
 
 The block takes its supply from the chip's TopMetal2 straps at six taps per
-rail, three on the north edge and three on the south. Each tap sits above one
-of the block's TopMetal1 trunks, which run north to south. The block's LEF
-carries its TopMetal2 straps as the VDD and VSS pins. The taps below are
-those of the third pass, as ``scripts/power_taps.tcl`` printed them from its
-final top, in um from the block's south-west corner. The power grid is being
-widened for the next build, so take the taps of your release from that
-script on its final database.
+rail, three on the north edge and three on the south. Each tap sits on the
+block's TopMetal2 ring above one of its TopMetal1 trunks, which run north to
+south through the slices' corridors (section Power grid and IR drop). The
+block's LEF carries its TopMetal2 straps as the VDD and VSS pins. The taps
+below are those of the outline now set, as ``scripts/power_taps.tcl``
+printed them from the top's floorplan, in um from the block's south-west
+corner. The block's sign-off reads the same points. They move with the
+slice's width, so take the taps of your release from that script on its
+final database.
 
 =============== ================= =================
-Trunk           VDD x             VSS x
+Trunk pair      VDD x             VSS x
 =============== ================= =================
-west strip      67.98             52.98
-slice corridor  1,161.66          1,146.66
-east column     2,361.42          2,346.42
+corridor 1      554.50            582.07
+corridor 3      1,266.18          1,293.75
+corridor 5      1,977.86          2,005.43
 =============== ================= =================
 
-The south taps lie on the ring at y = 6.68 um (VDD) and 17.68 um (VSS), and
-the north taps at y = 3,368.86 um (VDD) and 3,357.86 um (VSS).
+The south taps lie on the ring at y = 6.18 um (VDD) and 18.18 um (VSS), and
+the north taps at y = 3,369.36 um (VDD) and 3,357.36 um (VSS).
 
 The static drop of the block must stay within 2% per rail at 1.25 times its
 full-load power, measured from these taps, with 1.75% for the top's grid and
 0.25% for the slice's (section Power grid and IR drop). Any drop in your grid
-up to the taps comes on top. The third pass missed this limit. Its summed
-drop was 6.155% on VDD (own check ``ir_sum``), because the top's grid was
-too sparse. Where your TopMetal2 straps are wider than 5 um and run beside
-the block's for over 50 um, keep 5 um between them (the kit's TM2.bR).
+up to the taps comes on top. The third pass missed this limit, because the
+top's grid was too sparse. Its own summed check reported 6.155% on VDD with
+the database's layer resistances, and the kit's resistances give 39.54 mV
+for its top and 0.94 mV for its slice, which is 3.37% (Power grid of both
+levels). The widened grid is estimated at 0.852% on VDD and 0.879% on VSS
+on trial databases (same record, trial T5), which is not a sign-off figure.
+Where your TopMetal2 straps are wider than 5 um and run beside the block's
+for over 50 um, keep 5 um between them (the kit's TM2.bR).
 
 Placing the slice
 -----------------
@@ -169,21 +182,22 @@ the top places four copies of it.
 ============================ ========================================================
 Item                         Value
 ============================ ========================================================
-outline                      2,106.72 x 812.70 um (section Slice outline)
+outline                      2,140.8 x 812.70 um (section Slice outline)
 orientation                  R0 for all four copies, slice 0 at the south
 channels between copies      26.46 um (seven rows) in the third pass, 30 um at most
 signal pins                  Metal3, lane and tuning pins on the west edge, every
                              other pin on the east edge between the SRAM strips
                              (section Inside the slice)
 clock pin                    ``clk`` on the east edge, behind the top's slice gate
-supply pins                  VDD and VSS as TopMetal1 straps over the whole height
+supply pins                  VDD and VSS as TopMetal1 straps 12 um wide over the
+                             whole height
 routing                      Metal1 to Metal5 inside the slice, TopMetal1 for its
                              straps only
-corridors                    gaps in the TopMetal1 obstruction of the LEF, kept
-                             free for the top's trunks
+corridors                    six gaps of 60 um in the TopMetal1 obstruction of
+                             the LEF, kept free for the top's trunks
 ============================ ========================================================
 
-Keep every copy in R0, so that the lane pins face the west strip and the
+Keep every copy in R0, so that the lane pins face the buffer strip and the
 other pins face the east column. Leave the channels free of standard cells and of
 the top's signal routing over the slices, so that repair buffers always land
 in rows. The slice's own pins are registered next to the pin, and each side
@@ -191,18 +205,25 @@ of the boundary gets half the clock period, except ``rst_n``, where the top
 takes 30% (the slice's sign-off configuration).
 
 The slice LEF marks every used layer as one obstruction, except the
-TopMetal1 corridors, which the view recipe opens. In the third pass there was
-one corridor, 40 um wide, at x = 1,033.36 to 1,073.36 um in the slice. Run a
-TopMetal1 trunk pair through each corridor over the whole die height,
-channels included, and join the slice's TopMetal1 pins from the TopMetal2
+TopMetal1 corridors, which the view recipe opens. On the 2,140.8 um outline
+there are six, each 60 um wide, centred at x = 180.79, 536.61, 892.44,
+1,248.28, 1,604.12 and 1,959.97 um from the slice's west edge (Power grid of
+both levels, section Slice). The third pass's slice had one corridor of
+40 um. Run a VDD and a VSS trunk of 22.5 um through each corridor over the
+whole die height, channels included, 5 um from each other and from the
+slice's straps, and join the slice's TopMetal1 pins from the TopMetal2
 straps above with vias only. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined
 to VDD, and ``VSS!`` to VSS, inside the slice.
 
-Clock the slice from the top's tree at its east pin. The top balances each
-slice's latency, as the slice's timing views give it, against its own
-registers. Write those views from the routed slice, one OpenROAD session per
-corner, because a session that holds several corners gives every view the
-slow corner's clock-to-output and hides hold misses at the top.
+Clock the slice from the top's tree at its east pin, through the slice's
+clock gate and a buffer placed beside the pin. The top's tree does not add
+the slice's own latency. It hangs the top's registers one buffer stage
+behind the root instead, and keeps the slice gates on the root's shallow
+tree (section Clock tree). The top's timing then takes the slice's latency
+from the slice's timing views. Write those views from the routed slice, one
+OpenROAD session per corner, because a session that holds several corners
+gives every view the slow corner's clock-to-output and hides hold misses at
+the top.
 
 Hand-off views
 --------------
