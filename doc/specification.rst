@@ -1104,8 +1104,9 @@ Routing of the column
 ~~~~~~~~~~~~~~~~~~~~~
 
 This floorplan does not yet route at 61%. Trial E of Top floorplan at 61%,
-which is the committed layout, overflowed in global routing (27,747 at
-round 10, 7,347 of it in the column), and the run was stopped at round 12.
+which has the layout that the flow now draws, overflowed in global routing
+(27,747 at round 10, 7,347 of it in the column), and the run was stopped at
+round 12.
 A diagnostic column of 200.16 um (50.4%, below the target) still overflowed
 by 15,663 at round 10, nearly all of it vertical, between y = 1,800 and
 2,400 um.
