@@ -1214,10 +1214,10 @@ sum       1.6%           2.0%                      24
 The top's grid was sized from the third pass's drop, split into parts. The
 third pass's top was solved again with one group of layers made ideal at a
 time, on VDD at 1.25 times full load, and each part was then sized from a
-share of the 21 mV (see Power grid of both levels, section Split of the third pass's
-drop). These solves use the kit's layer resistances. The third pass's own
-summed check had read the database's values, which made it report 68.84 mV
-for the top where the kit's values give 39.54 mV.
+share of the 21 mV (see Power grid of both levels, section Split of the
+third pass's drop). These solves use the kit's layer resistances. The third
+pass's own summed check had read the database's values, which made it
+report 68.84 mV for the top where the kit's values give 39.54 mV.
 
 =========================== ============ ========
 Part                        Third pass   Share
