@@ -1,0 +1,93 @@
+Slot-phase case
+===============
+
+The ``tracking`` run holds a directed case for the slot-phase change
+(specification, Tracking, Slot phase). Slice 0 tracks three piconets whose
+slots do not begin at the analyzer's half-slot boundary. The bench keeps each
+piconet's own clock in core cycles, sends a slot's access code only when the
+lane is on that slot's channel at the slot start, and treats a retune during
+the code as a cut. At CLKN 50 it checks every slot that begins from CLKN 33
+(the second window boundary after ``track_en`` is set) against these rules:
+
+- exactly one ``tune_load`` with the slot's channel, within 16 cycles of the
+  tick of the sample that lies 24 samples before the piconet's stored phase;
+- the stored phase is the one written with entry 4p+3, or after a detect the
+  detect stamp's sample less 272;
+- no other ``tune_load`` on the lane in the checked span;
+- the access code was received uncut, and every detect is seen as an event.
+
+The run uses 16 cycles a sample and 300 samples a half slot.
+
+========== ========= ================================================================
+Lane       Piconet   Slots
+========== ========= ================================================================
+0          5         begin 600 us into the analyzer's 625 us slot (sample 276 of the
+                     odd half slot), no drift
+1          9         301 samples a half slot, so the slot start crosses the half-slot
+                     boundary at about CLKN 44
+2          13        299 samples a half slot, so the sync word's end crosses the
+                     half-slot boundary at CLKN 40
+========== ========= ================================================================
+
+One sample of drift a half slot is 3,333 ppm at this length. At 20 ppm a
+1,250-sample half slot moves 0.025 samples, so each half slot of the run
+stands for 40 in the field, and the phase held from the last detect is two
+samples stale at each retune instead of 0.05.
+
+Results
+-------
+
+Both rows were run with the bench built directly in Verilator (the command
+lines of the sign-off bench) and ``+test=tracking``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Run
+   * - this branch (RTL of ``f5ace7d``)
+     - 8 of 8 slots wrong
+     - 7 of 7 slots wrong
+     - 8 of 8 slots wrong
+     - fails
+   * - draft of the slot-phase change, not committed
+     - passes
+     - passes
+     - fails from CLKN 40
+     - fails
+
+The first failure on this branch, at cycle 255366 (1876.94 us), is:
+
+.. code-block:: text
+
+   BENCH FAIL [cycle 255366] tracking: slot phase: lane 0 piconet 5 slot CLK b0cb126
+   starting at CLKN 33 sample 274 cycle 14: no tune_load within 16 cycles of CLKN 33
+   sample 252 cycle 0 (phase 276 less 24 samples); nearest tune_load at CLKN 34
+   sample 0 cycle 4, channel 48
+
+The lane retunes at the half-slot boundary after the slot began, so none of
+lane 0's access codes is received.
+
+On the draft, lanes 0 and 1 pass. Lane 2 is retuned one half slot late once
+the sync word of its slots ends before the boundary rather than after it:
+
+.. code-block:: text
+
+   BENCH FAIL [cycle 255366] tracking: slot phase: lane 2 piconet 13 slot CLK 71c4b36
+   starting at CLKN 40 sample 28 cycle 14: no tune_load within 16 cycles of CLKN 40
+   sample 3 cycle 0 (phase 27 less 24 samples); nearest tune_load at CLKN 41
+   sample 3 cycle 4, channel 39
+
+The draft places a slot in the half slot where its sync word ends. A phase
+below 28 (the half slot less 272 samples) then moves the slot into the next
+half slot, while the offset stays, so a drifting piconet is lost when its
+sync word's end crosses the boundary. The same draft also fails the
+bench's other tuning checks, because they still expect every pulse within
+16 cycles of the change of CLKN, and ``map_check`` reads the phase field in
+entry 4p+3.
+
+The case stays in the ``tracking`` run as a failing check until the change
+is merged.
