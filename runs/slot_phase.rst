@@ -2,7 +2,7 @@ Slot-phase case
 ===============
 
 The ``tracking`` run holds a directed case for the slot-phase change
-(specification, Tracking, Slot phase). Slice 0 tracks three piconets whose
+(specification, Tracking, Slot phase). Slice 0 tracks four piconets whose
 slots do not begin at the analyzer's half-slot boundary. The bench keeps each
 piconet's own clock in core cycles, sends a slot's access code only when the
 lane is on that slot's channel at the slot start, and treats a retune during
@@ -14,7 +14,15 @@ the code as a cut. At CLKN 50 it checks every slot that begins from CLKN 33
 - the stored phase is the one written with entry 4p+3, or after a detect the
   detect stamp's sample less 272;
 - no other ``tune_load`` on the lane in the checked span;
-- the access code was received uncut, and every detect is seen as an event.
+- the access code was received uncut, and every detect is seen as an event;
+- after the last slot, the phase field of entry 4p+3 (bits 33 to 23) holds
+  the last detect's phase, with the rest of the entry as written.
+
+Until the change is built, the advance (24 samples), the position of the
+phase field and the half slot that holds a late phase's slot are taken from
+the change as it is written on its own branch: a slot whose phase is 28
+(the half slot less 272 samples) or more begins in the half slot before the
+one where CLKN + offset equals its CLK.
 
 The run uses 16 cycles a sample and 300 samples a half slot.
 
@@ -27,12 +35,14 @@ Lane       Piconet   Slots
                      boundary at about CLKN 44
 2          13        299 samples a half slot, so the sync word's end crosses the
                      half-slot boundary at CLKN 40
+3          17        300.5 samples a half slot, so the tune point 24 samples ahead
+                     of the slot start crosses the boundary at about CLKN 42
 ========== ========= ================================================================
 
 One sample of drift a half slot is 3,333 ppm at this length. At 20 ppm a
 1,250-sample half slot moves 0.025 samples, so each half slot of the run
-stands for 40 in the field, and the phase held from the last detect is two
-samples stale at each retune instead of 0.05.
+stands for 40 in the field (20 for lane 3), and the phase held from the last
+detect is one or two samples stale at each retune instead of 0.05.
 
 Results
 -------
@@ -47,17 +57,22 @@ lines of the sign-off bench) and ``+test=tracking``.
      - Lane 0
      - Lane 1
      - Lane 2
-     - Run
+     - Lane 3
    * - this branch (RTL of ``f5ace7d``)
      - 8 of 8 slots wrong
      - 7 of 7 slots wrong
      - 8 of 8 slots wrong
-     - fails
-   * - draft of the slot-phase change, not committed
+     - 8 of 8 slots wrong
+   * - slot-phase change, first draft (not committed)
      - passes
      - passes
      - fails from CLKN 40
-     - fails
+     - not run
+   * - slot-phase change, its branch at ``0f37bca``
+     - loaded one half slot late
+     - loaded one half slot late
+     - loaded one half slot late
+     - passes
 
 The first failure on this branch, at cycle 255366 (1876.94 us), is:
 
@@ -71,8 +86,8 @@ The first failure on this branch, at cycle 255366 (1876.94 us), is:
 The lane retunes at the half-slot boundary after the slot began, so none of
 lane 0's access codes is received.
 
-On the draft, lanes 0 and 1 pass. Lane 2 is retuned one half slot late once
-the sync word of its slots ends before the boundary rather than after it:
+On the first draft, lanes 0 and 1 pass. Lane 2 is retuned one half slot late
+once the sync word of its slots ends before the boundary rather than after it:
 
 .. code-block:: text
 
@@ -81,13 +96,29 @@ the sync word of its slots ends before the boundary rather than after it:
    sample 3 cycle 0 (phase 27 less 24 samples); nearest tune_load at CLKN 41
    sample 3 cycle 4, channel 39
 
-The draft places a slot in the half slot where its sync word ends. A phase
+The change places a slot in the half slot where its sync word ends. A phase
 below 28 (the half slot less 272 samples) then moves the slot into the next
 half slot, while the offset stays, so a drifting piconet is lost when its
-sync word's end crosses the boundary. The same draft also fails the
-bench's other tuning checks, because they still expect every pulse within
-16 cycles of the change of CLKN, and ``map_check`` reads the phase field in
-entry 4p+3.
+sync word's end crosses the boundary. The change's own text says that the
+searched offset would change by one there, but nothing changes it, so the
+lane keeps loading a half slot late and hears no further detect. Lane 2
+covers this, and it stays in as a check of the requirement that every slot
+is loaded before it begins.
+
+At ``0f37bca`` of the change's branch, lane 3 passes, but every late phase
+(lanes 0 to 2, phases of 28 or more) is loaded in the slot's own half slot
+rather than the one before, 276 samples after the slot began, as in:
+
+.. code-block:: text
+
+   BENCH FAIL [cycle 255366] tracking: slot phase: lane 0 piconet 5 slot CLK b0cb126
+   starting at CLKN 33 sample 274 cycle 14: no tune_load within 16 cycles of CLKN 33
+   sample 252 cycle 0 (phase 276 less 24 samples); nearest tune_load at CLKN 32
+   sample 252 cycle 3, channel 57
+
+Both drafts also fail the bench's other tuning checks, because those still
+expect every pulse within 16 cycles of the change of CLKN, and ``map_check``
+reads the phase field in entry 4p+3 as 0.
 
 The case stays in the ``tracking`` run as a failing check until the change
 is merged.
