@@ -18,11 +18,10 @@ the code as a cut. At CLKN 50 it checks every slot that begins from CLKN 33
 - after the last slot, the phase field of entry 4p+3 (bits 33 to 23) holds
   the last detect's phase, with the rest of the entry as written.
 
-Until the change is built, the advance (24 samples), the position of the
-phase field and the half slot that holds a late phase's slot are taken from
-the change as it is written on its own branch: a slot whose phase is 28
-(the half slot less 272 samples) or more begins in the half slot before the
-one where CLKN + offset equals its CLK.
+The advance (24 samples), the position of the phase field and the half slot
+that holds a late phase's slot follow the change's specification: a slot
+whose phase is 28 (the half slot less 272 samples) or more begins in the
+half slot before the one where CLKN + offset equals its CLK.
 
 The run uses 16 cycles a sample and 300 samples a half slot.
 
@@ -47,7 +46,7 @@ detect is one or two samples stale at each retune instead of 0.05.
 Results
 -------
 
-Both rows were run with the bench built directly in Verilator (the command
+Each row was run with the bench built directly in Verilator (the command
 lines of the sign-off bench) and ``+test=tracking``.
 
 .. list-table::
@@ -68,13 +67,13 @@ lines of the sign-off bench) and ``+test=tracking``.
      - passes
      - fails from CLKN 40
      - not run
-   * - slot-phase change, its branch at ``0f37bca``
-     - loaded one half slot late
-     - loaded one half slot late
-     - loaded one half slot late
+   * - slot-phase change at ``0f37bca``
+     - passes
+     - passes
+     - fails from CLKN 40
      - passes
 
-The first failure on this branch, at cycle 255366 (1876.94 us), is:
+The first failure on this branch's RTL, at cycle 255366 (1876.94 us), is:
 
 .. code-block:: text
 
@@ -83,18 +82,18 @@ The first failure on this branch, at cycle 255366 (1876.94 us), is:
    sample 252 cycle 0 (phase 276 less 24 samples); nearest tune_load at CLKN 34
    sample 0 cycle 4, channel 48
 
-The lane retunes at the half-slot boundary after the slot began, so none of
+That RTL retunes at the half-slot boundary after the slot began, so none of
 lane 0's access codes is received.
 
-On the first draft, lanes 0 and 1 pass. Lane 2 is retuned one half slot late
-once the sync word of its slots ends before the boundary rather than after it:
+On the change at ``0f37bca``, lane 2 is retuned one half slot late once the
+sync word of its slots ends before the boundary rather than after it:
 
 .. code-block:: text
 
-   BENCH FAIL [cycle 255366] tracking: slot phase: lane 2 piconet 13 slot CLK 71c4b36
+   BENCH FAIL [cycle 255366] tracking: slot phase: lane 2 piconet 13 slot CLK a729a8a
    starting at CLKN 40 sample 28 cycle 14: no tune_load within 16 cycles of CLKN 40
    sample 3 cycle 0 (phase 27 less 24 samples); nearest tune_load at CLKN 41
-   sample 3 cycle 4, channel 39
+   sample 3 cycle 3, channel 4
 
 The change places a slot in the half slot where its sync word ends. A phase
 below 28 (the half slot less 272 samples) then moves the slot into the next
@@ -105,20 +104,12 @@ lane keeps loading a half slot late and hears no further detect. Lane 2
 covers this, and it stays in as a check of the requirement that every slot
 is loaded before it begins.
 
-At ``0f37bca`` of the change's branch, lane 3 passes, but every late phase
-(lanes 0 to 2, phases of 28 or more) is loaded in the slot's own half slot
-rather than the one before, 276 samples after the slot began, as in:
+The slice converts a table phase with the half-slot length that it saw
+last. An earlier version of this case wrote its piconets while CLKN 0 still
+ran at 1,250 samples, and lanes 0 and 1 then loaded a half slot late on
+``0f37bca``. The case now writes them at CLKN 3, after slice 0 has run
+through a 300-sample half slot.
 
-.. code-block:: text
-
-   BENCH FAIL [cycle 255366] tracking: slot phase: lane 0 piconet 5 slot CLK b0cb126
-   starting at CLKN 33 sample 274 cycle 14: no tune_load within 16 cycles of CLKN 33
-   sample 252 cycle 0 (phase 276 less 24 samples); nearest tune_load at CLKN 32
-   sample 252 cycle 3, channel 57
-
-Both drafts also fail the bench's other tuning checks, because those still
-expect every pulse within 16 cycles of the change of CLKN, and ``map_check``
-reads the phase field in entry 4p+3 as 0.
-
-The case stays in the ``tracking`` run as a failing check until the change
-is merged.
+Since commit ``02262b7`` the bench checks every lane's tuning by the same
+rule, so on this branch's RTL the runs with tracking fail. On the change at
+``0f37bca`` eleven runs pass, and the ``tracking`` run fails only on lane 2.
