@@ -116,6 +116,8 @@ synth-slice: $(SLICE_RESULTS)/1_2_yosys.v
 # since one that holds several corners gives every view the slow timing.
 SLICE_VIEW_SOURCE ?= 3_3_place_gp
 SLICE_CORNERS := slow typ fast
+ANTENNA_LEFS := $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
 SLICE_VIEWS := $(SLICE_RESULTS)/htr_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_RESULTS)/htr_slice_$(corner).lib)
 INPUTS_slice-views = $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb constraints/htr_slice.sdc
 $(STAMPS)/slice-views.sha1: $(SLICE_RESULTS)/$(SLICE_VIEW_SOURCE).odb
@@ -127,6 +129,8 @@ $(SLICE_VIEWS) &: $(STAMPS)/slice-views.sha1
 	done
 	RESULTS_DIR=$(CURDIR)/$(SLICE_RESULTS) DESIGN_NAME=htr_slice \
 	  $(OPENROAD) -exit -no_init flow/htr_slice/abstract_corridor.tcl
+	RESULTS_DIR=$(CURDIR)/$(SLICE_RESULTS) DESIGN_NAME=htr_slice ABSTRACT_SOURCE=$(SLICE_VIEW_SOURCE) \
+	  ANTENNA_LEFS="$(ANTENNA_LEFS)" $(OPENROAD) -exit -no_init flow/htr_slice/abstract_antenna.tcl
 
 slice-views: $(SLICE_VIEWS)
 
