@@ -215,7 +215,9 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_FLOW) $(call KEEP_SYNTH,$(SLICE_RESULTS)) $(call KEEP_STAGE,$(SLICE_RESULTS),5_route) \
 	  $(CURDIR)/$@ $(CURDIR)/$(SLICE_RESULTS)/6_final.v $(CURDIR)/$(SLICE_RESULTS)/6_final.odb $(CURDIR)/$(SLICE_RESULTS)/6_final.sdc
 	@echo "Repairing htr_slice timing on the routed database"
+	rm -f $(SLICE_RESULTS)/6_1_fill.odb
 	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	@test -f $(SLICE_RESULTS)/6_1_fill.odb || { echo "The repair stage of htr_slice wrote no database"; exit 1; }
 	$(SLICE_FLOW) do-6_report do-gds
 	cp $(SLICE_RESULTS)/6_1_merged.gds $@
 
@@ -232,8 +234,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) $(call KEEP_SYNTH,$(TOP_RESULTS)) $(call KEEP_STAGE,$(TOP_RESULTS),5_1_grt) \
 	  $(CURDIR)/$@ $(CURDIR)/$(TOP_RESULTS)/5_route.sdc
 
-# The top's repair stage routes the whole top again, which takes as long as
-# its first detailed routing. TOP_ECO=0 leaves it out for a quicker pass.
+# The repair stage routes every net again in detail, inside its saved guides,
+# which takes about as long as the first detailed routing. TOP_ECO=0 leaves
+# it out of the top for a quicker pass.
 TOP_ECO ?= 1
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
@@ -242,7 +245,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	  $(CURDIR)/$@ $(CURDIR)/$(TOP_RESULTS)/6_final.v $(CURDIR)/$(TOP_RESULTS)/6_final.odb $(CURDIR)/$(TOP_RESULTS)/6_final.sdc
 	@if [ "$(TOP_ECO)" = 1 ]; then \
 	  echo "Repairing htr_top timing on the routed database"; \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco; \
+	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco || exit 1; \
+	  test -f $(TOP_RESULTS)/6_1_fill.odb || { echo "The repair stage of htr_top wrote no database"; exit 1; }; \
 	else \
 	  echo "Leaving out the repair stage of htr_top (TOP_ECO=$(TOP_ECO))"; \
 	fi

@@ -112,7 +112,6 @@ export HOLD_SLACK_MARGIN = 0.03
 # row is, and the legalizer then stops (DPL-0036). The top skips it at
 # global routing and in the repair stage on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
-export ECO_REPAIR_DESIGN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(HTR_FLOW_DIR)/htr_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HTR_FLOW_DIR)/htr_top/post_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -120,4 +119,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair after routing
+# repair_design stays out for the wire buffers named above. Clock nets are
+# split and overloaded drivers upsized in place all the same.
+export ECO_ROUNDS = 1
+export ECO_REPAIR_DESIGN = 0
+export ECO_MAX_FANOUT = 8
 export ECO_SETUP_MARGIN = 0.05
