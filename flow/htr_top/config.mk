@@ -112,4 +112,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair after routing
+# repair_design stays out for the wire buffers named above. Clock nets are
+# split and overloaded drivers upsized in place all the same.
+export ECO_ROUNDS = 1
+export ECO_REPAIR_DESIGN = 0
+export ECO_MAX_FANOUT = 8
 export ECO_SETUP_MARGIN = 0.05
