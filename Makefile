@@ -185,12 +185,14 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 
 placed: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 
-# Layout pictures of the placed levels, committed in runs/
-pictures: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
-	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_PNG=runs/htr_slice_placed.png PICTURE_WIDTH=800 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit scripts/layout_picture.tcl
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=runs/htr_top_placed.png PICTURE_WIDTH=500 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit scripts/layout_picture.tcl
+# Layout pictures by unit, committed in runs/
+# The routed top picture is left out because its database takes the top's
+# whole routing run to rebuild.
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit -threads $(THREADS) scripts/unit_picture.tcl
+pictures: $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/3_place.odb
+	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_PNG=runs/htr_slice_placed.png PICTURE_WIDTH=1200 $(PICTURE)
+	PICTURE_ODB=$(SLICE_RESULTS)/6_final.odb PICTURE_PNG=runs/htr_slice_routed.png PICTURE_WIDTH=1200 $(PICTURE)
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=runs/htr_top_placed.png PICTURE_WIDTH=700 $(PICTURE)
 
 # Clock tree, routing and the final database
 # Each stage starts from the saved database of the stage before, which ORFS

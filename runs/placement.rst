@@ -103,9 +103,15 @@ into ``u_slice3`` (-0.28 ns, against the slice's 30% reset budget) and the
 merge's read of the granted entry into ``out_data`` (-0.24 ns). Both are
 inside this stage's limit and must be closed before routing.
 
-The layout pictures ``htr_slice_placed.png`` and ``htr_top_placed.png`` are
-drawn by ``scripts/layout_picture.tcl`` from these two placed databases
-(``3_place.odb``), with signal wiring and TopMetal2 hidden.
+The layout pictures ``htr_slice_placed.png``, ``htr_slice_routed.png`` and
+``htr_top_placed.png`` are drawn by ``scripts/unit_picture.tcl`` (``make
+pictures``) from the placed databases (``3_place.odb``) and the slice's final
+database (``6_final.odb``). Every standard cell is filled in the colour of its
+unit, found from the hierarchy in its instance name, and a legend below the die
+gives each colour with its cell count. The macros are drawn as outlines and the
+power grid is hidden. Signal wiring is hidden on the placed pictures and drawn
+in faint grey on the routed one. The routed top picture ``htr_top_routed.png``
+is not made by this target and is the earlier picture of the third-pass top.
 
 Not checked at this stage: hold, the clock tree, routing, IR drop and
 power.
