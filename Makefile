@@ -187,9 +187,10 @@ placed: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 
 # Layout pictures by unit, committed in runs/
 # The routed top picture is left out because its database takes the top's
-# whole routing run to rebuild.
+# whole routing run to rebuild. The slice's 6_final.odb is written by its GDS
+# rule, so that rule stands in the prerequisites.
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit -threads $(THREADS) scripts/unit_picture.tcl
-pictures: $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/3_place.odb
+pictures: $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/3_place.odb
 	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_PNG=runs/htr_slice_placed.png PICTURE_WIDTH=1200 $(PICTURE)
 	PICTURE_ODB=$(SLICE_RESULTS)/6_final.odb PICTURE_PNG=runs/htr_slice_routed.png PICTURE_WIDTH=1200 $(PICTURE)
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=runs/htr_top_placed.png PICTURE_WIDTH=700 $(PICTURE)
