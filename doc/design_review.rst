@@ -192,12 +192,20 @@ fix below is built in the RTL, and the run named with it covers it.
        the slot's half slot or the one before, with one load per pair of
        half slots so that a drifting phase never skips or repeats a slot. The
        first slot of a window can be loaded in the last half slot of the
-       window before, from the next assignment.
+       window before, from the next assignment. A detect whose access code
+       ends within 24 samples across the tick from the lane's last one
+       steps the clock offset by one, in the lane's slot parity at once and
+       in entry 4p with the phase write, so that CLK = s + offset keeps
+       naming the same slot. A step from even to odd by an increment, or
+       from odd to even by a decrement, still loads the rest of the window
+       and possibly the next with a neighbouring slot's channel.
      - ``+test=tracking``, with a directed late-phase and drift case added
-       to it from the specification (section Slot phase); the table
-       arbiter's assertions for the commit's and the phase write's
-       read-and-write sequences in every run
-     - fixed
+       to it from the specification (section Slot phase), whose lane 2
+       covers an increment from an odd offset; the table arbiter's
+       assertions for the commit's and the phase write's read-and-write
+       sequences in every run. The other step directions have no bench
+       case.
+     - open for the two step directions that move a window's slots
    * - R3
      - A credit returned while the slice's clock was gated was lost, and the
        slice's record port hung once its credits were gone.

@@ -186,6 +186,23 @@ word and must give a phase below ``TB_SAMPLES``, and BIST leaves it 0. Phases
 count in samples of the current half-slot length, so ``TB_SAMPLES`` is changed
 only while ``CTRL.track_en`` is 0 for the slice.
 
+The slice also changes the clock offset of entry 4p by one when a tracked
+piconet drifts so that its access code ends on the other side of the tick.
+Such a detect has a stamp whose CLKN bit 0 differs from offset bit 0. Let m be
+the lane's last detect sample (its phase plus 272, modulo ``TB_SAMPLES``) and
+d the new one. The offset is incremented when d >= ``TB_SAMPLES`` - 24 and
+m < 24. It is decremented when d < 24, m >= ``TB_SAMPLES`` - 24 and the
+stamp's CLKN less that of the lane's last detect is 3 modulo 4, so that a
+burst of detects a few samples apart that runs through the tick does not
+step it. Any other detect in the other half slot leaves the offset as it is. A detect taken in
+the first cycle of a window, or while the lane's previous step is not yet
+written, steps nothing. The step is written with that detect's phase write,
+which then also reads entry 4p and writes it back with only the offset
+changed. It applies to the offset that the entry holds at that read, so a
+host write of entry 4p before it is stepped and one after it replaces the
+step. A step whose lane changes piconet before its write is granted, or
+whose write is dropped, is lost.
+
 Hop selection
 -------------
 
@@ -272,6 +289,16 @@ sample t of half slot s - 1 had passed. The phase a lane uses is its last
 detect's (see Piconet table), or, for a piconet that the lane did not follow
 in the window before, the table's phase as read during that window. The
 slice takes T from the length of the half slot before.
+
+A lane that steps its piconet's offset (see Piconet table) uses the new
+offset bit 0 from the cycle after the detect on, and keeps it over the next
+window start. After an increment from an odd offset or a decrement from an
+even one, every slot is still loaded once with its channel. After an
+increment from an even offset or a decrement from an odd one, the slots of
+the rest of the window, and of the next window when its context was read
+before the step was written, are loaded at their times with the channel of
+the neighbouring slot. Loads with the right channels resume from the
+following window.
 
 The first slot of a window, for a piconet with offset bit 0 equal to 0, is
 loaded in the last half slot of the window before when its load is early.

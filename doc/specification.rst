@@ -476,8 +476,10 @@ access code completes after the next tick). The wrap of P at T is thus
 continuous: a phase that drifts from T - 1 to 0 moves the slot's start by one
 sample, from the end of half slot s - 1 to the start of half slot s, with
 the same slot clock. The jump of the slot's start by one half slot lies at
-P = T - 272, where the access code's end crosses the tick and the searched
-offset itself would change by one.
+P = T - 272, where the access code's end crosses the tick. There the offset
+that a search would find changes by one, and the slice steps the stored
+offset to match (see Offset step), so that CLK = s + offset keeps naming the
+same slot.
 
 Tune point. The load for slot s comes at sample t = (P - A) mod T. It lies
 in half slot s - 1 (an early load) when P is below A or P is T - 272 or more,
@@ -501,6 +503,45 @@ have moved on by one sample. The phase therefore reads up to four samples
 early and never late. This holds for a threshold well above the chance count
 of 32, since a lower one can declare a detect before the sync word has ended,
 and the phase then follows that detect.
+
+Offset step. A detect on a tracking lane, for the piconet it follows, is
+expected in the half slot s of its slot, so its stamp's CLKN bit 0 equals
+offset bit 0. A detect whose stamp lies in the other half slot steps the
+offset when it and the lane's last detect sample (its phase plus 272, modulo
+T) both lie within A samples of the tick, on opposite sides of it:
+
+- The stamp's sample is T - A or more and the last sample is below A. The
+  access code now ends before the tick, and the offset is incremented.
+- The stamp's sample is below A, the last sample is T - A or more, and the
+  stamp's CLKN less that of the lane's last detect is 3 modulo 4. The access
+  code now ends after the tick, and the offset is decremented.
+
+Any other detect in the other half slot (a response slot on the same
+channel, or a false detect) is taken as a wrong detect. It steps nothing,
+and it still sets the phase as every detect does. A detect taken in the
+cycle of a window start, or while the lane's last step still waits for its
+table write, steps nothing. The lane keeps CLKN bits 1 and 0 of its last
+detect for the decrement's test, also across a change of piconet.
+
+The lane flips its slot parity (offset bit 0) in the cycle after the detect
+queue takes the record, together with the phase, and acts on it from then
+on. When the step lands in the first half slot of a pair of the new parity,
+that pair is armed at once, so the next slot is loaded, and otherwise the
+pair in force is disarmed. The lane keeps the new parity over the next
+window start when it keeps its piconet, since that window's context may
+have been read before the step was written. The step is written to the
+table with the phase (see Memories).
+
+For a step from odd to even by an increment, or from even to odd by a
+decrement, every slot keeps its place among the window's eight slots and its
+predicted channel, so no slot is lost. For the other two steps the window's
+slots move by one against their predictions. The lane then loads at the
+right times with the channel of the slot before or after, for the rest of
+the window and, when the next window's context was read before the step was
+written, for that window too. It resumes with the first window predicted
+from the stepped offset, since it keeps its phase and parity. The allocator
+reads no context while a step waits for its table write, so that window is
+at most the second after the step.
 
 One load per slot. Each lane is armed at the start of every pair of half
 slots (s - 1, s) of its piconet and makes exactly one load in the pair: in
@@ -701,7 +742,10 @@ host comes last, so a host read that meets a commit returns the new map.
    * - 6
      - sample phase write (allocator)
      - a read of entry 4p+3, two idle cycles, and a write of entry 4p+3 with
-       the new phase in bits 33 to 23 and bits 22 to 0 as read (four cycles)
+       the new phase in bits 33 to 23 and bits 22 to 0 as read (four
+       cycles). With an offset step, entry 4p is read in the second cycle
+       and written in the fifth with the offset incremented or decremented
+       and the other fields as read (five cycles).
 
 A running sequence always completes, and the order above decides only between
 sequences. A due commit also waits while the allocator holds its lock for one
@@ -715,7 +759,10 @@ sequence.
 Every macro write is a whole word, so the two writers of entry 4p+3 that do
 not own the whole word, the commit and the phase write, read it first and
 write it back inside their own sequence, and neither can lose the other's
-field. A host write of entry 4p+3 writes the phase too.
+field. A host write of entry 4p+3 writes the phase too. An offset step is
+likewise applied to the offset that entry 4p holds when the phase write
+reads it, so a host write of entry 4p that the arbiter serves first is
+stepped, and one served after it replaces the step.
 
 A phase write is requested for each detect that sets a lane's phase (see Slot
 phase). Each lane has one waiting write, which the allocator requests lowest
@@ -730,14 +777,18 @@ piconet between request and grant writes the new piconet's phase as read from
 the table. At priority 6 it waits at most for the running sequence, two
 commits, one allocator and one matcher read and one host access, 24 cycles of
 table accesses, so the table's phase lags a detect by no more than that,
-except for a dropped write. The arbiter's clock gate is opened by a waiting
+except for a dropped write. An offset step rides on the lane's next phase
+write and is dropped with it. A lane that changes piconet between request
+and grant withdraws the step, so it never lands on another piconet. The arbiter's clock gate is opened by a waiting
 request as by any other.
 
 Assertions in the arbiter check in every testbench run that a context read
 issues four consecutive reads with no write among them, that a commit reads
 entry 4p+3 in its first cycle, is idle in its second and writes in its third
 and fourth cycles back to back, and that a phase write reads entry 4p+3 in its
-first cycle, is idle for two cycles and writes entry 4p+3 in its fourth.
+first cycle, is idle for two cycles and writes entry 4p+3 in its fourth. With
+an offset step the phase write reads entry 4p in its second cycle and writes
+it in its fifth, and otherwise it leaves both cycles idle.
 
 .. list-table:: Hit log priority (matcher)
    :header-rows: 1

@@ -33,11 +33,14 @@ module htr_lane_alloc
   input  logic [3:0] hit_pending,
   input  logic [PICO_W-1:0] det_pico [4],
   input  logic [SAMPLE_W-1:0] det_sample [4],
+  input  logic [1:0] det_half [4],
 
   // sample phase writes through the table arbiter, taken at the grant
   output logic phase_req,
   output logic [PICO_W-1:0] phase_pico,
   output logic [SAMPLE_W-1:0] phase_value,
+  output logic phase_step,
+  output logic phase_back,
   input  logic phase_ack,
 
   // staged map updates, held while lock is set
@@ -177,6 +180,20 @@ module htr_lane_alloc
   logic [3:0] phase_wait;
   logic [1:0] phase_lane;
   logic [1:0] write_lane;
+
+  // clock offset steps from detects across the tick
+  logic [SAMPLE_W-1:0] tick_edge;
+  logic [1:0] last_half [4];
+  logic [3:0] step_ahead;
+  logic [3:0] step_behind;
+  logic [3:0] step_take;
+  logic [3:0] step_pending;
+  logic [3:0] step_back;
+  logic [3:0] keep_odd;
+  logic [3:0] next_parity;
+  logic step_busy;
+  logic write_step;
+  logic write_back;
 
   // load schedule of each tracking lane
   logic last_half_slot;
@@ -345,7 +362,7 @@ module htr_lane_alloc
           if (refresh_wanted) begin
             resume_done <= 1'b0;
             state <= ALLOC_REFRESH;
-          end else if (!commit_pending) begin
+          end else if (!commit_pending && !step_busy) begin
             ctx_req <= 1'b1;
             ctx_pico <= scan_pico;
             scan_lock <= ~search_phase;
@@ -546,7 +563,6 @@ module htr_lane_alloc
   always_ff @(posedge clk) begin
     if (track_en && window_start) begin
       lane_listen <= next_listen;
-      lane_odd <= next_odd;
       for (int l = 0; l < 4; l++) begin
         lane_pico[l] <= next_pico[l];
         lane_sync[l] <= next_sync[l];
@@ -564,6 +580,17 @@ module htr_lane_alloc
     end
   end
 
+  // Step the slot parity with the piconet's clock offset
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (track_en && window_start) begin
+        lane_odd[l] <= next_parity[l];
+      end else if (track_en && step_take[l]) begin
+        lane_odd[l] <= ~lane_odd[l];
+      end
+    end
+  end
+
   // Convert the table's phase to a detect sample
   assign ctx_mark_sum = {1'b0, ctx_phase} + (SAMPLE_W+1)'(ACCESS_SAMPLES);
   assign ctx_mark = (ctx_mark_sum > {1'b0, samples_last}) ? SAMPLE_W'(ctx_mark_sum - {1'b0, samples_last} - 1'b1) : ctx_mark_sum[SAMPLE_W-1:0];
@@ -576,6 +603,33 @@ module htr_lane_alloc
       det_track[l] = det_take[l] & ~hit_pending[l] & run_track[l] & (det_pico[l] == lane_pico[l]);
     end
   end
+
+  // Find detects whose access code ended across the tick from the last one
+  // A detect in the other half slot of the pair is a step only when it and
+  // the lane's last detect sample lie within TUNE_ADVANCE samples of the tick,
+  // on opposite sides. Any other is taken as a wrong detect and steps nothing.
+  // A decrement also needs the last detect three half slots back (modulo 4),
+  // so that a burst of detects running through the tick steps nothing.
+  assign tick_edge = samples_last - SAMPLE_W'(TUNE_ADVANCE);
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (track_en && det_track[l]) begin
+        last_half[l] <= det_half[l];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      step_ahead[l] = (det_sample[l] > tick_edge) & (lane_mark[l] < SAMPLE_W'(TUNE_ADVANCE));
+      step_behind[l] = (det_sample[l] < SAMPLE_W'(TUNE_ADVANCE)) & (lane_mark[l] > tick_edge) & ((det_half[l] - last_half[l]) == 2'd3);
+      step_take[l] = det_track[l] & ~window_start & ~step_pending[l] & (det_half[l][0] != lane_odd[l]) & (step_ahead[l] | step_behind[l]);
+      next_parity[l] = (same_pico[l] & keep_odd[l]) ? lane_odd[l] : next_odd[l];
+    end
+  end
+
+  assign step_busy = (step_pending != 4'd0) | (phase_req & write_step);
 
   // Keep a lane's phase while it keeps its piconet, else take the table's
   always_ff @(posedge clk) begin
@@ -590,7 +644,8 @@ module htr_lane_alloc
 
   // Write new phases to the table, lowest lane first
   // A waiting write is dropped when its lane changes piconet. The arbiter
-  // takes the piconet and phase at its grant.
+  // takes the piconet, phase and offset step at its grant, so a requested
+  // step is withdrawn when its lane changes piconet before the grant.
   always_comb begin
     phase_lane = 2'd0;
     for (int l = 3; l >= 0; l--) begin
@@ -604,10 +659,13 @@ module htr_lane_alloc
   assign phase_pico = lane_pico[write_lane];
   assign late_limit = samples_last - SAMPLE_W'(ACCESS_SAMPLES - 1);
   assign phase_value = (write_mark >= SAMPLE_W'(ACCESS_SAMPLES)) ? (write_mark - SAMPLE_W'(ACCESS_SAMPLES)) : (write_mark + late_limit);
+  assign phase_step = write_step;
+  assign phase_back = write_back;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_wait <= 4'd0;
+      step_pending <= 4'd0;
       phase_req <= 1'b0;
     end else begin
       if (phase_req && phase_ack) begin
@@ -615,13 +673,17 @@ module htr_lane_alloc
       end
       if (!track_en) begin
         phase_wait <= 4'd0;
+        step_pending <= 4'd0;
       end else if (window_start) begin
         phase_wait <= (phase_wait | det_track) & same_pico;
+        step_pending <= step_pending & same_pico;
       end else if (!phase_req && phase_wait != 4'd0) begin
         phase_req <= 1'b1;
         phase_wait <= (phase_wait & ~(4'd1 << phase_lane)) | det_track;
+        step_pending <= (step_pending & ~(4'd1 << phase_lane)) | step_take;
       end else begin
         phase_wait <= phase_wait | det_track;
+        step_pending <= step_pending | step_take;
       end
     end
   end
@@ -629,6 +691,15 @@ module htr_lane_alloc
   always_ff @(posedge clk) begin
     if (track_en && !window_start && !phase_req && phase_wait != 4'd0) begin
       write_lane <= phase_lane;
+      write_step <= step_pending[phase_lane];
+      write_back <= step_back[phase_lane];
+    end else if (window_start && !same_pico[write_lane]) begin
+      write_step <= 1'b0;
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (step_take[l]) begin
+        step_back[l] <= ~step_ahead[l];
+      end
     end
   end
 
@@ -643,7 +714,7 @@ module htr_lane_alloc
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      cross_start[l] = tick & last_half_slot & next_track[l] & ~next_odd[l] & ~(lane_active[l] & lane_listen[l]);
+      cross_start[l] = tick & last_half_slot & next_track[l] & ~next_parity[l] & ~(lane_active[l] & lane_listen[l]);
       sched_next[l] = crossing[l] | cross_start[l] | window_start;
       sched_mark[l] = (sched_next[l] & ~same_pico[l]) ? next_mark[l] : lane_mark[l];
       early[l] = sched_mark[l] < SAMPLE_W'(ACCESS_SAMPLES + TUNE_ADVANCE);
@@ -658,16 +729,29 @@ module htr_lane_alloc
     if (!rst_n) begin
       armed <= 4'd0;
       crossing <= 4'd0;
+      keep_odd <= 4'd0;
     end else if (!track_en) begin
       armed <= 4'd0;
       crossing <= 4'd0;
+      keep_odd <= 4'd0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         if (tick) begin
           crossing[l] <= cross_start[l];
         end
+
+        // Keep a stepped parity over the next window start, whose context may predate the step
         if (window_start) begin
-          armed[l] <= next_track[l] & (next_odd[l] | ~crossing[l] | armed[l]);
+          keep_odd[l] <= 1'b0;
+        end else if (step_take[l]) begin
+          keep_odd[l] <= 1'b1;
+        end
+
+        // Arm the new pair at once when a step lands in its first half slot
+        if (window_start) begin
+          armed[l] <= next_track[l] & (next_parity[l] | ~crossing[l] | armed[l]);
+        end else if (step_take[l]) begin
+          armed[l] <= clkn[0] == lane_odd[l];
         end else if (cross_start[l]) begin
           armed[l] <= 1'b1;
         end else if (tick && run_track[l] && clkn[0] != lane_odd[l] && !last_half_slot) begin

@@ -26,6 +26,8 @@ module htr_pico_arb
   input  logic phase_req,
   input  logic [PICO_W-1:0] phase_pico,
   input  logic [SAMPLE_W-1:0] phase_value,
+  input  logic phase_step,
+  input  logic phase_back,
   output logic phase_ack,
 
   output logic [ADDR_W-1:0] ctx_addr,
@@ -59,7 +61,9 @@ module htr_pico_arb
   // nothing can split, so a commit never lands between the words that one
   // reader gets. A commit writes its map with the adapted-hopping bit set.
   // Commits and phase writes read entry 4p+3 first and keep the other's
-  // field, since every macro write is a whole word.
+  // field, since every macro write is a whole word. A phase write that steps
+  // the clock offset also reads entry 4p and writes it back last, so the step
+  // applies to whatever offset the table holds at that point.
   typedef enum logic [2:0] {
     OWNER_NONE,
     OWNER_COMMIT,
@@ -75,6 +79,9 @@ module htr_pico_arb
   logic [1:0] read_word [2];
   logic [1:0] read_pending;
   logic is_context;
+  logic offset_step;
+  logic offset_back;
+  logic [CLK_W-1:0] offset_next;
 
   assign busy = owner != OWNER_NONE;
   assign is_context = (owner == OWNER_ALLOC) || (owner == OWNER_MATCH);
@@ -136,18 +143,29 @@ module htr_pico_arb
           end
         end
         // Read entry 4p+3 in step 0, write it back in step 3
+        // With an offset step, read entry 4p in step 1 and write it back in step 4.
         OWNER_PHASE: begin
           if (step == 3'd0) begin
+            ram_req <= offset_step;
+          end
+          if (step == 3'd1) begin
             ram_req <= 1'b0;
           end
           if (step == 3'd2) begin
             ram_req <= 1'b1;
           end
           if (step == 3'd3) begin
-            ram_req <= 1'b0;
-            phase_ack <= 1'b1;
+            ram_req <= offset_step;
+            phase_ack <= ~offset_step;
           end
           if (step == 3'd4) begin
+            ram_req <= 1'b0;
+            phase_ack <= offset_step;
+            if (!offset_step) begin
+              owner <= OWNER_NONE;
+            end
+          end
+          if (step == 3'd5) begin
             owner <= OWNER_NONE;
           end
         end
@@ -199,6 +217,9 @@ module htr_pico_arb
         ram_addr <= host_addr;
         ram_wdata <= host_wdata;
       end else if (phase_req) begin
+        pico <= phase_pico;
+        offset_step <= phase_step;
+        offset_back <= phase_back;
         ram_we <= 1'b0;
         ram_addr <= {phase_pico, 2'd3};
         ram_wdata[33:23] <= phase_value;
@@ -210,9 +231,15 @@ module htr_pico_arb
     end else if (owner == OWNER_COMMIT && step == 3'd2) begin
       ram_addr <= {pico, 2'd3};
       ram_wdata <= {30'd0, ram_rdata[33:23], 1'b1, commit_n, commit_map[78:64]};
+    end else if (owner == OWNER_PHASE && step == 3'd0) begin
+      ram_addr <= {pico, 2'd0};
     end else if (owner == OWNER_PHASE && step == 3'd2) begin
       ram_we <= 1'b1;
+      ram_addr <= {pico, 2'd3};
       ram_wdata <= {30'd0, ram_wdata[33:23], ram_rdata[22:0]};
+    end else if (owner == OWNER_PHASE && step == 3'd3) begin
+      ram_addr <= {pico, 2'd0};
+      ram_wdata <= {ram_rdata[63:56], offset_next, ram_rdata[27:0]};
     end else if (is_context && step < 3'd3) begin
       ram_addr <= {pico, step[1:0] + 2'd1};
     end
@@ -259,16 +286,22 @@ module htr_pico_arb
 
   assign host_rdata = ram_rdata;
 
+  // Step the offset read from entry 4p
+  assign offset_next = offset_back ? (ram_rdata[55:28] - 28'd1) : (ram_rdata[55:28] + 28'd1);
+
   // Check that sequences are never split
   // A context read issues its four reads on consecutive cycles with no write
   // among them, a commit its two writes back to back after reading entry
-  // 4p+3, and a phase write its read and write of entry 4p+3 alone.
+  // 4p+3, and a phase write its read and write of entry 4p+3 alone, with the
+  // read and write of entry 4p when it steps the offset.
   assert property (@(posedge clk) disable iff (!rst_n) (is_context && step <= 3'd3) |-> (ram_req && !ram_we));
   assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_COMMIT && step == 3'd0) |-> (ram_req && !ram_we && ram_addr[1:0] == 2'd3));
   assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_COMMIT && step == 3'd1) |-> !ram_req);
   assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_COMMIT && (step == 3'd2 || step == 3'd3)) |-> (ram_req && ram_we));
   assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && step == 3'd0) |-> (ram_req && !ram_we && ram_addr[1:0] == 2'd3));
-  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && (step == 3'd1 || step == 3'd2)) |-> !ram_req);
+  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && step == 3'd1) |-> (offset_step ? (ram_req && !ram_we && ram_addr[1:0] == 2'd0) : !ram_req));
+  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && step == 3'd2) |-> !ram_req);
   assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && step == 3'd3) |-> (ram_req && ram_we && ram_addr[1:0] == 2'd3));
+  assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && step == 3'd4) |-> (offset_step ? (ram_req && ram_we && ram_addr[1:0] == 2'd0) : !ram_req));
 
 endmodule

@@ -98,6 +98,7 @@ module htr_slice
   timestamp_t lane_rec_stamp [4];
   logic [CLK_W-1:0] lane_rec_clkn [4];
   logic [SAMPLE_W-1:0] lane_rec_sample [4];
+  logic [1:0] lane_rec_half [4];
 
   // allocator
   logic [3:0] assign_active;
@@ -122,6 +123,8 @@ module htr_slice
   logic phase_req;
   logic [PICO_W-1:0] phase_pico;
   logic [SAMPLE_W-1:0] phase_value;
+  logic phase_step;
+  logic phase_back;
   logic phase_ack;
 
   // slice control
@@ -375,6 +378,7 @@ module htr_slice
 
     assign lane_rec_clkn[l] = lane_rec_stamp[l].clkn;
     assign lane_rec_sample[l] = lane_rec_stamp[l].sample;
+    assign lane_rec_half[l] = lane_rec_stamp[l].clkn[1:0];
   end
 
   // Lane allocator
@@ -403,9 +407,12 @@ module htr_slice
     .hit_pending(lane_hit_pending),
     .det_pico(lane_rec_pico),
     .det_sample(lane_rec_sample),
+    .det_half(lane_rec_half),
     .phase_req(phase_req),
     .phase_pico(phase_pico),
     .phase_value(phase_value),
+    .phase_step(phase_step),
+    .phase_back(phase_back),
     .phase_ack(phase_ack),
     .staged_valid(staged_valid),
     .staged_pico(staged_pico),
@@ -458,6 +465,8 @@ module htr_slice
     .phase_req(phase_req),
     .phase_pico(phase_pico),
     .phase_value(phase_value),
+    .phase_step(phase_step),
+    .phase_back(phase_back),
     .phase_ack(phase_ack),
     .ctx_addr(ctx_addr),
     .ctx_offset(ctx_offset),
