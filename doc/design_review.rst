@@ -196,16 +196,16 @@ fix below is built in the RTL, and the run named with it covers it.
        ends within 24 samples across the tick from the lane's last one
        steps the clock offset by one, in the lane's slot parity at once and
        in entry 4p with the phase write, so that CLK = s + offset keeps
-       naming the same slot. A step from even to odd by an increment, or
-       from odd to even by a decrement, still loads the rest of the window
-       and possibly the next with a neighbouring slot's channel.
+       naming the same slot. An increment from an even offset leaves one
+       slot without a prediction, which is loaded with the next slot's
+       channel.
      - ``+test=tracking``, with a directed late-phase and drift case added
        to it from the specification (section Slot phase), whose lane 2
        covers an increment from an odd offset; the table arbiter's
        assertions for the commit's and the phase write's read-and-write
        sequences in every run. The other step directions have no bench
-       case.
-     - open for the two step directions that move a window's slots
+       case yet.
+     - fixed, except the one slot after an increment from even
    * - R3
      - A credit returned while the slice's clock was gated was lost, and the
        slice's record port hung once its credits were gone.

@@ -178,7 +178,7 @@ lane that tracks it (not a listening lane): the detect's sample in half slot
 (event bits 38 to 28) less 272, plus ``TB_SAMPLES`` when that sample is below
 272. The write reads entry 4p+3 and writes it back with only the phase
 changed, at the lowest priority of the table (below host accesses), normally
-within 24 cycles of the detect. A phase that a later detect of the same lane
+within 25 cycles of the detect. A phase that a later detect of the same lane
 replaces before its write starts is not written, and a waiting write is
 dropped when its lane changes piconet at a window start or ``CTRL.track_en``
 is cleared. A host write of entry 4p+3 sets the phase with the rest of the
@@ -292,13 +292,11 @@ slice takes T from the length of the half slot before.
 
 A lane that steps its piconet's offset (see Piconet table) uses the new
 offset bit 0 from the cycle after the detect on, and keeps it over the next
-window start. After an increment from an odd offset or a decrement from an
-even one, every slot is still loaded once with its channel. After an
-increment from an even offset or a decrement from an odd one, the slots of
-the rest of the window, and of the next window when its context was read
-before the step was written, are loaded at their times with the channel of
-the neighbouring slot. Loads with the right channels resume from the
-following window.
+window start. Every slot is still loaded once, at its time and with its
+channel, with one exception. After an increment from an even offset, one slot
+is loaded with the channel of the slot after it: the last slot of the window
+after the step when the allocator read that window's context before the step
+was written, and otherwise the last slot of the step's own window.
 
 The first slot of a window, for a piconet with offset bit 0 equal to 0, is
 loaded in the last half slot of the window before when its load is early.

@@ -534,14 +534,24 @@ table with the phase (see Memories).
 
 For a step from odd to even by an increment, or from even to odd by a
 decrement, every slot keeps its place among the window's eight slots and its
-predicted channel, so no slot is lost. For the other two steps the window's
-slots move by one against their predictions. The lane then loads at the
-right times with the channel of the slot before or after, for the rest of
-the window and, when the next window's context was read before the step was
-written, for that window too. It resumes with the first window predicted
-from the stepped offset, since it keeps its phase and parity. The allocator
-reads no context while a step waits for its table write, so that window is
-at most the second after the step.
+predicted channel. For the other two steps each slot moves by one place
+against the predictions in force, and the lane shifts its channel index to
+match: by +1 after an increment from even (the last slot of the window then
+takes the next window's first prediction), and by -1 after a decrement from
+odd. The shift stays over the next window start when that window's context
+was read before the step was written (its offset bit 0 still differs from
+the lane's), and is cleared otherwise. The allocator reads no context while
+a step waits for its table write, so the window after that is predicted
+from the stepped offset.
+
+Exactly one slot has no prediction after an increment from even, because
+the window's slots then span nine predicted slot clocks. It is the last slot
+of the window after the step when that window's context predates the step,
+and the last slot of the step's own window otherwise. That slot is loaded at
+its time with the channel of the slot after it. After a decrement from odd,
+the first slot of the next window is the last slot predicted for the step's
+own window, and the lane loads it from there in the last half slot, since
+its load is then early.
 
 One load per slot. Each lane is armed at the start of every pair of half
 slots (s - 1, s) of its piconet and makes exactly one load in the pair: in
@@ -724,7 +734,7 @@ host comes last, so a host read that meets a commit returns the new map.
      - Access
    * - 1
      - a sequence already started
-     - runs to its end, up to four cycles
+     - runs to its end, up to five cycles
    * - 2
      - staged-map commit
      - a read of entry 4p+3, one idle cycle, and entries 4p+2 and 4p+3 in
@@ -752,7 +762,7 @@ sequences. A due commit also waits while the allocator holds its lock for one
 lane, from its context request to its last prediction pass. The allocator and
 the matcher each start at most one sequence in any 16 cycles, and at most two
 commits are due at one half-slot start. A host access to the table therefore
-waits at most 4 + 2 x 4 + 4 + 4 = 20 cycles, which keeps the slice's reply
+waits at most 5 + 2 x 4 + 4 + 4 = 21 cycles, which keeps the slice's reply
 within its 48 cycles. A phase write delays a host access only as the running
 sequence.
 
@@ -775,12 +785,12 @@ is cleared before it is requested. A requested write is always carried out,
 with the piconet and phase of its lane at the grant, so a lane that changes
 piconet between request and grant writes the new piconet's phase as read from
 the table. At priority 6 it waits at most for the running sequence, two
-commits, one allocator and one matcher read and one host access, 24 cycles of
+commits, one allocator and one matcher read and one host access, 25 cycles of
 table accesses, so the table's phase lags a detect by no more than that,
-except for a dropped write. An offset step rides on the lane's next phase
-write and is dropped with it. A lane that changes piconet between request
-and grant withdraws the step, so it never lands on another piconet. The arbiter's clock gate is opened by a waiting
-request as by any other.
+except for a dropped write. An offset step rides on the phase write of its
+detect and is dropped with it. A lane that changes piconet between request
+and grant withdraws the step, so it never lands on another piconet. The
+arbiter's clock gate is opened by a waiting request as by any other.
 
 Assertions in the arbiter check in every testbench run that a context read
 issues four consecutive reads with no write among them, that a commit reads

@@ -190,6 +190,10 @@ module htr_lane_alloc
   logic [3:0] step_pending;
   logic [3:0] step_back;
   logic [3:0] keep_odd;
+  logic [3:0] shift;
+  logic [3:0] shift_next;
+  logic [3:0] shift_last;
+  logic [2:0] shift_index [4];
   logic [3:0] next_parity;
   logic step_busy;
   logic write_step;
@@ -721,7 +725,10 @@ module htr_lane_alloc
       first_half[l] = crossing[l] | (clkn[0] != lane_odd[l]);
       reach[l] = first_half[l] ? reach_early : {1'b0, reach_late};
       due[l] = armed[l] & ~window_start & ((first_half[l] | ~early[l]) ? (early[l] == first_half[l]) & ~reach[l][SAMPLE_W+1] & (reach[l][SAMPLE_W:0] >= {1'b0, sched_mark[l]}) : 1'b1);
-      due_index[l] = lane_odd[l] ? clkn[3:1] : (clkn[3:1] + {2'd0, clkn[0]});
+      shift_index[l] = lane_odd[l] ? 3'd1 : 3'd7;
+      due_index[l] = (lane_odd[l] ? clkn[3:1] : (clkn[3:1] + {2'd0, clkn[0]})) + (shift[l] ? shift_index[l] : 3'd0);
+      shift_next[l] = shift[l] & lane_odd[l] & (clkn[3:1] == 3'd7);
+      shift_last[l] = shift[l] & ~lane_odd[l] & crossing[l];
     end
   end
 
@@ -730,10 +737,12 @@ module htr_lane_alloc
       armed <= 4'd0;
       crossing <= 4'd0;
       keep_odd <= 4'd0;
+      shift <= 4'd0;
     end else if (!track_en) begin
       armed <= 4'd0;
       crossing <= 4'd0;
       keep_odd <= 4'd0;
+      shift <= 4'd0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         if (tick) begin
@@ -745,6 +754,16 @@ module htr_lane_alloc
           keep_odd[l] <= 1'b0;
         end else if (step_take[l]) begin
           keep_odd[l] <= 1'b1;
+        end
+
+        // Shift the channel index after a step that moves the window's slots
+        // An increment from even or a decrement from odd moves each slot to
+        // the next or the one before among the predictions in force. The shift
+        // stays over the window start while those predictions predate the step.
+        if (window_start) begin
+          shift[l] <= shift[l] & same_pico[l] & keep_odd[l] & (next_odd[l] != lane_odd[l]);
+        end else if (step_take[l]) begin
+          shift[l] <= shift[l] ^ (step_ahead[l] ^ lane_odd[l]);
         end
 
         // Arm the new pair at once when a step lands in its first half slot
@@ -785,7 +804,9 @@ module htr_lane_alloc
       for (int l = 0; l < 4; l++) begin
         if (listen_load[l]) begin
           tune_chan[CHAN_W*l +: CHAN_W] <= listen_chan[l];
-        end else if (due[l] && track_en && crossing[l]) begin
+        end else if (due[l] && track_en && shift_last[l]) begin
+          tune_chan[CHAN_W*l +: CHAN_W] <= lane_chan[l][SLOTS-1];
+        end else if (due[l] && track_en && (crossing[l] | shift_next[l])) begin
           tune_chan[CHAN_W*l +: CHAN_W] <= next_chan[l][0];
         end else if (due[l] && track_en) begin
           tune_chan[CHAN_W*l +: CHAN_W] <= lane_chan[l][due_index[l]];
