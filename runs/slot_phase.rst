@@ -72,6 +72,11 @@ lines of the sign-off bench) and ``+test=tracking``.
      - passes
      - fails from CLKN 40
      - passes
+   * - offset step at the tick (``b6b7113``)
+     - passes
+     - passes
+     - passes
+     - passes
 
 The first failure on this branch's RTL, at cycle 255366 (1876.94 us), is:
 
@@ -113,3 +118,13 @@ through a 300-sample half slot.
 Since commit ``02262b7`` the bench checks every lane's tuning by the same
 rule, so on this branch's RTL the runs with tracking fail. On the change at
 ``0f37bca`` eleven runs pass, and the ``tracking`` run fails only on lane 2.
+
+The offset step (commits ``0d2a7fe`` and ``b6b7113``) changes a tracked
+piconet's clock offset by one when a detect shows that its access code has
+drifted across the tick, so lane 2 keeps its slots. With it every run passes
+at both levels (``signoff run --only lock,design,bench``). The committed case
+covers only the step up from an odd offset. The other directions were run
+once in a scratch copy of the case, with no fault, and are not in the bench.
+The bench's tuning check for lanes outside this case still predicts from the
+offset as written to the table, so it would report a lane whose offset has
+stepped. No run steps such a lane today.
