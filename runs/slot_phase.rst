@@ -73,7 +73,8 @@ lines of the sign-off bench) and ``+test=tracking``.
      - fails from CLKN 40
      - passes
 
-The first failure on this branch's RTL, at cycle 255366 (1876.94 us), is:
+The first failure on this branch's RTL, with the bench of ``1196ae3``, at
+cycle 255366 (1876.94 us), is:
 
 .. code-block:: text
 
@@ -85,8 +86,10 @@ The first failure on this branch's RTL, at cycle 255366 (1876.94 us), is:
 That RTL retunes at the half-slot boundary after the slot began, so none of
 lane 0's access codes is received.
 
-On the change at ``0f37bca``, lane 2 is retuned one half slot late once the
-sync word of its slots ends before the boundary rather than after it:
+On the change at ``0f37bca``, with the bench of ``02262b7``, lane 2 is
+retuned one half slot late once the sync word of its slots ends before the
+boundary rather than after it (later benches draw other random clocks, and
+fail at the same CLKN):
 
 .. code-block:: text
 
@@ -111,5 +114,7 @@ ran at 1,250 samples, and lanes 0 and 1 then loaded a half slot late on
 through a 300-sample half slot.
 
 Since commit ``02262b7`` the bench checks every lane's tuning by the same
-rule, so on this branch's RTL the runs with tracking fail. On the change at
-``0f37bca`` eleven runs pass, and the ``tracking`` run fails only on lane 2.
+rule, so on this branch's RTL the seven runs with tracking fail
+(``signoff run signoff/htr_top.toml --only lock,design,bench`` on
+``70be4cd``: 5 of 12 runs pass). On the change at ``0f37bca`` eleven runs of
+``70be4cd`` pass, and the ``tracking`` run fails only on lane 2.
