@@ -318,15 +318,18 @@ for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas] > 0} {incr an
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
-# Judge the last round on its own extraction
-eco_extract final
-eco_measure "final extracted"
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
 # Fill and connect
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 # Replace the filled database
+# Write it before the last extraction, because extract_parasitics drops the
+# router's min-area patches from the wires, and sign-off then finds every
+# patch missing (8,911 Min_Area markers on Metal2 in the fourth pass).
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Judge the last round on its own extraction
+eco_extract final
+eco_measure "final extracted"

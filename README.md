@@ -12,96 +12,69 @@ kernel array, the matcher, the lane allocator and three SRAMs, and is hardened
 once and placed four times. The top (`htr_top`) holds the timebase, search
 scheduler, result merge, event formatter, memory BIST and the register port.
 
-![Routed top level, third pass](runs/htr_top_routed.png)
+![Routed slice, fourth pass, cells coloured by unit](runs/htr_slice_routed.png)
 
 ## Status
 
-Both levels have a GDS from committed files and a whole `signoff run` with
-a verdict on every check. The design is not signed off. The slice is that
-of the second pass (RTL of commit `c6a3546`, flow files of commit
-`492256f`). The top was built on its views in the third pass (flow files of
-commit `9991cae`), routed clean in 41 minutes on 10 threads, and passes
-`drc`, `lvs`, `routing`, `macros` and `ir`. The third-pass run record in
-`runs/` gives every figure below, and every miss stands in `signoff/pending`
-with its figure and cause.
+The design is not signed off, and this pass has no routed top. The slice
+was rebuilt to GDS on the RTL changes after freeze and on the new power grid
+(the fourth-pass run record in `runs/`); its RTL is that of commit
+`3847643`. The top was placed at the specification's 61% on the new
+floorplan, where its global route overflows and its clock-tree stage stops,
+so its last routed layout is the third pass's (commit `9991cae`, on the old
+slice). Every miss stands in `signoff/pending` with its figure and cause.
 
-Whole runs: the slice gives `SIGNOFF OPEN` (23 passed; open `mutants`,
-`gatesim`, `rtl`, `slack`, `electrical`) on commit `6792170`, and the top
-gives `SIGNOFF OPEN` (23 passed; open `mutants`, `gatesim`, `antenna`,
-`slack`, `clocks`, `electrical`, and `levels` because the slice is open) on
-commit `3a53f83`. The slice's `gatesim` was open on a race in the bench,
-which commit `3a53f83` corrects; on that commit the slice's bench checks
-(`--only lock,design,bench,coverage,gatesim,mutants`) pass 24 of 24 netlist
-runs, so its row is removed, and its whole run has not been repeated.
+«SLICE_RUN»
 
-The RTL was frozen at commit `c6a3546`. Later RTL changes need a reason
-from a report, a review or a failing test, and four have been made since,
-none of them yet in a layout: the slice's unit and lane clock gates open in
-reset (for the top's netlist simulation from random starts), the top's lane
-and tuning port registers are gone and the slices' boundary registers take
-their place (the detect latency is now 7 cycles), the context unit no longer
-computes the four modulus-N corrections that no kernel selects, and
-synthesis maps register arrays unwidened (for the slice's `rtl` check). Both
-levels must be built again.
+RTL changes after freeze, each made for a reason from a report, a review or
+a failing test (the RTL change record in `runs/`):
 
-The test command passed on a clean checkout of commit `3a53f83` with an
-empty HOME (14 of 14 steps in 46 minutes, on 3 threads beside the sign-off
-runs).
+- the top's lane and tuning port registers are removed, and the slices'
+  boundary registers take their place (the detect latency is now 7 cycles);
+- the slice's unit and lane clock gates open in reset, for netlist
+  simulation from random starts;
+- the context unit no longer computes the four modulus-N corrections that
+  no kernel selects;
+- synthesis maps small register arrays unwidened, for the slice's `rtl`
+  check;
+- review case R2: each piconet's sample phase is stored and updated from
+  its detects, and each lane retunes 24 samples before its own piconet's
+  slot (commit `0f37bca`), with the clock offset stepped when a piconet's
+  access code drifts across the tick (commit `b6b7113`). The slice layout of
+  this pass predates that step, which added 1.1% of cell area, so the slice
+  must be rebuilt once more.
+
+«CI_LINE»
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, func | met | slice -1.446 ns (165 endpoints); top -2.034 ns (433 endpoints) | sign-off `slack` at each level |
-| Hold | met | slice -0.017 ns at the fast corner (2 endpoints); top -0.343 ns at the slow corner (73), -0.198 ns at the fast corner (141) | sign-off `slack` at each level |
-| Static IR drop, each level, on sign-off power | slice 0.2%, top 1.4% | slice passes; top 1.314% | sign-off `ir` at each level |
-| Static IR drop at 1.25 x full load, summed | 2% | 6.155% on VDD, 5.500% on VSS (top 5.736%, slice 0.419%) | own `ir_sum`, final databases |
-| Idle power | 15% of full load | 3.07% of standard-cell power | own `power`, final netlists |
-| Tracking power | 35% of full load | 12.36% of total | own `power`, final netlists |
-| Flops behind clock gates | 90% | slice 97.18%, top 97.02% | own `clock_gating`, final databases |
-| SRAM enables in idle | never | 0 cycles on all 12 macros | own `sram_idle`, final netlists |
-| Channels between slices | 30 um | 26.46 um | own `channels`, final top |
-| TopMetal2 spacing | 5 um beside wide lines | no violation | own `tm2_spacing`, final top GDS |
-| Insertion delay, flat from `clk`, slow | 5.1 ns | 4.681 ns | own `insertion_delay`, final databases |
-| Flat timing across the levels | met | func slow setup -2.217 ns, hold -0.884 ns; fast hold -0.398 ns | own `flat_timing`, final databases |
-| Scan shift through every chain | all 15 chains | 15 of 15 chains, no fault | own `scan_shift`, final netlists |
-| Four-state reset | no control output unknown | no output unknown | own `four_state_reset`, final netlists |
-| Utilization, slice / top | 56% / 33% | 55.96% / 32.67% | own `utilization` |
-| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench` at both levels, commit `bf87b7f` |
-| Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | bench, +test=workload |
-| Synthesized cells, slice / top | 52,500 / 39,000 (1.5 x plan) | 34,890 / 12,348 | sign-off `size` |
-| Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, in CI |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 25 / 14; top 24 / 16 | sign-off `mutants`, commit `3a53f83` |
+«TABLE»
 
 Open:
 
-- Top setup: the slices' `cfg_rdata` outputs drive 450 to 500 fF of wire
-  to the register port unbuffered. Top hold: the west strip's lane
-  registers into the slices. The top's slew repair after global routing and
-  its repair stage are left out (`TOP_ECO=0`), so 307 slew pins, 129 load
-  pins and two lane-clock buffers with a fanout of 16 remain.
-- Top port skew 1.227 ns at the slow corner (the event formatter's `sent`
-  register) and one antenna net (the west strip's clock net, ratio 418).
-- The summed IR drop at 1.25 x full load (6.155%): the top's grid carries
-  the slices' current with two TopMetal1 trunks and sparse TopMetal2 straps.
-- Flat timing across the levels fails on the same paths, and on output hold
-  at `tune_load` against a reference register inside a slice.
-- The slice: setup -1.446 ns and hold -0.017 ns, one slew pin, 15 load pins
-  and a clock buffer with a fanout of 16. The repair stage routes every net
-  again from scratch, which undid its setup repair (+0.051 ns before).
-- The slice's `rtl` check pairs registers by name, and synthesis widens
-  three small register arrays into rows whose names collide with the RTL's;
-  a proof with the rows mapped back finds them equal. The next synthesis
-  keeps them apart.
-- Gate-level simulation of the top fails from random starts until the
-  clock-gate change above is built.
-- Mutants over all modules: slice 25 of 30 and top 24 of 30, against 26;
-  the mutation run record gives each survivor and why no test at the pins
-  shows it.
-- The bench settles two to four hits a run from the slice's own hit count,
-  where a hit meets a full log as a search ends; the window's bounds are the
-  bench's figures, since the specification does not say when a hit is
-  judged against a full log.
-- The slot-phase case of the design review (R2): lanes retune on the
-  piconet's half-slot parity but not yet on its phase within a half slot.
+- The top at 61%. An 11.52 um buffer strip and a 162.72 um east column in
+  regions by data flow place at 61.3% and meet placed timing (-0.06 ns), but
+  the global route overflowed in every layout of the column that was tried
+  (27,747 overflows after 10 rounds with the event store laid out by data
+  bit; 15,663 on a 200 um column). About 420 of the 626 nets that cross the
+  column's busiest cut join slice pins to the top's units, against about
+  660 tracks. A change that carries fewer slice signals along the column was
+  reviewed before it was built (design review, cases CR1 to CR7), and the
+  review found it short of a clean route on its own figures. On the
+  committed files the top's clock-tree stage also stops (DPL-0036, 163 port
+  and wire buffers without a site). The top floorplan run record gives the
+  trials.
+- «SLICE_OPEN»
+- The own checks ran on no layout of this pass, since each needs both
+  levels' final databases. The summed IR drop at 1.25 x full load is
+  estimated at 0.879% on trial databases of the new grid (the power grid
+  record), against 6.155% on the third pass's layouts.
+- Mutants over all modules: «MUTANTS».
+- After a clock-offset step up from an even offset, one slot of the window
+  has no prediction and is tuned with the next slot's channel (the
+  specification, Tracking, Slot phase). The bench covers the step up from
+  an odd offset only, and its tuning check for lanes outside the
+  slot-phase case predicts from the offset as written to the table.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`).
