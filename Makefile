@@ -74,16 +74,19 @@ bench-slice:
 	$(SIGNOFF) run signoff/htr_slice.toml --only $(BENCH_CHECKS) -j $(THREADS) --out build/signoff-slice-bench
 
 # ORFS runs
+# The flow's own Makefile is run one job at a time, since some of its stages
+# write files that a later rule names as its own target, and CI runs this
+# Makefile with several jobs (No rule to make target 2_1_floorplan.sdc).
 SLICE_RESULTS := build/htr_slice/results/$(PLATFORM)/htr_slice/base
 SLICE_LOGS := build/htr_slice/logs/$(PLATFORM)/htr_slice/base
 SLICE_SETTINGS := build/settings/htr_slice/objects/$(PLATFORM)/htr_slice/base/vars.tcl
-SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SLICE_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/htr_slice/config.mk WORK_HOME=$(CURDIR)/build/htr_slice NUM_CORES=$(THREADS)
 
 TOP_RESULTS := build/htr_top/results/$(PLATFORM)/htr_top/base
 TOP_LOGS := build/htr_top/logs/$(PLATFORM)/htr_top/base
 TOP_SETTINGS := build/settings/htr_top/objects/$(PLATFORM)/htr_top/base/vars.tcl
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/htr_top/config.mk WORK_HOME=$(CURDIR)/build/htr_top NUM_CORES=$(THREADS)
 
 # Keep ORFS from judging the synthesized netlist by the dates of its sources,
@@ -309,7 +312,7 @@ BAD_LAYER_SETTINGS := $(BAD_LAYER_WORK)/objects/$(PLATFORM)/htr_slice/base/vars.
 
 check-floorplan-bad: $(SLICE_RESULTS)/3_3_place_gp.odb
 	@echo "Checking the slice floorplan against $(BAD_LAYER), which must fail"
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BAD_LAYER)/config.mk \
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(BAD_LAYER)/config.mk \
 	  WORK_HOME=$(CURDIR)/$(BAD_LAYER_WORK) vars
 	@if CHECK_LEVEL=slice CHECK_ODB=$< CHECK_SETTINGS=$(BAD_LAYER_SETTINGS) CHECK_LIMITS=signoff/htr_slice.limits.toml \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(BAD_LAYER_WORK)/check.log 2>&1; then \
