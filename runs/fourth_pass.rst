@@ -81,3 +81,57 @@ placement repair had put on long wires (``wire*``). Where the hold buffers
 went, and why these cells found no site within the legalizer's reach, was
 not traced. The global route of this floorplan also overflows (the top
 floorplan run record), so the top was not carried further in this pass.
+
+The stage's last extraction came after its detailed routing and before it
+wrote its database, and an extraction drops the router's min-area patches
+from the wires. The database therefore lost every patch (see the sign-off
+run below). The stage now writes its database first (commit ``dbd0111``).
+
+The flow's own final report, on the repaired and routed slice, read::
+
+    finish report_wns
+    wns max -1.26
+    Startpoint: g_lane[2].u_lane/clear_pending$_DFFE_PN1P_
+    Endpoint: g_lane[2].u_lane/tap_match[56]$_DFFE_PP_
+
+On that path ``clear_now`` fans out to about 316 inputs through a chain of
+seven 1- and 2-drive buffers with slews up to 0.97 ns, and
+``clear_pending`` is launched from the ungated register tree 0.46 ns after
+the history's lane gate. The stage's repair had put the path at -0.212 ns on
+its own estimate of the wires, which routing every net again inside the
+guides did not keep.
+
+Slice sign-off run
+------------------
+
+``signoff run signoff/htr_slice.toml --only lock,design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 6``
+on commit ``3847643`` (the RTL and flow files of this layout). The function
+checks were left out, because that commit's bench fails its slot-phase case
+on lane 2 (the slot-phase run record), which the offset step mends in the
+RTL that followed. Results:
+
+================== =========================================================
+Check              Result
+================== =========================================================
+slack              setup -1.897 ns at the slow corner (322 endpoints,
+                   ``clear_pending`` to ``tap_match``); recovery -0.097 ns
+                   (``rst_n`` to 13 lane registers); hold met at both
+                   corners
+electrical         18 slew pins at the slow corner (worst 2.715 ns in the
+                   detect queue), 7 load pins (worst 338.6 fF)
+routing            9,817 Min_Area markers (8,911 on Metal2), 6 Metal2
+                   spacing markers
+rtl                4 of 8,031 registers differ: bit 61 of the detect
+                   queue's entries, a constant that synthesis removes
+«DRCROW»
+lvs, equiv,        pass
+antenna, power,
+ir, clocks,
+placement, grid,
+macros, structure,
+crossings, sdc,
+constrained,
+exceptions,
+corners,
+parasitics, size
+================== =========================================================

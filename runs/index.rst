@@ -40,4 +40,9 @@ Top 61%, merge in band    top   global rt. -0.25    -3.78           34,639+, sto
 Top 61%, store by entry   top   placement  -2.45    -255.6          not run                412,386 um2 placed                     Top floorplan at 61%
 Top 61%, store by bit     top   global rt. -0.06    -0.10           27,747, stopped        61.2%; 65.03% placed                   Top floorplan at 61%
 Top 200 um column, trial  top   global rt. -0.02    -0.02           15,663, stopped        50.4%, below target, diagnostic        Top floorplan at 61%
+Slice 2,106.72 um 9f8da01 slice global rt. n/a                      8, stopped             57.2% of core less SRAMs               Fourth pass
+Slice 2,140.8 um          slice global rt. n/a                      16, stopped            56.1% of core less SRAMs               Fourth pass
+Slice, reserves lower     slice routing    n/a                      0                  0   56.1%, 36,096 synthesized cells        Fourth pass
+Slice sign-off 3847643    slice sign-off   -1.90    -147.4   met    0                  «D» 9,817 Min_Area after repair stage      Fourth pass
+Top placed 7b5c88d        top   clock tree n/a                                             DPL-0036, 163 cells without a site     Fourth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

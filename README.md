@@ -24,7 +24,20 @@ floorplan, where its global route overflows and its clock-tree stage stops,
 so its last routed layout is the third pass's (commit `9991cae`, on the old
 slice). Every miss stands in `signoff/pending` with its figure and cause.
 
-«SLICE_RUN»
+The slice's layout of this pass was judged by
+`signoff run signoff/htr_slice.toml --only lock,design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions`
+on commit `3847643` (the slice sign-off run in the fourth-pass run record).
+It passes `equiv`, `structure`, `crossings`, `placement`, `macros`,
+`grid`, `antenna`, `lvs`, `power`, `ir`, `clocks`, `sdc`, `constrained`,
+`exceptions`, `corners` and `parasitics`. Hold is met at both corners.
+Setup misses by 1.897 ns (the lanes' `clear_pending` fanout),
+`electrical` has 18 slew and 7 load pins, `rtl` differs on four constant
+register bits, and `routing` fails on 9,817 min-area markers and 6 Metal2 spacing markers.
+The min-area markers come from the
+repair stage, which wrote its database after an extraction that drops the
+router's patches (mended in commit `dbd0111`, not yet rebuilt).
+«DRC» The function checks (`bench`, `coverage`, `mutants`) were run on the
+final RTL by the test command, and `gatesim` was not run in this pass.
 
 RTL changes after freeze, each made for a reason from a report, a review or
 a failing test (the RTL change record in `runs/`):
@@ -44,11 +57,35 @@ a failing test (the RTL change record in `runs/`):
   this pass predates that step, which added 1.1% of cell area, so the slice
   must be rebuilt once more.
 
-«CI_LINE»
+The test command passed on a clean clone of commit `7b5c88d` (14 of 14
+steps in 26 minutes with `CI_THREADS=6`, beside the slice's sign-off run
+and a repair stage; the HOME folder held only what an earlier trial of the
+test command had left). It now runs the two levels' bench checks beside the
+placement chain.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-«TABLE»
+| Setup, slow corner, func | met | slice -1.897 ns (322 endpoints); top not routed in this pass (third pass -2.034 ns) | sign-off `slack`, slice on `3847643` |
+| Hold | met | slice met at both corners; top not routed in this pass | sign-off `slack`, slice on `3847643` |
+| Static IR drop, each level, full-load window | slice 0.2%, top 1.4% | slice passes; top estimated 0.62% on a trial database | sign-off `ir`, slice on `3847643`; the power grid record, trial T5 |
+| Static IR drop at 1.25 x full load, summed | 2% | estimated 0.852% on VDD, 0.879% on VSS | the power grid record, trial T5 (own `ir_sum` on trial databases) |
+| Idle power | 15% of full load | not measured in this pass (third pass 3.07%) | own `power`, `3a53f83` |
+| Tracking power | 35% of full load | not measured in this pass (third pass 12.36%) | own `power`, `3a53f83` |
+| Flops behind clock gates | 90% | not measured in this pass (third pass 97.18% / 97.02%) | own `clock_gating`, `3a53f83` |
+| SRAM enables in idle | never | not measured in this pass (third pass 0 cycles) | own `sram_idle`, `3a53f83` |
+| Channels between slices | 30 um | 26.46 um | CI floorplan check, `7b5c88d` |
+| TopMetal2 spacing | 5 um beside wide lines | no violation on the trial grid | own `tm2_spacing`, the power grid record |
+| Insertion delay, flat from `clk`, slow | 5.1 ns | not measured in this pass (third pass 4.681 ns) | own `insertion_delay`, `3a53f83` |
+| Flat timing across the levels | met | not run in this pass | own `flat_timing` |
+| Scan shift and capture, every chain | all 15 chains | 15 of 15 and one capture on `clk` and `hclk`, on the third pass's netlists | own `scan_shift`, `c891aa1` |
+| Memory BIST on the final netlists | all 12 SRAMs pass | 12 of 12 pass; a stuck cell fails exactly its SRAM, on the third pass's netlists | `make bist-netlist`, `0be92dc` |
+| Utilization, slice / top | 56% / 61% | 56.1% after placement / 61.3% at global placement | fourth-pass run record; CI floorplan check, `7b5c88d` |
+| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 7.951 mm² | slice and top configurations |
+| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, `7b5c88d` |
+| Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, `7b5c88d` |
+| Synthesized cells, slice / top | 52,500 / 39,000 (1.5 x plan) | 36,096 / 11,887 | sign-off `size` on `3847643`; top synthesis, `bf87b7f` |
+| Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, `7b5c88d` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 25 / 14; top 21 / 16 | sign-off `mutants`, `7b5c88d` |
 
 Open:
 
@@ -64,12 +101,23 @@ Open:
   committed files the top's clock-tree stage also stops (DPL-0036, 163 port
   and wire buffers without a site). The top floorplan run record gives the
   trials.
-- «SLICE_OPEN»
+- The slice: setup -1.897 ns, where `clear_now` drives about 316 inputs
+  through a chain of weak buffers and `clear_pending` sits on the ungated
+  register tree. The repair stage reaches -0.212 ns on its own estimate and
+  then routes every net again inside its guides, which loses most of it,
+  because this OpenROAD's detailed router does not take a routed database
+  back (the repair stage run record). Four copies of `clear_pending` in the
+  RTL, one per quarter of the history, is the proposed fix. Recovery misses
+  by 0.097 ns from `rst_n` to 13 lane registers. The slice also needs its
+  rebuild for the offset step of review case R2 (1.1% more cell area, on an
+  outline already at its 1.74 mm² limit).
 - The own checks ran on no layout of this pass, since each needs both
   levels' final databases. The summed IR drop at 1.25 x full load is
   estimated at 0.879% on trial databases of the new grid (the power grid
   record), against 6.155% on the third pass's layouts.
-- Mutants over all modules: «MUTANTS».
+- Mutants over all modules: slice 25 of 30 and top 21 of 30, against 26.
+  The top lost three to survivors in the allocator's new slot-phase and
+  offset-step logic, which need directed cases (the mutation run record).
 - After a clock-offset step up from an even offset, one slot of the window
   has no prediction and is tuned with the next slot's channel (the
   specification, Tracking, Slot phase). The bench covers the step up from
@@ -99,12 +147,16 @@ the placed design to the floorplan and scan targets. `.ci/run` installs
 what is missing and calls it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the top on
-views written from the final slice), runs `signoff run` on each level, then
-every own check on the final databases and every own check on its bad case.
-It takes several hours. `make signoff TOP_ECO=0` leaves out the repair stage
-on the top's routed database. Other targets: `make bench`, `make placed`,
-`make cts-slice`, `make route-slice`, `make final-slice` (and the same for
-the top), `make own-CHECK` and `make own-CHECK-bad` for each own check.
+views written from the final slice), runs `signoff run` on each level, every
+own check on the final databases and on its bad case, memory BIST on the
+final netlists (`make bist-netlist`, with a stuck-cell case that must fail)
+and the hand-off views (`make views`, GDS, LEF, Liberty at three corners,
+netlist, SPEF and SDC per mode, with a manifest). It takes several hours.
+In this pass it stops in the top's clock-tree stage (see Open). `make signoff
+TOP_ECO=0` leaves out the repair stage on the top's routed database. Other
+targets: `make bench`, `make placed`, `make pictures`, `make cts-slice`,
+`make route-slice`, `make final-slice` (and the same for the top), `make
+own-CHECK` and `make own-CHECK-bad` for each own check.
 
 ### Own checks
 
@@ -118,7 +170,7 @@ missing.
 |---|---|
 | `flat_timing` | both levels' netlists linked flat in `sta`, each slice copy with its own SPEF, both modes, slow and fast corners |
 | `insertion_delay` | clock arrival at every register and SRAM of the chip, flat from `clk`, slow corner |
-| `scan_shift` | traces every chain on the final netlists and shifts patterns through all of them in Verilator |
+| `scan_shift` | traces every chain on the final netlists, shifts patterns through all of them in Verilator, and compares one capture on `clk` and one on `hclk` with the synthesized netlists |
 | `four_state_reset` | Icarus on the final netlists from all-X flops: no control output unknown after reset |
 | `power` | idle, tracking and full-load power from netlist simulation of the unchanged testbench, ratios to full load |
 | `ir_sum` | static drop at 1.25 x full load, top and the busiest slice added |
