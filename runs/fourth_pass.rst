@@ -105,7 +105,15 @@ Slice sign-off run
 ------------------
 
 ``signoff run signoff/htr_slice.toml --only lock,design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 6``
-on commit ``3847643`` (the RTL and flow files of this layout). The function
+on commit ``3847643`` (the RTL and flow files of this layout), 56
+minutes::
+
+    SIGNOFF FAIL htr_slice (not signed off): 19 passed; failed: routing, drc;
+      open: rtl, slack, electrical; not run: bench, coverage, mutants,
+      gatesim, frozen, rebuilt, levels, goals, faults, record
+
+The run's power is 39.03 mW on the full-load window and its static drop
+0.056% (0.669 mV), against the slice's 0.2%. The function
 checks were left out, because that commit's bench fails its slot-phase case
 on lane 2 (the slot-phase run record), which the offset step mends in the
 RTL that followed. Results:
@@ -123,7 +131,8 @@ routing            9,817 Min_Area markers (8,911 on Metal2), 6 Metal2
                    spacing markers
 rtl                4 of 8,031 registers differ: bit 61 of the detect
                    queue's entries, a constant that synthesis removes
-«DRCROW»
+drc                44,397 markers of M2.d, M3.d and M4.d (the missing
+                   patches) and 3 of M2.b
 lvs, equiv,        pass
 antenna, power,
 ir, clocks,

@@ -43,6 +43,6 @@ Top 200 um column, trial  top   global rt. -0.02    -0.02           15,663, stop
 Slice 2,106.72 um 9f8da01 slice global rt. n/a                      8, stopped             57.2% of core less SRAMs               Fourth pass
 Slice 2,140.8 um          slice global rt. n/a                      16, stopped            56.1% of core less SRAMs               Fourth pass
 Slice, reserves lower     slice routing    n/a                      0                  0   56.1%, 36,096 synthesized cells        Fourth pass
-Slice sign-off 3847643    slice sign-off   -1.90    -147.4   met    0                  «D» 9,817 Min_Area after repair stage      Fourth pass
+Slice sign-off 3847643    slice sign-off   -1.90    -147.4   met    0                  44k 9,817 Min_Area after repair stage      Fourth pass
 Top placed 7b5c88d        top   clock tree n/a                                             DPL-0036, 163 cells without a site     Fourth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

@@ -36,7 +36,11 @@ register bits, and `routing` fails on 9,817 min-area markers and 6 Metal2 spacin
 The min-area markers come from the
 repair stage, which wrote its database after an extraction that drops the
 router's patches (mended in commit `dbd0111`, not yet rebuilt).
-«DRC» The function checks (`bench`, `coverage`, `mutants`) were run on the
+`drc` finds the same missing patches (M2.d, M3.d and M4.d, 44,397
+markers) and 3 Metal2 spacing markers (M2.b). The run's verdict was
+`SIGNOFF FAIL` (19 passed; failed `routing`, `drc`; open `rtl`, `slack`,
+`electrical`), and its power is 39.03 mW with a static drop of 0.056% on
+the full-load window. The function checks (`bench`, `coverage`, `mutants`) were run on the
 final RTL by the test command, and `gatesim` was not run in this pass.
 
 RTL changes after freeze, each made for a reason from a report, a review or
@@ -67,7 +71,7 @@ placement chain.
 |---|---|---|---|
 | Setup, slow corner, func | met | slice -1.897 ns (322 endpoints); top not routed in this pass (third pass -2.034 ns) | sign-off `slack`, slice on `3847643` |
 | Hold | met | slice met at both corners; top not routed in this pass | sign-off `slack`, slice on `3847643` |
-| Static IR drop, each level, full-load window | slice 0.2%, top 1.4% | slice passes; top estimated 0.62% on a trial database | sign-off `ir`, slice on `3847643`; the power grid record, trial T5 |
+| Static IR drop, each level, full-load window | slice 0.2%, top 1.4% | slice 0.056% (passes); top estimated 0.62% at full load on a trial database | sign-off `ir`, slice on `3847643`; the power grid record, trial T5 |
 | Static IR drop at 1.25 x full load, summed | 2% | estimated 0.852% on VDD, 0.879% on VSS | the power grid record, trial T5 (own `ir_sum` on trial databases) |
 | Idle power | 15% of full load | not measured in this pass (third pass 3.07%) | own `power`, `3a53f83` |
 | Tracking power | 35% of full load | not measured in this pass (third pass 12.36%) | own `power`, `3a53f83` |
@@ -83,7 +87,7 @@ placement chain.
 | Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 7.951 mm² | slice and top configurations |
 | Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, `7b5c88d` |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, `7b5c88d` |
-| Synthesized cells, slice / top | 52,500 / 39,000 (1.5 x plan) | 36,096 / 11,887 | sign-off `size` on `3847643`; top synthesis, `bf87b7f` |
+| Synthesized cells, slice / top | 52,500 / 39,000 (1.5 x plan) | 36,093 / 11,887 | sign-off `size` on `3847643`; top synthesis, `bf87b7f` |
 | Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, `7b5c88d` |
 | Mutants, all / control | 26 of 30 / 14 of 20 | slice 25 / 14; top 21 / 16 | sign-off `mutants`, `7b5c88d` |
 
