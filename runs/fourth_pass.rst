@@ -144,3 +144,25 @@ exceptions,
 corners,
 parasitics, size
 ================== =========================================================
+
+Repair stage again, patches kept
+--------------------------------
+
+The repair stage of commit ``dbd0111`` (database written before the last
+extraction) was run again on a copy of the same routed slice before repair,
+as its own flow variant, on 6 threads. It repeated the first run's repair
+lines exactly, and its last extraction read::
+
+    ECO final extracted  setup -1.852 ns, TNS -136.185 ns (309 endpoints), hold 0.011 ns (0 endpoints), slew 18, load 19, fanout 11
+
+``signoff run --only routing,slack,electrical,antenna`` on that database
+(a copy of the slice's configuration pointed at the variant's files)::
+
+    PASS  antenna      1 of 1 items passed
+    FAIL  electrical   11 of 19 items passed
+    FAIL  slack        40 of 42 items passed
+    PASS  routing      6 of 6 items passed
+
+``routing`` now passes, and setup, recovery, slew and load are exactly those
+of the first run, so routing every net again inside the guides is what
+loses the repair. ``drc`` and ``lvs`` were not run on this variant.

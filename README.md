@@ -35,7 +35,9 @@ Setup misses by 1.897 ns (the lanes' `clear_pending` fanout),
 register bits, and `routing` fails on 9,817 min-area markers and 6 Metal2 spacing markers.
 The min-area markers come from the
 repair stage, which wrote its database after an extraction that drops the
-router's patches (mended in commit `dbd0111`, not yet rebuilt).
+router's patches. The stage writes its database first since commit
+`dbd0111`, and a rerun of it on a copy of the same slice passes `routing`
+with the same timing (the fourth-pass run record).
 `drc` finds the same missing patches (M2.d, M3.d and M4.d, 44,397
 markers) and 3 Metal2 spacing markers (M2.b). The run's verdict was
 `SIGNOFF FAIL` (19 passed; failed `routing`, `drc`; open `rtl`, `slack`,
