@@ -32,18 +32,19 @@ It passes `equiv`, `structure`, `crossings`, `placement`, `macros`,
 `exceptions`, `corners` and `parasitics`. Hold is met at both corners.
 Setup misses by 1.897 ns (the lanes' `clear_pending` fanout),
 `electrical` has 18 slew and 7 load pins, `rtl` differs on four constant
-register bits, and `routing` fails on 9,817 min-area markers and 6 Metal2 spacing markers.
-The min-area markers come from the
-repair stage, which wrote its database after an extraction that drops the
-router's patches. The stage writes its database first since commit
+register bits, and `routing` fails on 9,817 min-area markers and 6 Metal2
+spacing markers. The min-area markers come from the repair stage, which
+wrote its database after an extraction that drops the router's patches. The stage writes its database first since commit
 `dbd0111`, and a rerun of it on a copy of the same slice passes `routing`
 with the same timing (the fourth-pass run record).
 `drc` finds the same missing patches (M2.d, M3.d and M4.d, 44,397
 markers) and 3 Metal2 spacing markers (M2.b). The run's verdict was
-`SIGNOFF FAIL` (19 passed; failed `routing`, `drc`; open `rtl`, `slack`,
-`electrical`), and its power is 39.03 mW with a static drop of 0.056% on
-the full-load window. The function checks (`bench`, `coverage`, `mutants`) were run on the
-final RTL by the test command, and `gatesim` was not run in this pass.
+`SIGNOFF FAIL` (19 passed; failed `routing` and `drc`, which that
+commit's pending list did not yet name; open `rtl`, `slack`,
+`electrical`). Its power is 39.03 mW, with a static drop of 0.056%, on the
+full-load window. The function checks (`bench`, `coverage`, `mutants`) were
+run on the final RTL by the test command, and `gatesim` was not run in this
+pass.
 
 RTL changes after freeze, each made for a reason from a report, a review or
 a failing test (the RTL change record in `runs/`):
