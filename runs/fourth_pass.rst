@@ -67,8 +67,8 @@ It then routes every net again inside the saved guides.
 The top
 -------
 
-The top was placed on views written from the placed slice, with the new
-floorplan (an 11.52 um strip and a 162.72 um column) and the new grid. The
+The top was placed on commit ``e2cb70a``, on views written from the placed
+slice, with the new floorplan (an 11.52 um strip and a 162.72 um column) and the new grid. The
 placement gate and the floorplan check pass (61.3% at global placement).
 Its clock-tree stage then stopped::
 

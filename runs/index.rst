@@ -44,6 +44,6 @@ Slice 2,106.72 um 9f8da01 slice global rt. n/a                      8, stopped  
 Slice 2,140.8 um          slice global rt. n/a                      16, stopped            56.1% of core less SRAMs               Fourth pass
 Slice, reserves lower     slice routing    n/a                      0                  0   56.1%, 36,096 synthesized cells        Fourth pass
 Slice sign-off 3847643    slice sign-off   -1.90    -147.4   met    0                  44k 9,817 Min_Area after repair stage      Fourth pass
-Top placed 7b5c88d        top   clock tree n/a                                             DPL-0036, 163 cells without a site     Fourth pass
+Top placed e2cb70a        top   clock tree n/a                                             DPL-0036, 163 cells without a site     Fourth pass
 Slice repair, dbd0111     slice sign-off   -1.90    -147.4   met    0                      routing passes; drc not run            Fourth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

@@ -104,8 +104,8 @@ Open:
   column's busiest cut join slice pins to the top's units, against about
   660 tracks. A change that carries fewer slice signals along the column was
   reviewed before it was built (design review, cases CR1 to CR7), and the
-  review found it short of a clean route on its own figures. On the
-  committed files the top's clock-tree stage also stops (DPL-0036, 163 port
+  review found it short of a clean route on its own figures. On commit
+  `e2cb70a` the top's clock-tree stage also stops (DPL-0036, 163 port
   and wire buffers without a site). The top floorplan run record gives the
   trials.
 - The slice: setup -1.897 ns, where `clear_now` drives about 316 inputs
