@@ -86,7 +86,7 @@ placement chain.
 | Flat timing across the levels | met | not run in this pass | own `flat_timing` |
 | Scan shift and capture, every chain | all 15 chains | 15 of 15 and one capture on `clk` and `hclk`, on the third pass's netlists | own `scan_shift`, `c891aa1` |
 | Memory BIST on the final netlists | all 12 SRAMs pass | 12 of 12 pass; a stuck cell fails exactly its SRAM, on the third pass's netlists | `make bist-netlist`, `0be92dc` |
-| Utilization, slice / top | 56% / 61% | 56.1% after placement / 61.3% at global placement | fourth-pass run record; CI floorplan check, `7b5c88d` |
+| Utilization, slice / top | 56% / 61% | 56.5% / 61.3% at global placement | CI floorplan check, `7b5c88d` |
 | Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 7.951 mm² | slice and top configurations |
 | Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, `7b5c88d` |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, `7b5c88d` |
