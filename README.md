@@ -64,10 +64,9 @@ a failing test (the RTL change record in `runs/`):
   this pass predates that step, which added 1.1% of cell area, so the slice
   must be rebuilt once more.
 
-The test command passed on a clean clone of commit `7b5c88d` (14 of 14
-steps in 26 minutes with `CI_THREADS=6`, beside the slice's sign-off run
-and a repair stage; the HOME folder held only what an earlier trial of the
-test command had left). It now runs the two levels' bench checks beside the
+The test command passed on a clean clone of commit `b137e19` with an empty
+HOME (14 of 14 steps in 23 minutes on the default 8 threads, with nothing
+else running). It now runs the two levels' bench checks beside the
 placement chain.
 
 | Target | Limit | Measured | Run |
