@@ -42,8 +42,7 @@ module htr_gfsk_lane
   logic signed [15:0] product_iq;
   logic signed [15:0] product_qi;
   logic slice_bit;
-  logic clear_pending;
-  logic clear_now;
+  logic [3:0] clear_now;
   logic [251:0] history;
   logic [252:0] history_next;
   logic [63:0] tap_match;
@@ -120,21 +119,33 @@ module htr_gfsk_lane
   end
 
   // Hold a piconet change until the next sample reaches the history
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_pending <= 1'b1;
-    end else if (stage_valid[4]) begin
-      clear_pending <= 1'b0;
-    end else if (assign_clear) begin
-      clear_pending <= 1'b1;
-    end
-  end
+  // The flag is kept once for each quarter of the history, because one
+  // register driving all 316 history and tap inputs missed setup by 1.9 ns
+  // at the slow corner. The keep attribute stops synthesis merging the copies.
+  for (genvar q = 0; q < 4; q++) begin : g_clear
+    (* keep *) logic pending;
 
-  assign clear_now = clear_pending | assign_clear;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending <= 1'b1;
+      end else if (stage_valid[4]) begin
+        pending <= 1'b0;
+      end else if (assign_clear) begin
+        pending <= 1'b1;
+      end
+    end
+
+    assign clear_now[q] = pending | assign_clear;
+  end
 
   // Shift the history and compare every fourth bit with the sync word
   // The taps read the shifted value, so 252 stored bits reach the oldest tap.
-  assign history_next = clear_now ? {252'd0, slice_bit} : {history[251:0], slice_bit};
+  always_comb begin
+    history_next[0] = slice_bit;
+    for (int b = 1; b < 253; b++) begin
+      history_next[b] = clear_now[b / 64] ? 1'b0 : history[b-1];
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 64; j++) begin
@@ -150,7 +161,7 @@ module htr_gfsk_lane
       sample_listen <= assign_listen;
       rec_pico <= assign_pico;
       rec_chan <= assign_chan;
-      sample_fresh <= clear_now;
+      sample_fresh <= clear_now[0];
     end
   end
 
