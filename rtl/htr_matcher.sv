@@ -114,6 +114,7 @@ module htr_matcher
   result_state_t result_state;
 
   // Job
+  logic [60:0] rec_body;
   logic job_refine;
   logic [PICO_W-1:0] job_pico;
   logic [COUNT_W-1:0] job_thresh;
@@ -1042,13 +1043,18 @@ module htr_matcher
     end
   end
 
+  // Register the record below the type bits that both kinds share
+  // Synthesis would replace a register of the constant bits with a tie cell,
+  // which leaves the equivalence check without a partner for it.
   always_ff @(posedge clk) begin
     if (survivor_emit) begin
-      rec_data <= {EVT_SURVIVOR, 2'b00, job_pico, head_count, survivor_count, 11'd0, survivor_offset};
+      rec_body <= {EVT_SURVIVOR[0], 2'b00, job_pico, head_count, survivor_count, 11'd0, survivor_offset};
     end else if (done_emit) begin
-      rec_data <= {EVT_SEARCH_DONE, 2'b00, job_pico, store_written, 15'd0, job_total};
+      rec_body <= {EVT_SEARCH_DONE[0], 2'b00, job_pico, store_written, 15'd0, job_total};
     end
   end
+
+  assign rec_data = {EVT_SURVIVOR[3:1], rec_body};
 
   assign hit_fill = log_fill;
 
