@@ -140,8 +140,17 @@ slice-views: $(SLICE_VIEWS)
 # Top synthesis and placement
 # The slice is a black box in synthesis, so its views only need to exist.
 INPUTS_top-synth = $(DESIGN_FILES) flow/htr_top/config.mk flow/common/synth.tcl constraints/htr_top.sdc
-INPUTS_top-place = $(TOP_RESULTS)/1_2_yosys.v $(SLICE_VIEWS) $(wildcard flow/htr_top/*) $(PLACE_HOOKS) constraints/htr_top.sdc
-$(STAMPS)/top-place.sha1: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_VIEWS)
+# The top's outline is a make variable (flow/htr_top/config.mk), so its value
+# is kept in a file that the placement stamp reads.
+TOP_OUTLINE ?= target
+export TOP_OUTLINE
+$(STAMPS)/top-outline.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(TOP_OUTLINE)" | cmp -s - $@ || echo "$(TOP_OUTLINE)" > $@
+
+INPUTS_top-place = $(TOP_RESULTS)/1_2_yosys.v $(SLICE_VIEWS) $(wildcard flow/htr_top/*) $(PLACE_HOOKS) constraints/htr_top.sdc \
+  $(STAMPS)/top-outline.txt
+$(STAMPS)/top-place.sha1: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_VIEWS) $(STAMPS)/top-outline.txt
 
 $(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/top-synth.sha1 | $(SLICE_VIEWS)
 	@echo "Synthesizing htr_top"

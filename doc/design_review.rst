@@ -393,3 +393,82 @@ any of it was built. Every case below holds, and the change is not built.
      - Count the crossings on the changed netlist at every cut, and prove
        the column by a global route, before the change is built.
      - The top's global-route overflow at 61%
+
+No column layout at 61% has routed, so a second outline of the top was
+proposed: a six-row west strip in every outline, the 61% outline kept as
+the default and the floorplan check's target, and a routable outline with a
+292.8 um column built through sign-off so that the checks of a routed top
+can run, missing the utilization and die-area targets openly. The change
+was read from the requirements, the plan and the change alone. The table
+gives each case and what was run for it.
+
+.. list-table:: Findings on the routable outline
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV1
+     - The 61% outline with the wider strip (a 151.2 um column) had never
+       been run, and on the earlier cut count its column has fewer tracks
+       than the nets that cross it.
+     - serious
+     - Run it through the clock tree and global routing and record the
+       stage reached.
+     - The top's floorplan run record: it stops in the clock-tree stage's
+       legalization (DPL-0036, 97 cells of the merge and event store)
+   * - RV2
+     - Every layout tried at 61% rearranged the column, and none changed
+       the slice nets that cause the overflow, so the routable outline is no
+       basis for a signed-off hand-off.
+     - serious
+     - Use the routable outline to run and close every other check, keep
+       the 61% miss open with its cause, and say plainly that the design is
+       not signed off.
+     - README and the pending list
+   * - RV3
+     - Passing records, read data and search commands from slice to slice
+       across the channels needs logic and pins in the slice, which has
+       about 170 um² left under its 1.74 mm² limit.
+     - serious
+     - Record that the slice-level change does not fit the slice's outline
+       limit, and name a merge chained along the column as the next
+       candidate in the top.
+     - The top's floorplan run record
+   * - RV4
+     - A slice-to-slice chain brings hold paths across the channels, chain
+       ends in the die margins, longer credit loops and a longer read bound.
+     - minor
+     - Carry these into any such change before it is built.
+     - Not built
+   * - RV5
+     - The routable outline's figures do not carry over to the 61% outline,
+       and its limits, taps and build folder must be stated.
+     - minor
+     - It reads the same locked limits, its taps come from the power-tap
+       script on its own grid, and every figure names its outline.
+     - Sign-off run of the routable top
+   * - RV6
+     - The routable column's width was not derived. A column of about
+       240 um would miss the die area by less.
+     - minor
+     - Try a narrower column at global routing.
+     - 240 um overflowed (11,109 after 30 rounds, 7,352 of them on Metal2);
+       292.8 um routes with none
+   * - RV7
+     - The routable die's aspect ratio is 1.35, against a ratio near 1.5.
+     - minor
+     - List it with the outline's other misses.
+     - README
+   * - RV8
+     - The strip was sized from one clock-tree run with 3.4 hold buffers per
+       lane input.
+     - minor
+     - Report where the hold buffers came from.
+     - Those runs used slice views written from the placed slice, with
+       ideal clocks inside, so the slices' outputs looked about 2.7 ns early
+       and most of the 1,970 hold endpoints were slice outputs. The count is
+       read again on views from the routed slice.

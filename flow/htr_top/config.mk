@@ -38,14 +38,29 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
 # Four slices stand on the west with channels of seven rows (26.46 um). West
-# of them a strip three rows wide takes the lane and tuning port buffers,
-# and the top's own logic fills a column on the east. At the
-# specification's 61%, the top's 354,962 um2 of cells at global placement
-# need 174.7 um of strip and column over their 3,330.18 um height, taken as
-# 174.24 um on the site grid (61.2%). The die takes the slice's width from
-# its LEF, with 20.16 um outside the core on either side for the ring.
-export WEST_STRIP = 11.52
-export EAST_COLUMN = 162.72
+# of them a strip six rows wide takes the lane and tuning port buffers and
+# the lane inputs' hold cells (about 400 and 930), and the top's own logic
+# fills a column on the east. A strip of three rows left 163 cells without a
+# site after the clock tree's hold repair. At the specification's 61%, the
+# top's 354,962 um2 of cells at global placement need 174.7 um of strip and
+# column over their 3,330.18 um height, taken as 174.24 um on the site grid
+# (61.2%). The die takes the slice's width from its LEF, with 20.16 um
+# outside the core on either side for the ring.
+export WEST_STRIP = 23.04
+
+# Outline
+# The column at 61% overflows at global routing, since the slices' own nets
+# along it need most of its tracks. TOP_OUTLINE=routable selects a 292.8 um
+# column, which routes, so that the checks of a routed top can run; it misses
+# the utilization and die-area targets.
+TOP_OUTLINE ?= target
+ifeq ($(TOP_OUTLINE),target)
+  export EAST_COLUMN = 151.2
+else ifeq ($(TOP_OUTLINE),routable)
+  export EAST_COLUMN = 292.8
+else
+  $(error TOP_OUTLINE is target or routable, not $(TOP_OUTLINE))
+endif
 SLICE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(SLICE_RESULTS)/htr_slice.lef 2>/dev/null)
 ifeq ($(SLICE_WIDTH),)
   $(error no SIZE in $(SLICE_RESULTS)/htr_slice.lef, which sets the top's outline)
