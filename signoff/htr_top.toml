@@ -89,9 +89,10 @@ reason = "held while the acknowledge is high, and loaded by the host side once i
 # Power on the full-load run
 # The supply enters at six taps per rail on the TopMetal2 ring, each above
 # one of the rail's TopMetal1 trunks. The points below are printed by
-# scripts/power_taps.tcl from the top's grid.
+# scripts/power_taps.tcl from the grid of the routable outline, the one that
+# is routed and signed off (TOP_OUTLINE=routable).
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["TopMetal2", 554.50, 6.18], ["TopMetal2", 1266.18, 6.18], ["TopMetal2", 1977.86, 6.18], ["TopMetal2", 554.50, 3369.36], ["TopMetal2", 1266.18, 3369.36], ["TopMetal2", 1977.86, 3369.36]]
-sources.VSS = [["TopMetal2", 582.07, 18.18], ["TopMetal2", 1293.75, 18.18], ["TopMetal2", 2005.43, 18.18], ["TopMetal2", 582.07, 3357.36], ["TopMetal2", 1293.75, 3357.36], ["TopMetal2", 2005.43, 3357.36]]
+sources.VDD = [["TopMetal2", 566.02, 6.18], ["TopMetal2", 1277.70, 6.18], ["TopMetal2", 1989.38, 6.18], ["TopMetal2", 566.02, 3369.36], ["TopMetal2", 1277.70, 3369.36], ["TopMetal2", 1989.38, 3369.36]]
+sources.VSS = [["TopMetal2", 593.59, 18.18], ["TopMetal2", 1305.27, 18.18], ["TopMetal2", 2016.95, 18.18], ["TopMetal2", 593.59, 3357.36], ["TopMetal2", 1305.27, 3357.36], ["TopMetal2", 2016.95, 3357.36]]
