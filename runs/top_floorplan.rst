@@ -216,3 +216,53 @@ overflow above. None is in the RTL.
   that a read tree stays within its bank. The extra cycle in the event path
   is covered by the ``space`` flag's two words of margin only if the flag
   counts it, which needs the specification's event path to be restated.
+
+Six-row strip and the routable outline
+--------------------------------------
+
+These trials ran ORFS directly on the RTL of commit ``ecee217`` with 3 to 6
+threads, on slice views written from a placed slice of the 2,140.8 um
+outline (its TopMetal1 corridors and antenna areas in the LEF, ideal clocks
+inside its Liberty views). Overflow is the global router's final figure.
+
+======= ===== ======== ========= ========= ========================================
+Strip   Column Die      Die area  Util.     Result
+======= ===== ======== ========= ========= ========================================
+11.52   162.72 2,355.36 7.951 mm2 61.2%     clock tree stops, DPL-0036 (163 cells)
+23.04   151.2  2,355.36 7.951 mm2 61.2%     clock tree stops, DPL-0036 (97 cells)
+23.04   240.0  2,444.16 8.250 mm2 about 40% 11,109 overflows after 30 rounds
+23.04   292.8  2,496.96 8.429 mm2 33.3%     no overflow after 2 extra rounds
+======= ===== ======== ========= ========= ========================================
+
+Die widths are in um and the utilization is the global placer's figure. With
+the three-row strip, the clock tree's hold repair put 929 delay cells
+beside about 400 port buffers in 11.52 x 3,252 um, and 163 port and wire
+buffers found no site. With six rows the strip holds them, but the 61%
+column narrows to 151.2 um, and its legalization after the tree then fails
+on 97 cells of the merge and the event store (``write_ptr``, ``entry``,
+``out_data`` and their clock buffers)::
+
+    [INFO RSZ-0032] Inserted 152 hold buffers.
+    [INFO DPL-0034] Detailed placement failed on the following 97 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The 292.8 um column routes with room to spare (Metal2 41.6%, Metal4 33.4%,
+TopMetal1 24.9% of capacity). At 240 um the overflow sits on Metal2 (7,352),
+Metal3 (1,949) and Metal4 (1,634). The routable outline is therefore
+292.8 um (``TOP_OUTLINE=routable``), and misses the 61% utilization, the
+8.05 mm2 die area and a height-to-width ratio near 1.5 (1.35).
+
+Most of the hold endpoints in these runs (1,970 before repair on the
+292.8 um column, worst -2.675 ns at ``u_mbist/fail[6]``) are slice outputs:
+views written from a placed slice have no clock tree inside, so every
+output looks about 2.7 ns early. The same views put the slices' ``rst_n``
+pins 3.8 ns short of setup. The hold count and these paths are read again on
+views from the routed slice.
+
+The cause of the 61% miss is unchanged: the slices' own nets along the
+column. Passing records, read data and search commands from slice to slice
+across the channels would take them out of the column, but it needs logic
+and pins in the slice, which has about 170 um2 left under its 1.74 mm2
+limit (design review RV3). A merge chained along the column beside each
+slice, so that one record bus crosses each cut, is the next candidate inside
+the top. Neither is built.
