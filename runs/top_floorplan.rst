@@ -229,12 +229,14 @@ inside its Liberty views). Overflow is the global router's final figure.
 Strip   Column Die      Die area  Util.     Result
 ======= ===== ======== ========= ========= ========================================
 11.52   162.72 2,355.36 7.951 mm2 61.2%     clock tree stops, DPL-0036 (163 cells)
-23.04   151.2  2,355.36 7.951 mm2 61.2%     clock tree stops, DPL-0036 (97 cells)
-23.04   240.0  2,444.16 8.250 mm2 about 40% 11,109 overflows after 30 rounds
-23.04   292.8  2,496.96 8.429 mm2 33.3%     no overflow after 2 extra rounds
+23.04   151.2  2,355.36 7.951 mm2 61.3%     clock tree stops, DPL-0036 (97 cells)
+23.04   240.0  2,444.16 8.250 mm2 40.6%     11,109 overflows after 30 rounds
+23.04   292.8  2,496.96 8.429 mm2 33.8%     no overflow after 2 extra rounds
 ======= ===== ======== ========= ========= ========================================
 
-Die widths are in um and the utilization is the global placer's figure. With
+Die widths are in um, and the utilization is the floorplan check's figure
+(``scripts/check_floorplan.tcl``) at global placement, which passes on the
+61% outline and fails, as it must, on the other two. With
 the three-row strip, the clock tree's hold repair put 929 delay cells
 beside about 400 port buffers in 11.52 x 3,252 um, and 163 port and wire
 buffers found no site. With six rows the strip holds them, but the 61%
