@@ -22,6 +22,10 @@ slice     slot-phase rule (``02262b7``), RTL of     26 of 30     14 of 20       
           the slot-phase change
 top       slot-phase rule (``02262b7``), RTL of     23 of 30     15 of 20         43 min
           the slot-phase change
+top       bench and RTL of ``ecee217``              21 of 30     15 of 20         25 min
+slice     bench and RTL of ``ecee217``              26 of 30     15 of 20         13 min
+top       offset steps, wrong detect (``658c838``)  22 of 30     15 of 20         26 min
+slice     offset steps, wrong detect (``658c838``)  27 of 30     15 of 20         15 min
 ========= ========================================= ============ ================ ========
 
 Up to ``5a872b6`` the runs use the frozen RTL of ``f5ace7d``. The slot-phase
@@ -43,8 +47,14 @@ hold no ``../shared/lock``, so ``lock`` was not applicable there.
 ``signoff run ... --only lock,design,bench`` on this branch itself fails
 only the ``tracking`` run, on the slot-phase case, at both levels.
 
-Bench changes in this round
----------------------------
+The last four rows were run on the commits themselves, with ``-j 3`` and
+the same output folders, and ``lock`` passed. The ``ecee217`` rows hold the
+RTL of the lane history clear in four copies and of the matcher's record
+register, and its top draw names the same allocator survivors (1, 27 and
+28) as the run of ``7f04ff9``.
+
+Bench changes for the slot-phase rule
+-------------------------------------
 
 - The detect latency is measured and only held to its limit of 12 and to
   being constant, so the port-register change (7 cycles) needs no edit.
@@ -66,7 +76,91 @@ of that draw (below) when it is run alone against every run. The top's
 whole mutation run was not repeated on that commit.
 
 The bench took 20.95 s (slice) and 20.76 s (top) of simulation for all
-twelve runs in the last two rows (``rtl_simulation_s``), against 40 s.
+twelve runs in the ``02262b7`` rows (``rtl_simulation_s``), against 40 s.
+
+Offset steps and wrong detects
+------------------------------
+
+The slot-phase case stepped one offset, up from odd. Since ``658c838`` the
+``map_change`` run adds the cases below, runs on to CLKN 68 so that window
+4, whose contexts are read after the steps, is checked too, and then reads
+back entry 4p of every piconet in the track state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, lane
+     - Piconet
+     - Slots
+     - Expected at the pins
+   * - 3, 2
+     - 40
+     - begin in odd half slots and drift later by half a sample a half slot
+     - offset steps down from odd at CLKN 48 (a window start, during the scan)
+   * - 3, 3
+     - 50
+     - the same from even half slots
+     - offset steps down from even at CLKN 49
+   * - 0, 2
+     - 4
+     - begin at sample 7 with no drift (last detect sample 274 or 275), and
+       the slot at CLKN 40 is sent 36 samples late
+     - a wrong detect near CLKN 41 sample 10, which steps nothing and moves
+       the phase to about 38 and back at the next slot
+   * - 0, 3 (``+step_even``)
+     - 8
+     - begin late in odd half slots and drift earlier by one sample a half
+       slot
+     - offset steps up from even near CLKN 42, and the last slot of window 3
+       has no prediction (see below)
+
+Slice 0 also tracks two ordinary piconets on lanes 0 and 1, so that the
+wrong detect falls on lane 2. Three checks changed with these cases:
+
+- Entry 4p is read back at the end of ``tracking`` and ``map_change`` for
+  every piconet in the track state. The expected offset is the written one
+  with every step that the specified rule gives for the lane's detects
+  (within 24 samples of the tick on opposite sides, and for a decrement a
+  CLKN 3 modulo 4 after the last detect).
+- The slot-phase check finds each load in the half slot that the rule
+  gives (CLK = s + offset as stepped, and s - 1 for an early load), where
+  it took the tick of the sample nearest to the slot's start. The nearest
+  tick cannot place the load after a wrong detect, which moves the tune
+  point by about 270 samples.
+- The tuning check of lanes outside the slot-phase case follows the same
+  step rule rather than the offset as written. No such lane steps today,
+  since their access codes end at sample 280.
+
+Run alone against the draws of ``ecee217`` (the mutants built from that
+run's mutated netlists, with the bench's build options and the kit's SRAM
+models), the offset read-back in ``tracking`` and ``map_change`` catches the
+top's mutant 27, and the wrong detect catches the slice's mutant 17. The
+top's mutant 1 was not caught (below). The sign-off runs of ``658c838`` then
+gave the rows above: the slice meets both bars, and the top misses the
+all-modules bar by four. The bench took 46.8 s of simulation for the twelve
+runs at the top (``rtl_simulation_s``, over 40 s), with the machine's load
+average near 12 from other jobs, and 40.9 s at the slice with a load near
+19. The ``ecee217`` run of the slice took 31.3 s at a lower load. The
+``map_change`` run now ends at CLKN 68 rather than 44 (342,605 cycles).
+
+Step up from an even offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``+step_even`` the ``map_change`` run also steps an even offset up. It
+fails at the one slot that the specification leaves without its prediction
+(Tracking, Slot phase, Offset step): the last slot of window 3 is loaded
+with the channel of the slot after it, so its access code is lost.
+
+.. code-block:: text
+
+   BENCH FAIL [cycle 336966] map_change: slot phase: lane 3 piconet 8 slot CLK 2145586
+   starting at CLKN 63 sample 4 cycle 14: tune_load at CLKN 62 sample 280 cycle 2 gives
+   channel 6, expected 64
+
+This case stays in as a listed miss and is not weakened. It is not among the
+sign-off runs, because the bench has its twelve runs and a failing run stops
+the mutation check. After ``make bench-top`` you can repeat it with
+``build/signoff-top-bench/bench/obj/bench +test=map_change +step_even +period_ns=7.35``.
 
 Boundary sweeps
 ---------------
@@ -97,19 +191,12 @@ the RTL, and every run passes with no mutant on.
 Slice survivors
 ---------------
 
-These are the survivors of the draw on the slot-phase change's RTL. None of
-them can be shown at the pins by a test of the specified behaviour, as far
-as was found.
+These are the survivors of the draw on the RTL of ``ecee217``, from the run
+of ``658c838``. None of them can be shown at the pins by a test of the
+specified behaviour, as far as was found, except 108, for which no case was
+written in this round.
 
-- 8 (``htr_gfsk_lane.sv:147``, lane 3 ``rec_chan`` bit 2) inverts the bit
-  at the load and at every later edge of the lane clock. The lane gate
-  opens one cycle ahead of each stage and closes after stage 8, so the
-  register sees five edges after the load when the pipeline runs through
-  and one when the lane loses its assignment at stage 5. Either way the
-  bit is inverted an even number of times by the time the detect record
-  is held, and samples come at least 16 cycles apart, so no other sample
-  adds edges.
-- 10 (``htr_slice_bist.sv:108``) and 95 (line 86) change the collar's
+- 10 (``htr_slice_bist.sv:108``) and 96 (line 86) change the collar's
   guard cycles. The controller starts its operations 10 cycles after
   ``bist_mode`` and keeps ``STATUS.bist_busy`` for 10 cycles after it,
   while the collar needs 5 and 3, so no operation or slice access reaches
@@ -121,91 +208,107 @@ as was found.
   written word after a write. The wrapper registers the output every cycle,
   and each reader (host read, refine load, survivor read) takes it exactly
   three cycles after its grant, when the register still holds its own read.
-- 91 (``htr_hop_context.sv:128``) never writes the wrap correction for
-  modulus N with Y1 set. Under adapted hopping Y1 is taken as 0, and only
-  adapted hopping uses modulus N, so that correction is never selected.
-  The mutant is equivalent, but the proof did not finish.
-- 100 (``htr_gfsk_lane.sv:147``, lane 3 ``sample_listen``) takes the
+
+In the control draw, which meets its bar at 15 of 20:
+
+- 101 (``htr_gfsk_lane.sv:158``, lane 3 ``sample_listen``) takes the
   listening role of a sample up to its detect rather than at stage 4. It
   differs only for a sample that completes within a few cycles of the
   window start at which the lane changes role. The specification does not
   say which role applies to such a sample, so no requirement was written
   for it.
-- 103 (``htr_matcher.sv:1056``) and 105 (``htr_slice.sv:571``) keep the
-  matcher's clock or the slice's clock running longer, which changes power
-  only.
-- 108 (``htr_slice_ctrl.sv:168``) pulses ``cfg_done`` and ``cfg_err`` during
-  BIST without a request. The register port answers slice accesses itself
-  during BIST and reads ``cfg_done`` only while it waits for a slice.
+- 104 (``htr_matcher.sv:1062``) inverts ``pred_done`` in the matcher's busy
+  term, which keeps its clock running while no prediction is returned. It
+  was not analysed further.
+- 107 (``htr_slice.sv:585``) holds ``det_busy`` high, so the top keeps the
+  slice clock running, which changes power only.
+- 108 (``htr_gfsk_lane.sv:132``, lane 3, second quarter of the history)
+  never sets the quarter's clear flag from a piconet change, so the
+  quarter is cleared only when the change meets a sample at stage 4 in
+  the same cycle. It shows only when lane 3 changes piconet while an
+  access code is on the air and the 16 taps of that quarter decide whether
+  the count reaches the threshold, which needs a directed case of its own.
 
-On the frozen RTL the draw held one more survivor of all modules, 29
-(``htr_lane_alloc.sv:459``), which queued lane 3 of the next window for a
-new prediction at every scan start. The scan writes that lane's channels
-afterwards, so only the lock on commits lasted a few cycles longer, which
-the specification allows. The slot-phase change rewrote that code.
+The survivors of the ``02262b7`` draw also held 8 (``rec_chan`` of lane 3,
+inverted an even number of times before the record is held), 91 (a wrap
+correction that no kernel selects) and a mutant that pulses ``cfg_done``
+during BIST (108 there), which the draw of ``ecee217`` does not hold.
 
 Top survivors
 -------------
 
-These are the survivors of the draw on the slot-phase change's RTL, from the
-run of ``02262b7``. Each was also run alone against all twelve runs of
-``70be4cd``, and only 28 was caught there, so that draw stands at 24 of 30
-by those trials. The rest cannot be shown at the pins by a test of the
-specified behaviour, as far as was found.
+These are the survivors of the draw on the RTL of ``ecee217``, from the run
+of ``658c838``. None of them can be shown at the pins by a test of the
+specified behaviour, as far as was found, so the all-modules bar stays
+four short.
 
-- 5 and 93 (``htr_search_sched.sv:68``) drop ``srch_busy`` from the dispatch
+- 1 (``u_slice3``, ``htr_lane_alloc.sv:696``) inverts the next state of
+  ``write_back`` in every cycle, not only at the load, so the register
+  toggles while it holds. The table arbiter takes the step's direction
+  when it grants the write. A phase write requested while the table unit is
+  idle is granted two cycles later, once the unit's clock gate has opened,
+  and then reads the right direction. Only a step write that waits behind
+  other table traffic and is granted an odd number of cycles after its
+  request steps the wrong way. Run alone, the mutant still wrote the right
+  offset for both steps on slice 3, one of them at a window start during
+  the allocator's scan. The interface states no grant latency for a phase
+  write (normally within 25 cycles), so no test can aim at one.
+- 5 and 94 (``htr_search_sched.sv:68``) drop ``srch_busy`` from the dispatch
   rule. The scheduler still holds a slice's job as running until its done
   record leaves the merge, and the slice lowers ``srch_busy`` when it makes
   that record, so the dropped term never decides a dispatch.
 - 13 (``u_slice2``, ``htr_slice_bist.sv:113``) sticks the BIST background
   at 0. The same bit is written and expected, so fault-free SRAM models
   pass and the tables are still cleared.
-- 17 (``htr_top.sv:316``, slice 3) leaves out the slice clock's three
-  cycles of linger after ``track_en`` falls. The slice clock then gives two
-  edges after the fall. If the time bus ticked in the last cycle before
-  the fall, the allocator raises ``tune_load`` at the second edge and the
-  clock stops with it held. The west register masks it while ``track_en``
-  is 0, but shows it for one cycle when ``track_en`` is set again, before
-  the slice clock clears it. The lanes must also be idle (no sample in the
-  eight cycles before), or ``det_busy`` keeps the clock. A test needs a
-  ``CTRL`` write that lands in exactly that cycle, and the register port's
-  latency is only bounded (64 cycles), not stated, so the bench cannot aim
-  it. Random phases hit it once in about 4,800 tries.
-- 22 (``u_slice1``, ``A_REN`` on hit log writes) is the top's copy of slice
+- 17 (``htr_top.sv:308``) reloads a slice's linger count in every cycle of
+  tracking rather than when ``track_en`` falls, so it runs out one cycle
+  sooner and the slice clock gives one edge fewer after the fall. As with
+  the linger survivor of the ``02262b7`` draw, a difference needs a
+  ``CTRL`` write that lands in one exact cycle, and the register port's
+  latency is only bounded (64 cycles).
+- 21 (``u_slice1``, ``A_REN`` on hit log writes) is the top's copy of slice
   survivor 13.
-- 26 (``htr_clock_gate.sv:10``) keeps a gate open in function, which
-  changes power only.
-- 29 (``u_slice2``, ``htr_lane_alloc.sv:391``) mutates a compare that only
-  feeds ``resume_done``. The one write it loses is the clear when a
-  re-prediction preempts the scan in ``ALLOC_PASS``, a state that lasts one
-  cycle per prediction pass, after an earlier re-prediction that started
-  from a finished scan. The bench cannot aim a ``MAP_COMMIT`` at one cycle
-  of the allocator's scan.
-- 28 (``u_slice1``, ``htr_lane_alloc.sv:574``, ``next_track[3]`` stuck at 0)
-  loses the early load of each window's first slot on lane 3. No run
-  tracked an even-slot piconet on lane 3 of slice 1 until ``70be4cd``,
-  whose ``tracking`` run catches it.
+- 25 (``u_slice1`` allocator gate, test pin inverted) keeps the allocator's
+  clock running. With ``track_en`` low every allocator register holds or is
+  loaded with the value it holds, except ``write_step``, which is cleared
+  at window starts and is only read together with ``phase_req``, which
+  loads it again. This changes power only.
+- 28 (``u_slice0``, ``htr_lane_alloc.sv:818``) drops the state term from
+  the allocator's busy output, which only opens the allocator's clock gate.
+  When ``track_en`` falls, the gate is still open for the next edge, which
+  returns the state to ``ALLOC_IDLE`` unless a context or prediction
+  request is open, and those keep ``busy`` high themselves until the edge
+  that ends them. The term could only matter if ``track_en`` rose again in
+  the cycle after it fell, and two ``CTRL`` writes lie at least one host
+  access apart. The mutant is equivalent, but the proof did not finish.
+- 30 (``u_slice2``, ``htr_lane_alloc.sv:412``) moves the ``resume_done``
+  clear of ``ALLOC_PASS`` to ``ALLOC_CONTEXT``. A re-prediction that
+  preempts the scan in ``ALLOC_PASS``, after another that started from a
+  finished scan, then returns to ``ALLOC_DONE`` and leaves the scan
+  unfinished. ``ALLOC_PASS`` lasts one cycle per prediction pass, and the
+  bench cannot aim a ``MAP_COMMIT`` at one cycle of the scan.
+
+Mutant 27 (``u_slice1``, ``step_pending[2]`` inverted at the phase write)
+makes every phase write of lane 2 step the offset in entry 4p. It survived
+the ``ecee217`` bench, which never read that entry back. The offset
+read-back catches it in ``tracking`` in the run of ``658c838``.
 
 In the control draw, which meets its bar at 15 of 20:
 
-- 92 (``u_slice3``, ``htr_matcher.sv:284``) lets the pass read the hit log
+- 92 (``u_slice3``, ``htr_matcher.sv:285``) lets the pass read the hit log
   in the cycle that a host read takes. It needs a slice 3 pass whose counts
-  are reported while the host reads that log. The address targeting of the
-  boundary sweeps on slice 3 would catch it, at the cost of a window of
-  listening there.
-- 95 (``u_slice0``, ``htr_lane_alloc.sv:302``) keeps the allocator scanning
-  and predicting while tracking is off. Lanes and tuning still stop, and on
-  restart the lanes may start a window earlier, which the interface allows
-  (at the second window boundary at the latest).
-- 102 (``u_slice3``, ``htr_lane_alloc.sv:359``) takes a preemption one
-  cycle later, in ``ALLOC_PASS``, after writing the same next-window
-  assignment that the resumed scan writes again.
-- 112 (``htr_result_merge.sv:49``) loads a slice FIFO's head-is-detect
-  flag from the slice's record bus in every cycle without a grant, not only
-  when the FIFO is empty. The flag only matters while the event buffer
-  holds back search words, and with one record in the FIFO the bus may
-  still show that record. This survivor is new in the draw and was not
-  analysed further in this round.
+  are reported while the host reads that log.
+- 96 (``u_slice0``, ``htr_lane_alloc.sv:323``) lets a context read load
+  ``pico_map`` while tracking is off. A scan after ``track_en`` rises reads
+  the context again before any prediction uses the map.
+- 100 (``u_slice0``, lane 1, ``htr_gfsk_lane.sv:146``) never clears the
+  first quarter of the history at a piconet change, so those bits move on
+  through the history. As for slice survivor 108, it needs an access code
+  on the air across the change.
+- 105 (``u_slice3``, ``htr_lane_alloc.sv:380``) loads ``pico_adapted`` from
+  a context whose piconet a re-prediction preempts. A re-prediction always
+  uses a staged map, whose adapted-hopping bit is 1 by rule, and the
+  resumed scan reads the context again.
 
 Notes
 -----

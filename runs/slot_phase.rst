@@ -129,7 +129,11 @@ piconet's clock offset by one when a detect shows that its access code has
 drifted across the tick, so lane 2 keeps its slots. With it every run passes
 at both levels (``signoff run --only lock,design,bench``). The committed case
 covers only the step up from an odd offset. The other directions were run
-once in a scratch copy of the case, with no fault, and are not in the bench.
-The bench's tuning check for lanes outside this case still predicts from the
-offset as written to the table, so it would report a lane whose offset has
-stepped. No run steps such a lane today.
+once in a scratch copy of the case, with no fault, and were not in the bench.
+
+Since ``658c838`` the ``map_change`` run steps offsets down from odd and from
+even on slice 3 and gives slice 0 a wrong detect across the tick, and both
+tuning checks follow the step rule (the mutation run record, section Offset
+steps and wrong detects). A step up from an even offset, run with
+``+step_even``, fails at the one slot that the specification leaves without
+its prediction, and stays in as a listed miss.
