@@ -26,6 +26,7 @@ top       bench and RTL of ``ecee217``              21 of 30     15 of 20       
 slice     bench and RTL of ``ecee217``              26 of 30     15 of 20         13 min
 top       offset steps, wrong detect (``658c838``)  22 of 30     15 of 20         26 min
 slice     offset steps, wrong detect (``658c838``)  27 of 30     15 of 20         15 min
+slice     pending row removed (``38e9c2a``)         27 of 30     15 of 20         15 min
 ========= ========================================= ============ ================ ========
 
 Up to ``5a872b6`` the runs use the frozen RTL of ``f5ace7d``. The slot-phase
@@ -142,6 +143,11 @@ runs at the top (``rtl_simulation_s``, over 40 s), with the machine's load
 average near 12 from other jobs, and 40.9 s at the slice with a load near
 19. The ``ecee217`` run of the slice took 31.3 s at a lower load. The
 ``map_change`` run now ends at CLKN 68 rather than 44 (342,605 cycles).
+
+The slice's run of ``658c838`` failed ``mutants`` only because its pending
+row no longer covered a miss. With the row removed, the run of ``38e9c2a``
+passes ``mutants`` (2 of 2 items, ``SIGNOFF PARTIAL`` with 5 checks passed)
+and took 39.1 s of bench simulation.
 
 Step up from an even offset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
