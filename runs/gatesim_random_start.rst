@@ -87,5 +87,11 @@ its plusargs. The figures before the fix are that run's own logs. The tuning
 check of ``tracking`` now counts 72 loads from every start, where starts 1
 and 2 had counted 73 and 76.
 
-Not run here: sign-off's ``gatesim`` itself, which builds its own netlist
-benches.
+On the fixed bench, ``make bench-slice MUTANTS=0`` and ``make bench-top
+MUTANTS=0`` pass ``lock``, ``design``, ``bench`` and ``coverage`` at both
+levels (lines 97.98% and branches 97.07% at the slice, 98.27% and 97.54% at
+the top), with ``bench_detect_latency_cycles`` 7 and
+``bench_hypothesis_checks_per_cycle`` 15.93.
+
+Not run here: sign-off's ``gatesim`` itself, which synthesizes and builds
+its own netlist benches, and ``mutants``.
