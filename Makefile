@@ -397,9 +397,14 @@ build/signoff-steps/%:
 	@mkdir -p $(@D)
 	@touch $@
 
+# The top is built on the routable outline, since at the specification's 61%
+# its clock-tree stage stops (the top's floorplan run record); the
+# utilization and die-area checks then fail as listed misses.
+SIGNOFF_OUTLINE ?= routable
+
 signoff:
 	@rm -rf build/signoff-steps
-	@$(MAKE) --no-print-directory -k $(addprefix build/signoff-steps/,$(SIGNOFF_STEPS)) || true
+	@$(MAKE) --no-print-directory -k TOP_OUTLINE=$(SIGNOFF_OUTLINE) $(addprefix build/signoff-steps/,$(SIGNOFF_STEPS)) || true
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ -e build/signoff-steps/$$step ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Failed or not run: $$step"; fi; \
