@@ -96,7 +96,7 @@ KEEP_SYNTH = -o $(CURDIR)/$(1)/1_synth.odb -o $(CURDIR)/$(1)/1_synth.sdc -o $(CU
 # Slice synthesis and placement
 INPUTS_slice-synth = $(SLICE_FILES) flow/htr_slice/config.mk flow/common/synth.tcl constraints/htr_slice.sdc
 # The repair stage on the routed database is no input of placement.
-PLACE_HOOKS = $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*))
+PLACE_HOOKS = $(filter-out flow/common/eco.tcl flow/common/eco_extract.tcl,$(wildcard flow/common/*))
 INPUTS_slice-place = $(SLICE_RESULTS)/1_2_yosys.v $(wildcard flow/htr_slice/*) $(PLACE_HOOKS) constraints/htr_slice.sdc
 $(STAMPS)/slice-place.sha1: $(SLICE_RESULTS)/1_2_yosys.v
 
@@ -240,9 +240,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) $(call KEEP_SYNTH,$(TOP_RESULTS)) $(call KEEP_STAGE,$(TOP_RESULTS),5_1_grt) \
 	  $(CURDIR)/$@ $(CURDIR)/$(TOP_RESULTS)/5_route.sdc
 
-# The repair stage routes every net again in detail, inside its saved guides,
-# which takes about as long as the first detailed routing. TOP_ECO=0 leaves
-# it out of the top for a quicker pass.
+# The repair stage routes only the nets that it changed, but each detailed
+# routing still runs pin access and whole-die passes, so it takes most of an
+# hour on the slice. TOP_ECO=0 leaves it out of the top for a quicker pass.
 TOP_ECO ?= 1
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb

@@ -1,13 +1,17 @@
 # Timing repair on the routed database
 
-# Extract the routed layout and read both corners
-# The rules hold one nominal model and no via resistance. The vias take the
-# technology LEF's resistance, and the corners scale capacitance 12% either
-# side of nominal, as sign-off extracts them.
-proc eco_extract {label} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# Extract a written database and read both corners
+# Extraction runs in a session of its own, because extract_parasitics
+# rewrites every wire of the database it works on. It joins the segments
+# into long paths, which the detailed router then reads back as diagonals
+# (DRT-1010), and it drops the router's min-area patches (77,621 of them on
+# the fourth pass's slice). The corners scale capacitance 12% either side of
+# nominal, as sign-off extracts them.
+proc eco_extract {label odb} {
   set nominal $::env(RESULTS_DIR)/eco_nominal.spef
-  write_spef $nominal
+  exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF=$nominal $::env(OPENROAD_EXE) \
+    -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(HTR_FLOW_DIR)/common/eco_extract.tcl >@ stdout 2>@ stderr
 
   # Estimate every net from its global route, then read the extraction over it
   # Nets that repair changes are then estimated from their new global routes,
@@ -56,18 +60,40 @@ proc eco_clean {figures} {
     && [dict get $figures fanout] == 0}]
 }
 
-# Record where every cell stands
+# Record every cell's place and master and every net's pins
+proc eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_cell {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
 proc eco_snapshot {} {
+  set block [ord::get_db_block]
   set ::eco_cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::eco_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  foreach inst [$block getInsts] {
+    dict set ::eco_cells [$inst getName] [eco_cell $inst]
+  }
+  set ::eco_nets [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::eco_nets [$net getName] [eco_pins $net]
+    }
   }
 }
 
 proc eco_unchanged {inst} {
   set name [$inst getName]
-  return [expr {[dict exists $::eco_cells $name] && [dict get $::eco_cells $name] eq
-    [list {*}[$inst getLocation] [[$inst getMaster] getName]]}]
+  return [expr {[dict exists $::eco_cells $name]
+    && [dict get $::eco_cells $name] eq [eco_cell $inst]}]
 }
 
 # Hold every cell that repair left alone
@@ -88,17 +114,75 @@ proc eco_unlock {} {
   }
 }
 
-# Remove every routed wire
-proc eco_clear_all_wires {} {
-  set cleared 0
+# Remove the wires of every net that repair touched
+# A net counts as touched when it is new, when its pins changed, or when one
+# of its cells was resized or moved. Every other net keeps its detailed
+# wiring, which the router reads back and leaves alone in its first passes.
+proc eco_clear_changed_nets {} {
+  set new 0
+  set changed 0
   foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::eco_nets $name]} {
+      incr new
+    } else {
+      set touched [expr {[dict get $::eco_nets $name] ne [eco_pins $net]}]
+      foreach iterm [$net getITerms] {
+        if {$touched} {
+          break
+        }
+        set touched [expr {![eco_unchanged [$iterm getInst]]}]
+      }
+      if {!$touched} {
+        continue
+      }
+      incr changed
+    }
     set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
+    if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr cleared
     }
   }
-  puts "Cleared the wires of all $cleared routed nets, keeping their guides"
+  puts "Cleared the wires of $changed changed nets; $new new nets have none"
+}
+
+# Route in detail, clearing nets whose pins the router cannot reach
+# A routed block can stop the router with DRT-1231 (a pin without an access
+# point) on a net that repair did not touch. Such a net's wire is removed
+# too, and the router runs again.
+proc eco_detailed_route {} {
+  set block [ord::get_db_block]
+  set log $::env(LOG_DIR)/6_eco_route.log
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set command [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+      -droute_end_iter 64 -verbose 1]
+    if {![catch {tee -file $log $command} message]} {
+      return
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set cleared {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "Detailed routing stopped on $pin, which has no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+    if {$cleared eq ""} {
+      error "Detailed routing stopped ($message) on no pin that clearing a wire can free"
+    }
+    puts "Detailed routing attempt $attempt stopped ($message); cleared the wires of [llength $cleared] nets: [lrange $cleared 0 9]"
+  }
+  error "Detailed routing still stopped after clearing nets in [expr {$attempt - 1}] attempts"
 }
 
 # Upsize drivers over their load limit
@@ -233,8 +317,9 @@ proc eco_split_clock_nets {limit} {
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_1_fill.sdc
+load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
+set stage_start [clock seconds]
 
 # Read the constraints
 set ::clock_tree_built 1
@@ -245,32 +330,17 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 source $::env(FASTROUTE_TCL)
 source $::env(HTR_FLOW_DIR)/common/pre_global_route.tcl
 
-# Give the vias the technology LEF's resistance
-set tech [ord::get_db_tech]
-set file [open $::env(TECH_LEF)]
-set layer ""
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-    set layer [$tech findLayer $name]
-  } elseif {[regexp {^\s*END\s} $line]} {
-    set layer ""
-  } elseif {$layer ne "" && $layer ne "NULL" && [$layer getType] eq "CUT"
-      && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
-    $layer setResistance $ohms
-  }
-}
-close $file
-define_process_corner -ext_model_index 0 X
-
 # Take the fillers out for the whole stage
 remove_fillers
 
 # Repair and route in rounds
 # A round repairs on the last extraction and routes what it changed.
-set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
+set round_odb $::env(RESULTS_DIR)/eco_round.odb
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Extract both corners of the routed layout
-  eco_extract $round
+  write_db $round_odb
+  eco_extract $round $round_odb
+  file delete $round_odb
   set start [eco_measure "round $round extracted"]
   if {$round > 1 && [eco_clean $start]} {
     puts "Round $round has nothing to repair"
@@ -297,16 +367,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   eco_unlock
   check_placement -verbose
 
-  # Route the changed nets globally and every net in detail
-  # The detailed router does not read a routed database back cleanly. It
-  # takes a wire that begins with an extended point (a pin off the track
-  # grid) for a diagonal and stops (DRT-1010), and with the old wires read
-  # in, 1,280 changed nets ended its first pass with 580,000 shorts and
-  # min-area markers. Every wire is therefore routed again in detail, but
-  # inside its saved guides, so only the changed nets take new paths.
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-  eco_clear_all_wires
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  # Route the changed nets
+  # Congestion is allowed in the incremental global route, since otherwise
+  # it rips up neighbours in crowded cells and gives them new guides that
+  # their kept wires no longer follow.
+  eco_clear_changed_nets
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  eco_detailed_route
+  puts "Round $round routed after [expr {([clock seconds] - $stage_start) / 60}] minutes"
 }
 
 # Repair the antennas that the last routing left
@@ -315,7 +384,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 # as its first run, as in the flow's own routing stage.
 for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas] > 0} {incr antenna_round} {
   repair_antennas -ratio_margin 20
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  eco_detailed_route
 }
 
 # Fill and connect
@@ -323,13 +392,15 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+if {![design_is_routed]} {
+  error "The repair stage left unrouted nets"
+}
 
-# Replace the filled database
-# Write it before the last extraction, because extract_parasitics drops the
-# router's min-area patches from the wires, and sign-off then finds every
-# patch missing (8,911 Min_Area markers on Metal2 in the fourth pass).
+# Write the filled database and its constraints
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "Repair stage written after [expr {([clock seconds] - $stage_start) / 60}] minutes"
 
 # Judge the last round on its own extraction
-eco_extract final
+eco_extract final $::env(RESULTS_DIR)/6_1_fill.odb
 eco_measure "final extracted"

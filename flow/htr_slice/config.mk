@@ -92,9 +92,9 @@ export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair after routing
-# A round extracts, repairs and routes again, which takes about as long as
-# the first detailed routing, so the slice has one. The fanout limit is the
-# kit's Liberty default, which sign-off holds clock nets to as well.
+# A round extracts, repairs and routes the changed nets with their antenna
+# rounds, about an hour on 4 threads, so the slice has one. The fanout limit
+# is the kit's Liberty default, which sign-off holds clock nets to as well.
 export ECO_ROUNDS = 1
 export ECO_REPAIR_DESIGN = 1
 export ECO_MAX_FANOUT = 8
