@@ -2,22 +2,25 @@ Repair stage on the routed database
 ===================================
 
 The repair stage (``flow/common/eco.tcl``) runs after the flow's finish
-step and writes ``6_1_fill.odb``, from which ``do-6_report do-gds`` write the
-final views. It reads ``6_final.odb``, extracts it with the platform's rules
-(via resistance from the technology LEF, capacitance scaled by 1.12 and 0.88
-for the slow and fast corners, as sign-off reads them), and reads both
-corners over a global-route estimate, so that a net which repair creates or
-changes carries estimated wire. A round then repairs slew, load and fanout,
-splits clock nets over the Liberty fanout limit of 8 with a twin of their
-buffer on the same input, upsizes drivers that the extraction puts over
-their load limit, and repairs setup and hold. Cells that repair left alone
-are locked while the new and resized cells are legalized. Global routing is
-incremental and routes only the changed nets. Antenna rounds, fill and
-``global_connect`` follow, and the last extraction is measured again. Every
-step prints one ``ECO`` line with WNS, TNS, hold and the slew, load and
-fanout counts. You set the rounds and limits with ``ECO_ROUNDS``,
-``ECO_REPAIR_DESIGN``, ``ECO_MAX_FANOUT`` and ``ECO_SETUP_MARGIN`` in each
-level's ``config.mk``.
+step and writes ``6_1_fill.odb`` and ``6_1_fill.sdc``, from which
+``do-6_report do-gds`` write the final views. It reads ``6_final.odb`` and
+extracts it in an OpenROAD session of its own (``flow/common/eco_extract.tcl``)
+with the platform's rules (via resistance from the technology LEF,
+capacitance scaled by 1.12 and 0.88 for the slow and fast corners, as
+sign-off reads them). Every net is first estimated from its global route,
+and the extraction is read over that, so a net which repair creates or
+changes carries an estimated wire. A round then repairs slew, load and
+fanout, splits clock nets over the Liberty fanout limit of 8 with a twin of
+their buffer on the same input, upsizes drivers that the extraction puts over their load limit,
+and repairs setup and hold. Cells that repair left alone are locked while
+the new and resized cells are legalized. The stage then clears the wires of
+the nets that repair touched and routes only those, globally in an
+incremental route and in detail with every other wire in place. Antenna
+rounds, fill and ``global_connect`` follow, and the written database is
+extracted and measured again. Every step prints one ``ECO`` line with WNS,
+TNS, hold and the slew, load and fanout counts. You set the rounds and
+limits with ``ECO_ROUNDS``, ``ECO_REPAIR_DESIGN``, ``ECO_MAX_FANOUT`` and
+``ECO_SETUP_MARGIN`` in each level's ``config.mk``.
 
 Cause of the second pass's loss
 -------------------------------
@@ -54,9 +57,9 @@ Two ways of keeping the old wires were tried on the second pass's slice, on
   with ``detailed_route -no_pin_access``, gave 1,378 markers for 91 nets
   whose wires alone had been cleared.
 
-The stage therefore routes every net again in detail, but inside the saved
-guides, and global routing changes only the guides of the changed nets. The
-detailed routing takes about as long as the flow's own.
+Until the fourth pass the stage therefore routed every net again in detail,
+inside the saved guides. The cause of both failures was found later (see
+Incremental routing on the fourth pass's slice).
 
 The lane's clear to its history
 -------------------------------
@@ -144,6 +147,134 @@ scratch configuration is ``signoff/htr_slice.toml`` with ``[files]``
 pointing at the slice's build folder. It had not ended when this record was
 written, so the routed figures are open.
 
+Incremental routing on the fourth pass's slice
+----------------------------------------------
+
+Both failed attempts above extracted the layout in the same session that
+then routed it, and ``extract_parasitics`` rewrites the wires of the
+database that it works on. A scan of every signal wire of the fourth pass's
+routed slice (its ``6_final.odb`` before repair) before and after one
+extraction, with a scratch script that flags every turn into an extended
+point and every diagonal::
+
+    WIRES before: paths 820327 ext points 1194 rects 77621 flagged nets 0
+    WIRES after_extraction: paths 110555 ext points 1193 rects 0 flagged nets 633
+
+Extraction joins the router's segments into long paths and drops every
+min-area patch. In 633 nets a joined path then turns into an extended
+point, which this router's reader takes for a diagonal (DRT-1010). That
+matches the DRT-1010 stops and the minimum-area markers of the first
+attempt. The database as the router wrote it has no such path.
+
+The stage now extracts in a child session on a written copy of the
+database, so the wires that the router reads back are the ones it wrote.
+Before repair it records every cell's place, orientation and master and
+every net's pins. After legalization it clears the wires of new nets, of
+nets whose pins changed and of nets on a resized or moved cell. The
+incremental global route ends with ``-allow_congestion``, so that it gives
+no new guides to neighbours whose wires are kept, and ``detailed_route``
+runs with every other wire in place. The router holds routed nets fixed in
+its first three iterations and then repairs markers as usual. If it stops
+on DRT-1231 (a pin without an access point), the stage clears the nets of
+the pins named in the log and runs it again, up to four times. No run below
+met DRT-1231, so that path is not exercised.
+
+Run 1 (commit ``31eee02``) kept the stage's global-route estimate. It
+cleared 970 changed nets and routed them with 206 new ones. Pin access took
+3 minutes and detailed routing 25 minutes on 4 threads, with 13,662 markers
+after the first iteration (shorts and spacing against the kept wires), then
+3,338, 3,134, 120, 12, 6, 6 and none after the eighth. Two antenna rounds
+(13 nets and 28 diodes, then 2 nets and 4 diodes) each ran the router
+again, from 1,095 and 121 markers to none. Sign-off passes ``routing`` and
+``antenna``, but setup ended where the full reroute had left it::
+
+    ECO round 1 hold repaired        setup -0.212 ns, TNS -1.258 ns (9 endpoints), hold 0.030 ns (0 endpoints), slew 3, load 1, fanout 0
+    ECO final extracted              setup -1.883 ns, TNS -149.665 ns (333 endpoints), hold 0.025 ns (0 endpoints), slew 22, load 11, fanout 7
+
+The stage's fanout count includes the antenna diodes, which sign-off leaves
+out. Routing every net again had therefore not lost the repair. The repair was
+judged on a wrong estimate of the nets that it changed. A debug session
+that repeats the stage up to setup repair shows two faults on the worst
+path, where ``repair_design`` splits the 18 loads of ``wire19625`` between
+two new one-drive buffers (``fanout20743`` and ``fanout20741``):
+
+- A net that ``repair_timing`` touched read no wire until the incremental
+  global route ended. ``fanout20741`` drives 8 loads over 631 um of routed
+  wire. After setup repair its net read 0.0000 pF of wire and the path
+  +0.323 ns. After ``global_route -end_incremental`` it read 0.1114 pF and
+  the path -0.072 ns, and the routed layout gives 0.127 pF and -1.883 ns.
+- The global-route estimate reads about half the extraction. The net of
+  ``place16867`` (1,551 um) was estimated at 0.168 pF and extracted at
+  0.342 pF at the slow corner.
+
+Runs 2 and 3 therefore estimated every net from its placement before the
+extraction was read over it, at the extraction's own average capacitance per
+micron of routed wire (0.1917 fF/um, scaled by 1.12 and 0.88 for the
+corners), so that the resizer estimated each net that it touched from its
+Steiner tree at that value (a scratch copy of the stage, not committed). Its repair inserted
+183 buffers for slew, load and fanout (49 in run 1), and it cleared 939
+changed nets and routed them with 347 new ones::
+
+    ECO round 1 design repaired      setup -2.603 ns, TNS -504.874 ns (818 endpoints), hold -0.104 ns (44 endpoints), slew 2, load 1, fanout 0
+    ECO round 1 hold repaired        setup -0.197 ns, TNS -1.177 ns (8 endpoints), hold 0.030 ns (0 endpoints), slew 2, load 0, fanout 0
+
+Its incremental global route ended with congestion, and detailed routing
+went from 14,987 markers to none in eight iterations (29 minutes for the
+round). The first antenna round (25 nets, 34 diodes) then stopped the
+stage, and no database was written::
+
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    [INFO GRT-0015] Inserted 34 diodes.
+    [ERROR DRT-0352] Input route guides are congested.
+
+``repair_antennas`` runs its own incremental global route, which without
+``-allow_congestion`` marks the guides congested, and the router then
+refuses them. Giving it that option too is the likely fix, which was not
+run. Run 3 repeated run 2 without the antenna rounds, as a diagnostic of
+the estimate alone. Its repair and routing matched run 2's, and its own
+extraction read::
+
+    ECO final extracted              setup -4.807 ns, TNS -125.679 ns (225 endpoints), hold 0.027 ns (0 endpoints), slew 31, load 25, fanout 0
+
+TNS and the count of failing endpoints fell, but the worst path got far
+worse. On it ``g_lane[3].u_lane/_2675_`` (``sg13g2_o21ai_1``) drives a
+single load through 0.342 pF at a slew of 5.07 ns, about 1.8 mm of wire at
+0.19 fF/um. The 134 buffers that this repair inserted beyond run 1's left
+the incremental global route congested (GRT-0115), which points to a
+detour that no estimate foresees. That net's wire was not traced. The
+placement estimate is therefore not kept, and the stage stays as in commit
+``31eee02``.
+
+========================== ================ ================ ================ ================
+Figure                     Full reroute     Run 1            Run 2            Run 3, no
+                           (``dbd0111``)    (``31eee02``)    (stopped)        antenna rounds
+========================== ================ ================ ================ ================
+Estimate of changed nets   global route     global route     placement        placement
+Threads, stage time        6, about 1 h     4, 58 min        4, stopped at    4, 31 min
+                                                             34 min
+Nets routed again          49,481 (all)     1,176            1,286            1,286
+Markers, first and last    29,782 to 0      13,662 to 0      14,987 to 0      14,987 to 0
+Antenna diodes             69               32               34, then DRT-352 none
+Stage's setup after repair -0.212 ns        -0.212 ns        -0.197 ns        -0.197 ns
+Stage's final extraction   -1.852 ns (309)  -1.883 ns (333)  not reached      -4.807 ns (225)
+Sign-off setup, slow       -1.897 ns (322)  -1.942 ns (357)  not reached      not run
+Sign-off recovery, slow    -0.097 ns (13)   -0.048 ns (1)    not reached      not run
+Sign-off hold              +0.011 ns        +0.013 ns        not reached      not run
+Slew and load pins, slow   18, 7            22, 2            not reached      not run
+``routing``, ``antenna``   pass, pass       pass, pass       not reached      not run
+========================== ================ ================ ================ ================
+
+The full reroute's figures are those of the fourth-pass run record. The
+sign-off figures come from ``signoff run --only
+routing,antenna,slack,electrical -j 4`` on a copy of the slice's
+configuration pointed at each run's ``6_final.odb`` and ``6_final.gds``
+(written by ``do-6_report do-gds``). Every run started from the same
+database, the fourth pass's routed slice before repair, built from the RTL
+of commit ``3847643``, and sign-off read the current constraints. Not
+checked on these databases: ``drc``, ``lvs``, ``clocks``, ``power``, ``ir``
+and the function checks. The configuration copy names a synthesized
+netlist that does not exist there, which none of the four checks reads.
+
 Slice abstract
 --------------
 
@@ -162,9 +293,18 @@ areas. The top's flow has not yet been run on such an abstract.
 Open
 ----
 
-- Routing only the changed nets, for the reasons above. Each round costs a
-  full detailed routing (66 minutes on 3 threads for the slice), so the
-  slice runs one round.
+- Setup after the stage. Its estimate of the nets that repair changes is
+  still wrong (run 1), and the placement estimate of runs 2 and 3 made the
+  worst path worse. The worst path of run 1 is the lanes' clear fanout, for
+  which four copies of ``clear_pending`` in the RTL remain the proposed fix.
+- An antenna round after a congested incremental route stops on DRT-0352
+  (run 2). ``repair_antennas -allow_congestion`` is the likely fix and has
+  not been run.
+- Each detailed routing of the stage, and each antenna round, runs pin
+  access (3 to 4 minutes) and iterations over the whole die, so the stage
+  takes about an hour on 4 threads however few nets change. The slice runs
+  one round.
+- The DRT-1231 retry has not been exercised.
 - The top's stage (``TOP_ECO=1``, one round, no ``repair_design``) was not
   run here.
 - The partial metal areas of the slice's own wires on each pin

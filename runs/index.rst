@@ -46,4 +46,5 @@ Slice, reserves lower     slice routing    n/a                      0           
 Slice sign-off 3847643    slice sign-off   -1.90    -147.4   met    0                  44k 9,817 Min_Area after repair stage      Fourth pass
 Top placed e2cb70a        top   clock tree n/a                                             DPL-0036, 163 cells without a site     Fourth pass
 Slice repair, dbd0111     slice sign-off   -1.90    -147.4   met    0                      routing passes; drc not run            Fourth pass
+Changed nets 31eee02      slice sign-off   -1.94    -164.0   met    0                      routing passes; drc not run            Repair stage on the routed database
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

@@ -109,10 +109,10 @@ Open:
   trials.
 - The slice: setup -1.897 ns, where `clear_now` drives about 316 inputs
   through a chain of weak buffers and `clear_pending` sits on the ungated
-  register tree. The repair stage reaches -0.212 ns on its own estimate and
-  then routes every net again inside its guides, which loses most of it,
-  because this OpenROAD's detailed router does not take a routed database
-  back (the repair stage run record). Four copies of `clear_pending` in the
+  register tree. The repair stage reaches -0.212 ns on its own estimate. It
+  now routes only the nets that it changed, and sign-off still reads
+  -1.942 ns, because its estimate of the changed nets is wrong (the repair
+  stage run record). Four copies of `clear_pending` in the
   RTL, one per quarter of the history, is the proposed fix. Recovery misses
   by 0.097 ns from `rst_n` to 13 lane registers. The slice also needs its
   rebuild for the offset step of review case R2 (1.1% more cell area, on an
