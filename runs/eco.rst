@@ -257,18 +257,18 @@ Markers, first and last    29,782 to 0      13,662 to 0      14,987 to 0      14
 Antenna diodes             69               32               34, then DRT-352 none
 Stage's setup after repair -0.212 ns        -0.212 ns        -0.197 ns        -0.197 ns
 Stage's final extraction   -1.852 ns (309)  -1.883 ns (333)  not reached      -4.807 ns (225)
-Sign-off setup, slow       -1.897 ns (322)  -1.942 ns (357)  not reached      not run
-Sign-off recovery, slow    -0.097 ns (13)   -0.048 ns (1)    not reached      not run
-Sign-off hold              +0.011 ns        +0.013 ns        not reached      not run
-Slew and load pins, slow   18, 7            22, 2            not reached      not run
+Sign-off setup, slow       -1.897 ns (322)  -1.942 ns (357)  not reached      -4.807 ns (198)
+Sign-off recovery, slow    -0.097 ns (13)   -0.048 ns (1)    not reached      -0.945 ns (50)
+Sign-off hold              +0.011 ns        +0.013 ns        not reached      +0.013 ns
+Slew and load pins, slow   18, 7            22, 2            not reached      31, 8
 ``routing``, ``antenna``   pass, pass       pass, pass       not reached      not run
 ========================== ================ ================ ================ ================
 
 The full reroute's figures are those of the fourth-pass run record. The
 sign-off figures come from ``signoff run --only
-routing,antenna,slack,electrical -j 4`` on a copy of the slice's
-configuration pointed at each run's ``6_final.odb`` and ``6_final.gds``
-(written by ``do-6_report do-gds``). Every run started from the same
+routing,antenna,slack,electrical -j 4`` (run 3: ``--only slack,electrical``)
+on a copy of the slice's configuration pointed at each run's
+``6_final.odb`` and ``6_final.gds`` (written by ``do-6_report do-gds``). Every run started from the same
 database, the fourth pass's routed slice before repair, built from the RTL
 of commit ``3847643``, and sign-off read the current constraints. Not
 checked on these databases: ``drc``, ``lvs``, ``clocks``, ``power``, ``ir``
