@@ -96,7 +96,7 @@ KEEP_SYNTH = -o $(CURDIR)/$(1)/1_synth.odb -o $(CURDIR)/$(1)/1_synth.sdc -o $(CU
 # Slice synthesis and placement
 INPUTS_slice-synth = $(SLICE_FILES) flow/htr_slice/config.mk flow/common/synth.tcl constraints/htr_slice.sdc
 # The repair stage on the routed database is no input of placement.
-PLACE_HOOKS = $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*))
+PLACE_HOOKS = $(filter-out flow/common/eco.tcl flow/common/eco_extract.tcl,$(wildcard flow/common/*))
 INPUTS_slice-place = $(SLICE_RESULTS)/1_2_yosys.v $(wildcard flow/htr_slice/*) $(PLACE_HOOKS) constraints/htr_slice.sdc
 $(STAMPS)/slice-place.sha1: $(SLICE_RESULTS)/1_2_yosys.v
 
@@ -208,6 +208,11 @@ pictures: $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/6_final.gds $(TOP_RESULT
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=runs/htr_top_placed.png PICTURE_WIDTH=700 $(PICTURE)
 
 # Clock tree, routing and the final database
+# The repair stage on the routed database has a thread count of its own,
+# since a detailed route repeats exactly only at a fixed count: the fifth
+# pass's slice was repaired on 4 threads.
+ECO_THREADS ?= 4
+
 # Each stage starts from the saved database of the stage before, which ORFS
 # is told to take as it is.
 KEEP_STAGE = -o $(CURDIR)/$(1)/$(2).odb -o $(CURDIR)/$(1)/$(2).sdc
@@ -231,7 +236,7 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
 	  $(CURDIR)/$@ $(CURDIR)/$(SLICE_RESULTS)/6_final.v $(CURDIR)/$(SLICE_RESULTS)/6_final.odb $(CURDIR)/$(SLICE_RESULTS)/6_final.sdc
 	@echo "Repairing htr_slice timing on the routed database"
 	rm -f $(SLICE_RESULTS)/6_1_fill.odb
-	$(SLICE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(SLICE_FLOW) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	@test -f $(SLICE_RESULTS)/6_1_fill.odb || { echo "The repair stage of htr_slice wrote no database"; exit 1; }
 	$(SLICE_FLOW) do-6_report do-gds
 	cp $(SLICE_RESULTS)/6_1_merged.gds $@
@@ -249,9 +254,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) $(call KEEP_SYNTH,$(TOP_RESULTS)) $(call KEEP_STAGE,$(TOP_RESULTS),5_1_grt) \
 	  $(CURDIR)/$@ $(CURDIR)/$(TOP_RESULTS)/5_route.sdc
 
-# The repair stage routes every net again in detail, inside its saved guides,
-# which takes about as long as the first detailed routing. TOP_ECO=0 leaves
-# it out of the top for a quicker pass.
+# The repair stage routes only the nets that it changed, but each detailed
+# routing still runs pin access and whole-die passes, so it takes most of an
+# hour on the slice. TOP_ECO=0 leaves it out of the top for a quicker pass.
 TOP_ECO ?= 1
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
@@ -261,7 +266,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 	@if [ "$(TOP_ECO)" = 1 ]; then \
 	  echo "Repairing htr_top timing on the routed database"; \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco || exit 1; \
+	  $(TOP_FLOW) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco || exit 1; \
 	  test -f $(TOP_RESULTS)/6_1_fill.odb || { echo "The repair stage of htr_top wrote no database"; exit 1; }; \
 	else \
 	  echo "Leaving out the repair stage of htr_top (TOP_ECO=$(TOP_ECO))"; \
