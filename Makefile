@@ -198,14 +198,18 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 placed: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 
 # Layout pictures by unit, committed in runs/
-# The routed top picture is left out because its database takes the top's
-# whole routing run to rebuild. The slice's 6_final.odb is written by its GDS
-# rule, so that rule stands in the prerequisites.
+# The pictures read the databases as they are and start no flow run: a
+# prerequisite on a flow stage would place the top again whenever the slice
+# views were last written from another source (SLICE_VIEW_SOURCE), which
+# clears its routed database.
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit -threads $(THREADS) scripts/unit_picture.tcl
-pictures: $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/3_place.odb
+PICTURE_ODBS := $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.odb
+pictures:
+	@for odb in $(PICTURE_ODBS); do [ -s $$odb ] || { echo "Missing $$odb: build the level first"; exit 1; }; done
 	PICTURE_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE_PNG=runs/htr_slice_placed.png PICTURE_WIDTH=1200 $(PICTURE)
 	PICTURE_ODB=$(SLICE_RESULTS)/6_final.odb PICTURE_PNG=runs/htr_slice_routed.png PICTURE_WIDTH=1200 $(PICTURE)
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=runs/htr_top_placed.png PICTURE_WIDTH=700 $(PICTURE)
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=runs/htr_top_routed.png PICTURE_WIDTH=700 $(PICTURE)
 
 # Clock tree, routing and the final database
 # The repair stage on the routed database has a thread count of its own,
