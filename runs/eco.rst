@@ -275,6 +275,60 @@ checked on these databases: ``drc``, ``lvs``, ``clocks``, ``power``, ``ir``
 and the function checks. The configuration copy names a synthesized
 netlist that does not exist there, which none of the four checks reads.
 
+The fifth pass's slice
+----------------------
+
+Both stages ran on the fifth pass's routed slice (RTL of commit
+``ecee217``, the four copies of ``clear_pending``), from the same finished
+database: the full reroute of commit ``dbd0111`` in the slice's recipe
+(``make THREADS=8 final-slice``), and the stage of commit ``31eee02`` on a
+copy of that database, started by hand with ``NUM_CORES=4`` and the
+project's flow folder with only ``eco.tcl`` and ``eco_extract.tcl``
+replaced, which is the flow of commit ``359fb2c``. Their repair lines were
+the same, since both extract and repair alike::
+
+    ECO round 1 extracted            setup -0.407 ns, TNS -3.638 ns (36 endpoints), hold -0.128 ns (63 endpoints), slew 8, load 4, fanout 12
+    ECO round 1 hold repaired        setup 0.051 ns, TNS 0.000 ns (0 endpoints), hold 0.030 ns (0 endpoints), slew 3, load 0, fanout 0
+
+The incremental stage locked 50,468 unchanged cells, cleared the wires of
+2,057 changed nets and routed them with 233 new ones. Detailed routing went
+from 7,954 markers to none in eight iterations, and two antenna rounds (14
+nets and 28 diodes, then 2 nets and 2 diodes) each ran the router again to
+none. The stage took 48 minutes on 4 threads, and the full reroute 40
+minutes on 8.
+
+========================== ======================== ========================
+Figure                     Full reroute (8 threads) Changed nets (4 threads)
+========================== ======================== ========================
+Nets routed again          all (49,188)             2,290
+Stage's final extraction   -0.075 ns (11), hold     -0.048 ns (3), hold
+                           +0.014 ns, slew 9,       +0.019 ns, slew 9,
+                           load 1                   load 1
+Sign-off setup, slow, func -0.132 ns (29 endpoints, -0.105 ns (16 endpoints,
+                           -1.445 ns in all)        -0.516 ns in all)
+Sign-off electrical        9 SRAM input pins over   the same 9 pins
+                           0.595 ns
+``routing``, ``antenna``,  pass, pass, pass         pass, pass, pass
+``clocks``
+========================== ======================== ========================
+
+The full reroute's sign-off figures are those of the fifth pass's slice
+sign-off run (the fifth-pass run record). The changed-nets column comes from
+``signoff run --only slack,electrical,clocks,routing,antenna -j 3`` on a
+copy of the slice's configuration pointed at the copy's ``6_final.odb`` and
+``6_final.gds``. The changed-nets stage is kept: the fifth pass's slice is
+its result, copied into the slice's build folder, and the top was built on
+views written from it. The Makefile runs the stage on ``ECO_THREADS``
+(default 4), so that ``make THREADS=8 final-slice`` repeats it.
+
+The worst path moved from the allocator's slot phase to a lane's
+``det_pending`` into the matcher's record (``rec_body[24]``). The nine
+slew pins are the pico table's BIST and data inputs (``A_BIST_REN`` at
+0.726 ns, ``A_BIST_DIN[28]`` at 0.659 ns, against the macro's 0.595 ns),
+which repair brings under the limit on its estimate and routing takes over
+it again. A slew margin in the stage's ``repair_design`` is the next thing
+to try; it was not run.
+
 Slice abstract
 --------------
 
@@ -305,8 +359,8 @@ Open
   takes about an hour on 4 threads however few nets change. The slice runs
   one round.
 - The DRT-1231 retry has not been exercised.
-- The top's stage (``TOP_ECO=1``, one round, no ``repair_design``) was not
-  run here.
+- The top's stage (``TOP_ECO=1``, one round, now with ``repair_design``)
+  is covered in the fifth-pass run record.
 - The partial metal areas of the slice's own wires on each pin
   (``ANTENNAPARTIALMETALAREA``) are not written, so the top's check still
   leaves out the slice side of a net's metal.
