@@ -5,18 +5,18 @@ htr_slice,bench_full_load_end_ns,1.72687e+06
 htr_slice,bench_full_load_start_ns,1.48527e+06
 htr_slice,bench_hop_kernels,16
 htr_slice,bench_hypothesis_checks_per_cycle,15.93
-htr_slice,cell_area_um2,1.00885e+06
+htr_slice,cell_area_um2,1.00868e+06
 htr_slice,core_area_um2,1.71901e+06
 htr_slice,die_area_um2,1.73983e+06
 htr_slice,excepted_endpoints,0
 htr_slice,exceptions,4
-htr_slice,hold_slack_ns,0.002058
+htr_slice,hold_slack_ns,0.015008
 htr_slice,period_ns,7.35
-htr_slice,power_mw,38.1339
-htr_slice,setup_slack_ns,-0.131585
+htr_slice,power_mw,38.1289
+htr_slice,setup_slack_ns,-0.104661
 htr_slice,synth_cells,37302
 htr_slice,timed_endpoints,33750
-htr_slice,wire_length_um,3.81656e+06
+htr_slice,wire_length_um,3.13214e+06
 htr_top,bench_cycles,237457
 htr_top,bench_detect_latency_cycles,8
 htr_top,bench_full_load_end_ns,1.7269e+06
