@@ -10,19 +10,22 @@ pins, registers and event formats are specified in Ongara-HTR interface, and
 the design itself in Ongara-HTR specification.
 
 Unless another source is named, a figure below comes from Ongara-HTR
-specification. Figures measured on a layout are those of the third pass to
-GDS (the run record of that name), the last full build. The next build
-removes the top's lane port registers, widens the slice and draws the top
-again at 61% (section Top and die). That floorplan does not yet route, so
-take the release's outline, pin positions and tap positions from its own
-LEF and views manifest.
+specification. Figures measured on a layout are those of the fifth pass to
+GDS (the run record of that name), in which the top is built on its
+routable outline (``TOP_OUTLINE=routable``, below). No outline at the
+specification's 61% has routed yet, so take the release's outline, pin
+positions and tap positions from its own LEF and views manifest.
 
 Block outline and pins
 ----------------------
 
-The third pass built the block at 2,520.48 x 3,375.54 um. The outline now
-set is 2,355.36 x 3,375.54 um, derived from the slice's width (section Top
-and die), but it is not yet proven by a route. The slices stand one above
+The fifth pass built the block at 2,496.96 x 3,375.54 um (8.429 mm2), the
+routable outline, with a 23.04 um buffer strip on the west and a 292.8 um
+column on the east. The outline at the specification's 61% is 2,355.36 x
+3,375.54 um (7.951 mm2), derived from the top's cell area (section Top and
+die), and its clock-tree stage does not yet complete (the top floorplan run
+record). Only the east column differs between the two, so the west pins
+and the slices stand at the same places in both. The slices stand one above
 the other with slice 0 at the south, and each lane and tuning pin lies level
 with its slice pin, so the pins of lanes 4s to 4s+3 lie along slice s. The
 converter bank's outputs for those lanes should leave it at the same
@@ -143,18 +146,19 @@ rail, three on the north edge and three on the south. Each tap sits on the
 block's TopMetal2 ring above one of its TopMetal1 trunks, which run north to
 south through the slices' corridors (section Power grid and IR drop). The
 block's LEF carries its TopMetal2 straps as the VDD and VSS pins. The taps
-below are those of the outline now set, as ``scripts/power_taps.tcl``
-printed them from the top's floorplan, in um from the block's south-west
-corner. The block's sign-off reads the same points. They move with the
-slice's width, so take the taps of your release from that script on its
-final database.
+below are those of the routable outline (``TOP_OUTLINE=routable``, the
+one that ``make signoff`` builds), as ``scripts/power_taps.tcl`` printed
+them from the top's floorplan, in um from the block's south-west corner.
+The block's sign-off reads the same points. They move with the west strip
+and the slice's width, so take the taps of your release from that script on
+its final database.
 
 =============== ================= =================
 Trunk pair      VDD x             VSS x
 =============== ================= =================
-corridor 1      554.50            582.07
-corridor 3      1,266.18          1,293.75
-corridor 5      1,977.86          2,005.43
+corridor 1      566.02            593.59
+corridor 3      1,277.70          1,305.27
+corridor 5      1,989.38          2,016.95
 =============== ================= =================
 
 The south taps lie on the ring at y = 6.18 um (VDD) and 18.18 um (VSS), and
@@ -263,9 +267,12 @@ The SDC files stand alone. Their port delays refer to the register clock pin
 nearest the mean clock arrival, by name, so they fit only the netlist beside
 them.
 
-The slice's LEF carries no antenna figures, so the top adds a diode at each
-slice input and at each gate that a slice output drives. Add the same at your
-level if you place the slice yourself.
+The slice's LEF carries the antenna gate area of each input pin and the
+diffusion area of each output pin's driver, summed from the kit's cell and
+SRAM LEFs by ``flow/htr_slice/abstract_antenna.tcl``, but not the partial
+metal area of the slice's own wires on the pin. The top therefore still adds
+a diode at each slice input and at each gate that a slice output drives. Add
+the same at your level if you place the slice yourself.
 
 Starting the block
 ------------------
