@@ -47,4 +47,7 @@ Slice sign-off 3847643    slice sign-off   -1.90    -147.4   met    0           
 Top placed e2cb70a        top   clock tree n/a                                             DPL-0036, 163 cells without a site     Fourth pass
 Slice repair, dbd0111     slice sign-off   -1.90    -147.4   met    0                      routing passes; drc not run            Fourth pass
 Changed nets 31eee02      slice sign-off   -1.94    -164.0   met    0                      routing passes; drc not run            Repair stage on the routed database
+Fifth slice, reroute      slice sign-off   -0.13    -1.45    +0.002 0                  0   ecee217; 9 SRAM slew pins              Fifth pass to GDS
+Fifth slice 359fb2c       slice sign-off   -0.10    -0.52    +0.015 0                  0   routing, drc, lvs, gatesim pass        Fifth pass to GDS
+Fifth top 359fb2c         top   repair     -0.68    -14.94   -0.067 0                      stage's extraction; slew 59, load 2    Fifth pass to GDS
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
