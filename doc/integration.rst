@@ -91,10 +91,10 @@ as well. Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both
 clocks.
 
 The insertion delay from ``clk`` to any register, flat across the levels at
-the slow corner, must be 5.1 ns or less. The third pass measured 4.681 ns
-(own check ``insertion_delay``) on a tree that still fed the west port
-registers through the middle channel. The next build's tree stays in the
-east column, and its insertion delay is not yet measured.
+the slow corner, must be 5.1 ns or less. The fifth pass measured 5.020 ns
+(own check ``insertion_delay``, on the routable outline), with the tree in
+the east column; the third pass, whose tree still fed the west port
+registers through the middle channel, measured 4.681 ns.
 
 Resets
 ------
@@ -167,12 +167,11 @@ the north taps at y = 3,369.36 um (VDD) and 3,357.36 um (VSS).
 The static drop of the block must stay within 2% per rail at 1.25 times its
 full-load power, measured from these taps, with 1.75% for the top's grid and
 0.25% for the slice's (section Power grid and IR drop). Any drop in your grid
-up to the taps comes on top. The third pass missed this limit, because the
-top's grid was too sparse. Its own summed check reported 6.155% on VDD with
-the database's layer resistances, and the kit's resistances give 39.54 mV
-for its top and 0.94 mV for its slice, which is 3.37% (Power grid of both
-levels). The widened grid is estimated at 0.852% on VDD and 0.879% on VSS
-on trial databases (same record, trial T5), which is not a sign-off figure.
+up to the taps comes on top. On the fifth pass's final databases,
+sign-off's static drop at full load is 0.616% at the top and 0.0615% in the
+slice (Ongara-HTR power and IR drop); the own summed check at 1.25 times
+full load did not run on them. The third pass missed this limit with a
+sparser grid (6.155% on VDD in its own summed check).
 Where your TopMetal2 straps are wider than 5 um and run beside the block's
 for over 50 um, keep 5 um between them (the kit's TM2.bR).
 
@@ -280,9 +279,9 @@ Starting the block
 After power-up the SRAM contents are random. Run memory BIST first (write 1
 to ``BIST_CTRL`` at 0x0020 and wait for ``STATUS.bist_done``). It tests all
 twelve SRAMs, leaves every table empty, and ``STATUS.bist_pass`` tells you
-whether they passed. On the third pass's final netlists, BIST finished
+whether they passed. On the fifth pass's final netlists, BIST finished
 2,689 core cycles (about 20 us) after the start write and passed on all
-twelve SRAMs (``make bist-netlist``).
+twelve SRAMs (``make bist-netlist``), as on the third pass's.
 
 Addresses below are for slice 0 (region 1), so a slice register at local
 address a is at 0x1000 + a. A piconet table entry is written low half first
