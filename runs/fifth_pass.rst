@@ -257,4 +257,37 @@ utilization         fails: top 35.69% of core less macros and channels    60%
                     at placement, on the routable outline; slice 56.66%
 bist-netlist        passes: 12 of 12 SRAMs, 23.5 us of simulated time     all pass
 four_state_reset    passes: no control output unknown after reset         none
+scan_shift          passes: 15 chains, 36,133 flops (longest 2,667), no      15 chains
+                    mismatch in shift or in the capture on clk and hclk
+                    against the synthesized netlists
 =================== ===================================================== =========
+
+The bad cases of the checks above were run in the same session, and each
+check failed on its own, as it must: clock gating, channels, TopMetal2
+spacing, utilization, insertion delay (three cases) and flat timing (three
+cases), and memory BIST on the final netlists with a stuck cell in slice 2's
+hit log (``BIST_FAIL 080``) reported exactly that SRAM as failing.
+
+Not run on these databases, and why:
+
+- ``power``, ``ir_sum`` and ``sram_idle``: the first ``own-power`` run
+  stopped in the compiler (``internal compiler error: Bus error``) while
+  ``own-sram-idle``, started beside it with ``make -j 3``, built the same
+  netlist simulation in the same folder (``build/own/power/6_final/gate``);
+  nothing orders the two, so they must not run at once (``make signoff``
+  runs them one after the other). A rerun of ``own-power`` alone had not
+  ended when this record was written.
+- The hand-off views (``make views``) and the top's IR map.
+- The top's ``drc``: its run was stopped by mistake together with the
+  SRAM-idle run, before ``drc`` ended. The slice's ``drc`` passes.
+
+Top function and netlist checks
+-------------------------------
+
+``signoff run signoff/htr_top.toml --only
+lock,design,bench,equiv,rtl,crossings,lvs,drc,gatesim,goals -j 6 --out
+build/signoff-top-rest`` on the same layout: ``bench`` (16 of 16),
+``equiv``, ``crossings``, ``lvs`` and ``rtl`` passed, and ``gatesim``
+passed every run from random starts at the synthesized and final netlists,
+failing only on its pending row, which is removed. ``drc`` and ``goals``
+did not finish (above).

@@ -12,123 +12,131 @@ kernel array, the matcher, the lane allocator and three SRAMs, and is hardened
 once and placed four times. The top (`htr_top`) holds the timebase, search
 scheduler, result merge, event formatter, memory BIST and the register port.
 
-![Routed slice, fourth pass, cells coloured by unit](runs/htr_slice_routed.png)
+![Routed top, fifth pass: the four slices on the west and the east column, cells coloured by unit](runs/htr_top_routed.png)
 
 ## Status
 
-The design is not signed off, and this pass has no routed top. The slice
-was rebuilt to GDS on the RTL changes after freeze and on the new power grid
-(the fourth-pass run record in `runs/`); its RTL is that of commit
-`3847643`. The top was placed at the specification's 61% on the new
-floorplan, where its global route overflows and its clock-tree stage stops,
-so its last routed layout is the third pass's (commit `9991cae`, on the old
-slice). Every miss stands in `signoff/pending` with its figure and cause.
+**The design is not signed off, and release 1.0 has not been made.** In
+the fifth pass both levels were built to GDS from an empty build folder on
+the flow of commit `5fb8683` (the same flow as `359fb2c`; the slice's RTL is
+that of `ecee217`, unchanged since). The top is built on its routable
+outline (`TOP_OUTLINE=routable`, a 292.8 um east column, 33.8%
+utilization), because no column at the specification's 61% has passed its
+clock-tree stage. Every figure below names its run; the runs are in the
+fifth-pass run record in `runs/` unless the row says
+otherwise, and every miss stands in `signoff/pending` with its figure and
+cause.
 
-The slice's layout of this pass was judged by
-`signoff run signoff/htr_slice.toml --only lock,design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions`
-on commit `3847643` (the slice sign-off run in the fourth-pass run record).
-It passes `equiv`, `structure`, `crossings`, `placement`, `macros`,
-`grid`, `antenna`, `lvs`, `power`, `ir`, `clocks`, `sdc`, `constrained`,
-`exceptions`, `corners` and `parasitics`. Hold is met at both corners.
-Setup misses by 1.897 ns (the lanes' `clear_pending` fanout),
-`electrical` has 18 slew and 7 load pins, `rtl` differs on four constant
-register bits, and `routing` fails on 9,817 min-area markers and 6 Metal2
-spacing markers. The min-area markers come from the repair stage, which
-wrote its database after an extraction that drops the router's patches. The stage writes its database first since commit
-`dbd0111`, and a rerun of it on a copy of the same slice passes `routing`
-with the same timing (the fourth-pass run record).
-`drc` finds the same missing patches (M2.d, M3.d and M4.d, 44,397
-markers) and 3 Metal2 spacing markers (M2.b). The run's verdict was
-`SIGNOFF FAIL` (19 passed; failed `routing` and `drc`, which that
-commit's pending list did not yet name; open `rtl`, `slack`,
-`electrical`). Its power is 39.03 mW, with a static drop of 0.056%, on the
-full-load window. The function checks (`bench`, `coverage`, `mutants`) were
-run on the final RTL by the test command, and `gatesim` was not run in this
-pass.
-
-RTL changes after freeze, each made for a reason from a report, a review or
-a failing test (the RTL change record in `runs/`):
-
-- the top's lane and tuning port registers are removed, and the slices'
-  boundary registers take their place (the detect latency is now 7 cycles);
-- the slice's unit and lane clock gates open in reset, for netlist
-  simulation from random starts;
-- the context unit no longer computes the four modulus-N corrections that
-  no kernel selects;
-- synthesis maps small register arrays unwidened, for the slice's `rtl`
-  check;
-- review case R2: each piconet's sample phase is stored and updated from
-  its detects, and each lane retunes 24 samples before its own piconet's
-  slot (commit `0f37bca`), with the clock offset stepped when a piconet's
-  access code drifts across the tick (commit `b6b7113`). The slice layout of
-  this pass predates that step, which added 1.1% of cell area, so the slice
-  must be rebuilt once more.
-
-The test command passed on a clean clone of commit `b137e19` with an empty
-HOME (14 of 14 steps in 23 minutes on the default 8 threads, with nothing
-else running). It now runs the two levels' bench checks beside the
-placement chain.
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Setup, slow corner, func | met | slice -1.897 ns (322 endpoints); top not routed in this pass (third pass -2.034 ns) | sign-off `slack`, slice on `3847643` |
-| Hold | met | slice met at both corners; top not routed in this pass | sign-off `slack`, slice on `3847643` |
-| Static IR drop, each level, full-load window | slice 0.2%, top 1.4% | slice 0.056% (passes); top estimated 0.62% at full load on a trial database | sign-off `ir`, slice on `3847643`; the power grid record, trial T5 |
-| Static IR drop at 1.25 x full load, summed | 2% | estimated 0.852% on VDD, 0.879% on VSS | the power grid record, trial T5 (own `ir_sum` on trial databases) |
-| Idle power | 15% of full load | not measured in this pass (third pass 3.07%) | own `power`, `3a53f83` |
-| Tracking power | 35% of full load | not measured in this pass (third pass 12.36%) | own `power`, `3a53f83` |
-| Flops behind clock gates | 90% | not measured in this pass (third pass 97.18% / 97.02%) | own `clock_gating`, `3a53f83` |
-| SRAM enables in idle | never | not measured in this pass (third pass 0 cycles) | own `sram_idle`, `3a53f83` |
-| Channels between slices | 30 um | 26.46 um | CI floorplan check, `7b5c88d` |
-| TopMetal2 spacing | 5 um beside wide lines | no violation on the trial grid | own `tm2_spacing`, the power grid record |
-| Insertion delay, flat from `clk`, slow | 5.1 ns | not measured in this pass (third pass 4.681 ns) | own `insertion_delay`, `3a53f83` |
-| Flat timing across the levels | met | not run in this pass | own `flat_timing` |
-| Scan shift and capture, every chain | all 15 chains | 15 of 15 and one capture on `clk` and `hclk`, on the third pass's netlists | own `scan_shift`, `c891aa1` |
-| Memory BIST on the final netlists | all 12 SRAMs pass | 12 of 12 pass; a stuck cell fails exactly its SRAM, on the third pass's netlists | `make bist-netlist`, `0be92dc` |
-| Utilization, slice / top | 56% / 61% | 56.5% / 61.3% at global placement | CI floorplan check, `7b5c88d` |
-| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 7.951 mm² | slice and top configurations |
-| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, `7b5c88d` |
-| Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, `7b5c88d` |
-| Synthesized cells, slice / top | 52,500 / 39,000 (1.5 x plan) | 36,093 / 11,887 | sign-off `size` on `3847643`; top synthesis, `bf87b7f` |
-| Line and branch coverage | 90% | passes at both levels | sign-off `coverage`, `7b5c88d` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 25 / 14; top 21 / 16 | sign-off `mutants`, `7b5c88d` |
+| Setup, slow corner, func | met | slice -0.105 ns (16 endpoints); top -0.681 ns (113 endpoints) | sign-off `slack`: slice on `359fb2c`; top on `5fb8683` |
+| Hold, both corners | met | slice +0.015 ns; top -0.057 ns slow, -0.067 ns fast | the same runs |
+| Slew, load and fanout | none over | slice 9 SRAM input pins over 0.595 ns; top 59 slew and 2 load pins | sign-off `electrical`, the same runs |
+| Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns (passes); top 1.386 ns (`evt_valid`) | sign-off `clocks`, the same runs |
+| Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top 0.616% (7.39 mV) | sign-off `ir`, the same runs |
+| Static IR drop at 1.25 x full load, summed | 2% | not run on the final databases (own power did not end, see Open); sign-off drops at full load add to 0.68%, about 0.85% scaled by 1.25 (an estimate) | own `ir_sum`, not run |
+| Idle standard-cell power | 15% of full load | not run on the final databases (see Open); third pass 3.07% | own `power`, not run |
+| Tracking power | 35% of full load | not run on the final databases (see Open); third pass 12.36% | own `power`, not run |
+| Power on the full-load window | none (budget figure) | slice 38.13 mW; top 156.83 mW with the four slices | sign-off `power`, the same runs |
+| Flops behind clock gates | 90% | slice 97.23%, top 96.68% | own `clock_gating`, `5fb8683` |
+| SRAM enables in idle | never | not run on the final databases (see Open); third pass 0 cycles | own `sram_idle`, not run |
+| Channels between slices | 30 um at most | 26.46 um | own `channels`, `5fb8683` |
+| TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, `5fb8683` |
+| Insertion delay, flat from `clk`, slow | 5.1 ns | 5.020 ns | own `insertion_delay`, `5fb8683` |
+| Flat timing across the levels | met | func slow setup -0.737 ns, hold -0.165 ns slow, -0.150 ns fast; shift hold -0.191 ns | own `flat_timing`, `5fb8683` |
+| Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,133 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, `5fb8683` |
+| Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, `5fb8683` |
+| Utilization, slice / top | 56% / 61% | slice 56.6%; top 33.8% on the routable outline (61.3% on the 61% outline, which does not pass its clock tree) | CI floorplan check on `5fb8683`; the top floorplan run record |
+| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.429 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`: slice on `359fb2c`; top configuration |
+| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, slice run on `359fb2c` |
+| Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, the same run |
+| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top 11,215 | sign-off `size`: slice on `359fb2c`; top on `5fb8683` |
+| Line and branch coverage | 90% | slice 98.1% and 97.5%; top passes | sign-off `coverage`: slice on `359fb2c`; top in `make ci` on `5fb8683` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 27 / 15; top 22 / 15 (listed miss) | sign-off `mutants`: slice on `359fb2c`; top on `658c838` (the mutation run record) |
+| Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim` |
 
-Open:
+### Closed in the fifth pass
 
-- The top at 61%. An 11.52 um buffer strip and a 162.72 um east column in
-  regions by data flow place at 61.3% and meet placed timing (-0.06 ns), but
-  the global route overflowed in every layout of the column that was tried
-  (27,747 overflows after 10 rounds with the event store laid out by data
-  bit; 15,663 on a 200 um column). About 420 of the 626 nets that cross the
-  column's busiest cut join slice pins to the top's units, against about
-  660 tracks. A change that carries fewer slice signals along the column was
-  reviewed before it was built (design review, cases CR1 to CR7), and the
-  review found it short of a clean route on its own figures. On commit
-  `e2cb70a` the top's clock-tree stage also stops (DPL-0036, 163 port
-  and wire buffers without a site). The top floorplan run record gives the
-  trials.
-- The slice: setup -1.897 ns, where `clear_now` drives about 316 inputs
-  through a chain of weak buffers and `clear_pending` sits on the ungated
-  register tree. The repair stage reaches -0.212 ns on its own estimate and
-  then routes every net again inside its guides, which loses most of it,
-  because this OpenROAD's detailed router does not take a routed database
-  back (the repair stage run record). Four copies of `clear_pending` in the
-  RTL, one per quarter of the history, is the proposed fix. Recovery misses
-  by 0.097 ns from `rst_n` to 13 lane registers. The slice also needs its
-  rebuild for the offset step of review case R2 (1.1% more cell area, on an
-  outline already at its 1.74 mm² limit).
-- The own checks ran on no layout of this pass, since each needs both
-  levels' final databases. The summed IR drop at 1.25 x full load is
-  estimated at 0.879% on trial databases of the new grid (the power grid
-  record), against 6.155% on the third pass's layouts.
-- Mutants over all modules: slice 25 of 30 and top 21 of 30, against 26.
-  The top lost three to survivors in the allocator's new slot-phase and
-  offset-step logic, which need directed cases (the mutation run record).
-- After a clock-offset step up from an even offset, one slot of the window
-  has no prediction and is tuned with the next slot's channel (the
-  specification, Tracking, Slot phase). The bench covers the step up from
-  an odd offset only, and its tuning check for lanes outside the
-  slot-phase case predicts from the offset as written to the table.
+- Slice setup from -1.897 ns to -0.105 ns: four copies of the lanes'
+  `clear_pending` (commit `6da28d0`) and the repair stage that routes only
+  the nets it changed (commit `359fb2c`).
+- The repair stage on the routed database routes only the nets that repair
+  changed (2,290 of 49,188 on the slice), with incremental global routing,
+  detailed routing with every other wire in place, and its own antenna
+  rounds. On the same slice it gives -0.105 ns at sign-off against -0.132 ns
+  for the full reroute (the repair stage run record).
+- The slice passes `rtl`, `routing`, `drc`, `lvs`, `antenna`, `mutants`
+  (27 of 30, control 15 of 20), `gatesim` from random starts, `power` and
+  `ir` (0.0615% on the full-load window, limit 0.2%).
+- The netlist simulations from random starts: the failure was the bench's
+  (it read a wide array element behind a false guard and added phantom
+  windows), not the slice's (the run record "Slice netlist from random starts").
+- The top's repair stage runs `repair_design` again, since no top signal
+  crosses a slice: on the stage's own extraction the top's slew and load
+  pins fell from 389 and 106 to 59 and 2, and setup from -1.885 ns to
+  -0.681 ns.
+- The top on the routable outline passes `antenna` (its pending row is
+  removed), `gatesim` from random starts, `lvs`, `rtl`, `equiv`, `routing`,
+  `power` and `ir` (0.616% at full load, limit 1.4%); memory BIST passes on
+  all 12 SRAMs of the final netlists and names exactly the SRAM with a
+  stuck cell; scan shift and capture pass on all 15 chains; the flat
+  insertion delay is 5.020 ns (limit 5.1).
+- `make signoff` builds the top on the routable outline, so that a whole
+  run judges a routed top.
+
+### Open
+
+- **Top utilization and die area.** At 61% (a 151.2 um column, 7.951 mm2)
+  the top's clock-tree stage stops on 97 cells without a site (DPL-0036),
+  and a 240 um column overflows its global route by 11,109; four different
+  column layouts have been tried (the top floorplan run record). The
+  routable outline is 2,496.96 x 3,375.54 um, 8.429 mm2 against 8.05 mm2,
+  at 33.8% against 61%, aspect 1.35. The cause is the slices' own nets along
+  the column (about 420 of 626 nets at its busiest cut); a merge chained
+  along the column is the next candidate, and passing records from slice
+  to slice needs area that the slice does not have (design review RV3).
+- **Slice setup**, -0.105 ns at the slow corner (16 endpoints): a lane's
+  `det_pending` into the matcher's record, whose load enable runs through a
+  chain of one-drive buffers that placement built.
+- **Slice electrical**: 9 pins of the pico table's SRAM over its 0.595 ns
+  input slew limit (worst `A_BIST_REN` 0.726 ns); the repair stage clears
+  them on its estimate and routing puts them back.
+- **Top timing and electrical**: setup -0.681 ns at the slow corner (113
+  endpoints), through the register port's read multiplexer, whose weak gates
+  drive column-long wires to `core_rdata`; hold -0.057 ns slow and -0.067 ns
+  fast (9 endpoints); 59 slew pins and 2 load pins that have no stronger cell
+  (`cfg_addr[3]`, the MBIST clock gate); port registers 1.386 ns from the
+  mean clock arrival at the slow corner (`evt_valid`, against 0.5 ns), and
+  2 clock pins at 189 ps slew against 150. Flat across the levels, func slow
+  setup is -0.737 ns. The repair stage took setup from -1.885 ns and 389
+  slew pins to these figures (the fifth-pass run record).
+- **Top mutants**, 22 of 30 over all modules against 26 (control 15 of 20
+  passes); of the eight survivors, one is thought equivalent (its proof did
+  not finish), one changes power only, and the others need directed cases
+  that the bench does not yet have (the mutation run record).
+- **Step up from an even clock offset**: one slot after the step has no
+  prediction and is tuned with the next slot's channel (the specification,
+  Tracking, Slot phase, Offset step). The bench case `+step_even` fails on
+  it and stays in as a listed miss, outside the twelve sign-off runs (the
+  mutation run record, Step up from an even offset).
+- **A register without reset**: the allocator's `last_half` (CLKN bits 1
+  and 0 of a lane's last detect) keeps its power-up value until the first
+  detect, so the first detect after a reset is tested for an offset
+  decrement against a random value, and steps the offset in one power-up
+  state of four when the access code lands just across the tick. Found by
+  reading, not by a test; no bench run reaches it, and the RTL is unchanged
+  (the run record "Slice netlist from random starts").
+- **Own checks, hand-off views and the power and IR report** on the fifth
+  pass's final databases: the own `power`, `ir_sum` and `sram_idle`
+  checks did not run on them: the first `own-power` run stopped in the
+  compiler (bus error) while `own-sram-idle`, started beside it with `make
+  -j 3`, built the same simulation in the same folder, and its rerun alone
+  had not ended at this commit. Nothing in the Makefile orders the two, so
+  they must not run at once (`make signoff` runs them in turn). `make views`,
+  the top's `drc` and the top's IR map were not run either. The power and
+  IR report (Ongara-HTR power and IR drop, in `doc/`) therefore gives sign-off's full-load power
+  and drop of both levels, but not yet the idle and tracking ratios or the
+  summed drop at 1.25 x full load.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`).
@@ -158,11 +166,18 @@ own check on the final databases and on its bad case, memory BIST on the
 final netlists (`make bist-netlist`, with a stuck-cell case that must fail)
 and the hand-off views (`make views`, GDS, LEF, Liberty at three corners,
 netlist, SPEF and SDC per mode, with a manifest). It takes several hours.
-In this pass it stops in the top's clock-tree stage (see Open). `make signoff
-TOP_ECO=0` leaves out the repair stage on the top's routed database. Other
-targets: `make bench`, `make placed`, `make pictures`, `make cts-slice`,
-`make route-slice`, `make final-slice` (and the same for the top), `make
-own-CHECK` and `make own-CHECK-bad` for each own check.
+It builds the top on the routable outline (`SIGNOFF_OUTLINE`, default
+`routable`), since at 61% the top's clock-tree stage stops (see Open); the
+own utilization check then fails as a listed miss. `make signoff TOP_ECO=0`
+leaves out the repair stage on the top's routed database, and
+`ECO_THREADS` (default 4) sets that stage's thread count, on which its
+result depends. Other targets: `make bench`, `make placed`, `make
+pictures` (from databases already built), `make cts-slice`, `make
+route-slice`, `make final-slice` (and the same for the top), `make
+own-CHECK` and `make own-CHECK-bad` for each own check. The top's flow
+targets take the slice views from the placed slice unless
+`SLICE_VIEW_SOURCE=6_final` is given, and a change of views places the top
+again.
 
 ### Own checks
 
