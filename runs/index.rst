@@ -50,4 +50,5 @@ Changed nets 31eee02      slice sign-off   -1.94    -164.0   met    0           
 Fifth slice, reroute      slice sign-off   -0.13    -1.45    +0.002 0                  0   ecee217; 9 SRAM slew pins              Fifth pass to GDS
 Fifth slice 359fb2c       slice sign-off   -0.10    -0.52    +0.015 0                  0   routing, drc, lvs, gatesim pass        Fifth pass to GDS
 Fifth top 359fb2c         top   repair     -0.68    -14.94   -0.067 0                      stage's extraction; slew 59, load 2    Fifth pass to GDS
+Fifth top 5fb8683         top   sign-off   -0.68    -14.93   -0.067 0                      8.429 mm2, 33.8%; antenna passes       Fifth pass to GDS
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
