@@ -138,9 +138,10 @@ cause.
   and drop of both levels, but not yet the idle and tracking ratios or the
   summed drop at 1.25 x full load.
 
-The test command (`make ci`) passed on a clean clone of commit `5fb8683`
-with an empty HOME: 14 of 14 steps in 25 minutes on 6 threads, beside the
-top's build.
+The test command (`make ci`) passed on a clean clone of commit `69e1985`
+with an empty HOME: 14 of 14 steps in 18 minutes on the default 8 threads,
+beside an own-check run (and on `5fb8683` in 25 minutes on 6 threads). The
+later commits change only documents and run records.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`).
