@@ -24,8 +24,8 @@ outline (`TOP_OUTLINE=routable`, a 292.8 um east column, 33.8%
 utilization), because no column at the specification's 61% has passed its
 clock-tree stage. Every figure below names its run; the runs are in the
 fifth-pass run record in `runs/` unless the row says
-otherwise, and every miss stands in `signoff/pending` with its figure and
-cause.
+otherwise, and every measured miss stands in `signoff/pending` with its figure and
+cause; checks not run on these layouts are listed under Open.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -47,7 +47,7 @@ cause.
 | Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,133 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, `5fb8683` |
 | Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, `5fb8683` |
 | Utilization, slice / top | 56% / 61% | slice 56.6%; top 33.8% on the routable outline (61.3% on the 61% outline, which does not pass its clock tree) | CI floorplan check on `5fb8683`; the top floorplan run record |
-| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.429 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`: slice on `359fb2c`; top configuration |
+| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.429 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`: slice on `359fb2c`, top on `5fb8683` |
 | Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, slice run on `359fb2c` |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, the same run |
 | Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top 11,215 | sign-off `size`: slice on `359fb2c`; top on `5fb8683` |
