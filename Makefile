@@ -96,8 +96,9 @@ KEEP_SYNTH = -o $(CURDIR)/$(1)/1_synth.odb -o $(CURDIR)/$(1)/1_synth.sdc -o $(CU
 # Slice synthesis and placement
 INPUTS_slice-synth = $(SLICE_FILES) flow/htr_slice/config.mk flow/common/synth.tcl constraints/htr_slice.sdc
 # The repair stage on the routed database is no input of placement.
-PLACE_HOOKS = $(filter-out flow/common/eco.tcl flow/common/eco_extract.tcl,$(wildcard flow/common/*))
-INPUTS_slice-place = $(SLICE_RESULTS)/1_2_yosys.v $(wildcard flow/htr_slice/*) $(PLACE_HOOKS) constraints/htr_slice.sdc
+PLACE_HOOKS = $(filter-out flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_steps.tcl,$(wildcard flow/common/*))
+INPUTS_slice-place = $(SLICE_RESULTS)/1_2_yosys.v $(filter-out flow/htr_slice/eco.mk,$(wildcard flow/htr_slice/*)) $(PLACE_HOOKS) \
+  constraints/htr_slice.sdc
 $(STAMPS)/slice-place.sha1: $(SLICE_RESULTS)/1_2_yosys.v
 
 $(SLICE_RESULTS)/1_2_yosys.v: $(STAMPS)/slice-synth.sha1
@@ -148,7 +149,8 @@ $(STAMPS)/top-outline.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(TOP_OUTLINE)" | cmp -s - $@ || echo "$(TOP_OUTLINE)" > $@
 
-INPUTS_top-place = $(TOP_RESULTS)/1_2_yosys.v $(SLICE_VIEWS) $(wildcard flow/htr_top/*) $(PLACE_HOOKS) constraints/htr_top.sdc \
+INPUTS_top-place = $(TOP_RESULTS)/1_2_yosys.v $(SLICE_VIEWS) $(filter-out flow/htr_top/eco.mk,$(wildcard flow/htr_top/*)) $(PLACE_HOOKS) \
+  constraints/htr_top.sdc \
   $(STAMPS)/top-outline.txt
 $(STAMPS)/top-place.sha1: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_VIEWS) $(STAMPS)/top-outline.txt
 
@@ -217,6 +219,12 @@ pictures:
 # pass's slice was repaired on 4 threads.
 ECO_THREADS ?= 4
 
+# The repair stage runs again when its script or its level's settings
+# change, and reads the routed database as it is.
+ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_steps.tcl
+INPUTS_slice-eco = $(ECO_SCRIPTS) flow/htr_slice/eco.mk
+INPUTS_top-eco = $(ECO_SCRIPTS) flow/htr_top/eco.mk
+
 # Each stage starts from the saved database of the stage before, which ORFS
 # is told to take as it is.
 KEEP_STAGE = -o $(CURDIR)/$(1)/$(2).odb -o $(CURDIR)/$(1)/$(2).sdc
@@ -234,7 +242,7 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_FLOW) $(call KEEP_SYNTH,$(SLICE_RESULTS)) $(call KEEP_STAGE,$(SLICE_RESULTS),5_1_grt) \
 	  $(CURDIR)/$@ $(CURDIR)/$(SLICE_RESULTS)/5_route.sdc
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(STAMPS)/slice-eco.sha1
 	@echo "Finishing htr_slice"
 	$(SLICE_FLOW) $(call KEEP_SYNTH,$(SLICE_RESULTS)) $(call KEEP_STAGE,$(SLICE_RESULTS),5_route) \
 	  $(CURDIR)/$@ $(CURDIR)/$(SLICE_RESULTS)/6_final.v $(CURDIR)/$(SLICE_RESULTS)/6_final.odb $(CURDIR)/$(SLICE_RESULTS)/6_final.sdc
@@ -263,7 +271,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 # hour on the slice. TOP_ECO=0 leaves it out of the top for a quicker pass.
 TOP_ECO ?= 1
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-eco.sha1
 	@echo "Finishing htr_top"
 	$(TOP_FLOW) $(call KEEP_SYNTH,$(TOP_RESULTS)) $(call KEEP_STAGE,$(TOP_RESULTS),5_route) \
 	  $(CURDIR)/$@ $(CURDIR)/$(TOP_RESULTS)/6_final.v $(CURDIR)/$(TOP_RESULTS)/6_final.odb $(CURDIR)/$(TOP_RESULTS)/6_final.sdc

@@ -316,6 +316,8 @@ proc eco_split_clock_nets {limit} {
   return $split
 }
 
+source $::env(HTR_FLOW_DIR)/common/eco_steps.tcl
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -350,8 +352,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -start_incremental
 
   # Repair slew, load and fanout, then setup, then hold
+  set gate_limit [eco_setting ECO_GATE_BUFFER_UM 0]
+  if {$gate_limit > 0} {
+    eco_buffer_clock_gates $gate_limit [eco_setting ECO_GATE_BUFFER_CELL sg13g2_buf_16]
+  }
+  set unchain_run [eco_setting ECO_UNCHAIN_RUN 0]
+  if {$unchain_run > 0} {
+    eco_unchain 200 $unchain_run 0
+  }
   if {$::env(ECO_REPAIR_DESIGN)} {
-    repair_design -verbose
+    set margins {}
+    foreach {flag name} {-slew_margin ECO_SLEW_MARGIN -cap_margin ECO_CAP_MARGIN} {
+      set margin [eco_setting $name 0]
+      if {$margin > 0} {
+        lappend margins $flag $margin
+      }
+    }
+    repair_design -verbose {*}$margins
   }
   eco_split_clock_nets $::env(ECO_MAX_FANOUT)
   eco_upsize_loaded 3

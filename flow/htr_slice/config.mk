@@ -92,10 +92,6 @@ export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair after routing
-# A round extracts, repairs and routes again, which takes about as long as
-# the first detailed routing, so the slice has one. The fanout limit is the
-# kit's Liberty default, which sign-off holds clock nets to as well.
-export ECO_ROUNDS = 1
-export ECO_REPAIR_DESIGN = 1
-export ECO_MAX_FANOUT = 8
-export ECO_SETUP_MARGIN = 0.05
+# The repair stage on the routed database reads its settings from eco.mk,
+# which is no input of placement.
+include $(PROJECT_DIR)/flow/htr_slice/eco.mk

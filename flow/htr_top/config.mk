@@ -127,12 +127,6 @@ export MAX_ROUTING_LAYER = TopMetal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair after routing
-# No top signal crosses a slice since the port strip replaced the port
-# registers, so repair_design runs again: on the fifth pass's routed top it
-# took the pins over their slew or load limit from 412 and 115 to 5 and 4 on
-# the stage's own extraction. Clock nets are split and overloaded drivers
-# upsized in place as before.
-export ECO_ROUNDS = 1
-export ECO_REPAIR_DESIGN = 1
-export ECO_MAX_FANOUT = 8
-export ECO_SETUP_MARGIN = 0.05
+# The repair stage on the routed database reads its settings from eco.mk,
+# which is no input of placement.
+include $(PROJECT_DIR)/flow/htr_top/eco.mk
