@@ -352,10 +352,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -start_incremental
 
   # Repair slew, load and fanout, then setup, then hold
-  set gate_limit [eco_setting ECO_GATE_BUFFER_UM 0]
-  if {$gate_limit > 0} {
-    eco_buffer_clock_gates $gate_limit [eco_setting ECO_GATE_BUFFER_CELL sg13g2_buf_16]
-  }
   set unchain_run [eco_setting ECO_UNCHAIN_RUN 0]
   if {$unchain_run > 0} {
     eco_unchain 200 $unchain_run 0
@@ -369,6 +365,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
     repair_design -verbose {*}$margins
+  }
+  # Clock nets are edited in the database after repair_design, which stops
+  # on the estimator's state (EST-0104) when they change before it.
+  set gate_limit [eco_setting ECO_GATE_BUFFER_UM 0]
+  if {$gate_limit > 0} {
+    eco_buffer_clock_gates $gate_limit [eco_setting ECO_GATE_BUFFER_CELL sg13g2_buf_16]
   }
   eco_split_clock_nets $::env(ECO_MAX_FANOUT)
   eco_upsize_loaded 3

@@ -55,7 +55,6 @@ proc eco_buffer_clock_gates {limit_um cell} {
     incr ::eco_gate_count
     puts [format "Buffered clock gate %s, whose net %s spans %.1f um" [$inst getName] [$net getName] $span]
   }
-  global_connect
   puts "Buffered $count clock gates over $limit_um um"
   return $count
 }
