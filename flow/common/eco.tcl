@@ -349,13 +349,20 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     break
   }
   eco_snapshot
+
+  # Take the buffer chains off the failing paths
+  # remove_buffers stops the global router inside an incremental route
+  # (a crash in GlobalRouter::removeNet), so it runs before one starts, and
+  # each net that it merged is marked again once it has started.
+  set unchain_run [eco_setting ECO_UNCHAIN_RUN 0]
+  set merged {}
+  if {$unchain_run > 0} {
+    set merged [eco_unchain 200 $unchain_run 0]
+  }
   global_route -start_incremental
+  eco_touch_nets $merged
 
   # Repair slew, load and fanout, then setup, then hold
-  set unchain_run [eco_setting ECO_UNCHAIN_RUN 0]
-  if {$unchain_run > 0} {
-    eco_unchain 200 $unchain_run 0
-  }
   if {$::env(ECO_REPAIR_DESIGN)} {
     set margins {}
     foreach {flag name} {-slew_margin ECO_SLEW_MARGIN -cap_margin ECO_CAP_MARGIN} {

@@ -102,13 +102,56 @@ proc eco_unchain {count min_run slack_max} {
   set names [dict keys $chains]
   if {$names eq ""} {
     puts "No buffer chain of $min_run or more on the failing paths"
-    return 0
+    return {}
   }
   set cells [get_cells $names]
   if {[llength $cells] != [llength $names]} {
     error "Found [llength $cells] of the [llength $names] chained buffers to remove"
   }
+  # The nets on either side of each buffer, one of which survives the merge
+  set nets {}
+  foreach name $names {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        lappend nets [get_full_name $net]
+      }
+    }
+  }
   puts "Removing [llength $names] chained buffers: [lrange $names 0 19]"
   remove_buffers {*}$names
-  return [llength $names]
+  set block [ord::get_db_block]
+  set kept {}
+  foreach name [lsort -unique $nets] {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend kept $name
+    }
+  }
+  puts "The chains' [llength [lsort -unique $nets]] nets were merged into [llength $kept]"
+  return $kept
+}
+
+# Mark nets for the incremental global route
+# A net that changed before the incremental route started is routed again
+# only once the router has seen one of its pins change.
+proc eco_touch_nets {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+        break
+      }
+    }
+    if {$load eq ""} {
+      error "The merged net $name has no load to mark it by"
+    }
+    $load disconnect
+    $load connect $net
+  }
+  if {$names ne ""} {
+    puts "Marked [llength $names] merged nets for the incremental global route"
+  }
 }
