@@ -1,6 +1,6 @@
 # Power between workloads, IR summed over the levels, SRAM enables in idle
 
-.PHONY: own-power own-power-bad own-ir-sum own-ir-sum-bad own-sram-idle own-sram-idle-bad ir-sessions sram-idle-dumps \
+.PHONY: own-power own-power-bad own-ir-sum own-ir-sum-bad own-sram-idle own-sram-idle-bad ir-sessions sram-idle-dumps ir-pictures \
   power-netlists power-activity power-levels
 
 # Input stage
@@ -204,6 +204,26 @@ ir-sessions: power-levels
 	@mkdir -p $(IR_WORK)
 	$(call ir_session,htr_top,$(TOP_RESULTS))
 	$(call ir_session,htr_slice,$(SLICE_RESULTS))
+
+# IR maps of both levels at 1.25 times full load, committed in runs/
+# Each is a session of its own with the GUI, on the power tables of the last
+# own-power run; the top's six taps are labelled.
+define ir_picture
+	@echo "IR map of $(1) on $(OWN_STAGE) into $(3)"
+	@rm -rf $(IR_WORK)/picture_$(1)
+	@mkdir -p $(IR_WORK)/picture_$(1)
+	IR_LEVEL=$(1) IR_ODB=$(2)/$(OWN_STAGE).odb IR_SCALE=$(IR_SCALE) IR_SUPPLY=$(IR_SUPPLY) IR_OUT=$(IR_WORK)/picture_$(1) \
+	  IR_SLICE_POWERS="$(IR_POWER_TABLES)" IR_TOP_POWERS=$(POWER_REPORTS)/$(POWER_FULL)_htr_top_instances.tsv \
+	  IR_PICTURE=$(3) QT_QPA_PLATFORM=offscreen timeout $(POWER_TIMEOUT) $(OPENROAD) -no_init -gui -exit -threads $(THREADS) \
+	  scripts/own/ir_sum.tcl > $(IR_WORK)/picture_$(1).log 2>&1 || { tail -n 20 $(IR_WORK)/picture_$(1).log; exit 1; }
+	@test -s $(3) || { echo "No picture was written to $(3)"; exit 1; }
+endef
+
+ir-pictures:
+	@for table in $(filter %.tsv,$(IR_POWER_TABLES)) $(POWER_REPORTS)/$(POWER_FULL)_htr_top_instances.tsv; do \
+	  [ -s $$table ] || { echo "Missing $$table: run make own-power first"; exit 1; }; done
+	$(call ir_picture,htr_top,$(TOP_RESULTS),runs/htr_top_ir.png)
+	$(call ir_picture,htr_slice,$(SLICE_RESULTS),runs/htr_slice_ir.png)
 
 IR_SUM_ARGS = --supply $(IR_SUPPLY) --scale $(IR_SCALE) --stage $(OWN_STAGE) --parasitics $(OWN_PARASITICS)
 

@@ -37,6 +37,42 @@ proc sum_powers { powers } {
   return $sum
 }
 
+# Save a picture of the VDD map when asked
+# It needs a session started with -gui. Layers and cells are hidden, so only
+# the map, the macros' outlines and the legend remain. The top's map is read
+# on TopMetal2, where its taps are, and each of the six taps is labelled; the
+# slice's on TopMetal1, its supply pins.
+proc save_ir_picture { net } {
+  global level block dbu sources
+  if { $net ne "VDD" || ![info exists ::env(IR_PICTURE)] } {
+    return
+  }
+  set layer [expr {$level eq "htr_top" ? "TopMetal2" : "TopMetal1"}]
+  gui::set_heatmap IRDrop Net VDD
+  gui::set_heatmap IRDrop Layer $layer
+  gui::set_heatmap IRDrop ShowLegend 1
+  gui::set_heatmap IRDrop rebuild
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Heat Maps/IR Drop" visible true
+  if { $level eq "htr_top" } {
+    # Each VSS tap stands just east of a VDD tap, so their labels part ways
+    set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+    foreach {rail side} {VDD right VSS left} {
+      foreach point [dict get $sources $rail] {
+        lassign $point x y
+        set edge [expr {$y > $die_top / 2 ? "top" : "bottom"}]
+        add_label -position [list $x $y] -anchor "$edge $side" -color white -size 14 "$rail tap"
+      }
+    }
+  }
+  set die [$block getDieArea]
+  puts "ir: writing $::env(IR_PICTURE) ($layer)"
+  save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    -width 800 $::env(IR_PICTURE)
+}
+
 set level [need_env IR_LEVEL]
 set scale [need_env IR_SCALE]
 set supply [need_env IR_SUPPLY]
@@ -148,6 +184,7 @@ if { $level eq "htr_top" } {
 foreach net {VDD VSS} {
   if { $level eq "htr_slice" } {
     analyze_power_grid -net $net -source_type FULL -voltage_file $out/$net.csv
+    save_ir_picture $net
     continue
   }
 
@@ -206,22 +243,6 @@ foreach net {VDD VSS} {
   puts "ir: $net taps at x = [join [lsort -real -unique [lmap point [dict get $sources $net] {lindex $point 0}]] {, }] um"
   analyze_power_grid -net $net -vsrc $taps -voltage_file $out/$net.csv
 
-  # Save a picture of the VDD map on TopMetal2 when asked
-  # It needs a session started with -gui. Layers and cells are hidden, so
-  # only the map, the slices' outlines and the legend remain.
-  if { $net eq "VDD" && [info exists ::env(IR_PICTURE)] } {
-    gui::set_heatmap IRDrop Net VDD
-    gui::set_heatmap IRDrop Layer TopMetal2
-    gui::set_heatmap IRDrop ShowLegend 1
-    gui::set_heatmap IRDrop rebuild
-    gui::set_display_controls "Nets/*" visible false
-    gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Instances/StdCells/*" visible false
-    gui::set_display_controls "Heat Maps/IR Drop" visible true
-    set die [$block getDieArea]
-    puts "ir: writing $::env(IR_PICTURE)"
-    save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-      -width 800 $::env(IR_PICTURE)
-  }
+  save_ir_picture $net
 }
 puts "ir: $level done"
