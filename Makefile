@@ -96,7 +96,7 @@ KEEP_SYNTH = -o $(CURDIR)/$(1)/1_synth.odb -o $(CURDIR)/$(1)/1_synth.sdc -o $(CU
 # Slice synthesis and placement
 INPUTS_slice-synth = $(SLICE_FILES) flow/htr_slice/config.mk flow/common/synth.tcl constraints/htr_slice.sdc
 # The repair stage on the routed database is no input of placement.
-PLACE_HOOKS = $(filter-out flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_steps.tcl,$(wildcard flow/common/*))
+PLACE_HOOKS = $(filter-out flow/common/eco.tcl flow/common/eco_extract.tcl,$(wildcard flow/common/*))
 INPUTS_slice-place = $(SLICE_RESULTS)/1_2_yosys.v $(filter-out flow/htr_slice/eco.mk,$(wildcard flow/htr_slice/*)) $(PLACE_HOOKS) \
   constraints/htr_slice.sdc
 $(STAMPS)/slice-place.sha1: $(SLICE_RESULTS)/1_2_yosys.v
@@ -221,7 +221,7 @@ ECO_THREADS ?= 4
 
 # The repair stage runs again when its script or its level's settings
 # change, and reads the routed database as it is.
-ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_steps.tcl
+ECO_SCRIPTS := flow/common/eco.tcl flow/common/eco_extract.tcl
 INPUTS_slice-eco = $(ECO_SCRIPTS) flow/htr_slice/eco.mk
 INPUTS_top-eco = $(ECO_SCRIPTS) flow/htr_top/eco.mk
 

@@ -316,7 +316,13 @@ proc eco_split_clock_nets {limit} {
   return $split
 }
 
-source $::env(HTR_FLOW_DIR)/common/eco_steps.tcl
+# Settings that a level may leave out
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -349,18 +355,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     break
   }
   eco_snapshot
-
-  # Take the buffer chains off the failing paths
-  # remove_buffers stops the global router inside an incremental route
-  # (a crash in GlobalRouter::removeNet), so it runs before one starts, and
-  # each net that it merged is marked again once it has started.
-  set unchain_run [eco_setting ECO_UNCHAIN_RUN 0]
-  set merged {}
-  if {$unchain_run > 0} {
-    set merged [eco_unchain 200 $unchain_run 0]
-  }
   global_route -start_incremental
-  eco_touch_nets $merged
 
   # Repair slew, load and fanout, then setup, then hold
   if {$::env(ECO_REPAIR_DESIGN)} {
@@ -372,12 +367,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
     repair_design -verbose {*}$margins
-  }
-  # Clock nets are edited in the database after repair_design, which stops
-  # on the estimator's state (EST-0104) when they change before it.
-  set gate_limit [eco_setting ECO_GATE_BUFFER_UM 0]
-  if {$gate_limit > 0} {
-    eco_buffer_clock_gates $gate_limit [eco_setting ECO_GATE_BUFFER_CELL sg13g2_buf_16]
   }
   eco_split_clock_nets $::env(ECO_MAX_FANOUT)
   eco_upsize_loaded 3

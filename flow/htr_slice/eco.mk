@@ -8,13 +8,10 @@
 # placement had strung into six one-drive buffers, and nine SRAM inputs over
 # their slew limit once the changed nets were routed. So the stage now keeps
 # a fifth of each slew and load limit in hand, aims setup 0.1 ns above zero,
-# and runs a second round on what the first one's routes left. Clock
-# gates whose net spans more than 300 um would get a buffer; the slice has
-# none that long (187 um at most).
+# and runs a second round on what the first one's routes left.
 export ECO_ROUNDS = 2
 export ECO_REPAIR_DESIGN = 1
 export ECO_MAX_FANOUT = 8
 export ECO_SETUP_MARGIN = 0.1
-export ECO_GATE_BUFFER_UM = 300
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20

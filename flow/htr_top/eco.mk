@@ -10,12 +10,8 @@ export ECO_REPAIR_DESIGN = 1
 export ECO_MAX_FANOUT = 8
 export ECO_SETUP_MARGIN = 0.05
 
-# Clock gates whose output net spans more than 300 um get a clock buffer
-# beside them (the fifth pass's BIST gate drove 340 fF alone and clocked its
-# registers 2.8 ns late). Design repair keeps a fifth of each limit in hand,
-# since the routes of the changed nets put 57 slew pins back over the limit
-# in the fifth pass, and a second round repairs what the first one's routes
-# left.
-export ECO_GATE_BUFFER_UM = 300
+# Design repair keeps a fifth of each limit in hand, since the routes of the
+# changed nets put 57 slew pins back over the limit in the fifth pass, and a
+# second round repairs what the first one's routes left.
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
