@@ -268,18 +268,39 @@ spacing, utilization, insertion delay (three cases) and flat timing (three
 cases), and memory BIST on the final netlists with a stuck cell in slice 2's
 hit log (``BIST_FAIL 080``) reported exactly that SRAM as failing.
 
-Not run on these databases, and why:
+In the session after the one above, on the same final databases (the
+slice of commit ``359fb2c``, the top of ``5fb8683``), the checks that had
+not run were run one after another, each alone in its folder:
 
-- ``power``, ``ir_sum`` and ``sram_idle``: the first ``own-power`` run
-  stopped in the compiler (``internal compiler error: Bus error``) while
-  ``own-sram-idle``, started beside it with ``make -j 3``, built the same
-  netlist simulation in the same folder (``build/own/power/6_final/gate``);
-  nothing orders the two, so they must not run at once (``make signoff``
-  runs them one after the other). A rerun of ``own-power`` alone had not
-  ended when this record was written.
-- The hand-off views (``make views``) and the top's IR map.
-- The top's ``drc``: its run was stopped by mistake together with the
-  SRAM-idle run, before ``drc`` ended. The slice's ``drc`` passes.
+=================== ===================================================== =========
+Check               Result                                                Limit
+=================== ===================================================== =========
+power               passes: idle standard cells 3.05% of full load,       15% / 35%
+                    tracking 30.55% of full load (standard cells 33.80%);
+                    full load 159.14 mW (143.84 mW cells, 15.30 mW SRAMs,
+                    an estimate); 99.29% of pins annotated from the dump
+ir_sum              passes: 0.866% on VSS (10.39 mV: top 9.39 mV, slice   2%
+                    1.00 mV) and 0.822% on VDD, at 1.25 times full load
+sram_idle           passes: no enable of any of the 12 SRAMs in the idle  0 cycles
+                    window, on the RTL and on the final netlists
+=================== ===================================================== =========
+
+``make own-power THREADS=6`` took up the netlist simulation where the
+stopped rerun had left it (the ``idle`` and ``tracking`` dumps, 92 MB and
+926 MB, were complete), ran the ``workload`` run in about 6 minutes and the
+power sessions of both levels in another 6; ``own-ir-sum`` and
+``own-sram-idle`` then took a few minutes each on its tables and dumps. A
+netlist simulation of all three runs from nothing takes about 40 minutes. The bad cases failed as they must: ``own-power-bad`` on idle at 40%
+of full load and on 80% annotated pins, ``own-ir-sum-bad`` on 2.4% summed
+from two levels that pass alone, ``own-sram-idle-bad`` on an enable pulse
+and on a dump with no SRAM.
+
+The same session ran the top's ``drc`` alone (``signoff run
+signoff/htr_top.toml --only lock,drc -j 4``): it passes, 862 KLayout rules
+with no marker in 19 minutes, the slices black boxes (their own run
+passes). ``make views`` wrote both levels' hand-off views with their
+manifests, and ``make views-bad`` failed on a slow view that holds the
+fast Liberty, as it must.
 
 Top function and netlist checks
 -------------------------------
@@ -290,4 +311,4 @@ build/signoff-top-rest`` on the same layout: ``bench`` (16 of 16),
 ``equiv``, ``crossings``, ``lvs`` and ``rtl`` passed, and ``gatesim``
 passed every run from random starts at the synthesized and final netlists,
 failing only on its pending row, which is removed. ``drc`` and ``goals``
-did not finish (above).
+did not finish there; ``drc`` passed in its own run (above).
