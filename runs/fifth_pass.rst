@@ -291,7 +291,8 @@ stopped rerun had left it (the ``idle`` and ``tracking`` dumps, 92 MB and
 power sessions of both levels in another 6; ``own-ir-sum`` and
 ``own-sram-idle`` then took a few minutes each on its tables and dumps. A
 netlist simulation of all three runs from nothing takes about half an hour
-(build 11 minutes, then 2, 9 and 6 minutes for the three runs). The bad cases failed as they must: ``own-power-bad`` on idle at 40%
+(build 11 minutes, then 2, 9 and 6 minutes for the three runs). The bad
+cases failed as they must: ``own-power-bad`` on idle at 40%
 of full load and on 80% annotated pins, ``own-ir-sum-bad`` on 2.4% summed
 from two levels that pass alone, ``own-sram-idle-bad`` on an enable pulse
 and on a dump with no SRAM.
