@@ -18,14 +18,19 @@ name = "shift"
 sdc = ["constraints/htr_top.sdc"]
 
 # Memories inside the slices
+# The models add, to the kit's behaviour, a cell that the bist run can hold
+# stuck, so that the bench can give memory BIST a faulty SRAM.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/htr_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/htr_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/htr_sram_models.sv"]
 
 # Hardened slice, with the views of its own build
 [[macro]]
