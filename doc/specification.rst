@@ -1460,7 +1460,8 @@ Run                 What it shows
                     one detect per access code, activity for tracking power
 ``idle``            no piconets and search off, activity for idle power, no
                     SRAM enable
-``bist``            March C- passing on all 12 SRAMs, tables cleared after it
+``bist``            March C- passing on all 12 SRAMs, tables cleared after it,
+                    and failing exactly the two SRAMs given a stuck cell
 ``reset_core``      ``rst_n`` at its minimum length in mid-traffic and in
                     every cycle of a transfer, an access in the first cycle
                     after
@@ -1498,6 +1499,18 @@ Line                                       Meaning
 
 An assertion in every SRAM wrapper checks the ``A_BIST_EN`` rule in every
 run, and the table arbiter's assertions (see Memories) run as well.
+
+The testbench runs on SRAM models of its own (``tb/htr_sram_models.sv``,
+named in both sign-off configurations). Each is the kit's behavioural model
+with one cell that a run can hold at 0 or 1, through a table in the
+testbench package, so the testbench still drives only the pins. The model
+writes the stuck value back at every falling clock edge, so every read sees
+it. The ``bist`` run holds word 201 bit 46 of slice 2's piconet table at 0 and
+word 255 bit 31 of slice 0's hypothesis store at 1, and ``BIST_FAIL`` must
+then read ``0x044`` with ``STATUS.bist_pass`` at 0. Both cells are then
+released, and the next BIST must pass and leave the tables cleared. A cell
+stuck at 0 is seen only when March C- writes and expects both data
+backgrounds.
 
 Two further tests stand apart from the testbench. The kernel test
 (``tests/kernel``) checks the hop kernel against the reference model for
