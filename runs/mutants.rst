@@ -27,6 +27,8 @@ slice     bench and RTL of ``ecee217``              26 of 30     15 of 20       
 top       offset steps, wrong detect (``658c838``)  22 of 30     15 of 20         26 min
 slice     offset steps, wrong detect (``658c838``)  27 of 30     15 of 20         15 min
 slice     pending row removed (``38e9c2a``)         27 of 30     15 of 20         15 min
+top       stuck cells in BIST (``5e0afdc``)         23 of 30     15 of 20         18 min
+slice     stuck cells in BIST (``5e0afdc``)         27 of 30     15 of 20         9 min
 ========= ========================================= ============ ================ ========
 
 Up to ``5a872b6`` the runs use the frozen RTL of ``f5ace7d``. The slot-phase
@@ -48,8 +50,10 @@ hold no ``../shared/lock``, so ``lock`` was not applicable there.
 ``signoff run ... --only lock,design,bench`` on this branch itself fails
 only the ``tracking`` run, on the slot-phase case, at both levels.
 
-The last four rows were run on the commits themselves, with ``-j 3`` and
-the same output folders, and ``lock`` passed. The ``ecee217`` rows hold the
+The ``658c838`` and ``38e9c2a`` rows were run on the commits themselves, with
+``-j 3`` and the same output folders, and ``lock`` passed. The ``5e0afdc``
+rows were run with ``-j 4`` into the same folders, the slice's on
+``0034587``, which changes only the specification, and ``lock`` passed. The ``ecee217`` rows hold the
 RTL of the lane history clear in four copies and of the matcher's record
 register, and its top draw names the same allocator survivors (1, 27 and
 28) as the run of ``7f04ff9``.
@@ -168,6 +172,53 @@ sign-off runs, because the bench has its twelve runs and a failing run stops
 the mutation check. After ``make bench-top`` you can repeat it with
 ``build/signoff-top-bench/bench/obj/bench +test=map_change +step_even +period_ns=7.35``.
 
+Stuck cells in memory BIST
+--------------------------
+
+The top's mutant 13 sticks the data background of slice 2's BIST collar at
+0. March C- then writes and expects 0 in every element. Every SRAM model of
+the bench was fault-free, so each BIST still passed. A cell stuck at 1 would
+still fail under the mutant, but a cell stuck at 0 passes, and only that
+fault tells the mutant from the design.
+
+Since ``5e0afdc`` the bench runs on SRAM models of its own, the kit's
+behavioural model with one cell that a run can hold stuck (the
+specification, Verification). The bench still drives only the pins, and
+names the cell in a table of its package, which the models read. After its
+two passing BISTs, the ``bist`` run holds word 201 bit 46 of slice 2's
+piconet table at 0 and word 255 bit 31 of slice 0's hypothesis store at 1.
+``BIST_FAIL`` must then read 044 with ``STATUS.bist_pass`` at 0. The run
+then releases both cells and expects a passing BIST, after which the
+entries that it wrote and the two faulty words read back as 0.
+
+Before the sign-off runs, the case was run once on a copy of the RTL with the
+collar's background stuck at 0 in all four slices. Only ``bist`` failed:
+
+.. code-block:: text
+
+   BENCH FAIL [cycle 27552] bist: BIST with stuck cells: BIST_FAIL 004, expected 044
+
+In the sign-off run of ``5e0afdc`` the ``bist`` run catches mutant 13. The
+other survivors of both draws, at both levels, are those of the run of
+``658c838``.
+
+========================================= ============== ==============
+Figure                                    ``658c838``    ``5e0afdc``
+========================================= ============== ==============
+Top, all modules                          22 of 30       23 of 30
+Top, control                              15 of 20       15 of 20
+Slice, all modules                        27 of 30       27 of 30
+Slice, control                            15 of 20       15 of 20
+========================================= ============== ==============
+
+The ``bist`` run now takes 35,449 cycles (0.7 s), and the twelve runs took
+31.8 s of simulation at the top and 31.6 s at the slice. The slice gains no
+mutant, because its survivors in the BIST path (10, 12 and 96) change only
+what happens in the guard cycles, which no stuck cell shows. The new models were not run on the netlists here (``gatesim``
+needs the flow's databases, which this run did not build), and the
+``macros`` check, which compares a model's pins with the LEF, was not run
+either. The models' ports are those of the kit's models.
+
 Boundary sweeps
 ---------------
 
@@ -244,9 +295,9 @@ Top survivors
 -------------
 
 These are the survivors of the draw on the RTL of ``ecee217``, from the run
-of ``658c838``. None of them can be shown at the pins by a test of the
+of ``5e0afdc``. None of them can be shown at the pins by a test of the
 specified behaviour, as far as was found, so the all-modules bar stays
-four short.
+three short.
 
 - 1 (``u_slice3``, ``htr_lane_alloc.sv:696``) inverts the next state of
   ``write_back`` in every cycle, not only at the load, so the register
@@ -263,9 +314,6 @@ four short.
   rule. The scheduler still holds a slice's job as running until its done
   record leaves the merge, and the slice lowers ``srch_busy`` when it makes
   that record, so the dropped term never decides a dispatch.
-- 13 (``u_slice2``, ``htr_slice_bist.sv:113``) sticks the BIST background
-  at 0. The same bit is written and expected, so fault-free SRAM models
-  pass and the tables are still cleared.
 - 17 (``htr_top.sv:308``) reloads a slice's linger count in every cycle of
   tracking rather than when ``track_en`` falls, so it runs out one cycle
   sooner and the slice clock gives one edge fewer after the fall. As with
@@ -298,6 +346,12 @@ Mutant 27 (``u_slice1``, ``step_pending[2]`` inverted at the phase write)
 makes every phase write of lane 2 step the offset in entry 4p. It survived
 the ``ecee217`` bench, which never read that entry back. The offset
 read-back catches it in ``tracking`` in the run of ``658c838``.
+
+Mutant 13 (``u_slice2``, ``htr_slice_bist.sv:113``) sticks the BIST
+background at 0. The same bit is written and expected, so it survived every
+bench up to ``658c838``, whose SRAM models were fault-free. The stuck cell in
+slice 2's piconet table catches it in ``bist`` in the run of ``5e0afdc``
+(see Stuck cells in memory BIST).
 
 In the control draw, which meets its bar at 15 of 20:
 
