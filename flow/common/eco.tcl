@@ -13,11 +13,18 @@ proc eco_extract {label odb} {
     -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::env(HTR_FLOW_DIR)/common/eco_extract.tcl >@ stdout 2>@ stderr
 
-  # Estimate every net from its global route, then read the extraction over it
-  # Nets that repair changes are then estimated from their new global routes,
-  # and every other net keeps its extracted parasitics. The estimate also
-  # clears the changes that the estimator saw since the last round.
-  estimate_parasitics -global_routing
+  # Estimate every net, then read the extraction over it
+  # Nets that repair changes are then estimated anew, and every other net
+  # keeps its extracted parasitics. The estimate also clears the changes that
+  # the estimator saw since the last round. The first round estimates from
+  # the global routes. A later round estimates from placement, since the
+  # incremental global route of the round before can leave a net's route
+  # short of a pin, on which repair_design stopped (RSZ-0074) on both levels.
+  if {$label eq "1" || $label eq "final"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
   set file [open $nominal]
   set text [read $file]
   close $file
