@@ -20,6 +20,8 @@ proc eco_extract {label odb} {
   # the global routes. A later round estimates from placement, since the
   # incremental global route of the round before can leave a net's route
   # short of a pin, on which repair_design stopped (RSZ-0074) on both levels.
+  # The second round's detailed route then crashed in pin access on the top,
+  # so both levels keep one round.
   if {$label eq "1" || $label eq "final"} {
     estimate_parasitics -global_routing
   } else {
@@ -323,14 +325,6 @@ proc eco_split_clock_nets {limit} {
   return $split
 }
 
-# Settings that a level may leave out
-proc eco_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -366,14 +360,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Repair slew, load and fanout, then setup, then hold
   if {$::env(ECO_REPAIR_DESIGN)} {
-    set margins {}
-    foreach {flag name} {-slew_margin ECO_SLEW_MARGIN -cap_margin ECO_CAP_MARGIN} {
-      set margin [eco_setting $name 0]
-      if {$margin > 0} {
-        lappend margins $flag $margin
-      }
-    }
-    repair_design -verbose {*}$margins
+    repair_design -verbose
   }
   eco_split_clock_nets $::env(ECO_MAX_FANOUT)
   eco_upsize_loaded 3

@@ -4,14 +4,9 @@
 # registers, so repair_design runs again: on the fifth pass's routed top it
 # took the pins over their slew or load limit from 412 and 115 to 5 and 4 on
 # the stage's own extraction. Clock nets are split and overloaded drivers
-# upsized in place as before.
-export ECO_ROUNDS = 2
+# upsized in place as before. A second round and slew and load margins were
+# tried in the sixth pass (its run record) and are not used.
+export ECO_ROUNDS = 1
 export ECO_REPAIR_DESIGN = 1
 export ECO_MAX_FANOUT = 8
 export ECO_SETUP_MARGIN = 0.05
-
-# Design repair keeps a fifth of each limit in hand, since the routes of the
-# changed nets put 57 slew pins back over the limit in the fifth pass, and a
-# second round repairs what the first one's routes left.
-export ECO_SLEW_MARGIN = 20
-export ECO_CAP_MARGIN = 20

@@ -41,13 +41,13 @@ proc sum_powers { powers } {
 # It needs a session started with -gui. Layers and cells are hidden, so only
 # the map, the macros' outlines and the legend remain. The top's map is read
 # on TopMetal2, where its taps are, and each of the six taps is labelled; the
-# slice's on TopMetal1, its supply pins.
+# slice's on Metal1, its cells' rails, since its TopMetal1 pins barely drop.
 proc save_ir_picture { net } {
   global level block dbu sources
   if { $net ne "VDD" || ![info exists ::env(IR_PICTURE)] } {
     return
   }
-  set layer [expr {$level eq "htr_top" ? "TopMetal2" : "TopMetal1"}]
+  set layer [expr {$level eq "htr_top" ? "TopMetal2" : "Metal1"}]
   gui::set_heatmap IRDrop Net VDD
   gui::set_heatmap IRDrop Layer $layer
   gui::set_heatmap IRDrop ShowLegend 1
