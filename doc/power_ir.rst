@@ -87,25 +87,57 @@ which is an estimate from two separate solutions, not the summed check.
 Idle and tracking power, and the summed drop at 1.25 x full load
 -----------------------------------------------------------------
 
-Not measured on the fifth pass's final databases. The own ``power`` check
-stopped in the compiler while another check built the same netlist
-simulation in the same folder, and its rerun had not ended when this report
-was written (the fifth-pass run record, Own checks on the final
-databases). On the third pass's final netlists, the last on which it ran
-(commit ``3a53f83``), idle standard-cell power was 3.07% of full load and
-tracking power 12.36% (limits 15% and 35%), with full load at 163.93 mW;
-those layouts are superseded, and the figures are given only as the last
-measurement. The summed drop at 1.25 times full load waits for the same
-run.
+From the own ``power`` check on the same final databases (the fifth-pass
+run record, Own checks on the final databases), at the typical corner with
+extracted parasitics. The windows are those of the three runs on the RTL.
+
+========== ======================== ============ =========== ========== ========== ==========
+Workload   Window (ns)              Cells (mW)   SRAMs (mW)  Total (mW) Cells /    Total /
+                                                 (estimate)             full load  full load
+========== ======================== ============ =========== ========== ========== ==========
+idle       34,791 to 261,871        4.380        0.002       4.382      3.05%      2.75%
+tracking   1,241,768 to 1,918,391   48.617       0.002       48.619     33.80%     30.55%
+full load  1,485,266 to 1,726,868   143.838      15.304      159.141    100%       100%
+========== ======================== ============ =========== ========== ========== ==========
+
+The limits are 15% of full load for idle standard-cell power and 35% for
+tracking. Idle power is almost all the top's own cells (3.85 mW), since the
+slices' clock gates are shut. In the tracking run three slices track and
+draw 14.8 mW each, and slice 3 stays idle at 0.13 mW. At full load the
+slices draw 37.1 to 42.1 mW each (slice 2 the most) and the top's own cells
+4.30 mW. The pins annotated from the dump are 99.29% of all (limit 95%).
+The full-load total is 2.3 mW over sign-off's 156.83 mW, since the own
+check counts each slice from its own activity rather than one slice's
+power four times.
+
+The own ``ir_sum`` check scales each instance's full-load power by 1.25 and
+solves each level's grid from its taps:
+
+======== ============ ================= ================= ==================
+Level    Power (mW)   VDD drop          VSS drop          Worst point
+======== ============ ================= ================= ==================
+top      198.93       8.89 mV (0.741%)  9.39 mV (0.783%)  east column at
+                                                          mid-height (2,184,
+                                                          1,875 um)
+slice    52.59        0.98 mV (0.081%)  1.00 mV (0.083%)  matcher clock
+         (slice 2)                                        buffer (1,592,
+                                                          351 um)
+sum                   9.87 mV (0.822%)  10.39 mV (0.866%)
+======== ============ ================= ================= ==================
+
+The summed drop is 0.866% on VSS against the specification's 2%. No SRAM
+was enabled in the idle window, on the RTL or on the final netlists (the
+own ``sram_idle`` check).
 
 IR maps
 -------
 
-The map of the top's TopMetal2 at full load with its six taps marked is
-drawn by ``scripts/own/ir_sum.tcl`` in a GUI session
-(``IR_PICTURE=FILE``, and ``IR_PICTURE_LAYER`` for the slice, which has no
-TopMetal2). No map of the fifth pass's final databases was drawn, since
-the session that draws it takes its instance powers from the own
-``power`` check. The map in ``runs/htr_top_ir.png`` is of the power grid
-record's trial T5, not of the final top.
-
+``make ir-pictures`` draws each level's VDD map at 1.25 times full load
+from the same power tables: ``runs/htr_top_ir.png`` on TopMetal2 with the
+six taps labelled (VDD at x = 566.02, 1,277.70 and 1,989.38 um, VSS 27.57 um
+east of each, on the north and south rings), and ``runs/htr_slice_ir.png``
+on Metal1, the cells' rails, since the slice's TopMetal1 pins barely drop.
+On the top the drop rises from the rings towards mid-height, and its worst
+point lies in the east column there, farthest from both rings. In the slice
+it gathers in two areas of dense logic in the south half of the core, the
+larger one east of the middle.

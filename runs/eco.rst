@@ -20,7 +20,9 @@ rounds, fill and ``global_connect`` follow, and the written database is
 extracted and measured again. Every step prints one ``ECO`` line with WNS,
 TNS, hold and the slew, load and fanout counts. You set the rounds and
 limits with ``ECO_ROUNDS``, ``ECO_REPAIR_DESIGN``, ``ECO_MAX_FANOUT`` and
-``ECO_SETUP_MARGIN`` in each level's ``config.mk``.
+``ECO_SETUP_MARGIN`` in each level's ``eco.mk``, which ``config.mk``
+includes. The stage runs again when ``eco.tcl``, ``eco_extract.tcl`` or
+the level's ``eco.mk`` change, and changing them places no level again.
 
 Cause of the second pass's loss
 -------------------------------

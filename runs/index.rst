@@ -51,4 +51,7 @@ Fifth slice, reroute      slice sign-off   -0.13    -1.45    +0.002 0           
 Fifth slice 359fb2c       slice sign-off   -0.10    -0.52    +0.015 0                  0   routing, drc, lvs, gatesim pass        Fifth pass to GDS
 Fifth top 359fb2c         top   repair     -0.68    -14.94   -0.067 0                      stage's extraction; slew 59, load 2    Fifth pass to GDS
 Fifth top 5fb8683         top   sign-off   -0.68    -14.93   -0.067 0                      8.429 mm2, 33.8%; antenna passes       Fifth pass to GDS
+Sixth top, gate buffers   top   global rt. -0.01    -0.02                                  36 clock gates buffered after the tree Sixth pass
+Sixth top, repair stage   top   repair     -0.81    -5.58    -0.050                        stage's extraction; run stopped        Sixth pass
+Sixth slice, margins      slice repair     -0.08    -0.20    +0.019                        stage's extraction; slew 0, load 2     Sixth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

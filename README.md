@@ -23,9 +23,11 @@ that of `ecee217`, unchanged since). The top is built on its routable
 outline (`TOP_OUTLINE=routable`, a 292.8 um east column, 33.8%
 utilization), because no column at the specification's 61% has passed its
 clock-tree stage. Every figure below names its run; the runs are in the
-fifth-pass run record in `runs/` unless the row says
-otherwise, and every measured miss stands in `signoff/pending` with its figure and
-cause; checks not run on these layouts are listed under Open.
+fifth-pass run record in `runs/` unless the row says otherwise, and every
+measured miss stands in `signoff/pending` with its figure and cause. A
+sixth pass, which changed only the flow, did not complete a routed top
+(see Open), so these layouts remain the design's best, and the flow at the
+head of `main` builds them again.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -34,12 +36,12 @@ cause; checks not run on these layouts are listed under Open.
 | Slew, load and fanout | none over | slice 9 SRAM input pins over 0.595 ns; top 59 slew and 2 load pins | sign-off `electrical`, the same runs |
 | Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns (passes); top 1.386 ns (`evt_valid`) | sign-off `clocks`, the same runs |
 | Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top 0.616% (7.39 mV) | sign-off `ir`, the same runs |
-| Static IR drop at 1.25 x full load, summed | 2% | not run on the final databases (own power did not end, see Open); sign-off drops at full load add to 0.68%, about 0.85% scaled by 1.25 (an estimate) | own `ir_sum`, not run |
-| Idle standard-cell power | 15% of full load | not run on the final databases (see Open); third pass 3.07% | own `power`, not run |
-| Tracking power | 35% of full load | not run on the final databases (see Open); third pass 12.36% | own `power`, not run |
+| Static IR drop at 1.25 x full load, summed | 2% | 0.866% (VSS: top 9.39 mV, slice 1.00 mV) | own `ir_sum` on the same layouts |
+| Idle standard-cell power | 15% of full load | 3.05% (4.38 mW against 143.84 mW) | own `power` on the same layouts |
+| Tracking power | 35% of full load | 30.55% of the total (standard cells 33.80%) | own `power` on the same layouts |
 | Power on the full-load window | none (budget figure) | slice 38.13 mW; top 156.83 mW with the four slices | sign-off `power`, the same runs |
 | Flops behind clock gates | 90% | slice 97.23%, top 96.68% | own `clock_gating`, `5fb8683` |
-| SRAM enables in idle | never | not run on the final databases (see Open); third pass 0 cycles | own `sram_idle`, not run |
+| SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle` on the same layouts |
 | Channels between slices | 30 um at most | 26.46 um | own `channels`, `5fb8683` |
 | TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, `5fb8683` |
 | Insertion delay, flat from `clk`, slow | 5.1 ns | 5.020 ns | own `insertion_delay`, `5fb8683` |
@@ -127,17 +129,39 @@ cause; checks not run on these layouts are listed under Open.
   state of four when the access code lands just across the tick. Found by
   reading, not by a test; no bench run reaches it, and the RTL is unchanged
   (the run record "Slice netlist from random starts").
-- **Own checks, hand-off views and the power and IR report** on the fifth
-  pass's final databases: the own `power`, `ir_sum` and `sram_idle`
-  checks did not run on them: the first `own-power` run stopped in the
-  compiler (bus error) while `own-sram-idle`, started beside it with `make
-  -j 3`, built the same simulation in the same folder, and its rerun alone
-  had not ended at this commit. Nothing in the Makefile orders the two, so
-  they must not run at once (`make signoff` runs them in turn). `make views`,
-  the top's `drc` and the top's IR map were not run either. The power and
-  IR report (Ongara-HTR power and IR drop, in `doc/`) therefore gives sign-off's full-load power
-  and drop of both levels, but not yet the idle and tracking ratios or the
-  summed drop at 1.25 x full load.
+- **Sixth pass** (the sixth-pass run record): buffering the top's clock
+  gates that drive long wires (the BIST gate drove 340 fF alone and clocked
+  its registers 2.8 ns late; 36 gates over 300 um) took the top to WNS
+  -0.01 ns at global route, but the routed top's worst paths then were the
+  slices' register read data, which drive the column's length to the
+  register port (-2.19 ns before repair, -0.81 ns after its repair stage),
+  and the repair stage's antenna routing stopped converging (46 markers
+  after seven passes), so the run was ended. A second repair round and
+  slew and load margins were tried on both levels and dropped. The next
+  fix is a register stage in the register port's read path per slice.
+- **Release 1.0** has not been made: it waits for a clean-checkout `make
+  signoff` record of the layouts it names.
+
+### Closed since the fifth pass's build
+
+- The own `power`, `ir_sum` and `sram_idle` checks ran on the fifth
+  pass's final databases and pass (the table above), each alone in its
+  folder, as must be; their bad cases fail as they must.
+- The top's `drc` passes (862 rules, no marker, the slices black boxes).
+- `make views` wrote both levels' hand-off views with their manifests, and
+  `make views-bad` failed on a slow view that holds the fast Liberty.
+- The power and IR report gives the idle, tracking and full-load power of
+  both levels and the summed drop, and `make ir-pictures` draws both
+  levels' IR maps (`runs/htr_top_ir.png` with the six taps labelled,
+  `runs/htr_slice_ir.png`).
+- The `bist` bench run holds one SRAM cell stuck at 0 in slice 2 and one at
+  1 in slice 0 through the bench's SRAM models and expects exactly those
+  SRAMs to fail, which catches the top's BIST background mutant (top
+  mutants 23 of 30). Sign-off's `macros` and `gatesim` pass with these
+  models on the fifth pass's slice and top.
+- The repair stage reruns when its scripts or its level's settings
+  (`flow/*/eco.mk`) change, and those settings no longer place a level
+  again.
 
 The test command (`make ci`) passed on a clean clone of commit `69e1985`
 with an empty HOME: 14 of 14 steps in 18 minutes on the default 8 threads,
@@ -178,7 +202,8 @@ own utilization check then fails as a listed miss. `make signoff TOP_ECO=0`
 leaves out the repair stage on the top's routed database, and
 `ECO_THREADS` (default 4) sets that stage's thread count, on which its
 result depends. Other targets: `make bench`, `make placed`, `make
-pictures` (from databases already built), `make cts-slice`, `make
+pictures` (from databases already built), `make ir-pictures` (after `make
+own-power`), `make cts-slice`, `make
 route-slice`, `make final-slice` (and the same for the top), `make
 own-CHECK` and `make own-CHECK-bad` for each own check. The top's flow
 targets take the slice views from the placed slice unless
