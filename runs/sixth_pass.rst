@@ -92,7 +92,10 @@ Next
 
 - The register port's read data needs a register stage per slice, or its
   multiplexer placed beside the slices, so that no slice output drives the
-  column's length. That is an RTL change to the register port.
+  column's length. That is an RTL change to the register port, close to
+  the read-data chain that the design review's findings on the proposed
+  column change already read (Ongara-HTR design review), which is not
+  built.
 - The gate buffers are worth taking up again with that change; on their
   own they traded the BIST path for the read-data paths.
 - The repair stage keeps one round at both levels. Its later-round estimate
