@@ -86,6 +86,27 @@ head of `main` builds them again.
 - `make signoff` builds the top on the routable outline, so that a whole
   run judges a routed top.
 
+### Closed since the fifth pass's build
+
+- The own `power`, `ir_sum` and `sram_idle` checks ran on the fifth
+  pass's final databases and pass (the table above), each alone in its
+  folder, as must be; their bad cases fail as they must.
+- The top's `drc` passes (862 rules, no marker, the slices black boxes).
+- `make views` wrote both levels' hand-off views with their manifests, and
+  `make views-bad` failed on a slow view that holds the fast Liberty.
+- The power and IR report gives the idle, tracking and full-load power of
+  both levels and the summed drop, and `make ir-pictures` draws both
+  levels' IR maps (`runs/htr_top_ir.png` with the six taps labelled,
+  `runs/htr_slice_ir.png`).
+- The `bist` bench run holds one SRAM cell stuck at 0 in slice 2 and one at
+  1 in slice 0 through the bench's SRAM models and expects exactly those
+  SRAMs to fail, which catches the top's BIST background mutant (top
+  mutants 23 of 30). Sign-off's `macros` and `gatesim` pass with these
+  models on the fifth pass's slice and top.
+- The repair stage reruns when its scripts or its level's settings
+  (`flow/*/eco.mk`) change, and those settings no longer place a level
+  again.
+
 ### Open
 
 - **Top utilization and die area.** At 61% (a 151.2 um column, 7.951 mm2)
@@ -141,27 +162,6 @@ head of `main` builds them again.
   fix is a register stage in the register port's read path per slice.
 - **Release 1.0** has not been made: it waits for a clean-checkout `make
   signoff` record of the layouts it names.
-
-### Closed since the fifth pass's build
-
-- The own `power`, `ir_sum` and `sram_idle` checks ran on the fifth
-  pass's final databases and pass (the table above), each alone in its
-  folder, as must be; their bad cases fail as they must.
-- The top's `drc` passes (862 rules, no marker, the slices black boxes).
-- `make views` wrote both levels' hand-off views with their manifests, and
-  `make views-bad` failed on a slow view that holds the fast Liberty.
-- The power and IR report gives the idle, tracking and full-load power of
-  both levels and the summed drop, and `make ir-pictures` draws both
-  levels' IR maps (`runs/htr_top_ir.png` with the six taps labelled,
-  `runs/htr_slice_ir.png`).
-- The `bist` bench run holds one SRAM cell stuck at 0 in slice 2 and one at
-  1 in slice 0 through the bench's SRAM models and expects exactly those
-  SRAMs to fail, which catches the top's BIST background mutant (top
-  mutants 23 of 30). Sign-off's `macros` and `gatesim` pass with these
-  models on the fifth pass's slice and top.
-- The repair stage reruns when its scripts or its level's settings
-  (`flow/*/eco.mk`) change, and those settings no longer place a level
-  again.
 
 The test command (`make ci`) passed on a clean clone of commit `69e1985`
 with an empty HOME: 14 of 14 steps in 18 minutes on the default 8 threads,
