@@ -24,7 +24,7 @@ The tree builder puts each gated tree's root among its sinks and leaves the
 gate where placement put it. A scan of the routed top found 40 gates whose
 output net spans more than 300 um: the BIST gate, the register port's gate
 (1,270 um, which clocks ``track_en``, one of the two clock pins over the
-slew limit), 32 gates of the event store (346 to 1,375 um, which hold the
+slew limit), 34 gates of the event store (346 to 1,375 um, which hold the
 event port's data registers 1.4 ns behind ``evt_valid``) and four of the
 search scheduler. The slice has none over 187 um.
 
@@ -37,7 +37,8 @@ Trials
   (``GRT-0228``, an edge usage of 65535) once the edit followed it.
   Dropped.
 - Gate buffers right after the tree (a ``sg13g2_buf_16`` beside each gate
-  whose net spans more than 300 um, 36 gates): at global route the top read
+  whose net spans more than 300 um, 36 gates: the BIST and register-port
+  gates and 34 of the event store): at global route the top read
   WNS -0.01 ns and TNS -0.02 ns, against -0.14 ns and -0.60 ns on the fifth
   pass. Used for the top's run below.
 - Buffer chains removed before repair (20 buffers on the slice's failing
