@@ -33,6 +33,12 @@ $(STAMPS)/%.sha1: FORCE
 
 FORCE:
 
+# Remove a target whose recipe failed
+# The flow's finish step writes 6_final.gds before the repair stage runs, so
+# a failed repair stage would otherwise leave a final database that make
+# takes as done.
+.DELETE_ON_ERROR:
+
 # Sources
 RTL := $(wildcard rtl/*.sv)
 DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
