@@ -1447,7 +1447,7 @@ RTL. The top-level testbench is self-checking and written from Ongara-HTR
 interface and this document, and it sees only the pins. The slice has its own
 sign-off configuration and is tested where it stands in the top's testbench.
 Each run is selected with ``+test=NAME``. The testbench has the twelve runs
-below, which take about 21 s together on the RTL, and every one of them
+below, which take about 32 s together on the RTL, and every one of them
 passes.
 
 =================== ==========================================================
