@@ -163,10 +163,11 @@ head of `main` builds them again.
 - **Release 1.0** has not been made: it waits for a clean-checkout `make
   signoff` record of the layouts it names.
 
-The test command (`make ci`) passed on a clean clone of commit `69e1985`
-with an empty HOME: 14 of 14 steps in 18 minutes on the default 8 threads,
-beside an own-check run (and on `5fb8683` in 25 minutes on 6 threads). The
-later commits change only documents and run records.
+The test command (`make ci`) passed on a clean clone of commit `71c7346`
+with an empty HOME: 14 of 14 steps in 19.5 minutes on the default 8
+threads, the top's mutants taking 19 minutes of it. The later commits
+change documents, the pending rows and the Makefile's deletion of a target
+whose recipe failed.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`).
