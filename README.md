@@ -89,8 +89,9 @@ head of `main` builds them again.
 ### Closed since the fifth pass's build
 
 - The own `power`, `ir_sum` and `sram_idle` checks ran on the fifth
-  pass's final databases and pass (the table above), each alone in its
-  folder, as must be; their bad cases fail as they must.
+  pass's final databases and pass (the table above), run one after
+  another, since two of them share a simulation folder; their bad cases
+  fail as they must.
 - The top's `drc` passes (862 rules, no marker, the slices black boxes).
 - `make views` wrote both levels' hand-off views with their manifests, and
   `make views-bad` failed on a slow view that holds the fast Liberty.
@@ -120,13 +121,18 @@ head of `main` builds them again.
   to slice needs area that the slice does not have (design review RV3).
 - **Slice setup**, -0.105 ns at the slow corner (16 endpoints): a lane's
   `det_pending` into the matcher's record, whose load enable runs through a
-  chain of one-drive buffers that placement built.
+  chain of one-drive buffers that placement built. Removing the chain in
+  the repair stage crashed the global router, and repair margins left the
+  slice worse (the sixth-pass run record).
 - **Slice electrical**: 9 pins of the pico table's SRAM over its 0.595 ns
   input slew limit (worst `A_BIST_REN` 0.726 ns); the repair stage clears
   them on its estimate and routing puts them back.
 - **Top timing and electrical**: setup -0.681 ns at the slow corner (113
-  endpoints), through the register port's read multiplexer, whose weak gates
-  drive column-long wires to `core_rdata`; hold -0.057 ns slow and -0.067 ns
+  endpoints), from the BIST status register through the register port's
+  read multiplexer to `core_rdata`; the BIST clock gate drives its tree's
+  root 1.4 mm away alone, so those registers are clocked 2.8 ns late, and
+  behind that path the slices' read data drive the column's length (the
+  sixth-pass run record); hold -0.057 ns slow and -0.067 ns
   fast (9 endpoints); 59 slew pins and 2 load pins that have no stronger cell
   (`cfg_addr[3]`, the MBIST clock gate); port registers 1.386 ns from the
   mean clock arrival at the slow corner (`evt_valid`, against 0.5 ns), and
