@@ -169,11 +169,11 @@ head of `main` builds them again.
 - **Release 1.0** has not been made: it waits for a clean-checkout `make
   signoff` record of the layouts it names.
 
-The test command (`make ci`) passed on a clean clone of commit `71c7346`
-with an empty HOME: 14 of 14 steps in 19.5 minutes on the default 8
-threads, the top's mutants taking 19 minutes of it. The later commits
-change documents, the pending rows and the Makefile's deletion of a target
-whose recipe failed.
+The test command (`make ci`) passed on a clean clone of commit `25c5cea`
+with an empty HOME: 14 of 14 steps in 20.1 minutes on the default 8
+threads, beside another run on 4 threads; the top's mutants take about 19
+minutes of it (and on `71c7346` in 19.5 minutes). The later commits change
+only documents.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`).
