@@ -36,12 +36,12 @@ head of `main` builds them again.
 | Slew, load and fanout | none over | slice 9 SRAM input pins over 0.595 ns; top 59 slew and 2 load pins | sign-off `electrical`, the same runs |
 | Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns (passes); top 1.386 ns (`evt_valid`) | sign-off `clocks`, the same runs |
 | Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top 0.616% (7.39 mV) | sign-off `ir`, the same runs |
-| Static IR drop at 1.25 x full load, summed | 2% | 0.866% (VSS: top 9.39 mV, slice 1.00 mV) | own `ir_sum`: slice of `359fb2c`, top of `5fb8683`, scripts of `82407d9` (the fifth-pass run record) |
-| Idle standard-cell power | 15% of full load | 3.05% (4.38 mW against 143.84 mW) | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `82407d9` (the fifth-pass run record) |
-| Tracking power | 35% of full load | 30.55% of the total (standard cells 33.80%) | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `82407d9` (the fifth-pass run record) |
+| Static IR drop at 1.25 x full load, summed | 2% | 0.866% (VSS: top 9.39 mV, slice 1.00 mV) | own `ir_sum`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
+| Idle standard-cell power | 15% of full load | 3.05% (4.38 mW against 143.84 mW) | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
+| Tracking power | 35% of full load | 30.55% of the total (standard cells 33.80%) | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
 | Power on the full-load window | none (budget figure) | slice 38.13 mW; top 156.83 mW with the four slices | sign-off `power`, the same runs |
 | Flops behind clock gates | 90% | slice 97.23%, top 96.68% | own `clock_gating`, `5fb8683` |
-| SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`: slice of `359fb2c`, top of `5fb8683`, scripts of `82407d9` (the fifth-pass run record) |
+| SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
 | Channels between slices | 30 um at most | 26.46 um | own `channels`, `5fb8683` |
 | TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, `5fb8683` |
 | Insertion delay, flat from `clk`, slow | 5.1 ns | 5.020 ns | own `insertion_delay`, `5fb8683` |
