@@ -425,9 +425,39 @@ build/signoff-steps/%:
 # utilization and die-area checks then fail as listed misses.
 SIGNOFF_OUTLINE ?= routable
 
+# Lanes
+# Run one after another, the steps take about seven hours on 8 threads. The
+# slice's sign-off run goes beside the top's build, and the top's sign-off
+# run beside the own checks, which go in two lanes: the power checks share
+# their netlist simulation and run in order, and the others. Each side lane
+# has its own thread count and log; a lane starts only once the steps that
+# it reads have passed, so no step is tried twice.
+SIGNOFF_SIDE_THREADS ?= 6
+SIGNOFF_OWN_THREADS ?= 4
+SIGNOFF_LOGS := build/signoff-logs
+POWER_LANE := own-power own-ir-sum own-sram-idle own-power-bad own-ir-sum-bad own-sram-idle-bad
+OTHER_LANE := $(filter-out $(POWER_LANE),$(OWN_CHECKS) $(OWN_BAD_CHECKS)) views views-bad
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -k TOP_OUTLINE=$(SIGNOFF_OUTLINE) SLICE_VIEW_SOURCE=6_final
+lane = $(SIGNOFF_MAKE) THREADS=$(2) $(addprefix build/signoff-steps/,$(3)) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || true
+
 signoff:
-	@rm -rf build/signoff-steps
-	@$(MAKE) --no-print-directory -k TOP_OUTLINE=$(SIGNOFF_OUTLINE) $(addprefix build/signoff-steps/,$(SIGNOFF_STEPS)) || true
+	@rm -rf build/signoff-steps $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(SIGNOFF_MAKE) build/signoff-steps/final-slice || true
+	@if [ -e build/signoff-steps/final-slice ]; then \
+	  echo "== signoff-slice beside final-top ($(SIGNOFF_LOGS)/signoff-slice.log)"; \
+	  ( $(call lane,signoff-slice,$(SIGNOFF_SIDE_THREADS),signoff-slice) ) & \
+	  $(SIGNOFF_MAKE) build/signoff-steps/final-top || true; \
+	  wait; echo "== signoff-slice"; cat $(SIGNOFF_LOGS)/signoff-slice.log; \
+	fi
+	@if [ -e build/signoff-steps/final-top ]; then \
+	  echo "== signoff-top, the power checks and the other own checks side by side ($(SIGNOFF_LOGS))"; \
+	  ( $(call lane,signoff-top,$(SIGNOFF_SIDE_THREADS),signoff-top) ) & \
+	  ( $(call lane,power-checks,$(SIGNOFF_OWN_THREADS),$(POWER_LANE)) ) & \
+	  ( $(call lane,other-checks,$(SIGNOFF_OWN_THREADS),$(OTHER_LANE)) ) & \
+	  wait; \
+	  for log in signoff-top power-checks other-checks; do echo "== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
+	fi
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ -e build/signoff-steps/$$step ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "Failed or not run: $$step"; fi; \

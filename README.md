@@ -202,7 +202,12 @@ views written from the final slice), runs `signoff run` on each level, every
 own check on the final databases and on its bad case, memory BIST on the
 final netlists (`make bist-netlist`, with a stuck-cell case that must fail)
 and the hand-off views (`make views`, GDS, LEF, Liberty at three corners,
-netlist, SPEF and SDC per mode, with a manifest). It takes several hours.
+netlist, SPEF and SDC per mode, with a manifest). It takes several hours:
+give it `THREADS=8` (the default of 2 is for small machines). The slice's
+sign-off run goes beside the top's build (`SIGNOFF_SIDE_THREADS`, default
+6), and the top's sign-off run beside the own checks, which run in two
+lanes of `SIGNOFF_OWN_THREADS` (default 4) threads, the power checks in
+one; the side lanes' logs are in `build/signoff-logs/`.
 It builds the top on the routable outline (`SIGNOFF_OUTLINE`, default
 `routable`), since at 61% the top's clock-tree stage stops (see Open); the
 own utilization check then fails as a listed miss. `make signoff TOP_ECO=0`
