@@ -54,4 +54,6 @@ Fifth top 5fb8683         top   sign-off   -0.68    -14.93   -0.067 0           
 Sixth top, gate buffers   top   global rt. -0.01    -0.02                                  36 clock gates buffered after the tree Sixth pass
 Sixth top, repair stage   top   repair     -0.81    -5.58    -0.050                        stage's extraction; run stopped        Sixth pass
 Sixth slice, margins      slice repair     -0.08    -0.20    +0.019                        stage's extraction; slew 0, load 2     Sixth pass
+Seventh top, reply stage  top   global rt. -0.77    -50.30          0                      12,094 synthesized cells; 33 gates     Seventh pass
+Seventh top, routed       top   route      -1.44    -165.71  -0.604                    0   stage's extraction; repair stopped     Seventh pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

@@ -164,8 +164,17 @@ head of `main` builds them again.
   register port (-2.19 ns before repair, -0.81 ns after its repair stage),
   and the repair stage's antenna routing stopped converging (46 markers
   after seven passes), so the run was ended. A second repair round and
-  slew and load margins were tried on both levels and dropped. The next
-  fix is a register stage in the register port's read path per slice.
+  slew and load margins were tried on both levels and dropped.
+- **Seventh pass** (the seventh-pass run record): a register stage per
+  slice on the register bus's reply, with the sixth pass's gate buffers,
+  took the read data off the worst paths, but the routed top read -1.443 ns
+  and hold -0.604 ns on the repair stage's extraction (worst path a slice's
+  `srch_busy` into the search scheduler), and the repair stage stopped on
+  the global router (GRT-0228). The three top fixes tried so far share one
+  cause: the slices' boundary registers are clocked about 4 ns after the
+  clock pin at the slow corner, behind their own clock gates, and the top's
+  tree does not balance its registers to them. The stage is not part of
+  the design.
 - **Release 1.0** has not been made: it waits for a clean-checkout `make
   signoff` record of the layouts it names.
 
