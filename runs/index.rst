@@ -56,4 +56,6 @@ Sixth top, repair stage   top   repair     -0.81    -5.58    -0.050             
 Sixth slice, margins      slice repair     -0.08    -0.20    +0.019                        stage's extraction; slew 0, load 2     Sixth pass
 Seventh top, reply stage  top   global rt. -0.77    -50.30          0                      12,094 synthesized cells; 33 gates     Seventh pass
 Seventh top, routed       top   route      -1.44    -165.71  -0.604                    0   stage's extraction; repair stopped     Seventh pass
+Release 1.0 slice 3f6376c slice sign-off   -0.10    -0.52    +0.015 0                  0   clean checkout; OPEN, 28 passed        Release 1.0
+Release 1.0 top 3f6376c   top   sign-off   -0.68    -14.93   -0.067 0                  0   clean checkout; bit-identical to fifth Release 1.0
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

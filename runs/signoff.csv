@@ -18,23 +18,23 @@ htr_slice,synth_cells,37302
 htr_slice,timed_endpoints,33750
 htr_slice,wire_length_um,3.13214e+06
 htr_top,bench_cycles,237457
-htr_top,bench_detect_latency_cycles,8
-htr_top,bench_full_load_end_ns,1.7269e+06
+htr_top,bench_detect_latency_cycles,7
+htr_top,bench_full_load_end_ns,1.72687e+06
 htr_top,bench_full_load_start_ns,1.48527e+06
 htr_top,bench_hop_kernels,16
 htr_top,bench_hypothesis_checks_per_cycle,15.93
-htr_top,cell_area_um2,531274
-htr_top,core_area_um2,8.25938e+06
+htr_top,cell_area_um2,508830
+htr_top,core_area_um2,8.18105e+06
 htr_top,detect_latency_spread_cycles,0
-htr_top,die_area_um2,8.50798e+06
-htr_top,excepted_endpoints,2003
+htr_top,die_area_um2,8.42859e+06
+htr_top,excepted_endpoints,1707
 htr_top,exceptions,12
-htr_top,hold_slack_ns,-0.342899
+htr_top,hold_slack_ns,-0.066972
 htr_top,hypothesis_check_efficiency,0.995625
 htr_top,max_delays_ns,84.1
 htr_top,period_ns,7.35
-htr_top,power_mw,72.5947
-htr_top,setup_slack_ns,-2.03391
-htr_top,synth_cells,12348
-htr_top,timed_endpoints,22415
-htr_top,wire_length_um,2.55659e+06
+htr_top,power_mw,156.831
+htr_top,setup_slack_ns,-0.681099
+htr_top,synth_cells,11887
+htr_top,timed_endpoints,20495
+htr_top,wire_length_um,2.77887e+06

@@ -16,18 +16,26 @@ scheduler, result merge, event formatter, memory BIST and the register port.
 
 ## Status
 
-**The design is not signed off, and release 1.0 has not been made.** In
-the fifth pass both levels were built to GDS from an empty build folder on
-the flow of commit `5fb8683` (the same flow as `359fb2c`; the slice's RTL is
-that of `ecee217`, unchanged since). The top is built on its routable
-outline (`TOP_OUTLINE=routable`, a 292.8 um east column, 33.8%
-utilization), because no column at the specification's 61% has passed its
-clock-tree stage. Every figure below names its run; the runs are in the
-fifth-pass run record in `runs/` unless the row says otherwise, and every
-measured miss stands in `signoff/pending` with its figure and cause. A
-sixth pass, which changed only the flow, did not complete a routed top
-(see Open), so these layouts remain the design's best, and the flow at the
-head of `main` builds them again.
+**Release 1.0 is made, and the design is not signed off.** Release 1.0 is
+the design and flow of commit `3f6376c`, tagged `v1.0` on the commit that
+adds its record. `make signoff THREADS=8` ran on a fresh clone of
+`3f6376c` with an empty build folder and an empty HOME, in 4 h 18 min, and
+rebuilt both levels bit for bit as in the fifth pass (the release run
+record in `runs/`). 27 of its 30 steps passed. The three that failed are
+the top's sign-off run, the own flat-timing check and the own utilization
+check. The top's run failed its `record` check only on figures of an
+earlier top in `runs/signoff.csv`, which were renewed from the release
+build, after which that check passed. Every other failure is a listed miss
+(see Open), with its figure and cause in `signoff/pending`. `signoff run
+--release` was not run, since no level is signed off.
+
+The slice's RTL is that of `ecee217`, and both levels' flow that of
+`5fb8683` (the same as `359fb2c`). The top is built on its routable outline
+(`TOP_OUTLINE=routable`, a 292.8 um east column, 33.8% utilization),
+because no column at the specification's 61% has passed its clock-tree
+stage. Every figure below names its run; the release run gave the same
+figures on `3f6376c`. The sixth and seventh passes did not complete a
+routed top (see Open), so these layouts remain the design's best.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -107,6 +115,10 @@ head of `main` builds them again.
 - The repair stage reruns when its scripts or its level's settings
   (`flow/*/eco.mk`) change, and those settings no longer place a level
   again.
+- `make signoff` runs the slice's sign-off beside the top's build and the
+  top's beside the own checks, in 4 h 18 min on 8 threads, and gave the
+  release 1.0 record from a clean checkout (27 of 30 steps, the three
+  failures listed misses, the top's `record` renewed).
 
 ### Open
 
@@ -175,8 +187,6 @@ head of `main` builds them again.
   clock pin at the slow corner, behind their own clock gates, and the top's
   tree does not balance its registers to them. The stage is not part of
   the design.
-- **Release 1.0** has not been made: it waits for a clean-checkout `make
-  signoff` record of the layouts it names.
 
 The test command (`make ci`) passed on a clean clone of commit `25c5cea`
 with an empty HOME: 14 of 14 steps in 20.1 minutes on the default 8
