@@ -716,7 +716,10 @@ Instance       Macro                                  Contents
 Each macro stands behind its own wrapper. The wrapper ties ``A_DLY``, ``A_BM``
 and ``A_BIST_BM`` high, so every write is a whole word, drives ``A_BIST_CLK``
 from the same gated clock as ``A_CLK``, and asserts ``A_MEN`` only in a cycle
-with a read or a write. ``A_DOUT`` goes straight into a register placed
+with a read or a write. The read and write enables count as SRAM enables too,
+so ``A_REN`` is asserted only for a read and ``A_WEN`` only for a write, on
+both ports. The macro's write-through operation (both at once) is never used.
+``A_DOUT`` goes straight into a register placed
 beside the macro, so read data is valid two cycles after the request. The
 word formats are those of the package and of Ongara-HTR interface.
 
@@ -1498,7 +1501,11 @@ Line                                       Meaning
 ========================================== ===================================
 
 An assertion in every SRAM wrapper checks the ``A_BIST_EN`` rule in every
-run, and the table arbiter's assertions (see Memories) run as well.
+run, and the table arbiter's assertions (see Memories) run as well. The
+testbench's SRAM models check the same ``A_BIST_EN`` rule at the macro's
+pins, and fail a run on any write-through (see Memories), from the fourth
+clock edge after ``rst_n`` is released. Unlike the wrapper assertions, these
+checks stay in place when the RTL is mutated or replaced by a netlist.
 
 The testbench runs on SRAM models of its own (``tb/htr_sram_models.sv``,
 named in both sign-off configurations). Each is the kit's behavioural model
