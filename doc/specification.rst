@@ -1461,6 +1461,8 @@ Run                 What it shows
 ``tracking``        one slice tracking four piconets with search off, every
                     predicted channel, every load at its piconet's phase,
                     one detect per access code, activity for tracking power
+                    (up to CLKN 51), a ``MAP_COMMIT`` between two prediction
+                    passes of a scan and the window that the scan predicts
 ``idle``            no piconets and search off, activity for idle power, no
                     SRAM enable
 ``bist``            March C- passing on all 12 SRAMs, tables cleared after it,
@@ -1473,7 +1475,8 @@ Run                 What it shows
                     either order, from a random start state
 ``evt_stall``       random ``evt_ready`` stalls, every event seen exactly once
 ``map_change``      staged map updates during tracking, two queued at once and
-                    a refused third, every predicted channel
+                    a refused third, every predicted channel, offset steps,
+                    a step whose phase write waits behind a late scan
 ``bist_mid_search`` BIST refused during a search, slice accesses failing
                     during BIST
 ``hitlog``          hit log filling, locking during a search, drops, hit

@@ -12,7 +12,7 @@ CLOCK_NS = 7.35
 # Progress lines carry the time in ps, and the full-load figures in ns.
 PROGRESS_MARKERS = {
     "idle": ("idle: no tune_load and no event may appear", "detects expected"),
-    "tracking": ("window 2: every tune_load and detect checked", "detects expected"),
+    "tracking": ("window 2: every tune_load and detect checked", "end of the tracking power window"),
 }
 FIGURE_MARKERS = {
     "workload": ("full_load_start_ns", "full_load_end_ns"),
