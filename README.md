@@ -54,7 +54,7 @@ head of `main` builds them again.
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, the same run |
 | Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top 11,215 | sign-off `size`: slice on `359fb2c`; top on `5fb8683` |
 | Line and branch coverage | 90% | slice 98.1% and 97.5%; top passes | sign-off `coverage`: slice on `359fb2c`; top in `make ci` on `5fb8683` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 27 / 15; top 23 / 15 (listed miss) | sign-off `mutants`: slice on `359fb2c` and `5e0afdc`; top on `5e0afdc` (the mutation run record) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 | sign-off `mutants`: slice and top on `12affa0` (the mutation run record) |
 | Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`: slice on `359fb2c`, top on `5fb8683`; again with the bench SRAM models on `14db906` (the sixth-pass run record) |
 
 ### Closed in the fifth pass
@@ -139,11 +139,6 @@ head of `main` builds them again.
   2 clock pins at 189 ps slew against 150. Flat across the levels, func slow
   setup is -0.737 ns. The repair stage took setup from -1.885 ns and 389
   slew pins to these figures (the fifth-pass run record).
-- **Top mutants**, 23 of 30 over all modules against 26 (control 15 of 20
-  passes); the `bist` run's stuck SRAM cells catch the BIST collar's
-  background mutant, and of the seven survivors, one is thought equivalent
-  (its proof did not finish), one changes power only, and the others need
-  directed cases that the bench does not yet have (the mutation run record).
 - **Step up from an even clock offset**: one slot after the step has no
   prediction and is tuned with the next slot's channel (the specification,
   Tracking, Slot phase, Offset step). The bench case `+step_even` fails on
