@@ -716,7 +716,10 @@ Instance       Macro                                  Contents
 Each macro stands behind its own wrapper. The wrapper ties ``A_DLY``, ``A_BM``
 and ``A_BIST_BM`` high, so every write is a whole word, drives ``A_BIST_CLK``
 from the same gated clock as ``A_CLK``, and asserts ``A_MEN`` only in a cycle
-with a read or a write. ``A_DOUT`` goes straight into a register placed
+with a read or a write. The read and write enables count as SRAM enables too,
+so ``A_REN`` is asserted only for a read and ``A_WEN`` only for a write, on
+both ports. The macro's write-through operation (both at once) is never used.
+``A_DOUT`` goes straight into a register placed
 beside the macro, so read data is valid two cycles after the request. The
 word formats are those of the package and of Ongara-HTR interface.
 
@@ -1458,6 +1461,8 @@ Run                 What it shows
 ``tracking``        one slice tracking four piconets with search off, every
                     predicted channel, every load at its piconet's phase,
                     one detect per access code, activity for tracking power
+                    (up to CLKN 51), a ``MAP_COMMIT`` between two prediction
+                    passes of a scan and the window that the scan predicts
 ``idle``            no piconets and search off, activity for idle power, no
                     SRAM enable
 ``bist``            March C- passing on all 12 SRAMs, tables cleared after it,
@@ -1470,7 +1475,8 @@ Run                 What it shows
                     either order, from a random start state
 ``evt_stall``       random ``evt_ready`` stalls, every event seen exactly once
 ``map_change``      staged map updates during tracking, two queued at once and
-                    a refused third, every predicted channel
+                    a refused third, every predicted channel, offset steps,
+                    a step whose phase write waits behind a late scan
 ``bist_mid_search`` BIST refused during a search, slice accesses failing
                     during BIST
 ``hitlog``          hit log filling, locking during a search, drops, hit
@@ -1498,7 +1504,11 @@ Line                                       Meaning
 ========================================== ===================================
 
 An assertion in every SRAM wrapper checks the ``A_BIST_EN`` rule in every
-run, and the table arbiter's assertions (see Memories) run as well.
+run, and the table arbiter's assertions (see Memories) run as well. The
+testbench's SRAM models check the same ``A_BIST_EN`` rule at the macro's
+pins, and fail a run on any write-through (see Memories), from the fourth
+clock edge after ``rst_n`` is released. Unlike the wrapper assertions, these
+checks stay in place when the RTL is mutated or replaced by a netlist.
 
 The testbench runs on SRAM models of its own (``tb/htr_sram_models.sv``,
 named in both sign-off configurations). Each is the kit's behavioural model
