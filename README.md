@@ -46,7 +46,7 @@ routed top (see Open), so these layouts remain the design's best.
 | Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top 0.616% (7.39 mV) | sign-off `ir`, the same runs |
 | Static IR drop at 1.25 x full load, summed | 2% | 0.866% (VSS: top 9.39 mV, slice 1.00 mV) | own `ir_sum`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
 | Idle standard-cell power | 15% of full load | 3.05% (4.38 mW against 143.84 mW) | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
-| Tracking power | 35% of full load | 30.55% of the total (standard cells 33.80%) | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
+| Tracking power | 35% of full load | 30.55% of the total (standard cells 33.80%); 30.59% (33.85%) with the bench after 1.0 | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
 | Power on the full-load window | none (budget figure) | slice 38.13 mW; top 156.83 mW with the four slices | sign-off `power`, the same runs |
 | Flops behind clock gates | 90% | slice 97.23%, top 96.68% | own `clock_gating`, `5fb8683` |
 | SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
@@ -62,8 +62,40 @@ routed top (see Open), so these layouts remain the design's best.
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, the same run |
 | Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top 11,215 | sign-off `size`: slice on `359fb2c`; top on `5fb8683` |
 | Line and branch coverage | 90% | slice 98.1% and 97.5%; top passes | sign-off `coverage`: slice on `359fb2c`; top in `make ci` on `5fb8683` |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 | sign-off `mutants`: slice and top on `12affa0` (the mutation run record) |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`: slice and top on `12affa0` (the mutation run record) and in `make ci` on `c5edd08`; release 1.0 in its run on `3f6376c` |
 | Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`: slice on `359fb2c`, top on `5fb8683`; again with the bench SRAM models on `14db906` (the sixth-pass run record) |
+
+### Since release 1.0
+
+The bench changed after the release, and nothing else that builds the
+design did:
+
+- The bench's SRAM models fail a run on a write-through (`A_REN` with
+  `A_WEN`) and on any enable within two cycles of an `A_BIST_EN` edge, and
+  two timed cases were added (a map commit between two prediction passes
+  of a scan in `tracking`, and an offset step whose phase write waits
+  behind a late scan in `map_change`). The top's mutants went from 23 to 26
+  of 30 (control 15 of 20), which closes the release's listed miss, and the
+  slice's from 27 to 29 (the mutation run record).
+- `make ci` passed on a clean clone of `c5edd08` (the code and bench of
+  the head of `main`) with an empty HOME, 14 of 14 steps in 17.6 minutes on 8
+  threads, beside other runs. The bench's twelve runs took 41 s there, and
+  the old bench's took 41 s in the release's top run under a similar load,
+  over the 40 s that the sign-off command asks for (it notes this and
+  passes); on a quiet machine they took about 32 s.
+- The own power check on the fifth pass's layouts with the new bench gave
+  idle 3.05% and tracking 30.59% of full load (standard cells 33.85%),
+  since the `tracking` run now commits a map inside its power window.
+  Nothing else of the release run was repeated on the new bench
+  (`gatesim` in particular has not run with the new SRAM model checks).
+- Weaknesses found while writing the cases, not investigated: the two timed
+  cases catch their mutants only at delays of 74 to 75 and 95 host cycles,
+  so a change that moves the scan by one cycle may let them survive while
+  the cases still pass; a step's phase request rose one cycle later in an
+  RTL simulation than in the mutation netlist of the same RTL; and staged
+  map updates appeared to commit strictly in queue order (an entry due at
+  CLKN 12 committed at 37, behind the head entry), which the specification
+  may not intend.
 
 ### Closed in the fifth pass
 
@@ -183,11 +215,11 @@ routed top (see Open), so these layouts remain the design's best.
   tree does not balance its registers to them. The stage is not part of
   the design.
 
-The test command (`make ci`) passed on a clean clone of commit `25c5cea`
-with an empty HOME: 14 of 14 steps in 20.1 minutes on the default 8
-threads, beside another run on 4 threads; the top's mutants take about 19
-minutes of it (and on `71c7346` in 19.5 minutes). The later commits change
-only documents.
+The test command (`make ci`) passed on a clean clone of commit `c5edd08`
+with an empty HOME: 14 of 14 steps in 17.6 minutes on 8 threads, beside
+other runs; the top's mutants take about 17.5 minutes of it. It passed
+before on `25c5cea` (20.1 minutes) and `71c7346` (19.5 minutes). The
+commits after `c5edd08` change only documents and the recorded figures.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`).
