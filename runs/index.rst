@@ -58,4 +58,5 @@ Seventh top, reply stage  top   global rt. -0.77    -50.30          0           
 Seventh top, routed       top   route      -1.44    -165.71  -0.604                    0   stage's extraction; repair stopped     Seventh pass
 Release 1.0 slice 3f6376c slice sign-off   -0.10    -0.52    +0.015 0                  0   clean checkout; OPEN, 28 passed        Release 1.0
 Release 1.0 top 3f6376c   top   sign-off   -0.68    -14.93   -0.067 0                  0   clean checkout; bit-identical to fifth Release 1.0
+Delay trial, 4 stages     top   global rt. -0.49    -3.03           0                      capture clock +0.22 ns; dropped        Seventh pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

@@ -71,6 +71,26 @@ that the sixth pass met when clock nets were edited inside the stage::
 
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (330, 374) usage=65535 limit=3400
 
+A delay trial at global route
+-----------------------------
+
+After the release run, the top of 1.0 was placed and routed globally once
+more with four delay stages ahead of the top's registers instead of one
+(``CLOCK_DELAY_STAGES``, a ``sg13g2_buf_16`` each), on the release's slice
+and 8 threads. The path's capture clock moved from 2.22 to 2.44 ns, since
+an unloaded stage adds only about 0.1 ns, while the placement changed
+enough to lose more than that on the scheduler's side::
+
+     2    0.06    0.34    4.02    5.32 v u_slice0/srch_busy (htr_slice)
+     1    0.19    1.25    1.08    6.42 ^ u_search_sched/_0953_/Y (sg13g2_nor2_2)
+                                 -0.49   slack (VIOLATED)
+
+Setup at global route was -0.49 ns (TNS -3.03 ns) against -0.14 ns (TNS
+-0.60 ns) for 1.0, so the setting was dropped. The same path, a slice's
+``srch_busy`` into ``srch_start`` of the search scheduler, is the worst at
+global route in 1.0, in this pass and in this trial. Its top side starts
+with a two-drive gate that drives about 0.19 pF across the column.
+
 What follows
 ------------
 
@@ -81,8 +101,10 @@ setup miss of 0.7 to 1.2 ns on a path that starts inside a slice and ends
 in a top unit along the column. The common cause is the skew between the
 slices' boundary registers and the top's registers, which the top's tree
 does not balance, because each slice hangs behind its own clock gate. The
-next candidate is a top tree that delays the top's registers toward the
-slices' internal latency, within the 5.1 ns insertion-delay target (5.020
-ns flat in the fifth pass), and not a further stage. Not run in this pass:
+next candidates are a top tree that delays the top's registers toward the
+slices' internal latency by delay cells that hold across corners, within
+the 5.1 ns insertion-delay target (5.020 ns flat in the fifth pass), and a
+register on each slice's ``srch_busy`` beside the scheduler's dispatch,
+which the mutation run record shows never decides a dispatch on its own. Not run in this pass:
 the sign-off command on the seventh top, its mutants, its netlist
 simulations, and the slice (unchanged).
