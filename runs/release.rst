@@ -5,7 +5,7 @@ Release 1.0 is the design and flow of commit ``3f6376c``. The command
 below ran on a fresh clone of that commit, with an empty build folder and an
 empty HOME, on 8 threads:
 
-.. code-block:: none
+::
 
     make signoff THREADS=8
 

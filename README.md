@@ -213,7 +213,12 @@ design did:
   cause: the slices' boundary registers are clocked about 4 ns after the
   clock pin at the slow corner, behind their own clock gates, and the top's
   tree does not balance its registers to them. The stage is not part of
-  the design.
+  the design. A global-route trial with four clock delay stages ahead of
+  the top's registers moved them only 0.22 ns and read -0.49 ns against
+  -0.14 ns for 1.0, and was dropped. At global route the worst path of 1.0,
+  of this pass and of that trial is a slice's `srch_busy` into the search
+  scheduler; the next candidates are delay cells ahead of the top's
+  registers and a register on `srch_busy` at the scheduler.
 
 The test command (`make ci`) passed on a clean clone of commit `c5edd08`
 with an empty HOME: 14 of 14 steps in 17.6 minutes on 8 threads, beside
