@@ -223,8 +223,9 @@ design did:
 The test command (`make ci`) passed on a clean clone of commit `c5edd08`
 with an empty HOME: 14 of 14 steps in 17.6 minutes on 8 threads, beside
 other runs; the top's mutants take about 17.5 minutes of it. It passed
+again on a clean clone of `6e0510e` (22.9 minutes on 6 threads), and
 before on `25c5cea` (20.1 minutes) and `71c7346` (19.5 minutes). The
-commits after `c5edd08` change only documents and the recorded figures.
+commits after `6e0510e` change only documents.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`).
