@@ -45,8 +45,8 @@ routed top (see Open), so these layouts remain the design's best.
 | Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns (passes); top 1.386 ns (`evt_valid`) | sign-off `clocks`, the same runs |
 | Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top 0.616% (7.39 mV) | sign-off `ir`, the same runs |
 | Static IR drop at 1.25 x full load, summed | 2% | 0.866% (VSS: top 9.39 mV, slice 1.00 mV) | own `ir_sum`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
-| Idle standard-cell power | 15% of full load | 3.05% (4.38 mW against 143.84 mW) | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
-| Tracking power | 35% of full load | 30.55% of the total (standard cells 33.80%); 30.59% (33.85%) with the bench after 1.0 | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
+| Idle standard-cell power | 15% of full load | 3.05% (4.38 mW against 143.84 mW) | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record), again in the release run on `3f6376c` |
+| Tracking power | 35% of full load | 30.55% of the total (standard cells 33.80%); 30.59% (33.85%) with the bench after 1.0 | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record), again in the release run on `3f6376c`; the bench of `c5edd08` on the same layouts (the release run record, After the release) |
 | Power on the full-load window | none (budget figure) | slice 38.13 mW; top 156.83 mW with the four slices | sign-off `power`, the same runs |
 | Flops behind clock gates | 90% | slice 97.23%, top 96.68% | own `clock_gating`, `5fb8683` |
 | SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
