@@ -115,6 +115,9 @@ module htr_reg_core
   logic [3:0] pad_remainder;
   logic [4:0] pad_doubled;
   logic [3:0] pad_remainder_next;
+  logic [SLICES-1:0] reply_done;
+  logic [SLICES-1:0] reply_err;
+  logic [SLICES-1:0][31:0] reply_rdata;
 
   // Synchronize the request. The synchronizer and the acknowledge have no reset, so an
   // access acknowledged before a core reset is not carried out again after it.
@@ -222,6 +225,28 @@ module htr_reg_core
   assign tb_samples_write = top_write && (top_reg == TOP_TB_SAMPLES);
   assign evt_drops_clear = top_write && (top_reg == TOP_EVT_DROPS);
 
+  // Stage each slice's reply
+  // These registers are placed beside their slice, so that a slice output
+  // drives only a short wire and the column's length is left to a top
+  // register. The data loads only with the slice's done pulse.
+  for (genvar s = 0; s < SLICES; s++) begin : gen_reply
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reply_done[s] <= 1'b0;
+        reply_err[s] <= 1'b0;
+      end else begin
+        reply_done[s] <= cfg_done[s];
+        reply_err[s] <= cfg_err[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (cfg_done[s]) begin
+        reply_rdata[s] <= cfg_rdata[s];
+      end
+    end
+  end
+
   // Complete the access
   always_comb begin
     complete = 1'b0;
@@ -241,10 +266,10 @@ module htr_reg_core
         end
       end
       PORT_SLICE_WAIT: begin
-        complete = cfg_done[slice_index];
-        fail = cfg_err[slice_index];
+        complete = reply_done[slice_index];
+        fail = reply_err[slice_index];
         if (!capture_we) begin
-          rdata_next = cfg_rdata[slice_index];
+          rdata_next = reply_rdata[slice_index];
         end
       end
       PORT_PAD: begin
