@@ -877,10 +877,23 @@ The host-side address, data and write registers have no reset and load only
 when a new request is seen while the port is idle. The request is
 synchronized into ``clk``, and the core captures the held values when the
 synchronized request rises. The core finishes every access that it has
-started, within 64 core cycles. A slice replies within 48 of them, and the
-register port's decode and registers take the rest. The core's read-data
-register has no reset either, so a core reset between the acknowledge and the
-host's sample cannot clear it. The acknowledge is synchronized back into
+started, within 64 core cycles. A slice replies within 48 of them, counted
+from ``cfg_valid`` at its pin to ``cfg_done`` at its pin. The register port
+takes three cycles from the synchronized request to ``cfg_valid`` at the
+slice, and two from ``cfg_done`` at the slice to the acknowledge, so an
+access to a slice register ends within 53 cycles.
+
+The first of the two cycles after the reply is a register stage per slice,
+which takes the slice's ``cfg_done``, ``cfg_err`` and ``cfg_rdata`` before
+they run the length of the east column to the port. It is placed beside its
+slice (see East column), so a slice output drives only a short wire. Without
+it the slice's output cells drove about 0.44 pF of column wire, and the read
+data took most of the period at the slow corner. The done and error bits of
+the stage are reset, and its data register loads only with the slice's done
+pulse.
+
+The core's read-data register has no reset either, so a core reset between
+the acknowledge and the host's sample cannot clear it. The acknowledge is synchronized back into
 ``hclk``. The minimum length of ``hrst_n`` (640 ns) covers the longest access
 (64 x 7.35 = 470 ns), the request synchronizer (15 ns) and the acknowledge
 synchronizer (80 ns), 565 ns in all. A request after a host reset therefore
@@ -1130,8 +1143,8 @@ every region is exclusive.
 Group            Cells                                                         Region
 ================ ============================================================= ==========================================
 strip            lane and tuning port buffers                                  the whole strip
-slice s          cells on nets that reach slice s alone: its clock gate and    the column item beside slice s's pins
-                 its register-bus, search and BIST stages
+slice s          cells on nets that reach slice s alone: its clock gate, its   the column item beside slice s's pins
+                 register-bus, search and BIST stages and its reply stage
 store banks      the event store by data bit, four bits a bank, each bit's     half of the bits south of the event
                  30 flops with its read tree                                   group, half north of it
 event            the result merge, whole, and the rest of the event formatter  middle of the column, by the event pins
