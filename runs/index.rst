@@ -54,4 +54,8 @@ Fifth top 5fb8683         top   sign-off   -0.68    -14.93   -0.067 0           
 Sixth top, gate buffers   top   global rt. -0.01    -0.02                                  36 clock gates buffered after the tree Sixth pass
 Sixth top, repair stage   top   repair     -0.81    -5.58    -0.050                        stage's extraction; run stopped        Sixth pass
 Sixth slice, margins      slice repair     -0.08    -0.20    +0.019                        stage's extraction; slew 0, load 2     Sixth pass
+Reply stage 4dd178b       top   synthesis  n/a                                             12,009 cells, 278,046 um2              Slice reply stage
+Reply stage 4dd178b       top   placement  -0.22    -0.83                                  385,297 um2 placed; reply pins 89 fF   Slice reply stage
+Reply band, own pins      top   placement  -0.24    -0.78                                  trial, dropped; reply pins 61 fF       Slice reply stage
+Reply band, data pins     top   placement  -0.80    -2.15                                  trial, dropped; reply pins 36 fF       Slice reply stage
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

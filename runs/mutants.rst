@@ -29,6 +29,7 @@ slice     offset steps, wrong detect (``658c838``)  27 of 30     15 of 20       
 slice     pending row removed (``38e9c2a``)         27 of 30     15 of 20         15 min
 top       stuck cells in BIST (``5e0afdc``)         23 of 30     15 of 20         18 min
 slice     stuck cells in BIST (``5e0afdc``)         27 of 30     15 of 20         9 min
+top       slice reply stage (``4dd178b``)           23 of 30     14 of 20         21 min
 ========= ========================================= ============ ================ ========
 
 Up to ``5a872b6`` the runs use the frozen RTL of ``f5ace7d``. The slot-phase
@@ -352,6 +353,15 @@ background at 0. The same bit is written and expected, so it survived every
 bench up to ``658c838``, whose SRAM models were fault-free. The stuck cell in
 slice 2's piconet table catches it in ``bist`` in the run of ``5e0afdc``
 (see Stuck cells in memory BIST).
+
+With the slice reply stage (``4dd178b``, the slice reply stage run record)
+the top's draw is the same, and the same seven mutants of all modules
+survive. In the control draw, mutant 98 (``u_slice1``, lane 0,
+``htr_gfsk_lane.sv:128``, the history clear flag of the second quarter
+inverted), which is not among the survivors of ``5e0afdc`` above, survives, so the
+control draw meets its bar at 14 of 20. Run alone against ``tracking`` and
+``map_change`` it passes both. Why the reply stage's extra core cycle hides
+it was not found.
 
 In the control draw, which meets its bar at 15 of 20:
 
