@@ -885,10 +885,11 @@ access to a slice register ends within 53 cycles.
 
 The first of the two cycles after the reply is a register stage per slice,
 which takes the slice's ``cfg_done``, ``cfg_err`` and ``cfg_rdata`` before
-they run the length of the east column to the port. It is placed beside its
-slice (see East column), so a slice output drives only a short wire. Without
-it the slice's output cells drove about 0.44 pF of column wire, and the read
-data took most of the period at the slow corner. The done and error bits of
+they run the length of the east column to the port. It is placed in the
+column item beside its slice (see East column), so a slice output no longer
+drives the column's length. Without it the slice's output cells drove about
+0.44 pF of column wire, and the read data took most of the period at the
+slow corner. The done and error bits of
 the stage are reset, and its data register loads only with the slice's done
 pulse.
 
