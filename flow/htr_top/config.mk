@@ -116,7 +116,10 @@ export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 200 \
 # The hook after the tree repairs timing once the constraints are read again
 # with the tree in place, so the stock repair before it is left out.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(HTR_FLOW_DIR)/common/post_cts.tcl
+export POST_CTS_TCL = $(HTR_FLOW_DIR)/htr_top/post_cts.tcl
+# A clock gate whose net spans more than this gets a buffer beside it
+# (flow/htr_top/gate_buffers.tcl).
+export TOP_GATE_BUFFER_UM = 300
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
