@@ -472,3 +472,43 @@ gives each case and what was run for it.
        ideal clocks inside, so the slices' outputs looked about 2.7 ns early
        and most of the 1,970 hold endpoints were slice outputs. The count is
        read again on views from the routed slice.
+
+The slices' register-bus replies drove the column's length to the register
+port, and on the routed top they made the worst setup paths (the
+sixth-pass run record). A register stage per slice was proposed for them.
+The change was read from the requirements, the plan and the change alone,
+and every case below was worked on paper. The access timeline (53 of 64
+cycles), the host reset length, accesses back to back, error replies, a core
+reset during an access, BIST, scan and the slice clock gate passed on paper.
+
+.. list-table:: Findings on the reply stage
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS1
+     - The data stage loaded on ``cfg_done``, so synthesis gave each slice's
+       32 stage flops a clock gate whose enable is a slice pin, which the
+       plan forbids. The slice's late output then ends at a gate that is
+       clocked before the leaves.
+     - medium
+     - Load the data register in every cycle of an access to its slice,
+       from a wait bit set with ``cfg_valid`` and cleared by ``cfg_done``.
+     - Top bench; the synthesized top's stage gates take ``reply_wait``
+   * - RS2
+     - The specification implied rather than stated that the stage's data
+       register has no reset, and kept the routed figures that led to the
+       change.
+     - minor
+     - State it, and keep the figures in the run record.
+     - Specification, Clocks, resets and modes
+   * - RS3
+     - The 53-cycle bound was given twice, once in the interface from an
+       event inside the core.
+     - minor
+     - Give it once, in the specification.
+     - Interface, Register port

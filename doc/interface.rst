@@ -67,9 +67,8 @@ The core completes every access within 64 core cycles of the cycle in which
 the synchronized request is seen. With both clocks at their nominal rates an
 access to a top register takes about 5 host cycles from ``host_req`` to
 ``host_ack`` and 10 to the end of the handshake. An access to a slice
-register takes longer, since it waits for the slice's reply, and ends within
-53 core cycles of the synchronized request (Ongara-HTR specification,
-section Clocks, resets and modes).
+register takes longer, since it waits for the slice's reply (Ongara-HTR
+specification, section Clocks, resets and modes).
 
 Address ``host_addr[15:12]`` selects a region: 0 for the top's registers and
 s+1 for slice s. Regions 5 to 15 read as 0 and ignore writes, and so do

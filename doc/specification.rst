@@ -884,18 +884,17 @@ slice, and two from ``cfg_done`` at the slice to the acknowledge, so an
 access to a slice register ends within 53 cycles.
 
 The first of the two cycles after the reply is a register stage per slice,
-which takes the slice's ``cfg_done``, ``cfg_err`` and ``cfg_rdata`` before
-they run the length of the east column to the port. It is placed in the
-column item beside its slice (see East column), so a slice output no longer
-drives the column's length. Without it the slice's output cells drove about
-0.44 pF of column wire, and the read data took most of the period at the
-slow corner. The done and error bits of
-the stage are reset, and its data register loads only with the slice's done
-pulse.
+which takes the slice's ``cfg_done``, ``cfg_err`` and ``cfg_rdata`` beside
+the slice, before they run the length of the east column to the port (see
+East column). The done and error bits of the stage are reset. Its data
+register has no reset and loads in every cycle of an access to its slice,
+from ``cfg_valid`` to ``cfg_done``, so the last load takes the reply. The
+load enable is a top register, since the clock gate of the data register
+must not take its enable from a slice pin.
 
 The core's read-data register has no reset either, so a core reset between
-the acknowledge and the host's sample cannot clear it. The acknowledge is synchronized back into
-``hclk``. The minimum length of ``hrst_n`` (640 ns) covers the longest access
+the acknowledge and the host's sample cannot clear it. The acknowledge is
+synchronized back into ``hclk``. The minimum length of ``hrst_n`` (640 ns) covers the longest access
 (64 x 7.35 = 470 ns), the request synchronizer (15 ns) and the acknowledge
 synchronizer (80 ns), 565 ns in all. A request after a host reset therefore
 never meets a stale acknowledge.

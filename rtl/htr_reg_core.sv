@@ -115,6 +115,7 @@ module htr_reg_core
   logic [3:0] pad_remainder;
   logic [4:0] pad_doubled;
   logic [3:0] pad_remainder_next;
+  logic [SLICES-1:0] reply_wait;
   logic [SLICES-1:0] reply_done;
   logic [SLICES-1:0] reply_err;
   logic [SLICES-1:0][31:0] reply_rdata;
@@ -226,22 +227,28 @@ module htr_reg_core
   assign evt_drops_clear = top_write && (top_reg == TOP_EVT_DROPS);
 
   // Stage each slice's reply
-  // These registers are placed beside their slice, so that a slice output
-  // drives only a short wire and the column's length is left to a top
-  // register. The data loads only with the slice's done pulse.
+  // The data register loads while its slice's access is outstanding, and
+  // not on cfg_done, so that the clock gate that synthesis puts on it takes
+  // its enable from a top register and not from a slice pin.
   for (genvar s = 0; s < SLICES; s++) begin : gen_reply
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        reply_wait[s] <= 1'b0;
         reply_done[s] <= 1'b0;
         reply_err[s] <= 1'b0;
       end else begin
+        if ((state == PORT_EXECUTE) && slice_region && !bist_busy && (slice_index == 2'(s))) begin
+          reply_wait[s] <= 1'b1;
+        end else if (cfg_done[s]) begin
+          reply_wait[s] <= 1'b0;
+        end
         reply_done[s] <= cfg_done[s];
         reply_err[s] <= cfg_err[s];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (cfg_done[s]) begin
+      if (reply_wait[s]) begin
         reply_rdata[s] <= cfg_rdata[s];
       end
     end

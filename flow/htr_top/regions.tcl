@@ -81,8 +81,7 @@ foreach bterm [$block getBTerms] {
 
 # Give each cell on the nets of one slice alone to that slice
 # This takes the clock gate, the register-bus, search and BIST stages and
-# the register port's reply stage of each slice beside it, since each of
-# them has a pin on a net of its slice alone.
+# the register port's reply stage of each slice beside it.
 set merge {}
 foreach modinst [$block getModInsts] {
   if {[$modinst getName] eq "u_result_merge"} {
