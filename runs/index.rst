@@ -59,4 +59,8 @@ Seventh top, routed       top   route      -1.44    -165.71  -0.604             
 Release 1.0 slice 3f6376c slice sign-off   -0.10    -0.52    +0.015 0                  0   clean checkout; OPEN, 28 passed        Release 1.0
 Release 1.0 top 3f6376c   top   sign-off   -0.68    -14.93   -0.067 0                  0   clean checkout; bit-identical to fifth Release 1.0
 Delay trial, 4 stages     top   global rt. -0.49    -3.03           0                      capture clock +0.22 ns; dropped        Seventh pass
+Reply stage 4dd178b       top   synthesis  n/a                                             12,009 cells, 278,046 um2              Slice reply stage
+Reply stage 4dd178b       top   placement  -0.22    -0.83                                  385,297 um2 placed; reply pins 89 fF   Slice reply stage
+Reply band, own pins      top   placement  -0.24    -0.78                                  trial, dropped; reply pins 61 fF       Slice reply stage
+Reply band, data pins     top   placement  -0.80    -2.15                                  trial, dropped; reply pins 36 fF       Slice reply stage
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

@@ -80,8 +80,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # Give each cell on the nets of one slice alone to that slice
-# This takes the clock gate and the register-bus, search and BIST stages of
-# each slice beside it.
+# This takes the clock gate, the register-bus, search and BIST stages and
+# the register port's reply stage of each slice beside it.
 set merge {}
 foreach modinst [$block getModInsts] {
   if {[$modinst getName] eq "u_result_merge"} {
