@@ -6,6 +6,19 @@
 # late. The top's registers hang on a buffer at the root instead, below
 # which the tree builder balances them alone, while the root itself keeps a
 # shallow tree.
+#
+# The branch starts with a delay cell ahead of that buffer, which clocks the
+# top's registers about 0.6 ns later at the slow corner. The slices' boundary
+# registers stand about 4 ns behind the clock pin (their gate and their own
+# tree), the top's about 2.2 ns, so every path from a slice output into the
+# top lost that skew; the worst at global route in 1.0 and the seventh pass
+# was a slice's srch_busy into the search scheduler. Read on the release's
+# routed top with the delay cell's arc set from 0.33 to 0.9 ns (sign-off's
+# constraints, the stage's extraction), the slice paths left the list of worst
+# paths, lane strobe inputs stayed 0.3 ns clear, and the slices' BIST fail
+# outputs into the BIST unit needed hold repair at the fast corner. Later
+# still, the lane strobes fail, since their input delay counts from the mean
+# arrival at the top's registers.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -20,9 +33,13 @@ foreach iterm [$clock_net getITerms] {
   lappend sinks $iterm
 }
 
-set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 set input $clock_net
-for {set stage 0} {$stage < $::env(CLOCK_DELAY_STAGES)} {incr stage} {
+set stage 0
+foreach name $::env(CLOCK_DELAY_CELLS) {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || $master eq ""} {
+    error "no cell $name for the top's clock delay"
+  }
   set cell [odb::dbInst_create $block $master "clock_delay_$stage"]
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
@@ -31,10 +48,11 @@ for {set stage 0} {$stage < $::env(CLOCK_DELAY_STAGES)} {incr stage} {
   [$cell findITerm A] connect $input
   [$cell findITerm X] connect $output
   set input $output
+  incr stage
 }
 foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $input
 }
 global_connect
-puts "Moved [llength $sinks] clock sinks behind $::env(CLOCK_DELAY_STAGES) stages of $::env(CLOCK_DELAY_CELL)"
+puts "Moved [llength $sinks] clock sinks behind $::env(CLOCK_DELAY_CELLS)"

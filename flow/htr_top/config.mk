@@ -106,7 +106,9 @@ export POST_DETAIL_PLACE_TCL = $(HTR_FLOW_DIR)/common/placed_report.tcl
 export PRE_CTS_TCL = $(HTR_FLOW_DIR)/htr_top/pre_cts.tcl
 export SLICE_CLOCK_BUFFER = sg13g2_buf_16
 export CLOCK_DELAY_CELL = sg13g2_buf_16
-export CLOCK_DELAY_STAGES = 1
+# The top's own registers hang behind a delay cell and a buffer at the root
+# (clock_delay.tcl).
+export CLOCK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_buf_16
 # The tree ignores the slices' latency, which the slices' own trees cover,
 # and keeps its buffers off the slices. It gives its root nets no wider
 # spacing: in the second pass, 253 such nets, most of them the event store's
