@@ -210,7 +210,7 @@ proc eco_upsize_loaded {passes} {
       if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
         continue
       }
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
       if {$pin eq "" || [get_property $pin direction] ne "output"} {
         puts "Leaving $name over its load limit: no driver pin"
         continue
@@ -238,6 +238,105 @@ proc eco_upsize_loaded {passes} {
     }
     puts "Upsized $resized drivers over their load limit (pass $pass)"
     if {$resized == 0} {
+      break
+    }
+  }
+}
+
+# Repair pins that the extraction puts over their slew limit
+# repair_design judges slew on its own estimate too, and it left the fifth
+# pass's slice with nine SRAM inputs over their limit: a nor3_1 and a buf_1
+# driving 90 and 175 um of wire to the macro's pins, and a hold gate placed
+# 250 um from its pin. The driver of each such pin takes the next drive
+# strength of its family. A driver that is the strongest of its family, or
+# a port, gets a four-drive buffer at the centre of the pins over the limit.
+proc eco_repair_slew {passes} {
+  global eco_slew_buffers
+  if {![info exists eco_slew_buffers]} {
+    set eco_slew_buffers 0
+  }
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set report $::env(REPORTS_DIR)/eco_slew.rpt
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    report_check_types -max_slew -violators > $report
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    # Gather the pins over the limit by net
+    set loads [dict create]
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+      if {$pin eq ""} {
+        puts "Leaving $name over its slew limit: not a cell pin"
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        puts "Leaving $name over its slew limit: no net"
+        continue
+      }
+      set net_name [get_full_name $net]
+      if {[get_property $pin direction] eq "output"} {
+        dict set loads $net_name {}
+      } elseif {![dict exists $loads $net_name] || [dict get $loads $net_name] ne {}} {
+        dict lappend loads $net_name $name
+      }
+    }
+    set resized 0
+    set buffered 0
+    dict for {net_name names} $loads {
+      set net [get_nets $net_name]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set stronger {}
+      if {[llength $driver] == 1} {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(.*_)(\d+)$} $master -> family drive]} {
+          foreach lib_cell [get_lib_cells -quiet */${family}*] {
+            set candidate [get_property $lib_cell name]
+            if {[regexp "^[string map {. \\.} $family](\\d+)\$" $candidate -> size] && $size > $drive} {
+              lappend stronger [list $size $candidate]
+            }
+          }
+        }
+      }
+      if {$stronger ne ""} {
+        replace_cell $cell [lindex [lsort -integer -index 0 $stronger] 0 1]
+        incr resized
+        continue
+      }
+      if {$names eq ""} {
+        puts "Leaving the driver of $net_name over its slew limit: no stronger cell"
+        continue
+      }
+      set x 0
+      set y 0
+      foreach name $names {
+        lassign [[$block findITerm $name] getAvgXY] found px py
+        incr x $px
+        incr y $py
+      }
+      set count [llength $names]
+      set index [incr ::eco_slew_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_slew_buffer_$index]
+      set output [odb::dbNet_create $block eco_slew_net_$index]
+      [$buffer findITerm A] connect [$block findNet $net_name]
+      [$buffer findITerm X] connect $output
+      foreach name $names {
+        set iterm [$block findITerm $name]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $buffer setPlacementStatus PLACED
+      incr buffered
+    }
+    puts "Upsized $resized drivers and buffered $buffered nets over the slew limit (pass $pass)"
+    if {$resized + $buffered == 0} {
       break
     }
   }
@@ -364,6 +463,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   eco_split_clock_nets $::env(ECO_MAX_FANOUT)
   eco_upsize_loaded 3
+  eco_repair_slew 3
   eco_measure "round $round design repaired"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
   eco_measure "round $round setup repaired"
