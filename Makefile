@@ -233,6 +233,13 @@ INPUTS_top-eco = $(ECO_SCRIPTS) flow/htr_top/eco.mk
 
 # Each stage starts from the saved database of the stage before, which ORFS
 # is told to take as it is.
+#
+# The finish step writes 6_1_fill.odb from the routed database, and the
+# repair stage writes it again. It is removed before the finish step, since
+# ORFS would otherwise take the last repair stage's output as up to date, and
+# a rerun of the stage would start from it instead of the routed database
+# (seen when only the stage's script changed: its first extraction read the
+# last repair's figures).
 KEEP_STAGE = -o $(CURDIR)/$(1)/$(2).odb -o $(CURDIR)/$(1)/$(2).sdc
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb
@@ -250,6 +257,7 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(STAMPS)/slice-eco.sha1
 	@echo "Finishing htr_slice"
+	rm -f $(SLICE_RESULTS)/6_1_fill.odb
 	$(SLICE_FLOW) $(call KEEP_SYNTH,$(SLICE_RESULTS)) $(call KEEP_STAGE,$(SLICE_RESULTS),5_route) \
 	  $(CURDIR)/$@ $(CURDIR)/$(SLICE_RESULTS)/6_final.v $(CURDIR)/$(SLICE_RESULTS)/6_final.odb $(CURDIR)/$(SLICE_RESULTS)/6_final.sdc
 	@echo "Repairing htr_slice timing on the routed database"
@@ -279,6 +287,7 @@ TOP_ECO ?= 1
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-eco.sha1
 	@echo "Finishing htr_top"
+	rm -f $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_FLOW) $(call KEEP_SYNTH,$(TOP_RESULTS)) $(call KEEP_STAGE,$(TOP_RESULTS),5_route) \
 	  $(CURDIR)/$@ $(CURDIR)/$(TOP_RESULTS)/6_final.v $(CURDIR)/$(TOP_RESULTS)/6_final.odb $(CURDIR)/$(TOP_RESULTS)/6_final.sdc
 	@if [ "$(TOP_ECO)" = 1 ]; then \
