@@ -172,7 +172,12 @@ the channel of most of the piconet's hits. Each kernel holds one hypothesis
 and the matcher streams the logged hits past all kernels, one hit per cycle,
 so a slice makes ``HOP_KERNELS`` (hypothesis, hit) checks per cycle. The
 scheduler in the top queues the jobs and starts each with ``srch_start`` when
-its slice is idle.
+its slice is idle. A slice is idle when no job started there is still
+running (from its start until the slice's search-done record reaches the
+scheduler) and its ``srch_busy`` was low in the cycle before, since the
+scheduler reads that pin through a register. The register can delay a start
+by one cycle, when the done record arrives before ``srch_busy`` falls. The
+search-busy bits of ``STATUS`` show the running jobs.
 
 Hit log and locking
 ~~~~~~~~~~~~~~~~~~~

@@ -52,7 +52,7 @@ module htr_search_sched
   logic dispatch;
   logic [1:0] pick;
   logic [SLICES-1:0] running;
-  logic [SLICES-1:0] searching_q;
+  logic [SLICES-1:0] slice_searching_q;
 
   assign incoming = {job_slice, job_pico, job_mode, job_base, job_count, job_thresh};
 
@@ -61,15 +61,15 @@ module htr_search_sched
     assign entry_slice[j] = queue[j].slice;
   end
 
-  // Busy flags through a register
+  // Register the busy flags
   // A slice's flag arrives late in the cycle, so the pick reads it one cycle
   // old. It rises only after a start sent from here, while running holds the
   // slice, so a stale value can only delay a start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      searching_q <= '0;
+      slice_searching_q <= '0;
     end else begin
-      searching_q <= slice_searching;
+      slice_searching_q <= slice_searching;
     end
   end
 
@@ -78,7 +78,7 @@ module htr_search_sched
     dispatch = 1'b0;
     pick = '0;
     for (int j = DEPTH - 1; j >= 0; j--) begin
-      if (search_en && entry_valid[j] && !running[entry_slice[j]] && !searching_q[entry_slice[j]]) begin
+      if (search_en && entry_valid[j] && !running[entry_slice[j]] && !slice_searching_q[entry_slice[j]]) begin
         dispatch = 1'b1;
         pick = 2'(j);
       end
