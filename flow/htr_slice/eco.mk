@@ -7,7 +7,7 @@
 # margin ended at -0.084 ns on its extraction against -0.048 ns without
 # them. The fanout limit is the kit's Liberty default, which sign-off holds
 # clock nets to.
-export ECO_ROUNDS = 1
+export ECO_ROUNDS = 2
 export ECO_REPAIR_DESIGN = 1
 export ECO_MAX_FANOUT = 8
 export ECO_SETUP_MARGIN = 0.05
