@@ -443,8 +443,15 @@ remove_fillers
 
 # Repair and route in rounds
 # A round repairs on the last extraction and routes what it changed.
+# A last round with a setup margin (ECO_SIZING_MARGIN, 0 for none) only
+# resizes cells, so that the wires it routes again stay where the extraction
+# saw them: on the eighth pass's slice, two full rounds ended at -0.003 ns on
+# the stage's extraction and -0.060 ns at sign-off, on paths through
+# one-drive buffers that drive 190 to 200 fF of routed wire.
 set round_odb $::env(RESULTS_DIR)/eco_round.odb
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+set sizing [expr {$::env(ECO_SIZING_MARGIN) > 0}]
+for {set round 1} {$round <= $::env(ECO_ROUNDS) + $sizing} {incr round} {
+  set sizing_round [expr {$round > $::env(ECO_ROUNDS)}]
   # Extract both corners of the routed layout
   write_db $round_odb
   eco_extract $round $round_odb
@@ -457,18 +464,25 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   eco_snapshot
   global_route -start_incremental
 
-  # Repair slew, load and fanout, then setup, then hold
-  if {$::env(ECO_REPAIR_DESIGN)} {
-    repair_design -verbose
+  if {$sizing_round} {
+    # Resize for setup only
+    repair_timing -setup -setup_margin $::env(ECO_SIZING_MARGIN) -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+    eco_measure "round $round resized"
+  } else {
+    # Repair slew, load and fanout, then setup, then hold
+    if {$::env(ECO_REPAIR_DESIGN)} {
+      repair_design -verbose
+    }
+    eco_split_clock_nets $::env(ECO_MAX_FANOUT)
+    eco_upsize_loaded 3
+    eco_repair_slew 3
+    eco_measure "round $round design repaired"
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    eco_measure "round $round setup repaired"
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    eco_measure "round $round hold repaired"
   }
-  eco_split_clock_nets $::env(ECO_MAX_FANOUT)
-  eco_upsize_loaded 3
-  eco_repair_slew 3
-  eco_measure "round $round design repaired"
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-  eco_measure "round $round setup repaired"
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  eco_measure "round $round hold repaired"
 
   # Legalize only the new and resized cells
   eco_lock_unchanged

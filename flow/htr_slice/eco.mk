@@ -1,13 +1,19 @@
 # Ongara-HTR slice: repair stage on the routed database
 
 # A round extracts, repairs, and routes the nets that it changed. The slice
-# has one: in the sixth pass a second round stopped in repair_design on a net
-# whose global route missed a pin of the first round's repair (RSZ-0074),
-# and the first round with slew and load margins of 20% and a 0.1 ns setup
-# margin ended at -0.084 ns on its extraction against -0.048 ns without
-# them. The fanout limit is the kit's Liberty default, which sign-off holds
-# clock nets to.
+# has two full rounds and a last one that only resizes. In the sixth pass a
+# second round stopped in repair_design on a net whose global route missed a
+# pin of the first round's repair (RSZ-0074); later rounds now estimate the
+# changed nets from placement, and in the eighth pass the second round took
+# setup from -0.048 to -0.003 ns on the stage's extraction (-0.060 ns at
+# sign-off) and the slew pins to none. In the sixth pass, the first round
+# with slew and load margins of 20% and a 0.1 ns setup margin ended at
+# -0.084 ns on its extraction against -0.048 ns without them. The fanout
+# limit is the kit's Liberty default, which sign-off holds clock nets to.
 export ECO_ROUNDS = 2
 export ECO_REPAIR_DESIGN = 1
 export ECO_MAX_FANOUT = 8
 export ECO_SETUP_MARGIN = 0.05
+# The last round resizes only, with a margin for the 57 ps between the
+# stage's extraction and sign-off's on the eighth pass's two rounds.
+export ECO_SIZING_MARGIN = 0.12

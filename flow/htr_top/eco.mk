@@ -10,3 +10,4 @@ export ECO_ROUNDS = 1
 export ECO_REPAIR_DESIGN = 1
 export ECO_MAX_FANOUT = 8
 export ECO_SETUP_MARGIN = 0.05
+export ECO_SIZING_MARGIN = 0
