@@ -242,6 +242,21 @@ INPUTS_top-eco = $(ECO_SCRIPTS) flow/htr_top/eco.mk
 # last repair's figures).
 KEEP_STAGE = -o $(CURDIR)/$(1)/$(2).odb -o $(CURDIR)/$(1)/$(2).sdc
 
+# A level whose eco.mk sets ECO_SIZING_MARGIN then runs the stage again on
+# its written database, with no full round, so that a last round of sizing
+# only sees the extraction of the stage's own routing. Arguments: the
+# level's flow, results, name and settings.
+sizing_margin = $(shell awk '$$1 == "export" && $$2 == "ECO_SIZING_MARGIN" {print $$4}' $(1))
+define RESIZE_STAGE
+@if [ "$(call sizing_margin,$(4))" != 0 ]; then \
+	  echo "Resizing $(3) on the repaired database"; \
+	  rm -f $(2)/6_1_fill.odb; \
+	  $(1) NUM_CORES=$(ECO_THREADS) ECO_ROUNDS=0 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_sizing || exit 1; \
+	  test -f $(2)/6_1_fill.odb || { echo "The sizing stage of $(3) wrote no database"; exit 1; }; \
+	  $(1) do-6_report || exit 1; \
+	fi
+endef
+
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb
 	@echo "Building the htr_slice clock tree"
 	$(SLICE_FLOW) $(call KEEP_SYNTH,$(SLICE_RESULTS)) $(call KEEP_STAGE,$(SLICE_RESULTS),3_place) $(CURDIR)/$@
@@ -262,9 +277,11 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(STAMPS)/slice-eco.s
 	  $(CURDIR)/$@ $(CURDIR)/$(SLICE_RESULTS)/6_final.v $(CURDIR)/$(SLICE_RESULTS)/6_final.odb $(CURDIR)/$(SLICE_RESULTS)/6_final.sdc
 	@echo "Repairing htr_slice timing on the routed database"
 	rm -f $(SLICE_RESULTS)/6_1_fill.odb
-	$(SLICE_FLOW) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(SLICE_FLOW) NUM_CORES=$(ECO_THREADS) ECO_SIZING_MARGIN=0 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	@test -f $(SLICE_RESULTS)/6_1_fill.odb || { echo "The repair stage of htr_slice wrote no database"; exit 1; }
-	$(SLICE_FLOW) do-6_report do-gds
+	$(SLICE_FLOW) do-6_report
+	$(call RESIZE_STAGE,$(SLICE_FLOW),$(SLICE_RESULTS),htr_slice,flow/htr_slice/eco.mk)
+	$(SLICE_FLOW) do-gds
 	cp $(SLICE_RESULTS)/6_1_merged.gds $@
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
@@ -293,12 +310,14 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-eco.sha1
 	@if [ "$(TOP_ECO)" = 1 ]; then \
 	  echo "Repairing htr_top timing on the routed database"; \
 	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(TOP_FLOW) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco || exit 1; \
+	  $(TOP_FLOW) NUM_CORES=$(ECO_THREADS) ECO_SIZING_MARGIN=0 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco || exit 1; \
 	  test -f $(TOP_RESULTS)/6_1_fill.odb || { echo "The repair stage of htr_top wrote no database"; exit 1; }; \
 	else \
 	  echo "Leaving out the repair stage of htr_top (TOP_ECO=$(TOP_ECO))"; \
 	fi
-	$(TOP_FLOW) do-6_report do-gds
+	$(TOP_FLOW) do-6_report
+	$(if $(filter 1,$(TOP_ECO)),$(call RESIZE_STAGE,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk))
+	$(TOP_FLOW) do-gds
 	cp $(TOP_RESULTS)/6_1_merged.gds $@
 
 cts-slice: $(SLICE_RESULTS)/4_cts.odb

@@ -445,9 +445,11 @@ remove_fillers
 # A round repairs on the last extraction and routes what it changed.
 # A last round with a setup margin (ECO_SIZING_MARGIN, 0 for none) only
 # resizes cells, so that the wires it routes again stay where the extraction
-# saw them: on the eighth pass's slice, two full rounds ended at -0.003 ns on
-# the stage's extraction and -0.060 ns at sign-off, on paths through
-# one-drive buffers that drive 190 to 200 fF of routed wire.
+# saw them. The Makefile runs it as a stage of its own (ECO_ROUNDS=0) on the
+# database that the full rounds wrote. On the eighth pass's slice, two full
+# rounds ended at -0.003 ns on the stage's extraction and -0.060 ns at
+# sign-off, on paths through one-drive buffers that drive about 200 fF of
+# routed wire, and the sizing round took them to +0.131 ns and +0.074 ns.
 set round_odb $::env(RESULTS_DIR)/eco_round.odb
 set sizing [expr {$::env(ECO_SIZING_MARGIN) > 0}]
 for {set round 1} {$round <= $::env(ECO_ROUNDS) + $sizing} {incr round} {

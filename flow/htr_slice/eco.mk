@@ -1,7 +1,7 @@
 # Ongara-HTR slice: repair stage on the routed database
 
 # A round extracts, repairs, and routes the nets that it changed. The slice
-# has two full rounds and a last one that only resizes. In the sixth pass a
+# has two full rounds, and a stage that only resizes follows them. In the sixth pass a
 # second round stopped in repair_design on a net whose global route missed a
 # pin of the first round's repair (RSZ-0074); later rounds now estimate the
 # changed nets from placement, and in the eighth pass the second round took
@@ -14,6 +14,6 @@ export ECO_ROUNDS = 2
 export ECO_REPAIR_DESIGN = 1
 export ECO_MAX_FANOUT = 8
 export ECO_SETUP_MARGIN = 0.05
-# The last round resizes only, with a margin for the 57 ps between the
-# stage's extraction and sign-off's on the eighth pass's two rounds.
+# A sizing stage follows, with a margin for the 57 ps between the stage's
+# extraction and sign-off's after the eighth pass's two rounds.
 export ECO_SIZING_MARGIN = 0.12
