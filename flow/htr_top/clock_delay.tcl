@@ -11,14 +11,12 @@
 # top's registers about 0.6 ns later at the slow corner. The slices' boundary
 # registers stand about 4 ns behind the clock pin (their gate and their own
 # tree), the top's about 2.2 ns, so every path from a slice output into the
-# top lost that skew; the worst at global route in 1.0 and the seventh pass
-# was a slice's srch_busy into the search scheduler. Read on the release's
-# routed top with the delay cell's arc set from 0.33 to 0.9 ns (sign-off's
-# constraints, the stage's extraction), the slice paths left the list of worst
-# paths, lane strobe inputs stayed 0.3 ns clear, and the slices' BIST fail
-# outputs into the BIST unit needed hold repair at the fast corner. Later
-# still, the lane strobes fail, since their input delay counts from the mean
-# arrival at the top's registers.
+# top lost that skew. On the release's routed top, with the arc of the
+# buffer here set from 0.33 to between 0.6 and 0.8 ns, no slice output and
+# no lane strobe was among the twelve worst paths; at 1.0 ns the lane
+# strobes missed by 0.31 ns, since their input delay counts from the mean
+# arrival at the top's registers. The slices' BIST fail outputs then need
+# hold repair at the fast corner.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
