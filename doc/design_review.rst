@@ -512,3 +512,62 @@ reset during an access, BIST, scan and the slice clock gate passed on paper.
      - minor
      - Give it once, in the specification.
      - Interface, Register port
+
+Each slice's ``srch_busy`` leaves the slice about 4 ns after the clock edge
+at the slow corner, and the scheduler's pick behind it is deep, so it was
+the worst top path at global route in 1.0 and in the seventh pass, and again
+on the eighth pass's routed top before repair (-0.653 ns). A register on the
+four flags before the pick was proposed. The change was read from the
+requirements, the plan and the change alone, and the cases were worked on
+paper. No start can reach a slice that is still searching, since the flag
+rises only after a start from the scheduler while ``running`` already holds
+the slice. Reset, a core reset in mid-search, ``search_en``, BIST, scan,
+four-state starts, gated slices and idle power passed on paper.
+
+.. list-table:: Findings on the registered busy flags
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SB1
+     - The new register belongs to the scheduler, north of the store, so the
+       late flag of the southern slices would cross the column to reach it,
+       against the plan's rule that a slice's nets stay within its height.
+     - medium
+     - None needed in the script: the floorplan gives every cell on a net of
+       one slice alone to that slice's group, and the flag now drives only
+       the register.
+     - Eighth-pass run record, placement of ``slice_searching_q``
+   * - SB2
+     - The plan gives a slice half the period on each side, but its
+       outputs leave about 4 ns after the edge, so the top keeps about
+       3.1 ns less setup for every slice output, not only the flag.
+     - medium
+     - Read every slice output's path on the routed top. The top's own
+       registers hang behind a delay cell (eighth pass), which moves them
+       toward the slices' boundary registers.
+     - Eighth-pass run record, slice output classes
+   * - SB3
+     - A start can now come one cycle later after each search, when the
+       done record reaches the scheduler before the flag falls, which
+       lowers the search throughput.
+     - medium
+     - Measure the throughput again with the change.
+     - Top bench, ``workload`` (sign-off ``bench``)
+   * - SB4
+     - The specification did not state when a slice counts as idle for a
+       start, nor what ``STATUS`` shows.
+     - medium
+     - State both.
+     - Specification, Search
+   * - SB5
+     - The step's comment was not a verb label, and the copy had a third
+       name for the same flag.
+     - minor
+     - Rename it ``slice_searching_q`` after the module's input and label
+       the step with a verb.
+     - Search scheduler RTL
