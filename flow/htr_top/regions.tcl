@@ -121,6 +121,35 @@ foreach slice $slices {
   incr index
 }
 
+# Put each clock gate beside its registers
+# A gate whose registers all joined one slice's group, such as the reply
+# stage's data gates, would otherwise stay at the north with its module, and
+# its gated clock would run up to 2.5 mm down the column (hold -0.42 ns at
+# global route in the eighth pass).
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match {*lgcp*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [signal_net [$inst findITerm GCLK]]
+  if {$net eq ""} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm getInst] ne $inst} {
+      lappend sinks [expr {[dict exists $group $name] ? [dict get $group $name] : ""}]
+    }
+  }
+  set sinks [lsort -unique $sinks]
+  if {[llength $sinks] == 1 && [string match {slice*} [lindex $sinks 0]]} {
+    dict set group [$inst getName] [lindex $sinks 0]
+    incr moved
+  }
+}
+puts "Put $moved clock gates with their registers in a slice's group"
+
 # Make a row of each data bit of the event store
 # The store holds 30 entries of 64 bits, each entry behind a clock gate and
 # read through a one-hot select. Left to the placer, it fills the middle of
