@@ -1254,10 +1254,22 @@ Before the tree is built, each slice's clock gate is moved beside the
 slice's ``clk`` pin at its east edge, and an ``sg13g2_buf_16`` is placed
 between the gate and the pin. The pin is a heavy load for the gate (190 fF
 in the slice's timing view), and the tree builder leaves a net with one sink
-alone. The top's own registers hang on one ``sg13g2_buf_16`` stage at the
-root, placed 20 um west of the ``clk`` pin, and the tree builder balances
-them below it. The slice gates stay on the root's shallow tree, so the
-slices' clocks do not wait for the depth of the top's register tree.
+alone. The top's own registers hang on a delay cell
+(``sg13g2_dlygate4sd3_1``) and one ``sg13g2_buf_16`` stage at the root,
+placed 20 um west of the ``clk`` pin, and the tree builder balances them
+below it. The slice gates stay on the root's shallow tree, so the slices'
+clocks do not wait for the depth of the top's register tree. A slice's
+boundary registers are clocked about 4 ns after the ``clk`` pin at the slow
+corner (its gate and its own tree), the top's registers about 2.2 ns without
+the delay cell, and the cell (about 0.8 ns at the slow corner) gives that
+skew back to the paths from slice outputs into the top. More delay would
+fail the lane strobes, whose input delay counts from the mean arrival at
+the top's registers (the eighth-pass run record).
+
+Placement leaves a clock gate with its module, so a gate can stand far from
+its registers. A gate whose registers all belong to one slice's group joins
+that group, and after the tree each gate whose net still spans more than
+300 um gets an ``sg13g2_buf_16`` beside it that drives the wire.
 
 The tree builder does not add the slices' latency, which the slices' own
 trees cover. In the first pass a tree that balanced it clocked the top's
