@@ -63,4 +63,11 @@ Reply stage 4dd178b       top   synthesis  n/a                                  
 Reply stage 4dd178b       top   placement  -0.22    -0.83                                  385,297 um2 placed; reply pins 89 fF   Slice reply stage
 Reply band, own pins      top   placement  -0.24    -0.78                                  trial, dropped; reply pins 61 fF       Slice reply stage
 Reply band, data pins     top   placement  -0.80    -2.15                                  trial, dropped; reply pins 36 fF       Slice reply stage
+Slice, slew step          slice sign-off   -0.048   -0.318   +0.014                        one round; 8 slew pins                 Eighth pass
+Slice, two rounds         slice sign-off   -0.060   -0.194   +0.013                        slew pins 0                            Eighth pass
+Slice, sizing stage       slice sign-off   +0.074   0        +0.011                        two rounds, then sizing; slew pins 0   Eighth pass
+Clock delay what-if       top   route      -0.681   -6.97    -0.057                        1.0 with a 0.6 ns arc; SDF what-if     Eighth pass
+Delay cell, reply stage   top   global rt. -0.28    -0.63    +0.026                        rst_n path at the mean arrival         Eighth pass
+Busy flags registered     top   global rt. -0.04    -0.04    -0.416                        reply gates 2.5 mm from their flops    Eighth pass
+Gates beside registers    top   global rt. -0.05    -0.06    +0.030                        4 gates moved                          Eighth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
