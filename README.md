@@ -12,48 +12,49 @@ kernel array, the matcher, the lane allocator and three SRAMs, and is hardened
 once and placed four times. The top (`htr_top`) holds the timebase, search
 scheduler, result merge, event formatter, memory BIST and the register port.
 
-![Routed top, fifth pass: the four slices on the west and the east column, cells coloured by unit](runs/htr_top_routed.png)
+![Routed top, eighth pass: the four slices on the west and the east column, cells coloured by unit](runs/htr_top_routed.png)
 
 ## Status
 
-**Release 1.0 is made, and the design is not signed off.** Release 1.0 is
-the design and flow of commit `3f6376c`, tagged `v1.0` on the commit that
-adds its record. `make signoff THREADS=8` ran on a fresh clone of
-`3f6376c` with an empty build folder and an empty HOME, in 4 h 18 min, and
-rebuilt both levels bit for bit as in the fifth pass (the release run
-record in `runs/`). 27 of its 30 steps passed. The three that failed are
-the top's sign-off run, the own flat-timing check and the own utilization
-check. The top's run failed its `record` check only on figures of an
-earlier top in `runs/signoff.csv`, which were renewed from the release
-build, after which that check passed. Every other failure is a listed miss
-(see Open), with its figure and cause in `signoff/pending`. `signoff run
---release` was not run, since no level is signed off.
+**The slice is closed in the eighth pass, and the top is not signed off.**
+The eighth pass (commit `94dc6fc` for the layouts, the eighth-pass run
+record in `runs/`) added a second full round and a sizing stage to the
+repair stage on the routed database, and rebuilt the top with a register
+stage per slice on the register bus's reply, buffers on the clock gates that
+drive long wires, a delay cell ahead of the top's registers, a register on
+each slice's `srch_busy` at the scheduler, and each slice's clock gates
+beside its registers. The slice now meets setup (+0.074 ns), hold and every
+slew and load limit at sign-off. The top meets setup and hold at every
+corner and mode for the first time. Its open items are 18 slew and 10 load
+pins, the port registers' skew and three clock pins' slew, its outline
+(the top is built on its routable outline, 33.8%, since no column at the
+specification's 61% has passed its clock-tree stage), and flat hold at the
+fast corner (0.056 ns).
 
-The slice's RTL is that of `ecee217`, and both levels' flow that of
-`5fb8683` (the same as `359fb2c`). The top is built on its routable outline
-(`TOP_OUTLINE=routable`, a 292.8 um east column, 33.8% utilization),
-because no column at the specification's 61% has passed its clock-tree
-stage. Every figure below names its run; the release run gave the same
-figures on `3f6376c`. The sixth and seventh passes did not complete a
-routed top (see Open), so these layouts remain the design's best.
+Release 1.0 (commit `3f6376c`, tag `v1.0`) stays the last release; its
+record is the release run record. The eighth pass's layouts were built from
+the release's routed slice and a new top, not by `make signoff` from a clean
+checkout. The committed flow was run again on the release's routed slice
+and gave the same final database bit for bit (SHA-1 `27b9cf83...`). Every
+figure below names its run.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Setup, slow corner, func | met | slice -0.105 ns (16 endpoints); top -0.681 ns (113 endpoints) | sign-off `slack`: slice on `359fb2c`; top on `5fb8683` |
-| Hold, both corners | met | slice +0.015 ns; top -0.057 ns slow, -0.067 ns fast | the same runs |
-| Slew, load and fanout | none over | slice 9 SRAM input pins over 0.595 ns; top 59 slew and 2 load pins | sign-off `electrical`, the same runs |
-| Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns (passes); top 1.386 ns (`evt_valid`) | sign-off `clocks`, the same runs |
+| Setup, slow corner, func | met | slice +0.074 ns; top +0.144 ns | sign-off `slack`, eighth pass: slice and top of `94dc6fc` |
+| Hold, both corners | met | slice +0.011 ns; top +0.043 ns slow, +0.026 ns fast | the same runs |
+| Slew, load and fanout | none over | slice none; top 18 slew and 10 load pins | sign-off `electrical`, the same runs |
+| Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns (passes); top 1.095 ns (`skid_valid`) | sign-off `clocks`, the same runs |
 | Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top 0.616% (7.39 mV) | sign-off `ir`, the same runs |
 | Static IR drop at 1.25 x full load, summed | 2% | 0.866% (VSS: top 9.39 mV, slice 1.00 mV) | own `ir_sum`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
 | Idle standard-cell power | 15% of full load | 3.05% (4.38 mW against 143.84 mW) | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record), again in the release run on `3f6376c` |
 | Tracking power | 35% of full load | 30.55% of the total (standard cells 33.80%); 30.59% (33.85%) with the bench after 1.0 | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record), again in the release run on `3f6376c`; the bench of `c5edd08` on the same layouts (the release run record, After the release) |
 | Power on the full-load window | none (budget figure) | slice 38.13 mW; top 156.83 mW with the four slices | sign-off `power`, the same runs |
-| Flops behind clock gates | 90% | slice 97.23%, top 96.68% | own `clock_gating`, `5fb8683` |
+| Flops behind clock gates | 90% | slice 97.23%, top 96.42% | own `clock_gating`, eighth pass on `94dc6fc` |
 | SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
-| Channels between slices | 30 um at most | 26.46 um | own `channels`, `5fb8683` |
+| Channels between slices | 30 um at most | 26.46 um | own `channels`, eighth pass on `94dc6fc` |
 | TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, `5fb8683` |
-| Insertion delay, flat from `clk`, slow | 5.1 ns | 5.020 ns | own `insertion_delay`, `5fb8683` |
-| Flat timing across the levels | met | func slow setup -0.737 ns, hold -0.165 ns slow, -0.150 ns fast; shift hold -0.191 ns | own `flat_timing`, `5fb8683` |
+| Insertion delay, flat from `clk`, slow | 5.1 ns | 4.687 ns | own `insertion_delay`, eighth pass on `94dc6fc` |
+| Flat timing across the levels | met | func slow setup +0.116 ns, hold +0.047 ns slow, -0.056 ns fast; shift hold -0.008 ns fast | own `flat_timing`, eighth pass on `94dc6fc` |
 | Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,133 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, `5fb8683` |
 | Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, `5fb8683` |
 | Utilization, slice / top | 56% / 61% | slice 56.6%; top 33.8% on the routable outline (61.3% on the 61% outline, which does not pass its clock tree) | CI floorplan check on `5fb8683`; the top floorplan run record |
@@ -65,10 +66,31 @@ routed top (see Open), so these layouts remain the design's best.
 | Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`: slice and top on `12affa0` (the mutation run record) and in `make ci` on `c5edd08`; release 1.0 in its run on `3f6376c` |
 | Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`: slice on `359fb2c`, top on `5fb8683`; again with the bench SRAM models on `14db906` (the sixth-pass run record) |
 
+### Eighth pass
+
+- The repair stage on the routed database runs two full rounds, then a
+  stage of its own that only resizes cells for setup with a 0.12 ns margin,
+  on both levels. A slew step upsizes the driver of each pin that the
+  extraction puts over its slew limit, or buffers the pins when the driver
+  is the strongest of its family, and pin names with bus brackets are now
+  found. The slice went from -0.105 ns and 9 slew pins to +0.074 ns and
+  none at sign-off, and the top from -0.484 ns after its round to +0.144 ns.
+  A rerun of the stage now starts from the routed database, not from its
+  last output.
+- The top's registers hang behind a delay cell (about 0.8 ns at the slow
+  corner) ahead of their root buffer, chosen by a what-if on the release's
+  routed top (`scripts/trials/clock_delay_whatif.tcl`).
+- The search scheduler reads each slice's `srch_busy` through a register,
+  reviewed from the requirements and the plan (design review, SB1 to SB5).
+  The top's bench passed, the search throughput stayed at 15.93 checks per
+  cycle, and the top's mutants reached 26 of 30 (control 15 of 20).
+- The seventh pass's reply stage and clock-gate buffers are part of the
+  design, and a clock gate whose registers all joined a slice's group now
+  joins it too.
+
 ### Since release 1.0
 
-The bench changed after the release, and nothing else that builds the
-design did:
+Until the eighth pass, only the bench changed after the release:
 
 - The bench's SRAM models fail a run on a write-through (`A_REN` with
   `A_WEN`) and on any enable within two cycles of an `A_BIST_EN` edge, and
@@ -163,26 +185,24 @@ design did:
   the column (about 420 of 626 nets at its busiest cut); a merge chained
   along the column is the next candidate, and passing records from slice
   to slice needs area that the slice does not have (design review RV3).
-- **Slice setup**, -0.105 ns at the slow corner (16 endpoints): a lane's
-  `det_pending` into the matcher's record, whose load enable runs through a
-  chain of one-drive buffers that placement built. Removing the chain in
-  the repair stage crashed the global router, and repair margins left the
-  slice worse (the sixth-pass run record).
-- **Slice electrical**: 9 pins of the pico table's SRAM over its 0.595 ns
-  input slew limit (worst `A_BIST_REN` 0.726 ns); the repair stage clears
-  them on its estimate and routing puts them back.
-- **Top timing and electrical**: setup -0.681 ns at the slow corner (113
-  endpoints), from the BIST status register through the register port's
-  read multiplexer to `core_rdata`; the BIST clock gate drives its tree's
-  root 1.4 mm away alone, so those registers are clocked 2.8 ns late, and
-  behind that path the slices' read data drive the column's length (the
-  sixth-pass run record); hold -0.057 ns slow and -0.067 ns
-  fast (9 endpoints); 59 slew pins and 2 load pins that have no stronger cell
-  (`cfg_addr[3]`, the MBIST clock gate); port registers 1.386 ns from the
-  mean clock arrival at the slow corner (`evt_valid`, against 0.5 ns), and
-  2 clock pins at 189 ps slew against 150. Flat across the levels, func slow
-  setup is -0.737 ns. The repair stage took setup from -1.885 ns and 389
-  slew pins to these figures (the fifth-pass run record).
+- **Top electrical**: 18 pins over the slow-corner slew limit (worst
+  `u_result_merge/entry[866]/D`, 2.637 ns against 2.507) and 10 over their
+  load limit (worst the reply stage's `reply_rdata[46]`, 351 fF against
+  300), on the eighth pass's top. The reply stage's registers stand beside
+  their slices and drive the column's length to the register port. The
+  repair stage's full round cleared every pin on its own estimate, and the
+  routes of the changed nets put them back. The sizing stage resizes for
+  setup only and leaves them.
+- **Top clocks**: port registers 1.095 ns from the mean clock arrival at the
+  slow corner (`skid_valid` at 2.728 ns against 3.823 ns, 3 of 69 over
+  0.5 ns; 0.688 ns typical), and 3 clock pins at 191.84 ps slew against 150
+  at typical (`u_search_sched/srch_start[1]`). The delay cell took the skew
+  from 1.386 ns (fifth pass) to this figure.
+- **Flat hold**: both levels flat on the eighth pass's layouts meet setup
+  (func slow +0.116 ns) and miss hold at the fast corner by 0.056 ns (func)
+  and 0.008 ns (shift), on the release of the top's slice reset
+  synchronizers into slice registers' reset pins, a removal check that the
+  slice's timing view does not show at the top.
 - **Step up from an even clock offset**: one slot after the step has no
   prediction and is tuned with the next slot's channel (the specification,
   Tracking, Slot phase, Offset step). The bench case `+step_even` fails on
@@ -195,37 +215,15 @@ design did:
   state of four when the access code lands just across the tick. Found by
   reading, not by a test; no bench run reaches it, and the RTL is unchanged
   (the run record "Slice netlist from random starts").
-- **Sixth pass** (the sixth-pass run record): buffering the top's clock
-  gates that drive long wires (the BIST gate drove 340 fF alone and clocked
-  its registers 2.8 ns late; 36 gates over 300 um) took the top to WNS
-  -0.01 ns at global route, but the routed top's worst paths then were the
-  slices' register read data, which drive the column's length to the
-  register port (-2.19 ns before repair, -0.81 ns after its repair stage),
-  and the repair stage's antenna routing stopped converging (46 markers
-  after seven passes), so the run was ended. A second repair round and
-  slew and load margins were tried on both levels and dropped.
-- **Seventh pass** (the seventh-pass run record): a register stage per
-  slice on the register bus's reply, with the sixth pass's gate buffers,
-  took the read data off the worst paths, but the routed top read -1.443 ns
-  and hold -0.604 ns on the repair stage's extraction (worst path a slice's
-  `srch_busy` into the search scheduler), and the repair stage stopped on
-  the global router (GRT-0228). The three top fixes tried so far share one
-  cause: the slices' boundary registers are clocked about 4 ns after the
-  clock pin at the slow corner, behind their own clock gates, and the top's
-  tree does not balance its registers to them. The stage is not part of
-  the design. A global-route trial with four clock delay stages ahead of
-  the top's registers moved them only 0.22 ns and read -0.49 ns against
-  -0.14 ns for 1.0, and was dropped. At global route the worst path of 1.0,
-  of this pass and of that trial is a slice's `srch_busy` into the search
-  scheduler; the next candidates are delay cells ahead of the top's
-  registers and a register on `srch_busy` at the scheduler.
 
-The test command (`make ci`) passed on a clean clone of commit `c5edd08`
-with an empty HOME: 14 of 14 steps in 17.6 minutes on 8 threads, beside
-other runs; the top's mutants take about 17.5 minutes of it. It passed
-again on a clean clone of `6e0510e` (22.9 minutes on 6 threads), and
-before on `25c5cea` (20.1 minutes) and `71c7346` (19.5 minutes). The
-commits after `6e0510e` change only documents.
+The test command (`make ci`) passed through `.ci/run` on a clean clone of
+commit `ac72e80` (the RTL, bench, constraints and placement flow of the
+eighth pass) with an empty HOME: 14 of 14 steps in 37.1 minutes on 4
+threads (`CI_THREADS=4`), beside the pass's sign-off runs. The later
+commits change documents and the top's repair-stage settings, which the
+test command does not run. It passed before on clean clones of `c5edd08`
+(17.6 minutes on 8 threads), `6e0510e` (22.9 minutes on 6 threads),
+`25c5cea` and `71c7346`.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`).
