@@ -116,3 +116,43 @@ gated clock ran up to 2,493 um down the column to the tree's root (slew
 gate whose registers all belong to one slice's group into that group. Four
 gates moved, and the global route then read setup -0.047 ns (TNS -0.062 ns)
 and hold +0.030 ns.
+
+Routed top
+----------
+
+The top was routed on the sizing stage's slice views with 6 threads, and
+its repair stage ran on 4. Detailed routing went from 32,623 markers to
+none. The full round read, in the flow's mode (both test modes timed at
+the core period)::
+
+    ECO round 1 extracted            setup -0.905 ns, TNS -17.915 ns (84 endpoints), hold -0.192 ns (16 endpoints), slew 274, load 138, fanout 11
+    ECO round 1 hold repaired        setup 0.057 ns, TNS 0.000 ns (0 endpoints), hold 0.030 ns (0 endpoints), slew 0, load 0, fanout 3
+    ECO final extracted              setup -0.484 ns, TNS -1.699 ns (8 endpoints), hold 0.028 ns (0 endpoints), slew 20, load 10, fanout 5
+
+Sign-off on that database read the same -0.484 ns (8 endpoints), on the
+event formatter's read select into ``evt_data`` through fanout chains of
+one-drive buffers that the round had added (``fanout7299`` to
+``fanout7294``, about 0.4 to 0.9 ns each). Hold was met at every corner.
+The sizing stage then took the stage's extraction to +0.144 ns, and
+sign-off agreed:
+
+=============================== =================== =========== ===================
+Figure                          Release 1.0         Full round  Sizing stage
+=============================== =================== =========== ===================
+Setup, func, slow               -0.681 ns           -0.484 ns   +0.144 ns
+Hold, slow / fast               -0.057 / -0.067 ns  met         +0.043 / +0.026 ns
+Pins over the slew limit        59                  20          18
+Pins over the load limit        2                   10          10
+Port register skew, slow        1.386 ns            1.095 ns    1.095 ns
+Clock pins over 150 ps, typ.    2                   3           3
+=============================== =================== =========== ===================
+
+The sign-off run on the full round's database was stopped after its timing
+checks, once the sizing stage was chosen. The load pins are the reply
+stage's registers beside their slices (``reply_rdata[46]`` at 351 fF and
+``reply_wait[1]`` at 335.8 fF against 300), which drive the column's
+length to the register port. The own flat check on these layouts meets
+setup in every session (func slow +0.116 ns) and misses hold at the fast
+corner by 0.056 ns, on the release of the top's slice reset synchronizers
+into slice registers' reset pins. The own insertion delay is 4.687 ns
+(limit 5.1 ns).
