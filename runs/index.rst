@@ -70,4 +70,6 @@ Clock delay what-if       top   route      -0.681   -6.97    -0.057             
 Delay cell, reply stage   top   global rt. -0.28    -0.63    +0.026                        rst_n path at the mean arrival         Eighth pass
 Busy flags registered     top   global rt. -0.04    -0.04    -0.416                        reply gates 2.5 mm from their flops    Eighth pass
 Gates beside registers    top   global rt. -0.05    -0.06    +0.030                        4 gates moved                          Eighth pass
+Top, full round 94dc6fc   top   sign-off   -0.48    -1.70    met                       0   20 slew, 10 load pins; run stopped     Eighth pass
+Top, sizing stage 94dc6fc top   sign-off   +0.14    0        +0.026                    0   18 slew, 10 load pins                  Eighth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
