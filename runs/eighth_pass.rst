@@ -156,3 +156,23 @@ setup in every session (func slow +0.116 ns) and misses hold at the fast
 corner by 0.056 ns, on the release of the top's slice reset synchronizers
 into slice registers' reset pins. The own insertion delay is 4.687 ns
 (limit 5.1 ns).
+
+Sign-off runs
+-------------
+
+The slice's whole sign-off run on the sizing stage's database, with the
+slice's figures in ``runs/signoff.csv`` renewed from that database
+(``signoff run signoff/htr_slice.toml --only
+lock,design,size,bench,placement,routing,parasitics,slack,constrained,exceptions,power,record
+--record``), ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS htr_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its mutants reached 29 of 30 (control 15 of 20), coverage 98.3% of lines
+and 97.6% of branches, IR drop 0.0615% on the full-load window and
+power 38.13 mW. The stage was then run again by the committed flow
+(``make final-slice`` with the two-stage recipe, 4 threads) on a copy of
+the release's routed slice, and wrote a final database bit-identical to
+the one signed off (SHA-1 ``27b9cf83...``). The two GDS files written from
+it differ in their bytes, which was not looked into.

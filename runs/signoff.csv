@@ -5,36 +5,36 @@ htr_slice,bench_full_load_end_ns,1.72687e+06
 htr_slice,bench_full_load_start_ns,1.48527e+06
 htr_slice,bench_hop_kernels,16
 htr_slice,bench_hypothesis_checks_per_cycle,15.93
-htr_slice,cell_area_um2,1.00868e+06
+htr_slice,cell_area_um2,1.00891e+06
 htr_slice,core_area_um2,1.71901e+06
 htr_slice,die_area_um2,1.73983e+06
 htr_slice,excepted_endpoints,0
 htr_slice,exceptions,4
-htr_slice,hold_slack_ns,0.015008
+htr_slice,hold_slack_ns,0.010942
 htr_slice,period_ns,7.35
-htr_slice,power_mw,38.1289
-htr_slice,setup_slack_ns,-0.104661
+htr_slice,power_mw,38.1304
+htr_slice,setup_slack_ns,0.074
 htr_slice,synth_cells,37302
-htr_slice,timed_endpoints,33750
-htr_slice,wire_length_um,3.13214e+06
+htr_slice,timed_endpoints,34340
+htr_slice,wire_length_um,3.1329e+06
 htr_top,bench_cycles,237457
 htr_top,bench_detect_latency_cycles,7
 htr_top,bench_full_load_end_ns,1.72687e+06
 htr_top,bench_full_load_start_ns,1.48527e+06
 htr_top,bench_hop_kernels,16
 htr_top,bench_hypothesis_checks_per_cycle,15.93
-htr_top,cell_area_um2,508830
+htr_top,cell_area_um2,506063
 htr_top,core_area_um2,8.18105e+06
 htr_top,detect_latency_spread_cycles,0
 htr_top,die_area_um2,8.42859e+06
-htr_top,excepted_endpoints,1707
+htr_top,excepted_endpoints,1737
 htr_top,exceptions,12
-htr_top,hold_slack_ns,-0.066972
+htr_top,hold_slack_ns,0.025977
 htr_top,hypothesis_check_efficiency,0.995625
 htr_top,max_delays_ns,84.1
 htr_top,period_ns,7.35
-htr_top,power_mw,156.831
-htr_top,setup_slack_ns,-0.681099
-htr_top,synth_cells,11887
-htr_top,timed_endpoints,20495
-htr_top,wire_length_um,2.77887e+06
+htr_top,power_mw,4.31333
+htr_top,setup_slack_ns,0.143658
+htr_top,synth_cells,12066
+htr_top,timed_endpoints,21110
+htr_top,wire_length_um,2.87321e+06
