@@ -33,7 +33,7 @@ htr_top,hold_slack_ns,0.025977
 htr_top,hypothesis_check_efficiency,0.995625
 htr_top,max_delays_ns,84.1
 htr_top,period_ns,7.35
-htr_top,power_mw,4.31333
+htr_top,power_mw,156.835
 htr_top,setup_slack_ns,0.143658
 htr_top,synth_cells,12066
 htr_top,timed_endpoints,21110

@@ -46,11 +46,11 @@ figure below names its run.
 | Hold, both corners | met | slice +0.011 ns; top +0.043 ns slow, +0.026 ns fast | the same runs |
 | Slew, load and fanout | none over | slice none; top 18 slew and 10 load pins | sign-off `electrical`, the same runs |
 | Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns (passes); top 1.095 ns (`skid_valid`) | sign-off `clocks`, the same runs |
-| Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top TOPIR | sign-off `ir`, the same runs |
+| Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top 0.624% (7.49 mV) | sign-off `ir`, the same runs |
 | Static IR drop at 1.25 x full load, summed | 2% | 0.866% (VSS: top 9.39 mV, slice 1.00 mV) | own `ir_sum`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
 | Idle standard-cell power | 15% of full load | 3.05% (4.38 mW against 143.84 mW) | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record), again in the release run on `3f6376c` |
 | Tracking power | 35% of full load | 30.55% of the total (standard cells 33.80%); 30.59% (33.85%) with the bench after 1.0 | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record), again in the release run on `3f6376c`; the bench of `c5edd08` on the same layouts (the release run record, After the release) |
-| Power on the full-load window | none (budget figure) | slice 38.13 mW; top TOPPOWER mW with the four slices | sign-off `power`, the same runs |
+| Power on the full-load window | none (budget figure) | slice 38.13 mW; top 156.83 mW with the four slices | sign-off `power`, the same runs |
 | Flops behind clock gates | 90% | slice 97.23%, top 96.42% | own `clock_gating`, eighth pass on `94dc6fc` |
 | SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
 | Channels between slices | 30 um at most | 26.46 um | own `channels`, eighth pass on `94dc6fc` |
@@ -63,9 +63,9 @@ figure below names its run.
 | Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.429 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`, eighth pass |
 | Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, slice run of the eighth pass |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, the same run |
-| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top TOPCELLS | sign-off `size`, eighth pass |
+| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top 11,393 | sign-off `size`, eighth pass |
 | Line and branch coverage | 90% | slice 98.3% and 97.6%; top passes | sign-off `coverage`, eighth pass |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top TOPMUT (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`, eighth pass; release 1.0 in its run on `3f6376c` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`: slice in its run of the eighth pass, top in `make bench-top` on the eighth pass's RTL and in `make ci` on `ac72e80`; release 1.0 in its run on `3f6376c` |
 | Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`, eighth pass, with the bench's SRAM access-rule checks |
 
 ### Eighth pass
