@@ -21,7 +21,9 @@ extracted and measured again. Every step prints one ``ECO`` line with WNS,
 TNS, hold and the slew, load and fanout counts. You set the rounds and
 limits with ``ECO_ROUNDS``, ``ECO_REPAIR_DESIGN``, ``ECO_MAX_FANOUT`` and
 ``ECO_SETUP_MARGIN`` in each level's ``eco.mk``, which ``config.mk``
-includes. The stage runs again when ``eco.tcl``, ``eco_extract.tcl`` or
+includes. Since the eighth pass, a level whose ``ECO_SIZING_MARGIN`` is
+not 0 gets a second run of the stage on its written database, which only
+resizes cells for setup with that margin (the eighth-pass run record). The stage runs again when ``eco.tcl``, ``eco_extract.tcl`` or
 the level's ``eco.mk`` change, and changing them places no level again.
 
 Cause of the second pass's loss

@@ -33,6 +33,20 @@ pins, the port registers' skew and three clock pins' slew, its outline
 specification's 61% has passed its clock-tree stage), and flat hold at the
 fast corner (0.056 ns).
 
+The top's whole sign-off run on its final database was started before the
+slice's passing run stood beside it in the top's build folder, so its `lvs`
+stopped on the slice (nothing showed the slice clean) and its `power` and
+`ir` left the slices out. `power`, `ir`, `lvs` and `levels` were run again
+with the slice's run beside it and passed (156.83 mW, 0.624%). Its other
+checks passed except `electrical` and `clocks` (listed), and `slack`, which
+failed only because the pending list still held the fifth pass's slack
+row, now removed. TOPREST
+
+The own checks of idle and tracking power, summed IR, SRAM idle, scan
+shift, four-state reset and TopMetal2 spacing, memory BIST on the final
+netlists and the hand-off views were not run on the eighth pass's layouts,
+so their rows below still name the fifth pass's layouts.
+
 Release 1.0 (commit `3f6376c`, tag `v1.0`) stays the last release; its
 record is the release run record. The eighth pass's layouts were built from
 the release's routed slice and a new top, not by `make signoff` from a clean
