@@ -26,8 +26,8 @@ drive long wires, a delay cell ahead of the top's registers, a register on
 each slice's `srch_busy` at the scheduler, and each slice's clock gates
 beside its registers. The slice's whole sign-off run passed 30 checks with
 none open (four not applicable), on its final database of this pass
-(setup +0.074 ns, hold +0.011 ns, no pin over a slew or load limit). The top meets setup and hold at every
-corner and mode for the first time. Its open items are 18 slew and 10 load
+(setup +0.074 ns, hold +0.011 ns, no pin over a slew or load limit). The
+top meets setup and hold at every corner and mode for the first time. Its open items are 18 slew and 10 load
 pins, the port registers' skew and three clock pins' slew, its outline
 (the top is built on its routable outline, 33.8%, since no column at the
 specification's 61% has passed its clock-tree stage), and flat hold at the
@@ -40,7 +40,11 @@ stopped on the slice (nothing showed the slice clean) and its `power` and
 with the slice's run beside it and passed (156.83 mW, 0.624%). Its other
 checks passed except `electrical` and `clocks` (listed), and `slack`, which
 failed only because the pending list still held the fifth pass's slack
-row, now removed. TOPREST
+row, now removed. Its `mutants`, `drc`, `goals` and `record` had not
+ended when this was written; the top's mutants passed in `make ci` on
+`ac72e80` (26 of 30, control 15 of 20). The top's figures in
+`runs/signoff.csv` were renewed with `--record` on the partial run above,
+and no run has compared against them yet.
 
 The own checks of idle and tracking power, summed IR, SRAM idle, scan
 shift, four-state reset and TopMetal2 spacing, memory BIST on the final
