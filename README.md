@@ -40,9 +40,9 @@ stopped on the slice (nothing showed the slice clean) and its `power` and
 with the slice's run beside it and passed (156.83 mW, 0.624%). Its other
 checks passed except `electrical` and `clocks` (listed), and `slack`, which
 failed only because the pending list still held the fifth pass's slack
-row, now removed. Its `mutants`, `drc`, `goals` and `record` had not
-ended when this was written; the top's mutants passed in `make ci` on
-`ac72e80` (26 of 30, control 15 of 20). The top's figures in
+row, now removed. Its `mutants` passed, as in `make ci` on `ac72e80` (26
+of 30, control 15 of 20); its `drc`, `goals` and `record` had not ended
+when this was written. The top's figures in
 `runs/signoff.csv` were renewed with `--record` on the partial run above,
 and no run has compared against them yet.
 
