@@ -60,7 +60,7 @@ figure below names its run.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Setup, slow corner, func | met | slice +0.074 ns; top +0.144 ns | sign-off `slack`, eighth pass: slice and top of `94dc6fc` |
+| Setup, slow corner, func | met | slice +0.074 ns; top +0.144 ns | sign-off `slack`, eighth pass: slice run on `55aa158` (slice design and flow as `94dc6fc`), top run on `94dc6fc` |
 | Hold, both corners | met | slice +0.011 ns; top +0.043 ns slow, +0.026 ns fast | the same runs |
 | Slew, load and fanout | none over | slice none; top 18 slew and 10 load pins | sign-off `electrical`, the same runs |
 | Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns (passes); top 1.095 ns (`skid_valid`) | sign-off `clocks`, the same runs |
@@ -77,14 +77,14 @@ figure below names its run.
 | Flat timing across the levels | met | func slow setup +0.116 ns, hold +0.047 ns slow, -0.056 ns fast; shift hold -0.008 ns fast | own `flat_timing`, eighth pass on `94dc6fc` |
 | Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,133 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, `5fb8683` |
 | Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, `5fb8683` |
-| Utilization, slice / top | 56% / 61% | slice 56.6%; top 33.8% on the routable outline at global placement, 36.71% in the own check after placement repair (61.3% on the 61% outline, which does not pass its clock tree) | CI floorplan check on `ac72e80` (slice); own `utilization`, eighth pass (top); the top floorplan run record |
-| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.429 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`, eighth pass |
-| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, slice run of the eighth pass |
+| Utilization, slice / top | 56% / 61% | slice 56.6%; top 33.8% on the routable outline at global placement, 36.71% in the own check after placement repair (61.3% on the 61% outline, which does not pass its clock tree) | CI floorplan check on `ac72e80` (slice); own `utilization` on the eighth pass's top placement, `55aa158` (top); the top floorplan run record |
+| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.429 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`, slice run of the eighth pass on `55aa158` (slice design and flow as `94dc6fc`); top: the `die_area_um2` figure of the partial top run on `94dc6fc` (its `goals` check did not end) |
+| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, slice run of the eighth pass on `55aa158` |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, the same run |
-| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top 11,393 | sign-off `size`, eighth pass |
-| Line and branch coverage | 90% | slice 98.3% and 97.6%; top passes | sign-off `coverage`, eighth pass |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`: slice in its run of the eighth pass, top in `make bench-top` on the eighth pass's RTL and in `make ci` on `ac72e80`; release 1.0 in its run on `3f6376c` |
-| Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`, eighth pass, with the bench's SRAM access-rule checks |
+| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top 11,393 | sign-off `size`: slice run on `55aa158`, top run on `94dc6fc`, eighth pass |
+| Line and branch coverage | 90% | slice 98.3% and 97.6%; top passes | sign-off `coverage`: slice run on `55aa158`, top run on `94dc6fc`, eighth pass |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`: slice in its run of the eighth pass on `55aa158`, top in its run on `94dc6fc`, in `make bench-top` on the eighth pass's RTL and in `make ci` on `ac72e80`; release 1.0 in its run on `3f6376c` |
+| Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`: slice run on `55aa158`, top run on `94dc6fc`, eighth pass, with the bench's SRAM access-rule checks |
 
 ### Eighth pass
 
