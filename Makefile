@@ -257,6 +257,23 @@ define RESIZE_STAGE
 	fi
 endef
 
+# A level whose eco.mk sets ECO_ELECTRICAL_STAGE to 1 then runs an
+# electrical stage on the sized database: on the extraction alone it sets
+# the slices' hold margin, brings early port registers to the mean clock
+# arrival, buffers clock pins over the slew limit, repairs loads and slews,
+# and repairs hold and sizes for setup on what that changed. Arguments as
+# for RESIZE_STAGE.
+electrical_stage = $(shell awk '$$1 == "export" && $$2 == "ECO_ELECTRICAL_STAGE" {print $$4}' $(1))
+define ELECTRICAL_STAGE
+@if [ "$(call electrical_stage,$(4))" = 1 ]; then \
+	  echo "Repairing $(3)'s clocks, loads and slews on the sized database"; \
+	  rm -f $(2)/6_1_fill.odb; \
+	  $(1) NUM_CORES=$(ECO_THREADS) ECO_ROUNDS=0 ECO_ELECTRICAL=1 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_electrical || exit 1; \
+	  test -f $(2)/6_1_fill.odb || { echo "The electrical stage of $(3) wrote no database"; exit 1; }; \
+	  $(1) do-6_report || exit 1; \
+	fi
+endef
+
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb
 	@echo "Building the htr_slice clock tree"
 	$(SLICE_FLOW) $(call KEEP_SYNTH,$(SLICE_RESULTS)) $(call KEEP_STAGE,$(SLICE_RESULTS),3_place) $(CURDIR)/$@
@@ -317,6 +334,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-eco.sha1
 	fi
 	$(TOP_FLOW) do-6_report
 	$(if $(filter 1,$(TOP_ECO)),$(call RESIZE_STAGE,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk))
+	$(if $(filter 1,$(TOP_ECO)),$(call ELECTRICAL_STAGE,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk))
 	$(TOP_FLOW) do-gds
 	cp $(TOP_RESULTS)/6_1_merged.gds $@
 

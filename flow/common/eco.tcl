@@ -424,6 +424,344 @@ proc eco_split_clock_nets {limit} {
   return $split
 }
 
+# Electrical stage
+# The top's last stage works on the extraction of the routed layout alone:
+# margins for the slices' hold views, the port registers' clock arrival,
+# clock-pin slew, and pins over their load or slew limit. The steps below
+# run only there (ECO_ELECTRICAL=1), so the slice's stages are unchanged.
+
+# Find a cell pin by a report's name
+# The database escapes the brackets of bus-bit instance names, which the
+# timer's reports print bare; a pin's own name keeps its brackets.
+proc eco_find_iterm {name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL"} {
+    return $iterm
+  }
+  set slash [string last / $name]
+  set inst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]
+  set inst [string map {[ \\[ ] \\]} $inst]
+  return [$block findITerm $inst/[string range $name [expr {$slash + 1}] end]]
+}
+
+# The centre of some pins
+proc eco_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Move some pins of a net to a new cell placed at a given point
+proc eco_insert_cell {master_name prefix iterms location {input A} {output X}} {
+  global eco_electrical_cells
+  if {![info exists eco_electrical_cells]} {
+    set eco_electrical_cells 0
+  }
+  set block [ord::get_db_block]
+  set index [incr eco_electrical_cells]
+  set net [[lindex $iterms 0] getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$index]
+  set out [odb::dbNet_create $block ${prefix}_net_$index]
+  $out setSigType [$net getSigType]
+  [$cell findITerm $input] connect $net
+  [$cell findITerm $output] connect $out
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# The nets with a pin over a limit in a check report
+proc eco_nets_over {check} {
+  set report $::env(REPORTS_DIR)/eco_electrical_$check.rpt
+  report_check_types -$check -violators > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set nets [dict create]
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [eco_find_iterm $name]
+    if {$iterm eq "NULL"} {
+      puts "Leaving $name over its $check limit: not a cell pin"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      puts "Leaving $name over its $check limit: no net"
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+# The next drive strength of a cell's family, or nothing
+proc eco_stronger {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+    return ""
+  }
+  set stronger {}
+  foreach lib_cell [get_lib_cells -quiet */${family}*] {
+    set candidate [get_property $lib_cell name]
+    if {[regexp "^[string map {. \\.} $family](\\d+)\$" $candidate -> size] && $size > $drive} {
+      lappend stronger [list $size $candidate]
+    }
+  }
+  if {$stronger eq ""} {
+    return ""
+  }
+  return [lindex [lsort -integer -index 0 $stronger] 0 1]
+}
+
+# Read the extraction again over an estimate of the changed nets
+# Cells and nets made by the steps below are invisible to the estimator,
+# which then refuses to repair (EST-0104), and a net that gave loads to a
+# new buffer would keep the extracted wire of all of them. Every net is
+# estimated from placement, and the extraction is read over it except for
+# the nets changed since the round's snapshot.
+proc eco_changed_nets {} {
+  set changed [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] ne [eco_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$touched} {
+        break
+      }
+      set touched [expr {![eco_unchanged [$iterm getInst]]}]
+    }
+    if {$touched} {
+      dict set changed [string map {\\ {}} $name] 1
+    }
+  }
+  return $changed
+}
+
+proc eco_reread_extraction {} {
+  set changed [eco_changed_nets]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set source $::env(RESULTS_DIR)/eco_$corner.spef
+    set target $::env(RESULTS_DIR)/eco_${corner}_reread.spef
+    set in [open $source]
+    set out [open $target w]
+    set names [dict create]
+    set skipping 0
+    set dropped 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+        dict set names *$index [string map {\\ {}} $name]
+      } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
+        set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
+        set skipping [dict exists $changed $name]
+        incr dropped $skipping
+      }
+      if {!$skipping} {
+        puts $out $line
+      } elseif {$line eq "*END"} {
+        set skipping 0
+      }
+    }
+    close $in
+    close $out
+    read_spef -corner $corner $target
+    file delete $target
+  }
+  puts "Read the extraction again without $dropped changed nets ([dict size $changed] changed)"
+}
+
+# Repair pins over their load or slew limit on the extraction
+# The driver of each net with a pin over the limit takes the next drive
+# strength of its family. A driver that is the strongest of its family, or
+# a slice's pin, gets a four-drive buffer beside it that takes every load of
+# the net: the slices' outputs are weak, and on the eighth pass's top one
+# of them drove 1,550 um of wire to the merge registers (2.64 ns of slew at
+# the slow corner against 2.51).
+proc eco_repair_electrical {check passes} {
+  set db [ord::get_db]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set resized 0
+    set buffered 0
+    foreach net [eco_nets_over $check] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        puts "Leaving [$net getName] over its $check limit: a port drives it"
+        continue
+      }
+      set inst [$driver getInst]
+      set target ""
+      if {![[$inst getMaster] isBlock]} {
+        set target [eco_stronger [[$inst getMaster] getName]]
+      }
+      if {$target ne ""} {
+        $inst swapMaster [$db findMaster $target]
+        incr resized
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {$loads eq ""} {
+        puts "Leaving [$net getName] over its $check limit: no cell loads"
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      eco_insert_cell sg13g2_buf_4 eco_${check}_buffer $loads [list $x $y]
+      incr buffered
+    }
+    puts "Upsized $resized drivers and buffered $buffered nets over the $check limit (pass $pass)"
+    if {$resized + $buffered == 0} {
+      break
+    }
+    eco_reread_extraction
+  }
+}
+
+# The clock arrival at a register's clock pin at one corner, midway between
+# early and late, as the port budgets measure it
+proc eco_clock_arrival {pin clock corner} {
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+# Bring port registers near the mean clock arrival
+# The port budgets count from the mean clock arrival at the registers, and
+# a register on a port path must be clocked within 0.5 ns of it (3% of the
+# period with slices on the port paths). On the eighth pass's top the event
+# formatter's port registers sat on the ungated branch of the top's tree,
+# 1.10 ns before the mean at the slow corner, which the registers behind the
+# reply stage's and the units' clock gates raise. Each register on a port
+# path that is clocked more than the given offset before the mean gets a
+# delay cell between its clock net and its clock pin.
+proc eco_align_port_registers {clock corner limit master exclude} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival $clock $corner]
+  # Registers only: a clock gate's enable ends port paths too, and a delay
+  # ahead of a gate moves every register behind it (the first trial moved
+  # the event formatter's output registers 0.85 ns past the mean)
+  set clock_pins [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [[[eco_find_iterm [sta::get_full_name $pin]] getInst] getMaster]
+    if {![string match *lgcp* [$master getName]]} {
+      dict set clock_pins [sta::get_full_name $pin] 1
+    }
+  }
+  set registers [dict create]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set skip 0
+    foreach pattern $exclude {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
+      set paths [find_timing_paths -from $port -group_path_count 100000 -endpoint_path_count 1]
+      set side endpoint
+    } elseif {$direction eq "output"} {
+      set paths [find_timing_paths -to $port -group_path_count 100000 -endpoint_path_count 1]
+      set side startpoint
+    } else {
+      continue
+    }
+    foreach path $paths {
+      set pin [get_property $path $side]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$clock_pin ne "" && [dict exists $clock_pins [get_full_name $clock_pin]]} {
+        dict set registers [get_full_name $clock_pin] $name
+      }
+    }
+  }
+  set early [dict create]
+  dict for {pin port} $registers {
+    set arrival [eco_clock_arrival $pin $clock $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$mean - $arrival > $limit} {
+      set net [[[eco_find_iterm $pin] getNet] getName]
+      dict lappend early $net $pin
+      puts [format "Port register %s (%s) clocked at %.3f ns against a mean of %.3f ns" $pin $port $arrival $mean]
+    }
+  }
+  set inserted 0
+  dict for {net pins} $early {
+    set iterms [lmap pin $pins {eco_find_iterm $pin}]
+    eco_insert_cell $master eco_port_delay $iterms [eco_centre $iterms]
+    incr inserted
+  }
+  puts "Delayed the clocks of [llength [concat {*}[dict values $early]]] of [dict size $registers] port registers by $inserted $master cells"
+}
+
+# Buffer clock pins over a slew limit or far from their driver
+# The tree builder can hang a register on an upper branch of the tree: on
+# the eighth pass's top, u_search_sched/srch_start[1] sat 620 um from its
+# level-3 buffer, at 192 ps of slew at the typical corner (sign-off allows
+# 150), while the stage's own extraction read it well under the limit. The
+# register clock pins of a net that are over the slew limit or farther than
+# the given reach from the net's driver get a buffer among them.
+proc eco_clock_pin_slew {limit reach master} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set over [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set name [sta::get_full_name $pin]
+    set iterm [eco_find_iterm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    set distance 0
+    if {$driver ne "NULL"} {
+      lassign [$iterm getAvgXY] found x y
+      lassign [$driver getAvgXY] found dx dy
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($micron)}]
+    }
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $limit || $distance > $reach} {
+      puts [format "Clock pin %s at %.3f ns of slew, %.0f um from its driver" $name $slew $distance]
+      dict lappend over [$net getName] $name
+    }
+  }
+  dict for {net pins} $over {
+    set iterms [lmap pin $pins {eco_find_iterm $pin}]
+    eco_insert_cell $master eco_clock_buffer $iterms [eco_centre $iterms]
+    puts "Buffered [llength $pins] clock pins of $net: [lrange $pins 0 3]"
+  }
+  return [dict size $over]
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -452,7 +790,12 @@ remove_fillers
 # routed wire, and the sizing round took them to +0.131 ns and +0.074 ns.
 set round_odb $::env(RESULTS_DIR)/eco_round.odb
 set sizing [expr {$::env(ECO_SIZING_MARGIN) > 0}]
-for {set round 1} {$round <= $::env(ECO_ROUNDS) + $sizing} {incr round} {
+set electrical [expr {[info exists ::env(ECO_ELECTRICAL)] && $::env(ECO_ELECTRICAL)}]
+if {$electrical} {
+  source /opt/signoff/sdc.tcl
+}
+set last_rounds [expr {$electrical ? $::env(ECO_ELECTRICAL_ROUNDS) : $sizing}]
+for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
   set sizing_round [expr {$round > $::env(ECO_ROUNDS)}]
   # Extract both corners of the routed layout
   write_db $round_odb
@@ -463,10 +806,36 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $sizing} {incr round} {
     puts "Round $round has nothing to repair"
     break
   }
+  # The electrical stage's fanout figure counts antenna diodes, which
+  # sign-off leaves out, so a later round is judged without it
+  if {$electrical && $round > 1 && [dict get $start setup] >= 0 && [dict get $start hold] >= 0
+      && [dict get $start slew] == 0 && [dict get $start load] == 0} {
+    puts "Round $round has nothing to repair"
+    break
+  }
   eco_snapshot
   global_route -start_incremental
 
-  if {$sizing_round} {
+  if {$sizing_round && $electrical} {
+    # Margins for the slices' hold views, then the clock and electrical
+    # steps, then hold and setup on what they changed
+    if {$round == 1 && [info exists ::env(ECO_MACRO_HOLD_UNCERTAINTY)]} {
+      set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) [get_pins $::env(ECO_MACRO_CLOCK_PINS)]
+      eco_measure "round $round macro hold margin"
+    }
+    eco_align_port_registers $::env(ECO_ALIGN_CLOCK) slow $::env(ECO_ALIGN_LIMIT) \
+      $::env(ECO_ALIGN_CELL) $::env(ECO_ALIGN_EXCLUDE)
+    eco_clock_pin_slew $::env(ECO_CLOCK_PIN_SLEW) $::env(ECO_CLOCK_PIN_REACH) sg13g2_buf_8
+    eco_reread_extraction
+    eco_repair_electrical max_capacitance 3
+    eco_repair_electrical max_slew 3
+    eco_measure "round $round electrical repaired"
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    eco_measure "round $round hold repaired"
+    repair_timing -setup -setup_margin $::env(ECO_SIZING_MARGIN) -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+    eco_measure "round $round resized"
+  } elseif {$sizing_round} {
     # Resize for setup only
     repair_timing -setup -setup_margin $::env(ECO_SIZING_MARGIN) -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
