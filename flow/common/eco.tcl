@@ -663,8 +663,8 @@ proc eco_align_port_registers {clock corner limit master exclude} {
   # the event formatter's output registers 0.85 ns past the mean)
   set clock_pins [dict create]
   foreach pin [sta::all_registers -clock_pins] {
-    set master [[[eco_find_iterm [sta::get_full_name $pin]] getInst] getMaster]
-    if {![string match *lgcp* [$master getName]]} {
+    set cell_master [[[eco_find_iterm [sta::get_full_name $pin]] getInst] getMaster]
+    if {![string match *lgcp* [$cell_master getName]]} {
       dict set clock_pins [sta::get_full_name $pin] 1
     }
   }
@@ -714,26 +714,36 @@ proc eco_align_port_registers {clock corner limit master exclude} {
       puts [format "Port register %s (%s) clocked at %.3f ns against a mean of %.3f ns" $pin $port $arrival $mean]
     }
   }
+  # The cells in the list are chained, the first nearest the registers
   set inserted 0
   dict for {net pins} $early {
     set iterms [lmap pin $pins {eco_find_iterm $pin}]
-    eco_insert_cell $master eco_port_delay $iterms [eco_centre $iterms]
-    incr inserted
+    set location [eco_centre $iterms]
+    foreach cell_name $master {
+      set cell [eco_insert_cell $cell_name eco_port_delay $iterms $location]
+      set iterms [list [$cell findITerm A]]
+      incr inserted
+    }
   }
-  puts "Delayed the clocks of [llength [concat {*}[dict values $early]]] of [dict size $registers] port registers by $inserted $master cells"
+  puts "Delayed the clocks of [llength [concat {*}[dict values $early]]] of [dict size $registers] port registers by $inserted cells ($master)"
 }
 
-# Buffer clock pins over a slew limit or far from their driver
+# Buffer register clock pins hung on a branch of the tree
 # The tree builder can hang a register on an upper branch of the tree: on
 # the eighth pass's top, u_search_sched/srch_start[1] sat 620 um from its
 # level-3 buffer, at 192 ps of slew at the typical corner (sign-off allows
-# 150), while the stage's own extraction read it well under the limit. The
-# register clock pins of a net that are over the slew limit or farther than
-# the given reach from the net's driver get a buffer among them.
-proc eco_clock_pin_slew {limit reach master} {
+# 150), while the stage's own extraction read it under 0.12 ns at the slow
+# corner. A register clock pin on a net that also drives clock buffers gets
+# a buffer of its own beside it when it sits farther than the given reach
+# from the net's driver or its slew is over the given limit. On a leaf net
+# only a pin beyond a longer reach is buffered, and a reach of 0 leaves leaf
+# nets alone: leaf nets span up to 460 um on the top with sharp edges, and a
+# trial that buffered groups of leaf pins over 0.15 ns at the slow corner
+# made their slew worse (up to 0.43 ns on its next extraction).
+proc eco_clock_pin_slew {limit reach leaf_reach master} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set over [dict create]
+  set over {}
   foreach pin [sta::all_registers -clock_pins] {
     set name [sta::get_full_name $pin]
     set iterm [eco_find_iterm $name]
@@ -742,24 +752,32 @@ proc eco_clock_pin_slew {limit reach master} {
     }
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
-    set distance 0
-    if {$driver ne "NULL"} {
-      lassign [$iterm getAvgXY] found x y
-      lassign [$driver getAvgXY] found dx dy
-      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($micron)}]
+    set branch 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [string match *buf* [[[$load getInst] getMaster] getName]]} {
+        set branch 1
+      }
     }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($micron)}]
     set slew [get_property [get_pins $name] slew_max]
-    if {$slew > $limit || $distance > $reach} {
-      puts [format "Clock pin %s at %.3f ns of slew, %.0f um from its driver" $name $slew $distance]
-      dict lappend over [$net getName] $name
+    if {$branch && ($slew > $limit || $distance > $reach)} {
+      puts [format "Clock pin %s on a branch net at %.3f ns of slew, %.0f um from its driver" $name $slew $distance]
+      lappend over $iterm
+    } elseif {!$branch && $leaf_reach > 0 && $distance > $leaf_reach} {
+      puts [format "Clock pin %s on a leaf net at %.3f ns of slew, %.0f um from its driver" $name $slew $distance]
+      lappend over $iterm
     }
   }
-  dict for {net pins} $over {
-    set iterms [lmap pin $pins {eco_find_iterm $pin}]
-    eco_insert_cell $master eco_clock_buffer $iterms [eco_centre $iterms]
-    puts "Buffered [llength $pins] clock pins of $net: [lrange $pins 0 3]"
+  foreach iterm $over {
+    eco_insert_cell $master eco_clock_buffer [list $iterm] [lrange [$iterm getAvgXY] 1 2]
   }
-  return [dict size $over]
+  puts "Buffered [llength $over] register clock pins on branch nets"
+  return [llength $over]
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -823,10 +841,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
       set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) [get_pins $::env(ECO_MACRO_CLOCK_PINS)]
       eco_measure "round $round macro hold margin"
     }
-    eco_align_port_registers $::env(ECO_ALIGN_CLOCK) slow $::env(ECO_ALIGN_LIMIT) \
-      $::env(ECO_ALIGN_CELL) $::env(ECO_ALIGN_EXCLUDE)
-    eco_clock_pin_slew $::env(ECO_CLOCK_PIN_SLEW) $::env(ECO_CLOCK_PIN_REACH) sg13g2_buf_8
-    eco_reread_extraction
+    # The clock steps run in the first round only, on the sized tree
+    if {$round == 1} {
+      eco_align_port_registers $::env(ECO_ALIGN_CLOCK) slow $::env(ECO_ALIGN_LIMIT) \
+        $::env(ECO_ALIGN_CELL) $::env(ECO_ALIGN_EXCLUDE)
+      eco_clock_pin_slew $::env(ECO_CLOCK_PIN_SLEW) $::env(ECO_CLOCK_PIN_REACH) \
+        $::env(ECO_CLOCK_LEAF_REACH) sg13g2_buf_8
+      eco_reread_extraction
+    }
     eco_repair_electrical max_capacitance 3
     eco_repair_electrical max_slew 3
     eco_measure "round $round electrical repaired"

@@ -25,13 +25,20 @@ export ECO_SIZING_MARGIN = 0.12
 #   0.20 ns at the slices' clock pins in place of the 0.05 ns of the
 #   constraints, which covers that and leaves 0.034 ns.
 # - Port registers clocked more than 0.35 ns before the mean clock arrival at
-#   the slow corner get a delay cell on their clock pin (sign-off allows
-#   0.5 ns; the event formatter's were 1.10 ns early; the cell gives about
-#   0.7 ns at the slow corner and 0.36 ns at the fast one).
-# - Register clock pins over 0.15 ns of slew at the slow corner, or more
-#   than 300 um from their net's driver, get a clock buffer among them
-#   (sign-off allows 150 ps at typical, where the worst pin read 192 ps, 620
-#   um from its driver, while the stage's extraction put it under 0.12 ns).
+#   the slow corner get a chain of delay cells on their clock pin (sign-off
+#   allows 0.5 ns; the event formatter's were 1.10 ns early). In a trial one
+#   sg13g2_dlygate4sd3_1 moved them 0.636 ns at the slow corner, to 0.443 ns
+#   before the mean; a sg13g2_dlygate4sd1_1 after it adds about 0.3 ns.
+# - A register clock pin on a branch net of the tree (one that also drives
+#   clock buffers) gets a clock buffer beside it when it is more than 200 um
+#   from the net's driver or over 0.19 ns of slew at the slow corner
+#   (sign-off allows 150 ps at typical, where the worst pin, 620 um from its
+#   level-3 buffer, read 192 ps against 242 ps slow). Leaf nets are left
+#   alone (ECO_CLOCK_LEAF_REACH = 0): with a leaf reach of 550 um the ninth
+#   pass's trial buffered the reply stage's track_en registers, which stand
+#   beside their slices on one leaf net of 1,660 um (172 ps at typical), and
+#   six memory BIST registers, and another BIST register then read 181 ps
+#   (the ninth-pass run record).
 # The stage runs two rounds, since routing the first round's changes put
 # another reply register over its load limit in the first trial.
 export ECO_ELECTRICAL_STAGE = 1
@@ -40,7 +47,8 @@ export ECO_MACRO_CLOCK_PINS = u_slice*/clk
 export ECO_MACRO_HOLD_UNCERTAINTY = 0.20
 export ECO_ALIGN_CLOCK = clk
 export ECO_ALIGN_LIMIT = 0.35
-export ECO_ALIGN_CELL = sg13g2_dlygate4sd3_1
+export ECO_ALIGN_CELL = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export ECO_ALIGN_EXCLUDE = clk hclk rst_n hrst_n test_mode scan_en scan_in* scan_out*
-export ECO_CLOCK_PIN_SLEW = 0.15
-export ECO_CLOCK_PIN_REACH = 300
+export ECO_CLOCK_PIN_SLEW = 0.19
+export ECO_CLOCK_PIN_REACH = 200
+export ECO_CLOCK_LEAF_REACH = 0
