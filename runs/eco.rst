@@ -23,7 +23,14 @@ limits with ``ECO_ROUNDS``, ``ECO_REPAIR_DESIGN``, ``ECO_MAX_FANOUT`` and
 ``ECO_SETUP_MARGIN`` in each level's ``eco.mk``, which ``config.mk``
 includes. Since the eighth pass, a level whose ``ECO_SIZING_MARGIN`` is
 not 0 gets a second run of the stage on its written database, which only
-resizes cells for setup with that margin (the eighth-pass run record). The stage runs again when ``eco.tcl``, ``eco_extract.tcl`` or
+resizes cells for setup with that margin (the eighth-pass run record).
+Since the ninth pass, a level whose ``eco.mk`` sets ``ECO_ELECTRICAL_STAGE``
+to 1 (the top) gets a third run, the electrical stage, on the sized
+database: a hold margin at the slices' clock pins, delay cells on port
+registers clocked early, buffers on register clock pins hung on branch nets
+of the tree, and load and slew repair by upsizing or by a buffer beside the
+driver, each judged on the extraction, then hold repair and sizing, in two
+rounds (the ninth-pass run record). The stage runs again when ``eco.tcl``, ``eco_extract.tcl`` or
 the level's ``eco.mk`` change, and changing them places no level again.
 
 Cause of the second pass's loss

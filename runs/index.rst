@@ -72,4 +72,8 @@ Busy flags registered     top   global rt. -0.04    -0.04    -0.416             
 Gates beside registers    top   global rt. -0.05    -0.06    +0.030                        4 gates moved                          Eighth pass
 Top, full round 94dc6fc   top   sign-off   -0.48    -1.70    met                       0   20 slew, 10 load pins; run stopped     Eighth pass
 Top, sizing stage 94dc6fc top   sign-off   +0.14    0        +0.026                    0   18 slew, 10 load pins                  Eighth pass
+Electrical, loads' centre top   repair     +0.067   0        -0.024                        stage's extraction; slew 31, load 6    Ninth pass
+Electrical, at the driver top   repair     +0.067   0        -0.025                        sign-off 3 slew, 1 load, hold -0.025   Ninth pass
+Electrical 0832b0c        top   sign-off   +0.147   0        +0.030                    0   0 slew, 0 load; port skew 0.414 ns     Ninth pass
+Electrical, leaf reach    top   sign-off   +0.132   0        +0.030                        0 slew, 0 load; 3 clock pins 181 ps    Ninth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

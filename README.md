@@ -16,75 +16,81 @@ scheduler, result merge, event formatter, memory BIST and the register port.
 
 ## Status
 
-**The slice is signed off in the eighth pass (SIGNOFF PASS), and the top
-is not.**
-The eighth pass (commit `94dc6fc` for the layouts, the eighth-pass run
-record in `runs/`) added a second full round and a sizing stage to the
-repair stage on the routed database, and rebuilt the top with a register
-stage per slice on the register bus's reply, buffers on the clock gates that
-drive long wires, a delay cell ahead of the top's registers, a register on
-each slice's `srch_busy` at the scheduler, and each slice's clock gates
-beside its registers. The slice's whole sign-off run passed 30 checks with
-none open (four not applicable), on its final database of this pass
-(setup +0.074 ns, hold +0.011 ns, no pin over a slew or load limit). The
-top meets setup and hold at every corner and mode for the first time. Its open items are 18 slew and 10 load
-pins, the port registers' skew and three clock pins' slew, its outline
-(the top is built on its routable outline, 33.8%, since no column at the
-specification's 61% has passed its clock-tree stage), and flat hold at the
-fast corner (0.056 ns).
+**The slice is signed off (SIGNOFF PASS, eighth pass), and the top is
+open on two items: two clock pins over the slew limit and its outline.**
+The ninth pass (the ninth-pass run record in `runs/`) added an electrical
+stage to the repair stage on the top's routed database, run on the
+eighth pass's sized top (commit `94dc6fc`) with the stage of commit
+`0832b0c`. The top's whole sign-off run on it ended SIGNOFF OPEN with 29
+checks passed and two open, both listed: `clocks` (two `track_en` clock
+pins at 172.48 ps typical against 150) and `goals` (die area on the
+routable outline). Its electrical misses (18 slew and 10 load pins) and
+the port registers' skew (1.095 ns) are closed, and flat timing across
+both levels now passes (hold +0.011 ns at the fast corner, from -0.056 ns).
+The top is built on its routable outline (33.8%), since no column at the
+specification's 61% has passed its clock-tree stage.
 
-The top's whole sign-off run on its final database was started before the
-slice's passing run stood beside it in the top's build folder, so its `lvs`
-stopped on the slice (nothing showed the slice clean) and its `power` and
-`ir` left the slices out. `power`, `ir`, `lvs` and `levels` were run again
-with the slice's run beside it and passed (156.83 mW, 0.624%). Its other
-checks passed except `electrical` and `clocks` (listed), and `slack`, which
-failed only because the pending list still held the fifth pass's slack
-row, now removed. Its `mutants` passed, as in `make ci` on `ac72e80` (26
-of 30, control 15 of 20); its `drc`, `goals` and `record` had not ended
-when this was written. The top's figures in
-`runs/signoff.csv` were renewed with `--record` on the partial run above,
-and no run has compared against them yet.
-
-The own checks of idle and tracking power, summed IR, SRAM idle, scan
-shift, four-state reset and TopMetal2 spacing, memory BIST on the final
-netlists and the hand-off views were not run on the eighth pass's layouts,
-so their rows below still name the fifth pass's layouts.
+The slice's stages are unchanged: the committed flow, with the electrical
+stage's first version of the repair script, wrote the signed-off slice's
+final database bit for bit again (SHA-1 `27b9cf83...`). The electrical
+stage was run by itself on a copy of the eighth pass's sized top; `make
+final-top` from the routed top (full round, sizing stage, electrical
+stage) and `make signoff` from a clean checkout were not run in this pass.
 
 Release 1.0 (commit `3f6376c`, tag `v1.0`) stays the last release; its
-record is the release run record. The eighth pass's layouts were built from
-the release's routed slice and a new top, not by `make signoff` from a clean
-checkout. The committed flow was run again on the release's routed slice
-and gave the same final database bit for bit (SHA-1 `27b9cf83...`). Every
-figure below names its run.
+record is the release run record. The eighth and ninth passes' layouts were
+built from the release's routed slice and a new top, not by `make signoff`
+from a clean checkout. Every figure below names its run.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Setup, slow corner, func | met | slice +0.074 ns; top +0.144 ns | sign-off `slack`, eighth pass: slice run on `55aa158` (slice design and flow as `94dc6fc`), top run on `94dc6fc` |
-| Hold, both corners | met | slice +0.011 ns; top +0.043 ns slow, +0.026 ns fast | the same runs |
-| Slew, load and fanout | none over | slice none; top 18 slew and 10 load pins | sign-off `electrical`, the same runs |
-| Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns (passes); top 1.095 ns (`skid_valid`) | sign-off `clocks`, the same runs |
-| Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top 0.624% (7.49 mV) | sign-off `ir`, the same runs |
-| Static IR drop at 1.25 x full load, summed | 2% | 0.866% (VSS: top 9.39 mV, slice 1.00 mV) | own `ir_sum`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
-| Idle standard-cell power | 15% of full load | 3.05% (4.38 mW against 143.84 mW) | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record), again in the release run on `3f6376c` |
-| Tracking power | 35% of full load | 30.55% of the total (standard cells 33.80%); 30.59% (33.85%) with the bench after 1.0 | own `power`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record), again in the release run on `3f6376c`; the bench of `c5edd08` on the same layouts (the release run record, After the release) |
-| Power on the full-load window | none (budget figure) | slice 38.13 mW; top 156.83 mW with the four slices | sign-off `power`, the same runs |
-| Flops behind clock gates | 90% | slice 97.23%, top 96.42% | own `clock_gating`, eighth pass on `94dc6fc` |
-| SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`: slice of `359fb2c`, top of `5fb8683`, scripts of `29cbeab` (the fifth-pass run record) |
-| Channels between slices | 30 um at most | 26.46 um | own `channels`, eighth pass on `94dc6fc` |
-| TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, `5fb8683` |
-| Insertion delay, flat from `clk`, slow | 5.1 ns | 4.687 ns | own `insertion_delay`, eighth pass on `94dc6fc` |
-| Flat timing across the levels | met | func slow setup +0.116 ns, hold +0.047 ns slow, -0.056 ns fast; shift hold -0.008 ns fast | own `flat_timing`, eighth pass on `94dc6fc` |
-| Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,133 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, `5fb8683` |
-| Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, `5fb8683` |
+| Setup, slow corner, func | met | slice +0.074 ns; top +0.147 ns | sign-off `slack`: slice run of the eighth pass on `55aa158` (slice design and flow as `94dc6fc`); top run of the ninth pass (the electrical stage of `0832b0c` on the sized top of `94dc6fc`) |
+| Hold, both corners | met | slice +0.011 ns; top +0.054 ns slow, +0.030 ns fast | the same runs |
+| Slew, load and fanout | none over | slice none; top none (eighth pass: 18 slew and 10 load pins) | sign-off `electrical`, the same runs |
+| Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns; top 0.414 ns (`capture_wdata[0]`; eighth pass 1.095 ns) | sign-off `clocks`, the same runs |
+| Clock-pin slew at typical | 150 ps | slice passes; top 172.48 ps on 2 pins (`track_en[2]`, `track_en[1]`) | sign-off `clocks`, the same runs |
+| Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top 0.623% (7.48 mV) | sign-off `ir`, the same runs |
+| Static IR drop at 1.25 x full load, summed | 2% | 0.871% (VDD: top 9.47 mV, slice 0.98 mV) | own `ir_sum`, ninth pass (the top run's layouts, the slice of the eighth pass) |
+| Idle standard-cell power | 15% of full load | 3.08% (4.43 mW against 143.88 mW) | own `power`, ninth pass (the top run's layouts, the slice of the eighth pass) |
+| Tracking power | 35% of full load | 30.62% of the total (standard cells 33.87%) | own `power`, ninth pass (the top run's layouts, the slice of the eighth pass) |
+| Power on the full-load window | none (budget figure) | slice 38.13 mW; top 156.88 mW with the four slices | sign-off `power`, the same runs |
+| Flops behind clock gates | 90% | slice 97.23%, top 96.42% | own `clock_gating`, ninth pass (layouts as in the top run above) |
+| SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`, ninth pass (the top run's layouts, the slice of the eighth pass) |
+| Channels between slices | 30 um at most | 26.46 um | own `channels`, ninth pass |
+| TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, ninth pass |
+| Insertion delay, flat from `clk`, slow | 5.1 ns | 4.688 ns | own `insertion_delay`, ninth pass |
+| Flat timing across the levels | met | func setup +0.116 ns slow; hold +0.057 ns slow, +0.011 ns fast (func), +0.028 ns fast (shift) | own `flat_timing`, ninth pass (eighth pass: hold -0.056 ns fast) |
+| Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,277 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, ninth pass |
+| Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, ninth pass |
 | Utilization, slice / top | 56% / 61% | slice 56.6%; top 33.8% on the routable outline at global placement, 36.71% in the own check after placement repair (61.3% on the 61% outline, which does not pass its clock tree) | CI floorplan check on `ac72e80` (slice); own `utilization` on the eighth pass's top placement, `55aa158` (top); the top floorplan run record |
-| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.429 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`, slice run of the eighth pass on `55aa158` (slice design and flow as `94dc6fc`); top: the `die_area_um2` figure of the partial top run on `94dc6fc` (its `goals` check did not end) |
+| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.4286 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`: slice run of the eighth pass on `55aa158` (slice design and flow as `94dc6fc`); top run of the ninth pass |
 | Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, slice run of the eighth pass on `55aa158` |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, the same run |
-| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top 11,393 | sign-off `size`: slice run on `55aa158`, top run on `94dc6fc`, eighth pass |
-| Line and branch coverage | 90% | slice 98.3% and 97.6%; top passes | sign-off `coverage`: slice run on `55aa158`, top run on `94dc6fc`, eighth pass |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`: slice in its run of the eighth pass on `55aa158`, top in its run on `94dc6fc`, in `make bench-top` on the eighth pass's RTL and in `make ci` on `ac72e80`; release 1.0 in its run on `3f6376c` |
-| Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`: slice run on `55aa158`, top run on `94dc6fc`, eighth pass, with the bench's SRAM access-rule checks |
+| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top 11,393 | sign-off `size`: slice run of the eighth pass on `55aa158`, top run of the ninth pass |
+| Line and branch coverage | 90% | slice 98.3% and 97.6%; top passes | sign-off `coverage`: slice run of the eighth pass on `55aa158`, top run of the ninth pass |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`: slice in its run of the eighth pass on `55aa158`, top in its runs of the eighth pass on `94dc6fc` and of the ninth pass, and in `make ci` on `ac72e80`; release 1.0 in its run on `3f6376c` |
+| Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`: slice run of the eighth pass on `55aa158`, top run of the ninth pass, with the bench's SRAM access-rule checks |
+
+### Ninth pass
+
+- The repair stage on the top's routed database has a third stage, the
+  electrical stage (`ECO_ELECTRICAL_STAGE` in `flow/htr_top/eco.mk`), run
+  after the sizing stage in two rounds on the extraction of the routed
+  database: hold repair with 0.20 ns of clock uncertainty at the slices'
+  pins (the slice's views leave out its own tree's on-chip variation, up
+  to 0.116 ns on flat timing), two delay cells on the clock pins of port
+  registers clocked over 0.35 ns before the mean arrival, a buffer beside
+  each register clock pin hung on a branch net of the tree, and load and
+  slew repair by upsizing or by a buffer beside the driver (a slice's
+  output pin drove 1,550 um). After each step the extraction is read again
+  over an estimate of the nets the step changed.
+- On the eighth pass's sized top: sign-off's electrical misses from 18 slew
+  and 10 load pins to none, the port registers from 1.095 ns to 0.414 ns
+  of the mean (limit 0.5), setup +0.144 to +0.147 ns, hold +0.026 to
+  +0.030 ns fast, flat hold from -0.056 ns to +0.011 ns. Five trials are in
+  the ninth-pass run record.
+- `make ci` passed on a clean clone of `e3f2139` (14 of 14 steps, 32.2
+  minutes on 4 threads beside other runs).
 
 ### Eighth pass
 
@@ -205,24 +211,28 @@ Until the eighth pass, only the bench changed after the release:
   the column (about 420 of 626 nets at its busiest cut); a merge chained
   along the column is the next candidate, and passing records from slice
   to slice needs area that the slice does not have (design review RV3).
-- **Top electrical**: 18 pins over the slow-corner slew limit (worst
-  `u_result_merge/entry[866]/D`, 2.637 ns against 2.507) and 10 over their
-  load limit (worst the reply stage's `reply_rdata[46]`, 351 fF against
-  300), on the eighth pass's top. The reply stage's registers stand beside
-  their slices and drive the column's length to the register port. The
-  repair stage's full round cleared every pin on its own estimate, and the
-  routes of the changed nets put them back. The sizing stage resizes for
-  setup only and leaves them.
-- **Top clocks**: port registers 1.095 ns from the mean clock arrival at the
-  slow corner (`skid_valid` at 2.728 ns against 3.823 ns, 3 of 69 over
-  0.5 ns; 0.688 ns typical), and 3 clock pins at 191.84 ps slew against 150
-  at typical (`u_search_sched/srch_start[1]`). The delay cell took the skew
-  from 1.386 ns (fifth pass) to this figure.
-- **Flat hold**: both levels flat on the eighth pass's layouts meet setup
-  (func slow +0.116 ns) and miss hold at the fast corner by 0.056 ns (func)
-  and 0.008 ns (shift), on the release of the top's slice reset
-  synchronizers into slice registers' reset pins, a removal check that the
-  slice's timing view does not show at the top.
+- **Top clock-pin slew**: two clock pins at 172.48 ps at typical against
+  150 (`u_reg_core/track_en[2]` and `track_en[1]`), on the ninth pass's
+  top. The reply stage's `track_en` registers stand beside their slices
+  and share one leaf net of 1,660 um from its buffer. Three attempts in the
+  electrical stage: buffers on register pins hung on branch nets closed the
+  eighth pass's three pins (`srch_start[1]` among them); grouping leaf pins
+  over 0.15 ns at the slow corner under one buffer made their slew worse
+  (up to 0.43 ns); a buffer beside every leaf pin beyond 550 um moved the
+  miss to a memory BIST register (181.49 ps on 3 pins). The next candidate
+  is a tree built per slice group for these registers before routing.
+- **Slice views without on-chip variation.** The slice's timing views
+  leave out the derates of its own clock tree and reset buffers, so the
+  top reads hold at a slice's pins up to 0.116 ns better than flat timing
+  (the eighth pass's reset release). The top's electrical stage repairs
+  hold with a 0.20 ns margin at the slices' clock pins, and flat timing
+  passes; the views themselves are unchanged, and the top's own hold
+  check at sign-off still rests on them.
+- **Not run in this pass**: `make final-top` from the routed top (full
+  round, sizing stage and electrical stage in one sequence) and `make
+  signoff` from a clean checkout. The electrical stage ran by itself on a
+  copy of the eighth pass's sized top; the eighth pass's full round and
+  sizing stage were each run once by the committed flow.
 - **Step up from an even clock offset**: one slot after the step has no
   prediction and is tuned with the next slot's channel (the specification,
   Tracking, Slot phase, Offset step). The bench case `+step_even` fails on
@@ -237,13 +247,12 @@ Until the eighth pass, only the bench changed after the release:
   (the run record "Slice netlist from random starts").
 
 The test command (`make ci`) passed through `.ci/run` on a clean clone of
-commit `ac72e80` (the RTL, bench, constraints and placement flow of the
-eighth pass) with an empty HOME: 14 of 14 steps in 37.1 minutes on 4
-threads (`CI_THREADS=4`), beside the pass's sign-off runs. The later
-commits change documents and the top's repair-stage settings, which the
-test command does not run. It passed before on clean clones of `c5edd08`
-(17.6 minutes on 8 threads), `6e0510e` (22.9 minutes on 6 threads),
-`25c5cea` and `71c7346`.
+commit `e3f2139` with an empty HOME: 14 of 14 steps in 32.2 minutes on 4 threads
+(`CI_THREADS=4`), beside the pass's own checks. The later commits change
+documents only.
+It passed before on clean clones of `ac72e80` (37.1 minutes on 4 threads),
+`c5edd08` (17.6 minutes on 8 threads), `6e0510e` (22.9 minutes on 6
+threads), `25c5cea` and `71c7346`.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`).
