@@ -148,7 +148,12 @@ Its figures: setup +0.147 ns (func, slow), hold +0.054 ns slow and
 within 0.414 ns of the mean at the slow corner (func), power 156.88 mW and
 IR drop 0.623% (7.48 mV) on the full-load window, mutants 26 of 30 (control
 15 of 20), 23,580 placed cells. Its ``record`` check passed against the
-figures of the eighth pass in ``runs/signoff.csv``, which were not renewed.
+figures of the eighth pass in ``runs/signoff.csv``. Those rows were then
+renewed from the same layouts (``signoff run signoff/htr_top.toml --only
+lock,design,size,bench,placement,routing,parasitics,slack,constrained,exceptions,power,record
+--record``): cell area 506,063 to 509,391 um2, setup 0.1437 to 0.1472 ns,
+hold 0.0260 to 0.0297 ns, power 156.835 to 156.882 mW, wire length 2.873 to
+2.910 m; no run has compared against the renewed rows yet.
 
 The own checks on the same layouts (the slice of the eighth pass, 4
 threads): ``flat_timing`` passes (func slow setup +0.116 ns; hold +0.057 ns

@@ -23,18 +23,18 @@ htr_top,bench_full_load_end_ns,1.72687e+06
 htr_top,bench_full_load_start_ns,1.48527e+06
 htr_top,bench_hop_kernels,16
 htr_top,bench_hypothesis_checks_per_cycle,15.93
-htr_top,cell_area_um2,506063
+htr_top,cell_area_um2,509391
 htr_top,core_area_um2,8.18105e+06
 htr_top,detect_latency_spread_cycles,0
 htr_top,die_area_um2,8.42859e+06
 htr_top,excepted_endpoints,1737
 htr_top,exceptions,12
-htr_top,hold_slack_ns,0.025977
+htr_top,hold_slack_ns,0.029694
 htr_top,hypothesis_check_efficiency,0.995625
 htr_top,max_delays_ns,84.1
 htr_top,period_ns,7.35
-htr_top,power_mw,156.835
-htr_top,setup_slack_ns,0.143658
+htr_top,power_mw,156.882
+htr_top,setup_slack_ns,0.147173
 htr_top,synth_cells,12066
 htr_top,timed_endpoints,21110
-htr_top,wire_length_um,2.87321e+06
+htr_top,wire_length_um,2.91027e+06
