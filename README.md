@@ -12,7 +12,7 @@ kernel array, the matcher, the lane allocator and three SRAMs, and is hardened
 once and placed four times. The top (`htr_top`) holds the timebase, search
 scheduler, result merge, event formatter, memory BIST and the register port.
 
-![Routed top, eighth pass: the four slices on the west and the east column, cells coloured by unit](runs/htr_top_routed.png)
+![Routed top, ninth pass: the four slices on the west and the east column, cells coloured by unit](runs/htr_top_routed.png)
 
 ## Status
 
