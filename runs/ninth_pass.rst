@@ -14,9 +14,11 @@ Every trial started from a copy of the eighth pass's sized top (the final
 database of the top of commit ``94dc6fc``, its sizing stage's output) and
 ran the stage alone, on 4 threads, from the committed Makefile's recipe
 (``ELECTRICAL_STAGE``). The committed flow runs the stage after the sizing
-stage, so ``make final-top`` from the routed top runs the full round, the
-sizing stage and then this stage; that whole sequence was not run on the
-top in this pass.
+stage. ``make final-top`` of ``e3f2139`` (6 threads, repair stages on 4),
+run on a copy of the eighth pass's routed top, repeated the full round and
+the sizing stage figure for figure, wrote the eighth pass's sized database
+bit for bit (SHA-1 ``017efd07...``), and then wrote the fourth trial's
+final database bit for bit (SHA-1 ``e0bbb756...``).
 
 Causes
 ------

@@ -33,9 +33,12 @@ specification's 61% has passed its clock-tree stage.
 The slice's stages are unchanged: the committed flow, with the electrical
 stage's first version of the repair script, wrote the signed-off slice's
 final database bit for bit again (SHA-1 `27b9cf83...`). The electrical
-stage was run by itself on a copy of the eighth pass's sized top; `make
-final-top` from the routed top (full round, sizing stage, electrical
-stage) and `make signoff` from a clean checkout were not run in this pass.
+stage was first run by itself on a copy of the eighth pass's sized top;
+`make final-top` of `e3f2139` (6 threads, repair stages on 4) then ran the
+full round, the sizing stage and the electrical stage on a copy of the
+eighth pass's routed top and wrote the same sized database and the same
+final database bit for bit (SHA-1 `e0bbb756...`). `make signoff` from a
+clean checkout was not run in this pass.
 
 Release 1.0 (commit `3f6376c`, tag `v1.0`) stays the last release; its
 record is the release run record. The eighth and ninth passes' layouts were
@@ -228,11 +231,10 @@ Until the eighth pass, only the bench changed after the release:
   hold with a 0.20 ns margin at the slices' clock pins, and flat timing
   passes; the views themselves are unchanged, and the top's own hold
   check at sign-off still rests on them.
-- **Not run in this pass**: `make final-top` from the routed top (full
-  round, sizing stage and electrical stage in one sequence) and `make
-  signoff` from a clean checkout. The electrical stage ran by itself on a
-  copy of the eighth pass's sized top; the eighth pass's full round and
-  sizing stage were each run once by the committed flow.
+- **Not run in this pass**: `make signoff` from a clean checkout. The
+  layouts come from the release's routed slice and the eighth pass's
+  routed top, each finished by the committed flow, which wrote them again
+  bit for bit.
 - **Step up from an even clock offset**: one slot after the step has no
   prediction and is tuned with the next slot's channel (the specification,
   Tracking, Slot phase, Offset step). The bench case `+step_even` fails on
