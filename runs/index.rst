@@ -76,4 +76,5 @@ Electrical, loads' centre top   repair     +0.067   0        -0.024             
 Electrical, at the driver top   repair     +0.067   0        -0.025                        sign-off 3 slew, 1 load, hold -0.025   Ninth pass
 Electrical 0832b0c        top   sign-off   +0.147   0        +0.030                    0   0 slew, 0 load; port skew 0.414 ns     Ninth pass
 Electrical, leaf reach    top   sign-off   +0.132   0        +0.030                        0 slew, 0 load; 3 clock pins 181 ps    Ninth pass
+Electrical, whole leaf    top   sign-off   +0.136   0        +0.030                        clocks, electrical, slack pass; trial  Ninth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

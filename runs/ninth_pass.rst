@@ -98,6 +98,8 @@ Branch pins one by one, two rounds,    +0.147 /   +0.030     0 / 0            0.
 two-cell chain (the pass's result)     +0.025
 Same, leaf pins beyond 550 um          +0.132 /   +0.030     0 / 0            0.413 ns         3 (181 ps, ``u_mbist/fail``)
                                        +0.028
+Same, every pin of a leaf net with a    +0.136 /   +0.030     0 / 0            0.424 ns         none
+pin beyond 650 um (after the pass)     +0.025
 ====================================== ========== ========== ================ ================ ==============================
 
 - In the first complete trial the buffers went to the centre of the loads
@@ -128,6 +130,16 @@ Same, leaf pins beyond 550 um          +0.132 /   +0.030     0 / 0            0.
   its leaf net's driver (the four ``track_en`` and six memory BIST
   registers); ``u_mbist/fail[7]``, left on its net, then read 181.49 ps, on
   3 pins. Leaf nets are left alone (``ECO_CLOCK_LEAF_REACH = 0``).
+- A sixth trial, made after the pass's sign-off runs, buffers every
+  register pin of a leaf net that has a pin beyond 650 um (only the
+  ``track_en`` net: ``track_en[1]`` at 679 um and ``track_en[2]`` at
+  1,086 um, with ``track_en[0]`` beside them), so that no pin stays on a
+  net whose route changes. Sign-off's ``clocks``, ``electrical`` and
+  ``slack`` checks passed on it (setup +0.136 ns, hold +0.030 ns fast, port
+  registers 0.424 ns, no clock pin over 150 ps; ``clocks`` failed only on
+  the pending row that no longer had a miss). Its whole sign-off run, the
+  own checks and the committed flow's rerun were not made, so it is not the
+  pass's layout; the code is committed and the top's setting stays 0.
 
 Sign-off and own checks of the result
 -------------------------------------

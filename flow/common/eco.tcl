@@ -773,6 +773,33 @@ proc eco_clock_pin_slew {limit reach leaf_reach master} {
       lappend over $iterm
     }
   }
+  # A leaf net with a pin beyond the leaf reach gives every register pin
+  # on it a buffer, so that no pin is left on a net whose route changes
+  if {$leaf_reach > 0} {
+    set whole {}
+    foreach iterm $over {
+      set net [$iterm getNet]
+      if {[lsearch -exact $whole $net] >= 0} {
+        continue
+      }
+      set branch 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [string match *buf* [[[$load getInst] getMaster] getName]]} {
+          set branch 1
+        }
+      }
+      if {!$branch} {
+        lappend whole $net
+      }
+    }
+    foreach net $whole {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [lsearch -exact $over $load] < 0} {
+          lappend over $load
+        }
+      }
+    }
+  }
   foreach iterm $over {
     eco_insert_cell $master eco_clock_buffer [list $iterm] [lrange [$iterm getAvgXY] 1 2]
   }

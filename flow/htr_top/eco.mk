@@ -38,7 +38,11 @@ export ECO_SIZING_MARGIN = 0.12
 #   pass's trial buffered the reply stage's track_en registers, which stand
 #   beside their slices on one leaf net of 1,660 um (172 ps at typical), and
 #   six memory BIST registers, and another BIST register then read 181 ps
-#   (the ninth-pass run record).
+#   (the ninth-pass run record). A sixth trial with a reach of 650 um, which
+#   buffers every register pin of a leaf net with a pin beyond it (only the
+#   track_en net), passed sign-off's clocks, electrical and slack checks; it
+#   is not the pass's layout, since no whole sign-off run or own check has
+#   been made on it, so the reach stays 0 here.
 # The stage runs two rounds, since routing the first round's changes put
 # another reply register over its load limit in the first trial.
 export ECO_ELECTRICAL_STAGE = 1

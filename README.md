@@ -222,8 +222,13 @@ Until the eighth pass, only the bench changed after the release:
   eighth pass's three pins (`srch_start[1]` among them); grouping leaf pins
   over 0.15 ns at the slow corner under one buffer made their slew worse
   (up to 0.43 ns); a buffer beside every leaf pin beyond 550 um moved the
-  miss to a memory BIST register (181.49 ps on 3 pins). The next candidate
-  is a tree built per slice group for these registers before routing.
+  miss to a memory BIST register (181.49 ps on 3 pins). A sixth trial,
+  after the pass's runs, buffered every register pin of the `track_en`
+  leaf net (the only one with a pin beyond 650 um): sign-off's `clocks`,
+  `electrical` and `slack` checks passed on it (setup +0.136 ns, hold
+  +0.030 ns fast). It is not the pass's layout: its whole sign-off run,
+  own checks and flow rerun were not made, and the top's
+  `ECO_CLOCK_LEAF_REACH` stays 0 until they are.
 - **Slice views without on-chip variation.** The slice's timing views
   leave out the derates of its own clock tree and reset buffers, so the
   top reads hold at a slice's pins up to 0.116 ns better than flat timing
@@ -251,7 +256,9 @@ Until the eighth pass, only the bench changed after the release:
 The test command (`make ci`) passed through `.ci/run` on a clean clone of
 commit `e3f2139` with an empty HOME: 14 of 14 steps in 32.2 minutes on 4 threads
 (`CI_THREADS=4`), beside the pass's own checks. The later commits change
-documents only.
+documents, the record rows and pictures, and add to the repair stage an
+option that is off on the top (whole leaf nets, the sixth trial); the test
+command runs none of them.
 It passed before on clean clones of `ac72e80` (37.1 minutes on 4 threads),
 `c5edd08` (17.6 minutes on 8 threads), `6e0510e` (22.9 minutes on 6
 threads), `25c5cea` and `71c7346`.
