@@ -43,7 +43,14 @@ clean checkout was not run in this pass.
 Release 1.0 (commit `3f6376c`, tag `v1.0`) stays the last release; its
 record is the release run record. The eighth and ninth passes' layouts were
 built from the release's routed slice and a new top, not by `make signoff`
-from a clean checkout. Every figure below names its run.
+from a clean checkout. Every figure below names its run. In the table,
+"ninth pass" means the runs on the top's final database that the
+electrical stage of `0832b0c` wrote from the sized top of `94dc6fc`
+(SHA-1 `e0bbb756...`, rewritten bit for bit by `make final-top` of
+`e3f2139`), beside the eighth pass's slice (`55aa158`): the top's whole
+sign-off run and the own checks, from a checkout whose design, constraints,
+bench, scripts and sign-off files equal `e3f2139`'s (the ninth-pass run
+record).
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
