@@ -5,6 +5,11 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
 THREADS ?= 2
+# Each level's flow may run on a thread count of its own, since detailed
+# routing repeats exactly only at a fixed count: the signed-off slice was
+# routed on 8 threads and the top on 6 (make signoff THREADS=8 TOP_THREADS=6).
+SLICE_THREADS ?= $(THREADS)
+TOP_THREADS ?= $(THREADS)
 PLATFORM := ihp-sg13g2
 
 SIGNOFF ?= signoff
@@ -87,13 +92,13 @@ SLICE_RESULTS := build/htr_slice/results/$(PLATFORM)/htr_slice/base
 SLICE_LOGS := build/htr_slice/logs/$(PLATFORM)/htr_slice/base
 SLICE_SETTINGS := build/settings/htr_slice/objects/$(PLATFORM)/htr_slice/base/vars.tcl
 SLICE_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/htr_slice/config.mk WORK_HOME=$(CURDIR)/build/htr_slice NUM_CORES=$(THREADS)
+  DESIGN_CONFIG=$(CURDIR)/flow/htr_slice/config.mk WORK_HOME=$(CURDIR)/build/htr_slice NUM_CORES=$(SLICE_THREADS)
 
 TOP_RESULTS := build/htr_top/results/$(PLATFORM)/htr_top/base
 TOP_LOGS := build/htr_top/logs/$(PLATFORM)/htr_top/base
 TOP_SETTINGS := build/settings/htr_top/objects/$(PLATFORM)/htr_top/base/vars.tcl
 TOP_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/htr_top/config.mk WORK_HOME=$(CURDIR)/build/htr_top NUM_CORES=$(THREADS)
+  DESIGN_CONFIG=$(CURDIR)/flow/htr_top/config.mk WORK_HOME=$(CURDIR)/build/htr_top NUM_CORES=$(TOP_THREADS)
 
 # Keep ORFS from judging the synthesized netlist by the dates of its sources,
 # which the stamps have already judged by content.

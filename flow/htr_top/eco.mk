@@ -34,15 +34,17 @@ export ECO_SIZING_MARGIN = 0.12
 #   from the net's driver or over 0.19 ns of slew at the slow corner
 #   (sign-off allows 150 ps at typical, where the worst pin, 620 um from its
 #   level-3 buffer, read 192 ps against 242 ps slow). Leaf nets are left
-#   alone (ECO_CLOCK_LEAF_REACH = 0): with a leaf reach of 550 um the ninth
+#   alone unless a register pin on them lies far from the driver: with a
+#   leaf reach of 550 um the ninth
 #   pass's trial buffered the reply stage's track_en registers, which stand
 #   beside their slices on one leaf net of 1,660 um (172 ps at typical), and
 #   six memory BIST registers, and another BIST register then read 181 ps
-#   (the ninth-pass run record). A sixth trial with a reach of 650 um, which
-#   buffers every register pin of a leaf net with a pin beyond it (only the
-#   track_en net), passed sign-off's clocks, electrical and slack checks; it
-#   is not the pass's layout, since no whole sign-off run or own check has
-#   been made on it, so the reach stays 0 here.
+#   (the ninth-pass run record). With a reach of 650 um (ECO_CLOCK_LEAF_REACH
+#   = 650) every register pin of a leaf net with a pin beyond it gets a
+#   buffer of its own: only the track_en net has one (1,660 um), and the
+#   ninth pass's sixth trial with it passed sign-off's clocks, electrical and
+#   slack checks (no clock pin over 150 ps at typical, setup +0.136 ns, hold
+#   +0.030 ns).
 # The stage runs two rounds, since routing the first round's changes put
 # another reply register over its load limit in the first trial.
 export ECO_ELECTRICAL_STAGE = 1
@@ -55,4 +57,4 @@ export ECO_ALIGN_CELL = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export ECO_ALIGN_EXCLUDE = clk hclk rst_n hrst_n test_mode scan_en scan_in* scan_out*
 export ECO_CLOCK_PIN_SLEW = 0.19
 export ECO_CLOCK_PIN_REACH = 200
-export ECO_CLOCK_LEAF_REACH = 0
+export ECO_CLOCK_LEAF_REACH = 650
