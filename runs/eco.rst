@@ -28,8 +28,10 @@ Since the ninth pass, a level whose ``eco.mk`` sets ``ECO_ELECTRICAL_STAGE``
 to 1 (the top) gets a third run, the electrical stage, on the sized
 database: a hold margin at the slices' clock pins, delay cells on port
 registers clocked early, buffers on register clock pins hung on branch nets
-of the tree, and load and slew repair by upsizing or by a buffer beside the
-driver, each judged on the extraction, then hold repair and sizing, in two
+of the tree and on every register pin of a leaf net with a pin beyond
+``ECO_CLOCK_LEAF_REACH`` (650 um on the top since the tenth pass), and load
+and slew repair by upsizing or by a buffer beside the driver, each judged
+on the extraction, then hold repair and sizing, in two
 rounds (the ninth-pass run record). The stage runs again when ``eco.tcl``, ``eco_extract.tcl`` or
 the level's ``eco.mk`` change, and changing them places no level again.
 

@@ -77,4 +77,6 @@ Electrical, at the driver top   repair     +0.067   0        -0.025             
 Electrical 0832b0c        top   sign-off   +0.147   0        +0.030                    0   0 slew, 0 load; port skew 0.414 ns     Ninth pass
 Electrical, leaf reach    top   sign-off   +0.132   0        +0.030                        0 slew, 0 load; 3 clock pins 181 ps    Ninth pass
 Electrical, whole leaf    top   sign-off   +0.136   0        +0.030                        clocks, electrical, slack pass; trial  Ninth pass
+Clean checkout bd46ebd    slice sign-off   +0.074   0        +0.011 0                  0   SIGNOFF PASS; bit-identical to eighth  Tenth pass
+Clean checkout bd46ebd    top   sign-off   +0.136   0        +0.030 0                  0   OPEN: goals only; clock pins 118 ps    Tenth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

@@ -12,74 +12,90 @@ kernel array, the matcher, the lane allocator and three SRAMs, and is hardened
 once and placed four times. The top (`htr_top`) holds the timebase, search
 scheduler, result merge, event formatter, memory BIST and the register port.
 
-![Routed top, ninth pass: the four slices on the west and the east column, cells coloured by unit](runs/htr_top_routed.png)
+![Routed top, tenth pass: the four slices on the west and the east column, cells coloured by unit](runs/htr_top_routed.png)
 
 ## Status
 
-**The slice is signed off (SIGNOFF PASS, eighth pass), and the top is
-open on two items: two clock pins over the slew limit and its outline.**
-The ninth pass (the ninth-pass run record in `runs/`) added an electrical
-stage to the repair stage on the top's routed database, run on the
-eighth pass's sized top (commit `94dc6fc`) with the stage of commit
-`0832b0c`. The top's whole sign-off run on it ended SIGNOFF OPEN with 29
-checks passed and two open, both listed: `clocks` (two `track_en` clock
-pins at 172.48 ps typical against 150) and `goals` (die area on the
-routable outline). Its electrical misses (18 slew and 10 load pins) and
-the port registers' skew (1.095 ns) are closed, and flat timing across
-both levels now passes (hold +0.011 ns at the fast corner, from -0.056 ns).
+**The slice is signed off (SIGNOFF PASS), and the top is open on one
+listed item: its outline.** The tenth pass (the tenth-pass run record in
+`runs/`) set the top's electrical stage to buffer each register pin of a
+leaf clock net with a pin beyond 650 um (commit `bd46ebd`), which closes
+the top's last clock-pin slew misses, and rebuilt both levels with `make
+signoff THREADS=8 TOP_THREADS=6` from a clean checkout of `bd46ebd`, with
+an empty HOME. The checkout was moved to `c9cd58e` during the top's build;
+that commit changes only the pending list (the top's `clocks` row goes),
+which the sign-off runs read and the build does not.
+
+- The slice's sign-off run: SIGNOFF PASS, 29 checks passed. `lock` was
+  not applicable, since the clean checkout stood outside the working
+  folder where the locked limits are; `signoff run --only lock` in the
+  working checkout passes at both levels.
+- The top's sign-off run: SIGNOFF OPEN, 29 checks passed, open only
+  `goals` (die area 8.4286 mm² on the routable outline, listed). Clock-pin
+  slew is at most 118.04 ps (limit 150), setup +0.136 ns, hold +0.030 ns.
+- The own checks: all pass on the run's layouts but `utilization` (the
+  top's routable outline, listed), and every bad case fails as it must.
+  The run took 4 h 8 min and ended `29 passed, 1 failed`
+  (`own-utilization`).
+- The layouts are bit for bit those of the earlier passes: the slice's
+  final database is the signed-off slice's of the eighth pass (SHA-1
+  `27b9cf83...`), and the top's routed database the eighth pass's
+  (`87163820...`), finished by the committed repair, sizing and electrical
+  stages into the final database `9d656cb4...`. `make final-top` of
+  `bd46ebd` on a copy of the eighth pass's routed top wrote the same final
+  database.
+
 The top is built on its routable outline (33.8%), since no column at the
-specification's 61% has passed its clock-tree stage.
-
-The slice's stages are unchanged: the committed flow, with the electrical
-stage's first version of the repair script, wrote the signed-off slice's
-final database bit for bit again (SHA-1 `27b9cf83...`). The electrical
-stage was first run by itself on a copy of the eighth pass's sized top;
-`make final-top` of `e3f2139` (6 threads, repair stages on 4) then ran the
-full round, the sizing stage and the electrical stage on a copy of the
-eighth pass's routed top and wrote the same sized database and the same
-final database bit for bit (SHA-1 `e0bbb756...`). `make signoff` from a
-clean checkout was not run in this pass.
-
-Release 1.0 (commit `3f6376c`, tag `v1.0`) stays the last release; its
-record is the release run record. The eighth and ninth passes' layouts were
-built from the release's routed slice and a new top, not by `make signoff`
-from a clean checkout. Every figure below names its run. In the table,
-"ninth pass" means the runs on the top's final database that the
-electrical stage of `0832b0c` wrote from the sized top of `94dc6fc`
-(SHA-1 `e0bbb756...`, rewritten bit for bit by `make final-top` of
-`e3f2139`), beside the eighth pass's slice (`55aa158`): the top's whole
-sign-off run and the own checks, from a checkout whose design, constraints,
-bench, scripts and sign-off files equal `e3f2139`'s (the ninth-pass run
-record).
+specification's 61% has passed its clock-tree stage. Release 1.0 (commit
+`3f6376c`, tag `v1.0`) stays the last release; its record is the release
+run record. Every figure below names its run. In the table, "tenth pass"
+means that `make signoff` run from a clean checkout: the slice's and the
+top's sign-off runs and the own checks on its layouts.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Setup, slow corner, func | met | slice +0.074 ns; top +0.147 ns | sign-off `slack`: slice run of the eighth pass on `55aa158` (slice design and flow as `94dc6fc`); top run of the ninth pass (the electrical stage of `0832b0c` on the sized top of `94dc6fc`) |
-| Hold, both corners | met | slice +0.011 ns; top +0.054 ns slow, +0.030 ns fast | the same runs |
+| Setup, slow corner, func | met | slice +0.074 ns; top +0.136 ns | sign-off `slack`, tenth pass (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`), slice and top runs |
+| Hold, both corners | met | slice +0.011 ns; top +0.055 ns slow, +0.030 ns fast | the same runs |
 | Slew, load and fanout | none over | slice none; top none (eighth pass: 18 slew and 10 load pins) | sign-off `electrical`, the same runs |
-| Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns; top 0.414 ns (`capture_wdata[0]`; eighth pass 1.095 ns) | sign-off `clocks`, the same runs |
-| Clock-pin slew at typical | 150 ps | slice passes; top 172.48 ps on 2 pins (`track_en[2]`, `track_en[1]`) | sign-off `clocks`, the same runs |
+| Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns; top 0.424 ns (`capture_wdata[0]`; eighth pass 1.095 ns) | sign-off `clocks`, the same runs |
+| Clock-pin slew at typical | 150 ps | slice 83.15 ps; top 118.04 ps (`u_mbist/fail[2]`; ninth pass 172.48 ps on 2 `track_en` pins) | sign-off `clocks`, the same runs |
 | Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top 0.623% (7.48 mV) | sign-off `ir`, the same runs |
-| Static IR drop at 1.25 x full load, summed | 2% | 0.871% (VDD: top 9.47 mV, slice 0.98 mV) | own `ir_sum`, ninth pass (the top run's layouts, the slice of the eighth pass) |
-| Idle standard-cell power | 15% of full load | 3.08% (4.43 mW against 143.88 mW) | own `power`, ninth pass (the top run's layouts, the slice of the eighth pass) |
-| Tracking power | 35% of full load | 30.62% of the total (standard cells 33.87%) | own `power`, ninth pass (the top run's layouts, the slice of the eighth pass) |
-| Power on the full-load window | none (budget figure) | slice 38.13 mW; top 156.88 mW with the four slices | sign-off `power`, the same runs |
-| Flops behind clock gates | 90% | slice 97.23%, top 96.42% | own `clock_gating`, ninth pass (layouts as in the top run above) |
-| SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`, ninth pass (the top run's layouts, the slice of the eighth pass) |
-| Channels between slices | 30 um at most | 26.46 um | own `channels`, ninth pass |
-| TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, ninth pass |
-| Insertion delay, flat from `clk`, slow | 5.1 ns | 4.688 ns | own `insertion_delay`, ninth pass |
-| Flat timing across the levels | met | func setup +0.116 ns slow; hold +0.057 ns slow, +0.011 ns fast (func), +0.028 ns fast (shift) | own `flat_timing`, ninth pass (eighth pass: hold -0.056 ns fast) |
-| Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,277 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, ninth pass |
-| Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, ninth pass |
-| Utilization, slice / top | 56% / 61% | slice 56.6%; top 33.8% on the routable outline at global placement, 36.71% in the own check after placement repair (61.3% on the 61% outline, which does not pass its clock tree) | CI floorplan check on `ac72e80` (slice); own `utilization` on the eighth pass's top placement, `55aa158` (top); the top floorplan run record |
-| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.4286 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`: slice run of the eighth pass on `55aa158` (slice design and flow as `94dc6fc`); top run of the ninth pass |
-| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, slice run of the eighth pass on `55aa158` |
-| Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, the same run |
-| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top 11,393 | sign-off `size`: slice run of the eighth pass on `55aa158`, top run of the ninth pass |
-| Line and branch coverage | 90% | slice 98.3% and 97.6%; top passes | sign-off `coverage`: slice run of the eighth pass on `55aa158`, top run of the ninth pass |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`: slice in its run of the eighth pass on `55aa158`, top in its runs of the eighth pass on `94dc6fc` and of the ninth pass, and in `make ci` on `ac72e80`; release 1.0 in its run on `3f6376c` |
-| Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`: slice run of the eighth pass on `55aa158`, top run of the ninth pass, with the bench's SRAM access-rule checks |
+| Static IR drop at 1.25 x full load, summed | 2% | 0.871% (VDD: top 9.47 mV, slice 0.98 mV) | own `ir_sum`, tenth pass |
+| Idle standard-cell power | 15% of full load | 3.08% (4.43 mW against 143.88 mW) | own `power`, tenth pass |
+| Tracking power | 35% of full load | 30.62% of the total (standard cells 33.87%) | own `power`, tenth pass |
+| Power on the full-load window | none (budget figure) | slice 38.13 mW; top 156.88 mW with the four slices | sign-off `power`, tenth pass, slice and top runs |
+| Flops behind clock gates | 90% | slice 97.23%, top 96.42% | own `clock_gating`, tenth pass |
+| SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`, tenth pass |
+| Channels between slices | 30 um at most | 26.46 um | own `channels`, tenth pass |
+| TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, tenth pass |
+| Insertion delay, flat from `clk`, slow | 5.1 ns | 4.688 ns | own `insertion_delay`, tenth pass |
+| Flat timing across the levels | met | func setup +0.116 ns slow; hold +0.058 ns slow, +0.011 ns fast (func), +0.028 ns fast (shift) | own `flat_timing`, tenth pass (eighth pass: hold -0.056 ns fast) |
+| Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,277 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, tenth pass |
+| Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, tenth pass |
+| Utilization, slice / top | 56% / 61% | slice 56.66%; top 33.8% on the routable outline at global placement, 36.71% in the own check after placement repair (61.3% on the 61% outline, which does not pass its clock tree) | own `utilization`, tenth pass; the top floorplan run record (61% outline) |
+| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.4286 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`, tenth pass, slice and top runs |
+| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, tenth pass, slice and top runs |
+| Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.93 checks per cycle over 16 kernels) | sign-off `bench`, `+test=workload`, the same runs |
+| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 35,195; top 11,393 | sign-off `size`, tenth pass, slice and top runs |
+| Line and branch coverage | 90% | slice 98.3% and 97.6%; top 98.5% and 98.0% | sign-off `coverage`, tenth pass, slice and top runs |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`, tenth pass, slice and top runs; release 1.0 in its run on `3f6376c` |
+| Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`, tenth pass, slice and top runs, with the bench's SRAM access-rule checks |
+
+### Tenth pass
+
+- The top's electrical stage gives each register clock pin of a leaf net
+  with a pin beyond 650 um a buffer of its own (`ECO_CLOCK_LEAF_REACH` in
+  `flow/htr_top/eco.mk`; only the `track_en` net of 1,660 um has one). The
+  top's clock-pin slew went from 172.48 ps on 2 pins to at most 118.04 ps
+  at typical (limit 150); setup +0.147 to +0.136 ns, hold unchanged at
+  +0.030 ns fast, port registers 0.414 to 0.424 ns.
+- `make signoff THREADS=8 TOP_THREADS=6` from a clean checkout rebuilt
+  both levels bit for bit (the slice's final and the top's routed database
+  equal the eighth pass's) and ended with the slice signed off, the top
+  open only on its outline, and every own check passing but utilization
+  (the tenth-pass run record).
+- `make ci` passed on a clean clone of `c9cd58e` (14 of 14 steps, 30.4
+  minutes on 4 threads beside the run above).
 
 ### Ninth pass
 
@@ -221,21 +237,6 @@ Until the eighth pass, only the bench changed after the release:
   the column (about 420 of 626 nets at its busiest cut); a merge chained
   along the column is the next candidate, and passing records from slice
   to slice needs area that the slice does not have (design review RV3).
-- **Top clock-pin slew**: two clock pins at 172.48 ps at typical against
-  150 (`u_reg_core/track_en[2]` and `track_en[1]`), on the ninth pass's
-  top. The reply stage's `track_en` registers stand beside their slices
-  and share one leaf net of 1,660 um from its buffer. Three attempts in the
-  electrical stage: buffers on register pins hung on branch nets closed the
-  eighth pass's three pins (`srch_start[1]` among them); grouping leaf pins
-  over 0.15 ns at the slow corner under one buffer made their slew worse
-  (up to 0.43 ns); a buffer beside every leaf pin beyond 550 um moved the
-  miss to a memory BIST register (181.49 ps on 3 pins). A sixth trial,
-  after the pass's runs, buffered every register pin of the `track_en`
-  leaf net (the only one with a pin beyond 650 um): sign-off's `clocks`,
-  `electrical` and `slack` checks passed on it (setup +0.136 ns, hold
-  +0.030 ns fast). It is not the pass's layout: its whole sign-off run,
-  own checks and flow rerun were not made, and the top's
-  `ECO_CLOCK_LEAF_REACH` stays 0 until they are.
 - **Slice views without on-chip variation.** The slice's timing views
   leave out the derates of its own clock tree and reset buffers, so the
   top reads hold at a slice's pins up to 0.116 ns better than flat timing
@@ -243,10 +244,6 @@ Until the eighth pass, only the bench changed after the release:
   hold with a 0.20 ns margin at the slices' clock pins, and flat timing
   passes; the views themselves are unchanged, and the top's own hold
   check at sign-off still rests on them.
-- **Not run in this pass**: `make signoff` from a clean checkout. The
-  layouts come from the release's routed slice and the eighth pass's
-  routed top, each finished by the committed flow, which wrote them again
-  bit for bit.
 - **Step up from an even clock offset**: one slot after the step has no
   prediction and is tuned with the next slot's channel (the specification,
   Tracking, Slot phase, Offset step). The bench case `+step_even` fails on
@@ -261,12 +258,10 @@ Until the eighth pass, only the bench changed after the release:
   (the run record "Slice netlist from random starts").
 
 The test command (`make ci`) passed through `.ci/run` on a clean clone of
-commit `e3f2139` with an empty HOME: 14 of 14 steps in 32.2 minutes on 4 threads
-(`CI_THREADS=4`), beside the pass's own checks. The later commits change
-documents, the record rows and pictures, and add to the repair stage an
-option that is off on the top (whole leaf nets, the sixth trial); the test
-command runs none of them.
-It passed before on clean clones of `ac72e80` (37.1 minutes on 4 threads),
+commit `c9cd58e` with an empty HOME: 14 of 14 steps in 30.4 minutes on 4
+threads (`CI_THREADS=4`), beside the clean-checkout sign-off run. The later
+commits change documents and pictures only.
+It passed before on clean clones of `e3f2139` (32.2 minutes on 4 threads), `ac72e80` (37.1 minutes on 4 threads),
 `c5edd08` (17.6 minutes on 8 threads), `6e0510e` (22.9 minutes on 6
 threads), `25c5cea` and `71c7346`.
 
@@ -298,7 +293,11 @@ own check on the final databases and on its bad case, memory BIST on the
 final netlists (`make bist-netlist`, with a stuck-cell case that must fail)
 and the hand-off views (`make views`, GDS, LEF, Liberty at three corners,
 netlist, SPEF and SDC per mode, with a manifest). It takes several hours:
-give it `THREADS=8` (the default of 2 is for small machines). The slice's
+give it `THREADS=8` (the default of 2 is for small machines).
+`SLICE_THREADS` and `TOP_THREADS` (both `THREADS` unless given) set each
+level's flow alone, since detailed routing repeats exactly only at a fixed
+thread count: `make signoff THREADS=8 TOP_THREADS=6` rebuilds the
+signed-off layouts bit for bit (the tenth-pass run record). The slice's
 sign-off run goes beside the top's build (`SIGNOFF_SIDE_THREADS`, default
 6), and the top's sign-off run beside the own checks, which run in two
 lanes of `SIGNOFF_OWN_THREADS` (default 4) threads, the power checks in
