@@ -56,9 +56,9 @@ top's sign-off runs and the own checks on its layouts.
 |---|---|---|---|
 | Setup, slow corner, func | met | slice +0.074 ns; top +0.136 ns | sign-off `slack`, tenth pass (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`), slice and top runs |
 | Hold, both corners | met | slice +0.011 ns; top +0.055 ns slow, +0.030 ns fast | the same runs |
-| Slew, load and fanout | none over | slice none; top none (eighth pass: 18 slew and 10 load pins) | sign-off `electrical`, the same runs |
-| Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns; top 0.424 ns (`capture_wdata[0]`; eighth pass 1.095 ns) | sign-off `clocks`, the same runs |
-| Clock-pin slew at typical | 150 ps | slice 83.15 ps; top 118.04 ps (`u_mbist/fail[2]`; ninth pass 172.48 ps on 2 `track_en` pins) | sign-off `clocks`, the same runs |
+| Slew, load and fanout | none over | slice none; top none (eighth pass on `94dc6fc`: 18 slew and 10 load pins) | sign-off `electrical`, the same runs |
+| Port registers near the mean clock arrival | 500 ps with macros | slice 0.360 ns; top 0.424 ns (`capture_wdata[0]`; eighth pass on `94dc6fc` 1.095 ns) | sign-off `clocks`, the same runs |
+| Clock-pin slew at typical | 150 ps | slice 83.15 ps; top 118.04 ps (`u_mbist/fail[2]`; ninth pass, electrical stage of `0832b0c`: 172.48 ps on 2 `track_en` pins) | sign-off `clocks`, the same runs |
 | Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0615% (0.738 mV); top 0.623% (7.48 mV) | sign-off `ir`, the same runs |
 | Static IR drop at 1.25 x full load, summed | 2% | 0.871% (VDD: top 9.47 mV, slice 0.98 mV) | own `ir_sum`, tenth pass |
 | Idle standard-cell power | 15% of full load | 3.08% (4.43 mW against 143.88 mW) | own `power`, tenth pass |
@@ -69,7 +69,7 @@ top's sign-off runs and the own checks on its layouts.
 | Channels between slices | 30 um at most | 26.46 um | own `channels`, tenth pass |
 | TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, tenth pass |
 | Insertion delay, flat from `clk`, slow | 5.1 ns | 4.688 ns | own `insertion_delay`, tenth pass |
-| Flat timing across the levels | met | func setup +0.116 ns slow; hold +0.058 ns slow, +0.011 ns fast (func), +0.028 ns fast (shift) | own `flat_timing`, tenth pass (eighth pass: hold -0.056 ns fast) |
+| Flat timing across the levels | met | func setup +0.116 ns slow; hold +0.058 ns slow, +0.011 ns fast (func), +0.028 ns fast (shift) | own `flat_timing`, tenth pass (eighth pass on `94dc6fc`: hold -0.056 ns fast) |
 | Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,277 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, tenth pass |
 | Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, tenth pass |
 | Utilization, slice / top | 56% / 61% | slice 56.66%; top 33.8% on the routable outline at global placement, 36.71% in the own check after placement repair (61.3% on the 61% outline, which does not pass its clock tree) | own `utilization`, tenth pass; the top floorplan run record (61% outline) |
