@@ -126,6 +126,12 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HTR_FLOW_DIR)/htr_top/pre_global_route.tcl
+# Before global routing, the driver of each slice input pin with under 1 ns
+# of setup slack is made strong enough for an edge of 0.3 ns or less at the
+# pin, since the slice's views assume an ideal edge there
+# (flow/htr_top/slice_input_slew.tcl).
+export SLICE_INPUT_SLACK = 1.0
+export SLICE_INPUT_SLEW = 0.3
 export POST_GLOBAL_ROUTE_TCL = $(HTR_FLOW_DIR)/htr_top/post_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
