@@ -6,5 +6,4 @@
 source $::env(HTR_FLOW_DIR)/common/pre_global_route.tcl
 set_global_routing_layer_adjustment Metal2-$::env(MAX_ROUTING_LAYER) 0.1
 
-source $::env(HTR_FLOW_DIR)/htr_top/slice_input_slew.tcl
 source $::env(HTR_FLOW_DIR)/htr_top/slice_antennas.tcl

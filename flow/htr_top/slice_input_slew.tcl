@@ -7,14 +7,16 @@
 # of each slice (0.164 pF at the pin) with a 1.18 ns edge, and flat timing
 # read the strobe's clock-gate enable inside slice 2 at -0.096 ns while the
 # top's electrical stage had +0.124 ns on the views (the eleventh-pass run
-# record). Before global routing, the driver of each slice input pin with
-# less than SLICE_INPUT_SLACK ns of setup slack and more than
-# SLICE_INPUT_SLEW ns of slew, on placement parasitics at the slow corner,
-# takes the next drive strength of its family, a pass at a time. A driver
+# record). After the clock tree and before its timing repair, the driver of
+# each slice input pin with less than SLICE_INPUT_SLACK ns of setup slack
+# and more than SLICE_INPUT_SLEW ns of slew, on placement parasitics with
+# the tree propagated, takes the next drive strength of its family, a pass
+# at a time (four at most). A driver
 # that is the strongest of its family, or a port, gets a four-drive buffer
 # beside the pin instead. Pins with more slack keep their edges: about half
 # of the slices' inputs are broadcast nets whose registers at the pin have
-# half a period to spare.
+# half a period to spare. Run before global routing, the parasitics
+# estimate here left the router's repair stopping on EST-0104.
 
 set slack_limit $::env(SLICE_INPUT_SLACK)
 set slew_limit $::env(SLICE_INPUT_SLEW)
