@@ -119,12 +119,6 @@ export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 200 \
 # with the tree in place, so the stock repair before it is left out.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HTR_FLOW_DIR)/htr_top/post_cts.tcl
-# After the clock tree and before its timing repair, the driver of each
-# slice input pin with under 1 ns of setup slack is made strong enough for
-# an edge of 0.3 ns or less at the pin, since the slice's views assume an
-# ideal edge there (flow/htr_top/slice_input_slew.tcl).
-export SLICE_INPUT_SLACK = 1.0
-export SLICE_INPUT_SLEW = 0.3
 # A clock gate whose net spans more than this gets a buffer beside it
 # (flow/htr_top/gate_buffers.tcl).
 export TOP_GATE_BUFFER_UM = 300

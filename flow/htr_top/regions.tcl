@@ -150,46 +150,6 @@ foreach inst [$block getInsts] {
 }
 puts "Put $moved clock gates with their registers in a slice's group"
 
-# Put each tie cell beside its loads
-# The flow gives each flop without a reset a tie cell on its reset pin, in
-# the flop's module. The register port's reply registers join their slice's
-# group above, but their 96 tie cells stayed at the north with the module,
-# and each tie net ran about 2,450 um down the column (the tenth pass's
-# routed top): 96 of the 718 nets across its busiest line at 61% (the top
-# floorplan run record).
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match {sg13g2_tie*} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set net [signal_net $iterm]
-    if {$net eq ""} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set name [[$other getInst] getName]
-      if {[$other getInst] ne $inst} {
-        lappend loads [expr {[dict exists $group $name] ? [dict get $group $name] : ""}]
-      }
-    }
-  }
-  set loads [lsort -unique $loads]
-  if {[llength $loads] == 1 && [lindex $loads 0] ne ""} {
-    set name [$inst getName]
-    set current [expr {[dict exists $group $name] ? [dict get $group $name] : ""}]
-    if {$current ne [lindex $loads 0]} {
-      dict set group $name [lindex $loads 0]
-      incr moved
-    }
-  }
-}
-puts "Put $moved tie cells in their loads' group"
-
 # Make a row of each data bit of the event store
 # The store holds 30 entries of 64 bits, each entry behind a clock gate and
 # read through a one-hot select. Left to the placer, it fills the middle of
