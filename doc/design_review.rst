@@ -279,7 +279,10 @@ the change alone, and gave four more cases.
      - Sign-off ``slack`` and ``clocks`` (port skew) at the top at both
        corners, and the west port paths read at the first placed trial of
        the new floorplan
-     - open
+     - closed: the tenth pass's sign-off at the top passes ``slack``
+       (setup +0.136 ns, hold +0.055 ns slow and +0.030 ns fast) and
+       ``clocks`` (port registers 0.424 ns from the mean arrival, limit
+       0.5 ns), and the own flat timing passes (+0.116 ns, +0.011 ns)
    * - DR18
      - The grid was sized from the trunk model alone. At 171 mA per rail
        (1.25 times the first pass's full load), 30 um of TopMetal1 trunk
@@ -292,7 +295,8 @@ the change alone, and gave four more cases.
        in corridors through the slices, and wider slice straps.
      - Sign-off ``ir`` at both levels on the full-load window, and the
        project's summed IR check at 1.25 times full load
-     - open
+     - closed: tenth pass, sign-off ``ir`` 0.0615% at the slice and
+       0.623% at the top on the full-load window, own ``ir_sum`` 0.871%
    * - DR19
      - The east column was sized from the first pass's top area, which
        still held about 25,400 um² of port registers, and at about 180 um
@@ -303,7 +307,9 @@ the change alone, and gave four more cases.
        proven by a clean global route at 61% before the outline is fixed,
        and the event store is treated at its cause.
      - CI floorplan check at 61%, and the top's global-route overflow
-     - open
+     - open: no column at 61% has a clean global route; the top is built
+       on the routable outline and the miss is listed (the top floorplan
+       run record, the pending list)
    * - DR20
      - Not every port of the top had a buffer, and ``evt_ready`` fans out
        to the skid buffer's load enables inside its 3.4 ns.
@@ -311,7 +317,7 @@ the change alone, and gave four more cases.
      - Every port is buffered, and the ``evt_ready`` tree is budgeted in
        that path.
      - Sign-off ``electrical`` and ``slack`` at the top
-     - open
+     - closed: both pass in the tenth pass's sign-off at the top
 
 The top's column at 61% did not route (the top's floorplan run record), and
 a change was proposed to carry fewer slice signals along it: a read-data

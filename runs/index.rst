@@ -79,4 +79,8 @@ Electrical, leaf reach    top   sign-off   +0.132   0        +0.030             
 Electrical, whole leaf    top   sign-off   +0.136   0        +0.030                        clocks, electrical, slack pass; trial  Ninth pass
 Clean checkout bd46ebd    slice sign-off   +0.074   0        +0.011 0                  0   SIGNOFF PASS; bit-identical to eighth  Tenth pass
 Clean checkout bd46ebd    top   sign-off   +0.136   0        +0.030 0                  0   OPEN: goals only; clock pins 118 ps    Tenth pass
+Column cuts, 61% c9cd58e  top   placement  n/a                                             718 nets at the busiest line; 583 left Top floorplan at 61%
+Ties beside loads 2a0ae01 top   placement  n/a                                             622 nets at 61%; 549 left by top RTL   Top floorplan at 61%
+Ties beside loads, routed top   sign-off   +0.094   0        +0.034 0                  0   flat -0.096 ns; wire -5.9%; taken out  Eleventh pass
+Slice input edges 612df9d top   repair     +0.050   0        +0.030                        DRT-0352 in antenna round; taken out   Eleventh pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

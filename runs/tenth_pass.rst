@@ -1,5 +1,5 @@
 Tenth pass: the top's clock pins, and sign-off from a clean checkout
-===================================================================
+====================================================================
 
 This pass took the ninth pass's sixth trial into the flow (every register
 pin of a leaf net with a pin beyond 650 um gets a clock buffer of its own)

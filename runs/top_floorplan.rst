@@ -225,14 +225,14 @@ threads, on slice views written from a placed slice of the 2,140.8 um
 outline (its TopMetal1 corridors and antenna areas in the LEF, ideal clocks
 inside its Liberty views). Overflow is the global router's final figure.
 
-======= ===== ======== ========= ========= ========================================
+======= ====== ======== ========= ========= ========================================
 Strip   Column Die      Die area  Util.     Result
-======= ===== ======== ========= ========= ========================================
+======= ====== ======== ========= ========= ========================================
 11.52   162.72 2,355.36 7.951 mm2 61.2%     clock tree stops, DPL-0036 (163 cells)
 23.04   151.2  2,355.36 7.951 mm2 61.3%     clock tree stops, DPL-0036 (97 cells)
 23.04   240.0  2,444.16 8.250 mm2 40.6%     11,109 overflows after 30 rounds
 23.04   292.8  2,496.96 8.429 mm2 33.8%     no overflow after 2 extra rounds
-======= ===== ======== ========= ========= ========================================
+======= ====== ======== ========= ========= ========================================
 
 Die widths are in um, and the utilization is the floorplan check's figure
 (``scripts/check_floorplan.tcl``) at global placement, which passes on the
@@ -268,3 +268,80 @@ and pins in the slice, which has about 170 um2 left under its 1.74 mm2
 limit (design review RV3). A merge chained along the column beside each
 slice, so that one record bus crosses each cut, is the next candidate inside
 the top. Neither is built.
+
+What a change inside the top could remove
+-----------------------------------------
+
+``scripts/trials/column_cuts.tcl`` counts, on a placed top, the signal nets
+with a pin in the east column and pins on both sides of horizontal lines
+across it every 100 um, and puts each net in one class: the slice port it
+reaches (``det``, ``cfg_read``, ``cfg_write``, ``srch``, ``time``, ``bist``,
+with ``/broadcast`` for one net to several slices), else the top unit of its
+driver. The register port's reply registers beside each slice
+(``u_reg_core/reply_*``) count as ``cfg_read``. It then counts what the
+two candidates inside the top would leave: a merge chained along the column
+(one 65-net record bus across a line that any slice's ``det`` bus crosses)
+and the slices' reads through an OR chain at each slice's stage (one
+34-net read bus). A last count also drops every broadcast net into the
+slices, as if each slice made or loaded those inputs itself; that is a floor
+for the planned column whatever the slice held, not a design. The script
+stops with an error on a database without four placed slices (it did on the
+placed slice).
+
+Reading the first count found 96 nets of the register port that served
+nothing along the column: the tie cells on the reset pins of the reply
+registers. The flow gives each flop without a reset a tie cell in the flop's
+module, the regions script kept the register port's cells at the north, and
+the reply registers joined their slices' groups without their ties, so each
+tie net ran about 2,450 um (96 such nets in the tenth pass's routed top,
+none over 200 um in the slice). Commit ``2a0ae01`` put each tie cell in its
+loads' group (128 tie cells move), and the tie nets' length at global
+placement on the routable outline fell from 150,647 um to 3,693 um. That
+change was taken out again (commit ``72734e8``), since the top rebuilt with
+it failed the own flat timing check on the slices' input edges (the
+eleventh-pass run record); the counts with it are kept below.
+
+The counts ran at global placement on four databases: the top of
+``make ci`` on a clean clone of ``c9cd58e`` and the same top placed again
+with ``2a0ae01`` (the 61% outline, 151.2 um column), and the tenth pass's
+top (the clean checkout of ``bd46ebd``, which routed with no overflow) and
+the same top placed again with ``2a0ae01`` (routable outline, 292.8 um
+column). Each figure is the largest over the lines, with nets per um of
+column width.
+
+============================ =========== =========== =========== ===========
+Peak over the lines          61%         61%, ties   Routable    Routable,
+                             ``c9cd58e`` ``2a0ae01`` ``bd46ebd`` ties
+============================ =========== =========== =========== ===========
+Nets crossing                718 (4.75)  622 (4.11)  724 (2.47)  626 (2.14)
+After both top changes       583 (3.86)  549 (3.63)  582 (1.99)  538 (1.84)
+Also without broadcasts      404 (2.67)  370 (2.45)  403 (1.38)  359 (1.23)
+============================ =========== =========== =========== ===========
+
+The busiest line is at y = 2,222.7 um on every database. With the ties
+beside their registers, its 622 nets at the 61% outline are ``det`` 123
+(slices 2 and 3 on their way to the merge), ``cfg_read`` 118, ``srch``
+broadcast 72, event formatter 62, ``time`` broadcast 46, ``cfg_write``
+broadcast 45, clock tree 37, top glue 32, register port 17, merge 17,
+``bist`` broadcast 14, port nets 12 and 27 others. The two top changes take
+it to 480, and the busiest line after them lies at y = 1,522.7 um, by the
+merge and event store: 591 nets there (merge 86, the ``srch``, ``time`` and
+``cfg_write`` broadcasts 163, ``det`` 72, ``cfg_read`` 69, event formatter
+61, clock tree 54), 549 after the two changes.
+
+The routable column carries 2.47 nets a um with room to spare (Metal2
+41.6%, Metal4 33.4%, TopMetal1 24.9% of capacity at global routing). The
+240 um column, which overflowed by 11,109 after 30 rounds, carried the same
+slice nets over less width, about 3.0 a um (an estimate: its database was
+not kept, and its RTL was ``ecee217``). With the ties fixed and both top
+changes, the 61% column would still carry 3.63 a um, more than the column
+that overflowed, in a column whose cells fill 61% of it rather than 34%.
+Even with every broadcast into the slices gone, which no proposal so far
+achieves (search commands written over the register bus and a timebase
+copy in each slice, the proposals above, take 118 of the 177 broadcast nets
+at the busiest line and need logic in each slice), it would carry 2.45 a um: about the
+routable column's 2.47, at nearly twice its cell density. Neither top
+change was built. On this measure no RTL change that keeps one column
+beside four stacked slices is shown to route at 61%; a different floorplan
+would be an architecture change and needs its own review before any of it
+is built.

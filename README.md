@@ -81,6 +81,34 @@ top's sign-off runs and the own checks on its layouts.
 | Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`, tenth pass, slice and top runs; release 1.0 in its run on `3f6376c` |
 | Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`, tenth pass, slice and top runs, with the bench's SRAM access-rule checks |
 
+### Eleventh pass
+
+Nothing that the build reads changed: commit `72734e8` equals `c9cd58e`
+in every flow, constraint and RTL file, so the layouts and figures above
+are still the tenth pass's. The eleventh-pass run record has the details.
+
+- The nets along the top's east column were counted by class on placed
+  tops (`scripts/trials/column_cuts.tcl`): at 61% the busiest line has
+  718 nets (4.75 a um of column width), and a merge chained along the
+  column with the slices' reads OR-chained would still leave 549 with the
+  ties moved (3.63 a um) against 2.47 a um on the routable column (the top
+  floorplan run record, "What a change inside the top could remove").
+- The count found 96 tie nets of about 2,450 um each in the routed top
+  (the reply registers' ties stood at the north with their module). Moving
+  each tie cell to its loads' group (`2a0ae01`) shortened the rebuilt
+  top's routed wire from 2,858,466 to 2,690,910 um, and its sign-off run
+  passed all but the listed `goals` and `record` (its wire length moved by
+  5.3%); but the own flat timing failed at -0.096 ns, where a one-drive
+  port buffer gives a slice's `lane_stb` pin a 1.175 ns edge that the
+  slice views' single setup figures do not see. A step that sharpens the
+  edges at the slices' tight input pins (`c2e637b`, `612df9d`) then
+  stopped the repair stage's antenna routing on `DRT-0352`. With too
+  little of the session left to rebuild again, `72734e8` takes all three
+  flow changes out.
+- `make ci` passed on a clean clone of `6aafdec` (14 of 14 steps, 32.1
+  minutes on 3 threads) with the tie change in, and again on a clean clone
+  of `72734e8` (see below).
+
 ### Tenth pass
 
 - The top's electrical stage gives each register clock pin of a leaf net
@@ -233,10 +261,18 @@ Until the eighth pass, only the bench changed after the release:
   and a 240 um column overflows its global route by 11,109; four different
   column layouts have been tried (the top floorplan run record). The
   routable outline is 2,496.96 x 3,375.54 um, 8.429 mm2 against 8.05 mm2,
-  at 33.8% against 61%, aspect 1.35. The cause is the slices' own nets along
-  the column (about 420 of 626 nets at its busiest cut); a merge chained
-  along the column is the next candidate, and passing records from slice
-  to slice needs area that the slice does not have (design review RV3).
+  at 33.8% against 61%, aspect 1.35. The cause is the nets along the
+  column: at its busiest line 718 nets cross the 61% column (4.75 a um),
+  622 with the tie cells beside their registers (commit `2a0ae01`, taken
+  out again: the eleventh-pass run record), against
+  2.47 a um on the routable column. A merge chained along the column and
+  the slices' reads OR-chained, the candidates inside the top, would still
+  leave 549 (3.63 a um), more than the about 3.0 a um estimated for the
+  240 um column that overflowed, so neither was built; even with every
+  broadcast into the slices gone it would be 2.45 a um (the top floorplan
+  run record, "What a change inside the top could remove"). No RTL change
+  that keeps one column beside four stacked slices is shown to route at
+  61%, and another floorplan would be an architecture change.
 - **Slice views without on-chip variation.** The slice's timing views
   leave out the derates of its own clock tree and reset buffers, so the
   top reads hold at a slice's pins up to 0.116 ns better than flat timing
@@ -244,6 +280,18 @@ Until the eighth pass, only the bench changed after the release:
   hold with a 0.20 ns margin at the slices' clock pins, and flat timing
   passes; the views themselves are unchanged, and the top's own hold
   check at sign-off still rests on them.
+- **Slow edges at the slices' inputs.** The slice's Liberty views hold
+  one setup and one hold figure for each input pin, written with an ideal
+  edge, and 540 of the 1,036 slice input pins of the tenth pass's top have
+  edges over 0.5 ns on the nominal extraction. The tenth pass's flat
+  timing passes (+0.116 ns), but a rebuilt top with one-drive port buffers
+  on the lane strobes missed by 0.096 ns there (the eleventh-pass run
+  record). The views are unchanged, and which buffer sizes placement
+  repair chooses on those pins is left to chance.
+- **The repair stage and `DRT-0352`.** Its antenna round's detailed
+  routing recovers only from `DRT-1231`; on one rebuilt top it stopped on
+  `DRT-0352` (input route guides congested) after an incremental global
+  route with congestion. Not seen on the committed layouts.
 - **Step up from an even clock offset**: one slot after the step has no
   prediction and is tuned with the next slot's channel (the specification,
   Tracking, Slot phase, Offset step). The bench case `+step_even` fails on
