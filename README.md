@@ -306,10 +306,9 @@ Until the eighth pass, only the bench changed after the release:
   (the run record "Slice netlist from random starts").
 
 The test command (`make ci`) passed through `.ci/run` on a clean clone of
-commit `c9cd58e` with an empty HOME: 14 of 14 steps in 30.4 minutes on 4
-threads (`CI_THREADS=4`), beside the clean-checkout sign-off run. The later
-commits change documents and pictures only.
-It passed before on clean clones of `e3f2139` (32.2 minutes on 4 threads), `ac72e80` (37.1 minutes on 4 threads),
+commit `72734e8` with an empty HOME: 14 of 14 steps in 20.8 minutes on 6
+threads (`CI_THREADS=6`). The later commits change documents only.
+It passed before on clean clones of `6aafdec` (32.1 minutes on 3 threads), `c9cd58e` (30.4 minutes on 4 threads), `e3f2139` (32.2 minutes on 4 threads), `ac72e80` (37.1 minutes on 4 threads),
 `c5edd08` (17.6 minutes on 8 threads), `6e0510e` (22.9 minutes on 6
 threads), `25c5cea` and `71c7346`.
 
