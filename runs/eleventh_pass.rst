@@ -124,7 +124,7 @@ antenna repair (27 diodes) then stopped::
     [WARNING GRT-0115] Global routing finished with congestion.
     [ERROR DRT-0352] Input route guides are congested.
 
-Not enough of the six hours was left to find that cause and rebuild the
+No time was left in this pass to find that cause and rebuild the
 top and its sign-off, so ``72734e8`` takes the three flow changes out, and
 the tenth pass's layouts stand.
 

@@ -102,8 +102,8 @@ are still the tenth pass's. The eleventh-pass run record has the details.
   port buffer gives a slice's `lane_stb` pin a 1.175 ns edge that the
   slice views' single setup figures do not see. A step that sharpens the
   edges at the slices' tight input pins (`c2e637b`, `612df9d`) then
-  stopped the repair stage's antenna routing on `DRT-0352`. With too
-  little of the session left to rebuild again, `72734e8` takes all three
+  stopped the repair stage's antenna routing on `DRT-0352`. With no
+  time left in this pass to rebuild again, `72734e8` takes all three
   flow changes out.
 - `make ci` passed on a clean clone of `6aafdec` (14 of 14 steps, 32.1
   minutes on 3 threads) with the tie change in, and again on a clean clone
