@@ -284,7 +284,8 @@ Until the eighth pass, only the bench changed after the release:
   one setup and one hold figure for each input pin, written with an ideal
   edge, and 540 of the 1,036 slice input pins of the tenth pass's top have
   edges over 0.5 ns on the nominal extraction. The tenth pass's flat
-  timing passes (+0.116 ns), but a rebuilt top with one-drive port buffers
+  timing passes (+0.116 ns; `lane_stb[2]` into slice 0's clock-gate enable
+  +0.142 ns), but a rebuilt top with one-drive port buffers
   on the lane strobes missed by 0.096 ns there (the eleventh-pass run
   record). The views are unchanged, and which buffer sizes placement
   repair chooses on those pins is left to chance.
