@@ -88,21 +88,26 @@ in every flow, constraint and RTL file, so the layouts and figures above
 are still the tenth pass's. The eleventh-pass run record has the details.
 
 - The nets along the top's east column were counted by class on placed
-  tops (`scripts/trials/column_cuts.tcl`): at 61% the busiest line has
-  718 nets (4.75 a um of column width), and a merge chained along the
+  tops (`scripts/trials/column_cuts.tcl`, at global placement): at 61%
+  the busiest line has 718 nets (4.75 a um of column width; the top of
+  `make ci` on a clean clone of `c9cd58e`), and a merge chained along the
   column with the slices' reads OR-chained would still leave 549 with the
-  ties moved (3.63 a um) against 2.47 a um on the routable column (the top
-  floorplan run record, "What a change inside the top could remove").
+  ties moved (3.63 a um; that top placed again with `2a0ae01`), against
+  2.47 a um on the routable column (the tenth pass's top, `bd46ebd`) (the
+  top floorplan run record, "What a change inside the top could remove").
 - The count found 96 tie nets of about 2,450 um each in the routed top
   (the reply registers' ties stood at the north with their module). Moving
-  each tie cell to its loads' group (`2a0ae01`) shortened the rebuilt
-  top's routed wire from 2,858,466 to 2,690,910 um, and its sign-off run
+  each tie cell to its loads' group (`2a0ae01`) shortened the routed wire
+  from 2,858,466 um (tenth pass) to 2,690,910 um (`make signoff` in a clone
+  of `6aafdec` on a copy of the tenth pass's build folder, which rebuilt
+  the top only), and that top's sign-off run
   passed all but the listed `goals` and `record` (its wire length moved by
   5.3%); but the own flat timing failed at -0.096 ns, where a one-drive
   port buffer gives a slice's `lane_stb` pin a 1.175 ns edge that the
   slice views' single setup figures do not see. A step that sharpens the
   edges at the slices' tight input pins (`c2e637b`, `612df9d`) then
-  stopped the repair stage's antenna routing on `DRT-0352`. With no
+  stopped the repair stage's antenna routing on `DRT-0352` (the same kind
+  of run on `612df9d`). With no
   time left in this pass to rebuild again, `72734e8` takes all three
   flow changes out.
 - `make ci` passed on a clean clone of `6aafdec` (14 of 14 steps, 32.1
@@ -262,10 +267,11 @@ Until the eighth pass, only the bench changed after the release:
   column layouts have been tried (the top floorplan run record). The
   routable outline is 2,496.96 x 3,375.54 um, 8.429 mm2 against 8.05 mm2,
   at 33.8% against 61%, aspect 1.35. The cause is the nets along the
-  column: at its busiest line 718 nets cross the 61% column (4.75 a um),
-  622 with the tie cells beside their registers (commit `2a0ae01`, taken
-  out again: the eleventh-pass run record), against
-  2.47 a um on the routable column. A merge chained along the column and
+  column: at its busiest line 718 nets cross the 61% column (4.75 a um;
+  `make ci`'s top of `c9cd58e` at global placement), 622 with the tie
+  cells beside their registers (commit `2a0ae01`, taken out again: the
+  eleventh-pass run record), against 2.47 a um on the routable column (the
+  tenth pass's top). A merge chained along the column and
   the slices' reads OR-chained, the candidates inside the top, would still
   leave 549 (3.63 a um), more than the about 3.0 a um estimated for the
   240 um column that overflowed, so neither was built; even with every
@@ -283,14 +289,15 @@ Until the eighth pass, only the bench changed after the release:
 - **Slow edges at the slices' inputs.** The slice's Liberty views hold
   one setup and one hold figure for each input pin, written with an ideal
   edge, and 540 of the 1,036 slice input pins of the tenth pass's top have
-  edges over 0.5 ns on the nominal extraction. The tenth pass's flat
-  timing passes (+0.116 ns; `lane_stb[2]` into slice 0's clock-gate enable
-  +0.142 ns), but a rebuilt top with one-drive port buffers
-  on the lane strobes missed by 0.096 ns there (the eleventh-pass run
-  record). The views are unchanged, and which buffer sizes placement
+  edges over 0.5 ns on the nominal extraction of its routed database. The
+  tenth pass's own flat timing passes (+0.116 ns; `lane_stb[2]` into slice
+  0's clock-gate enable +0.142 ns), but the top rebuilt with `2a0ae01`,
+  with one-drive port buffers on the lane strobes, missed by 0.096 ns
+  there (the eleventh-pass run record). The views are unchanged, and which buffer sizes placement
   repair chooses on those pins is left to chance.
 - **The repair stage and `DRT-0352`.** Its antenna round's detailed
-  routing recovers only from `DRT-1231`; on one rebuilt top it stopped on
+  routing recovers only from `DRT-1231`; on the top rebuilt with `612df9d`
+  it stopped on
   `DRT-0352` (input route guides congested) after an incremental global
   route with congestion. Not seen on the committed layouts.
 - **Step up from an even clock offset**: one slot after the step has no
