@@ -33,7 +33,7 @@ module htr_lane_alloc
   input  logic [3:0] hit_pending,
   input  logic [PICO_W-1:0] det_pico [4],
   input  logic [SAMPLE_W-1:0] det_sample [4],
-  input  logic [1:0] det_half [4],
+  input  logic [CLK_W-1:0] det_clkn [4],
 
   // sample phase writes through the table arbiter, taken at the grant
   output logic phase_req,
@@ -77,7 +77,9 @@ module htr_lane_alloc
   output logic [3:0] tune_load
 );
 
-  localparam int SLOTS = 8;
+  // A window of even slot parity also predicts the next window's first slot,
+  // which its last slot takes after an increment of the offset.
+  localparam int SLOTS = 9;
   localparam int PASSES = (SLOTS + KERNELS - 1) / KERNELS;
   localparam logic [CLK_W-1:0] PASS_STEP = CLK_W'(2 * KERNELS);
   localparam logic [CLK_W-1:0] PASS_REWIND = CLK_W'(2 * KERNELS * (PASSES - 1));
@@ -104,6 +106,7 @@ module htr_lane_alloc
   logic [CLK_W-1:4] window_next;
   logic restart;
   logic scan_start;
+  logic ctx_issue;
   logic scan_lock;
   logic window_start;
   logic tick_delayed;
@@ -183,17 +186,23 @@ module htr_lane_alloc
 
   // clock offset steps from detects across the tick
   logic [SAMPLE_W-1:0] tick_edge;
-  logic [1:0] last_half [4];
+  logic [CLK_W-1:0] last_next [4];
+  logic [3:0] last_none;
+  logic [3:0] last_apart;
   logic [3:0] step_ahead;
   logic [3:0] step_behind;
+  logic [3:0] step_cross;
   logic [3:0] step_take;
+  logic [3:0] step_hold;
+  logic [3:0] mark_update;
   logic [3:0] step_pending;
   logic [3:0] step_back;
-  logic [3:0] keep_odd;
+  logic [3:0] unseen_up;
+  logic [3:0] unseen_down;
+  logic [3:0] unseen_up_next;
+  logic [3:0] unseen_down_next;
   logic [3:0] shift;
-  logic [3:0] shift_next;
-  logic [3:0] shift_last;
-  logic [2:0] shift_index [4];
+  logic [3:0] cross_running;
   logic [3:0] next_parity;
   logic step_busy;
   logic write_step;
@@ -212,7 +221,8 @@ module htr_lane_alloc
   logic [3:0] armed;
   logic [3:0] first_half;
   logic [3:0] due;
-  logic [2:0] due_index [4];
+  logic [3:0] due_base [4];
+  logic [3:0] due_index [4];
   logic [3:0] listen_load;
 
   // address and first slot clock of each lane, one bank per window
@@ -298,6 +308,8 @@ module htr_lane_alloc
   assign chain_end = (source_end && map_source == 2'd2) || (state == ALLOC_STAGED && !staged_match && staged_index);
 
   // Start a scan of the table for the next window
+  assign ctx_issue = (state == ALLOC_REQUEST) && !refresh_wanted && !commit_pending && !step_busy;
+
   always_comb begin
     case (state)
       ALLOC_IDLE: scan_start = 1'b1;
@@ -366,7 +378,7 @@ module htr_lane_alloc
           if (refresh_wanted) begin
             resume_done <= 1'b0;
             state <= ALLOC_REFRESH;
-          end else if (!commit_pending && !step_busy) begin
+          end else if (ctx_issue) begin
             ctx_req <= 1'b1;
             ctx_pico <= scan_pico;
             scan_lock <= ~search_phase;
@@ -391,7 +403,7 @@ module htr_lane_alloc
               pred_clk <= {window_next, 4'd0} + ctx_offset + {27'd0, ctx_offset[0]};
               map_source <= 2'd0;
               slot_base <= '0;
-              slot_mask <= '1;
+              slot_mask <= {~ctx_offset[0], {(SLOTS-1){1'b1}}};
               next_active[slot_lane] <= 1'b1;
               next_listen[slot_lane] <= 1'b0;
               next_odd[slot_lane] <= ctx_offset[0];
@@ -612,37 +624,99 @@ module htr_lane_alloc
   // A detect in the other half slot of the pair is a step only when it and
   // the lane's last detect sample lie within TUNE_ADVANCE samples of the tick,
   // on opposite sides. Any other is taken as a wrong detect and steps nothing.
-  // A decrement also needs the last detect three half slots back (modulo 4),
-  // so that a burst of detects running through the tick steps nothing.
-  assign tick_edge = samples_last - SAMPLE_W'(TUNE_ADVANCE);
-
+  // A decrement also needs the last detect more than one half slot back, so
+  // that a burst of detects running through the tick steps nothing. A lane
+  // with no detect since a reset or since it took its piconet passes that
+  // test, because its history was cleared then.
+  // A crossing detect that cannot step in its cycle (a window start, or the
+  // lane's last step not yet written) leaves the lane's phase as it was, so
+  // that the next detect across the tick makes the step.
+  // The tick edge is registered to keep the compare short. The half-slot
+  // length changes only while the lanes are not tracking.
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      if (track_en && det_track[l]) begin
-        last_half[l] <= det_half[l];
-      end
-    end
+    tick_edge <= samples_last - SAMPLE_W'(TUNE_ADVANCE);
   end
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
+      last_apart[l] = last_none[l] | (det_clkn[l] != last_next[l]);
       step_ahead[l] = (det_sample[l] > tick_edge) & (lane_mark[l] < SAMPLE_W'(TUNE_ADVANCE));
-      step_behind[l] = (det_sample[l] < SAMPLE_W'(TUNE_ADVANCE)) & (lane_mark[l] > tick_edge) & ((det_half[l] - last_half[l]) == 2'd3);
-      step_take[l] = det_track[l] & ~window_start & ~step_pending[l] & (det_half[l][0] != lane_odd[l]) & (step_ahead[l] | step_behind[l]);
-      next_parity[l] = (same_pico[l] & keep_odd[l]) ? lane_odd[l] : next_odd[l];
+      step_behind[l] = (det_sample[l] < SAMPLE_W'(TUNE_ADVANCE)) & (lane_mark[l] > tick_edge) & last_apart[l];
+      step_cross[l] = det_track[l] & (det_clkn[l][0] != lane_odd[l]) & (step_ahead[l] | step_behind[l]);
+      step_take[l] = step_cross[l] & ~window_start & ~step_pending[l];
+      step_hold[l] = step_cross[l] & (window_start | step_pending[l]);
+      mark_update[l] = det_track[l] & ~step_hold[l];
     end
   end
 
   assign step_busy = (step_pending != 4'd0) | (phase_req & write_step);
+
+  // Keep the CLKN of the lane's last detect, plus one
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (track_en && det_track[l]) begin
+        last_next[l] <= det_clkn[l] + CLK_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_none <= 4'hF;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (track_en && window_start && !same_pico[l]) begin
+          last_none[l] <= 1'b1;
+        end else if (track_en && det_track[l]) begin
+          last_none[l] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // Keep a lane's phase while it keeps its piconet, else take the table's
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       if (track_en && window_start && !same_pico[l]) begin
         lane_mark[l] <= next_mark[l];
-      end else if (track_en && det_track[l]) begin
+      end else if (track_en && mark_update[l]) begin
         lane_mark[l] <= det_sample[l];
       end
+    end
+  end
+
+  // Count the steps that the next window's context has not seen
+  // The allocator requests a context only while no step waits for its table
+  // write, so the context holds every step taken before the request and none
+  // taken from the request's cycle on. Steps alternate in direction, so the
+  // count is -1, 0 or +1.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      logic seen_up;
+      logic seen_down;
+      logic step_up;
+      logic step_down;
+      seen_up = unseen_up[l] & ~(ctx_issue & (slot_lane == 2'(l)));
+      seen_down = unseen_down[l] & ~(ctx_issue & (slot_lane == 2'(l)));
+      step_up = step_take[l] & step_ahead[l];
+      step_down = step_take[l] & ~step_ahead[l];
+      unseen_up_next[l] = (seen_up & ~step_down) | (step_up & ~seen_down);
+      unseen_down_next[l] = (seen_down & ~step_up) | (step_down & ~seen_up);
+      next_parity[l] = (same_pico[l] & (unseen_up[l] | unseen_down[l])) ? lane_odd[l] : next_odd[l];
+      cross_running[l] = same_pico[l] & unseen_down[l];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unseen_up <= 4'd0;
+      unseen_down <= 4'd0;
+    end else if (!track_en || window_start) begin
+      unseen_up <= 4'd0;
+      unseen_down <= 4'd0;
+    end else begin
+      unseen_up <= unseen_up_next;
+      unseen_down <= unseen_down_next;
     end
   end
 
@@ -725,10 +799,8 @@ module htr_lane_alloc
       first_half[l] = crossing[l] | (clkn[0] != lane_odd[l]);
       reach[l] = first_half[l] ? reach_early : {1'b0, reach_late};
       due[l] = armed[l] & ~window_start & ((first_half[l] | ~early[l]) ? (early[l] == first_half[l]) & ~reach[l][SAMPLE_W+1] & (reach[l][SAMPLE_W:0] >= {1'b0, sched_mark[l]}) : 1'b1);
-      shift_index[l] = lane_odd[l] ? 3'd1 : 3'd7;
-      due_index[l] = (lane_odd[l] ? clkn[3:1] : (clkn[3:1] + {2'd0, clkn[0]})) + (shift[l] ? shift_index[l] : 3'd0);
-      shift_next[l] = shift[l] & lane_odd[l] & (clkn[3:1] == 3'd7);
-      shift_last[l] = shift[l] & ~lane_odd[l] & crossing[l];
+      due_base[l] = {1'b0, clkn[3:1]} + {3'd0, clkn[0] & ~lane_odd[l]};
+      due_index[l] = due_base[l] + (shift[l] ? (lane_odd[l] ? 4'd1 : 4'd15) : 4'd0);
     end
   end
 
@@ -736,12 +808,10 @@ module htr_lane_alloc
     if (!rst_n) begin
       armed <= 4'd0;
       crossing <= 4'd0;
-      keep_odd <= 4'd0;
       shift <= 4'd0;
     end else if (!track_en) begin
       armed <= 4'd0;
       crossing <= 4'd0;
-      keep_odd <= 4'd0;
       shift <= 4'd0;
     end else begin
       for (int l = 0; l < 4; l++) begin
@@ -749,19 +819,13 @@ module htr_lane_alloc
           crossing[l] <= cross_start[l];
         end
 
-        // Keep a stepped parity over the next window start, whose context may predate the step
-        if (window_start) begin
-          keep_odd[l] <= 1'b0;
-        end else if (step_take[l]) begin
-          keep_odd[l] <= 1'b1;
-        end
-
         // Shift the channel index after a step that moves the window's slots
         // An increment from even or a decrement from odd moves each slot to
-        // the next or the one before among the predictions in force. The shift
-        // stays over the window start while those predictions predate the step.
+        // the next or the one before among the predictions in force. At a
+        // window start the shift follows the steps that the next context has
+        // not seen: +1 on an odd lane, or -1 on an even lane.
         if (window_start) begin
-          shift[l] <= shift[l] & same_pico[l] & keep_odd[l] & (next_odd[l] != lane_odd[l]);
+          shift[l] <= same_pico[l] & ((unseen_up[l] & lane_odd[l]) | (unseen_down[l] & ~lane_odd[l]));
         end else if (step_take[l]) begin
           shift[l] <= shift[l] ^ (step_ahead[l] ^ lane_odd[l]);
         end
@@ -797,6 +861,9 @@ module htr_lane_alloc
     end
   end
 
+  // A crossing slot comes from the running window's predictions when the
+  // next window's context predates a decrement, since that context starts
+  // one slot later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tune_chan <= '0;
@@ -804,12 +871,10 @@ module htr_lane_alloc
       for (int l = 0; l < 4; l++) begin
         if (listen_load[l]) begin
           tune_chan[CHAN_W*l +: CHAN_W] <= listen_chan[l];
-        end else if (due[l] && track_en && shift_last[l]) begin
-          tune_chan[CHAN_W*l +: CHAN_W] <= lane_chan[l][SLOTS-1];
-        end else if (due[l] && track_en && (crossing[l] | shift_next[l])) begin
+        end else if (due[l] && track_en && crossing[l] && !cross_running[l]) begin
           tune_chan[CHAN_W*l +: CHAN_W] <= next_chan[l][0];
         end else if (due[l] && track_en) begin
-          tune_chan[CHAN_W*l +: CHAN_W] <= lane_chan[l][due_index[l]];
+          tune_chan[CHAN_W*l +: CHAN_W] <= lane_chan[l][(due_index[l] < 4'(SLOTS)) ? due_index[l] : 4'd0];
         end
       end
     end

@@ -98,7 +98,6 @@ module htr_slice
   timestamp_t lane_rec_stamp [4];
   logic [CLK_W-1:0] lane_rec_clkn [4];
   logic [SAMPLE_W-1:0] lane_rec_sample [4];
-  logic [1:0] lane_rec_half [4];
 
   // allocator
   logic [3:0] assign_active;
@@ -378,7 +377,6 @@ module htr_slice
 
     assign lane_rec_clkn[l] = lane_rec_stamp[l].clkn;
     assign lane_rec_sample[l] = lane_rec_stamp[l].sample;
-    assign lane_rec_half[l] = lane_rec_stamp[l].clkn[1:0];
   end
 
   // Lane allocator
@@ -407,7 +405,7 @@ module htr_slice
     .hit_pending(lane_hit_pending),
     .det_pico(lane_rec_pico),
     .det_sample(lane_rec_sample),
-    .det_half(lane_rec_half),
+    .det_clkn(lane_rec_clkn),
     .phase_req(phase_req),
     .phase_pico(phase_pico),
     .phase_value(phase_value),
