@@ -74,7 +74,7 @@
       "+test=reset_host",
       "+test=reset_both",
       "+test=evt_stall",
-      "+test=map_change",
+      "+test=map_change +step_even +track_steps",
       "+test=bist_mid_search",
       "+test=hitlog",
       "+test=regs"
