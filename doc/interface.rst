@@ -65,8 +65,8 @@ the port is idle, so the values may change once ``host_ack`` is seen.
 
 The core completes every access within 64 core cycles of the cycle in which
 the synchronized request is seen. With both clocks at their nominal rates an
-access to a top register takes about 5 host cycles from ``host_req`` to
-``host_ack`` and 10 to the end of the handshake. An access to a slice
+access to a top register takes about 6 host cycles from ``host_req`` to
+``host_ack`` and 12 to the end of the handshake. An access to a slice
 register takes longer, since it waits for the slice's reply (Ongara-HTR
 specification, section Clocks, resets and modes).
 
@@ -88,21 +88,24 @@ Address Name            Type Fields
 0x003   ``STATUS``      RO   [3:0] search busy per slice, [6:4] jobs queued, [7] job queue
                              full, [8] BIST busy, [9] BIST done, [10] BIST refused, [11]
                              BIST pass, [12] job refused, [13] ``access_error``. Bits 9,
-                             10, 12 and 13 are sticky and clear when ``STATUS`` is read
+                             10, 12 and 13 are sticky and clear when ``STATUS`` is read.
+                             Bit 11 is 0 from a core reset or a BIST start until BIST ends
 0x004   ``TB_CYCLES``   RW   [5:0] cycles per sample, reset 34, legal 16 to 63
 0x005   ``TB_SAMPLES``  RW   [10:0] samples per half slot, reset 1250, legal 300 to 2047
 0x006   ``TB_CLKN``     RO   [27:0] native clock CLKN
 0x008   ``EVT_DROPS``   RW   [15:0] detect events dropped (saturating); any write clears
 0x009   ``EVT_COUNT``   RO   [31:0] event words sent since reset
-0x010   ``JOB_PICO``    RW   [1:0] slice, [13:8] piconet, [16] mode (0 sweep, 1 refine)
-0x011   ``JOB_BASE``    RW   [27:0] first clock offset of a sweep
+0x010   ``JOB_PICO``    RW   [1:0] slice, [13:8] piconet, [16] mode (0 sweep, 1 refine);
+                             reset 0
+0x011   ``JOB_BASE``    RW   [27:0] first clock offset of a sweep; reset 0
 0x012   ``JOB_COUNT``   RW   [27:0] hypotheses in a sweep, rounded up to a multiple of
-                             the kernels per slice; ignored in refine
-0x013   ``JOB_THRESH``  RW   [8:0] match count a hypothesis needs to survive
-0x014   ``JOB_PUSH``    WO   any write queues the job held in 0x010 to 0x013
-0x020   ``BIST_CTRL``   WO   write 1 to bit 0 to start memory BIST
+                             the kernels per slice; ignored in refine; reset 0
+0x013   ``JOB_THRESH``  RW   [8:0] match count a hypothesis needs to survive; reset 0
+0x014   ``JOB_PUSH``    WO   any write queues the job held in 0x010 to 0x013; reads as 0
+0x020   ``BIST_CTRL``   WO   write 1 to bit 0 to start memory BIST; reads as 0
 0x021   ``BIST_FAIL``   RO   [11:0] fail per SRAM, bit 3s for slice s piconet table,
-                             3s+1 hit log, 3s+2 hypothesis store
+                             3s+1 hit log, 3s+2 hypothesis store; 0 from a core reset
+                             until BIST ends
 ======= =============== ==== ==========================================================
 
 Slice registers (region s+1)
@@ -116,15 +119,16 @@ Address         Name             Type Fields
                                       0 to 3, reset 0
 0x002           ``SL_STATUS``    RO   [8:0] hits in the log, [9] search busy, [11:10] map
                                       updates queued, [12] map refused (sticky, clears on read)
-0x003           ``SL_HIT_DROPS`` RW   [15:0] hits dropped because the log was full; any write
-                                      clears
-0x004           ``SL_DET_DROPS`` RW   [15:0] detect records dropped for want of credit; any
-                                      write clears
-0x010           ``MAP_LO``       RW   staged map bits 31 to 0
-0x011           ``MAP_MID``      RW   staged map bits 63 to 32
-0x012           ``MAP_HI``       RW   [14:0] staged map bits 78 to 64
-0x013           ``MAP_INSTANT``  RW   [27:0] AFH instant, as CLKN
-0x014           ``MAP_COMMIT``   WO   [5:0] piconet; queues the staged map for that piconet
+0x003           ``SL_HIT_DROPS`` RW   [15:0] hits dropped because the log was full
+                                      (saturating); any write clears
+0x004           ``SL_DET_DROPS`` RW   [15:0] detect records dropped for want of credit
+                                      (saturating); any write clears
+0x010           ``MAP_LO``       RW   staged map bits 31 to 0; no reset
+0x011           ``MAP_MID``      RW   staged map bits 63 to 32; no reset
+0x012           ``MAP_HI``       RW   [14:0] staged map bits 78 to 64; no reset
+0x013           ``MAP_INSTANT``  RW   [27:0] AFH instant, as CLKN; no reset
+0x014           ``MAP_COMMIT``   WO   [5:0] piconet; queues the staged map for that piconet;
+                                      reads as 0
 0x400 to 0x5FF  piconet table    RW   entry e at 0x400 + 2e (bits 31 to 0) and 0x401 + 2e
                                       (bits 63 to 32)
 0x800 to 0x9FF  hit log          RO   entry e at 0x800 + 2e (bits 31 to 0) and 0x801 + 2e
@@ -156,12 +160,14 @@ Entry Contents
 
 Host writes to entries 4p+2 and 4p+3 take effect at once and must hold a
 consistent N. Maps for piconets in the track state are changed through the
-staging registers instead: the slice computes N, queues the update (two
-entries), and at the start of the first half slot whose CLKN is at or after
-the instant (modulo 2^28, an instant up to 2^27 ticks in the past counts as
-now) reads entry 4p+3 and two cycles later writes entries 4p+2 and 4p+3 in two
-back-to-back cycles, keeping the sample phase. A ``MAP_COMMIT`` that finds the
-queue full is refused: it fails as described above and sets
+staging registers instead. The slice computes N, queues the update (two
+entries), and commits it as soon as its instant has come (at once for an
+instant already past), after any allocator lock. An instant has come when
+CLKN is at or after it modulo 2^28, that is, when it is less than 2^27 half
+slots in the past. The commit reads entry 4p+3 and two cycles later writes
+entries 4p+2 and 4p+3 in two back-to-back cycles, keeping the sample phase.
+A ``MAP_COMMIT`` that finds the queue full is refused: it fails as described
+above and sets
 ``SL_STATUS.map_refused``. Every predicted channel of a slot whose clock is at
 or after an instant uses the new map, including predictions made before the
 instant. This is guaranteed when the ``MAP_COMMIT`` write is acknowledged at
@@ -255,7 +261,7 @@ four samples a symbol gives 64 at the sample that completes it. A detect is
 declared when the count is at least ``SL_THRESH``, unless the lane declared
 one in the previous three samples. Its margin is the count minus the
 threshold, limited to 31. The history is cleared when the lane changes
-piconet.
+piconet and when tracking starts again.
 
 Each detect is stamped with a timebase value. Its detect latency is the stamp
 minus the timebase value of the cycle in which the completing sample was on the
@@ -269,7 +275,8 @@ slots, aligned so that a window starts when CLKN modulo 16 is 0. For each
 window the allocator gives lane l (0 to 3) the l-th piconet in the track
 state, in order of piconet number. A lane left over listens for the first,
 second, and so on piconet in the search state, on its ``SL_LISTEN`` channel.
-A lane with neither is idle and its tuning does not change.
+A lane with neither is idle, its tuning does not change, and it declares no
+detects.
 
 A tracking lane pulses ``tune_load`` once for each slot of its piconet, with
 ``tune_chan`` set to that slot's channel, a fixed advance A = 24 samples
@@ -304,30 +311,34 @@ was written, and otherwise the last slot of the step's own window.
 The first slot of a window, for a piconet with offset bit 0 equal to 0, is
 loaded in the last half slot of the window before when its load is early.
 The lane then follows its next window's assignment in that half slot, and a
-slot of its running assignment not yet loaded there is not loaded. A lane
-that listens in the running window makes that load at the window start
-instead, within 16 cycles of the change of CLKN. A listening lane pulses
-``tune_load`` once at the start of the window, within 16 cycles of the change
-of CLKN as seen at the pins. Assignments and sync words
-for a window are read during the window before, so a table change takes
-effect at the second window boundary after it at the latest. Setting
+slot of its running assignment not yet loaded there is loaded at the start of
+that half slot, within 16 cycles of the change of CLKN. A lane that listens
+in the running window makes that load at the window start instead, within 16
+cycles of the change of CLKN. A lane that did not run in the window before
+makes its first early load either in the last half slot of that window or at
+once at the window start. A listening lane pulses ``tune_load`` once at the
+start of the window, within 16 cycles of the change of CLKN as seen at the
+pins. A ``SL_LISTEN`` write that meets the window start gives all four lanes
+the old value or all the new. Assignments and sync words for a window are
+read during the window before, so a table change takes effect at the second window boundary after it at the latest. Setting
 ``CTRL.track_en`` starts the lanes in the same way. Clearing it stops them at
 once, in the middle of a window, with no further ``tune_load``.
 
 Every detect gives a detect event. A detect on a listening lane also writes a
-hit to the slice's hit log: CLKN of the stamp, the listen channel, the piconet,
-the lane and the margin. Hits wait in a four-entry buffer. When the log is
-full, or the buffer is full, a hit is dropped and ``SL_HIT_DROPS`` counts it.
+hit to the slice's hit log: CLKN of the stamp, the channel the lane loaded at
+the window start, the piconet, the lane and the margin. Hits wait in a
+four-entry buffer. When the log is full, or the buffer is full, a hit is
+dropped and ``SL_HIT_DROPS`` counts it.
 
-Hits of one slice meet the log in order of stamp, and of lane number for equal
-stamps. Each hit is judged once, in its judging cycle. If the log holds 256
-entries then (locked and unlocked together, the count in ``SL_STATUS``), the
-hit is dropped. Otherwise it is written. Let stamp + n be the cycle in which
+Hits that wait enter the buffer one a cycle, lowest lane first, and meet the
+log in that order. Each hit is judged once, in its judging cycle. If the log
+holds 256 entries then (locked and unlocked together, the count in
+``SL_STATUS``), the hit is dropped. Otherwise it is written. Let stamp + n be the cycle in which
 the timebase holds the hit's stamp plus n. The judging cycle of a hit is the
-later of stamp + 3 and two cycles after the judging cycle of the slice's
-previous hit. A hit that is written while a search pass or a host read holds
-the log's port waits for the port, and the next hit is then judged two cycles
-after that hit's write. When the slice's search core has been idle for some
+later of stamp + 3 and two cycles after the judging cycle of the hit before
+it in the buffer. A hit that is written while a search pass or a host read
+holds the log's port waits for the port, and the next hit is then judged two
+cycles after that hit's write. When the slice's search core has been idle for some
 cycles (no search running, no prediction and no host access to its memories),
 the judging cycle is one later, because the core's clock gate opens first. No
 search ends in such a cycle, so the extra cycle changes no outcome.
@@ -349,7 +360,7 @@ tells how many of the hits judged in between were written, since they meet
 the log in order.
 
 The buffer drops a hit only while a search pass streams the log's locked hits
-and a second hit comes within two cycles of the one that filled it, for
+and a second hit comes in the cycle after the one that filled it, for
 example from two lanes that detect the same access code. It never drops a hit
 while the log is full.
 
@@ -394,20 +405,27 @@ Type [63:60] Fields
              [27:0] hypotheses checked
 ============ ========================================================================
 
-Each slice's events leave in the order the slice made them. The slices are
-merged round robin. The top's event buffer holds 32 words. A detect event
-that finds 28 or more words waiting is dropped and counted in ``EVT_DROPS``;
-survivor and done events wait instead and are never dropped.
+Each slice's events leave in the order they enter the slice's record queue.
+Detect records that wait enter the queue lowest lane first, so a slice's
+detect events can leave out of stamp order. The slices are merged round
+robin. The top's event buffer holds 32 words, two of them in the output
+stages at the pins. A detect event that finds 28 or more words waiting,
+counting the event buffer and both output stages, is dropped and counted in
+``EVT_DROPS``, so a long stall keeps 28 detect words. Survivor and done
+events wait instead and are never dropped.
 
 Memory BIST
 -----------
 
 A write of 1 to ``BIST_CTRL`` starts March C- on all twelve SRAMs at once, if
 ``CTRL`` is 0, no job is queued or running and no slice access is in flight.
-Otherwise it is refused and sets ``STATUS.bist_refused``. While BIST runs
-(``STATUS.bist_busy``), every access to a slice region fails, and writes to
-``CTRL`` and ``JOB_PUSH`` are ignored. BIST ends with every table cleared:
-piconets empty, hit log empty, hypothesis store empty. ``BIST_FAIL`` then
+Otherwise, and while BIST runs, a start is refused and sets
+``STATUS.bist_refused``. A refused start is not a failed access. While BIST
+runs (``STATUS.bist_busy``), every access to a slice region fails, and writes
+to ``CTRL`` and ``JOB_PUSH`` are ignored. BIST ends with every table cleared:
+piconets empty, hit log empty, hypothesis store empty. A staged map update
+still queued when BIST starts is committed after BIST ends, so entries 4p+2
+and 4p+3 of its now empty piconet then hold that map. ``BIST_FAIL`` then
 holds the result, and ``STATUS.bist_pass`` is 1 when it is 0.
 
 Resets
@@ -417,9 +435,11 @@ Resets
 the merge and formatter, BIST and the core side of the register port. SRAM
 contents are kept. Its minimum length is 4 core cycles. While it is low the
 register port does not acknowledge, lane samples are ignored, ``evt_valid``
-is 0 and ``tune_load`` is 0. A host access that meets a core reset is carried
-out after the reset ends, so a write may take effect twice; a read returns
-its value after the reset.
+is 0 and ``tune_load`` is 0. A host access that meets a core reset before the
+core answers it is carried out after the reset ends, so a write may take
+effect twice and a read returns its value after the reset. An access that the
+core answered before the reset is not carried out again, so the reset undoes
+such a write to a register with a reset value.
 
 ``hrst_n`` resets the host side of the register port. Its minimum length is
 16 host cycles, which covers the longest core access and the return of the

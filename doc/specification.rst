@@ -238,8 +238,8 @@ interface, section Lanes and detects, gives this rule at the pins.
 The buffer drops a hit that reaches it in a cycle in which it holds four hits
 and none leaves. This happens only while a pass holds the hit log's port,
 because the buffer's writes then wait until it is full, and two hits then
-arrive within two cycles (two lanes that detect the same access code in one
-cycle, for example). While the log is full the buffer cannot fill, since a
+arrive in consecutive cycles (two lanes that detect the same access code in
+one cycle, for example). While the log is full the buffer cannot fill, since a
 drop needs no port cycle and the matcher takes a hit every two cycles, far
 faster than lanes detect. A buffer drop and a log drop in the same cycle add
 2 to ``SL_HIT_DROPS``.
@@ -583,9 +583,11 @@ allocator makes it from the next window's assignment and channel. So in the
 last half slot a lane follows its next assignment when that tracks a piconet
 of even slot parity and the lane does not listen in the running window. A
 slot of the running assignment not yet loaded in that half slot (only when
-the lane changes from a piconet of odd parity to one of even parity) is not
-loaded. A lane that listens in the running window makes the first load at
-the window start, at once when it is early. The sync word, the piconet and
+the lane changes from a piconet of odd parity to one of even parity) is
+loaded at the start of that half slot, two cycles after the tick at the
+pins, with its own channel. A lane that listens in the running window makes
+the first load at the window start, at once when it is early. The sync
+word, the piconet and
 the history clear still change at the window start, so the first access code
 of a piconet new to a lane, when it begins in the half slot before, loses
 its samples before the window start and gives a detect only when the rest
@@ -848,12 +850,13 @@ Staged map updates
 Slice control keeps a queue of two staged updates. ``MAP_COMMIT`` copies the
 staged map, its instant and the piconet into a free entry and counts N from
 the map. When both entries are in use, ``MAP_COMMIT`` is refused at once and
-sets ``SL_STATUS.map_refused``. At the start of every half slot, an entry
-whose instant has come is committed as a read of entry 4p+3 and two
-back-to-back writes, and when both are due the older goes first. The commit
-sets the adapted-hopping bit in entry 4p+3, and it waits while the allocator
-holds its lock. Two updates for one piconet are allowed, and each is committed
-at its own instant.
+sets ``SL_STATUS.map_refused``. An entry is committed as soon as its instant
+has come (at once for an instant already past), after any allocator lock, as
+a read of entry 4p+3 and two back-to-back writes. Each update is committed at
+its own instant, and when both are due the older goes first. The commit sets
+the adapted-hopping bit in entry 4p+3. Both entries may hold updates of one
+piconet. Two queued updates of one piconet must have their instants in queue
+order.
 
 The slice's ``det_busy`` also stays high while an update is queued, so the
 top keeps the slice clock running until the update is committed at its
