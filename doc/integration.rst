@@ -362,10 +362,11 @@ What the firmware must know
   offset from an instant given in the piconet's clock. A committed map sets
   the adapted-hopping bit of entry 4p+3.
 - The new map is guaranteed for every slot at or after the instant when the
-  ``MAP_COMMIT`` write is acknowledged at least 512 core cycles (about
-  3.8 us) before CLKN reaches the instant, plus 512 cycles for each further
-  ``MAP_COMMIT`` to the same slice in that time. A map committed with less
-  lead takes effect from the first slot that can still be predicted.
+  ``MAP_COMMIT`` write is acknowledged at least 512 core cycles plus 296
+  samples (10,576 core cycles, about 78 us, at ``TB_CYCLES`` 34) before CLKN
+  reaches the instant, plus 512 cycles for each further ``MAP_COMMIT`` to the
+  same slice in that time. A map committed with less lead takes effect from
+  the first slot that can still be predicted.
 - Each slice queues two map updates. A third is refused, which sets
   ``SL_STATUS.map_refused`` and ``STATUS.access_error``, so check them after
   every ``MAP_COMMIT`` and repeat it once an update has been committed.
@@ -378,7 +379,3 @@ What the firmware must know
   time stop the searches.
 - Memory BIST is refused unless ``CTRL`` is 0 and no job is queued or
   running, and it empties every table.
-- A tracked piconet whose slots begin late in the analyzer's slot (about 11%
-  of slot phases) loses access codes, because the lanes retune at the
-  analyzer's half-slot boundary. The sample field of its detect stamps shows
-  when a piconet drifts toward that range.
