@@ -7,6 +7,7 @@ module htr_result_merge
   input  logic [SLICES-1:0] det_valid,
   input  logic [SLICES-1:0][63:0] det_data,
   output logic [SLICES-1:0] det_credit,
+  input  logic [SLICES-1:0] slice_clocked,
   output logic [SLICES-1:0] fifo_busy,
   input  logic space,
   output logic out_valid,
@@ -51,9 +52,15 @@ module htr_result_merge
     end
 
     // Store a record
-    always_ff @(posedge clk) begin
-      if (det_valid[s]) begin
-        entry[s][write_ptr[s]] <= {det_data[s][63:60], det_data[s][57:0]};
+    // The free entry at the write pointer loads after every cycle in which
+    // the slice was clocked, and det_valid only moves the pointer, so the
+    // entry's clock gate takes its enable from top registers and not from a
+    // slice pin. A full FIFO has no free entry and the slice no credit.
+    for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
+      always_ff @(posedge clk) begin
+        if (slice_clocked[s] && (write_ptr[s] == 2'(e)) && (fill[s] != 3'(DEPTH))) begin
+          entry[s][e] <= {det_data[s][63:60], det_data[s][57:0]};
+        end
       end
     end
 
@@ -106,9 +113,8 @@ module htr_result_merge
 
   // Read the granted entry a cycle after the grant
   // This keeps the grant off the long wires to the formatter. The entry is
-  // still intact then, because its slot is written again only after the
-  // credit returned at the grant has reached the slice and a new record has
-  // come back, which takes at least three cycles.
+  // still intact then, because the slot that a grant frees loads again at
+  // the earliest on the edge that ends the cycle in which it is read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;

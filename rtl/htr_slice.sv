@@ -57,14 +57,17 @@ module htr_slice
   logic [7:0] sample_q [4];
   logic [3:0] sample_valid;
   timestamp_t now;
+  logic tick_ahead;
   logic tick;
   logic cfg_valid_q;
+  logic cfg_start;
   logic cfg_we_q;
   logic [11:0] cfg_addr_q;
   logic [31:0] cfg_wdata_q;
   logic track_en;
   logic [3:0] alloc_tune_load;
   logic srch_start_q;
+  logic srch_open;
   logic [5:0] srch_pico_q;
   logic srch_mode_q;
   logic [27:0] srch_base_q;
@@ -215,12 +218,16 @@ module htr_slice
   assign scan_out = 3'b000;
 
   // Register every input next to its pin
+  // time_tick marks the last cycle of a half slot, so tick marks the first
+  // cycle of the next one as seen in now.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 4'd0;
       now <= '0;
+      tick_ahead <= 1'b0;
       tick <= 1'b0;
       cfg_valid_q <= 1'b0;
+      cfg_start <= 1'b0;
       track_en <= 1'b0;
       srch_start_q <= 1'b0;
       det_credit_q <= 1'b0;
@@ -234,8 +241,10 @@ module htr_slice
     end else begin
       sample_valid <= lane_stb & {4{track_en}};
       now <= {time_clkn, time_sample, time_cycle};
-      tick <= time_tick;
+      tick_ahead <= time_tick;
+      tick <= tick_ahead;
       cfg_valid_q <= cfg_valid;
+      cfg_start <= cfg_valid_q;
       track_en <= cfg_track_en;
       srch_start_q <= srch_start;
       det_credit_q <= det_credit;
@@ -249,19 +258,35 @@ module htr_slice
     end
   end
 
+  // Hold the search fields from srch_start until the matcher takes the job
+  // The bus may carry another slice's job in the next cycle, so the fields
+  // follow it while no job is pending and stop on the pin.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      srch_open <= 1'b1;
+    end else if (srch_start) begin
+      srch_open <= 1'b0;
+    end else if (match_srch_ack) begin
+      srch_open <= 1'b1;
+    end
+  end
+
+  // Load the data fields under registered enables
+  // The top holds the register bus through an access, so its fields load a
+  // cycle after cfg_valid and slice control starts a cycle later.
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      if (lane_stb[l] && track_en) begin
+    if (track_en) begin
+      for (int l = 0; l < 4; l++) begin
         sample_i[l] <= lane_i[8*l +: 8];
         sample_q[l] <= lane_q[8*l +: 8];
       end
     end
-    if (cfg_valid) begin
+    if (cfg_valid_q) begin
       cfg_we_q <= cfg_we;
       cfg_addr_q <= cfg_addr;
       cfg_wdata_q <= cfg_wdata;
     end
-    if (srch_start) begin
+    if (srch_open) begin
       srch_pico_q <= srch_pico;
       srch_mode_q <= srch_mode;
       srch_base_q <= srch_base;
@@ -270,13 +295,13 @@ module htr_slice
     end
   end
 
-  // Half-slot length for the sample phase, from the time bus
-  // In the cycle of a tick on the time bus, the registered copy still holds
-  // the last sample of the half slot that ends, which is TB_SAMPLES - 1.
+  // Take the half-slot length at every tick
+  // The top opens the slice clock for three cycles at every tick, so the
+  // length is taken also while the slice is otherwise stopped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       samples_last <= SAMPLE_W'(1249);
-    end else if (time_tick) begin
+    end else if (tick_ahead) begin
       samples_last <= now.sample;
     end
   end
@@ -286,7 +311,7 @@ module htr_slice
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .cfg_valid(cfg_valid_q),
+    .cfg_valid(cfg_start),
     .cfg_we(cfg_we_q),
     .cfg_addr(cfg_addr_q),
     .cfg_wdata(cfg_wdata_q),

@@ -12,7 +12,8 @@ module htr_timebase
   output logic [CLK_W-1:0] time_clkn,
   output logic [SAMPLE_W-1:0] time_sample,
   output logic [CYCLE_W-1:0] time_cycle,
-  output logic time_tick
+  output logic time_tick,
+  output logic time_tick_next
 );
 
   localparam logic [CYCLE_W-1:0] CYCLES_RESET = CYCLE_W'(34);
@@ -67,17 +68,25 @@ module htr_timebase
     end
   end
 
+  // Mark the last cycle of each half slot, one cycle ahead
+  // A sample has at least 16 cycles, so the cycle before a wrap is never a
+  // wrap of the cycle field and both limits hold their values across it.
+  assign time_tick_next = (time_sample == sample_last) && (time_cycle == cycle_last - 1'b1);
+
   // Count half slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_clkn <= '0;
       time_tick <= 1'b0;
     end else begin
-      time_tick <= sample_wrap;
+      time_tick <= time_tick_next;
       if (sample_wrap) begin
         time_clkn <= time_clkn + 1'b1;
       end
     end
   end
+
+  // Check that the mark falls on the wrap
+  assert property (@(posedge clk) disable iff (!rst_n) time_tick == sample_wrap);
 
 endmodule

@@ -51,6 +51,8 @@ module htr_top
   logic [SAMPLE_W-1:0] time_sample;
   logic [CYCLE_W-1:0] time_cycle;
   logic time_tick;
+  logic time_tick_next;
+  logic time_tick_last;
 
   logic job_push;
   logic [1:0] job_slice;
@@ -110,6 +112,7 @@ module htr_top
   logic [SLICES-1:0] track_last;
   logic [SLICES-1:0][1:0] linger;
   logic [SLICES-1:0] slice_enable;
+  logic [SLICES-1:0] slice_enable_last;
   logic [SLICES-1:0] slice_clk;
   logic [SLICES-1:0] slice_rst_n;
 
@@ -216,7 +219,8 @@ module htr_top
     .time_clkn(time_clkn),
     .time_sample(time_sample),
     .time_cycle(time_cycle),
-    .time_tick(time_tick)
+    .time_tick(time_tick),
+    .time_tick_next(time_tick_next)
   );
 
   // Search scheduler
@@ -256,6 +260,7 @@ module htr_top
     .det_valid(det_valid),
     .det_data(det_data),
     .det_credit(det_credit),
+    .slice_clocked(slice_enable_last),
     .fifo_busy(fifo_busy),
     .space(event_space),
     .out_valid(merge_valid),
@@ -295,14 +300,26 @@ module htr_top
     .bist_fail(bist_fail)
   );
 
-  // Enable each slice clock one cycle ahead while the slice has work or owes a reply.
-  // The gates are also open during reset, so slice registers are clocked while it is low.
+  // Enable each slice clock one cycle ahead while the slice has work or owes a reply
+  // The gates are also open during reset, so slice registers are clocked
+  // while it is low. Each gate also opens for three cycles from the last
+  // cycle of every half slot, so that a stopped slice still takes the
+  // half-slot length and clears its tick.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      time_tick_last <= 1'b0;
+    end else begin
+      time_tick_last <= time_tick;
+    end
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice_enable
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         track_last[s] <= 1'b0;
         linger[s] <= '0;
         slice_enable[s] <= 1'b1;
+        slice_enable_last[s] <= 1'b1;
       end else begin
         track_last[s] <= track_en[s];
         if (det_credit[s] || (track_last[s] && !track_en[s])) begin
@@ -311,7 +328,9 @@ module htr_top
           linger[s] <= linger[s] - 1'b1;
         end
         slice_enable[s] <= track_en[s] || track_last[s] || (linger[s] != 2'd0) || det_credit[s]
-                           || slice_active[s] || cfg_pending[s] || fifo_busy[s] || det_busy[s] || bist_busy;
+                           || slice_active[s] || cfg_pending[s] || fifo_busy[s] || det_busy[s] || bist_busy
+                           || time_tick_next || time_tick || time_tick_last;
+        slice_enable_last[s] <= slice_enable[s];
       end
     end
   end
