@@ -116,11 +116,16 @@ module htr_slice_ctrl
   logic [31:0] table_hold;
   logic [1:0] queue_fill;
   logic push;
-  logic pop;
+  logic pop_head;
+  logic pop_tail;
   logic write_head;
   logic write_tail;
-  logic [CLK_W-1:0] since_instant;
+  logic [CLK_W-1:0] since_head;
+  logic [CLK_W-1:0] since_tail;
+  logic due_head;
+  logic due_tail;
   logic due;
+  logic commit_index;
   logic in_table;
   logic in_hit_log;
   logic in_hypotheses;
@@ -309,16 +314,19 @@ module htr_slice_ctrl
   assign push = state == CFG_COUNT2;
   assign staged_push = push;
   assign staged_push_pico = cfg_wdata[PICO_W-1:0];
-  assign pop = commit_ack;
+  assign pop_head = commit_ack & ~commit_index;
+  assign pop_tail = commit_ack & commit_index;
   assign queue_fill = {1'b0, staged_valid[0]} + {1'b0, staged_valid[1]};
-  assign write_head = push & (~staged_valid[0] | (pop & ~staged_valid[1]));
+  assign write_head = push & (~staged_valid[0] | (pop_head & ~staged_valid[1]));
   assign write_tail = push & ~write_head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       staged_valid <= 2'b00;
-    end else if (pop) begin
+    end else if (pop_head) begin
       staged_valid <= {staged_valid[1] & push, staged_valid[1] | push};
+    end else if (pop_tail) begin
+      staged_valid <= {push, 1'b1};
     end else if (push) begin
       staged_valid <= {staged_valid[0], 1'b1};
     end
@@ -330,7 +338,7 @@ module htr_slice_ctrl
       staged_map[0] <= stage_map;
       staged_n[0] <= stage_n;
       staged_instant[0] <= stage_instant;
-    end else if (pop) begin
+    end else if (pop_head) begin
       staged_pico[0] <= staged_pico[1];
       staged_map[0] <= staged_map[1];
       staged_n[0] <= staged_n[1];
@@ -344,13 +352,16 @@ module htr_slice_ctrl
     end
   end
 
-  // Commit the head at the start of the first half slot at or after its instant
-  assign since_instant = clkn - staged_instant[0];
-  assign due = staged_valid[0] & ~since_instant[CLK_W-1];
+  // Commit an entry at the start of the first half slot at or after its instant, the older first
+  assign since_head = clkn - staged_instant[0];
+  assign since_tail = clkn - staged_instant[1];
+  assign due_head = staged_valid[0] & ~since_head[CLK_W-1];
+  assign due_tail = staged_valid[1] & ~since_tail[CLK_W-1];
+  assign due = due_head | due_tail;
   assign commit_pending = due | commit_req;
-  assign commit_pico = staged_pico[0];
-  assign commit_map = staged_map[0];
-  assign commit_n = staged_n[0];
+  assign commit_pico = staged_pico[commit_index];
+  assign commit_map = staged_map[commit_index];
+  assign commit_n = staged_n[commit_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -359,6 +370,16 @@ module htr_slice_ctrl
       commit_req <= ~commit_ack;
     end else begin
       commit_req <= due & ~alloc_lock & ~func_hold;
+    end
+  end
+
+  // Select the entry as the request rises
+  // The index has no reset and holds while nothing is due, because a commit
+  // that has started runs to its end through a core reset, which clears the
+  // queue's valid bits, and must keep reading the same entry.
+  always_ff @(posedge clk) begin
+    if (due && !commit_req) begin
+      commit_index <= ~due_head;
     end
   end
 
