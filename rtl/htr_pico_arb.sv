@@ -86,115 +86,85 @@ module htr_pico_arb
   assign busy = owner != OWNER_NONE;
   assign is_context = (owner == OWNER_ALLOC) || (owner == OWNER_MATCH);
 
-  // Grant, issue and finish sequences
+  // Report the end of each sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      owner <= OWNER_NONE;
-      step <= 3'd0;
-      ram_req <= 1'b0;
       commit_ack <= 1'b0;
       alloc_ctx_valid <= 1'b0;
       match_ctx_valid <= 1'b0;
       host_done <= 1'b0;
       phase_ack <= 1'b0;
     end else begin
-      commit_ack <= 1'b0;
-      alloc_ctx_valid <= 1'b0;
-      match_ctx_valid <= 1'b0;
-      host_done <= 1'b0;
-      phase_ack <= 1'b0;
-      step <= step + 3'd1;
-      case (owner)
-        OWNER_NONE: begin
-          step <= 3'd0;
-          if (!func_hold) begin
-            if (commit_req) begin
-              owner <= OWNER_COMMIT;
-              ram_req <= 1'b1;
-            end else if (alloc_ctx_req) begin
-              owner <= OWNER_ALLOC;
-              ram_req <= 1'b1;
-            end else if (match_ctx_req) begin
-              owner <= OWNER_MATCH;
-              ram_req <= 1'b1;
-            end else if (host_req) begin
-              owner <= OWNER_HOST;
-              ram_req <= 1'b1;
-            end else if (phase_req) begin
-              owner <= OWNER_PHASE;
-              ram_req <= 1'b1;
-            end
-          end
-        end
-        // Read entry 4p+3 in step 0, write 4p+2 and 4p+3 in steps 2 and 3
-        OWNER_COMMIT: begin
-          if (step == 3'd0) begin
-            ram_req <= 1'b0;
-          end
-          if (step == 3'd1) begin
+      commit_ack <= (owner == OWNER_COMMIT) && (step == 3'd3);
+      alloc_ctx_valid <= (owner == OWNER_ALLOC) && (step == 3'd5);
+      match_ctx_valid <= (owner == OWNER_MATCH) && (step == 3'd5);
+      host_done <= (owner == OWNER_HOST) && (step == 3'd1);
+      phase_ack <= (owner == OWNER_PHASE) && (offset_step ? (step == 3'd4) : (step == 3'd3));
+    end
+  end
+
+  // Grant, issue and finish sequences
+  // These registers have no reset, so that a sequence that has started runs
+  // to its end while rst_n is low and the table keeps whole entries. Every
+  // requester is reset, so nothing is granted in reset. A step past the
+  // last one also ends a sequence, so a power-up state clears.
+  always_ff @(posedge clk) begin
+    step <= step + 3'd1;
+    case (owner)
+      OWNER_NONE: begin
+        step <= 3'd0;
+        ram_req <= 1'b0;
+        if (!func_hold) begin
+          if (commit_req) begin
+            owner <= OWNER_COMMIT;
+            ram_req <= 1'b1;
+          end else if (alloc_ctx_req) begin
+            owner <= OWNER_ALLOC;
+            ram_req <= 1'b1;
+          end else if (match_ctx_req) begin
+            owner <= OWNER_MATCH;
+            ram_req <= 1'b1;
+          end else if (host_req) begin
+            owner <= OWNER_HOST;
+            ram_req <= 1'b1;
+          end else if (phase_req) begin
+            owner <= OWNER_PHASE;
             ram_req <= 1'b1;
           end
-          if (step == 3'd3) begin
-            ram_req <= 1'b0;
-            commit_ack <= 1'b1;
-          end
-          if (step == 3'd4) begin
-            owner <= OWNER_NONE;
-          end
         end
-        // Read entry 4p+3 in step 0, write it back in step 3
-        // With an offset step, read entry 4p in step 1 and write it back in step 4.
-        OWNER_PHASE: begin
-          if (step == 3'd0) begin
-            ram_req <= offset_step;
-          end
-          if (step == 3'd1) begin
-            ram_req <= 1'b0;
-          end
-          if (step == 3'd2) begin
-            ram_req <= 1'b1;
-          end
-          if (step == 3'd3) begin
-            ram_req <= offset_step;
-            phase_ack <= ~offset_step;
-          end
-          if (step == 3'd4) begin
-            ram_req <= 1'b0;
-            phase_ack <= offset_step;
-            if (!offset_step) begin
-              owner <= OWNER_NONE;
-            end
-          end
-          if (step == 3'd5) begin
-            owner <= OWNER_NONE;
-          end
-        end
-        OWNER_ALLOC, OWNER_MATCH: begin
-          if (step == 3'd3) begin
-            ram_req <= 1'b0;
-          end
-          if (step == 3'd5) begin
-            alloc_ctx_valid <= owner == OWNER_ALLOC;
-            match_ctx_valid <= owner == OWNER_MATCH;
-          end
-          if (step == 3'd6) begin
-            owner <= OWNER_NONE;
-          end
-        end
-        OWNER_HOST: begin
-          ram_req <= 1'b0;
-          if (step == 3'd1) begin
-            host_done <= 1'b1;
-          end
-          if (step == 3'd2) begin
-            owner <= OWNER_NONE;
-          end
-        end
-        default: begin
+      end
+      // Read entry 4p+3 in step 0, write 4p+2 and 4p+3 in steps 2 and 3
+      OWNER_COMMIT: begin
+        ram_req <= (step == 3'd1) || (step == 3'd2);
+        if (step >= 3'd4) begin
           owner <= OWNER_NONE;
         end
-      endcase
-    end
+      end
+      // Read entry 4p+3 in step 0, write it back in step 3
+      // With an offset step, read entry 4p in step 1 and write it back in step 4.
+      OWNER_PHASE: begin
+        ram_req <= (step == 3'd2) || (offset_step && ((step == 3'd0) || (step == 3'd3)));
+        if ((step >= 3'd5) || (!offset_step && (step == 3'd4))) begin
+          owner <= OWNER_NONE;
+        end
+      end
+      OWNER_ALLOC, OWNER_MATCH: begin
+        ram_req <= step < 3'd3;
+        if (step >= 3'd6) begin
+          owner <= OWNER_NONE;
+        end
+      end
+      OWNER_HOST: begin
+        ram_req <= 1'b0;
+        if (step >= 3'd2) begin
+          owner <= OWNER_NONE;
+        end
+      end
+      default: begin
+        ram_req <= 1'b0;
+        owner <= OWNER_NONE;
+      end
+    endcase
   end
 
   // Drive address and data from registers, one word a cycle
