@@ -408,7 +408,7 @@ check-floorplan-bad: $(SLICE_RESULTS)/3_3_place_gp.odb
 # CI
 # Every step runs even when another fails, except those that need a database
 # that failed to build. A marker under build/ci records each step that passed.
-CI_STEPS := lint model-test kernel-test bench-top bench-slice flow-slice gate-slice early-slice check-floorplan-slice check-floorplan-bad \
+CI_STEPS := lint model-test kernel-test bench-top bench-slice own-gate-enables own-gate-enables-bad flow-slice gate-slice early-slice check-floorplan-slice check-floorplan-bad \
   $(if $(filter 1,$(PLACE_TOP)),flow-top gate-top) early-top $(if $(filter 1,$(PLACE_TOP)),check-floorplan-top)
 
 build/ci/gate-slice build/ci/early-slice build/ci/check-floorplan-slice build/ci/check-floorplan-bad: build/ci/flow-slice

@@ -57,10 +57,10 @@
     "plusargs": [
       "+test=workload",
       "+test=tracking",
-      "+test=idle",
+      "+test=idle,pins_track",
       "+test=bist",
       "+test=reset_core",
-      "+test=reset_host",
+      "+test=reset_host,pins_table",
       "+test=reset_both",
       "+test=evt_stall",
       "+test=map_change",
