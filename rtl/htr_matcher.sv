@@ -757,6 +757,9 @@ module htr_matcher
 
   // Fill a sweep's load bank in KERNELS consecutive cycles, and keep a flag of
   // the hypotheses left, so the wide counter stays off the shift enables.
+  // The flag stays low once it falls, so a sweep whose count is not a whole
+  // number of passes fills its last pass and stops. The counter runs on below
+  // zero through that pass, which the done record relies on.
   assign sweep_item = sweep_loading;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -773,7 +776,7 @@ module htr_matcher
       if (state == ST_CONTEXT) begin
         load_live <= job_total != '0;
       end else if (sweep_item || (issue_load && load_live)) begin
-        load_live <= hypotheses_left != CLK_W'(1);
+        load_live <= load_live && (hypotheses_left != CLK_W'(1));
       end
       if (state == ST_CONTEXT) begin
         sweep_loading <= 1'b0;
@@ -1050,7 +1053,8 @@ module htr_matcher
     if (survivor_emit) begin
       rec_body <= {EVT_SURVIVOR[0], 2'b00, job_pico, head_count, survivor_count, 11'd0, survivor_offset};
     end else if (done_emit) begin
-      rec_body <= {EVT_SEARCH_DONE[0], 2'b00, job_pico, store_written, 15'd0, job_total};
+      // Count the hypotheses loaded, modulo 2^28, so a sweep gives its count rounded up to whole passes
+      rec_body <= {EVT_SEARCH_DONE[0], 2'b00, job_pico, store_written, 15'd0, job_total - hypotheses_left};
     end
   end
 
