@@ -54,14 +54,12 @@ module htr_reg_core
   localparam logic [31:0] ID_VALUE = 32'h4854_5201;
   localparam logic [31:0] FAIL_VALUE = 32'hBAD0_0001;
   localparam logic [31:0] CONFIG_VALUE = {19'd0, 5'(LANES), 4'(SLICES), 4'(HOP_KERNELS)};
-  localparam logic [3:0] KERNELS = 4'(HOP_KERNELS);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_DECODE,
     PORT_EXECUTE,
-    PORT_SLICE_WAIT,
-    PORT_PAD
+    PORT_SLICE_WAIT
   } port_state_t;
 
   typedef enum logic [4:0] {
@@ -109,12 +107,6 @@ module htr_reg_core
   logic access_error_flag;
   logic bist_refuse;
   logic job_refuse;
-  logic [CLK_W-1:0] job_count_value;
-  logic [3:0] job_pad;
-  logic [4:0] pad_bit;
-  logic [3:0] pad_remainder;
-  logic [4:0] pad_doubled;
-  logic [3:0] pad_remainder_next;
   logic [SLICES-1:0] reply_wait;
   logic [SLICES-1:0] reply_done;
   logic [SLICES-1:0] reply_err;
@@ -204,7 +196,7 @@ module htr_reg_core
       TOP_EVT_COUNT: top_rdata = evt_count;
       TOP_JOB_PICO: top_rdata = {15'd0, job_mode, 2'd0, job_pico, 6'd0, job_slice};
       TOP_JOB_BASE: top_rdata = 32'(job_base);
-      TOP_JOB_COUNT: top_rdata = 32'(job_count_value);
+      TOP_JOB_COUNT: top_rdata = 32'(job_count);
       TOP_JOB_THRESH: top_rdata = 32'(job_thresh);
       TOP_BIST_FAIL: top_rdata = 32'(bist_fail);
       default: top_rdata = '0;
@@ -264,7 +256,7 @@ module htr_reg_core
         if (slice_region) begin
           complete = bist_busy;
           fail = bist_busy;
-        end else if (!(capture_we && (top_reg == TOP_JOB_COUNT))) begin
+        end else begin
           complete = 1'b1;
           fail = job_refuse;
         end
@@ -278,9 +270,6 @@ module htr_reg_core
         if (!capture_we) begin
           rdata_next = reply_rdata[slice_index];
         end
-      end
-      PORT_PAD: begin
-        complete = pad_bit == 5'd0;
       end
       default: begin
         complete = 1'b0;
@@ -308,18 +297,11 @@ module htr_reg_core
         PORT_EXECUTE: begin
           if (slice_region && !bist_busy) begin
             state <= PORT_SLICE_WAIT;
-          end else if (capture_we && (top_reg == TOP_JOB_COUNT)) begin
-            state <= PORT_PAD;
           end else begin
             state <= PORT_IDLE;
           end
         end
         PORT_SLICE_WAIT: begin
-          if (complete) begin
-            state <= PORT_IDLE;
-          end
-        end
-        PORT_PAD: begin
           if (complete) begin
             state <= PORT_IDLE;
           end
@@ -370,7 +352,7 @@ module htr_reg_core
       job_pico <= '0;
       job_mode <= 1'b0;
       job_base <= '0;
-      job_count_value <= '0;
+      job_count <= '0;
       job_thresh <= '0;
     end else if (top_write) begin
       unique case (top_reg)
@@ -389,7 +371,7 @@ module htr_reg_core
           job_base <= capture_wdata[CLK_W-1:0];
         end
         TOP_JOB_COUNT: begin
-          job_count_value <= capture_wdata[CLK_W-1:0];
+          job_count <= capture_wdata[CLK_W-1:0];
         end
         TOP_JOB_THRESH: begin
           job_thresh <= capture_wdata[COUNT_W-1:0];
@@ -399,31 +381,6 @@ module htr_reg_core
       endcase
     end
   end
-
-  // Reduce JOB_COUNT modulo the kernels. It takes one bit a cycle, most significant first,
-  // because the kernel count need not be a power of two.
-  assign pad_doubled = {pad_remainder, job_count_value[pad_bit]};
-  assign pad_remainder_next = (pad_doubled >= 5'(KERNELS)) ? 4'(pad_doubled - 5'(KERNELS)) : pad_doubled[3:0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pad_bit <= '0;
-      pad_remainder <= '0;
-      job_pad <= '0;
-    end else if (top_write && (top_reg == TOP_JOB_COUNT)) begin
-      pad_bit <= 5'(CLK_W - 1);
-      pad_remainder <= '0;
-    end else if (state == PORT_PAD) begin
-      pad_bit <= pad_bit - 1'b1;
-      pad_remainder <= pad_remainder_next;
-      if (pad_bit == 5'd0) begin
-        job_pad <= (pad_remainder_next == 4'd0) ? 4'd0 : KERNELS - pad_remainder_next;
-      end
-    end
-  end
-
-  // Round up to whole passes
-  assign job_count = job_count_value + CLK_W'(job_pad);
 
   // Update the sticky STATUS bits. A read clears the bits it returned, and an event in the same cycle stays set.
   always_ff @(posedge clk or negedge rst_n) begin
