@@ -95,6 +95,8 @@ module htr_reg_core
   logic [1:0] slice_index;
   logic complete;
   logic [31:0] rdata_next;
+  logic access_done;
+  logic [31:0] access_rdata;
   logic fail;
   logic top_write;
   logic top_read;
@@ -122,7 +124,7 @@ module htr_reg_core
   );
 
   // Start on an unanswered request
-  assign start = (state == PORT_IDLE) && request_seen && !core_ack;
+  assign start = (state == PORT_IDLE) && request_seen && !core_ack && !access_done;
 
   // Capture the held request fields
   always_ff @(posedge clk) begin
@@ -313,16 +315,28 @@ module htr_reg_core
     end
   end
 
+  // Stage the end of the access
+  // These registers have no reset, so the two below load only from registers
+  // that a core reset cannot change between clock edges. A reset that falls
+  // near the edge at which this stage loads can tear it, and is still low at
+  // the next edge, where the acknowledge takes rst_n as a synchronous term.
+  always_ff @(posedge clk) begin
+    access_done <= complete;
+    if (complete) begin
+      access_rdata <= rdata_next;
+    end
+  end
+
   // Hold the read data, with no reset so that a core reset cannot clear it before the host samples it
   always_ff @(posedge clk) begin
-    if (complete) begin
-      core_rdata <= rdata_next;
+    if (access_done) begin
+      core_rdata <= access_rdata;
     end
   end
 
   // Drive the acknowledge
   always_ff @(posedge clk) begin
-    core_ack <= request_seen && (core_ack || complete);
+    core_ack <= request_seen && (core_ack || (access_done && rst_n));
   end
 
   // Send a slice access
