@@ -363,8 +363,12 @@ When the low 7 bits wrap to 0, 16 is added and M is subtracted if the result
 reaches M. When the offset wraps at 2^28, both remainders become 0. The
 counter fills one kernel's load bank per cycle, so the load bank is full after
 ``HOP_KERNELS`` cycles. The store is emptied at the start and every survivor
-is written with survival count 1. The top rounds ``JOB_COUNT`` up to a
-multiple of ``HOP_KERNELS``, so every pass is full.
+is written with survival count 1. ``JOB_COUNT`` reaches the matcher as
+written, and the matcher fills the last pass from the counter, so the count
+is rounded up to a multiple of ``HOP_KERNELS`` and every pass is full. The
+counter wraps at 2^28, so a rounded count above 2^28 checks the first
+offsets from ``JOB_BASE`` again in the last pass. The done record counts the
+hypotheses loaded, modulo 2^28.
 
 A refine reads the stored hypotheses, ``HOP_KERNELS`` per pass. Each one
 takes a slot of the stream for its remainders, so a refine pass lasts H +
@@ -420,15 +424,17 @@ Predictions
 During the window before, right after it reads a tracked piconet's context in
 the scan that starts at that window's first half slot, the allocator asks the
 kernels for the channels of the piconet. They must be in place before the
-window's first load, which can come in the last half slot of the window
-before (see Slot phase). The request carries the address, the
-map, N, the adapted-hopping bit and the slot clock of the piconet's first slot
-in the window (the first even value of CLKN + offset from the window start).
-Kernel k uses the offset 2k, whose high part is 0, so R_G is 0, and gives the
-channel of the slot 2k half slots later. With four kernels a request covers
-four of the eight slots of a window, so a window takes two requests for each
-map. A prediction waits for the running pass to end (see Matcher). The
-channels wait in the allocator until their slots come.
+window's first load, which can come in the last half slot of the window before
+(see Slot phase). The request carries the address, the map, N, the
+adapted-hopping bit and the slot clock of the piconet's first slot in the
+window (the first even value of CLKN + offset from the window start). Kernel k
+uses the offset 2k, whose high part is 0, so R_G is 0, and gives the channel
+of the slot 2k half slots later. A window whose context has an even offset is
+predicted for nine slot clocks, its eight slots and the next window's first
+slot (CLK + 16), which the last slot takes after an increment (see Slot
+phase). With four kernels a request covers four slot clocks, so a window takes
+three requests for each map. A prediction waits for the running pass to end
+(see Matcher). The channels wait in the allocator until their slots come.
 
 Each slot is predicted with the map in force at that slot's CLKN. This is the
 newest queued update of that piconet whose instant is at or before the slot's
@@ -450,18 +456,18 @@ Tuning
 ~~~~~~
 
 A listening lane loads once, at the window start. The allocator registers
-the word in the cycle after the time bus tick, and the pulse leaves the
-slice's output register for the pins two cycles after the tick. The slice
-masks every pulse with its registered copy of ``cfg_track_en``, so no pulse
-follows the end of tracking.
+the word in the cycle after the slice's tick (see Slot phase), so the pulse
+reaches the pins from the slice's output register three cycles after the
+timebase registers show the window's first CLKN. The slice masks every pulse
+with its registered copy of ``cfg_track_en``, so no pulse follows the end of
+tracking.
 
 A tracking lane loads its tuning word once for each slot of its piconet, a
 fixed advance before the slot begins at the piconet's sample phase (see Slot
-phase). Before review case R2 it loaded at the analyzer's half-slot boundary
-on the piconet's slot parity, and a piconet whose slots began late in the
-analyzer's half slot had its access code cut by the retune. This happened
-for about 11% of phases, and with clocks 20 ppm apart every piconet passed
-through those phases and was lost for seconds at a time.
+phase). A load at the analyzer's half-slot boundary would cut the access code
+of a piconet whose slots begin late in the analyzer's half slot (about 11%
+of phases), and with clocks 20 ppm apart every piconet passes through those
+phases.
 
 Slot phase
 ~~~~~~~~~~
@@ -472,7 +478,7 @@ the piconet's slots begin. It is stored in bits 33 to 23 of entry 4p+3, above
 the adapted-hopping bit (Ongara-HTR interface, section Piconet table).
 
 Slot clock. A slot's CLKN is the half slot s with s + offset even, and its
-channel is that of CLK = s + offset, as the predictions have always made it.
+channel is that of CLK = s + offset, as the predictions make it.
 A search finds the offset from hits stamped with the CLKN of the detect, so
 s is the half slot in which the slot's access code completes. A slot
 therefore begins at sample P of half slot s when P is below T - 272, and at
@@ -494,9 +500,16 @@ slot.
 
 Phase update. Every detect on a lane that tracks a piconet (not a listening
 lane), for the piconet the lane follows, sets the phase to the stamp's sample
-field less 272, plus T when the field is below 272. T is taken from the time
-bus: the slice registers the last sample number before each CLKN change, so it
-uses the length of the half slot before (reset 1,250). The lane's own phase
+field less 272, plus T when the field is below 272, unless it is held (see
+Offset step). T is taken from the time bus at every half slot, also while the
+slice does not track. The top drives ``time_clkn``, ``time_sample`` and
+``time_cycle`` straight from the timebase registers, and ``time_tick`` marks
+the last cycle of each half slot. The slice registers the bus next to its
+pins and ``time_tick`` twice, so its own tick marks the cycle in which its
+copy of the bus first shows the new CLKN. In the cycle before, it registers
+the last sample number of the half slot that ends, so it uses the length of
+the half slot before (reset 1,250). The top opens the slice clock for these
+cycles (see Clock gating). The lane's own phase
 register takes the value in the cycle after the detect queue takes the record
 (one to four cycles after the detect) and acts on its loads from then on.
 ``TB_SAMPLES`` should change only while tracking is off, since the stored
@@ -512,51 +525,66 @@ and the phase then follows that detect.
 Offset step. A detect on a tracking lane, for the piconet it follows, is
 expected in the half slot s of its slot, so its stamp's CLKN bit 0 equals
 offset bit 0. A detect whose stamp lies in the other half slot steps the
-offset when it and the lane's last detect sample (its phase plus 272, modulo
-T) both lie within A samples of the tick, on opposite sides of it:
+offset when it and the lane's detect sample (its phase plus 272, modulo T)
+both lie within A samples of the tick, on opposite sides of it:
 
-- The stamp's sample is T - A or more and the last sample is below A. The
-  access code now ends before the tick, and the offset is incremented.
-- The stamp's sample is below A, the last sample is T - A or more, and the
-  stamp's CLKN less that of the lane's last detect is 3 modulo 4. The access
-  code now ends after the tick, and the offset is decremented.
+- The stamp's sample is T - A or more and the lane's sample is below A. The
+  access code has moved to end before the tick, and the offset is
+  incremented.
+- The stamp's sample is below A, the lane's sample is T - A or more, and the
+  stamp's CLKN is not exactly one more than that of the lane's last detect,
+  modulo 2^28. The access code has moved to end after the tick, and the
+  offset is decremented. A difference of 1 is a burst of detects through the
+  tick and never steps, while 3, 5, 9 and so on are crossings after empty
+  slots.
 
 Any other detect in the other half slot (a response slot on the same
-channel, or a false detect) is taken as a wrong detect. It steps nothing,
-and it still sets the phase as every detect does. A detect taken in the
-cycle of a window start, or while the lane's last step still waits for its
-table write, steps nothing. The lane keeps CLKN bits 1 and 0 of its last
-detect for the decrement's test, also across a change of piconet.
+channel, or a false detect) is taken as a wrong detect. It steps nothing and
+sets the phase. The lane keeps the CLKN of its last detect, plus one, for
+the decrement's test. Its last detect is every detect that it takes for its
+piconet, stepped, held or wrong. A lane with no detect since a core reset,
+since ``CTRL.track_en`` was set or since it took its piconet at a window
+start passes the test, and its detect sample is then the table's phase plus
+272.
+
+A detect that meets a step rule is held when the allocator takes its record
+in the first cycle of a window, or while the lane's last step still waits
+for its table write, which normally ends within 25 cycles of that step's
+detect. A held detect makes no step and leaves the lane's phase as it was,
+so its phase write writes that phase back unchanged. The lane's next detect
+across the tick meets the rule again and makes the step, so no crossing is
+lost. With one lane detecting, the allocator takes a record in the cycle
+after its stamp, so a detect stamped in the last cycle before a window
+(CLKN 16n - 1, sample T - 1, cycle C - 1, C being ``TB_CYCLES``) is held.
+Records of lanes that wait are taken one a cycle, lowest lane first, so
+when other lanes of the slice detect within the three cycles before, a
+stamp up to 4 cycles before the window can be held as well.
 
 The lane flips its slot parity (offset bit 0) in the cycle after the detect
 queue takes the record, together with the phase, and acts on it from then
 on. When the step lands in the first half slot of a pair of the new parity,
 that pair is armed at once, so the next slot is loaded, and otherwise the
-pair in force is disarmed. The lane keeps the new parity over the next
-window start when it keeps its piconet, since that window's context may
-have been read before the step was written. The step is written to the
-table with the phase (see Memories).
+pair in force is disarmed. The step is written to the table with the phase
+(see Memories). The allocator requests a context only while no step waits
+for its table write, so the next window's context holds every step made
+before its request and none made after it. At a window start, a lane that
+keeps its piconet keeps its own parity when it made a net step after that
+request, and otherwise takes the context's parity.
 
 For a step from odd to even by an increment, or from even to odd by a
-decrement, every slot keeps its place among the window's eight slots and its
+decrement, every slot keeps its place among the window's slots and its
 predicted channel. For the other two steps each slot moves by one place
 against the predictions in force, and the lane shifts its channel index to
 match: by +1 after an increment from even (the last slot of the window then
-takes the next window's first prediction), and by -1 after a decrement from
-odd. The shift stays over the next window start when that window's context
-was read before the step was written (its offset bit 0 still differs from
-the lane's), and is cleared otherwise. The allocator reads no context while
-a step waits for its table write, so the window after that is predicted
-from the stepped offset.
-
-Exactly one slot has no prediction after an increment from even, because
-the window's slots then span nine predicted slot clocks. It is the last slot
-of the window after the step when that window's context predates the step,
-and the last slot of the step's own window otherwise. That slot is loaded at
-its time with the channel of the slot after it. After a decrement from odd,
-the first slot of the next window is the last slot predicted for the step's
-own window, and the lane loads it from there in the last half slot, since
-its load is then early.
+takes the ninth prediction, the next window's first slot), and by -1 after a
+decrement from odd. At a window start the shift is set from the steps that
+the next window's context has not seen: +1 after such an increment (lane
+odd, context even), -1 after such a decrement (lane even, context odd), and
+0 otherwise. Every slot is therefore loaded with its own channel, also after
+an increment from even and after an increment followed by a decrement. When
+the next window's context has not seen a decrement, that window's first slot
+is the last slot predicted for the running window, and the lane loads it
+from there in the last half slot, since its load is then early.
 
 One load per slot. Each lane is armed at the start of every pair of half
 slots (s - 1, s) of its piconet and makes exactly one load in the pair: in
@@ -575,27 +603,26 @@ window before starts from the phase in the table, read with the piconet's
 context during the window before.
 
 Window rule. The slots of a window are unchanged: for each lane the eight
-slots whose CLKN lies in the window, predicted during the window before. For
-a piconet of even slot parity (offset bit 0 is 0) the pair of the window's
-first slot spans the window boundary. When its load is early it falls in the
-last half slot of the window before, at sample T - 296 or later, and the
-allocator makes it from the next window's assignment and channel. So in the
-last half slot a lane follows its next assignment when that tracks a piconet
-of even slot parity and the lane does not listen in the running window. A
-slot of the running assignment not yet loaded in that half slot (only when
-the lane changes from a piconet of odd parity to one of even parity) is
-loaded at the start of that half slot, two cycles after the tick at the
-pins, with its own channel. A lane that listens in the running window makes
-the first load at the window start, at once when it is early. The sync
-word, the piconet and
-the history clear still change at the window start, so the first access code
-of a piconet new to a lane, when it begins in the half slot before, loses
+slots whose CLKN lies in the window, predicted during the window before. For a
+piconet of even slot parity (offset bit 0 is 0) the pair of the window's first
+slot spans the window boundary. When its load is early it falls in the last
+half slot of the window before, at sample T - 296 or later, and the allocator
+makes it from the next window's assignment and channel. So in the last half
+slot a lane follows its next assignment when that tracks a piconet of even
+slot parity and the lane does not listen in the running window. A slot of the
+running assignment not yet loaded in that half slot (only when the lane
+changes from a piconet of odd parity to one of even parity) is loaded at the
+start of that half slot, at the pins two cycles after the change of CLKN, with
+its own channel. A lane that listens in the running window makes the first
+load at the window start, at once when it is early. The sync word, the piconet
+and the history clear still change at the window start, so the first access
+code of a piconet new to a lane, when it begins in the half slot before, loses
 its samples before the window start and gives a detect only when the rest
 still reaches the threshold.
 
 The scan for the next window starts at the first half slot of the window
 before, and its predictions therefore end long before sample T - 296 of the
-last half slot, which is now the point by which they must be made. A map
+last half slot, which is the point by which they must be made. A map
 re-predicted for a ``MAP_COMMIT`` must likewise be in place before the first
 load of a slot at or after its instant, up to 296 samples before CLKN
 reaches the instant, so the lead of Ongara-HTR interface, section Piconet
@@ -664,8 +691,11 @@ Cycle       Stage
 =========== ===========================================================
 
 Each lane pin passes through one port buffer in the top straight to the
-slice's pin, so the slice's input register is the port register. It loads a
-strobe only while the slice's registered copy of ``cfg_track_en`` is 1. The
+slice's pin, so the slice's input register is the port register. It loads
+the lane's sample in every cycle while the slice's registered copy of
+``cfg_track_en`` is 1, and a registered copy of the strobe
+(``sample_valid``) marks the strobed sample, so that the register's clock
+gate takes no enable from a pin (see Clock gating). The
 detect record is loaded in cycle 9. Its stamp is taken from the slice's
 registered copy of the time bus, which the top drives straight from the
 timebase registers, so the stamp is the timebase value of cycle 7 and the
@@ -701,8 +731,8 @@ would send a word twice or lose one.
 Two changes keep the merge's grant off the long wires to the formatter. The
 merge reads the granted FIFO entry one cycle after the grant, from
 registered slice and entry numbers. The entry is still intact then, because
-its slot is refilled only after the returned credit has reached the slice and
-a new record has come back, which takes at least three cycles. The
+the slot that a grant frees loads again at the earliest at the clock edge
+that ends the cycle in which it is read. The
 formatter's ``space`` flag is a register, and it counts the two words that
 the merge may still have on their way. Together the two changes took the
 top's placed worst slack from -0.59 ns to -0.03 ns (see Placement runs).
@@ -744,7 +774,7 @@ host comes last, so a host read that meets a commit returns the new map.
      - Access
    * - 1
      - a sequence already started
-     - runs to its end, up to five cycles
+     - runs to its end, up to five cycles, also through a core reset
    * - 2
      - staged-map commit
      - a read of entry 4p+3, one idle cycle, and entries 4p+2 and 4p+3 in
@@ -852,8 +882,10 @@ staged map, its instant and the piconet into a free entry and counts N from
 the map. When both entries are in use, ``MAP_COMMIT`` is refused at once and
 sets ``SL_STATUS.map_refused``. An entry is committed as soon as its instant
 has come (at once for an instant already past), after any allocator lock, as
-a read of entry 4p+3 and two back-to-back writes. Each update is committed at
-its own instant, and when both are due the older goes first. The commit sets
+a read of entry 4p+3 and two back-to-back writes. Both entries are compared
+with CLKN at every half slot, so each update is committed at its own instant,
+and when both are due the older goes first. A younger update whose instant
+comes first is committed then and frees its entry. The commit sets
 the adapted-hopping bit in entry 4p+3. Both entries may hold updates of one
 piconet. Two queued updates of one piconet must have their instants in queue
 order.
@@ -884,17 +916,27 @@ shifted 0 never resets the chains. SRAM contents survive a core reset, but
 the hit log and the hypothesis store count as empty after it, because their
 pointers are reset.
 
-The host-side address, data and write registers have no reset and load only
-when a new request is seen while the port is idle. The request is
-synchronized into ``clk``, and the core captures the held values when the
-synchronized request rises. The core finishes every access that it has
-started, within 64 core cycles. A slice replies within 48 of them, counted
-from ``cfg_valid`` at its pin to ``cfg_done`` at its pin. The register port
-takes three cycles from the synchronized request to ``cfg_valid`` at the
-slice, and two from ``cfg_done`` at the slice to the acknowledge, so an
-access to a slice register ends within 53 cycles.
+The table arbiter's sequence registers have no reset, so a piconet table
+sequence that has started when ``rst_n`` falls runs to its end during the
+reset, and every requester is reset, so no sequence starts while ``rst_n``
+is low. A write sequence ends within 5 table-clock edges of its grant, and
+``rst_n`` at its minimum of 4 core cycles gives the slice at least 6 clock
+edges in reset, since its gates are open then. A commit therefore leaves
+entries 4p+2 and 4p+3, and a phase write with an offset step entries 4p+3
+and 4p, with the old or the new content, each whole.
 
-The first of the two cycles after the reply is a register stage per slice,
+The host-side address, data and write registers have no reset and load only
+when a new request is seen while the port is idle. The request is synchronized
+into ``clk``, and the core captures the held values when the synchronized
+request rises. The core finishes every access that it has started, within 64
+core cycles. A slice replies within 48 of them, counted from ``cfg_valid`` at
+its pin to ``cfg_done`` at its pin, and its control starts two cycles after
+``cfg_valid`` (see Clock gating). The register port takes three cycles from
+the synchronized request to ``cfg_valid`` at the slice, and three from
+``cfg_done`` at the slice to the acknowledge, so an access to a slice register
+ends within 54 cycles.
+
+The first of the three cycles after the reply is a register stage per slice,
 which takes the slice's ``cfg_done``, ``cfg_err`` and ``cfg_rdata`` beside
 the slice, before they run the length of the east column to the port (see
 East column). The done and error bits of the stage are reset. Its data
@@ -903,8 +945,17 @@ from ``cfg_valid`` to ``cfg_done``, so the last load takes the reply. The
 load enable is a top register, since the clock gate of the data register
 must not take its enable from a slice pin.
 
-The core's read-data register has no reset either, so a core reset between
-the acknowledge and the host's sample cannot clear it. The acknowledge is
+The second of the three cycles is the end stage that every access passes
+(``access_done`` and ``access_rdata``), which has no reset. The read data
+(``core_rdata``) and the acknowledge (``core_ack``) have no reset either and
+load only from that stage, and ``core_ack`` also takes ``rst_n`` as a
+synchronous term. A core reset between the acknowledge and the host's sample
+therefore cannot clear the read data. A reset that falls near the edge at
+which the stage loads can tear the stage, but ``rst_n`` is then still low at
+the next edge, so ``core_ack`` stays 0 and the access runs again after the
+reset. A reset that falls near that next edge finds the stage settled, so
+whichever value ``core_ack`` takes, ``core_rdata`` holds a whole word. An
+access acknowledged before the reset is not run again. The acknowledge is
 synchronized back into ``hclk``. The minimum length of ``hrst_n`` (640 ns) covers the longest access
 (64 x 7.35 = 470 ns), the request synchronizer (15 ns) and the acknowledge
 synchronizer (80 ns), 565 ns in all. A request after a host reset therefore
@@ -924,11 +975,27 @@ Clock gating
 ------------
 
 Gates are ``sg13g2_slgcp_1`` behind ``htr_clock_gate``, with ``SCE`` driven by
-``test_mode``. Every gate's enable comes straight from a register clocked by
-the gate's parent clock and is computed one cycle ahead, because a gate high
-in the tree is clocked early and its enable is the worst setup path. No
-enable net crosses the slice boundary. At least 90% of the flops at each level
-are behind a gate.
+``test_mode``. The enable of every gate, the register groups of synthesis
+included, is formed only from registers clocked by the gate's parent clock,
+never from a slice input pin or, at the top, a slice output pin, so no
+enable path crosses the slice boundary. The enables of the top's and the
+slice's own gates come straight from a register and are computed one cycle
+ahead, because a gate high in the tree is clocked early and its enable is
+the worst setup path. At least 90% of the flops at each level are behind a
+gate.
+
+Four register groups follow the rule by loading more often than their data
+changes. The slice loads its lane samples in every cycle while tracking (see
+Lanes), its register-bus fields at the end of the cycle after ``cfg_valid``,
+under its registered copy, and its search fields from the bus in every cycle
+while no job is pending, holding them from ``srch_start`` until the matcher
+takes the job. The result merge loads the free entry at each FIFO's write
+pointer after every cycle in which that slice was clocked, and ``det_valid``
+only moves the pointer. The project check ``make own-gate-enables``
+synthesizes both levels up to clock gating as the flow does and fails when a
+gate's enable cone reaches a slice input pin, or at the top a slice output
+pin, without passing a register. Its bad case (``make own-gate-enables-bad``)
+loads these four groups from the pins and must fail.
 
 ============ ======================================= ==============================
 Level        Gates                                   Enable
@@ -966,15 +1033,18 @@ open while any of these holds:
 - a job runs on the slice,
 - ``cfg_track_en`` is 1,
 - ``det_busy`` is 1,
-- BIST runs.
+- BIST runs,
+- the timebase is in the last cycle of a half slot or one of the two cycles
+  after it, so that a stopped slice takes the half-slot length and clears
+  its tick (see Slot phase).
 
 The 4 cycles after a credit cover the slice's input register, its credit
 counter, the ``det_busy`` register and the top's enable register. Without
 them a credit returned to a stopped slice is lost, and its record port hangs
 once all four credits are gone.
 
-In idle (``CTRL`` 0 and empty tables) every slice gate is closed and no SRAM
-enable is asserted.
+In idle (``CTRL`` 0 and empty tables) every slice gate is closed except for
+these three cycles in every half slot, and no SRAM enable is asserted.
 
 Timing budgets
 --------------
@@ -1478,13 +1548,13 @@ and reports pass or fail per SRAM.
 Verification
 ------------
 
-The reference model in ``model/`` and this specification come before the
-RTL. The top-level testbench is self-checking and written from Ongara-HTR
-interface and this document, and it sees only the pins. The slice has its own
-sign-off configuration and is tested where it stands in the top's testbench.
-Each run is selected with ``+test=NAME``. The testbench has the twelve runs
-below, which take about 32 s together on the RTL, and every one of them
-passes.
+The reference model in ``model/`` and this specification come before the RTL.
+The top-level testbench is self-checking and written from Ongara-HTR interface
+and this document, and it sees only the pins. The slice has its own sign-off
+configuration and is tested where it stands in the top's testbench. Each run
+is selected with ``+test=NAME``, and a run can name several tests and options.
+The testbench has the twelve runs below, which take about 32 s together on the
+RTL, and every one of them passes.
 
 =================== ==========================================================
 Run                 What it shows
@@ -1497,19 +1567,29 @@ Run                 What it shows
                     (up to CLKN 51), a ``MAP_COMMIT`` between two prediction
                     passes of a scan and the window that the scan predicts
 ``idle``            no piconets and search off, activity for idle power, no
-                    SRAM enable
+                    SRAM enable, and with ``pins_track`` the first window
+                    after ``CTRL.track_en`` at a changed ``TB_SAMPLES`` and
+                    with the slice woken by a read in a tick's cycle
 ``bist``            March C- passing on all 12 SRAMs, tables cleared after it,
                     and failing exactly the two SRAMs given a stuck cell
 ``reset_core``      ``rst_n`` at its minimum length in mid-traffic and in
                     every cycle of a transfer, an access in the first cycle
                     after
-``reset_host``      the same for ``hrst_n``
+``reset_host``      the same for ``hrst_n``, and with ``pins_table`` a
+                    younger staged map that falls due first, core resets
+                    around map commits and around phase writes with an
+                    offset step, and sweeps of ``JOB_COUNT`` 0x0FFFFFFD to
+                    0x0FFFFFFF
 ``reset_both``      both resets at their minimum lengths, together and in
                     either order, from a random start state
 ``evt_stall``       random ``evt_ready`` stalls, every event seen exactly once
 ``map_change``      staged map updates during tracking, two queued at once and
                     a refused third, every predicted channel, offset steps,
-                    a step whose phase write waits behind a late scan
+                    a step whose phase write waits behind a late scan, and
+                    with ``+step_even`` and ``+track_steps`` an increment
+                    from even, steps back and forth at a window start, a
+                    crossing detect held at a window start and a decrement
+                    across empty slots
 ``bist_mid_search`` BIST refused during a search, slice accesses failing
                     during BIST
 ``hitlog``          hit log filling, locking during a search, drops, hit
@@ -1563,7 +1643,8 @@ Bluetooth Core Specification, Volume 2 Part G.
 
 The project's own scripts measure what the
 ``signoff`` command does not: idle and tracking power against full load, IR at
-1.25 times full load summed over the levels, clock-gating coverage, SRAM
+1.25 times full load summed over the levels, clock-gating coverage, the
+sources of clock-gate enables, SRAM
 enables in idle, channel widths, TopMetal2 spacing, insertion delay, flat
 timing across the levels, a scan shift through every chain and a four-state
 reset simulation.
