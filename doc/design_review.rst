@@ -196,16 +196,16 @@ fix below is built in the RTL, and the run named with it covers it.
        ends within 24 samples across the tick from the lane's last one
        steps the clock offset by one, in the lane's slot parity at once and
        in entry 4p with the phase write, so that CLK = s + offset keeps
-       naming the same slot. An increment from an even offset leaves one
-       slot without a prediction, which is loaded with the next slot's
-       channel.
+       naming the same slot. A window of even slot parity is predicted for
+       nine slot clocks, so every slot keeps its own channel across a step.
      - ``+test=tracking``, with a directed late-phase and drift case added
        to it from the specification (section Slot phase), whose lane 2
-       covers an increment from an odd offset; the table arbiter's
-       assertions for the commit's and the phase write's read-and-write
-       sequences in every run. The other step directions have no bench
-       case yet.
-     - fixed, except the one slot after an increment from even
+       covers an increment from an odd offset; ``+test=map_change`` with
+       ``+step_even`` and ``+track_steps``, for an increment from even,
+       steps back and forth at a window start and a step across empty
+       slots; the table arbiter's assertions for the commit's and the phase
+       write's read-and-write sequences in every run.
+     - fixed
    * - R3
      - A credit returned while the slice's clock was gated was lost, and the
        slice's record port hung once its credits were gone.

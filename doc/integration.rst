@@ -109,9 +109,10 @@ you can assert either one alone. While ``rst_n`` is low the register port
 does not acknowledge, lane samples are ignored, and ``evt_valid`` and
 ``tune_load`` are 0. In scan shift, hold both resets high.
 
-A core reset keeps the SRAM contents. The piconet table survives it, and
-tracking resumes when you set ``CTRL`` again. The hit log and the hypothesis
-store count as empty after it.
+A core reset keeps the SRAM contents. The piconet table survives it whole,
+because a map commit or phase write under way completes during the reset,
+and tracking resumes when you set ``CTRL`` again. The hit log and the
+hypothesis store count as empty after it.
 
 Scan test
 ---------
@@ -339,15 +340,17 @@ Step   Address      Data                                               Purpose
 17     0x0002       0x0000_0011                                        ``search_en`` as well
 ====== ============ ================================================== ====================
 
-Survivor events (type 2) follow, and then a done event (type 3). A sweep
-takes about ``JOB_COUNT`` x L / ``HOP_KERNELS`` core cycles for L hits in the
-log, which is about 8 s for the job above with 32 hits and 4 kernels. A refine
-job (step 12 with 0x0001_0100) then checks the survivors against the hits
-logged since the sweep started. The other half of the offsets needs a second
-sweep with ``JOB_BASE`` at 0x0800_0000, because ``JOB_COUNT`` cannot hold
-2^28. Every sweep empties the hypothesis store, so refine the survivors of
-one half before you start the other, and keep their offsets from the
-survivor events. When one offset stands out, write it into entry 4 with the
+Survivor events (type 2) follow, and then a done event (type 3). A sweep takes
+about ``JOB_COUNT`` x L / ``HOP_KERNELS`` core cycles for L hits in the log,
+which is about 8 s for the job above with 32 hits and 4 kernels. A refine job
+(step 12 with 0x0001_0100) then checks the survivors against the hits logged
+since the sweep started. The other half of the offsets needs a second sweep
+with ``JOB_BASE`` at 0x0800_0000. Every sweep empties the hypothesis store, so
+refine the survivors of one half before you start the other, and keep their
+offsets from the survivor events. One sweep can also cover all 2^28 offsets.
+With 4 kernels a ``JOB_COUNT`` of 0x0FFF_FFFF does so, because the count is
+rounded up to whole passes, and its done event then shows 0 hypotheses checked
+(modulo 2^28). When one offset stands out, write it into entry 4 with the
 track state, and the slice follows the piconet.
 
 What the firmware must know

@@ -98,8 +98,8 @@ Address Name            Type Fields
 0x010   ``JOB_PICO``    RW   [1:0] slice, [13:8] piconet, [16] mode (0 sweep, 1 refine);
                              reset 0
 0x011   ``JOB_BASE``    RW   [27:0] first clock offset of a sweep; reset 0
-0x012   ``JOB_COUNT``   RW   [27:0] hypotheses in a sweep, rounded up to a multiple of
-                             the kernels per slice; ignored in refine; reset 0
+0x012   ``JOB_COUNT``   RW   [27:0] hypotheses in a sweep (see Search), read back as
+                             written; ignored in refine; reset 0
 0x013   ``JOB_THRESH``  RW   [8:0] match count a hypothesis needs to survive; reset 0
 0x014   ``JOB_PUSH``    WO   any write queues the job held in 0x010 to 0x013; reads as 0
 0x020   ``BIST_CTRL``   WO   write 1 to bit 0 to start memory BIST; reads as 0
@@ -162,55 +162,73 @@ Host writes to entries 4p+2 and 4p+3 take effect at once and must hold a
 consistent N. Maps for piconets in the track state are changed through the
 staging registers instead. The slice computes N, queues the update (two
 entries), and commits it as soon as its instant has come (at once for an
-instant already past), after any allocator lock. An instant has come when
-CLKN is at or after it modulo 2^28, that is, when it is less than 2^27 half
-slots in the past. The commit reads entry 4p+3 and two cycles later writes
-entries 4p+2 and 4p+3 in two back-to-back cycles, keeping the sample phase.
-A ``MAP_COMMIT`` that finds the queue full is refused: it fails as described
-above and sets
-``SL_STATUS.map_refused``. Every predicted channel of a slot whose clock is at
-or after an instant uses the new map, including predictions made before the
-instant. This is guaranteed when the ``MAP_COMMIT`` write is acknowledged at
-least 512 core cycles before CLKN reaches the instant, plus 512 cycles for
-each further ``MAP_COMMIT`` to the same slice in that time. A map committed
-with less lead, or after its instant, takes effect from the first slot that
-can still be predicted. Because a slot's ``tune_load`` can come up to 296
-samples before CLKN reaches the slot's half slot (see Lane allocation and
-tuning), the 512 cycles count from the first ``tune_load`` of a slot at or
-after the instant, so the ``MAP_COMMIT`` must be acknowledged 512 core cycles
-plus 296 samples before CLKN reaches the instant (10,576 cycles at
-``TB_CYCLES`` 34).
+instant already past), after any allocator lock. Each update is committed at
+its own instant, the older first when both are due, so a younger update whose
+instant comes first is committed then and frees its entry. Two queued updates
+of one piconet must have their instants in queue order. An instant has come
+when CLKN is at or after it modulo 2^28, that is, when it is less than 2^27
+half slots in the past. The commit reads entry 4p+3 and two cycles later
+writes entries 4p+2 and 4p+3 in two back-to-back cycles, keeping the sample
+phase. A ``MAP_COMMIT`` that finds the queue full is refused: it fails as
+described above and sets ``SL_STATUS.map_refused``. Every predicted channel of
+a slot whose clock is at or after an instant uses the new map, including
+predictions made before the instant. This is guaranteed when the
+``MAP_COMMIT`` write is acknowledged at least 512 core cycles before CLKN
+reaches the instant, plus 512 cycles for each further ``MAP_COMMIT`` to the
+same slice in that time. A map committed with less lead, or after its instant,
+takes effect from the first slot that can still be predicted. Because a slot's
+``tune_load`` can come up to 296 samples before CLKN reaches the slot's half
+slot (see Lane allocation and tuning), the 512 cycles count from the first
+``tune_load`` of a slot at or after the instant, so the ``MAP_COMMIT`` must be
+acknowledged 512 core cycles plus 296 samples before CLKN reaches the instant
+(10,576 cycles at ``TB_CYCLES`` 34).
 
 The sample phase is the sample of the analyzer's half slot at which the
 piconet's slots begin. The slice writes it at every detect of a piconet on a
-lane that tracks it (not a listening lane): the detect's sample in half slot
-(event bits 38 to 28) less 272, plus ``TB_SAMPLES`` when that sample is below
-272. The write reads entry 4p+3 and writes it back with only the phase
-changed, at the lowest priority of the table (below host accesses), normally
-within 25 cycles of the detect. A phase that a later detect of the same lane
-replaces before its write starts is not written, and a waiting write is
-dropped when its lane changes piconet at a window start or ``CTRL.track_en``
-is cleared. A host write of entry 4p+3 sets the phase with the rest of the
-word and must give a phase below ``TB_SAMPLES``, and BIST leaves it 0. Phases
-count in samples of the current half-slot length, so ``TB_SAMPLES`` is changed
-only while ``CTRL.track_en`` is 0 for the slice.
+lane that tracks it (not a listening lane). The phase written is the detect's
+sample in half slot (event bits 38 to 28) less 272, plus ``TB_SAMPLES`` when
+that sample is below 272, except for a held detect (below), which writes the
+lane's phase unchanged. The write reads entry 4p+3 and writes it back with
+only the phase changed, at the lowest priority of the table (below host
+accesses), normally within 25 cycles of the detect. A phase that a later
+detect of the same lane replaces before its write starts is not written, and a
+waiting write is dropped when its lane changes piconet at a window start or
+``CTRL.track_en`` is cleared. A host write of entry 4p+3 sets the phase with
+the rest of the word and must give a phase below ``TB_SAMPLES``, and BIST
+leaves it 0. Phases count in samples of the current half-slot length, so
+``TB_SAMPLES`` is changed only while ``CTRL.track_en`` is 0 for the slice.
 
 The slice also changes the clock offset of entry 4p by one when a tracked
 piconet drifts so that its access code ends on the other side of the tick.
 Such a detect has a stamp whose CLKN bit 0 differs from offset bit 0. Let m be
-the lane's last detect sample (its phase plus 272, modulo ``TB_SAMPLES``) and
-d the new one. The offset is incremented when d >= ``TB_SAMPLES`` - 24 and
-m < 24. It is decremented when d < 24, m >= ``TB_SAMPLES`` - 24 and the
-stamp's CLKN less that of the lane's last detect is 3 modulo 4, so that a
-burst of detects a few samples apart that runs through the tick does not
-step it. Any other detect in the other half slot leaves the offset as it is. A detect taken in
-the first cycle of a window, or while the lane's previous step is not yet
-written, steps nothing. The step is written with that detect's phase write,
-which then also reads entry 4p and writes it back with only the offset
-changed. It applies to the offset that the entry holds at that read, so a
-host write of entry 4p before it is stepped and one after it replaces the
-step. A step whose lane changes piconet before its write is granted, or
-whose write is dropped, is lost.
+the lane's detect sample (its phase plus 272, modulo ``TB_SAMPLES``) and d the
+new detect's sample. The offset is incremented when d >= ``TB_SAMPLES`` - 24
+and m < 24. It is decremented when d < 24, m >= ``TB_SAMPLES`` - 24 and the
+stamp's CLKN is not exactly one more than that of the lane's last detect
+(modulo 2^28). A difference of 1 is a burst of detects that runs through the
+tick and never steps, while 3, 5, 9 and so on (a crossing after empty slots)
+step. The lane's last detect is any detect that it took for its piconet,
+whether it stepped, was held or was wrong. A lane with no detect since a core
+reset, since ``CTRL.track_en`` was set or since it took its piconet at a
+window start passes this test, and its m is then the table's phase plus 272.
+Any other detect in the other half slot leaves the offset as it is.
+
+A detect that meets a step rule is held when its stamp is the last cycle
+before a window (CLKN 16n - 1, sample ``TB_SAMPLES`` - 1, cycle
+``TB_CYCLES`` - 1), or while the lane's previous step is not yet written,
+which is normally within 25 cycles of that step's detect. Records of lanes
+that wait are taken one a cycle, lowest lane first, so when other lanes of
+the slice detect within the three cycles before it, a stamp up to 4 cycles
+before the window can be held as well. A held detect makes no step and
+leaves the lane's phase as it was, but it counts as the lane's last detect.
+The lane's next detect across the tick meets the rule again and makes the
+step, so no crossing is lost.
+
+The step is written with that detect's phase write, which then also reads
+entry 4p and writes it back with only the offset changed. It applies to the
+offset that the entry holds at that read, so a host write of entry 4p before
+it is stepped and one after it replaces the step. A step whose lane changes
+piconet before its write is granted, or whose write is dropped, is lost.
 
 Hop selection
 -------------
@@ -291,22 +309,20 @@ cycles in the design, and 3 for a pulse that falls due in the first cycle of
 a window, which only a slot at the window's first half slot with t = 0 or
 loaded at once can).
 
-Each slot gets exactly one pulse, also while the phase changes: the lane
-loads once in each pair of half slots (s - 1, s), at sample t of half slot
-s - 1 when the load is early there, else at sample t of half slot s, or at
-the start of half slot s when a phase change made the load early after
-sample t of half slot s - 1 had passed. The phase a lane uses is its last
-detect's (see Piconet table), or, for a piconet that the lane did not follow
-in the window before, the table's phase as read during that window. The
-slice takes T from the length of the half slot before.
+Each slot gets exactly one pulse, also while the phase changes: the lane loads
+once in each pair of half slots (s - 1, s), at sample t of half slot s - 1
+when the load is early there, else at sample t of half slot s, or at the start
+of half slot s when a phase change made the load early after sample t of half
+slot s - 1 had passed. The phase a lane uses is the one that its detects set
+(see Piconet table), or, for a piconet that the lane did not follow in the
+window before, the table's phase as read during that window. At every half
+slot, whether or not it tracks, the slice takes T from the length of the half
+slot before.
 
-A lane that steps its piconet's offset (see Piconet table) uses the new
-offset bit 0 from the cycle after the detect on, and keeps it over the next
-window start. Every slot is still loaded once, at its time and with its
-channel, with one exception. After an increment from an even offset, one slot
-is loaded with the channel of the slot after it: the last slot of the window
-after the step when the allocator read that window's context before the step
-was written, and otherwise the last slot of the step's own window.
+A lane that steps its piconet's offset (see Piconet table) uses the new offset
+bit 0 from the cycle after the detect on, and keeps it over the next window
+start. Every slot is loaded once, at its time and with its own channel, across
+every step.
 
 The first slot of a window, for a piconet with offset bit 0 equal to 0, is
 loaded in the last half slot of the window before when its load is early.
@@ -380,16 +396,24 @@ and skipped. Each kernel holds one hypothesis, a clock offset o, and counts
 the hits for which the hop channel of CLK = hit CLKN + o equals the hit's
 channel. A hypothesis survives when its count is at least the job's threshold.
 
-- A sweep checks offsets ``JOB_BASE`` to ``JOB_BASE`` + ``JOB_COUNT`` - 1,
-  ``HOP_KERNELS`` at a time. The hypothesis store is emptied at the start,
-  and each survivor is written to it with survival count 1.
+- A sweep checks ``JOB_COUNT`` offsets rounded up to a multiple of
+  ``HOP_KERNELS``, so every pass of ``HOP_KERNELS`` is full. The offsets run
+  from ``JOB_BASE`` upward, modulo 2^28. With 4 kernels a ``JOB_COUNT`` of
+  0x0FFFFFFD to 0x0FFFFFFF checks all 2^28 offsets. Where the rounded count
+  passes 2^28, the last pass checks the first (rounded count - 2^28) offsets
+  from ``JOB_BASE`` a second time. A count of 0 checks nothing. The hypothesis
+  store is emptied at the start, and each survivor is written to it with
+  survival count 1.
 - A refine checks the hypotheses in the store, and keeps the survivors with
   their survival count increased by one (limited to 15).
 
 Each survivor gives a survivor event. The survivors of one pass leave in
-kernel order, which for a sweep is ascending offset. When the last pass ends the slice sends
-a search-done event, frees the locked hits, and is idle again. At most 256
-hypotheses are stored; later survivors give events and are not stored.
+kernel order, which for a sweep is ascending offset. When the last pass ends
+the slice sends a search-done event, frees the locked hits, and is idle again.
+The done event's hypotheses checked are the rounded count modulo 2^28 for a
+sweep (0 for all 2^28 offsets at 4 kernels) and the number of stored
+hypotheses for a refine. At most 256 hypotheses are stored; later survivors
+give events and are not stored.
 
 Event words
 -----------
@@ -402,7 +426,7 @@ Type [63:60] Fields
 2, survivor  [59:58] slice, [57:52] piconet, [51:43] match count, [42:39] survival
              count, [38:28] 0, [27:0] clock offset
 3, done      [59:58] slice, [57:52] piconet, [51:43] survivors stored (0 to 256), [42:28] 0,
-             [27:0] hypotheses checked
+             [27:0] hypotheses checked, modulo 2^28
 ============ ========================================================================
 
 Each slice's events leave in the order they enter the slice's record queue.
@@ -440,6 +464,12 @@ core answers it is carried out after the reset ends, so a write may take
 effect twice and a read returns its value after the reset. An access that the
 core answered before the reset is not carried out again, so the reset undoes
 such a write to a register with a reset value.
+
+A piconet table sequence that has started when ``rst_n`` falls runs to its
+end during the reset, and no sequence starts while ``rst_n`` is low. A map
+commit therefore leaves entries 4p+2 and 4p+3, and a phase write with an
+offset step entries 4p+3 and 4p, with the old or the new content, each
+whole.
 
 ``hrst_n`` resets the host side of the register port. Its minimum length is
 16 host cycles, which covers the longest core access and the return of the
