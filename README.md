@@ -16,8 +16,14 @@ scheduler, result merge, event formatter, memory BIST and the register port.
 
 ## Status
 
-**The slice is signed off (SIGNOFF PASS), and the top is open on one
-listed item: its outline.** The tenth pass (the tenth-pass run record in
+**The RTL has changed since the last sign-off.** Commit `bfae21f`
+repairs nine defects found at the block's pins (the twelfth-pass run
+record), each with a test that fails on the RTL before it. Both levels
+have not yet been rebuilt on it, so every layout figure below is the tenth
+pass's, on the RTL before the repair.
+
+**On the tenth pass's RTL the slice is signed off (SIGNOFF PASS), and the
+top is open on one listed item: its outline.** The tenth pass (the tenth-pass run record in
 `runs/`) set the top's electrical stage to buffer each register pin of a
 leaf clock net with a pin beyond 650 um (commit `bd46ebd`), which closes
 the top's last clock-pin slew misses, and rebuilt both levels with `make
@@ -300,18 +306,24 @@ Until the eighth pass, only the bench changed after the release:
   it stopped on
   `DRT-0352` (input route guides congested) after an incremental global
   route with congestion. Not seen on the committed layouts.
-- **Step up from an even clock offset**: one slot after the step has no
-  prediction and is tuned with the next slot's channel (the specification,
-  Tracking, Slot phase, Offset step). The bench case `+step_even` fails on
-  it and stays in as a listed miss, outside the twelve sign-off runs (the
-  mutation run record, Step up from an even offset).
-- **A register without reset**: the allocator's `last_half` (CLKN bits 1
-  and 0 of a lane's last detect) keeps its power-up value until the first
-  detect, so the first detect after a reset is tested for an offset
-  decrement against a random value, and steps the offset in one power-up
-  state of four when the access code lands just across the tick. Found by
-  reading, not by a test; no bench run reaches it, and the RTL is unchanged
-  (the run record "Slice netlist from random starts").
+- **A reset at a table grant.** The piconet table's arbiter keeps its
+  owner and step registers out of the core reset, so that a sequence that
+  has started runs to its end. A reset whose fall lands in the setup
+  window of a grant edge could start a sequence with mixed grant fields.
+  Found by reading; no zero-delay simulation shows it (the twelfth-pass
+  run record).
+- **Map refresh after a step.** A map re-prediction for the running
+  window after an offset step places slots by the lane's parity, so a
+  slot right at a map instant after a step can get the wrong map. Found
+  by reading; no test covers it.
+- **Wrong detect after an unseen decrement.** A slot that spans the
+  window boundary after an unseen decrement is not loaded if a wrong
+  detect moved the lane's phase by more than 272 samples. Found by
+  reading; no test covers it.
+- **Detect at a lane's first window.** A lane's detect in the first
+  samples of a window in which it takes a new piconet was seen once in a
+  bench trial not to set the phase of the next slot's load. Not
+  confirmed; the bench cases keep lanes silent there.
 
 The test command (`make ci`) passed through `.ci/run` on a clean clone of
 commit `72734e8` with an empty HOME: 14 of 14 steps in 20.8 minutes on 6
