@@ -186,7 +186,8 @@ module htr_lane_alloc
 
   // clock offset steps from detects across the tick
   logic [SAMPLE_W-1:0] tick_edge;
-  logic [CLK_W-1:0] last_next [4];
+  logic [1:0] last_low [4];
+  logic [1:0] last_age [4];
   logic [3:0] last_none;
   logic [3:0] last_apart;
   logic [3:0] step_ahead;
@@ -639,7 +640,7 @@ module htr_lane_alloc
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      last_apart[l] = last_none[l] | (det_clkn[l] != last_next[l]);
+      last_apart[l] = last_none[l] | (last_age[l] == 2'd3) | ((det_clkn[l][1:0] - last_low[l]) != 2'd1);
       step_ahead[l] = (det_sample[l] > tick_edge) & (lane_mark[l] < SAMPLE_W'(TUNE_ADVANCE));
       step_behind[l] = (det_sample[l] < SAMPLE_W'(TUNE_ADVANCE)) & (lane_mark[l] > tick_edge) & last_apart[l];
       step_cross[l] = det_track[l] & (det_clkn[l][0] != lane_odd[l]) & (step_ahead[l] | step_behind[l]);
@@ -651,11 +652,18 @@ module htr_lane_alloc
 
   assign step_busy = (step_pending != 4'd0) | (phase_req & write_step);
 
-  // Keep the CLKN of the lane's last detect, plus one
+  // Keep CLKN bits 1 and 0 of the lane's last detect, and the ticks since
+  // A record is taken less than a half slot after its stamp. With fewer
+  // than three ticks since the last take, two stamps are at most three half
+  // slots apart, so their low bits tell a difference of one. With three or
+  // more, the stamps are at least two apart.
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       if (track_en && det_track[l]) begin
-        last_next[l] <= det_clkn[l] + CLK_W'(1);
+        last_low[l] <= det_clkn[l][1:0];
+        last_age[l] <= 2'd0;
+      end else if (tick && last_age[l] != 2'd3) begin
+        last_age[l] <= last_age[l] + 2'd1;
       end
     end
   end

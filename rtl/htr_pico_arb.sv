@@ -4,6 +4,7 @@ module htr_pico_arb
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic reset_held,
   input  logic func_hold,
   output logic busy,
 
@@ -104,67 +105,73 @@ module htr_pico_arb
   end
 
   // Grant, issue and finish sequences
-  // These registers have no reset, so that a sequence that has started runs
-  // to its end while rst_n is low and the table keeps whole entries. Every
-  // requester is reset, so nothing is granted in reset. A step past the
-  // last one also ends a sequence, so a power-up state clears.
+  // These registers have no asynchronous reset, so that a sequence that has
+  // started runs to its end while rst_n is low and the table keeps whole
+  // entries. Every requester is reset, so nothing is granted in reset, and
+  // five edges into the reset the sequencer is cleared.
   always_ff @(posedge clk) begin
-    step <= step + 3'd1;
-    case (owner)
-      OWNER_NONE: begin
-        step <= 3'd0;
-        ram_req <= 1'b0;
-        if (!func_hold) begin
-          if (commit_req) begin
-            owner <= OWNER_COMMIT;
-            ram_req <= 1'b1;
-          end else if (alloc_ctx_req) begin
-            owner <= OWNER_ALLOC;
-            ram_req <= 1'b1;
-          end else if (match_ctx_req) begin
-            owner <= OWNER_MATCH;
-            ram_req <= 1'b1;
-          end else if (host_req) begin
-            owner <= OWNER_HOST;
-            ram_req <= 1'b1;
-          end else if (phase_req) begin
-            owner <= OWNER_PHASE;
-            ram_req <= 1'b1;
+    if (reset_held) begin
+      owner <= OWNER_NONE;
+      step <= 3'd0;
+      ram_req <= 1'b0;
+    end else begin
+      step <= step + 3'd1;
+      case (owner)
+        OWNER_NONE: begin
+          step <= 3'd0;
+          ram_req <= 1'b0;
+          if (!func_hold) begin
+            if (commit_req) begin
+              owner <= OWNER_COMMIT;
+              ram_req <= 1'b1;
+            end else if (alloc_ctx_req) begin
+              owner <= OWNER_ALLOC;
+              ram_req <= 1'b1;
+            end else if (match_ctx_req) begin
+              owner <= OWNER_MATCH;
+              ram_req <= 1'b1;
+            end else if (host_req) begin
+              owner <= OWNER_HOST;
+              ram_req <= 1'b1;
+            end else if (phase_req) begin
+              owner <= OWNER_PHASE;
+              ram_req <= 1'b1;
+            end
           end
         end
-      end
-      // Read entry 4p+3 in step 0, write 4p+2 and 4p+3 in steps 2 and 3
-      OWNER_COMMIT: begin
-        ram_req <= (step == 3'd1) || (step == 3'd2);
-        if (step >= 3'd4) begin
+        // Read entry 4p+3 in step 0, write 4p+2 and 4p+3 in steps 2 and 3
+        OWNER_COMMIT: begin
+          ram_req <= (step == 3'd1) || (step == 3'd2);
+          if (step >= 3'd4) begin
+            owner <= OWNER_NONE;
+          end
+        end
+        // Read entry 4p+3 in step 0, write it back in step 3
+        // With an offset step, read entry 4p in step 1 and write it back in step 4.
+        OWNER_PHASE: begin
+          ram_req <= (step == 3'd2) || (offset_step && ((step == 3'd0) || (step == 3'd3)));
+          if ((step >= 3'd5) || (!offset_step && (step == 3'd4))) begin
+            owner <= OWNER_NONE;
+          end
+        end
+        OWNER_ALLOC, OWNER_MATCH: begin
+          ram_req <= step < 3'd3;
+          if (step >= 3'd6) begin
+            owner <= OWNER_NONE;
+          end
+        end
+        OWNER_HOST: begin
+          ram_req <= 1'b0;
+          if (step >= 3'd2) begin
+            owner <= OWNER_NONE;
+          end
+        end
+        default: begin
+          ram_req <= 1'b0;
           owner <= OWNER_NONE;
         end
-      end
-      // Read entry 4p+3 in step 0, write it back in step 3
-      // With an offset step, read entry 4p in step 1 and write it back in step 4.
-      OWNER_PHASE: begin
-        ram_req <= (step == 3'd2) || (offset_step && ((step == 3'd0) || (step == 3'd3)));
-        if ((step >= 3'd5) || (!offset_step && (step == 3'd4))) begin
-          owner <= OWNER_NONE;
-        end
-      end
-      OWNER_ALLOC, OWNER_MATCH: begin
-        ram_req <= step < 3'd3;
-        if (step >= 3'd6) begin
-          owner <= OWNER_NONE;
-        end
-      end
-      OWNER_HOST: begin
-        ram_req <= 1'b0;
-        if (step >= 3'd2) begin
-          owner <= OWNER_NONE;
-        end
-      end
-      default: begin
-        ram_req <= 1'b0;
-        owner <= OWNER_NONE;
-      end
-    endcase
+      endcase
+    end
   end
 
   // Drive address and data from registers, one word a cycle

@@ -58,6 +58,8 @@ module htr_slice
   logic [3:0] sample_valid;
   timestamp_t now;
   logic tick_ahead;
+  logic [4:0] reset_age;
+  logic reset_held;
   logic tick;
   logic cfg_valid_q;
   logic cfg_start;
@@ -257,6 +259,17 @@ module htr_slice
     end
   end
 
+  // Count the edges of the core reset
+  // The table's sequencer keeps no reset, so that a sequence that has
+  // started runs to its end. After five edges in reset every write sequence
+  // has ended, and the sequencer and the commit select are cleared, so that
+  // they leave reset known from any power-up state.
+  always_ff @(posedge clk) begin
+    reset_age <= {reset_age[3:0], ~rst_n};
+  end
+
+  assign reset_held = &reset_age;
+
   // Hold the search fields from srch_start until the matcher takes the job
   // The bus may carry another slice's job in the next cycle, so the fields
   // follow it while no job is pending and stop on the pin.
@@ -309,6 +322,7 @@ module htr_slice
   htr_slice_ctrl u_ctrl (
     .clk(clk),
     .rst_n(rst_n),
+    .reset_held(reset_held),
     .test_mode(test_mode),
     .cfg_valid(cfg_start),
     .cfg_we(cfg_we_q),
@@ -472,6 +486,7 @@ module htr_slice
   htr_pico_arb u_arb (
     .clk(table_gclk),
     .rst_n(rst_n),
+    .reset_held(reset_held),
     .func_hold(func_hold),
     .busy(table_busy),
     .commit_req(commit_req),

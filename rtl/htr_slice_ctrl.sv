@@ -4,6 +4,7 @@ module htr_slice_ctrl
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic reset_held,
   input  logic test_mode,
 
   // register bus from the slice input registers
@@ -378,7 +379,9 @@ module htr_slice_ctrl
   // that has started runs to its end through a core reset, which clears the
   // queue's valid bits, and must keep reading the same entry.
   always_ff @(posedge clk) begin
-    if (due && !commit_req) begin
+    if (reset_held) begin
+      commit_index <= 1'b0;
+    end else if (due && !commit_req) begin
       commit_index <= ~due_head;
     end
   end

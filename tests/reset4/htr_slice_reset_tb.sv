@@ -3,7 +3,9 @@
 module htr_slice_reset_tb;
 
   localparam realtime CLK_PERIOD = 7.35;
-  localparam int RESET_CYCLES = 4;
+  // The slice's reset comes from the top's synchronizer, which holds it low
+  // for six edges at least: the four of the pin's minimum and two stages.
+  localparam int RESET_CYCLES = 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
