@@ -540,8 +540,10 @@ both lie within A samples of the tick, on opposite sides of it:
 
 Any other detect in the other half slot (a response slot on the same
 channel, or a false detect) is taken as a wrong detect. It steps nothing and
-sets the phase. The lane keeps the CLKN of its last detect, plus one, for
-the decrement's test. Its last detect is every detect that it takes for its
+sets the phase. For the decrement's test the lane keeps CLKN bits 1 and 0 of
+its last detect and counts the ticks since, up to 3. A record is taken less
+than a half slot after its stamp, so with fewer than 3 ticks the two stamps
+are at most 3 half slots apart and their low bits tell a difference of 1. Its last detect is every detect that it takes for its
 piconet, stepped, held or wrong. A lane with no detect since a core reset,
 since ``CTRL.track_en`` was set or since it took its piconet at a window
 start passes the test, and its detect sample is then the table's phase plus
@@ -916,12 +918,14 @@ shifted 0 never resets the chains. SRAM contents survive a core reset, but
 the hit log and the hypothesis store count as empty after it, because their
 pointers are reset.
 
-The table arbiter's sequence registers have no reset, so a piconet table
-sequence that has started when ``rst_n`` falls runs to its end during the
-reset, and every requester is reset, so no sequence starts while ``rst_n``
-is low. A write sequence ends within 5 table-clock edges of its grant, and
-``rst_n`` at its minimum of 4 core cycles gives the slice at least 6 clock
-edges in reset, since its gates are open then. A commit therefore leaves
+The table arbiter's sequence registers have no asynchronous reset, so a
+piconet table sequence that has started when ``rst_n`` falls runs to its end
+during the reset, and every requester is reset, so no sequence starts while
+``rst_n`` is low. A write sequence ends within 5 table-clock edges of its
+grant. The sequencer and the commit select are cleared at the sixth edge in
+reset, so they leave reset known from any power-up state. ``rst_n`` at its
+minimum of 4 core cycles gives the slice at least 6 clock edges in reset,
+through the top's two synchronizer stages, since its gates are open then. A commit therefore leaves
 entries 4p+2 and 4p+3, and a phase write with an offset step entries 4p+3
 and 4p, with the old or the new content, each whole.
 

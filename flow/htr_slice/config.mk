@@ -61,6 +61,11 @@ export SCAN_PORT_OFFSET = 0
 export SCAN_STRIPE_UM = 100
 export MACRO_PLACEMENT_TCL = $(HTR_FLOW_DIR)/htr_slice/macros.tcl
 export MACRO_KEEPOUT_X = 10
+# Placement repair adds about 5% to the kernel side's cells and nothing to
+# the lanes' (twelfth pass: 433,800 to 455,000 um2 east, 413,100 to
+# 410,400 um2 west), so the lane region's boundary counts the east side's
+# synthesized cells 3% larger.
+export REGION_EAST_GROWTH = 1.03
 export MACRO_KEEPOUT_Y = 11.34
 export TAPCELL_TCL = $(HTR_FLOW_DIR)/common/rows.tcl
 export PDN_TCL = $(HTR_FLOW_DIR)/htr_slice/pdn.tcl

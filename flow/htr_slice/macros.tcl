@@ -116,13 +116,16 @@ proc free_area_west_of {x} {
   return $area
 }
 
-# Draw the boundary where both sides reach the same utilization
+# Draw the boundary where both sides reach the same utilization after repair
+set east_growth $::env(REGION_EAST_GROWTH)
 set free_total [free_area_west_of $core_ux]
 set low $core_lx
 set high $core_ux
 while {$high - $low > $site} {
   set middle [expr {($low + $high) / 2}]
-  if {$west_area / [free_area_west_of $middle] > $total_area / $free_total} {
+  set free_west [free_area_west_of $middle]
+  set east_util [expr {$east_growth * ($total_area - $west_area) / ($free_total - $free_west)}]
+  if {$west_area / $free_west > $east_util} {
     set low $middle
   } else {
     set high $middle
