@@ -102,7 +102,8 @@ full load  1,485,266 to 1,726,868   143.838      15.304      159.141    100%    
 
 The limits are 15% of full load for idle standard-cell power and 35% for
 tracking. Idle power is almost all the top's own cells (3.85 mW), since the
-slices' clock gates are shut. In the tracking run three slices track and
+slices' clock gates are shut. In that pass's RTL they stayed shut through
+idle, where the present RTL opens them for three cycles in every half slot. In the tracking run three slices track and
 draw 14.8 mW each, and slice 3 stays idle at 0.13 mW. At full load the
 slices draw 37.1 to 42.1 mW each (slice 2 the most) and the top's own cells
 4.30 mW. The pins annotated from the dump are 99.29% of all (limit 95%).

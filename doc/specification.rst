@@ -1557,8 +1557,8 @@ The top-level testbench is self-checking and written from Ongara-HTR interface
 and this document, and it sees only the pins. The slice has its own sign-off
 configuration and is tested where it stands in the top's testbench. Each run
 is selected with ``+test=NAME``, and a run can name several tests and options.
-The testbench has the twelve runs below, which take about 32 s together on the
-RTL, and every one of them passes.
+The testbench has the twelve runs below, which take about 150 s of Verilator
+time together on the RTL, and every one of them passes.
 
 =================== ==========================================================
 Run                 What it shows
