@@ -3,8 +3,8 @@ Twelfth pass: defects at the pins, repaired and rebuilt
 
 Nine defects were found by driving the block at its pins against Ongara-HTR
 interface, the specification and the requirements. Each cause was mended
-in the RTL of ``bfae21f``, each case became a test of the project's bench
-that fails on the RTL of ``4424f2c`` and passes on ``bfae21f``, and both
+in the RTL of ``8360acf``, each case became a test of the project's bench
+that fails on the RTL of ``4424f2c`` and passes on ``8360acf``, and both
 levels were rebuilt and signed off from a clean checkout. The documents
 give the rules as they now stand.
 
@@ -78,7 +78,7 @@ On the RTL of ``4424f2c`` with the new bench, each case fails (Verilator,
 - 8: ``FAIL slice gate_enables cfg_valid lane_stb srch_start time_tick``
   and ``FAIL top gate_enables det_valid``.
 
-On ``bfae21f`` all twelve runs pass at ``HOP_KERNELS`` 4 and, in a
+On ``8360acf`` all twelve runs pass at ``HOP_KERNELS`` 4 and, in a
 scratch copy, at 12. The detect latency stays at 7 cycles.
 
 Item 9 and why no simulation shows it
@@ -122,6 +122,36 @@ Weaknesses found and left open
 - A lane's detect in the first samples of a window in which it takes a new
   piconet was seen once in a bench trial not to set the phase of the next
   slot's load. It was not confirmed, and no test covers it.
+
+Found on the way to layout
+--------------------------
+
+The first clean-checkout run on ``bfae21f`` stopped in the slice's global
+route (``GRT-0116``, 4 overflows on Metal3 after 30 rounds), and CI's
+floorplan check failed ``region_outside`` at 59.8% against the band of 56%
+plus 3 points. The repair had grown the slice's synthesized cells from
+883,035 um2 (``4424f2c``) to 903,285 um2, 16,142 um2 of it in the allocator,
+mostly the 28-bit CLKN of each lane's last detect (112 flops with their
+incrementers and comparators). ``0736605`` keeps CLKN bits 1 and 0 and a
+count of ticks up to 3 instead: a record is taken less than a half slot
+after its stamp, so with fewer than 3 ticks since the last take two stamps
+are at most 3 half slots apart and their low bits tell a difference of 1.
+The slice then synthesized to 893,286 um2, and its global route ended with
+no overflow (setup -0.008 ns at global route), but the outside region still
+stood at 59.1%: placement repair grew the kernel side from 433,800 to
+455,000 um2 and left the lanes at 413,100 to 410,400 um2. ``8360acf`` draws
+the lane region's boundary with the kernel side's synthesized cells counted
+3% larger.
+
+The own four-state reset simulation on the synthesized slice found
+``det_busy`` unknown after reset: the table sequencer, which the repair of
+item 6 took out of the asynchronous reset, stays unknown in a four-state
+simulation, and the commit select with it. ``0736605`` clears both at the
+sixth edge in reset (a write sequence ends by the fifth, and nothing is
+granted in reset), which the slice always gets, since the top's two
+synchronizer stages lengthen the 4-cycle minimum at the pin. The slice's
+reset bench now holds reset for those 6 edges. Both levels' four-state
+simulations then passed on synthesized netlists (0 unknown outputs).
 
 Layout and sign-off
 -------------------

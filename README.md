@@ -16,7 +16,7 @@ scheduler, result merge, event formatter, memory BIST and the register port.
 
 ## Status
 
-**The RTL has changed since the last sign-off.** Commit `bfae21f`
+**The RTL has changed since the last sign-off.** Commit `8360acf`
 repairs nine defects found at the block's pins (the twelfth-pass run
 record), each with a test that fails on the RTL before it. Both levels
 have not yet been rebuilt on it, so every layout figure below is the tenth
