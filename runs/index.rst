@@ -83,4 +83,7 @@ Column cuts, 61% c9cd58e  top   placement  n/a                                  
 Ties beside loads 2a0ae01 top   placement  n/a                                             622 nets at 61%; 549 left by top RTL   Top floorplan at 61%
 Ties beside loads, routed top   sign-off   +0.094   0        +0.034 0                  0   flat -0.096 ns; wire -5.9%; taken out  Eleventh pass
 Slice input edges 612df9d top   repair     +0.050   0        +0.030                        DRT-0352 in antenna round; taken out   Eleventh pass
+Repaired RTL bfae21f      slice global rt. n/a                      4 after 30 rounds      903,285 um2 synthesized; 58.2% placed  Twelfth pass
+CLKN test 0736605         slice global rt. -0.008                   0                      893,286 um2; outside region 59.1%      Twelfth pass
+Region boundary 8360acf   slice global rt. n/a                      0                      regions 56.7% and 58.2%                Twelfth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

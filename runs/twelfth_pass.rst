@@ -1,12 +1,12 @@
-Twelfth pass: defects at the pins, repaired and rebuilt
-=======================================================
+Twelfth pass: defects at the pins, repaired, layout unfinished
+==============================================================
 
 Nine defects were found by driving the block at its pins against Ongara-HTR
 interface, the specification and the requirements. Each cause was mended
-in the RTL of ``8360acf``, each case became a test of the project's bench
-that fails on the RTL of ``4424f2c`` and passes on ``8360acf``, and both
-levels were rebuilt and signed off from a clean checkout. The documents
-give the rules as they now stand.
+in the RTL up to ``8360acf``, each case became a test of the project's bench
+that fails on the RTL of ``4424f2c`` and passes on ``8360acf``, and the
+slice was rebuilt from a clean checkout as far as its repair stage (see
+below). The documents give the rules as they now stand.
 
 Defects and repairs
 -------------------
@@ -156,4 +156,18 @@ simulations then passed on synthesized netlists (0 unknown outputs).
 Layout and sign-off
 -------------------
 
-The layout results follow below once the clean-checkout run ends.
+``make signoff THREADS=10 TOP_THREADS=10`` on a clean clone of ``8360acf``
+placed the slice with regions of 56.7% and 58.2% and routed it globally
+with no overflow. Detailed routing took 75 minutes. The routed database
+read setup -1.40 ns (``6_finish.rpt``, before the repair stage) on the
+clock-gating check of a synthesized gate in the allocator, whose enable
+comes from ``track_en`` through a one-drive buffer with a 1.84 ns edge.
+The repair stage's OpenROAD session then stopped with a segmentation fault
+(exit 139, ``6_eco.log``), so the slice has no final database, and neither
+level was signed off on the repaired RTL. This is open: the cause of the
+crash was not looked for, and whether the repair stage closes the gating
+path is not known.
+
+``make ci`` passed on a clean clone of ``948c167`` (16 of 16 steps, 30.6
+minutes on 8 threads), with the top's mutants open on the pending row
+(24 of 30).

@@ -87,6 +87,53 @@ top's sign-off runs and the own checks on its layouts.
 | Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`, tenth pass, slice and top runs; release 1.0 in its run on `3f6376c` |
 | Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`, tenth pass, slice and top runs, with the bench's SRAM access-rule checks |
 
+### Twelfth pass
+
+Nine defects found at the block's pins were repaired in the RTL (the
+twelfth-pass run record has each rule, input, cause and repair): the first
+window after `CTRL.track_en` used a stale half-slot length; an offset step
+up from an even offset, and a step back in the next window, tuned slots to
+the wrong channel; a decrement after empty slots was never made; a
+crossing detect next to a window start lost its step; a younger staged map
+due first waited behind the older one; a core reset inside a table
+sequence tore a piconet; the largest sweep counts checked nothing; clock-gate
+enables came from slice pins; and a core reset at the end of a read could
+acknowledge a torn word. Each has a case in the bench that fails on the RTL
+of `4424f2c` and passes on `8360acf`, except the last, which no zero-delay
+simulation shows. The new gate-enable check (`make own-gate-enables`, in
+CI) covers the clock-gate rule, and the allocator's `last_half` and the
+`+step_even` miss are gone with the repair.
+
+- All twelve bench runs pass on `8360acf` at `HOP_KERNELS` 4, and at 12 in
+  a scratch copy (Verilator, the project's own runs outside sign-off).
+  Detect latency stays at 7 cycles, and the workload gives 15.94 checks per
+  cycle (`make ci` on a clean clone of `8360acf`, the top's `bench`).
+- The repair changed the mutants that sign-off draws for the top. On the
+  RTL of `8360acf` the top caught 23 of 30 and 13 of 20 (`make ci` on a
+  clean clone of `8360acf`); with a slice-0 staged-map case added to the
+  bench (`948c167`) it catches 24 of 30 (bar 26), the control draw meets
+  its bar, and the miss stands in `signoff/pending` with the six survivors.
+- `make ci` (`.ci/run`, empty HOME) passed on a clean clone of `948c167`:
+  16 of 16 steps in 30.6 minutes on 8 threads, `mutants` open on the
+  listed row. Later commits change documents only.
+- The layouts are not rebuilt. `make signoff THREADS=10 TOP_THREADS=10` on
+  a clean clone of `8360acf` routed the slice (global route with no
+  overflow; detailed route 75 minutes), then the repair stage's OpenROAD
+  session on the routed slice stopped with a segmentation fault (exit 139,
+  in `6_eco.log`), so neither level reached sign-off. Its routed database
+  showed setup -1.40 ns before the repair stage, on a synthesized clock
+  gate in the allocator whose enable comes from `track_en` through a
+  buffer with a 1.84 ns edge; the repair stage was not seen to fix it.
+- The slice grew: 903,285 um² synthesized on `bfae21f` against 883,035 on
+  `4424f2c`, which overflowed its global route by 4 and broke the region
+  band of the floorplan check. A smaller CLKN test in the allocator
+  (893,286 um²) and a region boundary that counts placement repair's growth
+  on the kernel side (`8360acf`) bring it to no overflow and regions of
+  56.7% and 58.2%.
+- The twelve runs now take about 150 s of simulation together, against
+  sign-off's advice of 40 s, so `make ci` runs its mutants for much longer
+  than before.
+
 ### Eleventh pass
 
 Nothing that the build reads changed: commit `72734e8` equals `c9cd58e`
@@ -266,6 +313,14 @@ Until the eighth pass, only the bench changed after the release:
   failures listed misses, the top's `record` renewed).
 
 ### Open
+
+- **No layout of the repaired RTL.** The slice's clean-checkout build of
+  `8360acf` stopped in its repair stage on an OpenROAD segmentation fault,
+  with setup at -1.40 ns before that stage on an allocator clock-gate
+  enable (the twelfth-pass run record). The sign-off figures in the table
+  are the tenth pass's, on the RTL before the repair.
+- **Top mutants, 24 of 30** (bar 26) on the repaired RTL, listed in
+  `signoff/pending` with the six survivors.
 
 - **Top utilization and die area.** At 61% (a 151.2 um column, 7.951 mm2)
   the top's clock-tree stage stops on 97 cells without a site (DPL-0036),
