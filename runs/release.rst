@@ -100,13 +100,16 @@ read it were run again on the same layouts:
 ============================================ ============ ===============================================
 Run                                          Commit       Result
 ============================================ ============ ===============================================
-``make own-power THREADS=2`` on the release  ``c5edd08``  idle 3.05%, tracking 30.59% of the total
+``make own-power THREADS=2`` on the release  unlanded     idle 3.05%, tracking 30.59% of the total
 layouts (copied build)                                    (standard cells 33.85%), full load 159.14 mW,
                                                           99.29% of pins annotated; passes
-``make ci`` on a clean clone, empty HOME     ``c5edd08``  14 of 14 in 17.6 min on 8 threads; top mutants
+``make ci`` on a clean clone, empty HOME     unlanded     14 of 14 in 17.6 min on 8 threads; top mutants
                                                           26 of 30, control 15 of 20; slice 29 and 15
 ``make ci`` on a clean clone, empty HOME     ``6e0510e``  14 of 14 in 22.9 min on 6 threads
 ============================================ ============ ===============================================
+
+The two runs marked unlanded were made on a commit that is not in this
+history, so no hash is given for them.
 
 The tracking run now commits a map inside its power window, which moved
 the tracking figure from 30.55% to 30.59%. ``gatesim``, ``ir_sum`` and

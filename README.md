@@ -53,7 +53,7 @@ which the sign-off runs read and the build does not.
 
 The top is built on its routable outline (33.8%), since no column at the
 specification's 61% has passed its clock-tree stage. Release 1.0 (commit
-`3f6376c`, tag `v1.0`) stays the last release; its record is the release
+`3f6376c`) stays the last release; its record is the release
 run record. Every figure below names its run. In the table, "tenth pass"
 means that `make signoff` run from a clean checkout: the slice's and the
 top's sign-off runs and the own checks on its layouts.
@@ -237,8 +237,8 @@ Until the eighth pass, only the bench changed after the release:
   behind a late scan in `map_change`). The top's mutants went from 23 to 26
   of 30 (control 15 of 20), which closes the release's listed miss, and the
   slice's from 27 to 29 (the mutation run record).
-- `make ci` passed on a clean clone of `c5edd08` (the code and bench of
-  the head of `main`) with an empty HOME, 14 of 14 steps in 17.6 minutes on 8
+- `make ci` passed on a clean clone of the head of `main` of that time (a
+  commit that did not land, so not in this history) with an empty HOME, 14 of 14 steps in 17.6 minutes on 8
   threads, beside other runs. The bench's twelve runs took 41 s there, and
   the old bench's took 41 s in the release's top run under a similar load,
   over the 40 s that the sign-off command asks for (it notes this and
@@ -381,11 +381,13 @@ Until the eighth pass, only the bench changed after the release:
   confirmed; the bench cases keep lanes silent there.
 
 The test command (`make ci`) passed through `.ci/run` on a clean clone of
-commit `72734e8` with an empty HOME: 14 of 14 steps in 20.8 minutes on 6
-threads (`CI_THREADS=6`). The later commits change documents only.
-It passed before on clean clones of `6aafdec` (32.1 minutes on 3 threads), `c9cd58e` (30.4 minutes on 4 threads), `e3f2139` (32.2 minutes on 4 threads), `ac72e80` (37.1 minutes on 4 threads),
-`c5edd08` (17.6 minutes on 8 threads), `6e0510e` (22.9 minutes on 6
-threads), `25c5cea` and `71c7346`.
+commit `948c167` with an empty HOME: 16 of 16 steps in 30.6 minutes on 8
+threads (`CI_THREADS=8`), with the top's mutants open on their listed row.
+The later commits change documents only. It passed before on clean clones
+of `72734e8` (20.8 minutes on 6 threads), `6aafdec` (32.1 minutes on 3
+threads), `c9cd58e` (30.4 minutes on 4 threads), `e3f2139` (32.2 minutes
+on 4 threads), `ac72e80` (37.1 minutes on 4 threads), `6e0510e` (22.9
+minutes on 6 threads), `25c5cea` and `71c7346`.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`).
