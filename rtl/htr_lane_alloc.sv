@@ -13,6 +13,10 @@ module htr_lane_alloc
   input  logic [SAMPLE_W-1:0] sample,
   input  logic [SAMPLE_W-1:0] samples_last,
   input  logic tick,
+  // tick in a cycle whose clkn ends in four zero bits, and that while
+  // track_en is set, both registered by the slice
+  input  logic window_start,
+  input  logic window_load,
   input  logic [CHAN_W-1:0] listen_chan [4],
 
   // context reads through the table arbiter
@@ -108,7 +112,6 @@ module htr_lane_alloc
   logic scan_start;
   logic ctx_issue;
   logic scan_lock;
-  logic window_start;
   logic tick_delayed;
 
   // piconet and window being predicted
@@ -233,7 +236,10 @@ module htr_lane_alloc
   logic [CLK_W-1:0] context_clock [2][4];
 
   assign slot_lane = found[1:0];
-  assign window_start = tick & (clkn[3:0] == 4'd0);
+  // The slice registers both window signals from the pins that load tick,
+  // clkn and track_en, so they equal these functions in every cycle.
+  assert property (@(posedge clk) disable iff (!rst_n) window_start == (tick & (clkn[3:0] == 4'd0)));
+  assert property (@(posedge clk) disable iff (!rst_n) window_load == (window_start & track_en));
 
   // Select the map for this pass
   assign pred_addr = pico_addr;
@@ -578,7 +584,7 @@ module htr_lane_alloc
   assign refresh_write = track_en && state == ALLOC_PREDICT && pred_done && refresh && !refresh_stale && (refresh_ahead == window_start);
 
   always_ff @(posedge clk) begin
-    if (track_en && window_start) begin
+    if (window_load) begin
       lane_listen <= next_listen;
       for (int l = 0; l < 4; l++) begin
         lane_pico[l] <= next_pico[l];
@@ -600,7 +606,7 @@ module htr_lane_alloc
   // Step the slot parity with the piconet's clock offset
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (track_en && window_start) begin
+      if (window_load) begin
         lane_odd[l] <= next_parity[l];
       end else if (track_en && step_take[l]) begin
         lane_odd[l] <= ~lane_odd[l];
@@ -673,7 +679,7 @@ module htr_lane_alloc
       last_none <= 4'hF;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        if (track_en && window_start && !same_pico[l]) begin
+        if (window_load && !same_pico[l]) begin
           last_none[l] <= 1'b1;
         end else if (track_en && det_track[l]) begin
           last_none[l] <= 1'b0;
@@ -685,7 +691,7 @@ module htr_lane_alloc
   // Keep a lane's phase while it keeps its piconet, else take the table's
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (track_en && window_start && !same_pico[l]) begin
+      if (window_load && !same_pico[l]) begin
         lane_mark[l] <= next_mark[l];
       end else if (track_en && mark_update[l]) begin
         lane_mark[l] <= det_sample[l];

@@ -61,6 +61,8 @@ module htr_slice
   logic [4:0] reset_age;
   logic reset_held;
   logic tick;
+  logic window_start;
+  logic window_load;
   logic cfg_valid_q;
   logic cfg_start;
   logic cfg_we_q;
@@ -221,12 +223,21 @@ module htr_slice
   // Register every input next to its pin
   // time_tick marks the last cycle of a half slot, so tick marks the first
   // cycle of the next one as seen in now.
+  // window_start is tick in a cycle whose now.clkn ends in four zero bits,
+  // and window_load is window_start while track_en is set. Both are taken
+  // from the pins that load tick_ahead, now and track_en, so each equals
+  // that function of the registers in every cycle; the allocator's group
+  // clock gates then take their enables from a register (the twelfth-pass
+  // run record: the same enable built from track_en ran through seven
+  // logic levels into those gates).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 4'd0;
       now <= '0;
       tick_ahead <= 1'b0;
       tick <= 1'b0;
+      window_start <= 1'b0;
+      window_load <= 1'b0;
       cfg_valid_q <= 1'b0;
       cfg_start <= 1'b0;
       track_en <= 1'b0;
@@ -244,6 +255,8 @@ module htr_slice
       now <= {time_clkn, time_sample, time_cycle};
       tick_ahead <= time_tick;
       tick <= tick_ahead;
+      window_start <= tick_ahead & (time_clkn[3:0] == 4'd0);
+      window_load <= tick_ahead & (time_clkn[3:0] == 4'd0) & cfg_track_en;
       cfg_valid_q <= cfg_valid;
       cfg_start <= cfg_valid_q;
       track_en <= cfg_track_en;
@@ -428,6 +441,8 @@ module htr_slice
     .sample(now.sample),
     .samples_last(samples_last),
     .tick(tick),
+    .window_start(window_start),
+    .window_load(window_load),
     .listen_chan(listen_chan),
     .ctx_req(alloc_ctx_req),
     .ctx_pico(alloc_ctx_pico),
