@@ -197,7 +197,8 @@ proc eco_detailed_route {} {
 # Upsize drivers over their load limit
 # repair_design judges loads on its own estimate of the wires and leaves
 # drivers that the extraction puts over the limit. Each of those takes the
-# next drive strength of its family until the check passes.
+# next drive strength of its family until the check passes; a macro's
+# output gets a buffer beside it instead.
 proc eco_upsize_loaded {passes} {
   set report $::env(REPORTS_DIR)/eco_load.rpt
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -217,6 +218,27 @@ proc eco_upsize_loaded {passes} {
       }
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
+      set iterm [eco_find_iterm $name]
+      if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+        # A macro's output gets a four-drive buffer beside the pin that takes
+        # every load of its net (the twelfth pass's slice left an SRAM data
+        # output at 0.07 pF against 0.06, since the macro has no stronger twin).
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+        if {$loads eq ""} {
+          puts "Leaving $name over its load limit: no cell loads"
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        eco_insert_cell sg13g2_buf_4 eco_macro_load_buffer $loads [list $x $y]
+        puts "Buffered $name, a macro output over its load limit"
+        incr resized
+        continue
+      }
       if {![regexp {^(.*_)(\d+)$} $master -> family drive]} {
         puts "Leaving $name over its load limit: $master has no drive strengths"
         continue
