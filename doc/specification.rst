@@ -1568,8 +1568,9 @@ Run                 What it shows
 ``tracking``        one slice tracking four piconets with search off, every
                     predicted channel, every load at its piconet's phase,
                     one detect per access code, activity for tracking power
-                    (up to CLKN 51), a ``MAP_COMMIT`` between two prediction
-                    passes of a scan and the window that the scan predicts
+                    (up to CLKN 51), a ``MAP_COMMIT`` after a scan and one
+                    between two prediction passes of the next scan, and the
+                    window that the scan predicts
 ``idle``            no piconets and search off, activity for idle power, no
                     SRAM enable, and with ``pins_track`` the first window
                     after ``CTRL.track_en`` at a changed ``TB_SAMPLES`` and
@@ -1578,7 +1579,8 @@ Run                 What it shows
                     and failing exactly the two SRAMs given a stuck cell
 ``reset_core``      ``rst_n`` at its minimum length in mid-traffic and in
                     every cycle of a transfer, an access in the first cycle
-                    after
+                    after, and a job for an idle slice that starts from the
+                    last queue entry while three wait for a busy slice
 ``reset_host``      the same for ``hrst_n``, and with ``pins_table`` a
                     younger staged map that falls due first, core resets
                     around map commits and around phase writes with an
@@ -1589,7 +1591,8 @@ Run                 What it shows
 ``evt_stall``       random ``evt_ready`` stalls, every event seen exactly once
 ``map_change``      staged map updates during tracking, two queued at once and
                     a refused third, every predicted channel, offset steps,
-                    a step whose phase write waits behind a late scan, and
+                    a step whose phase write waits behind a late scan or
+                    behind a map commit, and
                     with ``+step_even`` and ``+track_steps`` an increment
                     from even, steps back and forth at a window start, a
                     crossing detect held at a window start and a decrement

@@ -33,6 +33,7 @@ top       slice reply stage (``4dd178b``)           23 of 30     14 of 20       
 top       bench and RTL of ``3f6376c``              23 of 30     15 of 20         25 min
 top       timed cases, SRAM rules (``12affa0``)     26 of 30     15 of 20         22 min
 slice     timed cases, SRAM rules (``12affa0``)     29 of 30     15 of 20         14 min
+top       survivor cases (``b8309cb``)              27 of 30     14 of 20         36 min
 ========= ========================================= ============ ================ ========
 
 Up to ``5a872b6`` the runs use the frozen RTL of ``f5ace7d``. The slot-phase
@@ -339,6 +340,102 @@ Not run here: the power flow and ``gatesim``. The tracking power window
 kept its span. It now closes on the progress line at CLKN 51 rather than on
 the closing summary after the drain, and ``tests/power/activity.py`` names
 that line. The models' new checks have not been run on the netlists.
+
+Survivors of the repaired RTL
+-----------------------------
+
+The repair of ``8360acf`` moved the top's draw, and the bench of ``948c167``
+caught 24 of 30. Three of the six survivors now fail a run. Each case
+checks behaviour that Ongara-HTR interface states at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Expected at the pins
+     - Catches
+   * - ``reset_core``
+     - three sweeps for slice 3 are queued behind its running sweep, then one
+       for idle slice 2, which takes the last queue entry
+     - ``STATUS`` shows three jobs queued after slice 2's job has started
+     - 15
+   * - ``map_change``
+     - slice 3 commits a map for piconet 5 at CLKN 47, the half slot in which
+       piconet 50's crossing detect steps its offset down
+     - entry 4p stepped down, and every slot on its channel
+     - 1
+   * - ``tracking``
+     - slice 2 commits a map for piconet 20 at CLKN 24, after the scan, and
+       the commit for piconet 41 in the scan of CLKN 32 comes 62 host cycles
+       after the window start, between piconet 7's table map and its queued
+       map
+     - every load of window 3
+     - 30
+
+Mutant 15 makes the scheduler start the job in entry 2 when entry 3 is the
+only one that can start, so a job for the busy slice leaves the queue. Mutant
+1 inverts the write-back flag in every cycle in which it is not loaded, so
+the step's direction is right only when the table grant comes an even number
+of cycles after the request. A commit at the step's tick holds the arbiter
+for five cycles and makes the wait odd. Mutant 30 compares the state with
+``ALLOC_CONTEXT`` instead of ``ALLOC_PASS`` when it updates the resume flag,
+so a pass that a re-prediction preempts keeps the flag's old value. The flag
+has no reset, and only a re-prediction that starts after a finished scan
+sets it, which is why the case at CLKN 48 caught the mutant only without
+random register starts. The commit at CLKN 24 sets the flag, and the timed
+commit at CLKN 32 then preempts a pass, so the mutant ends the scan and
+window 3 loses lanes 2 and 3.
+
+The first failing run of each in the sign-off run of ``b8309cb``:
+
+.. code-block:: text
+
+   15: BENCH FAIL [cycle 194149] reset_core: STATUS 00000829 with slice 3 searching:
+       expected three jobs queued behind it, queue not full
+    1: BENCH FAIL [cycle 356161] map_change: slot phase: lane 15 piconet 50 slot CLK 068e81e
+       starting at CLKN 64 sample 39 cycle 14: tune_load at CLKN 64 sample 12 cycle 2 gives
+       channel 47, expected 75
+   30: BENCH FAIL [cycle 333017] tracking: lane 10 gave no tune_load with channel 28 for slot
+       CLK b323934 (CLKN 48) within 16 cycles at sample 280 of CLKN 47 (phase 4) ...
+
+The three survivors change nothing that the documents define at the pins.
+Mutant 25 inverts a clock gate's scan enable, which only scan mode reads.
+Mutant 28 drops the allocator's state from its busy flag. The flag opens the
+allocator's clock gate while ``track_en`` is 0, and the state is the only
+term still set in exactly one cycle after tracking stops, in which every
+register that the allocator clears has already been cleared. Mutant 17 keeps
+the slice gate's linger at 3 while tracking, so the slice clock stops one
+cycle sooner once tracking stops. A table sequence cut short there finishes
+at the next half-slot opening or when a host access opens the gate, before
+any read can see it, and the specification does not list the cycles after
+tracking stops among those that keep the gate open.
+
+============================ ============= =============
+Figure                       ``948c167``   ``b8309cb``
+============================ ============= =============
+Top, all modules             24 of 30      27 of 30
+Top, control                 14 of 20      14 of 20
+Cycles of the twelve runs    4,225,975     4,225,975
+============================ ============= =============
+
+The row was run with
+``signoff run signoff/htr_top.toml --only mutants -j 3`` into a build folder
+outside the checkout. It failed ``mutants`` only on the top's pending row,
+which no longer covered a miss and has been removed. Every run ends at the
+same cycle as before, because the new cases sit inside waits that were
+already there. The wall time of the twelve runs rose from 75 s to 107 s,
+but the runs that did not change rose alike on a machine running a layout
+job, so the difference is load. Outside sign-off, each changed run also
+fails with its mutant when repeated with Verilator on the draw's netlist.
+
+The twelve runs pass without a mutant, with random register starts and
+without them, at ``HOP_KERNELS`` 4 and at 12 in a scratch copy. Mutants 3,
+4, 10, 26, 27, 29, 97 and 101, which the three changed runs caught before,
+are still caught by them. In an RTL trace the timed commit at CLKN 32 lands
+in the first of the four cycles that catch mutant 30, so a change that
+moves the scan one cycle later may let it survive. Not run here: ``gatesim``, coverage and the
+power flow.
 
 Boundary sweeps
 ---------------
