@@ -247,6 +247,23 @@ INPUTS_top-eco = $(ECO_SCRIPTS) flow/htr_top/eco.mk
 # last repair's figures).
 KEEP_STAGE = -o $(CURDIR)/$(1)/$(2).odb -o $(CURDIR)/$(1)/$(2).sdc
 
+# Each full round of the repair stage runs in an OpenROAD session of its
+# own, on the database that the round before wrote (6_final.odb again, from
+# its 6_1_fill.odb). On the twelfth and thirteenth passes the slice's second
+# round, run in the session of the first, stopped with a segmentation fault
+# in the router's pin access (6_eco.log), twice and on different netlists.
+# Arguments: the level's flow, results, name and settings.
+eco_rounds = $(shell awk '$$1 == "export" && $$2 == "ECO_ROUNDS" {print $$4}' $(1))
+define REPAIR_ROUNDS
+@for round in $$(seq 1 $(call eco_rounds,$(4))); do \
+	  echo "Repairing $(3) timing on the routed database, round $$round"; \
+	  rm -f $(2)/6_1_fill.odb; \
+	  $(1) NUM_CORES=$(ECO_THREADS) ECO_ROUNDS=1 ECO_SIZING_MARGIN=0 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round || exit 1; \
+	  test -f $(2)/6_1_fill.odb || { echo "Round $$round of the repair stage of $(3) wrote no database"; exit 1; }; \
+	  $(1) do-6_report || exit 1; \
+	done
+endef
+
 # A level whose eco.mk sets ECO_SIZING_MARGIN then runs the stage again on
 # its written database, with no full round, so that a last round of sizing
 # only sees the extraction of the stage's own routing. Arguments: the
@@ -297,11 +314,7 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(STAMPS)/slice-eco.s
 	rm -f $(SLICE_RESULTS)/6_1_fill.odb
 	$(SLICE_FLOW) $(call KEEP_SYNTH,$(SLICE_RESULTS)) $(call KEEP_STAGE,$(SLICE_RESULTS),5_route) \
 	  $(CURDIR)/$@ $(CURDIR)/$(SLICE_RESULTS)/6_final.v $(CURDIR)/$(SLICE_RESULTS)/6_final.odb $(CURDIR)/$(SLICE_RESULTS)/6_final.sdc
-	@echo "Repairing htr_slice timing on the routed database"
-	rm -f $(SLICE_RESULTS)/6_1_fill.odb
-	$(SLICE_FLOW) NUM_CORES=$(ECO_THREADS) ECO_SIZING_MARGIN=0 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	@test -f $(SLICE_RESULTS)/6_1_fill.odb || { echo "The repair stage of htr_slice wrote no database"; exit 1; }
-	$(SLICE_FLOW) do-6_report
+	$(call REPAIR_ROUNDS,$(SLICE_FLOW),$(SLICE_RESULTS),htr_slice,flow/htr_slice/eco.mk)
 	$(call RESIZE_STAGE,$(SLICE_FLOW),$(SLICE_RESULTS),htr_slice,flow/htr_slice/eco.mk)
 	$(SLICE_FLOW) do-gds
 	cp $(SLICE_RESULTS)/6_1_merged.gds $@
@@ -329,15 +342,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-eco.sha1
 	rm -f $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_FLOW) $(call KEEP_SYNTH,$(TOP_RESULTS)) $(call KEEP_STAGE,$(TOP_RESULTS),5_route) \
 	  $(CURDIR)/$@ $(CURDIR)/$(TOP_RESULTS)/6_final.v $(CURDIR)/$(TOP_RESULTS)/6_final.odb $(CURDIR)/$(TOP_RESULTS)/6_final.sdc
-	@if [ "$(TOP_ECO)" = 1 ]; then \
-	  echo "Repairing htr_top timing on the routed database"; \
-	  rm -f $(TOP_RESULTS)/6_1_fill.odb; \
-	  $(TOP_FLOW) NUM_CORES=$(ECO_THREADS) ECO_SIZING_MARGIN=0 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco || exit 1; \
-	  test -f $(TOP_RESULTS)/6_1_fill.odb || { echo "The repair stage of htr_top wrote no database"; exit 1; }; \
-	else \
-	  echo "Leaving out the repair stage of htr_top (TOP_ECO=$(TOP_ECO))"; \
-	fi
-	$(TOP_FLOW) do-6_report
+	$(if $(filter 1,$(TOP_ECO)),$(call REPAIR_ROUNDS,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk),@echo "Leaving out the repair stage of htr_top (TOP_ECO=$(TOP_ECO))")
+	$(if $(filter 1,$(TOP_ECO)),,$(TOP_FLOW) do-6_report)
 	$(if $(filter 1,$(TOP_ECO)),$(call RESIZE_STAGE,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk))
 	$(if $(filter 1,$(TOP_ECO)),$(call ELECTRICAL_STAGE,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk))
 	$(TOP_FLOW) do-gds

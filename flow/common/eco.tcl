@@ -201,6 +201,7 @@ proc eco_detailed_route {} {
 # output gets a buffer beside it instead.
 proc eco_upsize_loaded {passes} {
   set report $::env(REPORTS_DIR)/eco_load.rpt
+  set buffered_macro_pins [dict create]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     report_check_types -max_capacitance -violators > $report
     set file [open $report]
@@ -223,6 +224,12 @@ proc eco_upsize_loaded {passes} {
         # A macro's output gets a four-drive buffer beside the pin that takes
         # every load of its net (the twelfth pass's slice left an SRAM data
         # output at 0.07 pF against 0.06, since the macro has no stronger twin).
+        # The net keeps its extracted load until the round is routed, so a
+        # later pass leaves a buffered pin alone.
+        if {[dict exists $buffered_macro_pins $name]} {
+          continue
+        }
+        dict set buffered_macro_pins $name 1
         set loads {}
         foreach load [[$iterm getNet] getITerms] {
           if {[$load isInputSignal]} {
