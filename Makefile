@@ -252,13 +252,17 @@ KEEP_STAGE = -o $(CURDIR)/$(1)/$(2).odb -o $(CURDIR)/$(1)/$(2).sdc
 # its 6_1_fill.odb). On the twelfth and thirteenth passes the slice's second
 # round, run in the session of the first, stopped with a segmentation fault
 # in the router's pin access (6_eco.log), twice and on different netlists.
+# A later round's session estimates its first repair from placement, since
+# the incremental routes saved with the database can stop short of a pin
+# that the round before added (RSZ-0074 in repair_design, thirteenth pass).
 # Arguments: the level's flow, results, name and settings.
 eco_rounds = $(shell awk '$$1 == "export" && $$2 == "ECO_ROUNDS" {print $$4}' $(1))
 define REPAIR_ROUNDS
 @for round in $$(seq 1 $(call eco_rounds,$(4))); do \
 	  echo "Repairing $(3) timing on the routed database, round $$round"; \
 	  rm -f $(2)/6_1_fill.odb; \
-	  $(1) NUM_CORES=$(ECO_THREADS) ECO_ROUNDS=1 ECO_SIZING_MARGIN=0 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round || exit 1; \
+	  $(1) NUM_CORES=$(ECO_THREADS) ECO_ROUNDS=1 ECO_SIZING_MARGIN=0 $$([ $$round -gt 1 ] && echo ECO_AFTER_REPAIR=1) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round || exit 1; \
 	  test -f $(2)/6_1_fill.odb || { echo "Round $$round of the repair stage of $(3) wrote no database"; exit 1; }; \
 	  $(1) do-6_report || exit 1; \
 	done

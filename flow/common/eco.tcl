@@ -20,9 +20,10 @@ proc eco_extract {label odb} {
   # the global routes. A later round estimates from placement, since the
   # incremental global route of the round before can leave a net's route
   # short of a pin, on which repair_design stopped (RSZ-0074) on both levels.
-  # The second round's detailed route then crashed in pin access on the top,
-  # so both levels keep one round.
-  if {$label eq "1" || $label eq "final"} {
+  # A session that starts from a database that an earlier round repaired
+  # (ECO_AFTER_REPAIR, set by the Makefile) estimates from placement in its
+  # first round too, since those routes are saved with the database.
+  if {($label eq "1" && ![info exists ::env(ECO_AFTER_REPAIR)]) || $label eq "final"} {
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
