@@ -1569,8 +1569,10 @@ Run                 What it shows
                     predicted channel, every load at its piconet's phase,
                     one detect per access code, activity for tracking power
                     (up to CLKN 51), a ``MAP_COMMIT`` after a scan and one
-                    between two prediction passes of the next scan, and the
-                    window that the scan predicts
+                    between two prediction passes of the next scan, the
+                    window that the scan predicts, and a detect on lane 4
+                    whose sync word has one sample 17 cycles after the one
+                    before
 ``idle``            no piconets and search off, activity for idle power, no
                     SRAM enable, and with ``pins_track`` the first window
                     after ``CTRL.track_en`` at a changed ``TB_SAMPLES`` and

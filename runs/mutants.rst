@@ -437,6 +437,49 @@ in the first of the four cycles that catch mutant 30, so a change that
 moves the scan one cycle later may let it survive. Not run here: ``gatesim``, coverage and the
 power flow.
 
+The control draw reached 14 of 20 only through mutant 106, which the proof
+calls equivalent on a quiet machine and leaves a survivor on a loaded one.
+Mutant 93 now fails ``tracking``. It inverts the copy of the lane's clear
+flag that serves history bits 64 to 127 in lane 0 of slice 1. The flag's
+register reloads from its own inverted output between samples, so it
+toggles every cycle and shows its right value whenever two samples are an
+even number of cycles apart. Every run strobed the lanes exactly 16 cycles
+apart, which hid the mutant. Ongara-HTR interface, Top-level ports, accepts
+samples at any spacing down to 16 cycles, and the run now holds back one
+strobe of lane 4 by a cycle while piconet 2's sync word arrives. With the
+mutant that sample clears 16 symbols of the history, and the detect comes
+with margin 1 where the model gives 8:
+
+.. code-block:: text
+
+   93: BENCH FAIL [cycle 178196] tracking: unexpected detect event 1408259140000021
+       (lane 4, piconet 2, margin 1, CLKN 33 sample 276 cycle 11)
+
+The other control survivors were left. Mutants 91, 100 and 110, like 106,
+change a register that the allocator or the arbiter loads again before it
+is next read. Mutant 90 lets slice 3's matcher step its stream in a cycle in
+which a host read or an urgent hit write holds the hit log's port, so a
+locked hit is skipped and the kernels check whatever the port returns. This
+shows only when that word matches the survivors differently, and in the one
+run with a slice 3 sweep over hits every entry holds a hit of the searched
+piconet. Mutant 95 keeps bits 1 to 63 of lane 1's old history in slice 0
+when the lane changes piconet, which changes a detect only at a threshold
+low enough for a partly received access code to reach it.
+
+============================== ============= ====================
+Figure                         ``ec6ac3d``   With the held strobe
+============================== ============= ====================
+Top, control, not counting 106 13 of 20      14 of 20 (expected)
+Cycles of ``tracking``         333,016       333,016
+============================== ============= ====================
+
+The held strobe sits inside a wait that was already there, so the run ends
+at the same cycle. The twelve runs pass on the draw's netlist with no
+mutant on, with random register starts and without them, and ``tracking``
+still fails with mutants 26, 27, 29, 30 and 101, which it caught before.
+The sign-off mutant check was not run, so the new count is not confirmed
+there, and ``HOP_KERNELS`` 12, ``gatesim`` and coverage were not tried.
+
 Boundary sweeps
 ---------------
 
