@@ -86,4 +86,8 @@ Slice input edges 612df9d top   repair     +0.050   0        +0.030             
 Repaired RTL bfae21f      slice global rt. n/a                      4 after 30 rounds      903,285 um2 synthesized; 58.2% placed  Twelfth pass
 CLKN test 0736605         slice global rt. -0.008                   0                      893,286 um2; outside region 59.1%      Twelfth pass
 Region boundary 8360acf   slice global rt. n/a                      0                      regions 56.7% and 58.2%                Twelfth pass
+Routed 8360acf            slice route      -1.40                    0                  0   finish report, before repair           Twelfth pass
+Window enables ab86be9    slice global rt. -0.87    -6.12           0                      892,884 um2; regions 57.1% / 58.5%     Thirteenth pass
+Window enables, routed    slice route      -1.73    -365.95         0                  0   finish report, before repair           Thirteenth pass
+Repair round 1 ab86be9    slice repair     -2.233   -377.51  +0.028                        stage's extraction after its routing   Thirteenth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

@@ -18,9 +18,12 @@ scheduler, result merge, event formatter, memory BIST and the register port.
 
 **The RTL has changed since the last sign-off.** Commit `8360acf`
 repairs nine defects found at the block's pins (the twelfth-pass run
-record), each with a test that fails on the RTL before it. Both levels
-have not yet been rebuilt on it, so every layout figure below is the tenth
-pass's, on the RTL before the repair.
+record), each with a test that fails on the RTL before it, and `ab86be9`
+registers the allocator's window enables (the thirteenth-pass run
+record). Neither level has a final layout on the repaired RTL yet: the
+slice routes cleanly, but its repair stage has not closed timing. Every
+layout figure in the table below is the tenth pass's, on the RTL before
+the repair.
 
 **On the tenth pass's RTL the slice is signed off (SIGNOFF PASS), and the
 top is open on one listed item: its outline.** The tenth pass (the tenth-pass run record in
@@ -86,6 +89,34 @@ top's sign-off runs and the own checks on its layouts.
 | Line and branch coverage | 90% | slice 98.3% and 97.6%; top 98.5% and 98.0% | sign-off `coverage`, tenth pass, slice and top runs |
 | Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`, tenth pass, slice and top runs; release 1.0 in its run on `3f6376c` |
 | Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`, tenth pass, slice and top runs, with the bench's SRAM access-rule checks |
+
+### Thirteenth pass
+
+The slice was rebuilt on the repaired RTL from a clean checkout (the
+thirteenth-pass run record, `make signoff THREADS=12 TOP_THREADS=8
+ECO_THREADS=12` on a clone of `ab86be9`, moved to later commits that change
+only the repair stage, the bench and documents).
+
+- The allocator's group clock gates missed setup by 1.40 ns on `8360acf`,
+  with an enable built from `track_en` through seven logic levels.
+  `ab86be9` registers `window_start` and `window_load` in the slice, each
+  equal to its old function in every cycle (two assertions). At global
+  route the slice then read -0.87 ns and -6.12 ns TNS (was -1.28 and
+  -8.24), with no overflow, and detailed routing ended with no violation.
+- The repair stage's second round crashed in the router's pin access on
+  both `8360acf` and `ab86be9`. Each round now runs in a session of its
+  own (`ec6ac3d`, `b48ed66`), which got past the crash. Each round meets
+  timing on its own estimate and then reads about -2.2 ns once its
+  changes are routed (-2.233 ns after the first round), on nets that
+  one-drive buffers drive through long routed wire. This is open.
+- A macro output over its load limit now gets a buffer beside its pin in
+  the repair stage (`21d3659`), which the hit SRAM's data outputs needed.
+- The top's mutants: three bench cases catch mutants 1, 15 and 30, and the
+  top's `mutants` gave 27 of 30 and 14 of 20 on `b8309cb`; the pending row
+  is gone. The control draw's 14th catch is a mutant (106) that the
+  command proves equivalent on a quiet machine but left as a survivor on a
+  loaded one (`make ci` on a clean clone of `ec6ac3d`, 3 threads beside a
+  layout run: 15 of 16 steps, control 13 of 20).
 
 ### Twelfth pass
 
@@ -323,11 +354,12 @@ Until the eighth pass, only the bench changed after the release:
 
 ### Open
 
-- **No layout of the repaired RTL.** The slice's clean-checkout build of
-  `8360acf` stopped in its repair stage on an OpenROAD segmentation fault,
-  with setup at -1.40 ns before that stage on an allocator clock-gate
-  enable (the twelfth-pass run record). The sign-off figures in the table
-  are the tenth pass's, on the RTL before the repair.
+- **No layout of the repaired RTL.** The slice of `ab86be9` routes with no
+  overflow and no violation, but its repair stage loses about 2.2 ns each
+  time it routes its changes (-2.233 ns after its first round), on nets
+  behind one-drive buffers (the thirteenth-pass run record). The top was
+  not built on final slice views. The sign-off figures in the table are
+  the tenth pass's, on the RTL before the repair.
 - **Top utilization and die area.** At 61% (a 151.2 um column, 7.951 mm2)
   the top's clock-tree stage stops on 97 cells without a site (DPL-0036),
   and a 240 um column overflows its global route by 11,109; four different
