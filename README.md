@@ -105,18 +105,22 @@ only the repair stage, the bench and documents).
   -8.24), with no overflow, and detailed routing ended with no violation.
 - The repair stage's second round crashed in the router's pin access on
   both `8360acf` and `ab86be9`. Each round now runs in a session of its
-  own (`ec6ac3d`, `b48ed66`), which got past the crash. Each round meets
-  timing on its own estimate and then reads about -2.2 ns once its
-  changes are routed (-2.233 ns after the first round), on nets that
-  one-drive buffers drive through long routed wire. This is open.
+  own (`ec6ac3d`, `b48ed66`), which got past the crash; the second
+  round's antenna repair then stopped the router on `DRT-0352`
+  (congested guides). Each round meets timing on its own estimate and
+  then reads about -2.2 ns once its changes are routed (-2.233 ns after
+  the first round), on nets that one-drive buffers drive through long
+  routed wire. This is open.
 - A macro output over its load limit now gets a buffer beside its pin in
   the repair stage (`21d3659`), which the hit SRAM's data outputs needed.
 - The top's mutants: three bench cases catch mutants 1, 15 and 30, and the
   top's `mutants` gave 27 of 30 and 14 of 20 on `b8309cb`; the pending row
-  is gone. The control draw's 14th catch is a mutant (106) that the
-  command proves equivalent on a quiet machine but left as a survivor on a
-  loaded one (`make ci` on a clean clone of `ec6ac3d`, 3 threads beside a
-  layout run: 15 of 16 steps, control 13 of 20).
+  is gone. That 14th control catch was a mutant (106) that the command
+  proves equivalent on a quiet machine but left as a survivor on a loaded
+  one (`make ci` on a clean clone of `ec6ac3d`, 3 threads beside a layout
+  run: 15 of 16 steps, control 13 of 20). A case with one lane sample 17
+  cycles after the one before (`84fce55`) catches control mutant 93; the
+  full mutant check was not run on it.
 
 ### Twelfth pass
 
@@ -357,7 +361,8 @@ Until the eighth pass, only the bench changed after the release:
 - **No layout of the repaired RTL.** The slice of `ab86be9` routes with no
   overflow and no violation, but its repair stage loses about 2.2 ns each
   time it routes its changes (-2.233 ns after its first round), on nets
-  behind one-drive buffers (the thirteenth-pass run record). The top was
+  behind one-drive buffers, and its second round stopped in antenna
+  repair on `DRT-0352` (the thirteenth-pass run record). The top was
   not built on final slice views. The sign-off figures in the table are
   the tenth pass's, on the RTL before the repair.
 - **Top utilization and die area.** At 61% (a 151.2 um column, 7.951 mm2)
