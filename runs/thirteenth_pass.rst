@@ -91,8 +91,17 @@ routed its changes in 22 minutes. Its antenna round then stopped the
 router with ``DRT-0352`` (input route guides are congested), after
 ``repair_antennas`` had placed diodes on 7 nets, so the round wrote no
 database and the sizing stage did not run. The eleventh pass met the same
-stop in an antenna round of the top. The stage's figure after its second
-round's routing is therefore not known.
+stop in an antenna round of the top. A scratch copy of the stage (6
+threads, the committed script with a measurement and an exit after the
+round's routing, not committed) routed the same round and read::
+
+    ECO scratch routed         setup -2.253 ns, TNS -222.660 ns (297 endpoints), hold  0.030 ns
+
+Its worst path starts at the allocator's ``slot_base[3]``, where a
+one-drive buffer from placement repair (``u_alloc/place17263``) drives
+0.50 pF of routed wire with a 3.15 ns edge. Each round therefore mends the
+nets it saw and leaves others of the same kind, and two rounds do not
+converge.
 
 Top
 ---
@@ -124,7 +133,10 @@ allows. It catches control mutant 93, an inverted clear flag that shows
 only on an odd sample spacing, with and without random register starts,
 so the control draw no longer depends on mutant 106. The full mutant check
 was not run on it. All twelve runs pass on ``84fce55`` with assertions on
-(Verilator, the project's own runs outside sign-off).
+(Verilator, the project's own runs outside sign-off). ``make ci``
+(``.ci/run``, empty HOME) then passed on a clean clone of ``bfe1f0f`` on
+8 threads: 16 of 16 steps in 31.6 minutes, the top's ``mutants`` passing
+both draws.
 
 Not done
 --------

@@ -119,8 +119,13 @@ only the repair stage, the bench and documents).
   proves equivalent on a quiet machine but left as a survivor on a loaded
   one (`make ci` on a clean clone of `ec6ac3d`, 3 threads beside a layout
   run: 15 of 16 steps, control 13 of 20). A case with one lane sample 17
-  cycles after the one before (`84fce55`) catches control mutant 93; the
-  full mutant check was not run on it.
+  cycles after the one before (`84fce55`) catches control mutant 93.
+  `make ci` (`.ci/run`, empty HOME) then passed on a clean clone of
+  `bfe1f0f`: 16 of 16 steps in 31.6 minutes on 8 threads, the top's
+  `mutants` passing both draws.
+- A scratch run of the second repair round read -2.253 ns after its
+  routing, worst at a one-drive placement buffer in the allocator driving
+  0.50 pF, so two rounds do not converge (the thirteenth-pass run record).
 
 ### Twelfth pass
 
@@ -159,7 +164,7 @@ CI) covers the clock-gate rule, and the allocator's `last_half` and the
   tracking stops, which is one cycle shorter.
 - `make ci` (`.ci/run`, empty HOME) passed on a clean clone of `948c167`:
   16 of 16 steps in 30.6 minutes on 8 threads, `mutants` open on the
-  listed row. Later commits change documents only.
+  listed row (the thirteenth pass's run of `bfe1f0f` is the latest).
 - The layouts are not rebuilt. `make signoff THREADS=10 TOP_THREADS=10` on
   a clean clone of `8360acf` routed the slice (global route with no
   overflow; detailed route 75 minutes), then the repair stage's OpenROAD
