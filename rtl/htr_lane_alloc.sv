@@ -12,6 +12,7 @@ module htr_lane_alloc
   input  logic [CLK_W-1:0] clkn,
   input  logic [SAMPLE_W-1:0] sample,
   input  logic [SAMPLE_W-1:0] samples_last,
+  input  logic [SAMPLE_W-1:0] samples_next,
   input  logic tick,
   // tick in a cycle whose clkn ends in four zero bits, and that while
   // track_en is set, both registered by the slice
@@ -121,12 +122,16 @@ module htr_lane_alloc
   logic [6:0] pico_n;
   logic pico_adapted;
   logic pico_odd;
+  logic slot_up;
+  logic slot_down;
   logic [CLK_W-1:4] slot_window;
   logic [1:0] map_source;
   logic staged_index;
   logic [$clog2(SLOTS+1)-1:0] slot_base;
   logic [CLK_W-1:0] since_instant;
   logic since_upper_ones;
+  logic [SLOTS:0] staged_places;
+  logic [SLOTS:0] place_ahead;
   logic [SLOTS-1:0] staged_slots;
   logic [SLOTS-1:0] slot_mask;
   logic [SLOTS-1:0] slot_ahead;
@@ -174,7 +179,13 @@ module htr_lane_alloc
   logic [SAMPLE_W-1:0] lane_mark [4];
   logic [SAMPLE_W-1:0] next_mark [4];
   logic [SAMPLE_W:0] ctx_mark_sum;
-  logic [SAMPLE_W-1:0] ctx_mark;
+  logic [SAMPLE_W:0] next_sum [4];
+  logic [SAMPLE_W+1:0] next_excess [4];
+  logic [SAMPLE_W-1:0] next_wrapped [4];
+  logic [3:0] lane_table;
+  logic ctx_take;
+  logic [1:0] ticks_tracked;
+  logic length_settled;
   logic [SAMPLE_W-1:0] write_mark;
   logic [SAMPLE_W-1:0] late_limit;
   logic [3:0] run_track;
@@ -206,6 +217,7 @@ module htr_lane_alloc
   logic [3:0] unseen_up_next;
   logic [3:0] unseen_down_next;
   logic [3:0] shift;
+  logic [3:0] shift_start;
   logic [3:0] cross_running;
   logic [3:0] next_parity;
   logic step_busy;
@@ -250,13 +262,29 @@ module htr_lane_alloc
   // Mark the slots at or after a staged instant, modulo 2^28
   // Adding 2s to since_instant only carries out of the low five bits, so the
   // sign of each slot's distance needs a 5-bit add and one common AND.
+  // Place s is the half slot 2s + pico_odd of the window. A lane whose
+  // channel index is shifted after a step loads prediction s in place s - 1
+  // (slot_up) or s + 1 (slot_down), so each slot is judged at its own place.
   assign since_upper_ones = &since_instant[CLK_W-2:5];
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
+    for (int s = 0; s <= SLOTS; s++) begin
       logic [5:0] low_sum;
       low_sum = {1'b0, since_instant[4:0]} + 6'(2 * s);
-      staged_slots[s] = ~(since_instant[CLK_W-1] ^ ((low_sum > 6'd31) & since_upper_ones));
+      staged_places[s] = ~(since_instant[CLK_W-1] ^ ((low_sum > 6'd31) & since_upper_ones));
+      place_ahead[s] = (5'(2 * s) + {4'd0, pico_odd}) > {1'b0, clkn[3:0]};
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_up) begin
+        staged_slots[s] = (s > 0) && staged_places[(s > 0) ? s - 1 : 0];
+        slot_ahead[s] = (s > 0) && place_ahead[(s > 0) ? s - 1 : 0];
+      end else if (slot_down) begin
+        staged_slots[s] = staged_places[s + 1];
+        slot_ahead[s] = place_ahead[s + 1];
+      end else begin
+        staged_slots[s] = staged_places[s];
+        slot_ahead[s] = place_ahead[s];
+      end
     end
   end
 
@@ -268,7 +296,6 @@ module htr_lane_alloc
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       write_slots[s] = (s >= int'(slot_base)) && (s < int'(slot_base) + KERNELS) && slot_mask[s];
-      slot_ahead[s] = (5'(2 * s) + {4'd0, pico_odd}) > {1'b0, clkn[3:0]};
       pass_slots[s] = write_slots[s] && (!refresh || refresh_ahead || (!refresh_stale && slot_ahead[s]));
     end
   end
@@ -317,11 +344,12 @@ module htr_lane_alloc
   // Start a scan of the table for the next window
   assign ctx_issue = (state == ALLOC_REQUEST) && !refresh_wanted && !commit_pending && !step_busy;
 
+  // The scan that follows the first one waits for the settled length.
   always_comb begin
     case (state)
       ALLOC_IDLE: scan_start = 1'b1;
-      ALLOC_DONE: scan_start = window_start || restart;
-      ALLOC_NEXT: scan_start = window_start || restart;
+      ALLOC_DONE: scan_start = (window_start || restart) && length_settled;
+      ALLOC_NEXT: scan_start = (window_start || restart) && length_settled;
       default: scan_start = 1'b0;
     endcase
   end
@@ -370,7 +398,7 @@ module htr_lane_alloc
         refresh_stale <= refresh_stale | ~refresh_ahead;
       end
 
-      if (window_start && state != ALLOC_IDLE && state != ALLOC_DONE) begin
+      if (window_start && (!length_settled || (state != ALLOC_IDLE && state != ALLOC_DONE))) begin
         restart <= 1'b1;
       end
 
@@ -406,6 +434,8 @@ module htr_lane_alloc
               pico_n <= ctx_n;
               pico_adapted <= ctx_adapted;
               pico_odd <= ctx_offset[0];
+              slot_up <= 1'b0;
+              slot_down <= 1'b0;
               slot_window <= window_next;
               pred_clk <= {window_next, 4'd0} + ctx_offset + {27'd0, ctx_offset[0]};
               map_source <= 2'd0;
@@ -416,7 +446,7 @@ module htr_lane_alloc
               next_odd[slot_lane] <= ctx_offset[0];
               next_pico[slot_lane] <= scan_pico;
               next_sync[slot_lane] <= ctx_sync;
-              next_mark[slot_lane] <= ctx_mark;
+              next_sum[slot_lane] <= ctx_mark_sum;
               state <= ALLOC_PASS;
             end
             if (search_phase && ctx_state == PICO_SEARCH) begin
@@ -515,16 +545,23 @@ module htr_lane_alloc
           end
         end
         // Load its stored context, selected by registers to keep the wide multiplexer off the pick
+        // The stored clock predates any step that the lane made since, so
+        // the slots are placed by the parity and index shift that the lane
+        // has, or takes at the window start, after those steps.
         ALLOC_LOAD: begin
           pico_addr <= context_addr[refresh_bank][refresh_lane];
           pred_clk <= context_clock[refresh_bank][refresh_lane];
           if (refresh_from_next) begin
             pico_id <= next_pico[refresh_lane];
-            pico_odd <= next_odd[refresh_lane];
+            pico_odd <= next_parity[refresh_lane];
+            slot_up <= shift_start[refresh_lane] & next_parity[refresh_lane];
+            slot_down <= shift_start[refresh_lane] & ~next_parity[refresh_lane];
             slot_window <= window_next;
           end else begin
             pico_id <= lane_pico[refresh_lane];
             pico_odd <= lane_odd[refresh_lane];
+            slot_up <= shift[refresh_lane] & lane_odd[refresh_lane];
+            slot_down <= shift[refresh_lane] & ~lane_odd[refresh_lane];
             slot_window <= clkn[CLK_W-1:4];
           end
           staged_index <= 1'b0;
@@ -615,8 +652,37 @@ module htr_lane_alloc
   end
 
   // Convert the table's phase to a detect sample
+  // The context keeps the phase plus 272, and its mark is reduced again in
+  // every cycle by the length that samples_last holds in the next one. A
+  // TB_SAMPLES written just before CTRL.track_en reaches samples_last only
+  // at the second tick, after the first scan has read its contexts.
   assign ctx_mark_sum = {1'b0, ctx_phase} + (SAMPLE_W+1)'(ACCESS_SAMPLES);
-  assign ctx_mark = (ctx_mark_sum > {1'b0, samples_last}) ? SAMPLE_W'(ctx_mark_sum - {1'b0, samples_last} - 1'b1) : ctx_mark_sum[SAMPLE_W-1:0];
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      next_excess[l] = {1'b0, next_sum[l]} - {2'b00, samples_next} - 1'b1;
+      next_wrapped[l] = next_excess[l][SAMPLE_W+1] ? next_sum[l][SAMPLE_W-1:0] : next_excess[l][SAMPLE_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      next_mark[l] <= next_wrapped[l];
+    end
+  end
+
+  // Count two ticks after tracking starts, when the length is settled
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ticks_tracked <= 2'd0;
+    end else if (!track_en) begin
+      ticks_tracked <= 2'd0;
+    end else if (tick && !ticks_tracked[1]) begin
+      ticks_tracked <= ticks_tracked + 2'd1;
+    end
+  end
+
+  assign length_settled = ticks_tracked[1];
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -689,12 +755,24 @@ module htr_lane_alloc
   end
 
   // Keep a lane's phase while it keeps its piconet, else take the table's
+  // A lane on the table's phase follows the conversion of its context until
+  // a detect sets its phase or a scan started on the settled length reads a
+  // context for the lane. The scans wait for that length, so a lane that
+  // starts in the first window after CTRL.track_en sees a change of length
+  // that comes inside that window.
+  assign ctx_take = track_en && state == ALLOC_CONTEXT && ctx_valid && !search_phase && ctx_state == PICO_TRACK && !preempt;
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       if (window_load && !same_pico[l]) begin
         lane_mark[l] <= next_mark[l];
+        lane_table[l] <= 1'b1;
       end else if (track_en && mark_update[l]) begin
         lane_mark[l] <= det_sample[l];
+        lane_table[l] <= 1'b0;
+      end else if (lane_table[l]) begin
+        lane_mark[l] <= next_wrapped[l];
+        lane_table[l] <= ~(ctx_take && slot_lane == 2'(l) && length_settled);
       end
     end
   end
@@ -717,6 +795,7 @@ module htr_lane_alloc
       unseen_up_next[l] = (seen_up & ~step_down) | (step_up & ~seen_down);
       unseen_down_next[l] = (seen_down & ~step_up) | (step_down & ~seen_up);
       next_parity[l] = (same_pico[l] & (unseen_up[l] | unseen_down[l])) ? lane_odd[l] : next_odd[l];
+      shift_start[l] = same_pico[l] & ((unseen_up[l] & lane_odd[l]) | (unseen_down[l] & ~lane_odd[l]));
       cross_running[l] = same_pico[l] & unseen_down[l];
     end
   end
@@ -839,7 +918,7 @@ module htr_lane_alloc
         // window start the shift follows the steps that the next context has
         // not seen: +1 on an odd lane, or -1 on an even lane.
         if (window_start) begin
-          shift[l] <= same_pico[l] & ((unseen_up[l] & lane_odd[l]) | (unseen_down[l] & ~lane_odd[l]));
+          shift[l] <= shift_start[l];
         end else if (step_take[l]) begin
           shift[l] <= shift[l] ^ (step_ahead[l] ^ lane_odd[l]);
         end

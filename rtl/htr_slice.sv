@@ -126,6 +126,7 @@ module htr_slice
   logic pred_done;
   logic [HOP_KERNELS*CHAN_W-1:0] pred_chan;
   logic [SAMPLE_W-1:0] samples_last;
+  logic [SAMPLE_W-1:0] samples_next;
   logic phase_req;
   logic [PICO_W-1:0] phase_pico;
   logic [SAMPLE_W-1:0] phase_value;
@@ -331,6 +332,8 @@ module htr_slice
     end
   end
 
+  assign samples_next = tick_ahead ? now.sample : samples_last;
+
   // Control, registers and unit clock gates
   htr_slice_ctrl u_ctrl (
     .clk(clk),
@@ -440,6 +443,7 @@ module htr_slice
     .clkn(now.clkn),
     .sample(now.sample),
     .samples_last(samples_last),
+    .samples_next(samples_next),
     .tick(tick),
     .window_start(window_start),
     .window_load(window_load),
