@@ -449,8 +449,13 @@ A map can also be queued after a lane's slots were predicted. The allocator
 therefore keeps each lane's address and first-slot clock for the running and
 the next window. When a ``MAP_COMMIT`` arrives for a piconet that a lane
 tracks, the allocator predicts that lane's remaining slots again with the
-staged map, from the instant on. The new map is guaranteed from a lead of 512
-core cycles, under the rule of Ongara-HTR interface, section Piconet table.
+staged map, from the instant on. The stored clock is the context's, which
+can predate a step of the lane, so each slot is judged against the instant
+at the half slot where the lane loads it: with the lane's parity and channel-index
+shift for the running window, and with those that the lane takes at the
+window start for the next window (see Slot phase). The new map is guaranteed
+from a lead of 512 core cycles, under the rule of Ongara-HTR interface,
+section Piconet table.
 
 Tuning
 ~~~~~~
@@ -602,7 +607,13 @@ phase that moves by a detect takes effect for the next load not yet made.
 Lane phase. A lane that keeps its piconet from one window to the next keeps
 its phase register. A lane that takes a piconet it did not follow in the
 window before starts from the phase in the table, read with the piconet's
-context during the window before.
+context during the window before. The allocator keeps that phase plus 272
+and reduces it modulo T again in every cycle, with the T of the half slot
+concerned, because a ``TB_SAMPLES`` written just before ``CTRL.track_en`` is
+set reaches the slice's T only at its second tick, after the first scan has
+read the phases. A lane on the table's phase follows this conversion until
+a detect sets its phase or a scan for a later window reads the lane's next
+context.
 
 Window rule. The slots of a window are unchanged: for each lane the eight
 slots whose CLKN lies in the window, predicted during the window before. For a
@@ -623,8 +634,11 @@ its samples before the window start and gives a detect only when the rest
 still reaches the threshold.
 
 The scan for the next window starts at the first half slot of the window
-before, and its predictions therefore end long before sample T - 296 of the
-last half slot, which is the point by which they must be made. A map
+before. The exception is the scan after the one that ``CTRL.track_en``
+starts: it waits for the slice's second tick since tracking started, when T
+is settled, so it can start one half slot late. The predictions therefore
+end long before sample T - 296 of the last half slot, which is the point by
+which they must be made. A map
 re-predicted for a ``MAP_COMMIT`` must likewise be in place before the first
 load of a slot at or after its instant, up to 296 samples before CLKN
 reaches the instant, so the lead of Ongara-HTR interface, section Piconet
@@ -1575,8 +1589,10 @@ Run                 What it shows
                     before
 ``idle``            no piconets and search off, activity for idle power, no
                     SRAM enable, and with ``pins_track`` the first window
-                    after ``CTRL.track_en`` at a changed ``TB_SAMPLES`` and
-                    with the slice woken by a read in a tick's cycle
+                    after ``CTRL.track_en`` at a changed ``TB_SAMPLES``,
+                    with the slice woken by a read in a tick's cycle, with
+                    ``TB_SAMPLES`` written just before ``CTRL.track_en``,
+                    and with the new length in force from the first window
 ``bist``            March C- passing on all 12 SRAMs, tables cleared after it,
                     and failing exactly the two SRAMs given a stuck cell
 ``reset_core``      ``rst_n`` at its minimum length in mid-traffic and in
@@ -1600,7 +1616,9 @@ Run                 What it shows
                     crossing detect held at a window start and a decrement
                     across empty slots
 ``bist_mid_search`` BIST refused during a search, slice accesses failing
-                    during BIST
+                    during BIST, and with ``pins_map_step`` a ``MAP_COMMIT``
+                    just after an increment from even and after a decrement
+                    from odd, for the running and for the next window
 ``hitlog``          hit log filling, locking during a search, drops, hit
                     words against the model, start and stop with stalled
                     events, every count of sweeps across the 2^28 wrap and

@@ -332,6 +332,7 @@ module htr_slice
     end
   end
 
+  // Show the length that samples_last holds in the next cycle
   assign samples_next = tick_ahead ? now.sample : samples_last;
 
   // Control, registers and unit clock gates

@@ -415,10 +415,13 @@ Until the eighth pass, only the bench changed after the release:
   window of a grant edge could start a sequence with mixed grant fields.
   Found by reading; no zero-delay simulation shows it (the twelfth-pass
   run record).
-- **Map refresh after a step.** A map re-prediction for the running
-  window after an offset step places slots by the lane's parity, so a
-  slot right at a map instant after a step can get the wrong map. Found
-  by reading; no test covers it.
+- **A step after a map's prediction.** A slot predicted against a map
+  instant is not judged again when a later offset step moves it across
+  the instant, so it keeps the map of its old half slot (a `MAP_COMMIT`
+  before the step instead of after it, in the bench's `pins_map_step`
+  timing, gives the old map to the slot at the instant after a
+  decrement and the new map to the slot before it after an increment).
+  Found in a scratch trial; no bench case covers it.
 - **Wrong detect after an unseen decrement.** A slot that spans the
   window boundary after an unseen decrement is not loaded if a wrong
   detect moved the lane's phase by more than 272 samples. Found by
