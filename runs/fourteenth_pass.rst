@@ -68,7 +68,9 @@ Lines from the bench on ``9f4523b`` (``+verilator+error+limit`` raised):
 The twelve bench runs pass with and without ``--assert`` at ``HOP_KERNELS``
 4, and at 12 in a scratch copy (Verilator, the project's own runs). The new
 cases add about 6 s to ``idle,pins_track`` and 10 s to
-``bist_mid_search,pins_map_step``.
+``bist_mid_search,pins_map_step``. Sign-off's ``design`` and ``bench``
+checks pass at both levels, the runs taking 66 s (slice) and 76 s (top) in
+all.
 
 The allocator alone, synthesized with Yosys and ABC at the slow corner,
 grows from 174,069 to 181,330 um² (about 55 flops and four 12-bit
