@@ -4,6 +4,7 @@ module htr_pico_arb
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic reset_seen,
   input  logic reset_held,
   input  logic func_hold,
   output logic busy,
@@ -83,6 +84,18 @@ module htr_pico_arb
   logic offset_step;
   logic offset_back;
   logic [CLK_W-1:0] offset_next;
+  logic commit_waiting;
+  logic alloc_waiting;
+  logic match_waiting;
+  logic host_waiting;
+  logic phase_waiting;
+  logic [PICO_W-1:0] alloc_pico_held;
+  logic [PICO_W-1:0] match_pico_held;
+  logic [PICO_W-1:0] phase_pico_held;
+  logic [SAMPLE_W-1:0] phase_value_held;
+  logic phase_step_held;
+  logic phase_back_held;
+  logic grant_open;
 
   assign busy = owner != OWNER_NONE;
   assign is_context = (owner == OWNER_ALLOC) || (owner == OWNER_MATCH);
@@ -104,11 +117,40 @@ module htr_pico_arb
     end
   end
 
+  // Take the requests one edge ahead of the grant
+  // The requests are cleared by the asynchronous core reset, so a reset that
+  // falls near an edge may reach some registers of that edge and not others.
+  // Each request therefore goes through one register of its own, and the
+  // grant and its fields load only from these registers, from fields that
+  // their requesters hold in registers with no asynchronous reset, and from
+  // reset_seen, the core reset taken on this clock. A grant is thus taken
+  // whole or not at all. A request is not taken while its own sequence runs,
+  // since its requester withdraws it only at that sequence's last edge.
+  always_ff @(posedge clk) begin
+    commit_waiting <= commit_req & ~func_hold & (owner != OWNER_COMMIT);
+    alloc_waiting <= alloc_ctx_req & ~func_hold & (owner != OWNER_ALLOC);
+    match_waiting <= match_ctx_req & ~func_hold & (owner != OWNER_MATCH);
+    host_waiting <= host_req & ~func_hold & (owner != OWNER_HOST);
+    phase_waiting <= phase_req & ~func_hold & (owner != OWNER_PHASE);
+  end
+
+  // Hold the fields that a requester may change while it waits
+  always_ff @(posedge clk) begin
+    alloc_pico_held <= alloc_ctx_pico;
+    match_pico_held <= match_ctx_pico;
+    phase_pico_held <= phase_pico;
+    phase_value_held <= phase_value;
+    phase_step_held <= phase_step;
+    phase_back_held <= phase_back;
+  end
+
+  assign grant_open = (owner == OWNER_NONE) && !reset_seen;
+
   // Grant, issue and finish sequences
   // These registers have no asynchronous reset, so that a sequence that has
   // started runs to its end while rst_n is low and the table keeps whole
-  // entries. Every requester is reset, so nothing is granted in reset, and
-  // five edges into the reset the sequencer is cleared.
+  // entries. No grant is made once reset_seen is set, and five edges into
+  // the reset the sequencer is cleared.
   always_ff @(posedge clk) begin
     if (reset_held) begin
       owner <= OWNER_NONE;
@@ -120,20 +162,20 @@ module htr_pico_arb
         OWNER_NONE: begin
           step <= 3'd0;
           ram_req <= 1'b0;
-          if (!func_hold) begin
-            if (commit_req) begin
+          if (grant_open) begin
+            if (commit_waiting) begin
               owner <= OWNER_COMMIT;
               ram_req <= 1'b1;
-            end else if (alloc_ctx_req) begin
+            end else if (alloc_waiting) begin
               owner <= OWNER_ALLOC;
               ram_req <= 1'b1;
-            end else if (match_ctx_req) begin
+            end else if (match_waiting) begin
               owner <= OWNER_MATCH;
               ram_req <= 1'b1;
-            end else if (host_req) begin
+            end else if (host_waiting) begin
               owner <= OWNER_HOST;
               ram_req <= 1'b1;
-            end else if (phase_req) begin
+            end else if (phase_waiting) begin
               owner <= OWNER_PHASE;
               ram_req <= 1'b1;
             end
@@ -176,30 +218,30 @@ module htr_pico_arb
 
   // Drive address and data from registers, one word a cycle
   always_ff @(posedge clk) begin
-    if (owner == OWNER_NONE) begin
-      if (commit_req) begin
+    if (grant_open) begin
+      if (commit_waiting) begin
         pico <= commit_pico;
         ram_we <= 1'b0;
         ram_addr <= {commit_pico, 2'd3};
-      end else if (alloc_ctx_req) begin
-        pico <= alloc_ctx_pico;
+      end else if (alloc_waiting) begin
+        pico <= alloc_pico_held;
         ram_we <= 1'b0;
-        ram_addr <= {alloc_ctx_pico, 2'd0};
-      end else if (match_ctx_req) begin
-        pico <= match_ctx_pico;
+        ram_addr <= {alloc_pico_held, 2'd0};
+      end else if (match_waiting) begin
+        pico <= match_pico_held;
         ram_we <= 1'b0;
-        ram_addr <= {match_ctx_pico, 2'd0};
-      end else if (host_req) begin
+        ram_addr <= {match_pico_held, 2'd0};
+      end else if (host_waiting) begin
         ram_we <= host_we;
         ram_addr <= host_addr;
         ram_wdata <= host_wdata;
-      end else if (phase_req) begin
-        pico <= phase_pico;
-        offset_step <= phase_step;
-        offset_back <= phase_back;
+      end else if (phase_waiting) begin
+        pico <= phase_pico_held;
+        offset_step <= phase_step_held;
+        offset_back <= phase_back_held;
         ram_we <= 1'b0;
-        ram_addr <= {phase_pico, 2'd3};
-        ram_wdata[33:23] <= phase_value;
+        ram_addr <= {phase_pico_held, 2'd3};
+        ram_wdata[33:23] <= phase_value_held;
       end
     end else if (owner == OWNER_COMMIT && step == 3'd1) begin
       ram_we <= 1'b1;
@@ -280,5 +322,16 @@ module htr_pico_arb
   assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && step == 3'd2) |-> !ram_req);
   assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && step == 3'd3) |-> (ram_req && ram_we && ram_addr[1:0] == 2'd3));
   assert property (@(posedge clk) disable iff (!rst_n) (owner == OWNER_PHASE && step == 3'd4) |-> (offset_step ? (ram_req && ram_we && ram_addr[1:0] == 2'd0) : !ram_req));
+
+  // Check that each sequence starts with its own request's fields
+  // The request and every field come from the edge before the grant, also
+  // when rst_n falls after that edge, and nothing is granted once the reset
+  // has been seen.
+  assert property (@(posedge clk) (owner == OWNER_COMMIT && step == 3'd0 && $past(rst_n, 2)) |-> ($past(commit_req, 2) && pico == $past(commit_pico, 2) && ram_addr == {$past(commit_pico, 2), 2'd3} && !ram_we));
+  assert property (@(posedge clk) (owner == OWNER_ALLOC && step == 3'd0 && $past(rst_n, 2)) |-> ($past(alloc_ctx_req, 2) && pico == $past(alloc_ctx_pico, 2) && ram_addr == {$past(alloc_ctx_pico, 2), 2'd0} && !ram_we));
+  assert property (@(posedge clk) (owner == OWNER_MATCH && step == 3'd0 && $past(rst_n, 2)) |-> ($past(match_ctx_req, 2) && pico == $past(match_ctx_pico, 2) && ram_addr == {$past(match_ctx_pico, 2), 2'd0} && !ram_we));
+  assert property (@(posedge clk) (owner == OWNER_HOST && step == 3'd0 && $past(rst_n, 2)) |-> ($past(host_req, 2) && ram_we == $past(host_we, 2) && ram_addr == $past(host_addr, 2) && ram_wdata == $past(host_wdata, 2)));
+  assert property (@(posedge clk) (owner == OWNER_PHASE && step == 3'd0 && $past(rst_n, 2)) |-> ($past(phase_req, 2) && pico == $past(phase_pico, 2) && ram_addr == {$past(phase_pico, 2), 2'd3} && !ram_we && ram_wdata[33:23] == $past(phase_value, 2) && offset_step == $past(phase_step, 2) && offset_back == $past(phase_back, 2)));
+  assert property (@(posedge clk) (owner == OWNER_NONE && reset_seen && !reset_held) |=> (owner == OWNER_NONE));
 
 endmodule

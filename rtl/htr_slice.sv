@@ -322,9 +322,12 @@ module htr_slice
 
   // Take the half-slot length at every tick
   // The top opens the slice clock for three cycles at every tick, so the
-  // length is taken also while the slice is otherwise stopped.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // length is taken also while the slice is otherwise stopped. The length
+  // is reset with the table sequencer rather than by rst_n, because the
+  // table arbiter takes a phase write's value, which is built from it, in
+  // the edge at which the reset may fall.
+  always_ff @(posedge clk) begin
+    if (reset_held) begin
       samples_last <= SAMPLE_W'(1249);
     end else if (tick_ahead) begin
       samples_last <= now.sample;
@@ -501,6 +504,7 @@ module htr_slice
   htr_pico_arb u_arb (
     .clk(table_gclk),
     .rst_n(rst_n),
+    .reset_seen(reset_age[0]),
     .reset_held(reset_held),
     .func_hold(func_hold),
     .busy(table_busy),

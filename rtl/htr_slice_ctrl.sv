@@ -321,8 +321,11 @@ module htr_slice_ctrl
   assign write_head = push & (~staged_valid[0] | (pop_head & ~staged_valid[1]));
   assign write_tail = push & ~write_head;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The queue is cleared with the table sequencer rather than by rst_n, so
+  // that a push in the edge at which the reset falls never finds the head
+  // free while its commit runs.
+  always_ff @(posedge clk) begin
+    if (reset_held) begin
       staged_valid <= 2'b00;
     end else if (pop_head) begin
       staged_valid <= {staged_valid[1] & push, staged_valid[1] | push};
@@ -364,8 +367,11 @@ module htr_slice_ctrl
   assign commit_map = staged_map[commit_index];
   assign commit_n = staged_n[commit_index];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The request is cleared with the table sequencer rather than by rst_n,
+  // so the entry select below never sees it fall in the edge at which the
+  // reset falls. The arbiter grants nothing once it has seen the reset.
+  always_ff @(posedge clk) begin
+    if (reset_held) begin
       commit_req <= 1'b0;
     end else if (commit_req) begin
       commit_req <= ~commit_ack;
