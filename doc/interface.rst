@@ -190,7 +190,7 @@ sample in half slot (event bits 38 to 28) less 272, plus ``TB_SAMPLES`` when
 that sample is below 272, except for a held detect (below), which writes the
 lane's phase unchanged. The write reads entry 4p+3 and writes it back with
 only the phase changed, at the lowest priority of the table (below host
-accesses), normally within 25 cycles of the detect. A phase that a later
+accesses), normally within 26 cycles of the detect. A phase that a later
 detect of the same lane replaces before its write starts is not written, and a
 waiting write is dropped when its lane changes piconet at a window start or
 ``CTRL.track_en`` is cleared. A host write of entry 4p+3 sets the phase with
@@ -216,7 +216,7 @@ Any other detect in the other half slot leaves the offset as it is.
 A detect that meets a step rule is held when its stamp is the last cycle
 before a window (CLKN 16n - 1, sample ``TB_SAMPLES`` - 1, cycle
 ``TB_CYCLES`` - 1), or while the lane's previous step is not yet written,
-which is normally within 25 cycles of that step's detect. Records of lanes
+which is normally within 26 cycles of that step's detect. Records of lanes
 that wait are taken one a cycle, lowest lane first, so when other lanes of
 the slice detect within the three cycles before it, a stamp up to 4 cycles
 before the window can be held as well. A held detect makes no step and
@@ -466,7 +466,9 @@ core answered before the reset is not carried out again, so the reset undoes
 such a write to a register with a reset value.
 
 A piconet table sequence that has started when ``rst_n`` falls runs to its
-end during the reset, and no sequence starts while ``rst_n`` is low. A map
+end during the reset, and so does one that starts at the first core clock
+edge after the fall, from a request taken before it. No later sequence starts
+while ``rst_n`` is low. A map
 commit therefore leaves entries 4p+2 and 4p+3, and a phase write with an
 offset step entries 4p+3 and 4p, with the old or the new content, each
 whole.

@@ -551,7 +551,7 @@ start passes the test, and its detect sample is then the table's phase plus
 
 A detect that meets a step rule is held when the allocator takes its record
 in the first cycle of a window, or while the lane's last step still waits
-for its table write, which normally ends within 25 cycles of that step's
+for its table write, which normally ends within 26 cycles of that step's
 detect. A held detect makes no step and leaves the lane's phase as it was,
 so its phase write writes that phase back unchanged. The lane's next detect
 across the tick meets the rule again and makes the step, so no crossing is
@@ -800,11 +800,13 @@ host comes last, so a host read that meets a commit returns the new map.
        and the other fields as read (five cycles).
 
 A running sequence always completes, and the order above decides only between
-sequences. A due commit also waits while the allocator holds its lock for one
+sequences. The arbiter takes every request into a register of its own at one
+edge and grants at the next, from those registers alone (see Clocks, resets
+and modes). A due commit also waits while the allocator holds its lock for one
 lane, from its context request to its last prediction pass. The allocator and
 the matcher each start at most one sequence in any 16 cycles, and at most two
 commits are due at one half-slot start. A host access to the table therefore
-waits at most 5 + 2 x 4 + 4 + 4 = 21 cycles, which keeps the slice's reply
+waits at most 1 + 5 + 2 x 4 + 4 + 4 = 22 cycles, which keeps the slice's reply
 within its 48 cycles. A phase write delays a host access only as the running
 sequence.
 
@@ -819,16 +821,16 @@ stepped, and one served after it replaces the step.
 A phase write is requested for each detect that sets a lane's phase (see Slot
 phase). Each lane has one waiting write, which the allocator requests lowest
 lane first, one at a time. It offers the lane's piconet and phase until the
-arbiter grants the request, and the arbiter keeps both from the grant in its
-address and data registers. A newer detect on the same lane before the grant
-replaces the value, so the table takes the newest phase. A waiting write is
+arbiter takes the request, one edge before the grant, and the arbiter keeps
+both from that edge in its address and data registers. A newer detect on the
+same lane before that edge replaces the value, so the table takes the newest phase. A waiting write is
 dropped when its lane changes piconet at a window start or ``CTRL.track_en``
 is cleared before it is requested. A requested write is always carried out,
-with the piconet and phase of its lane at the grant, so a lane that changes
-piconet between request and grant writes the new piconet's phase as read from
+with the piconet and phase of its lane when the arbiter takes it, so a lane
+that changes piconet between request and grant writes the new piconet's phase as read from
 the table. At priority 6 it waits at most for the running sequence, two
-commits, one allocator and one matcher read and one host access, 25 cycles of
-table accesses, so the table's phase lags a detect by no more than that,
+commits, one allocator and one matcher read and one host access, and the
+cycle in which the arbiter takes it, 26 cycles, so the table's phase lags a detect by no more than that,
 except for a dropped write. An offset step rides on the phase write of its
 detect and is dropped with it. A lane that changes piconet between request
 and grant withdraws the step, so it never lands on another piconet. The
@@ -840,7 +842,10 @@ entry 4p+3 in its first cycle, is idle in its second and writes in its third
 and fourth cycles back to back, and that a phase write reads entry 4p+3 in its
 first cycle, is idle for two cycles and writes entry 4p+3 in its fourth. With
 an offset step the phase write reads entry 4p in its second cycle and writes
-it in its fifth, and otherwise it leaves both cycles idle.
+it in its fifth, and otherwise it leaves both cycles idle. Each sequence's
+first cycle holds the piconet, address and data of the request that the
+arbiter took at the edge before its grant, and no sequence starts once the
+reset has been seen.
 
 .. list-table:: Hit log priority (matcher)
    :header-rows: 1
@@ -920,10 +925,23 @@ pointers are reset.
 
 The table arbiter's sequence registers have no asynchronous reset, so a
 piconet table sequence that has started when ``rst_n`` falls runs to its end
-during the reset, and every requester is reset, so no sequence starts while
-``rst_n`` is low. A write sequence ends within 5 table-clock edges of its
-grant. The sequencer and the commit select are cleared at the sixth edge in
-reset, so they leave reset known from any power-up state. ``rst_n`` at its
+during the reset. A reset that falls near a clock edge can reach some
+registers of that edge and not others, so the grant never reads a signal that
+``rst_n`` clears. Each request passes one register of its own, the fields that
+a requester may change while it waits (the allocator's and matcher's piconet,
+the phase write's piconet, phase and step) are copied at the same edge, and
+the grant loads only from these registers, from fields that their requesters
+hold without asynchronous reset, and from the first register of the slice's
+reset count, which holds ``rst_n`` as last seen on the clock. A request is
+thus granted with its own fields or not at all, at any reset time. No grant is
+made once that register has seen the reset, so a sequence starts in reset
+only at the first edge after ``rst_n`` falls, from a request taken before. The
+commit request, the map queue's valid bits and the half-slot length, which
+the grant or a running commit reads, are cleared with the sequencer rather
+than by ``rst_n``. A write sequence ends within 5 table-clock edges of its
+grant. The sequencer, the commit request and select, the queue's valid bits
+and the half-slot length are cleared at the sixth edge in reset, so they
+leave reset known from any power-up state. ``rst_n`` at its
 minimum of 4 core cycles gives the slice at least 6 clock edges in reset,
 through the top's two synchronizer stages, since its gates are open then. A commit therefore leaves
 entries 4p+2 and 4p+3, and a phase write with an offset step entries 4p+3
