@@ -1,0 +1,154 @@
+Fourteenth pass
+===============
+
+Table arbiter and the core reset
+--------------------------------
+
+The piconet table's arbiter keeps its sequencer (``owner``, ``step``,
+``ram_req``) out of the asynchronous core reset, so that a sequence that has
+started runs to its end and the table keeps whole entries. Before ``aa40784``
+it granted straight from the requests, which ``rst_n`` clears
+asynchronously (``commit_req`` and ``table_req`` in slice control,
+``ctx_req`` in the allocator and the matcher, ``phase_req`` in the
+allocator), and loaded ``pico``, ``offset_step``, ``ram_we``, ``ram_addr``
+and ``ram_wdata`` from the same requests in other registers. The slice's
+``rst_n`` falls asynchronously, since the top's synchronizers clear their
+stages from the pin. A fall inside the setup window of a grant edge could
+therefore reach some of these registers and not others: the sequencer could
+take a commit while the field registers kept their old values or took a
+lower request's, or the reverse. The sequence then ran to its end on the
+wrong entry with mixed fields. The same kind of race reached a running
+commit: the commit select (``commit_index``), which has no reset, loads
+when ``due && !commit_req``, and both terms were cleared by ``rst_n``, so
+the select could flip under a commit and its second map word come from the
+other queue entry. A push of the map queue in the reset's edge could also
+overwrite the entry under commit, because ``staged_valid`` was cleared
+asynchronously.
+
+``aa40784`` makes the grant read only registers that the asynchronous reset
+does not reach:
+
+- Each request passes one register of its own (``commit_waiting`` and so
+  on), which takes the request, masked by ``func_hold`` and by its own
+  sequence. The grant, the sequencer and every field register load from
+  these registers alone.
+- The fields that a requester may change while it waits are copied at the
+  same edge: the allocator's and the matcher's piconet, and the phase
+  write's piconet, phase, step and direction. The commit's piconet, map and
+  count come from its queue entry, and the host's address, data and write
+  bit from slice control's held access, which do not change while their
+  request is up and have no asynchronous reset.
+- ``reset_seen``, the slice's ``reset_age[0]`` (``rst_n`` sampled on the
+  slice clock), stops every grant once it is set.
+- The commit request, the map queue's valid bits and the half-slot length
+  (``samples_last``, from which the allocator builds the phase value) leave
+  the asynchronous reset and clear with the sequencer at the sixth edge in
+  reset (``reset_held``).
+
+The registers now fall into three groups. Those that ``rst_n`` clears
+asynchronously (the requests of the allocator, the matcher and the host, the
+done pulses) are never read by more than one register of the grant: each
+request feeds only its own waiting register, which takes either its old
+value or 0. The waiting registers, the field copies, ``reset_age`` and the
+fields held by the requesters have no reset, or a synchronous clear from
+``reset_held``, so they change only at clock edges, and at the grant edge
+they are settled. The sequencer and the field registers load from these
+alone. At a reset that falls near edge n, the waiting registers and
+``reset_age[0]`` take whatever they take at n, and at edge n+1 every
+register of the grant reads the same settled values: either a request with
+its own fields, or nothing. The fields that edge n copied were loaded at
+edge n-1 at the latest, since a requester's own registers change after edge
+n, and ``samples_last`` now changes only at edges. The commit select holds
+while ``commit_req`` is 1, and ``commit_req`` no longer falls with
+``rst_n``, so a running commit reads one entry throughout. Metastability of
+a waiting register or of ``reset_age[0]`` is left a whole 7.35 ns period to
+resolve, which is the same exposure as the grant registers had before.
+
+A grant made at edge n+1 starts at most one edge into the reset, when
+``reset_age[0]`` took the old level at edge n. Its sequence then ends within
+5 edges, by the sixth edge of the reset, where ``reset_held`` clears the
+sequencer after the last write has been taken. When ``reset_age[0]`` took
+the reset at edge n, the count of 5 starts there, and no grant is made at
+n+1, so no sequence can be cut. The cost is one cycle from a new request to
+its grant: a host access waits at most 22 cycles (was 21) and a phase write
+lags its detect by at most 26 (was 25). Requests that wait behind a running
+sequence are granted in the cycle after it, as before.
+
+A zero-delay simulation cannot show the race, because every register of an
+edge sees the same values there. Six assertions in the arbiter hold the
+design to the new rule instead. In the first cycle of each sequence, the
+piconet, address, data and step bits must equal those that the granted
+requester offered at the edge before the grant, with its request up at that
+edge, also when ``rst_n`` falls between the two edges. After
+``reset_seen`` is set, the sequencer must stay idle. They were seen to fail
+on deliberately broken copies, which are not committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Copy
+     - Runs that fail, with ``--assert``
+     - Assertion
+   * - Mended RTL (``aa40784``)
+     - none of 12
+     -
+   * - Field registers select by the raw requests, the grant by the waiting
+       registers
+     - ``map_change``
+     - phase write's fields (slice 3)
+   * - Grant not stopped by ``reset_seen``
+     - ``reset_host,pins_table``
+     - no grant after the reset is seen (slice 0, a commit held across a
+       reset)
+   * - Phase value taken from the allocator at the grant, not the copy
+     - none of 12
+     - not caught
+
+The third copy is not caught because no bench run changes a lane's phase in
+the cycle between a phase request being taken and its grant. In the reset
+runs, a commit was granted in the first edge of a reset once, and a waiting
+commit was held off by ``reset_seen`` 14 times (counted with a display in a
+scratch copy, over ``reset_core``, ``reset_host,pins_table`` and
+``reset_both``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Before (``9f4523b``)
+     - After
+   * - Bench runs, assertions on
+     - 12 of 12
+     - 12 of 12
+   * - ``make lint``
+     - clean
+     - clean
+   * - ``signoff run ... --only design,bench``, slice
+     -
+     - ``design`` 14 of 14, ``bench`` 15 of 15 (PARTIAL)
+   * - ``signoff run ... --only design,bench``, top
+     -
+     - ``design`` 14 of 14, ``bench`` 16 of 16 (PARTIAL)
+   * - Search throughput, detect latency (sign-off ``bench``)
+     -
+     - 15.94 checks per cycle, 7 cycles
+
+Sign-off's ``crossings`` check does not change. At the top, the raw
+``rst_n`` still reaches only its synchronizer (scheme ``reset``), and the
+slice's ``rst_n`` is a timed input of the slice (input delay 30% of the
+period), so ``reset_age`` and the new synchronous clears are paths inside
+the ``clk`` domain. Reset-domain crossings, which this race is, are not
+judged by the check. ``slack`` loses the recovery and removal checks of the
+14 registers that left the asynchronous reset and gains their
+``reset_held`` clears as setup paths. The grant now starts from local
+registers instead of the requesters' registers across the slice, so its
+paths are shorter than before.
+
+Not run: synthesis, layout and timing of the changed slice, the four-state
+reset simulation (the new registers without reset stay unknown until their
+first load, and ``commit_req``, the queue's valid bits and ``samples_last``
+until the sixth edge in reset, all before release), gate-level simulation
+and mutants. Sign-off's ``bench`` builds the bench without assertions, so
+the six assertions ran only in the twelve runs built with ``--assert``.

@@ -20,6 +20,8 @@ scheduler, result merge, event formatter, memory BIST and the register port.
 repairs nine defects found at the block's pins (the twelfth-pass run
 record), each with a test that fails on the RTL before it, and `ab86be9`
 registers the allocator's window enables (the thirteenth-pass run
+record). The table arbiter now grants only from registers that
+the asynchronous core reset does not reach (the fourteenth-pass run
 record). Neither level has a final layout on the repaired RTL yet: the
 slice routes cleanly, but its repair stage has not closed timing. Every
 layout figure in the table below is the tenth pass's, on the RTL before
@@ -409,12 +411,6 @@ Until the eighth pass, only the bench changed after the release:
   it stopped on
   `DRT-0352` (input route guides congested) after an incremental global
   route with congestion. Not seen on the committed layouts.
-- **A reset at a table grant.** The piconet table's arbiter keeps its
-  owner and step registers out of the core reset, so that a sequence that
-  has started runs to its end. A reset whose fall lands in the setup
-  window of a grant edge could start a sequence with mixed grant fields.
-  Found by reading; no zero-delay simulation shows it (the twelfth-pass
-  run record).
 - **Map refresh after a step.** A map re-prediction for the running
   window after an offset step places slots by the lane's parity, so a
   slot right at a map instant after a step can get the wrong map. Found
