@@ -100,7 +100,8 @@ module htr_lane_alloc
     ALLOC_NEXT,
     ALLOC_DONE,
     ALLOC_REFRESH,
-    ALLOC_LOAD
+    ALLOC_LOAD,
+    ALLOC_TABLE
   } alloc_state_t;
 
   alloc_state_t state;
@@ -145,6 +146,11 @@ module htr_lane_alloc
   logic [3:0] refresh_next;
   logic [3:0] mark_running;
   logic [3:0] mark_next;
+  logic [3:0] rebuild_running;
+  logic [3:0] rebuild_next;
+  logic [3:0] step_running;
+  logic [3:0] step_next;
+  logic [3:0] pico_staged;
   logic refresh_wanted;
   logic pick_running;
   logic [1:0] pick_lane;
@@ -155,6 +161,7 @@ module htr_lane_alloc
   logic [1:0] refresh_lane;
   logic refresh_bank;
   logic refresh_from_next;
+  logic refresh_full;
   logic refresh_write;
   logic resume_done;
   logic preempt;
@@ -315,6 +322,21 @@ module htr_lane_alloc
     end
   end
 
+  // Mark the lanes that step while their piconet has a queued map
+  // A step moves every slot of the lane by one half slot, so the slot next to
+  // a queued instant may change sides. Those lanes are predicted again from
+  // the table's map, the queued maps and the parity after the step, since the
+  // predictions in force may have judged that slot at its old half slot. A
+  // step while the scan reads the lane's piconet for the next window makes
+  // the scan read it again.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      pico_staged[l] = (staged_valid[0] && staged_pico[0] == lane_pico[l]) || (staged_valid[1] && staged_pico[1] == lane_pico[l]);
+      step_running[l] = step_take[l] & pico_staged[l];
+      step_next[l] = step_running[l] & (same_pico[l] | (state == ALLOC_CONTEXT && !search_phase && slot_lane == 2'(l) && scan_pico == lane_pico[l]));
+    end
+  end
+
   // Pick a lane to re-predict, the running window first
   assign refresh_wanted = (refresh_running != 4'd0) || (refresh_next != 4'd0);
   assign pick_running = refresh_running != 4'd0;
@@ -367,11 +389,15 @@ module htr_lane_alloc
       refresh <= 1'b0;
       refresh_running <= 4'd0;
       refresh_next <= 4'd0;
+      rebuild_running <= 4'd0;
+      rebuild_next <= 4'd0;
     end else if (!track_en) begin
       restart <= 1'b0;
       next_active <= 4'd0;
       refresh_running <= 4'd0;
       refresh_next <= 4'd0;
+      rebuild_running <= 4'd0;
+      rebuild_next <= 4'd0;
       if (ctx_req && ctx_valid) begin
         ctx_req <= 1'b0;
       end
@@ -385,11 +411,16 @@ module htr_lane_alloc
       end
     end else begin
       // Queue marked lanes, and hand those of the next window on at its start
-      refresh_running <= (refresh_running & ~(pick_running ? pick_clear : 4'd0)) | mark_running;
-      refresh_next <= (refresh_next & ~(pick_running ? 4'd0 : pick_clear)) | mark_next;
+      // A step never comes in the cycle of a window start.
+      refresh_running <= (refresh_running & ~(pick_running ? pick_clear : 4'd0)) | mark_running | step_running;
+      refresh_next <= (refresh_next & ~(pick_running ? 4'd0 : pick_clear)) | mark_next | step_next;
+      rebuild_running <= (rebuild_running & ~(pick_running ? pick_clear : 4'd0)) | step_running;
+      rebuild_next <= (rebuild_next & ~(pick_running ? 4'd0 : pick_clear)) | step_next;
       if (window_start) begin
         refresh_running <= (refresh_next & ~(pick_running ? 4'd0 : pick_clear)) | mark_next;
         refresh_next <= 4'd0;
+        rebuild_running <= rebuild_next & ~(pick_running ? 4'd0 : pick_clear);
+        rebuild_next <= 4'd0;
       end
 
       // Retarget a re-prediction that a window start overtakes
@@ -539,6 +570,7 @@ module htr_lane_alloc
             refresh_lane <= pick_lane;
             refresh_bank <= pick_bank;
             refresh_from_next <= ~pick_running;
+            refresh_full <= pick_running ? rebuild_running[pick_lane] : rebuild_next[pick_lane];
             refresh_ahead <= ~pick_running & ~window_start;
             refresh_stale <= pick_running & window_start;
             state <= ALLOC_LOAD;
@@ -565,7 +597,24 @@ module htr_lane_alloc
             slot_window <= clkn[CLK_W-1:4];
           end
           staged_index <= 1'b0;
-          state <= ALLOC_STAGED;
+          ctx_pico <= refresh_from_next ? next_pico[refresh_lane] : lane_pico[refresh_lane];
+          ctx_req <= refresh_full;
+          state <= refresh_full ? ALLOC_TABLE : ALLOC_STAGED;
+        end
+        // Read the table's map for a lane that stepped, and predict every slot with it first
+        // The lock has held commits since the lane was marked, so the table's
+        // map and the queue agree.
+        ALLOC_TABLE: begin
+          if (ctx_valid) begin
+            ctx_req <= 1'b0;
+            pico_map <= ctx_map;
+            pico_n <= ctx_n;
+            pico_adapted <= ctx_adapted;
+            map_source <= 2'd0;
+            slot_base <= '0;
+            slot_mask <= '1;
+            state <= ALLOC_PASS;
+          end
         end
         default: begin
           state <= ALLOC_IDLE;
