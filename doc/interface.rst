@@ -175,8 +175,10 @@ a slot whose clock is at or after an instant uses the new map, including
 predictions made before the instant. This is guaranteed when the
 ``MAP_COMMIT`` write is acknowledged at least 512 core cycles before CLKN
 reaches the instant, plus 512 cycles for each further ``MAP_COMMIT`` to the
-same slice in that time. A map committed with less lead, or after its instant,
-takes effect from the first slot that can still be predicted. Because a slot's
+same slice in that time and 6,600 cycles for each offset step in that time of
+a lane of the slice whose piconet has a queued update. A map committed with
+less lead, or after its instant, takes effect from the first slot that can
+still be predicted. Because a slot's
 ``tune_load`` can come up to 296 samples before CLKN reaches the slot's half
 slot (see Lane allocation and tuning), the 512 cycles count from the first
 ``tune_load`` of a slot at or after the instant, so the ``MAP_COMMIT`` must be
@@ -322,7 +324,11 @@ slot before.
 A lane that steps its piconet's offset (see Piconet table) uses the new offset
 bit 0 from the cycle after the detect on, and keeps it over the next window
 start. Every slot is loaded once, at its time and with its own channel, across
-every step.
+every step. A slot that a step moves across the instant of a queued map
+update takes the map in force at its new half slot. At the shortest lengths
+(``TB_SAMPLES`` 300, ``TB_CYCLES`` 16) during a search this holds only for
+one such step in a slice at a time, early in a window (Ongara-HTR
+specification, section Predictions).
 
 The first slot of a window, for a piconet with offset bit 0 equal to 0, is
 loaded in the last half slot of the window before when its load is early.

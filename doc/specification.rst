@@ -457,6 +457,25 @@ window start for the next window (see Slot phase). The new map is guaranteed
 from a lead of 512 core cycles, under the rule of Ongara-HTR interface,
 section Piconet table.
 
+An offset step moves every slot of a lane by one half slot against CLKN, so
+the slot next to a queued instant can change sides after it was predicted.
+When a lane steps while its piconet has a queued update, the allocator
+therefore predicts that lane's remaining slots again, for the running window
+and, when the lane keeps the piconet, for the next one. It reads the
+piconet's context again for the table's map, predicts every remaining slot
+with that map and then with each queued update from its instant on, and
+judges each slot at its half slot after the step, as above. A step made while
+the scan reads the lane's piconet makes the scan read it again. With four
+kernels each window takes a context read and up to nine prediction passes
+(three with twelve kernels), about 3,300 cycles while a search runs and about
+450 without one, and the running window is predicted first. Its channels must
+be in place by the lane's next load, 2T - 296 samples after the step at the
+earliest, which is 74,936 cycles at the reset lengths and 4,864 at the
+shortest legal ones (T 300, ``TB_CYCLES`` 16). At those shortest lengths,
+while a search runs, a second such step in the slice within that time, or a
+step in the last two half slots of a window, whose next window must then be
+predicted again as well, is not covered.
+
 Tuning
 ~~~~~~
 
@@ -1635,8 +1654,9 @@ Run                 What it shows
                     across empty slots
 ``bist_mid_search`` BIST refused during a search, slice accesses failing
                     during BIST, and with ``pins_map_step`` a ``MAP_COMMIT``
-                    just after an increment from even and after a decrement
-                    from odd, for the running and for the next window
+                    just after and just before an increment from even and a
+                    decrement from odd, for the running and for the next
+                    window
 ``hitlog``          hit log filling, locking during a search, drops, hit
                     words against the model, start and stop with stalled
                     events, every count of sweeps across the 2^28 wrap and

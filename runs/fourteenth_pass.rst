@@ -80,12 +80,65 @@ before, so the new logic is not the allocator's longest path there. No
 placement or routing was run, so routed timing and the slice's global route
 at the larger area are unchecked.
 
-Not mended: a slot predicted against a map instant is not judged again when
-a step made after the prediction moves it across the instant. With each
-``MAP_COMMIT`` of ``pins_map_step`` moved before its step, the slot at the
-instant after a decrement still gets the old map and the slot before it
-after an increment the new map. Mending it needs a re-prediction with the
-table's map after such a step.
+**Map prediction before a step.** A slot predicted against a queued
+instant was not judged again when a later offset step moved it across the
+instant, so it kept the map of its old half slot. A ``MAP_COMMIT``
+re-prediction only writes the slots at or after the instant with the queued
+map, so it cannot restore the table's map to a slot that a step moves before
+the instant. A lane that steps while its piconet has a queued update is now
+marked for a full re-prediction of its running window and, when it keeps
+the piconet, of its next window. The allocator reads the piconet's context
+again for the table's map (the lock has held commits since the mark),
+predicts the remaining slots with it from the stored first-slot clock, then
+with each queued update, at the parity and index shift after the step. A
+step while the scan reads the lane's piconet makes the scan read it again.
+``pins_map_step`` now runs a second round with each ``MAP_COMMIT``
+acknowledged in the half slot before its step.
+
+================================================== =================================== ==============
+Case (``bist_mid_search,pins_map_step``)           ``29628c2``                         After the mend
+================================================== =================================== ==============
+Decrement from odd, commit before, running window  slot 116 with the old map's channel 0 faults
+Increment from even, commit before, running window slot 117 with the new map's channel 0 faults
+Decrement from odd, commit before, next window     slot 130 with the old map's channel 0 faults
+Increment from even, commit before, next window    slot 131 with the new map's channel 0 faults
+================================================== =================================== ==============
+
+Lines from the bench on ``29628c2`` (``+verilator+error+limit`` raised):
+
+- ``decrement from odd, MAP_COMMIT before the step, for the running window:
+  lane 0 slot of half slot 116 (CLK 989ca08) loaded at CLKN 115 sample 12
+  cycle 2 (channel 46), expected channel 64 of the new map (instant 116)``
+- ``increment from even, MAP_COMMIT before the step, for the next window:
+  lane 12 slot of half slot 131 (CLK b18ed6a) loaded at CLKN 130 sample 293
+  cycle 2 (channel 47), expected channel 53 of the old map (instant 132)``
+
+In the bench a full re-prediction ended 75 to 315 cycles after the step for
+the running window and about 310 cycles later for the next window, with one
+queued update and no search. The twelve runs pass with and without
+``--assert`` at ``HOP_KERNELS`` 4, and at 12 in a scratch copy. The second
+round makes ``bist_mid_search,pins_map_step`` about 230,000 cycles longer
+(about 12 to 17 s before, 23 s after, on a loaded machine). Sign-off's
+``design`` and ``bench`` checks pass at both levels (runs 87 s for the slice
+and 108 s for the top in all, on the same machine).
+
+The allocator alone, synthesized with Yosys and ABC at the slow corner and
+sized by OpenROAD with no wire load, grows from 196,803 to 199,700 um²
+(nine flops and a state that reads the context). Its new registers have at
+least +0.83 ns of slack (``ctx_pico``, whose select now has a second source)
+and the mark bits over +3.1 ns. The worst path of the
+two runs is in older logic (``context_addr`` before, ``tune_chan`` after,
+-0.26 and +0.23 ns), which repair sized differently. No placement or
+routing was run.
+
+The mend has a limit. A step re-predicts up to two windows, each a context
+read and up to nine passes, about 3,300 cycles while a search runs. At the
+shortest legal lengths (T 300, ``TB_CYCLES`` 16) the next load can come
+4,864 cycles after the step, so two such steps in one slice, or one late in
+a window, are not covered while a search runs. The specification and the
+interface state this limit, and the latter adds 6,600 cycles to a commit's
+lead for each such step. No bench case runs a step with a queued map during
+a search.
 
 Table arbiter and the core reset
 --------------------------------

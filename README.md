@@ -411,13 +411,13 @@ Until the eighth pass, only the bench changed after the release:
   it stopped on
   `DRT-0352` (input route guides congested) after an incremental global
   route with congestion. Not seen on the committed layouts.
-- **A step after a map's prediction.** A slot predicted against a map
-  instant is not judged again when a later offset step moves it across
-  the instant, so it keeps the map of its old half slot (a `MAP_COMMIT`
-  before the step instead of after it, in the bench's `pins_map_step`
-  timing, gives the old map to the slot at the instant after a
-  decrement and the new map to the slot before it after an increment).
-  Found in a scratch trial; no bench case covers it.
+- **Steps with a queued map at the shortest lengths.** A step of a lane
+  whose piconet has a queued map update predicts up to two windows again,
+  about 3,300 cycles each while a search runs. At `TB_SAMPLES` 300 and
+  `TB_CYCLES` 16 the lane's next load can come 4,864 cycles after the step,
+  so a second such step in the slice, or one late in a window, can leave
+  the slot next to the instant with the wrong map. No bench case runs
+  such a step during a search.
 - **Wrong detect after an unseen decrement.** A slot that spans the
   window boundary after an unseen decrement is not loaded if a wrong
   detect moved the lane's phase by more than 272 samples. Found by
