@@ -19,3 +19,15 @@ if {[catch {repair_timing_helper -hold} message]} {
 source $::env(HTR_FLOW_DIR)/common/region_cells.tcl
 detailed_placement
 check_placement -verbose
+
+# Take the tree's spacing rules off its nets
+# The tree builder gives its nets double spacing (CTS_NDR_*). With overflow
+# left, the global router takes the rule off one net after each 30 rounds
+# (GRT-0273), and on the fourteenth pass's slice it went on for over an
+# hour. Sign-off does not judge crosstalk.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+

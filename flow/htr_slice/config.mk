@@ -61,17 +61,28 @@ export SCAN_PORT_OFFSET = 0
 export SCAN_STRIPE_UM = 100
 export MACRO_PLACEMENT_TCL = $(HTR_FLOW_DIR)/htr_slice/macros.tcl
 export MACRO_KEEPOUT_X = 10
-# Placement repair adds about 5% to the kernel side's cells and nothing to
-# the lanes' (twelfth pass: 433,800 to 455,000 um2 east, 413,100 to
-# 410,400 um2 west), so the lane region's boundary counts the east side's
-# synthesized cells 3% larger.
-export REGION_EAST_GROWTH = 1.03
+# The floorplan check judges each side at global placement, where the
+# kernel side holds about 5% more than its synthesized cells and the lanes
+# about 1% less (fourteenth pass at 1.03: 56.3% east and 57.9% west at the
+# macro step, 59.3% and 57.4% after global placement). The lane region's
+# boundary therefore counts the east side's synthesized cells 6% larger.
+export REGION_EAST_GROWTH = 1.06
 export MACRO_KEEPOUT_Y = 11.34
 export TAPCELL_TCL = $(HTR_FLOW_DIR)/common/rows.tcl
 export PDN_TCL = $(HTR_FLOW_DIR)/htr_slice/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(HTR_FLOW_DIR)/htr_slice/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
+
+# Wire model and electrical margins for repair before routing
+# Estimates take sign-off's corners (flow/common/wire_rc.tcl). Repair before
+# routing aims at 40% of the kit's 2.5 ns slew limit and 80% of its load
+# limits, since on the thirteenth pass one-drive repair buffers that met the
+# limits on the estimate drove up to 0.50 pF of routed wire with 3.15 ns
+# edges, and the repair stage on the routed database could not catch up.
+export LAYER_PARASITICS_FILE = $(HTR_FLOW_DIR)/common/wire_rc.tcl
+export SLEW_MARGIN = 60
+export CAP_MARGIN = 20
 
 # Placement
 export PLACE_DENSITY = 0.62
