@@ -7,10 +7,17 @@
 # resistance (20 ohms below TopMetal1). On the thirteenth pass the slice
 # read -0.87 ns at global route and -2.40 ns on such an extraction after
 # routing, so every estimate before routing now uses the corners' figures.
+# A session of one corner, as for the slice's views, scales only that one.
 set file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set platform_rc [read $file]
 close $file
-foreach {corner scale} {slow 1.12 fast 0.88} {
+set rc_scales {slow 1.12 typ 1.0 fast 0.88}
+set rc_corners $::env(CORNERS)
+foreach corner $rc_corners {
+  if {![dict exists $rc_scales $corner]} {
+    error "wire_rc.tcl has no capacitance scale for corner $corner"
+  }
+  set scale [dict get $rc_scales $corner]
   foreach line [split $platform_rc "\n"] {
     if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
       set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
@@ -31,7 +38,7 @@ foreach line [split [read $file] "\n"] {
     set layer ""
   } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]
       && [[[ord::get_db_tech] findLayer $layer] getType] eq "CUT"} {
-    foreach corner {slow fast} {
+    foreach corner $rc_corners {
       set_layer_rc -corner $corner -via $layer -resistance [expr {$ohms / 1000.0}]
     }
   }
