@@ -1656,7 +1656,10 @@ Run                 What it shows
                     during BIST, and with ``pins_map_step`` a ``MAP_COMMIT``
                     just after and just before an increment from even and a
                     decrement from odd, for the running and for the next
-                    window
+                    window, a decrement from odd before an instant at the
+                    next window start, and one in the scan for the next
+                    window of a piconet with two maps queued, after which
+                    the scan must still assign the slice's next piconet
 ``hitlog``          hit log filling, locking during a search, drops, hit
                     words against the model, start and stop with stalled
                     events, every count of sweeps across the 2^28 wrap and

@@ -291,3 +291,87 @@ first load, and ``commit_req``, the queue's valid bits and ``samples_last``
 until the sixth edge in reset, all before release), gate-level simulation
 and mutants. Sign-off's ``bench`` builds the bench without assertions, so
 the six assertions ran only in the twelve runs built with ``--assert``.
+
+Bench and the mutant check
+--------------------------
+
+On ``750c1da`` the top's ``mutants`` check failed only on its all-modules
+draw, with 25 of 30 caught against a bar of 26. Two of its five survivors
+lie in the allocator's re-prediction after an offset step. Mutant 29 sticks
+place 7 of the instant mask at 1 when the channel index is shifted down
+(``slot_down``, after a decrement from odd), so slot 6 takes the queued map
+even when the instant lies after its half slot. Mutant 30 compares the
+state with ``ALLOC_CONTEXT`` where the resume flag is cleared for a
+re-prediction that preempts ``ALLOC_PASS``, so such a preemption keeps the
+flag that an earlier re-prediction from a finished scan left set, and the
+scan is given up after the re-prediction.
+
+``pins_map_step`` now ends with a third round (``map_step_late``), with two
+decrements from odd:
+
+- Slice 1 queues a map for the first half slot of the next window and steps
+  at half slot 2 of the running window. Every slot of the running window,
+  the one at half slot 14 included, must keep the old map. This catches
+  mutant 29.
+- Slice 2 tracks piconets 0 and 1 and holds two maps for piconet 0 far
+  ahead. The second ``MAP_COMMIT`` comes after the scan in the window before,
+  so the allocator predicts piconet 0 again from a finished scan. The step's
+  access code is detected at sample 7 of the next window's first half slot,
+  while the scan for the window after it handles piconet 0's queued maps.
+  Lane 9 must still follow piconet 1 in that window. This catches mutant
+  30.
+
+The step of slice 2 was placed with a scratch trace (a ``$display`` in a
+copy of the allocator, not committed). Its re-prediction request arrives in
+the fourth of the eleven cycles in which the scan would take it in
+``ALLOC_PASS``, so a change that moves the scan more than three cycles later
+or seven earlier can let mutant 30 survive again. The case still checks
+what the interface states. The first failing lines, from the round run alone against
+the draw's mutated netlist with random register starts:
+
+- ``29: decrement from odd before an instant at the next window: lane 4
+  slot of half slot 174 (CLK 8d9a108) loaded at CLKN 173 sample 12 cycle 2
+  (channel 14), expected channel 44 of the old map (instant 176)``
+- ``30: piconet scanned after a step in the scan: lane 9 gave 7 tune_load
+  pulses in half slots 160 to 190, expected 15``
+
+================================== ================= =================
+Figure                             ``750c1da``       ``5fb9990``
+================================== ================= =================
+Top, all modules                   25 of 30 (83.3%)  27 of 30 (90.0%)
+Top, control                       18 of 20          18 of 20
+``bist_mid_search,pins_map_step``  741,446 cycles    971,552 cycles
+Cycles of the twelve runs          5,520,947         5,751,053
+Line and branch coverage, top      not run           99.05% and 98.47%
+================================== ================= =================
+
+Both columns come from ``signoff run signoff/htr_top.toml`` with ``-j 4``
+into a build folder outside the checkout, with ``--only
+design,bench,mutants`` on ``750c1da`` and ``--only
+lock,design,bench,coverage,mutants`` on ``5fb9990``, which gave ``mutants``
+PASS (2 of 2 items) and ``SIGNOFF PARTIAL``. The round adds 230,106 cycles,
+about 4 s at the 54,000 cycles a second of the first run. Sign-off's figure for the twelve runs rose from 72 s to 93 s, but the second
+run shared the machine with a detailed-route job (load average near 11), and
+the runs that did not change took longer too. The twelve runs pass with and
+without ``--assert`` at ``HOP_KERNELS`` 4, and ``make lint`` is clean. The
+slice's ``signoff run signoff/htr_slice.toml --only
+design,bench,coverage,mutants -j 4`` on ``5fb9990`` passes every check it
+ran (``SIGNOFF PARTIAL``), with 27 of 30 and 16 of 20 mutants caught and
+97.75% of lines and 97.10% of branches covered.
+
+Three survivors are left. Each changes nothing at the pins that was found,
+as the mutation run record says for the same mutants of earlier draws.
+Mutant 18 reloads a slice's linger count in every cycle of tracking, so the
+slice clock stops one edge sooner after ``track_en`` falls. Work cut short
+there finishes at the next half-slot opening or when a host access opens
+the gate, before any read can see it. Mutant 25 keeps slice 1's allocator
+clock running, which only changes power. With ``track_en`` low the
+allocator's registers hold or are loaded again before they are next read,
+and the scan that ``CTRL.track_en`` starts one cycle sooner is made again
+at the slice's second tick. Mutant 27 drops the
+state term from slice 0's allocator busy flag, which only opens the
+allocator's clock gate. While ``track_en`` is 1 the gate is open anyway, and
+in the one cycle after it falls in which the state alone is set, the state
+returns to ``ALLOC_IDLE`` at an edge that the gate still passes.
+
+Not run: ``gatesim``, ``HOP_KERNELS`` 12 and the layout flow.

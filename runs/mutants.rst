@@ -34,6 +34,11 @@ top       bench and RTL of ``3f6376c``              23 of 30     15 of 20       
 top       timed cases, SRAM rules (``12affa0``)     26 of 30     15 of 20         22 min
 slice     timed cases, SRAM rules (``12affa0``)     29 of 30     15 of 20         14 min
 top       survivor cases (``b8309cb``)              27 of 30     14 of 20         36 min
+top       bench and RTL of ``750c1da``              25 of 30     18 of 20         21 min
+top       late steps in ``pins_map_step``           27 of 30     18 of 20         23 min
+          (``5fb9990``)
+slice     late steps in ``pins_map_step``           27 of 30     16 of 20         14 min
+          (``5fb9990``)
 ========= ========================================= ============ ================ ========
 
 Up to ``5a872b6`` the runs use the frozen RTL of ``f5ace7d``. The slot-phase
@@ -62,6 +67,12 @@ rows were run with ``-j 4`` into the same folders, the slice's on
 RTL of the lane history clear in four copies and of the matcher's record
 register, and its top draw names the same allocator survivors (1, 27 and
 28) as the run of ``7f04ff9``.
+
+The ``750c1da`` and ``5fb9990`` rows were run with ``-j 4`` into build
+folders outside the checkout, those of ``5fb9990`` while the machine also
+ran a detailed-route job. The fourteenth-pass run record, section Bench and
+the mutant check, gives the round that ``5fb9990`` adds and the three
+survivors left at the top.
 
 Bench changes for the slot-phase rule
 -------------------------------------
