@@ -375,3 +375,79 @@ in the one cycle after it falls in which the state alone is set, the state
 returns to ``ALLOC_IDLE`` at an edge that the gate still passes.
 
 Not run: ``gatesim``, ``HOP_KERNELS`` 12 and the layout flow.
+
+Layout of the repaired RTL
+--------------------------
+
+The slice was laid out again on the RTL of ``750c1da`` (the bench changes
+after it leave the RTL as it is), in the working checkout on 8 threads
+(``make route-slice THREADS=8``, then ``make final-slice THREADS=8
+ECO_THREADS=8``). Four changes to the flow came first.
+
+**Floorplan check.** ``make ci`` on a clean clone of ``750c1da`` failed
+``check-floorplan-slice``: after global placement the cells outside the
+lane region stood at 59.3% against a band of 56 +/- 3, with the lane region
+at 57.4%. The boundary was drawn for equal utilization after placement
+repair, counting the kernel side's synthesized cells 3% larger, but by
+global placement that side already held about 5% more than synthesized
+and the lanes about 1% less. Counting the kernel side 6% larger
+(``REGION_EAST_GROWTH``) moves the boundary from x = 1,023.84 to
+1,010.40 um, and the check then passes with 58.4% and 58.6% (58.5% in
+all).
+
+**Global route.** Every net between the lanes and the kernels crosses the
+boundary on the horizontal layers. On the repaired RTL the global router
+left 204 overflows after 30 rounds (Metal5 138, Metal3 50), 61 of the 93
+congested gcells in the column just west of the boundary (a scratch run on
+the clock-tree database of ``29628c2``, with the tree's spacing rules taken
+off). The same database with the Metal3 reserve at 0.1 and Metal4 and
+Metal5 at 0.05 (was 0.2 and 0.1) routed with no overflow after extra
+rounds; with Metal3 at 0.15 it was still in its extra rounds after nine and
+was stopped. The new boundary and reserves gave no overflow on the slice
+itself, after 14 extra rounds.
+
+**Spacing rules of the tree.** The clock-tree builder gives its 658 nets
+double-spacing rules. With overflow left, the new global router takes the
+rule off one net each 30 extra rounds (GRT-0273), and one run went on for
+over an hour. The post-tree hook now takes the rules off; sign-off does not
+judge crosstalk.
+
+**Wire model before routing.** On the thirteenth pass the slice read
+-0.87 ns at global route and -2.40 ns on the repair stage's extraction,
+whose slow corner has 12% more capacitance than the platform's nominal
+figures and whose vias have the technology LEF's resistance (20 ohms below
+TopMetal1, against the platform's 2). ``flow/common/wire_rc.tcl`` gives
+every estimate before routing those figures, corner by corner, and repair
+before routing now aims at 60% of the slew limit and 80% of the load
+limits (``SLEW_MARGIN`` 60, ``CAP_MARGIN`` 20).
+
+================================ ============= ============= =============
+Figure                           Thirteenth    Fourteenth    Source
+================================ ============= ============= =============
+Regions after global placement   57.1 / 58.5%  58.4 / 58.6%  floorplan check
+Setup after the tree (estimate)  n/a           -0.046 ns     4_1_cts.log
+Overflow after 30 rounds         0             0             5_1_grt.log
+Setup at global route            -0.87 ns      -0.09 ns      5_global_route.rpt
+TNS at global route              -6.12 ns      -0.66 ns      5_global_route.rpt
+Detailed route, violations       0             0             5_2_route.log
+Setup on the repair extraction   -2.40 ns      -1.186 ns     6_eco_1.log
+Slew and load pins there         n/a           0 and 1       6_eco_1.log
+================================ ============= ============= =============
+
+Detailed routing was slow. Its first run took 73 minutes to reach no
+violation, 28 rounds in all and the last 20 on one short, and the three
+antenna repairs after it took another hour, leaving 3 antenna violations
+for the repair stage's own antenna rounds. The violations of the later
+rounds lay at x = 950 to 1,000 um and y = 250 to 350 um, just west of the
+boundary, where the allocator's cells have about 200 pins in each 25 um
+square against 100 to 150 elsewhere in the lane region. The lower reserves
+on Metal3 to Metal5 let the global router pass that spot, and the detailed
+router then had to find the room there.
+
+The repair stage now judges each round's changed nets on their global
+routes before it routes them in detail (``ECO_GLOBAL_CHECKS``, two checks on
+the slice, none on the top). A check reads the extraction for the nets that
+the round left alone and the global routes for the rest, and repairs again
+if timing, slew or load fails. In round 1 the first check read +0.052 ns
+setup and -0.027 ns hold on 2 endpoints, and hold repair mended them on
+each check's estimate.

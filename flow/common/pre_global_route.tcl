@@ -8,7 +8,7 @@
 # lanes' region meets the kernels', so those layers keep less in reserve.
 # The repairs of the fourteenth pass took that to 204 overflows (Metal5 138,
 # Metal3 50, mostly in the gcell column west of the boundary), and 0.1 on
-# Metal3 and 0.05 above routed with none and no extra rounds.
+# Metal3 and 0.05 above routed with none after 14 extra rounds.
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05

@@ -20,12 +20,14 @@ scheduler, result merge, event formatter, memory BIST and the register port.
 repairs nine defects found at the block's pins (the twelfth-pass run
 record), each with a test that fails on the RTL before it, and `ab86be9`
 registers the allocator's window enables (the thirteenth-pass run
-record). The table arbiter now grants only from registers that
-the asynchronous core reset does not reach (the fourteenth-pass run
-record). Neither level has a final layout on the repaired RTL yet: the
-slice routes cleanly, but its repair stage has not closed timing. Every
-layout figure in the table below is the tenth pass's, on the RTL before
-the repair.
+record). The fourteenth pass (its run record) mends three more: the first
+window after a `TB_SAMPLES` change (`05b860e`), a map re-prediction after
+an offset step (`05b860e`, `15f1cfc`), and a core reset at a table grant
+(`aa40784`), each with a bench case or assertions. Neither level has a
+signed-off layout on the repaired RTL yet. The slice of `750c1da` is
+routed with no violation and its repair stage is the state given under
+Open; the top has not been built on it. Every layout figure in the table
+below is the tenth pass's, on the RTL before the repairs.
 
 **On the tenth pass's RTL the slice is signed off (SIGNOFF PASS), and the
 top is open on one listed item: its outline.** The tenth pass (the tenth-pass run record in
@@ -365,13 +367,17 @@ Until the eighth pass, only the bench changed after the release:
 
 ### Open
 
-- **No layout of the repaired RTL.** The slice of `ab86be9` routes with no
-  overflow and no violation, but its repair stage loses about 2.2 ns each
-  time it routes its changes (-2.233 ns after its first round), on nets
-  behind one-drive buffers, and its second round stopped in antenna
-  repair on `DRT-0352` (the thirteenth-pass run record). The top was
-  not built on final slice views. The sign-off figures in the table are
-  the tenth pass's, on the RTL before the repair.
+- **No signed-off layout of the repaired RTL.** On the fourteenth pass the
+  slice of `750c1da` routes with no overflow and no violation (the
+  fourteenth-pass run record, "Layout of the repaired RTL"), after a new
+  region boundary, lower global-route reserves on Metal3 to Metal5 and a
+  wire model at sign-off's corners. Its detailed routing took 2.5 hours,
+  most of it at the allocator's cells just west of the region boundary,
+  and left 3 antenna violations to the repair stage. The repair stage's
+  first extraction read -1.186 ns setup (thirteenth pass: -2.40 ns). The
+  top was not built on the new slice, and neither level has had a
+  sign-off run on the repaired RTL. The sign-off figures in the table are
+  the tenth pass's.
 - **Top utilization and die area.** At 61% (a 151.2 um column, 7.951 mm2)
   the top's clock-tree stage stops on 97 cells without a site (DPL-0036),
   and a 240 um column overflows its global route by 11,109; four different
