@@ -93,6 +93,6 @@ Repair round 1 ab86be9    slice repair     -2.233   -377.51  +0.028             
 Repaired RTL 29628c2      slice global rt. n/a                      204 after 30 rnds      reserves 0.2 / 0.1 on Metal3 / above   Fourteenth pass
 Reserves 0.1 / 0.05       slice global rt. n/a                      0                      same database; 14 extra rounds         Fourteenth pass
 Boundary growth 1.06      slice global rt. -0.09    -0.66           0                      regions 58.4% / 58.6%                  Fourteenth pass
-Routed 750c1da            slice route      -0.78    -28.93          0                  0   finish report; 3 antennas left         Fourteenth pass
+Routed b1d4ff4            slice route      -0.78    -28.93          0                  0   finish report; 3 antennas left         Fourteenth pass
 Repair extraction         slice repair     -1.186   -99.34   -0.065                        stage's first extraction; slew 0       Fourteenth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
