@@ -582,9 +582,9 @@ proc eco_changed_nets {} {
   return $changed
 }
 
-proc eco_reread_extraction {} {
+proc eco_reread_extraction {{estimate placement}} {
   set changed [eco_changed_nets]
-  estimate_parasitics -placement
+  estimate_parasitics -$estimate
   foreach corner {slow fast} {
     set source $::env(RESULTS_DIR)/eco_$corner.spef
     set target $::env(RESULTS_DIR)/eco_${corner}_reread.spef
@@ -947,6 +947,37 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
   eco_clear_changed_nets
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+  # Judge the changed nets on their global routes before routing them
+  # Repair estimates a new or changed net from placement, and on the
+  # thirteenth pass the slice's rounds met timing there and lost 2.2 ns once
+  # routed, on one-drive buffers whose routed wire the estimate did not see.
+  # Each check reads the extraction for the nets that the round left alone
+  # and the global routes for the rest, and repairs again until it passes.
+  for {set check 1} {!$sizing_round && $check <= $::env(ECO_GLOBAL_CHECKS)} {incr check} {
+    eco_reread_extraction global_routing
+    set figures [eco_measure "round $round check $check"]
+    if {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
+        && [dict get $figures slew] == 0 && [dict get $figures load] == 0} {
+      break
+    }
+    global_route -start_incremental
+    if {$::env(ECO_REPAIR_DESIGN)} {
+      repair_design -verbose
+    }
+    eco_upsize_loaded 3
+    eco_repair_slew 3
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    eco_measure "round $round check $check repaired"
+    eco_lock_unchanged
+    detailed_placement
+    eco_unlock
+    check_placement -verbose
+    eco_clear_changed_nets
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  }
   eco_detailed_route
   puts "Round $round routed after [expr {([clock seconds] - $stage_start) / 60}] minutes"
 }

@@ -14,6 +14,9 @@ export ECO_ROUNDS = 2
 export ECO_REPAIR_DESIGN = 1
 export ECO_MAX_FANOUT = 8
 export ECO_SETUP_MARGIN = 0.05
+# A round judges its changed nets on their global routes, and repairs again,
+# up to twice before it routes them in detail.
+export ECO_GLOBAL_CHECKS = 2
 # A sizing stage follows, with a margin for the 57 ps between the stage's
 # extraction and sign-off's after the eighth pass's two rounds.
 export ECO_SIZING_MARGIN = 0.12

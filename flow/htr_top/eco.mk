@@ -10,6 +10,8 @@ export ECO_ROUNDS = 1
 export ECO_REPAIR_DESIGN = 1
 export ECO_MAX_FANOUT = 8
 export ECO_SETUP_MARGIN = 0.05
+# The top's rounds are judged on their extraction alone.
+export ECO_GLOBAL_CHECKS = 0
 # A sizing stage follows, as on the slice. On the eighth pass's top the
 # full round ended at -0.484 ns on the stage's extraction and at sign-off,
 # on fanout chains of one-drive buffers through the event store's read
