@@ -64,7 +64,7 @@
       "+test=reset_both",
       "+test=evt_stall",
       "+test=map_change +step_even +track_steps",
-      "+test=bist_mid_search",
+      "+test=bist_mid_search,pins_map_step",
       "+test=hitlog",
       "+test=regs"
     ]

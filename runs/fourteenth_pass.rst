@@ -451,3 +451,12 @@ the round left alone and the global routes for the rest, and repairs again
 if timing, slew or load fails. In round 1 the first check read +0.052 ns
 setup and -0.027 ns hold on 2 endpoints, and hold repair mended them on
 each check's estimate.
+
+The slice's own bench list ran ``bist_mid_search`` without
+``pins_map_step``, so the slice's ``mutants`` check never ran the map-step
+cases, and its survivor 25 (``refresh_full`` stuck at 0 in the allocator)
+lived only for that reason. With ``pins_map_step`` added to that run, as
+in the top's list, ``signoff run signoff/htr_slice.toml --only
+lock,design,bench,coverage,mutants -j 4`` caught 28 of 30 and 16 of 20
+(was 27 and 16), with the twelve runs taking 85 s in all (``SIGNOFF
+PARTIAL``, every check that ran passing, ``lock`` included).
