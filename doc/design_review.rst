@@ -577,3 +577,73 @@ four-state starts, gated slices and idle power passed on paper.
      - Rename it ``slice_searching_q`` after the module's input and label
        the step with a verb.
      - Search scheduler RTL
+
+The slice's detailed routing on the repaired RTL spent most of its time on
+the allocator's cells at the lane region's boundary, and a scratch placement
+with the allocator outside the region cut the global-route wire by a quarter
+(the fourteenth-pass run record). The plan places the lanes and the
+allocator together at the west end, so a change was proposed: the region
+keeps the lanes, the piconet table's wrapper and the allocator's tuning and
+load launch registers, and the rest of the allocator is placed with the
+kernels, the matcher and the map queue. It was read from the requirements,
+the plan and the change alone. The cases below stand, and the change is not
+built yet.
+
+.. list-table:: Findings on the allocator's placement
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Would be covered by
+   * - CR-A1
+     - The scratch region held only the lanes and the table's wrapper, so
+       the tuning and load launch registers were free to move east, and
+       the path of about 500 um to the west pins was never placed or
+       timed. Its -0.15 ns at global route lies inside the range of the
+       fenced runs, so no setup gain is shown.
+     - serious
+     - Repeat the trial through detailed routing with the region's final
+       contents, the strobe and load masking at the launch registers
+       included.
+     - The run table, placed timing at the slow corner, and sign-off's
+       port budgets on the tuning outputs
+   * - CR-A2
+     - Nothing bounds where the free allocator sits in the 1,611 um east
+       of the boundary. A tuning word formed near the kernels would cross
+       about 1,500 um in one cycle, and a clock gate on the launch
+       registers would take its enable from logic far to the east.
+     - serious
+     - Keep the allocator's output stage (the registers that drive the
+       tuning words and that gate's enable) in the region or in a second
+       region against the boundary, with no gate enable crossing it.
+     - Slow-corner setup on paths into the launch registers and gate
+       enables, and each gate's enable source listed
+   * - CR-A3
+     - Context reads now start 500 um or more from the table and pass the
+       wrapper's arbitration and the hold cells at the SRAM's inputs
+       (0.85 ns of address hold and 1.05 ns of data hold at the slow
+       corner).
+     - minor
+     - Report the path, and place the request registers beside the
+       wrapper if it fails.
+     - Slow-corner setup and fast-corner hold at the table SRAM's inputs
+   * - CR-A4
+     - The region becomes about a quarter of the slice, so its hold cells
+       on the lane inputs weigh about four times as much in its
+       utilization, and a boundary drawn at global placement can leave
+       the band after repair.
+     - minor
+     - Draw the boundary with those cells counted, and state when the band
+       is measured.
+     - The floorplan check's region utilization, also after repair
+   * - CR-A5
+     - The boundary moves by about 480 um, which is over a fifth of the
+       slice's cell area, against 1,000 of 17,500 cells planned for the
+       allocator.
+     - minor
+     - Derive the boundary from each unit's cell area in the netlist and
+       correct the plan's unit table.
+     - The floorplan script's region, computed from the netlist

@@ -460,3 +460,38 @@ in the top's list, ``signoff run signoff/htr_slice.toml --only
 lock,design,bench,coverage,mutants -j 4`` caught 28 of 30 and 16 of 20
 (was 27 and 16), with the twelve runs taking 85 s in all (``SIGNOFF
 PARTIAL``, every check that ran passing, ``lock`` included).
+
+The repair stage's first round met setup on its estimate (+0.051 ns) and at
+both global-route checks (+0.052 ns), routed its changes in 54 minutes to no
+violation, and read -0.771 ns setup (TNS -26.75 ns on 105 endpoints), 9 slew
+and 1 load pins on its own extraction after routing. So the loss between
+the estimate and the routed wire that the thirteenth pass saw (2.2 ns) is
+smaller but not gone. The second round was still running when this record
+was written, and no sign-off run was made on this slice.
+
+**Where the allocator sits.** The allocator is fenced in the lane region
+with the lanes, so every net between it and the kernels, the matcher and
+the map queue crosses the boundary. Two scratch placements of the same
+netlist (``b5d0cf2``, 4 threads, each through global route with the
+earlier reserves of 0.2 on Metal3 and 0.1 above) measured that choice:
+
+================================ ================= =================
+Figure                           Allocator fenced  Allocator free
+================================ ================= =================
+Lane region ends at              x = 1,010.4 um    x = 529.9 um
+Regions at global placement      58.4% / 58.6%     59.6% / 58.0%
+Global-route wire                5,428,036 um      4,084,257 um
+Global-route vias                417,407           381,938
+Overflow after the extra rounds  81 after 30       0 after 3
+Setup at global route            stopped           -0.15 ns (TNS -0.21)
+================================ ================= =================
+
+With the allocator free, the wire falls by a quarter and the horizontal
+layers are no longer the limit. The plan places the lanes and the
+allocator together at the west end, so this is a change of the plan. It
+was reviewed from the requirements, the plan and the change alone (the
+design review, findings on the allocator's placement), and it is not
+built yet. Before it is, the allocator's tuning-word and load registers
+must stay beside the west pins, and the growth that draws the boundary
+must bring the lane region back inside its band (59.6% against at most
+59.0%).

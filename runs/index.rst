@@ -95,4 +95,7 @@ Reserves 0.1 / 0.05       slice global rt. n/a                      0           
 Boundary growth 1.06      slice global rt. -0.09    -0.66           0                      regions 58.4% / 58.6%                  Fourteenth pass
 Routed b1d4ff4            slice route      -0.78    -28.93          0                  0   finish report; 3 antennas left         Fourteenth pass
 Repair extraction         slice repair     -1.186   -99.34   -0.065                        stage's first extraction; slew 0       Fourteenth pass
+Repair round 1 b5d0cf2    slice repair     -0.771   -26.75   +0.024                    0   stage's extraction; slew 9, load 1     Fourteenth pass
+Fenced, reserves 0.2/0.1  slice global rt. n/a                      81 after 30 rnds       scratch; wire 5.43 m                   Fourteenth pass
+Allocator free b5d0cf2    slice global rt. -0.15    -0.21           0                      scratch; wire 4.08 m; not built        Fourteenth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

@@ -377,7 +377,16 @@ Until the eighth pass, only the bench changed after the release:
   first extraction read -1.186 ns setup (thirteenth pass: -2.40 ns). The
   top was not built on the new slice, and neither level has had a
   sign-off run on the repaired RTL. The sign-off figures in the table are
-  the tenth pass's.
+  the tenth pass's. The repair stage's first round met timing on its
+  estimate and on the global routes, and read -0.771 ns once routed (9
+  slew, 1 load pins); its second round was still running when this was
+  written. The cause found is the floorplan: with the allocator fenced in
+  with the lanes, every net between it and the kernels crosses the region
+  boundary. A scratch placement with the allocator outside the region cut
+  the global-route wire by a quarter (4.08 m against 5.43 m) and routed
+  with no overflow at the earlier reserves (the fourteenth-pass run
+  record). That is a change of the plan, reviewed (the design review) and
+  not yet built.
 - **Top utilization and die area.** At 61% (a 151.2 um column, 7.951 mm2)
   the top's clock-tree stage stops on 97 cells without a site (DPL-0036),
   and a 240 um column overflows its global route by 11,109; four different
@@ -434,10 +443,13 @@ Until the eighth pass, only the bench changed after the release:
   confirmed; the bench cases keep lanes silent there.
 
 The test command (`make ci`) passed through `.ci/run` on a clean clone of
-commit `948c167` with an empty HOME: 16 of 16 steps in 30.6 minutes on 8
-threads (`CI_THREADS=8`), with the top's mutants open on their listed row.
-The later commits change documents only. It passed before on clean clones
-of `72734e8` (20.8 minutes on 6 threads), `6aafdec` (32.1 minutes on 3
+commit `6489faf` with an empty HOME: 16 of 16 steps in 37 minutes on 4
+threads (`CI_THREADS=4`), the top's mutants catching 27 of 30 and 18 of 20
+and the slice's 28 of 30 and 16 of 20. The later commits change documents
+only. On `750c1da` it had failed the top's mutants (25 of 30) and the slice's
+floorplan check (59.3% outside the lane region), both mended on the
+fourteenth pass. It passed before on clean clones of `948c167` (30.6
+minutes on 8 threads), `72734e8` (20.8 minutes on 6 threads), `6aafdec` (32.1 minutes on 3
 threads), `c9cd58e` (30.4 minutes on 4 threads), `e3f2139` (32.2 minutes
 on 4 threads), `ac72e80` (37.1 minutes on 4 threads), `6e0510e` (22.9
 minutes on 6 threads), `25c5cea` and `71c7346`.
