@@ -495,3 +495,16 @@ built yet. Before it is, the allocator's tuning-word and load registers
 must stay beside the west pins, and the growth that draws the boundary
 must bring the lane region back inside its band (59.6% against at most
 59.0%).
+
+.. figure:: htr_slice_routed_fourteenth.png
+
+   The routed slice of ``b1d4ff4`` (``5_route.odb``, before the repair
+   stage). The allocator (yellow) fills the east half of the lane region
+   against the boundary at x = 1,010.4 um, where the detailed router spent
+   its time.
+
+.. figure:: htr_slice_allocator_free.png
+
+   The scratch placement with the allocator outside the lane region, after
+   global placement. The region ends at x = 529.9 um, and the allocator
+   lies between the lanes and the kernels.
