@@ -466,8 +466,17 @@ both global-route checks (+0.052 ns), routed its changes in 54 minutes to no
 violation, and read -0.771 ns setup (TNS -26.75 ns on 105 endpoints), 9 slew
 and 1 load pins on its own extraction after routing. So the loss between
 the estimate and the routed wire that the thirteenth pass saw (2.2 ns) is
-smaller but not gone. The second round was still running when this record
-was written, and no sign-off run was made on this slice.
+smaller but not gone. The second round, in a session of its own on the
+first round's database, read the same figures, repaired the slew and load
+pins, and stopped in its setup repair at -0.721 ns on ``GRT-0703`` (no
+segment in the routing connects to the pin position), raised by the
+incremental global route that the resizer keeps up to date. The make target
+then removed its GDS, so no final slice was written and no sign-off run was
+made. The first round's database (``6_final.odb``, -0.771 ns) is the last
+state of this layout. The thirteenth pass met the same kind of fault in a
+later round's session (``RSZ-0074``), which the placement estimate at the
+start of such a session was meant to avoid. The incremental routes saved
+with the first round's database were not examined.
 
 **Where the allocator sits.** The allocator is fenced in the lane region
 with the lanes, so every net between it and the kernels, the matcher and

@@ -379,8 +379,9 @@ Until the eighth pass, only the bench changed after the release:
   sign-off run on the repaired RTL. The sign-off figures in the table are
   the tenth pass's. The repair stage's first round met timing on its
   estimate and on the global routes, and read -0.771 ns once routed (9
-  slew, 1 load pins); its second round was still running when this was
-  written. The cause found is the floorplan: with the allocator fenced in
+  slew, 1 load pins). Its second round, in a session of its own, stopped
+  in setup repair on `GRT-0703` (no routed segment at a pin position, in the
+  incremental global route) at -0.721 ns, so no final slice was written. The cause found is the floorplan: with the allocator fenced in
   with the lanes, every net between it and the kernels crosses the region
   boundary. A scratch placement with the allocator outside the region cut
   the global-route wire by a quarter (4.08 m against 5.43 m) and routed
