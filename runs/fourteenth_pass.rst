@@ -382,7 +382,11 @@ Layout of the repaired RTL
 The slice was laid out again on the RTL of ``750c1da`` (the bench changes
 after it leave the RTL as it is), in the working checkout on 8 threads
 (``make route-slice THREADS=8``, then ``make final-slice THREADS=8
-ECO_THREADS=8``). Four changes to the flow came first.
+ECO_THREADS=8``). The slice was placed with the flow of ``d110090``;
+``b1d4ff4`` changes the wire model only for sessions of one corner, and a
+later commit only a comment in the global-route settings, so the build's
+placement stamp was brought up to date by hand instead of placing again.
+Four changes to the flow came first.
 
 **Floorplan check.** ``make ci`` on a clean clone of ``750c1da`` failed
 ``check-floorplan-slice``: after global placement the cells outside the
