@@ -480,7 +480,12 @@ made. The first round's database (``6_final.odb``, -0.771 ns) is the last
 state of this layout. The thirteenth pass met the same kind of fault in a
 later round's session (``RSZ-0074``), which the placement estimate at the
 start of such a session was meant to avoid. The incremental routes saved
-with the first round's database were not examined.
+with the first round's database were not examined. A scratch copy of the
+repair stage that calls ``global_route`` on every net at the start of such
+a session, run once on the first round's database, stopped on the same
+``GRT-0703`` after the same 37 repair moves. That call printed no global
+router message, so whether it routed anything was not established, and the
+change was not kept.
 
 **Where the allocator sits.** The allocator is fenced in the lane region
 with the lanes, so every net between it and the kernels, the matcher and
