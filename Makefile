@@ -27,13 +27,23 @@ all: ci
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so stages
-# follow the content of their inputs and not their dates.
+# follow the content of their inputs and not their dates. Comment and blank
+# lines of Tcl, make and SDC files are left out of the hash, so that a
+# change to a comment alone does not place a level again (on the fourteenth
+# pass two such changes were brought up to date in the stamp by hand).
 STAMPS := build/stamps
 
 $(STAMPS)/%.sha1: FORCE
 	@mkdir -p $(@D)
 	$(if $(strip $(INPUTS_$*)),,$(error no inputs are listed for the stamp $*))
-	@sha1sum $(sort $(INPUTS_$*)) > $@.next
+	@for f in $(sort $(INPUTS_$*)); do \
+	  test -f $$f || { echo "Input $$f of the stamp $* is missing" >&2; exit 1; }; \
+	  case $$f in \
+	    *.tcl|*.mk|*.sdc) hash=$$(sed -e '/^[[:space:]]*#/d' -e '/^[[:space:]]*$$/d' $$f | sha1sum) ;; \
+	    *) hash=$$(sha1sum < $$f) ;; \
+	  esac; \
+	  echo "$${hash%% *}  $$f"; \
+	done > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "Inputs of $* changed"; fi
 
 FORCE:

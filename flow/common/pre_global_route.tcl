@@ -8,7 +8,10 @@
 # lanes' region meets the kernels', so those layers keep less in reserve.
 # The repairs of the fourteenth pass took that to 204 overflows (Metal5 138,
 # Metal3 50, mostly in the gcell column west of the boundary), and 0.1 on
-# Metal3 and 0.05 above routed with none after 14 extra rounds.
+# Metal3 and 0.05 above routed with none after 14 extra rounds, but left the
+# detailed router 2.5 hours at the boundary. With the allocator outside the
+# lane region, 0.2 on Metal3 and 0.1 above routed with none after 3 extra
+# rounds (fourteenth pass, scratch placement), so the slice keeps them.
 set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.1
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.1

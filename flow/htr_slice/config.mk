@@ -62,11 +62,13 @@ export SCAN_STRIPE_UM = 100
 export MACRO_PLACEMENT_TCL = $(HTR_FLOW_DIR)/htr_slice/macros.tcl
 export MACRO_KEEPOUT_X = 10
 # The floorplan check judges each side at global placement, where the
-# kernel side holds about 5% more than its synthesized cells and the lanes
-# about 1% less (fourteenth pass at 1.03: 56.3% east and 57.9% west at the
-# macro step, 59.3% and 57.4% after global placement). The lane region's
-# boundary therefore counts the east side's synthesized cells 6% larger.
-export REGION_EAST_GROWTH = 1.06
+# kernel side holds a few percent more than its synthesized cells. With the
+# allocator fenced with the lanes, a growth of 1.06 balanced the two sides
+# (fourteenth pass: 58.4% and 58.6%). With only the lanes, the table's
+# wrapper and the allocator's launch registers in the region, 1.06 left the
+# region at 59.6% (scratch placement), and 1.03 gives 58.3% in the region
+# and 58.4% outside it (fifteenth pass).
+export REGION_EAST_GROWTH = 1.03
 export MACRO_KEEPOUT_Y = 11.34
 export TAPCELL_TCL = $(HTR_FLOW_DIR)/common/rows.tcl
 export PDN_TCL = $(HTR_FLOW_DIR)/htr_slice/pdn.tcl

@@ -58,13 +58,29 @@ foreach inst [list $pico $hyp $hit] {
   puts "Placed [$inst getName] ([[$inst getMaster] getName]) [$inst getOrient] at [$inst getLocation]"
 }
 
-# Collect the lanes, the allocator and the piconet table's wrapper
+# Collect the lanes, the piconet table's wrapper and the allocator's output stage
 # The table lies in the west end, so its wrapper's cells must be allowed
-# there too. The macro itself stays out of the group.
+# there too. The macro itself stays out of the group. The allocator's other
+# cells are free: fenced with the lanes, every net between it and the
+# kernels, the matcher and the map queue crossed the boundary, and the
+# global router overflowed there (fourteenth pass, 81 overflows after 30
+# rounds against none after 3 with the allocator free). Its tuning-word and
+# load launch registers stay in the region beside the west pins.
 set west_cells {}
+set launch_cells 0
 foreach modinst [$block getModInsts] {
   set module [[$modinst getMaster] getName]
-  foreach unit {htr_gfsk_lane htr_lane_alloc htr_sram_pico} {
+  if {[string match htr_lane_alloc* $module]} {
+    foreach inst [[$modinst getMaster] getLeafInsts] {
+      set leaf [lindex [split [$inst getName] /] end]
+      if {[string match {tune_chan\\\[*} $leaf] || [string match {tune_load\\\[*} $leaf]} {
+        lappend west_cells $inst
+        incr launch_cells
+      }
+    }
+    continue
+  }
+  foreach unit {htr_gfsk_lane htr_sram_pico} {
     if {![string match $unit* $module]} {
       continue
     }
@@ -75,6 +91,35 @@ foreach modinst [$block getModInsts] {
     }
   }
 }
+set launch_bits [expr {[llength [get_ports tune_chan*]] + [llength [get_ports tune_load*]]}]
+if {$launch_cells != $launch_bits} {
+  error "found $launch_cells tuning and load launch registers in the allocator, expected $launch_bits"
+}
+
+# Add the cells that sit between the west pins and the region's units
+# Such a cell (the load strobe's mask on tune_load) belongs to no unit, and
+# outside the region it would put the pin and its register 500 um apart.
+set in_west [dict create]
+foreach inst $west_cells {
+  dict set in_west [$inst getName] 1
+}
+set port_cells 0
+foreach port [get_ports {lane_i* lane_q* lane_stb* tune_chan* tune_load*}] {
+  set net [$block findNet [get_name $port]]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [dict exists $in_west [$inst getName]]} {
+      continue
+    }
+    dict set in_west [$inst getName] 1
+    lappend west_cells $inst
+    incr port_cells
+  }
+}
+puts "Lane region: $launch_cells launch registers of the allocator and $port_cells cells at the west pins"
 
 # Sum standard-cell area on each side
 set west_area 0.0
@@ -92,7 +137,7 @@ foreach inst $west_cells {
   set west_area [expr {$west_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 if {$west_area == 0.0} {
-  error "no lane or allocator cells found"
+  error "no lane cells found"
 }
 
 # Core area free of macros and their keep-outs west of x
