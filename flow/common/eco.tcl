@@ -870,6 +870,29 @@ if {$electrical} {
   source /opt/signoff/sdc.tcl
 }
 set last_rounds [expr {$electrical ? $::env(ECO_ELECTRICAL_ROUNDS) : $sizing}]
+
+# A session that starts from a database that an earlier round repaired
+# (ECO_AFTER_REPAIR) takes its global routes from the guides saved with it.
+# Those routes need not end on every pin: on the fourteenth pass's first
+# round database, setup repair stopped on GRT-0703 when it removed a
+# buffer and merged the two nets' routes, and with buffer removal left out
+# it passed, but the first global-route check then stopped on RSZ-0074 (a
+# route that reaches one of a net's two pins). Such a session therefore
+# removes no buffers and makes no global-route checks.
+set ::eco_setup_options {}
+set ::eco_global_checks $::env(ECO_GLOBAL_CHECKS)
+if {[info exists ::env(ECO_AFTER_REPAIR)]} {
+  set ::eco_setup_options -skip_buffer_removal
+  set ::eco_global_checks 0
+}
+
+# A level may give the full rounds' repair_design a slew margin
+# (ECO_DESIGN_SLEW_MARGIN, in percent of the limit; none when unset), so
+# that weak drivers of long routed wires get buffered even below the limit.
+set ::eco_design_options {}
+if {[info exists ::env(ECO_DESIGN_SLEW_MARGIN)] && $::env(ECO_DESIGN_SLEW_MARGIN) > 0} {
+  set ::eco_design_options [list -slew_margin $::env(ECO_DESIGN_SLEW_MARGIN)]
+}
 for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
   set sizing_round [expr {$round > $::env(ECO_ROUNDS)}]
   # Extract both corners of the routed layout
@@ -922,13 +945,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
   } else {
     # Repair slew, load and fanout, then setup, then hold
     if {$::env(ECO_REPAIR_DESIGN)} {
-      repair_design -verbose
+      repair_design -verbose {*}$::eco_design_options
     }
     eco_split_clock_nets $::env(ECO_MAX_FANOUT)
     eco_upsize_loaded 3
     eco_repair_slew 3
     eco_measure "round $round design repaired"
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose \
+      {*}$::eco_setup_options
     eco_measure "round $round setup repaired"
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     eco_measure "round $round hold repaired"
@@ -954,7 +978,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
   # routed, on one-drive buffers whose routed wire the estimate did not see.
   # Each check reads the extraction for the nets that the round left alone
   # and the global routes for the rest, and repairs again until it passes.
-  for {set check 1} {!$sizing_round && $check <= $::env(ECO_GLOBAL_CHECKS)} {incr check} {
+  for {set check 1} {!$sizing_round && $check <= $::eco_global_checks} {incr check} {
     eco_reread_extraction global_routing
     set figures [eco_measure "round $round check $check"]
     if {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
@@ -963,11 +987,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
     }
     global_route -start_incremental
     if {$::env(ECO_REPAIR_DESIGN)} {
-      repair_design -verbose
+      repair_design -verbose {*}$::eco_design_options
     }
     eco_upsize_loaded 3
     eco_repair_slew 3
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose \
+      {*}$::eco_setup_options
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     eco_measure "round $round check $check repaired"
     eco_lock_unchanged
