@@ -159,6 +159,37 @@ proc eco_clear_changed_nets {} {
   puts "Cleared the wires of $changed changed nets; $new new nets have none"
 }
 
+# Clear the congestion mark of the global-route guides
+# The stage's incremental global routes allow congestion, so their guides
+# carry no mark. repair_antennas routes the nets that it gives a diode again
+# without that allowance, and where the stage's routes leave overflow it
+# marks their guides congested, on which the detailed router stops
+# (DRT-0352, fifteenth pass's slice, and the eleventh pass's top). Each
+# marked guide is made again unmarked, with its other flags kept.
+proc eco_clear_congested_guides {} {
+  set marked {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend marked $guide
+      }
+    }
+  }
+  foreach guide $marked {
+    set net [$guide getNet]
+    set layer [$guide getLayer]
+    set via_layer [$guide getViaLayer]
+    set box [$guide getBox]
+    set jumper [$guide isJumper]
+    set term [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+    set new [odb::dbGuide_create $net $layer $via_layer $box 0]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $term
+  }
+  puts "Cleared the congestion mark of [llength $marked] guides"
+}
+
 # Route in detail, clearing nets whose pins the router cannot reach
 # A routed block can stop the router with DRT-1231 (a pin without an access
 # point) on a net that repair did not touch. Such a net's wire is removed
@@ -167,6 +198,7 @@ proc eco_detailed_route {} {
   set block [ord::get_db_block]
   set log $::env(LOG_DIR)/6_eco_route.log
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    eco_clear_congested_guides
     set command [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
       -droute_end_iter 64 -verbose 1]
     if {![catch {tee -file $log $command} message]} {
