@@ -22,8 +22,11 @@ proc eco_extract {label odb} {
   # short of a pin, on which repair_design stopped (RSZ-0074) on both levels.
   # A session that starts from a database that an earlier round repaired
   # (ECO_AFTER_REPAIR, set by the Makefile) estimates from placement in its
-  # first round too, since those routes are saved with the database.
-  if {($label eq "1" && ![info exists ::env(ECO_AFTER_REPAIR)]) || $label eq "final"} {
+  # first round too, since those routes are saved with the database. The
+  # stage's last extraction covers every net, so its estimate is from
+  # placement as well: after an antenna round whose routes met congestion
+  # the global router reports no routes (EST-0005, fifteenth pass's slice).
+  if {$label eq "1" && ![info exists ::env(ECO_AFTER_REPAIR)]} {
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
