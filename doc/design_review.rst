@@ -586,8 +586,8 @@ allocator together at the west end, so a change was proposed: the region
 keeps the lanes, the piconet table's wrapper and the allocator's tuning and
 load launch registers, and the rest of the allocator is placed with the
 kernels, the matcher and the map queue. It was read from the requirements,
-the plan and the change alone. The cases below stand, and the change is not
-built yet.
+the plan and the change alone, and the cases below were found before it was
+built.
 
 .. list-table:: Findings on the allocator's placement
    :header-rows: 1
@@ -647,3 +647,47 @@ built yet.
      - Derive the boundary from each unit's cell area in the netlist and
        correct the plan's unit table.
      - The floorplan script's region, computed from the netlist
+
+The change was built in the fifteenth pass with the fixes below (the
+fifteenth-pass run record). Each row says what was done and what was
+measured; a case is closed only where its "would be covered by" column was
+run.
+
+.. list-table:: The allocator's placement as built
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Case
+     - Done
+     - Measured
+   * - CR-A1
+     - The region holds the 32 tuning and load launch registers and the
+       cells on the west pins' nets, the load strobe's mask among them; the
+       floorplan script stops unless it finds one launch register per
+       tuning and load pin.
+     - Routed and repaired through the slice's layout; the tuning outputs'
+       port budgets are judged by sign-off (fifteenth-pass run record).
+   * - CR-A2
+     - The rest of the allocator is placed by its connections: after global
+       placement, 80% of its cells lie between x = 655 and 1,411 um, between
+       the boundary (557.28 um) and the matcher (median 1,690 um). The clock
+       gates of the launch registers stay with the allocator, so their
+       enables do not cross the boundary; the gated clock does, in the tree.
+     - After the tree the worst paths ended at the launch registers and the
+       allocator's gate enables (-0.357 ns), and the tree's repair met them
+       (+0.030 ns). The gate enable sources were not listed one by one.
+   * - CR-A3
+     - Nothing moved; the table's wrapper stays in the region.
+     - Judged by sign-off's setup and hold at the table SRAM's inputs.
+   * - CR-A4
+     - The boundary counts the region's members from the netlist, with the
+       east side counted 3% larger; the band is measured at global
+       placement.
+     - 58.3% in the region and 58.4% outside it (floorplan check); the band
+       after repair was not measured.
+   * - CR-A5
+     - The boundary is computed from the netlist's cell area of the
+       region's members, and the plan's unit table gains the netlist's
+       counts at four kernels.
+     - The allocator has 10,124 cells (203,984 um²), the four lanes 10,492
+       (206,575 um²).

@@ -121,6 +121,18 @@ two-entry map queue and the stored lane contexts.
      - 165 and 346
      - macro instances, enables, hold delay cells, local BIST compare
 
+The table's counts are those of the trial at 8 kernels, before the
+stored lane contexts, the slot-phase retune and the repairs of the twelfth
+to fourteenth passes. The fifteenth pass's netlist at four kernels, after
+scan replacement (``2_1_floorplan.odb``), has 44,106 logic cells of
+844,378 um²: the allocator 10,124 cells (203,984 um²), the four lanes
+10,492 (206,575 um²), the matcher with its kernels 15,403 (265,360 um²),
+slice control 2,691, the table arbiter 1,365, the detect queue 1,382, the
+hit buffer 1,106, the SRAM wrappers 609 and the BIST collar 353, with 581
+cells at the slice's own level. The allocator has grown to the size of the
+four lanes, which is why the lane region's boundary is drawn from the
+netlist's cell area of the region's members and not from this table.
+
 .. list-table:: Top units
    :header-rows: 1
    :widths: 24 26 12 38
@@ -1206,8 +1218,12 @@ outline                        1,520 x 640 um    2,106.72 x 812.70 um  2,140.8 x
 logic rows between the SRAMs   402 um            575 um                575 um
 TopMetal1 corridors            one               one, 40 um wide       six, 60 um wide
 utilization                    55.9%             55.8%, then 57.2%     about 56.2% (estimate)
-lane region / rest             near 56% each     54.2% / 57.2%         not yet placed
+lane region / rest             near 56% each     54.2% / 57.2%         58.3% / 58.4% (1)
 ============================== ================= ===================== ======================
+
+(1) The fifteenth pass's floorplan check at global placement, with the
+allocator outside the lane region but for its launch registers; the whole
+slice then read 58.4%, against the target of 56% and its band of 3 points.
 
 Top and die
 ~~~~~~~~~~~
@@ -1356,18 +1372,30 @@ Instance       Position                          Orientation     Pins face
 ``u_hit_ram``  south edge, under the kernels     MX              north
 ============== ================================= =============== ======================
 
-The lanes and the allocator take the west end, next to the lane pins, and
-the kernel array and the matcher take the rest. The kernels therefore sit
-between the hit log that feeds them and the hypothesis store that they
-update. The boundary between the two parts is a placement region drawn from
-the synthesized cell area, so that both sides reach about the same
-utilization. All other slice pins are on the east edge, within the band
-between the SRAM strips. The rows beside each pin row are kept for the hold
-delay cells. Each SRAM blocks Metal1 to Metal4. A trial global route of the
-four-kernel slice had no overflow (Metal3 at 50%), so no cell padding was
-added (see Placement runs). With the slot-phase retune, the previous
-outline overflowed at the boundary between the lanes and the kernels (see
-Slice outline). The hit word is registered once per pair of kernels.
+The lanes take the west end, next to the lane pins, with the piconet
+table's wrapper, the allocator's 32 tuning-word and load launch registers
+and the cells between those registers and the west pins (the load strobe's
+mask). The rest of the allocator, the kernel array and the matcher take
+the rest of the slice, so the allocator lies between the lanes and the
+kernels, the matcher and the map queue that it talks to. The kernels
+therefore sit between the hit log that feeds them and the hypothesis store
+that they update. The boundary between the two parts is a placement region
+drawn from the synthesized cell area of its members, so that both sides
+reach about the same utilization at global placement, where the floorplan
+check measures them. All other slice pins are on the east edge, within the
+band between the SRAM strips. The rows beside each pin row are kept for the
+hold delay cells. Each SRAM blocks Metal1 to Metal4. A trial global route
+of the four-kernel slice had no overflow (Metal3 at 50%), so no cell
+padding was added (see Placement runs). With the slot-phase retune, the
+previous outline overflowed at the boundary between the lanes and the
+kernels (see Slice outline). Up to the fourteenth pass the whole allocator
+was fenced with the lanes; every net between it and the kernels, the
+matcher and the map queue then crossed the boundary, where the global
+router overflowed and the detailed router spent most of its time (the
+fourteenth-pass run record). The change was read from the requirements,
+this plan and the change alone (the design review, findings on the
+allocator's placement) and built in the fifteenth pass (its run record).
+The hit word is registered once per pair of kernels.
 
 Clock tree
 ~~~~~~~~~~

@@ -98,4 +98,8 @@ Repair extraction         slice repair     -1.186   -99.34   -0.065             
 Repair round 1 b5d0cf2    slice repair     -0.771   -26.75   +0.024                    0   stage's extraction; slew 9, load 1     Fourteenth pass
 Fenced, reserves 0.2/0.1  slice global rt. n/a                      81 after 30 rnds       scratch; wire 5.43 m                   Fourteenth pass
 Allocator free b5d0cf2    slice global rt. -0.15    -0.21           0                      scratch; wire 4.08 m; not built        Fourteenth pass
+Allocator free 085b42c    slice global rt. -0.05    -0.11           0 after 4 extra        regions 58.3% / 58.4%; wire 3.91 m     Fifteenth pass
+Routed 085b42c            slice route      n/a                      0                  0   16 min to no violation; 0 antennas     Fifteenth pass
+Repair extraction         slice repair     -0.114   -0.114   -0.039                        stage's first extraction; fanout 10    Fifteenth pass
+Repair, sizing 2227551    slice repair     +0.224   0        +0.001                    0   stage's last extraction; slew 0        Fifteenth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
