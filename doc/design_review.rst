@@ -665,8 +665,10 @@ run.
        cells on the west pins' nets, the load strobe's mask among them; the
        floorplan script stops unless it finds one launch register per
        tuning and load pin.
-     - Routed and repaired through the slice's layout; the tuning outputs'
-       port budgets are judged by sign-off (fifteenth-pass run record).
+     - The slice's sign-off run passes its output budgets at every corner
+       and mode; the worst output setup is ``track_en`` to ``tune_load[1]``
+       at +0.999 ns (slow corner), and no setup path of the slice misses
+       (+0.150 ns worst).
    * - CR-A2
      - The rest of the allocator is placed by its connections: after global
        placement, 80% of its cells lie between x = 655 and 1,411 um, between
@@ -678,7 +680,9 @@ run.
        (+0.030 ns). The gate enable sources were not listed one by one.
    * - CR-A3
      - Nothing moved; the table's wrapper stays in the region.
-     - Judged by sign-off's setup and hold at the table SRAM's inputs.
+     - Sign-off's setup and hold pass at every endpoint of the slice, the
+       table SRAM's inputs included; that path was not reported on its
+       own.
    * - CR-A4
      - The boundary counts the region's members from the netlist, with the
        east side counted 3% larger; the band is measured at global

@@ -102,4 +102,6 @@ Allocator free 085b42c    slice global rt. -0.05    -0.11           0 after 4 ex
 Routed 085b42c            slice route      n/a                      0                  0   16 min to no violation; 0 antennas     Fifteenth pass
 Repair extraction         slice repair     -0.114   -0.114   -0.039                        stage's first extraction; fanout 10    Fifteenth pass
 Repair, sizing 2227551    slice repair     +0.224   0        +0.001                    0   stage's last extraction; slew 0        Fifteenth pass
+Sign-off 2227551          slice sign-off   +0.150   0        +0.001 0                  0   SIGNOFF PASS; 28 / 16 mutants          Fifteenth pass
+Top on new slice 2227551  top   sign-off   met               -0.107 0                      4 items fail: hold, load, clocks       Fifteenth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

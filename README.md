@@ -16,18 +16,25 @@ scheduler, result merge, event formatter, memory BIST and the register port.
 
 ## Status
 
-**The RTL has changed since the last sign-off.** Commit `8360acf`
-repairs nine defects found at the block's pins (the twelfth-pass run
-record), each with a test that fails on the RTL before it, and `ab86be9`
-registers the allocator's window enables (the thirteenth-pass run
-record). The fourteenth pass (its run record) mends three more: the first
-window after a `TB_SAMPLES` change (`05b860e`), a map re-prediction after
-an offset step (`05b860e`, `15f1cfc`), and a core reset at a table grant
-(`aa40784`), each with a bench case or assertions. Neither level has a
-signed-off layout on the repaired RTL yet. The slice of `750c1da` is
-routed with no violation and its repair stage is the state given under
-Open; the top has not been built on it. Every layout figure in the table
-below is the tenth pass's, on the RTL before the repairs.
+**The slice of the repaired RTL is signed off; the top is not yet.**
+Commit `8360acf` repairs nine defects found at the block's pins (the
+twelfth-pass run record), each with a test that fails on the RTL before it,
+`ab86be9` registers the allocator's window enables (the thirteenth-pass run
+record), and the fourteenth pass (its run record) mends three more: the
+first window after a `TB_SAMPLES` change (`05b860e`), a map re-prediction
+after an offset step (`05b860e`, `15f1cfc`), and a core reset at a table
+grant (`aa40784`), each with a bench case or assertions. On the fifteenth
+pass (its run record) the slice of that RTL was laid out again with the
+allocator outside the lane region (`085b42c`) and signed off: SIGNOFF PASS
+in the slice's sign-off run with `--record` (see "Fifteenth pass" below).
+The top was built on the new slice's final views and routed and repaired
+with no router violation, but its sign-off run (fifteenth pass, with
+`--record`, `-j 8`) fails four small items: hold on one scan-input path
+(-0.107 ns), two pins 3 fF over the 300 fF load limit, one port register
+0.543 ns from the mean clock arrival (limit 0.5 ns) and one clock pin at
+150.01 ps (limit 150 ps); see Open.The layout figures in the table below are the
+tenth pass's, on the RTL before the repairs; the fifteenth pass's slice
+figures are in its section.
 
 **On the tenth pass's RTL the slice is signed off (SIGNOFF PASS), and the
 top is open on one listed item: its outline.** The tenth pass (the tenth-pass run record in
@@ -93,6 +100,57 @@ top's sign-off runs and the own checks on its layouts.
 | Line and branch coverage | 90% | slice 98.3% and 97.6%; top 98.5% and 98.0% | sign-off `coverage`, tenth pass, slice and top runs |
 | Mutants, all / control | 26 of 30 / 14 of 20 | slice 29 / 15; top 26 / 15 (release 1.0: slice 27 / 15, top 23 / 15) | sign-off `mutants`, tenth pass, slice and top runs; release 1.0 in its run on `3f6376c` |
 | Netlist simulation from random starts | every run passes | slice passes (synthesized and final); top passes (synthesized and final) | sign-off `gatesim`, tenth pass, slice and top runs, with the bench's SRAM access-rule checks |
+
+### Fifteenth pass
+
+The slice was laid out again on the repaired RTL with the allocator
+outside the lane region (the fifteenth-pass run record). The lane region
+keeps the lanes, the piconet table's wrapper, the allocator's 32 tuning
+and load launch registers and the cells on the west pins' nets; the rest
+of the allocator is placed between the lanes and the kernels. The change
+was reviewed from the requirements, the plan and the change alone (the
+design review, findings on the allocator's placement, with a table of
+the fixes as built). All figures below are from the working build on
+`085b42c` and the repair-stage commits up to `2227551`, at 8 threads.
+
+- Floorplan check at global placement: 58.3% in the lane region and 58.4%
+  outside it (boundary growth 1.03); the whole slice at 58.4%.
+- Global route: no overflow after 4 extra rounds, 3.91 m of wire (the
+  fourteenth pass's fenced allocator: 5.43 m at the same reserves, 81
+  overflows), setup -0.05 ns, TNS -0.11 ns. Detailed routing reached no
+  violation in 16 minutes and the stage ended in 29 minutes with no
+  antenna (fourteenth pass: 2.5 hours, 3 antennas left).
+- Repair stage: first extraction -0.114 ns setup (fourteenth pass
+  -1.186 ns), then +0.224 ns setup and +0.001 ns hold on its last
+  extraction after two rounds; the sizing stage had nothing to resize.
+  Three faults of the stage were mended on the way: `DRT-0352` in the
+  antenna round (guides marked congested by `repair_antennas`, now
+  unmarked before each detailed route), `EST-0005` in the last
+  extraction, and, on the fourteenth pass's database, `GRT-0703` and
+  `RSZ-0074` in a later round's session (no buffer removal and no
+  global-route checks there). The first run's database was finished by
+  hand with the recipe's own commands after the `EST-0005` stop, and the
+  stage's stamp brought up to date by hand; the record says why the
+  result is the one the committed recipe writes.
+- The slice's sign-off run (`signoff run signoff/htr_slice.toml -j 6`):
+  29 checks passed and `record` failed, since the recorded figures were
+  the tenth pass's; the run with `--record` (`-j 8`) renews
+  `runs/signoff.csv` and ended SIGNOFF PASS: 29 checks passed, `record` not
+  applicable in a recording run. The table below is that run's; its
+  control mutants caught 16 of 20, the first run's 17.
+
+| Figure (slice, fifteenth pass) | Limit | Measured |
+|---|---|---|
+| Setup, slow corner, func | met | +0.150 ns (`g_lane[1]` clear flag to its tap match) |
+| Hold, all corners | met | +0.0008 ns fast (`u_alloc/lane_sync[156]` to `u_arb/ctx_sync[58]`), +0.098 ns slow |
+| Port registers near the mean clock arrival | 500 ps | 0.494 ns |
+| Clock-pin slew at typical | 150 ps | 116.12 ps |
+| Static IR drop | 0.2% | 0.0654% (0.785 mV) |
+| Power on the full-load window | none | 43.57 mW (tenth pass 38.13 mW) |
+| Wire | none | 3.048 m, 356,235 vias, no router violation, no DRC or LVS error |
+| Cells, buffers and ties aside | 52,500 | 36,208 logic cells (38,322 synthesized) |
+| Line and branch coverage | 90% | 98.9% and 98.2% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 16 |
 
 ### Thirteenth pass
 
@@ -367,27 +425,30 @@ Until the eighth pass, only the bench changed after the release:
 
 ### Open
 
-- **No signed-off layout of the repaired RTL.** On the fourteenth pass the
-  slice of `750c1da` routes with no overflow and no violation (the
-  fourteenth-pass run record, "Layout of the repaired RTL"), after a new
-  region boundary, lower global-route reserves on Metal3 to Metal5 and a
-  wire model at sign-off's corners. Its detailed routing took 2.5 hours,
-  most of it at the allocator's cells just west of the region boundary,
-  and left 3 antenna violations to the repair stage. The repair stage's
-  first extraction read -1.186 ns setup (thirteenth pass: -2.40 ns). The
-  top was not built on the new slice, and neither level has had a
-  sign-off run on the repaired RTL. The sign-off figures in the table are
-  the tenth pass's. The repair stage's first round met timing on its
-  estimate and on the global routes, and read -0.771 ns once routed (9
-  slew, 1 load pins). Its second round, in a session of its own, stopped
-  in setup repair on `GRT-0703` (no routed segment at a pin position, in the
-  incremental global route) at -0.721 ns, so no final slice was written. The cause found is the floorplan: with the allocator fenced in
-  with the lanes, every net between it and the kernels crosses the region
-  boundary. A scratch placement with the allocator outside the region cut
-  the global-route wire by a quarter (4.08 m against 5.43 m) and routed
-  with no overflow at the earlier reserves (the fourteenth-pass run
-  record). That is a change of the plan, reviewed (the design review) and
-  not yet built.
+- **No signed-off top on the repaired RTL.** The top of the fifteenth pass
+  (the fifteenth-pass run record) was built by `make final-top
+  SLICE_VIEW_SOURCE=6_final TOP_OUTLINE=routable THREADS=8 TOP_THREADS=6`
+  on the signed-off slice's views and ended its electrical stage at
+  +0.104 ns setup, +0.026 ns hold, no slew pin and 2 load pins on the
+  stage's own extraction. Its sign-off run with `--record` failed
+  `slack` on one hold endpoint (`scan_in[13]` to the scan input of
+  `u_event_fmt/store[8][44]`, -0.107 ns slow, -0.075 ns fast, in both
+  modes), `electrical` on two pins at 303.3 and 302.1 fF against 300
+  (`u_reg_core/reply_rdata[46]` and the port buffer `input4063`), and
+  `clocks` on one port register (`u_reg_core/capture_wdata[25]`, 0.543 ns
+  from the mean arrival against 0.5) and one clock pin
+  (`u_event_fmt/store[17][27]`, 150.01 ps at typical against 150). The
+  first, second and fourth are the kinds that the electrical stage
+  repairs, missed at the edge of its margins after its second round; no
+  further round or scripted repair was run in this pass. Its other checks
+  that had finished at landing passed; the run was not complete, and its
+  recorded figures were not kept. The top would in any case stay open on
+  its listed outline (below).
+- **Thin hold in the slice.** The slice's sign-off run reads +0.0008 ns
+  of hold at the fast corner (`u_alloc/lane_sync[156]` to the scan input
+  of `u_arb/ctx_sync[58]`); the repair stage aims at 0.03 ns on its own
+  extraction, and its last extraction read +0.001 ns. It passes, with
+  nothing to spare for the views that the top reads.
 - **Top utilization and die area.** At 61% (a 151.2 um column, 7.951 mm2)
   the top's clock-tree stage stops on 97 cells without a site (DPL-0036),
   and a 240 um column overflows its global route by 11,109; four different
@@ -422,11 +483,6 @@ Until the eighth pass, only the bench changed after the release:
   with one-drive port buffers on the lane strobes, missed by 0.096 ns
   there (the eleventh-pass run record). The views are unchanged, and which buffer sizes placement
   repair chooses on those pins is left to chance.
-- **The repair stage and `DRT-0352`.** Its antenna round's detailed
-  routing recovers only from `DRT-1231`; on the top rebuilt with `612df9d`
-  it stopped on
-  `DRT-0352` (input route guides congested) after an incremental global
-  route with congestion. Not seen on the committed layouts.
 - **Steps with a queued map at the shortest lengths.** A step of a lane
   whose piconet has a queued map update predicts up to two windows again,
   about 3,300 cycles each while a search runs. At `TB_SAMPLES` 300 and
@@ -444,11 +500,15 @@ Until the eighth pass, only the bench changed after the release:
   confirmed; the bench cases keep lanes silent there.
 
 The test command (`make ci`) passed through `.ci/run` on a clean clone of
-commit `6489faf` with an empty HOME: 16 of 16 steps in 37 minutes on 4
-threads (`CI_THREADS=4`), the top's mutants catching 27 of 30 and 18 of 20
-and the slice's 28 of 30 and 16 of 20. The later commits change documents
-only. On `750c1da` it had failed the top's mutants (25 of 30) and the slice's
-floorplan check (59.3% outside the lane region), both mended on the
+commit `5c3b902` with an empty HOME: 16 of 16 steps in 43 minutes on 4
+threads (`CI_THREADS=4`), beside the fifteenth pass's layout runs, the
+slice's floorplan check reading 58.3% and 58.4%, the top's mutants
+catching 27 of 30 and 18 of 20 and the slice's 28 of 30 and 16 of 20. The
+later commits change documents, pictures and the sign-off record
+(`runs/signoff.csv`) only, which no CI step reads. It passed on `6489faf`
+(37 minutes on 4 threads). On `750c1da` it had failed the top's mutants
+(25 of 30) and the slice's floorplan check (59.3% outside the lane
+region), both mended on the
 fourteenth pass. It passed before on clean clones of `948c167` (30.6
 minutes on 8 threads), `72734e8` (20.8 minutes on 6 threads), `6aafdec` (32.1 minutes on 3
 threads), `c9cd58e` (30.4 minutes on 4 threads), `e3f2139` (32.2 minutes
