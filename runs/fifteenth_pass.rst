@@ -189,12 +189,17 @@ Electrical stage, last extraction   +0.104   0        +0.026   0     2     6_eco
    outline, with the four slices of ``085b42c`` on the west.
 
 The top's sign-off run (``signoff run signoff/htr_top.toml --record -j
-8``) failed four items among the checks that had finished when this record
-was written: hold on one endpoint (``scan_in[13]`` to the scan input of
+8``) ended SIGNOFF FAIL, with 25 checks passed (DRC, LVS, gate-level
+simulation, mutants, IR and power among them), ``goals`` open on the
+listed die area, ``levels`` failed because it read the slice's report in
+``build/signoff/htr_slice`` (the slice's first run, failed on ``record``
+alone; the passing run with ``--record`` was written to another folder),
+and four items failed in ``slack``, ``electrical`` and ``clocks``: hold on one endpoint (``scan_in[13]`` to the scan input of
 ``u_event_fmt/store[8][44]``, -0.107 ns slow and -0.075 ns fast, both
 modes), two pins over the load limit (303.3 and 302.1 fF against 300), one
 port register 0.543 ns from the mean clock arrival (against 0.5) and one
 clock pin at 150.01 ps at the typical corner (against 150). Each is of a
 kind that the electrical stage repairs, and each missed at the edge of
-that stage's margins after its second round. No further round was run.
+that stage's margins after its second round. No further round was run,
+and the top's recorded figures were not kept in ``runs/signoff.csv``.
 

@@ -440,9 +440,13 @@ Until the eighth pass, only the bench changed after the release:
   (`u_event_fmt/store[17][27]`, 150.01 ps at typical against 150). The
   first, second and fourth are the kinds that the electrical stage
   repairs, missed at the edge of its margins after its second round; no
-  further round or scripted repair was run in this pass. Its other checks
-  that had finished at landing passed; the run was not complete, and its
-  recorded figures were not kept. The top would in any case stay open on
+  further round or scripted repair was run in this pass. The run ended
+  SIGNOFF FAIL with 25 checks passed (DRC, LVS, gate-level simulation,
+  mutants, IR and power among them), `goals` open on the listed die area,
+  and `levels` failed as well, because it read the slice's report in
+  `build/signoff/htr_slice`, the slice's first run (failed on `record`
+  only), while the passing run with `--record` was written to another
+  folder. The top's recorded figures were not kept. The top would in any case stay open on
   its listed outline (below).
 - **Thin hold in the slice.** The slice's sign-off run reads +0.0008 ns
   of hold at the fast corner (`u_alloc/lane_sync[156]` to the scan input
