@@ -28,8 +28,9 @@ pass (its run record) the slice of that RTL was laid out again with the
 allocator outside the lane region (`085b42c`) and signed off: SIGNOFF PASS
 in the slice's sign-off run with `--record` (see "Fifteenth pass" below).
 The top was built on the new slice's final views and routed and repaired
-with no router violation, but its sign-off run (fifteenth pass, with
-`--record`, `-j 8`) fails four small items: hold on one scan-input path
+with no router violation (`make final-top` on the flow of `2227551`), but
+its sign-off run (fifteenth pass, `--record`, `-j 8`, checkout at
+`5c3b902`) fails four small items: hold on one scan-input path
 (-0.107 ns), two pins 3 fF over the 300 fF load limit, one port register
 0.543 ns from the mean clock arrival (limit 0.5 ns) and one clock pin at
 150.01 ps (limit 150 ps); see Open.The layout figures in the table below are the
@@ -132,14 +133,15 @@ the fixes as built). All figures below are from the working build on
   hand with the recipe's own commands after the `EST-0005` stop, and the
   stage's stamp brought up to date by hand; the record says why the
   result is the one the committed recipe writes.
-- The slice's sign-off run (`signoff run signoff/htr_slice.toml -j 6`):
+- The slice's sign-off run (`signoff run signoff/htr_slice.toml -j 6`,
+  checkout at `2227551`):
   29 checks passed and `record` failed, since the recorded figures were
   the tenth pass's; the run with `--record` (`-j 8`) renews
   `runs/signoff.csv` and ended SIGNOFF PASS: 29 checks passed, `record` not
   applicable in a recording run. The table below is that run's; its
   control mutants caught 16 of 20, the first run's 17.
 
-| Figure (slice, fifteenth pass) | Limit | Measured |
+| Figure (slice; sign-off run with `--record`, fifteenth pass, checkout at `5c3b902`, layout built by the flow of `2227551`) | Limit | Measured |
 |---|---|---|
 | Setup, slow corner, func | met | +0.150 ns (`g_lane[1]` clear flag to its tap match) |
 | Hold, all corners | met | +0.0008 ns fast (`u_alloc/lane_sync[156]` to `u_arb/ctx_sync[58]`), +0.098 ns slow |
