@@ -546,15 +546,29 @@ proc eco_insert_cell {master_name prefix iterms location {input A} {output X}} {
 }
 
 # The nets with a pin over a limit in a check report
-proc eco_nets_over {check} {
+# With a margin (in percent of the limit), a pin within that margin of its
+# limit counts as over it: the report then lists the worst pins whether they
+# meet the limit or not, and a pin is taken when its slack is under the
+# margin's share of its limit.
+proc eco_nets_over {check {margin 0}} {
   set report $::env(REPORTS_DIR)/eco_electrical_$check.rpt
-  report_check_types -$check -violators > $report
+  if {$margin > 0} {
+    # In femtofarads, since the report gives two decimals of its unit
+    set_cmd_units -capacitance fF
+    report_check_types -$check -max_count 2000 > $report
+    set_cmd_units -capacitance pF
+  } else {
+    report_check_types -$check -violators > $report
+  }
   set file [open $report]
   set lines [split [read $file] "\n"]
   close $file
   set nets [dict create]
   foreach line $lines {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+)\s+\((VIOLATED|MET)\)} $line -> name limit slack status]} {
+      continue
+    }
+    if {$status eq "MET" && !($margin > 0 && $slack < $limit * $margin / 100.0)} {
       continue
     }
     set iterm [eco_find_iterm $name]
@@ -657,12 +671,12 @@ proc eco_reread_extraction {{estimate placement}} {
 # the net: the slices' outputs are weak, and on the eighth pass's top one
 # of them drove 1,550 um of wire to the merge registers (2.64 ns of slew at
 # the slow corner against 2.51).
-proc eco_repair_electrical {check passes} {
+proc eco_repair_electrical {check passes {margin 0}} {
   set db [ord::get_db]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set resized 0
     set buffered 0
-    foreach net [eco_nets_over $check] {
+    foreach net [eco_nets_over $check $margin] {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
         puts "Leaving [$net getName] over its $check limit: a port drives it"
@@ -719,10 +733,24 @@ proc eco_clock_arrival {pin clock corner} {
 # reply stage's and the units' clock gates raise. Each register on a port
 # path that is clocked more than the given offset before the mean gets a
 # delay cell between its clock net and its clock pin.
-proc eco_align_port_registers {clock corner limit master exclude} {
+#
+# Sign-off holds port registers to the limit at every corner, so a register
+# is delayed when it is early at either corner that the stage loads, and one
+# clocked more than the limit after the mean is reported, since a delay cell
+# cannot bring it back. Each clock of the list is aligned to its own mean.
+proc eco_align_port_registers {clocks corners limit master exclude} {
+  foreach clock $clocks {
+    eco_align_clock_registers $clock $corners $limit $master $exclude
+  }
+}
+
+proc eco_align_clock_registers {clock corners limit master exclude} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
-  set mean [mean_clock_arrival $clock $corner]
+  set means [dict create]
+  foreach corner $corners {
+    dict set means $corner [mean_clock_arrival $clock $corner]
+  }
   # Registers only: a clock gate's enable ends port paths too, and a delay
   # ahead of a gate moves every register behind it (the first trial moved
   # the event formatter's output registers 0.85 ns past the mean)
@@ -768,15 +796,26 @@ proc eco_align_port_registers {clock corner limit master exclude} {
     }
   }
   set early [dict create]
+  set late 0
   dict for {pin port} $registers {
-    set arrival [eco_clock_arrival $pin $clock $corner]
-    if {$arrival eq ""} {
-      continue
+    set delay 0
+    foreach corner $corners {
+      set arrival [eco_clock_arrival $pin $clock $corner]
+      if {$arrival eq ""} {
+        continue
+      }
+      set mean [dict get $means $corner]
+      if {$mean - $arrival > $limit} {
+        set delay 1
+        puts [format "Port register %s (%s) clocked at %.3f ns against a mean of %.3f ns (%s)" $pin $port $arrival $mean $corner]
+      } elseif {$arrival - $mean > $limit} {
+        incr late
+        puts [format "Port register %s (%s) clocked late at %.3f ns against a mean of %.3f ns (%s)" $pin $port $arrival $mean $corner]
+      }
     }
-    if {$mean - $arrival > $limit} {
+    if {$delay} {
       set net [[[eco_find_iterm $pin] getNet] getName]
       dict lappend early $net $pin
-      puts [format "Port register %s (%s) clocked at %.3f ns against a mean of %.3f ns" $pin $port $arrival $mean]
     }
   }
   # The cells in the list are chained, the first nearest the registers
@@ -790,7 +829,7 @@ proc eco_align_port_registers {clock corner limit master exclude} {
       incr inserted
     }
   }
-  puts "Delayed the clocks of [llength [concat {*}[dict values $early]]] of [dict size $registers] port registers by $inserted cells ($master)"
+  puts "Delayed the clocks of [llength [concat {*}[dict values $early]]] of [dict size $registers] $clock port registers by $inserted cells ($master); $late clocked late beyond the limit"
 }
 
 # Buffer register clock pins hung on a branch of the tree
@@ -872,6 +911,43 @@ proc eco_clock_pin_slew {limit reach leaf_reach master} {
   return [llength $over]
 }
 
+# Read the constraints again on the extraction
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), which the constraints pick when they are read. Read at
+# the start of the stage, they pick it before any parasitics are read, and
+# after the stage's clock steps the tree is no longer the one they saw; the
+# port paths are then timed from a register that sign-off, which reads them
+# on the final extraction, does not pick. A level whose eco.mk sets
+# ECO_REREAD_CONSTRAINTS to 1 reads them again after each extraction and
+# after the clock steps. The extraction is read again after them, since a
+# load set after the parasitics is timed wrongly until they are read again.
+proc eco_read_constraints {label} {
+  if {[info commands ::at_mean_arrival] eq ""} {
+    uplevel #0 source /opt/signoff/sdc.tcl
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(HTR_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  if {[info exists ::eco_macro_uncertainty]} {
+    set_clock_uncertainty -hold $::eco_macro_uncertainty [get_pins $::env(ECO_MACRO_CLOCK_PINS)]
+  }
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set words [at_mean_arrival $name]
+    set index [lsearch -exact $words -reference_pin]
+    if {$index >= 0} {
+      set pin [lindex $words [expr {$index + 1}]]
+      puts "Constraints read again ($label): $name port budgets count from [sta::get_full_name $pin]"
+    }
+  }
+}
+
+proc eco_read_spef {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+  }
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -905,6 +981,11 @@ if {$electrical} {
   source /opt/signoff/sdc.tcl
 }
 set last_rounds [expr {$electrical ? $::env(ECO_ELECTRICAL_ROUNDS) : $sizing}]
+set ::eco_reread [expr {[info exists ::env(ECO_REREAD_CONSTRAINTS)] && $::env(ECO_REREAD_CONSTRAINTS)}]
+# The electrical stage may take pins within a margin of their load limit
+# (ECO_LOAD_MARGIN, in percent of the limit) as over it, since its
+# extraction and sign-off's differ by a few femtofarads
+set ::eco_load_margin [expr {[info exists ::env(ECO_LOAD_MARGIN)] ? $::env(ECO_LOAD_MARGIN) : 0}]
 
 # A session that starts from a database that an earlier round repaired
 # (ECO_AFTER_REPAIR) takes its global routes from the guides saved with it.
@@ -934,6 +1015,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
   write_db $round_odb
   eco_extract $round $round_odb
   file delete $round_odb
+  if {$::eco_reread} {
+    eco_read_constraints "round $round"
+    eco_read_spef
+  }
   set start [eco_measure "round $round extracted"]
   if {$round > 1 && [eco_clean $start]} {
     puts "Round $round has nothing to repair"
@@ -953,18 +1038,22 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
     # Margins for the slices' hold views, then the clock and electrical
     # steps, then hold and setup on what they changed
     if {$round == 1 && [info exists ::env(ECO_MACRO_HOLD_UNCERTAINTY)]} {
-      set_clock_uncertainty -hold $::env(ECO_MACRO_HOLD_UNCERTAINTY) [get_pins $::env(ECO_MACRO_CLOCK_PINS)]
+      set ::eco_macro_uncertainty $::env(ECO_MACRO_HOLD_UNCERTAINTY)
+      set_clock_uncertainty -hold $::eco_macro_uncertainty [get_pins $::env(ECO_MACRO_CLOCK_PINS)]
       eco_measure "round $round macro hold margin"
     }
     # The clock steps run in the first round only, on the sized tree
     if {$round == 1} {
-      eco_align_port_registers $::env(ECO_ALIGN_CLOCK) slow $::env(ECO_ALIGN_LIMIT) \
+      eco_align_port_registers $::env(ECO_ALIGN_CLOCK) {slow fast} $::env(ECO_ALIGN_LIMIT) \
         $::env(ECO_ALIGN_CELL) $::env(ECO_ALIGN_EXCLUDE)
       eco_clock_pin_slew $::env(ECO_CLOCK_PIN_SLEW) $::env(ECO_CLOCK_PIN_REACH) \
         $::env(ECO_CLOCK_LEAF_REACH) sg13g2_buf_8
+      if {$::eco_reread} {
+        eco_read_constraints "round $round clock steps"
+      }
       eco_reread_extraction
     }
-    eco_repair_electrical max_capacitance 3
+    eco_repair_electrical max_capacitance 3 $::eco_load_margin
     eco_repair_electrical max_slew 3
     eco_measure "round $round electrical repaired"
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -1067,4 +1156,8 @@ puts "Repair stage written after [expr {([clock seconds] - $stage_start) / 60}] 
 
 # Judge the last round on its own extraction
 eco_extract final $::env(RESULTS_DIR)/6_1_fill.odb
+if {$::eco_reread} {
+  eco_read_constraints final
+  eco_read_spef
+}
 eco_measure "final extracted"

@@ -57,6 +57,25 @@ export ECO_ALIGN_CLOCK = clk
 export ECO_ALIGN_LIMIT = 0.35
 export ECO_ALIGN_CELL = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export ECO_ALIGN_EXCLUDE = clk hclk rst_n hrst_n test_mode scan_en scan_in* scan_out*
-export ECO_CLOCK_PIN_SLEW = 0.19
+# On the fifteenth pass's top one clock pin read 150.01 ps at the typical
+# corner at sign-off after the stage had left it under 0.19 ns at the slow
+# corner, so pins over 0.18 ns there are buffered (about 143 ps typical, at
+# the ratio of 192 to 242 ps measured on the eighth pass).
+export ECO_CLOCK_PIN_SLEW = 0.18
 export ECO_CLOCK_PIN_REACH = 200
 export ECO_CLOCK_LEAF_REACH = 650
+# The stage reads the constraints again after each extraction and after
+# its clock steps, so that the port budgets count from the register that is
+# nearest the mean clock arrival on the extraction, as at sign-off. Read
+# only at the start of the session, before any parasitics, they counted
+# from a register chosen on the unloaded tree: on views written from the
+# fifteenth-pass flow's placed slice, that register's early arrival at the
+# tree stage read 4.09 ns with parasitics against 3.54 ns for the register
+# chosen on them, so paths from the inputs were timed 0.55 ns late. On the
+# fifteenth pass's top the stage read hold met while sign-off read
+# -0.107 ns from scan_in[13] to the event store's first scan register.
+export ECO_REREAD_CONSTRAINTS = 1
+# Loads within 3% of their limit count as over it: on the fifteenth pass's
+# top two pins that the stage left under 300 fF read 303.3 and 302.1 fF at
+# sign-off.
+export ECO_LOAD_MARGIN = 3
