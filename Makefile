@@ -239,6 +239,10 @@ pictures:
 # since a detailed route repeats exactly only at a fixed count: the fifth
 # pass's slice was repaired on 4 threads.
 ECO_THREADS ?= 4
+# Each level's repair stage may run on a count of its own: the signed-off
+# slice of the fifteenth pass was repaired on 8 threads and its top on 4.
+SLICE_ECO_THREADS ?= $(ECO_THREADS)
+TOP_ECO_THREADS ?= $(ECO_THREADS)
 
 # The repair stage runs again when its script or its level's settings
 # change, and reads the routed database as it is.
@@ -265,13 +269,13 @@ KEEP_STAGE = -o $(CURDIR)/$(1)/$(2).odb -o $(CURDIR)/$(1)/$(2).sdc
 # A later round's session estimates its first repair from placement, since
 # the incremental routes saved with the database can stop short of a pin
 # that the round before added (RSZ-0074 in repair_design, thirteenth pass).
-# Arguments: the level's flow, results, name and settings.
+# Arguments: the level's flow, results, name, settings and thread count.
 eco_rounds = $(shell awk '$$1 == "export" && $$2 == "ECO_ROUNDS" {print $$4}' $(1))
 define REPAIR_ROUNDS
 @for round in $$(seq 1 $(call eco_rounds,$(4))); do \
 	  echo "Repairing $(3) timing on the routed database, round $$round"; \
 	  rm -f $(2)/6_1_fill.odb; \
-	  $(1) NUM_CORES=$(ECO_THREADS) ECO_ROUNDS=1 ECO_SIZING_MARGIN=0 $$([ $$round -gt 1 ] && echo ECO_AFTER_REPAIR=1) \
+	  $(1) NUM_CORES=$(5) ECO_ROUNDS=1 ECO_SIZING_MARGIN=0 $$([ $$round -gt 1 ] && echo ECO_AFTER_REPAIR=1) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_$$round || exit 1; \
 	  test -f $(2)/6_1_fill.odb || { echo "Round $$round of the repair stage of $(3) wrote no database"; exit 1; }; \
 	  $(1) do-6_report || exit 1; \
@@ -281,13 +285,13 @@ endef
 # A level whose eco.mk sets ECO_SIZING_MARGIN then runs the stage again on
 # its written database, with no full round, so that a last round of sizing
 # only sees the extraction of the stage's own routing. Arguments: the
-# level's flow, results, name and settings.
+# level's flow, results, name, settings and thread count.
 sizing_margin = $(shell awk '$$1 == "export" && $$2 == "ECO_SIZING_MARGIN" {print $$4}' $(1))
 define RESIZE_STAGE
 @if [ "$(call sizing_margin,$(4))" != 0 ]; then \
 	  echo "Resizing $(3) on the repaired database"; \
 	  rm -f $(2)/6_1_fill.odb; \
-	  $(1) NUM_CORES=$(ECO_THREADS) ECO_ROUNDS=0 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_sizing || exit 1; \
+	  $(1) NUM_CORES=$(5) ECO_ROUNDS=0 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_sizing || exit 1; \
 	  test -f $(2)/6_1_fill.odb || { echo "The sizing stage of $(3) wrote no database"; exit 1; }; \
 	  $(1) do-6_report || exit 1; \
 	fi
@@ -304,7 +308,7 @@ define ELECTRICAL_STAGE
 @if [ "$(call electrical_stage,$(4))" = 1 ]; then \
 	  echo "Repairing $(3)'s clocks, loads and slews on the sized database"; \
 	  rm -f $(2)/6_1_fill.odb; \
-	  $(1) NUM_CORES=$(ECO_THREADS) ECO_ROUNDS=0 ECO_ELECTRICAL=1 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_electrical || exit 1; \
+	  $(1) NUM_CORES=$(5) ECO_ROUNDS=0 ECO_ELECTRICAL=1 run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco_electrical || exit 1; \
 	  test -f $(2)/6_1_fill.odb || { echo "The electrical stage of $(3) wrote no database"; exit 1; }; \
 	  $(1) do-6_report || exit 1; \
 	fi
@@ -328,8 +332,8 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(STAMPS)/slice-eco.s
 	rm -f $(SLICE_RESULTS)/6_1_fill.odb
 	$(SLICE_FLOW) $(call KEEP_SYNTH,$(SLICE_RESULTS)) $(call KEEP_STAGE,$(SLICE_RESULTS),5_route) \
 	  $(CURDIR)/$@ $(CURDIR)/$(SLICE_RESULTS)/6_final.v $(CURDIR)/$(SLICE_RESULTS)/6_final.odb $(CURDIR)/$(SLICE_RESULTS)/6_final.sdc
-	$(call REPAIR_ROUNDS,$(SLICE_FLOW),$(SLICE_RESULTS),htr_slice,flow/htr_slice/eco.mk)
-	$(call RESIZE_STAGE,$(SLICE_FLOW),$(SLICE_RESULTS),htr_slice,flow/htr_slice/eco.mk)
+	$(call REPAIR_ROUNDS,$(SLICE_FLOW),$(SLICE_RESULTS),htr_slice,flow/htr_slice/eco.mk,$(SLICE_ECO_THREADS))
+	$(call RESIZE_STAGE,$(SLICE_FLOW),$(SLICE_RESULTS),htr_slice,flow/htr_slice/eco.mk,$(SLICE_ECO_THREADS))
 	$(SLICE_FLOW) do-gds
 	cp $(SLICE_RESULTS)/6_1_merged.gds $@
 
@@ -356,10 +360,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-eco.sha1
 	rm -f $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_FLOW) $(call KEEP_SYNTH,$(TOP_RESULTS)) $(call KEEP_STAGE,$(TOP_RESULTS),5_route) \
 	  $(CURDIR)/$@ $(CURDIR)/$(TOP_RESULTS)/6_final.v $(CURDIR)/$(TOP_RESULTS)/6_final.odb $(CURDIR)/$(TOP_RESULTS)/6_final.sdc
-	$(if $(filter 1,$(TOP_ECO)),$(call REPAIR_ROUNDS,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk),@echo "Leaving out the repair stage of htr_top (TOP_ECO=$(TOP_ECO))")
+	$(if $(filter 1,$(TOP_ECO)),$(call REPAIR_ROUNDS,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk,$(TOP_ECO_THREADS)),@echo "Leaving out the repair stage of htr_top (TOP_ECO=$(TOP_ECO))")
 	$(if $(filter 1,$(TOP_ECO)),,$(TOP_FLOW) do-6_report)
-	$(if $(filter 1,$(TOP_ECO)),$(call RESIZE_STAGE,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk))
-	$(if $(filter 1,$(TOP_ECO)),$(call ELECTRICAL_STAGE,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk))
+	$(if $(filter 1,$(TOP_ECO)),$(call RESIZE_STAGE,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk,$(TOP_ECO_THREADS)))
+	$(if $(filter 1,$(TOP_ECO)),$(call ELECTRICAL_STAGE,$(TOP_FLOW),$(TOP_RESULTS),htr_top,flow/htr_top/eco.mk,$(TOP_ECO_THREADS)))
 	$(TOP_FLOW) do-gds
 	cp $(TOP_RESULTS)/6_1_merged.gds $@
 
@@ -469,11 +473,16 @@ OWN_CHECKS := own-flat-timing own-insertion-delay own-scan-shift own-four-state-
 OWN_BAD_CHECKS := $(addsuffix -bad,$(OWN_CHECKS))
 SIGNOFF_STEPS := final-slice final-top signoff-slice signoff-top $(OWN_CHECKS) $(OWN_BAD_CHECKS) views views-bad
 
+# SIGNOFF_ARGS passes options to both levels' sign-off runs:
+# SIGNOFF_ARGS=--record renews their figures in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+export SIGNOFF_ARGS
+
 signoff-slice: final-slice
-	$(SIGNOFF) run signoff/htr_slice.toml -j $(THREADS) --out build/signoff/htr_slice
+	$(SIGNOFF) run signoff/htr_slice.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/htr_slice
 
 signoff-top: final-top
-	$(SIGNOFF) run signoff/htr_top.toml -j $(THREADS) --out build/signoff/htr_top
+	$(SIGNOFF) run signoff/htr_top.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/htr_top
 
 build/signoff-steps/final-top: build/signoff-steps/final-slice
 build/signoff-steps/signoff-slice: build/signoff-steps/final-slice
