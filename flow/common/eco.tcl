@@ -378,10 +378,16 @@ proc eco_repair_slew {passes} {
         puts "Leaving the driver of $net_name over its slew limit: no stronger cell"
         continue
       }
+      # The timer's names escape the hierarchy divider inside flat names
+      # (u_search_sched\/_0935_), which the database does not: take the
+      # database's objects from the timer's (ODB-0440 on a scratch top)
       set x 0
       set y 0
+      set iterms {}
       foreach name $names {
-        lassign [[$block findITerm $name] getAvgXY] found px py
+        set iterm [eco_find_iterm $name]
+        lappend iterms $iterm
+        lassign [$iterm getAvgXY] found px py
         incr x $px
         incr y $py
       }
@@ -389,10 +395,9 @@ proc eco_repair_slew {passes} {
       set index [incr ::eco_slew_buffers]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_slew_buffer_$index]
       set output [odb::dbNet_create $block eco_slew_net_$index]
-      [$buffer findITerm A] connect [$block findNet $net_name]
+      [$buffer findITerm A] connect [sta::sta_to_db_net $net]
       [$buffer findITerm X] connect $output
-      foreach name $names {
-        set iterm [$block findITerm $name]
+      foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $output
       }
