@@ -104,4 +104,7 @@ Repair extraction         slice repair     -0.114   -0.114   -0.039             
 Repair, sizing 2227551    slice repair     +0.224   0        +0.001                    0   stage's last extraction; slew 0        Fifteenth pass
 Sign-off 2227551          slice sign-off   +0.150   0        +0.001 0                  0   SIGNOFF PASS; 28 / 16 mutants          Fifteenth pass
 Top on new slice 2227551  top   sign-off   met               -0.107 0                      4 items fail: hold, load, clocks       Fifteenth pass
+Reference, scratch top    top   clock tree n/a               +0.18                         input hold +0.74 ns if read unloaded   Sixteenth pass
+Rebuilt slice 08eae3f     slice sign-off   +0.150   0        +0.001 0                  0   SIGNOFF PASS; 28 / 17 mutants          Sixteenth pass
+Top repair d733395        top   repair     -0.844   -15.275  -0.241                        first extraction; reference read again Sixteenth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================
