@@ -136,7 +136,7 @@ same; hold reads -0.241 ns on 321 endpoints against -0.177 ns there,
 since the constraints were read again on the extraction (the log names
 ``u_reg_core/track_en[0]`` for ``clk`` and ``u_reg_host/host_rdata[18]``
 for ``hclk``). The round routed its changes in 30 minutes and was in its
-antenna rounds when the session's time for this pass ran out: the sizing
+antenna rounds when this pass ended: the sizing
 and electrical stages, the top's sign-off run and the own checks did not
 run in this pass, and none of the fifteenth pass's four misses is yet
 shown closed at sign-off.

@@ -62,7 +62,7 @@ those of `d733395`):
   against -0.177 ns there, with the constraints read again on the
   extraction. The round's repair took hold to +0.030 ns and setup to
   +0.066 ns on its estimate, and its routing to its antenna rounds. The
-  repair stage was still running when this pass ended its session, so the
+  repair stage was still running when this pass ended, so the
   top's sizing and electrical stages, its sign-off run and the own checks
   did not run in this pass.
 
