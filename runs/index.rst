@@ -107,4 +107,6 @@ Top on new slice 2227551  top   sign-off   met               -0.107 0           
 Reference, scratch top    top   clock tree n/a               +0.18                         input hold +0.74 ns if read unloaded   Sixteenth pass
 Rebuilt slice 08eae3f     slice sign-off   +0.150   0        +0.001 0                  0   SIGNOFF PASS; 28 / 17 mutants          Sixteenth pass
 Top repair d733395        top   repair     -0.844   -15.275  -0.241                        first extraction; reference read again Sixteenth pass
+Rebuilt slice 1e4e88b     slice sign-off   +0.150   0        +0.001 0                  0   SIGNOFF PASS; same 6_final.odb         Seventeenth pass
+Top repair 1e4e88b        top   repair     -0.844   -15.275  -0.241                        same top on 9 and 8 threads            Seventeenth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

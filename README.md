@@ -23,20 +23,19 @@ enables in `ab86be9`, and `05b860e`, `15f1cfc` and `aa40784`; the
 twelfth- to fourteenth-pass run records) is laid out with the allocator
 outside the lane region (`085b42c`).
 
-This pass (the sixteenth-pass run record) rebuilt both levels from an
-empty build folder with `make signoff THREADS=8 TOP_THREADS=6
-SLICE_ECO_THREADS=8 TOP_ECO_THREADS=4 SIGNOFF_SIDE_THREADS=5
-SIGNOFF_ARGS=--record` (checkout at `8c7c9ed`, the slice built just
-before by `make final-slice THREADS=8 ECO_THREADS=8` at `08eae3f` with
-the repair-stage scripts of `c4de159`, the top's repair stage reading
-those of `d733395`):
+The seventeenth pass (its run record) rebuilt both levels from an empty
+build folder with one `make signoff THREADS=8 TOP_THREADS=9
+SLICE_ECO_THREADS=8 TOP_ECO_THREADS=8 SIGNOFF_SIDE_THREADS=5
+SIGNOFF_ARGS=--record` on a checkout of `1e4e88b`, whose repair-stage
+scripts are the sixteenth pass's (`c4de159`, `d733395`):
 
-- The slice: its sign-off run (`signoff run signoff/htr_slice.toml
-  --record -j 5`, inside that `make signoff`) ended SIGNOFF PASS with 29
-  checks passed, on a layout equal to the fifteenth pass's in every
-  figure that the run records (`runs/signoff.csv` unchanged by the
-  recording). Setup +0.150 ns (slow, func: `g_lane[1]`'s clear flag to its
-  tap match), hold +0.0008 ns (fast: `u_alloc/lane_sync[156]` to the scan
+- The slice: the same layout as the fifteenth and sixteenth passes'
+  (`6_final.odb` equal byte for byte to the sixteenth pass's). Its
+  sign-off run (`signoff run signoff/htr_slice.toml --record -j 5`,
+  inside that `make signoff`) ended SIGNOFF PASS with 29 checks passed,
+  on the same figures (`runs/signoff.csv` unchanged by the recording).
+  Setup +0.150 ns (slow, func: `g_lane[1]`'s clear flag to its tap
+  match), hold +0.0008 ns (fast: `u_alloc/lane_sync[156]` to the scan
   input of `u_arb/ctx_sync[58]`), port registers 0.494 ns from the mean
   arrival (limit 0.5), clock-pin slew 116.12 ps (limit 150), IR drop
   0.0654%, 43.57 mW on the full-load window, 3.048 m of wire, coverage
@@ -44,27 +43,20 @@ those of `d733395`):
   DRC, LVS, antenna, equivalence and gate-level simulation (24 of 24)
   passing.
 
-- The top: the repair stage now reads the top's constraints again after
-  each extraction and after its clock steps, so that the port budgets
-  count from the register nearest the mean arrival on the extraction. Read
-  once before any parasitics, as before, they counted on a scratch top
-  from a register whose early arrival read 4.09 ns against 3.54 ns for the
-  one that sign-off picks, so that hold from the inputs read 0.55 ns
-  better than sign-off's there, on the endpoint of the fifteenth pass's
-  `scan_in[13]` miss (-0.107 ns at sign-off, met in the stage). The stage
-  also repairs loads within 3% of their limit, checks port registers at
-  both corners and buffers clock pins over 0.18 ns slow. The top was
-  rebuilt on the slice's final views (views, synthesis, placement, tree
-  and global route in 16 minutes; detailed route 1 h 43 min with four
-  antenna repairs inside it, to no violation and 2,845,562 um of wire).
-  Its repair stage's first extraction read -0.844 ns setup (TNS -15.275
-  ns), as on the fifteenth pass, and hold -0.241 ns on 321 endpoints
-  against -0.177 ns there, with the constraints read again on the
-  extraction. The round's repair took hold to +0.030 ns and setup to
-  +0.066 ns on its estimate, and its routing to its antenna rounds. The
-  repair stage was still running when this pass ended, so the
-  top's sizing and electrical stages, its sign-off run and the own checks
-  did not run in this pass.
+- The top: built on the slice's final views, it came out equal to the
+  sixteenth pass's top (detailed route to no violation and 2,845,562 um
+  of wire in 1 h 14 min on 9 threads), and its repair stage's first round
+  read the same figures: -0.844 ns setup (TNS -15.275 ns) and -0.241 ns
+  hold on 321 endpoints on its first extraction, with the constraints
+  read again on it, and +0.066 ns setup and +0.030 ns hold on its
+  estimate after repair. Its sizing stage and the first of its two
+  electrical rounds ran; the second round's extraction read -0.482 ns
+  setup (5 endpoints) and, on its estimate after repair, +0.129 ns setup
+  and -0.036 ns hold against the stage's 0.20 ns margin at the slices'
+  pins. The pass ended while that round's changes were being routed, so
+  the top's sign-off run, the own checks, memory BIST on the final
+  netlists and the hand-off views did not run (the seventeenth-pass run
+  record).
 
 The last top that finished its sign-off is the fifteenth pass's (SIGNOFF
 FAIL on four items, checkout at `5c3b902`; its run record). The last
@@ -72,7 +64,7 @@ signed-off pair of levels is the tenth pass's, on the RTL before the
 repairs (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`): the
 slice SIGNOFF PASS, the top SIGNOFF OPEN only on `goals` (its listed die
 area), every own check passing but the listed utilization. The table
-below is that run's, except where a row names this pass; none of its top
+below is that run's, except where a row names another pass; none of its top
 figures is of the repaired RTL.
 
 The top is built on its routable outline (33.8%), since no column at the
@@ -82,7 +74,7 @@ run record. Every figure below names its run.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Setup, slow corner, func | met | slice +0.150 ns; top +0.136 ns (tenth pass) | sign-off `slack`: slice in this pass's slice run (`8c7c9ed`); top in the tenth pass's (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`) |
+| Setup, slow corner, func | met | slice +0.150 ns; top +0.136 ns (tenth pass) | sign-off `slack`: slice in the seventeenth pass's slice run (`1e4e88b`); top in the tenth pass's (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`) |
 | Hold, all corners | met | slice +0.0008 ns fast, +0.098 ns slow; top +0.055 ns slow, +0.030 ns fast (tenth pass) | the same runs |
 | Slew, load and fanout | none over | slice none; top none (tenth pass) | sign-off `electrical`, the same runs |
 | Port registers near the mean clock arrival | 500 ps with macros | slice 0.494 ns (`u_ctrl/cfg_rdata[15]`); top 0.424 ns (`capture_wdata[0]`, tenth pass) | sign-off `clocks`, the same runs |
@@ -101,10 +93,10 @@ run record. Every figure below names its run.
 | Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,277 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, tenth pass |
 | Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, tenth pass |
 | Utilization, slice / top | 56% / 61% | slice 56.66%; top 33.8% on the routable outline at global placement, 36.71% in the own check after placement repair (61.3% on the 61% outline, which does not pass its clock tree) | own `utilization`, tenth pass; the top floorplan run record (61% outline) |
-| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.4286 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`: slice in this pass's slice run (`8c7c9ed`); top in the tenth pass's |
-| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`: this pass's slice run (`8c7c9ed`); the tenth pass's top run |
+| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.4286 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`: slice in the seventeenth pass's slice run (`1e4e88b`); top in the tenth pass's |
+| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`: the seventeenth pass's slice run (`1e4e88b`); the tenth pass's top run |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.94 checks per cycle over 16 kernels; tenth pass 15.93) | sign-off `bench`, `+test=workload`, the same runs |
-| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 36,208; top 11,393 (tenth pass) | sign-off `size`: slice in this pass's slice run (`8c7c9ed`); top in the tenth pass's |
+| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 36,208; top 11,393 (tenth pass) | sign-off `size`: slice in the seventeenth pass's slice run (`1e4e88b`); top in the tenth pass's |
 | Line and branch coverage | 90% | slice 98.9% and 98.2%; top 98.5% and 98.0% (tenth pass) | sign-off `coverage`, the same runs |
 | Mutants, all / control | 26 of 30 / 14 of 20 | slice 28 / 17; top 26 / 15 (tenth pass; `make ci` of `d733395` on the repaired RTL: 27 / 17) | sign-off `mutants`, the same runs |
 | Netlist simulation from random starts | every run passes | slice passes (24 of 24, synthesized and final); top passes (tenth pass) | sign-off `gatesim`, the same runs, with the bench's SRAM access-rule checks |
@@ -121,15 +113,15 @@ run record. Every figure below names its run.
   and `d733395` mends the causes (the sixteenth-pass run record): the
   reference register picked before parasitics, loads and clock pins
   repaired only at their limits, and port registers checked at one corner.
-  The top rebuilt with it had not finished its repair stage at the end of
-  this pass, so none of the four is shown closed at sign-off yet. Its next
+  The top rebuilt with it in the sixteenth and seventeenth passes did not
+  finish its repair stage within either pass (the seventeenth-pass run
+  record), so none of the four is shown closed at sign-off yet. Its next
   step is the rest of `make signoff` in the same build: the repair stage's
-  sizing and electrical stages, then the top's sign-off run (reading this
-  pass's slice report in `build/signoff/htr_slice`) beside the own checks.
-  In a build folder that kept this pass's slice, the slice's repair stage
-  runs again first, since its script changed after it ran (the run
-  record).
-- **Thin hold in the slice.** The slice's sign-off run (sixteenth pass)
+  sizing and electrical stages, then the top's sign-off run (reading the
+  slice report in `build/signoff/htr_slice`) beside the own checks. From
+  an empty build folder the chain had not reached the top's sign-off run
+  after 5 h 42 min (the seventeenth-pass run record).
+- **Thin hold in the slice.** The slice's sign-off run (seventeenth pass)
   reads +0.0008 ns of hold at the fast corner (`u_alloc/lane_sync[156]` to
   the scan input of `u_arb/ctx_sync[58]`); the repair stage aims at 0.03
   ns on its own extraction, and its last extraction read +0.001 ns. It
@@ -198,13 +190,13 @@ run record. Every figure below names its run.
   the mutation netlist of the same RTL. Found while writing the cases
   (the mutation run record); not investigated.
 - **Bench run time.** The bench's runs take 218 s in all at the slice's
-  sign-off (sixteenth pass), against the sign-off command's advice of
-  40 s, so `gatesim` and `mutants` are slow (that run took 2 h 22 min on
-  5 threads, beside the top's build).
+  sign-off (seventeenth pass: 220 s), against the sign-off command's
+  advice of 40 s, so `gatesim` and `mutants` are slow (that run took 2 h
+  15 min on 5 threads, beside the top's build).
 
 The test command (`make ci`) passed through `.ci/run` on a clean clone of
 commit `d733395` with an empty HOME: 16 of 16 steps in about 54 minutes on
-4 threads (`CI_THREADS=4`), beside this pass's layout runs, the slice's
+4 threads (`CI_THREADS=4`), beside the sixteenth pass's layout runs, the slice's
 floorplan check reading 58.3% in the lane region and 58.4% outside it,
 the top's mutants catching 27 of 30 and 17 of 20 and the slice's 28 of 30
 and 17 of 20. The later commits change documents only, which no CI step
@@ -243,10 +235,12 @@ several hours: give it `THREADS=8` (the default of 2 is for small
 machines). `SLICE_THREADS` and `TOP_THREADS` (both `THREADS` unless given)
 set each level's flow alone, and `SLICE_ECO_THREADS` and `TOP_ECO_THREADS`
 (both `ECO_THREADS`, default 4, unless given) each level's repair stage,
-since detailed routing repeats exactly only at a fixed thread count: `make
-signoff THREADS=8 TOP_THREADS=6 SLICE_ECO_THREADS=8` is this pass's build,
-which gave the fifteenth pass's slice again (the sixteenth-pass run
-record), and `SIGNOFF_ARGS=--record` renews both levels' figures in
+since detailed routing may repeat exactly only at a fixed thread count:
+`make signoff THREADS=8 TOP_THREADS=9 SLICE_ECO_THREADS=8
+TOP_ECO_THREADS=8 SIGNOFF_SIDE_THREADS=5` is the seventeenth pass's build,
+which gave the fifteenth pass's slice again and the sixteenth pass's top
+(built there on 6 and 4 threads) up to its first repair round (the
+seventeenth-pass run record), and `SIGNOFF_ARGS=--record` renews both levels' figures in
 `runs/signoff.csv`. The slice's sign-off run goes beside the top's build
 (`SIGNOFF_SIDE_THREADS`, default 6), and the top's sign-off run beside the
 own checks, which run in two lanes of `SIGNOFF_OWN_THREADS` (default 4)
