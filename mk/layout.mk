@@ -1,7 +1,7 @@
 # Own layout checks
 
 .PHONY: own-clock-gating own-clock-gating-bad own-utilization own-utilization-bad \
-  own-channels own-channels-bad own-tm2-spacing own-tm2-spacing-bad
+  own-channels own-channels-bad own-tm2-spacing own-tm2-spacing-bad own-antenna-gds own-antenna-gds-bad
 
 OWN_STAGE ?= 6_final
 OWN_TIMEOUT ?= 3600
@@ -105,3 +105,44 @@ own-tm2-spacing-bad:
 	  $(TM2_SPACING_DIR)/bad/tm2_spacing_bad.gds --out $(TM2_SPACING_DIR)/bad,TopMetal2 spacing,"^  at 11.500 50.000 um: space 3.000 um")
 	@grep -q "^FAIL tm2_spacing violations=1 " $(TM2_SPACING_DIR)/bad/summary.txt || \
 	  { echo "The TopMetal2 check found other than the one violation drawn"; exit 1; }
+
+# Antenna ratios on the GDS of both levels
+# The strict copy of the kit's deck (scripts/own/antenna_gds.py) counts the
+# metal inside the memories and slices, which the router's check does not
+# see. Each level takes 30 minutes or more; both run side by side, each
+# KLayout on ANTENNA_GDS_THREADS threads.
+ANTENNA_GDS_DIR := build/own/antenna_gds
+ANTENNA_GDS_THREADS ?= 2
+ANTENNA_GDS_TIMEOUT ?= 14400
+OWN_SLICE_GDS ?= $(SLICE_RESULTS)/6_final.gds
+antenna_gds = $(KLAYOUT_PYTHON) scripts/own/antenna_gds.py --threads $(ANTENNA_GDS_THREADS) \
+  --timeout $(ANTENNA_GDS_TIMEOUT)
+
+own-antenna-gds:
+	@echo "Checking antenna ratios on $(OWN_SLICE_GDS) and $(OWN_TOP_GDS)"
+	@rm -f $(ANTENNA_GDS_DIR)/summary.txt
+	@mkdir -p $(ANTENNA_GDS_DIR)
+	@( $(antenna_gds) --level htr_slice --gds $(OWN_SLICE_GDS) --top htr_slice --out $(ANTENNA_GDS_DIR)/htr_slice \
+	    > $(ANTENNA_GDS_DIR)/htr_slice.log 2>&1; echo $$? > $(ANTENNA_GDS_DIR)/htr_slice.status ) & \
+	  ( $(antenna_gds) --level htr_top --gds $(OWN_TOP_GDS) --top htr_top --out $(ANTENNA_GDS_DIR)/htr_top \
+	    > $(ANTENNA_GDS_DIR)/htr_top.log 2>&1; echo $$? > $(ANTENNA_GDS_DIR)/htr_top.status ) & \
+	  wait
+	@for level in htr_slice htr_top; do \
+	  cat $(ANTENNA_GDS_DIR)/$$level.log; \
+	  if [ -s $(ANTENNA_GDS_DIR)/$$level/summary.txt ]; then cat $(ANTENNA_GDS_DIR)/$$level/summary.txt; \
+	  else echo "FAIL $$level antenna_gds exit_status=$$(cat $(ANTENNA_GDS_DIR)/$$level.status) no summary"; fi; \
+	done | tee $(ANTENNA_GDS_DIR)/report.txt | grep '^PASS\|^FAIL' > $(ANTENNA_GDS_DIR)/summary.txt
+	@cat $(ANTENNA_GDS_DIR)/summary.txt
+	@! grep -q '^FAIL' $(ANTENNA_GDS_DIR)/summary.txt
+	@[ $$(grep -c '^PASS' $(ANTENNA_GDS_DIR)/summary.txt) -eq 2 ]
+
+own-antenna-gds-bad:
+	@echo "Checking antenna ratios on two bare gates with plates of metal, which must fail"
+	@mkdir -p $(ANTENNA_GDS_DIR)/bad
+	$(KLAYOUT_PYTHON) tests/cases/antenna_gds_bad/make_gds.py $(ANTENNA_GDS_DIR)/bad/antenna_bad.gds
+	$(call own_expect_fail,$(ANTENNA_GDS_DIR)/bad,$(antenna_gds) --level bad --gds $(ANTENNA_GDS_DIR)/bad/antenna_bad.gds \
+	  --top antenna_bad --out $(ANTENNA_GDS_DIR)/bad,GDS antenna,"^  over      769.2 on Metal1")
+	@grep -q "^FAIL bad antenna_gds gates_over_allowance=1 other_items=0 " $(ANTENNA_GDS_DIR)/bad/summary.txt || \
+	  { echo "The GDS antenna check found other than the one gate over the allowance drawn"; exit 1; }
+	@grep -q "^  within    216.6 on Metal2" $(ANTENNA_GDS_DIR)/bad/report.txt || \
+	  { echo "The GDS antenna check did not list the gate within the allowance"; exit 1; }
