@@ -469,7 +469,7 @@ ci:
 # Every step runs even when another fails; a marker under build/signoff-steps
 # records each step that passed.
 OWN_CHECKS := own-flat-timing own-insertion-delay own-scan-shift own-four-state-reset own-power own-ir-sum \
-  own-sram-idle own-clock-gating own-utilization own-channels own-tm2-spacing bist-netlist
+  own-sram-idle own-clock-gating own-utilization own-channels own-tm2-spacing own-antenna-gds bist-netlist
 OWN_BAD_CHECKS := $(addsuffix -bad,$(OWN_CHECKS))
 SIGNOFF_STEPS := final-slice final-top signoff-slice signoff-top $(OWN_CHECKS) $(OWN_BAD_CHECKS) views views-bad
 
