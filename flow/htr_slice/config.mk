@@ -104,7 +104,7 @@ export POST_CTS_TCL = $(HTR_FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(HTR_FLOW_DIR)/common/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HTR_FLOW_DIR)/htr_slice/pre_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

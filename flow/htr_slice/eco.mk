@@ -20,3 +20,11 @@ export ECO_GLOBAL_CHECKS = 2
 # A sizing stage follows, with a margin for the 57 ps between the stage's
 # extraction and sign-off's after the eighth pass's two rounds.
 export ECO_SIZING_MARGIN = 0.12
+# Each round keeps a diode or a driver within 25 um of each memory input
+# and of each gate that a memory drives.
+export ECO_MACRO_DIODES = 1
+export ECO_MACRO_DIODE_REACH = 25
+# Setup repair removes no buffers: removing one between two nets that the
+# global-routing repair had split around the memories' diodes stopped the
+# stage on GRT-0013 (a net not in the global router's structures).
+export ECO_SKIP_BUFFER_REMOVAL = 1
