@@ -230,6 +230,168 @@ proc eco_detailed_route {} {
   error "Detailed routing still stopped after clearing nets in [expr {$attempt - 1}] attempts"
 }
 
+# Diodes beside macro pins
+# A level whose eco.mk sets ECO_MACRO_DIODES to 1 keeps a diode beside each
+# input of its macros and beside each gate that a macro output drives (the
+# placement stage puts them there). The repairs of global routing and of
+# this stage buffer some of those nets, which can leave a pin on a new net
+# whose driver is far away and whose diode stayed on the old net. A pin
+# with neither a diode nor its driver within the reach
+# (ECO_MACRO_DIODE_REACH, in um) on its net gets a new diode on the free
+# site nearest it, in the rows that face the pin for a macro input, held
+# there (FIRM) so that legalization does not move it away. Where the rows
+# beside the memories are full, that site can lie beyond the reach; a pin
+# with such a diode on its net is not given another.
+proc eco_macro_diodes {} {
+  if {![info exists ::env(ECO_MACRO_DIODES)] || !$::env(ECO_MACRO_DIODES)} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_MACRO_DIODE_REACH) * $micron}]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set width [$master getWidth]
+  set unguarded {}
+  set checked 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set targets [list $iterm]
+      } elseif {[$iterm isOutputSignal]} {
+        set targets {}
+        foreach sink [$net getITerms] {
+          if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]
+              && [[[$sink getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend targets $sink
+          }
+        }
+      } else {
+        continue
+      }
+      foreach target $targets {
+        incr checked
+        lassign [$target getAvgXY] found x y
+        set guarded 0
+        foreach other [[$target getNet] getITerms] {
+          if {[string match eco_macro_diode_* [[$other getInst] getName]]} {
+            set guarded 1
+            break
+          }
+          if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"
+              || ([$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock])} {
+            lassign [$other getAvgXY] found dx dy
+            if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+              set guarded 1
+              break
+            }
+          }
+        }
+        if {!$guarded} {
+          lappend unguarded [list $target $inst]
+        }
+      }
+    }
+  }
+  if {$unguarded eq ""} {
+    puts "Macro diodes: $checked pins checked, none to add"
+    return 0
+  }
+
+  # What the placed cells hold in each row
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  set taken [dict create]
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} {
+      continue
+    }
+    set box [$cell getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set added 0
+  foreach pair $unguarded {
+    lassign $pair target macro
+    lassign [$target getAvgXY] found x y
+    set box [$macro getBBox]
+    set side any
+    if {[$target getInst] eq $macro} {
+      set edges [list [list [expr {$x - [$box xMin]}] left] [list [expr {[$box xMax] - $x}] right] \
+        [list [expr {$y - [$box yMin]}] below] [list [expr {[$box yMax] - $y}] above]]
+      set side [lindex [lsort -integer -index 0 $edges] 0 1]
+    }
+    # The free site nearest the pin
+    set best ""
+    set best_cost ""
+    foreach row $rows {
+      lassign $row rx0 ry0 rx1 ry1 site orient
+      switch $side {
+        below { set ok [expr {$ry1 <= [$box yMin]}] }
+        above { set ok [expr {$ry0 >= [$box yMax]}] }
+        left { set ok [expr {$rx1 <= [$box xMin]}] }
+        right { set ok [expr {$rx0 >= [$box xMax]}] }
+        default { set ok 1 }
+      }
+      set dy [expr {abs(($ry0 + $ry1) / 2 - $y)}]
+      if {!$ok || ($best_cost ne "" && $dy >= $best_cost)} {
+        continue
+      }
+      set spans [expr {[dict exists $taken $ry0] ? [dict get $taken $ry0] : {}}]
+      set start [expr {$rx0 + round(double($x - $width / 2 - $rx0) / $site) * $site}]
+      for {set step 0} {$step < 2000} {incr step} {
+        set x0 [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+        set cost [expr {$dy + abs($x0 + $width / 2 - $x)}]
+        if {$best_cost ne "" && $cost >= $best_cost} {
+          if {$step > 1} {
+            break
+          }
+          continue
+        }
+        if {$x0 < $rx0 || $x0 + $width > $rx1} {
+          continue
+        }
+        set free 1
+        foreach span $spans {
+          if {$x0 < [lindex $span 1] && [lindex $span 0] < $x0 + $width} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $x0 $ry0 $orient]
+          set best_cost $cost
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free site for a diode beside [[$target getInst] getName]/[[$target getMTerm] getName]"
+    }
+    lassign $best sx sy orient
+    set diode [odb::dbInst_create $block $master eco_macro_diode_[incr ::eco_macro_diode_index]]
+    $diode setOrient $orient
+    $diode setLocation $sx $sy
+    $diode setPlacementStatus FIRM
+    [$diode findITerm A] connect [$target getNet]
+    dict lappend taken $sy [list $sx [expr {$sx + $width}]]
+    puts [format "Added a diode %.1f um from %s/%s" [expr {$best_cost / double($micron)}] \
+      [[$target getInst] getName] [[$target getMTerm] getName]]
+    incr added
+  }
+  puts "Macro diodes: $checked pins checked, $added diodes added"
+  return $added
+}
+set ::eco_macro_diode_index 0
+
 # Upsize drivers over their load limit
 # repair_design judges loads on its own estimate of the wires and leaves
 # drivers that the extraction puts over the limit. Each of those takes the
@@ -743,13 +905,25 @@ proc eco_clock_arrival {pin clock corner} {
 # is delayed when it is early at either corner that the stage loads, and one
 # clocked more than the limit after the mean is reported, since a delay cell
 # cannot bring it back. Each clock of the list is aligned to its own mean.
-proc eco_align_port_registers {clocks corners limit master exclude} {
+#
+# The cells of the list are chained, the first nearest the registers, and a
+# group of registers takes as many of them as brings its estimated delay
+# (the list of delays, one a cell, at the slow corner) nearest to how early
+# it, so that a register just over the limit is not taken as far past the
+# mean. The step returns the count of early registers, which a delay can
+# mend; with dry set it changes nothing.
+proc eco_align_port_registers {clocks corners limit master delays exclude {dry 0}} {
+  set count 0
   foreach clock $clocks {
-    eco_align_clock_registers $clock $corners $limit $master $exclude
+    incr count [eco_align_clock_registers $clock $corners $limit $master $delays $exclude $dry]
   }
+  return $count
 }
 
-proc eco_align_clock_registers {clock corners limit master exclude} {
+proc eco_align_clock_registers {clock corners limit master delays exclude dry} {
+  if {[llength $delays] != [llength $master]} {
+    error "the port register step has [llength $master] cells and [llength $delays] delays"
+  }
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set means [dict create]
@@ -801,6 +975,7 @@ proc eco_align_clock_registers {clock corners limit master exclude} {
     }
   }
   set early [dict create]
+  set earliest [dict create]
   set late 0
   dict for {pin port} $registers {
     set delay 0
@@ -821,20 +996,48 @@ proc eco_align_clock_registers {clock corners limit master exclude} {
     if {$delay} {
       set net [[[eco_find_iterm $pin] getNet] getName]
       dict lappend early $net $pin
+      set arrival [eco_clock_arrival $pin $clock slow]
+      if {$arrival ne ""} {
+        set offset [expr {[dict get $means slow] - $arrival}]
+        if {![dict exists $earliest $net] || [dict get $earliest $net] < $offset} {
+          dict set earliest $net $offset
+        }
+      }
     }
   }
-  # The cells in the list are chained, the first nearest the registers
+  set flagged [llength [concat {*}[dict values $early]]]
+  if {$dry} {
+    puts "Port registers of $clock out of the limit: $flagged early, $late late"
+    return $flagged
+  }
   set inserted 0
   dict for {net pins} $early {
+    # The number of cells whose summed delay is nearest to the offset
+    set offset [expr {[dict exists $earliest $net] ? [dict get $earliest $net] : $limit}]
+    set best 1
+    set sum 0
+    set best_error ""
+    for {set count 1} {$count <= [llength $master]} {incr count} {
+      set sum [expr {$sum + [lindex $delays [expr {$count - 1}]]}]
+      set error [expr {abs($offset - $sum)}]
+      if {$best_error eq "" || $error < $best_error} {
+        set best $count
+        set best_error $error
+      }
+    }
+    set cells [lrange $master 0 [expr {$best - 1}]]
+    puts [format "Delaying %d port registers on %s, %.3f ns early at the slow corner, by %s" \
+      [llength $pins] $net $offset $cells]
     set iterms [lmap pin $pins {eco_find_iterm $pin}]
     set location [eco_centre $iterms]
-    foreach cell_name $master {
+    foreach cell_name $cells {
       set cell [eco_insert_cell $cell_name eco_port_delay $iterms $location]
       set iterms [list [$cell findITerm A]]
       incr inserted
     }
   }
-  puts "Delayed the clocks of [llength [concat {*}[dict values $early]]] of [dict size $registers] $clock port registers by $inserted cells ($master); $late clocked late beyond the limit"
+  puts "Delayed the clocks of $flagged of [dict size $registers] $clock port registers by $inserted cells; $late clocked late beyond the limit"
+  return $flagged
 }
 
 # Buffer register clock pins hung on a branch of the tree
@@ -849,10 +1052,16 @@ proc eco_align_clock_registers {clock corners limit master exclude} {
 # nets alone: leaf nets span up to 460 um on the top with sharp edges, and a
 # trial that buffered groups of leaf pins over 0.15 ns at the slow corner
 # made their slew worse (up to 0.43 ns on its next extraction).
-proc eco_clock_pin_slew {limit reach leaf_reach master} {
+#
+# A register pin on a leaf net over the slew limit has its net's driver take
+# the next drive strength of its family, or, when there is none, gets a
+# buffer of its own. With dry set the step changes nothing and returns the
+# count of pins it would mend.
+proc eco_clock_pin_slew {limit reach leaf_reach master {dry 0}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set over {}
+  set upsize [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     set name [sta::get_full_name $pin]
     set iterm [eco_find_iterm $name]
@@ -880,7 +1089,26 @@ proc eco_clock_pin_slew {limit reach leaf_reach master} {
     } elseif {!$branch && $leaf_reach > 0 && $distance > $leaf_reach} {
       puts [format "Clock pin %s on a leaf net at %.3f ns of slew, %.0f um from its driver" $name $slew $distance]
       lappend over $iterm
+    } elseif {!$branch && $slew > $limit} {
+      set driver_inst [$driver getInst]
+      set stronger [eco_stronger [[$driver_inst getMaster] getName]]
+      puts [format "Clock pin %s on a leaf net at %.3f ns of slew, driven by %s (%s)" $name $slew \
+        [$driver_inst getName] [[$driver_inst getMaster] getName]]
+      if {$stronger ne ""} {
+        dict set upsize [$driver_inst getName] $stronger
+      } else {
+        lappend over $iterm
+      }
     }
+  }
+  if {$dry} {
+    set count [expr {[llength $over] + [dict size $upsize]}]
+    puts "Clock pins to mend: [llength $over] to buffer, [dict size $upsize] leaf drivers to upsize"
+    return $count
+  }
+  dict for {name target} $upsize {
+    puts "Upsizing the leaf clock driver $name to $target"
+    replace_cell [get_cells $name] $target
   }
   # A leaf net with a pin beyond the leaf reach gives every register pin
   # on it a buffer, so that no pin is left on a net whose route changes
@@ -912,8 +1140,19 @@ proc eco_clock_pin_slew {limit reach leaf_reach master} {
   foreach iterm $over {
     eco_insert_cell $master eco_clock_buffer [list $iterm] [lrange [$iterm getAvgXY] 1 2]
   }
-  puts "Buffered [llength $over] register clock pins on branch nets"
-  return [llength $over]
+  puts "Buffered [llength $over] register clock pins and upsized [dict size $upsize] leaf clock drivers"
+  return [expr {[llength $over] + [dict size $upsize]}]
+}
+
+# The electrical stage's clock steps: port registers near the mean clock
+# arrival, then clock-pin slew; with dry set they change nothing and return
+# the count of registers and pins out of their limits
+proc eco_clock_steps {dry} {
+  set count [eco_align_port_registers $::env(ECO_ALIGN_CLOCK) {slow fast} $::env(ECO_ALIGN_LIMIT) \
+    $::env(ECO_ALIGN_CELL) $::env(ECO_ALIGN_DELAYS) $::env(ECO_ALIGN_EXCLUDE) $dry]
+  incr count [eco_clock_pin_slew $::env(ECO_CLOCK_PIN_SLEW) $::env(ECO_CLOCK_PIN_REACH) \
+    $::env(ECO_CLOCK_LEAF_REACH) sg13g2_buf_8 $dry]
+  return $count
 }
 
 # Read the constraints again on the extraction
@@ -1001,6 +1240,11 @@ set ::eco_load_margin [expr {[info exists ::env(ECO_LOAD_MARGIN)] ? $::env(ECO_L
 # route that reaches one of a net's two pins). Such a session therefore
 # removes no buffers and makes no global-route checks.
 set ::eco_setup_options {}
+# A level whose eco.mk sets ECO_SKIP_BUFFER_REMOVAL to 1 removes no buffers
+# in its setup repair.
+if {[info exists ::env(ECO_SKIP_BUFFER_REMOVAL)] && $::env(ECO_SKIP_BUFFER_REMOVAL)} {
+  set ::eco_setup_options -skip_buffer_removal
+}
 set ::eco_global_checks $::env(ECO_GLOBAL_CHECKS)
 if {[info exists ::env(ECO_AFTER_REPAIR)]} {
   set ::eco_setup_options -skip_buffer_removal
@@ -1032,7 +1276,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
   # The electrical stage's fanout figure counts antenna diodes, which
   # sign-off leaves out, so a later round is judged without it
   if {$electrical && $round > 1 && [dict get $start setup] >= 0 && [dict get $start hold] >= 0
-      && [dict get $start slew] == 0 && [dict get $start load] == 0} {
+      && [dict get $start slew] == 0 && [dict get $start load] == 0
+      && [eco_clock_steps 1] == 0} {
     puts "Round $round has nothing to repair"
     break
   }
@@ -1047,12 +1292,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
       set_clock_uncertainty -hold $::eco_macro_uncertainty [get_pins $::env(ECO_MACRO_CLOCK_PINS)]
       eco_measure "round $round macro hold margin"
     }
-    # The clock steps run in the first round only, on the sized tree
-    if {$round == 1} {
-      eco_align_port_registers $::env(ECO_ALIGN_CLOCK) {slow fast} $::env(ECO_ALIGN_LIMIT) \
-        $::env(ECO_ALIGN_CELL) $::env(ECO_ALIGN_EXCLUDE)
-      eco_clock_pin_slew $::env(ECO_CLOCK_PIN_SLEW) $::env(ECO_CLOCK_PIN_REACH) \
-        $::env(ECO_CLOCK_LEAF_REACH) sg13g2_buf_8
+    # The clock steps run in every round, on that round's extraction, since
+    # routing the first round's cells moves clock arrivals and slews
+    if {[eco_clock_steps 0] > 0} {
       if {$::eco_reread} {
         eco_read_constraints "round $round clock steps"
       }
@@ -1088,6 +1330,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
   }
 
   # Legalize only the new and resized cells
+  eco_macro_diodes
   eco_lock_unchanged
   detailed_placement
   eco_unlock
@@ -1124,6 +1367,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) + $last_rounds} {incr round} {
       {*}$::eco_setup_options
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     eco_measure "round $round check $check repaired"
+    eco_macro_diodes
     eco_lock_unchanged
     detailed_placement
     eco_unlock

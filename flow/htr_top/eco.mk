@@ -56,12 +56,18 @@ export ECO_MACRO_HOLD_UNCERTAINTY = 0.20
 export ECO_ALIGN_CLOCK = clk
 export ECO_ALIGN_LIMIT = 0.35
 export ECO_ALIGN_CELL = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
-export ECO_ALIGN_EXCLUDE = clk hclk rst_n hrst_n test_mode scan_en scan_in* scan_out*
-# On the fifteenth pass's top one clock pin read 150.01 ps at the typical
-# corner at sign-off after the stage had left it under 0.19 ns at the slow
-# corner, so pins over 0.18 ns there are buffered (about 143 ps typical, at
-# the ratio of 192 to 242 ps measured on the eighth pass).
-export ECO_CLOCK_PIN_SLEW = 0.18
+export ECO_ALIGN_DELAYS = 0.636 0.3
+# The scan chains' ports count, since sign-off holds the registers at them
+# to the limit too. The test mode and scan enable reach every register and
+# stay out. A group of registers takes as many cells of the list as bring
+# their estimated delays at the slow corner (ECO_ALIGN_DELAYS, one a cell,
+# measured in a trial) nearest to how early it is.
+export ECO_ALIGN_EXCLUDE = clk hclk rst_n hrst_n test_mode scan_en
+# The slew limit at the slow corner for register clock pins, on branch and
+# leaf nets alike, in every round of the stage. Sign-off allows 150 ps at
+# the typical corner; 0.17 ns at the slow corner is about 135 ps there, at
+# the ratio of 192 to 242 ps measured on the eighth pass.
+export ECO_CLOCK_PIN_SLEW = 0.17
 export ECO_CLOCK_PIN_REACH = 200
 export ECO_CLOCK_LEAF_REACH = 650
 # The stage reads the constraints again after each extraction and after
@@ -79,3 +85,7 @@ export ECO_REREAD_CONSTRAINTS = 1
 # top two pins that the stage left under 300 fF read 303.3 and 302.1 fF at
 # sign-off.
 export ECO_LOAD_MARGIN = 3
+# Each round keeps a diode or a driver within 25 um of each slice input and
+# of each gate that a slice drives.
+export ECO_MACRO_DIODES = 1
+export ECO_MACRO_DIODE_REACH = 25
