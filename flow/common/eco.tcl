@@ -329,10 +329,17 @@ proc eco_macro_diodes {} {
         [list [expr {$y - [$box yMin]}] below] [list [expr {[$box yMax] - $y}] above]]
       set side [lindex [lsort -integer -index 0 $edges] 0 1]
     }
-    # The free site nearest the pin
+    # The free site nearest the pin, in any row when none faces it
     set best ""
     set best_cost ""
-    foreach row $rows {
+    foreach row [concat $rows [list next] $rows] {
+      if {$row eq "next"} {
+        if {$best ne ""} {
+          break
+        }
+        set side any
+        continue
+      }
       lassign $row rx0 ry0 rx1 ry1 site orient
       switch $side {
         below { set ok [expr {$ry1 <= [$box yMin]}] }
@@ -377,7 +384,9 @@ proc eco_macro_diodes {} {
       error "no free site for a diode beside [[$target getInst] getName]/[[$target getMTerm] getName]"
     }
     lassign $best sx sy orient
-    set diode [odb::dbInst_create $block $master eco_macro_diode_[incr ::eco_macro_diode_index]]
+    # Names go on from an earlier session's diodes
+    while {[$block findInst eco_macro_diode_[incr ::eco_macro_diode_index]] ne "NULL"} {}
+    set diode [odb::dbInst_create $block $master eco_macro_diode_$::eco_macro_diode_index]
     $diode setOrient $orient
     $diode setLocation $sx $sy
     $diode setPlacementStatus FIRM
