@@ -334,6 +334,7 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(STAMPS)/slice-eco.s
 	  $(CURDIR)/$@ $(CURDIR)/$(SLICE_RESULTS)/6_final.v $(CURDIR)/$(SLICE_RESULTS)/6_final.odb $(CURDIR)/$(SLICE_RESULTS)/6_final.sdc
 	$(call REPAIR_ROUNDS,$(SLICE_FLOW),$(SLICE_RESULTS),htr_slice,flow/htr_slice/eco.mk,$(SLICE_ECO_THREADS))
 	$(call RESIZE_STAGE,$(SLICE_FLOW),$(SLICE_RESULTS),htr_slice,flow/htr_slice/eco.mk,$(SLICE_ECO_THREADS))
+	$(call ELECTRICAL_STAGE,$(SLICE_FLOW),$(SLICE_RESULTS),htr_slice,flow/htr_slice/eco.mk,$(SLICE_ECO_THREADS))
 	$(SLICE_FLOW) do-gds
 	cp $(SLICE_RESULTS)/6_1_merged.gds $@
 

@@ -1157,6 +1157,10 @@ proc eco_clock_pin_slew {limit reach leaf_reach master {dry 0}} {
 # arrival, then clock-pin slew; with dry set they change nothing and return
 # the count of registers and pins out of their limits
 proc eco_clock_steps {dry} {
+  # A level whose eco.mk sets no ECO_ALIGN_CLOCK has no clock steps
+  if {![info exists ::env(ECO_ALIGN_CLOCK)]} {
+    return 0
+  }
   set count [eco_align_port_registers $::env(ECO_ALIGN_CLOCK) {slow fast} $::env(ECO_ALIGN_LIMIT) \
     $::env(ECO_ALIGN_CELL) $::env(ECO_ALIGN_DELAYS) $::env(ECO_ALIGN_EXCLUDE) $dry]
   incr count [eco_clock_pin_slew $::env(ECO_CLOCK_PIN_SLEW) $::env(ECO_CLOCK_PIN_REACH) \

@@ -28,3 +28,10 @@ export ECO_MACRO_DIODE_REACH = 25
 # global-routing repair had split around the memories' diodes stopped the
 # stage on GRT-0013 (a net not in the global router's structures).
 export ECO_SKIP_BUFFER_REMOVAL = 1
+# An electrical stage follows the sizing stage, on its extraction alone:
+# it repairs loads and slews (the sizing stage's routing left five memory
+# inputs at 0.5964 ns against the memories' 0.5952 ns, and sign-off failed
+# on them), then hold, and sizes for setup on what that changed. The slice
+# has no clock steps (no ECO_ALIGN_CLOCK) and one round.
+export ECO_ELECTRICAL_STAGE = 1
+export ECO_ELECTRICAL_ROUNDS = 1
