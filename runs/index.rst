@@ -109,4 +109,9 @@ Rebuilt slice 08eae3f     slice sign-off   +0.150   0        +0.001 0           
 Top repair d733395        top   repair     -0.844   -15.275  -0.241                        first extraction; reference read again Sixteenth pass
 Rebuilt slice 1e4e88b     slice sign-off   +0.150   0        +0.001 0                  0   SIGNOFF PASS; same 6_final.odb         Seventeenth pass
 Top repair 1e4e88b        top   repair     -0.844   -15.275  -0.241                        same top on 9 and 8 threads            Seventeenth pass
+Memory diodes 1f886da     slice global rt. n/a                      0                      798 diodes held beside pins; 3.94 m    Eighteenth pass
+Diodes, routed            slice route      n/a                      0                  0   35 min on 14 threads; 0 antennas       Eighteenth pass
+Repair, sized c0d48fd     slice repair     +0.165   0        +0.009                        stage's last extraction; slew 5        Eighteenth pass
+Sign-off, sized           slice sign-off                                                   electrical fails: 5 slews 0.5964 ns    Eighteenth pass
+Electrical stage df7415d  slice repair     +0.165   0        +0.009                        stage's last extraction; slew 0        Eighteenth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

@@ -16,47 +16,46 @@ scheduler, result merge, event formatter, memory BIST and the register port.
 
 ## Status
 
-**The slice of the repaired RTL is signed off; the top of the repaired RTL
-has no signed-off layout yet.** The repaired RTL (`15f1cfc` and earlier:
-nine defects at the block's pins in `8360acf`, the allocator's window
-enables in `ab86be9`, and `05b860e`, `15f1cfc` and `aa40784`; the
-twelfth- to fourteenth-pass run records) is laid out with the allocator
-outside the lane region (`085b42c`).
+**The slice with diodes at its memories has passed every check of its
+sign-off run that has ended, with DRC still running when the pass ended;
+the top of the repaired RTL has no signed-off layout.**
+The repaired RTL (`15f1cfc` and earlier: nine defects at the block's pins
+in `8360acf`, the allocator's window enables in `ab86be9`, and `05b860e`,
+`15f1cfc` and `aa40784`; the twelfth- to fourteenth-pass run records) is
+laid out with the allocator outside the lane region (`085b42c`).
 
-The seventeenth pass (its run record) rebuilt both levels from an empty
-build folder with one `make signoff THREADS=8 TOP_THREADS=9
-SLICE_ECO_THREADS=8 TOP_ECO_THREADS=8 SIGNOFF_SIDE_THREADS=5
-SIGNOFF_ARGS=--record` on a checkout of `1e4e88b`, whose repair-stage
-scripts are the sixteenth pass's (`c4de159`, `d733395`):
+The slice now has a diode beside each memory input and each gate that a
+memory drives (`flow/htr_slice/sram_antennas.tcl`, and the repair stage's
+`ECO_MACRO_DIODES`), and an electrical stage after its sizing stage. The
+eighteenth pass (its run record) built it from an empty build folder on
+`df7415d` (`make final-slice SLICE_THREADS=14 SLICE_ECO_THREADS=14`, two
+interrupted steps resumed by hand on the same databases, as the record
+says):
 
-- The slice: the same layout as the fifteenth and sixteenth passes'
-  (`6_final.odb` equal byte for byte to the sixteenth pass's). Its
-  sign-off run (`signoff run signoff/htr_slice.toml --record -j 5`,
-  inside that `make signoff`) ended SIGNOFF PASS with 29 checks passed,
-  on the same figures (`runs/signoff.csv` unchanged by the recording).
-  Setup +0.150 ns (slow, func: `g_lane[1]`'s clear flag to its tap
-  match), hold +0.0008 ns (fast: `u_alloc/lane_sync[156]` to the scan
-  input of `u_arb/ctx_sync[58]`), port registers 0.494 ns from the mean
-  arrival (limit 0.5), clock-pin slew 116.12 ps (limit 150), IR drop
-  0.0654%, 43.57 mW on the full-load window, 3.048 m of wire, coverage
-  98.9% of lines and 98.2% of branches, mutants 28 of 30 and 17 of 20,
-  DRC, LVS, antenna, equivalence and gate-level simulation (24 of 24)
-  passing.
+- Its sign-off run (`signoff run signoff/htr_slice.toml --record -j 10`)
+  passed 26 checks, among them `slack`, `electrical`, `clocks`, `ir`,
+  `power`, `lvs`, `antenna`, `equiv`, `gatesim` (24 of 24) and `mutants`,
+  and had not ended its `drc` check when the pass ended, so it has no
+  verdict and the recorded figures were not renewed. The table's slice
+  figures are therefore still those of the seventeenth pass's signed-off
+  slice, the layout before the diodes.
+- The own check `antenna_gds` on its GDS found no gate at or over the
+  ratio of 200 with the memories' metal counted (PASS).
+- Its repair stage's last extraction read +0.165 ns setup, +0.009 ns
+  hold and no pin over its slew or load limit.
 
-- The top: built on the slice's final views, it came out equal to the
-  sixteenth pass's top (detailed route to no violation and 2,845,562 um
-  of wire in 1 h 14 min on 9 threads), and its repair stage's first round
-  read the same figures: -0.844 ns setup (TNS -15.275 ns) and -0.241 ns
-  hold on 321 endpoints on its first extraction, with the constraints
-  read again on it, and +0.066 ns setup and +0.030 ns hold on its
-  estimate after repair. Its sizing stage and the first of its two
-  electrical rounds ran; the second round's extraction read -0.482 ns
-  setup (5 endpoints) and, on its estimate after repair, +0.129 ns setup
-  and -0.036 ns hold against the stage's 0.20 ns margin at the slices'
-  pins. The pass ended while that round's changes were being routed, so
-  the top's sign-off run, the own checks, memory BIST on the final
-  netlists and the hand-off views did not run (the seventeenth-pass run
-  record).
+The top has not been built on this slice. The last top measured is that
+of `make signoff` on a clean checkout of `94b0ba3` (reported from two
+machines, not rerun here): beyond its listed items it failed on the port
+register `u_reg_core/capture_wdata[25]` 0.546 ns before the mean clock
+arrival at the slow corner (limit 0.5 ns), the clock pin of
+`u_event_fmt/store[17][27]` at 150.68 ps at typical (limit 150 ps), and
+the recorded power and excepted endpoints (183.25 mW and 1721 against the
+tenth pass's 156.88 mW and 1737). The top's repair stage now counts the
+scan ports' registers, sizes its delay chains to how early a register is,
+mends leaf-net clock pins and runs its clock steps in every round; none
+of that has run on a top yet. The two record items are in
+`signoff/pending` until a top sign-off run renews them.
 
 The last top that finished its sign-off is the fifteenth pass's (SIGNOFF
 FAIL on four items, checkout at `5c3b902`; its run record). The last
@@ -103,24 +102,30 @@ run record. Every figure below names its run.
 
 ### Open
 
-- **No signed-off top on the repaired RTL.** The fifteenth pass's top
-  failed its sign-off on four items: hold from `scan_in[13]` to the scan
-  input of `u_event_fmt/store[8][44]` (-0.107 ns slow, -0.075 ns fast),
-  two pins at 303.3 and 302.1 fF against the 300 fF load limit, the port
-  register `u_reg_core/capture_wdata[25]` 0.543 ns from the mean clock
-  arrival (limit 0.5 ns) and the clock pin of `u_event_fmt/store[17][27]`
-  at 150.01 ps at typical (limit 150 ps). The repair stage of `c4de159`
-  and `d733395` mends the causes (the sixteenth-pass run record): the
-  reference register picked before parasitics, loads and clock pins
-  repaired only at their limits, and port registers checked at one corner.
-  The top rebuilt with it in the sixteenth and seventeenth passes did not
-  finish its repair stage within either pass (the seventeenth-pass run
-  record), so none of the four is shown closed at sign-off yet. Its next
-  step is the rest of `make signoff` in the same build: the repair stage's
-  sizing and electrical stages, then the top's sign-off run (reading the
-  slice report in `build/signoff/htr_slice`) beside the own checks. From
-  an empty build folder the chain had not reached the top's sign-off run
-  after 5 h 42 min (the seventeenth-pass run record).
+- **No signed-off top on the repaired RTL.** No top has been built on
+  the eighteenth pass's slice. The last top measured (`make signoff` on a
+  clean checkout of `94b0ba3`, reported from two machines) failed on the
+  port register `u_reg_core/capture_wdata[25]` (0.546 ns from the mean
+  clock arrival at the slow corner, limit 0.5 ns), the clock pin of
+  `u_event_fmt/store[17][27]` (150.68 ps at typical in both modes, limit
+  150 ps) and the two record items now in `signoff/pending`. The causes
+  found are in the repair stage's electrical steps, which left out the
+  scan ports' registers and leaf-net clock pins and ran their clock steps
+  in the first round only; `e42ef68` changes them, untried on a top. From
+  an empty build folder the chain to the top's sign-off run takes longer
+  than six hours (the seventeenth-pass run record).
+- **Antenna ratios on the top's GDS not measured.** The own check
+  `antenna_gds` passes on the eighteenth pass's slice GDS (no gate at 200
+  or over, with the memories' metal counted); no top GDS of this slice
+  exists, so its half has not run. The top's diodes at the slice boundary
+  (`flow/htr_top/slice_antennas.tcl`) are legalized among the placed
+  logic, which on the slice's first trial left diodes up to 140 um from
+  their pins; how far they land on the top was not measured.
+- **Diodes in the repair stage's fanout.** The repair stage counts antenna
+  diodes in the fanout that repair_design repairs, which sign-off leaves
+  out; on the eighteenth pass's slice that split memory nets in round 2 and
+  cost 0.34 ns of setup after routing, which the sizing stage won back
+  (the run record).
 - **Thin hold in the slice.** The slice's sign-off run (seventeenth pass)
   reads +0.0008 ns of hold at the fast corner (`u_alloc/lane_sync[156]` to
   the scan input of `u_arb/ctx_sync[58]`); the repair stage aims at 0.03
@@ -195,12 +200,12 @@ run record. Every figure below names its run.
   15 min on 5 threads, beside the top's build).
 
 The test command (`make ci`) passed through `.ci/run` on a clean clone of
-commit `d733395` with an empty HOME: 16 of 16 steps in about 54 minutes on
-4 threads (`CI_THREADS=4`), beside the sixteenth pass's layout runs, the slice's
-floorplan check reading 58.3% in the lane region and 58.4% outside it,
-the top's mutants catching 27 of 30 and 17 of 20 and the slice's 28 of 30
-and 17 of 20. The later commits change documents only, which no CI step
-reads. Earlier passes' CI runs are in their run records.
+commit `df7415d` with an empty HOME: 16 of 16 steps in 48.5 minutes on 4
+threads (`CI_THREADS=4`), beside the eighteenth pass's slice sign-off run,
+the slice's floorplan check reading 58.3% in the lane region and 58.4%
+outside it, the slice's mutants catching 28 of 30 and 17
+of 20 and the top's 27 of 30 and 18 of 20. Later commits change documents,
+pictures and `runs/signoff.csv` only, which no CI step reads.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`). The history of each pass, with
@@ -236,11 +241,12 @@ machines). `SLICE_THREADS` and `TOP_THREADS` (both `THREADS` unless given)
 set each level's flow alone, and `SLICE_ECO_THREADS` and `TOP_ECO_THREADS`
 (both `ECO_THREADS`, default 4, unless given) each level's repair stage,
 since detailed routing may repeat exactly only at a fixed thread count:
-`make signoff THREADS=8 TOP_THREADS=9 SLICE_ECO_THREADS=8
-TOP_ECO_THREADS=8 SIGNOFF_SIDE_THREADS=5` is the seventeenth pass's build,
-which gave the fifteenth pass's slice again and the sixteenth pass's top
-(built there on 6 and 4 threads) up to its first repair round (the
-seventeenth-pass run record), and `SIGNOFF_ARGS=--record` renews both levels' figures in
+the eighteenth pass's slice was routed and repaired on 14 threads
+(`SLICE_THREADS=14 SLICE_ECO_THREADS=14`), and the seventeenth pass's top
+on 9 and 8 (`TOP_THREADS=9 TOP_ECO_THREADS=8`), so `make signoff THREADS=8
+SLICE_THREADS=14 SLICE_ECO_THREADS=14 TOP_THREADS=9 TOP_ECO_THREADS=8
+SIGNOFF_SIDE_THREADS=5` builds with those counts, and
+`SIGNOFF_ARGS=--record` renews both levels' figures in
 `runs/signoff.csv`. The slice's sign-off run goes beside the top's build
 (`SIGNOFF_SIDE_THREADS`, default 6), and the top's sign-off run beside the
 own checks, which run in two lanes of `SIGNOFF_OWN_THREADS` (default 4)
@@ -278,6 +284,7 @@ missing.
 | `utilization` | standard-cell area after placement over core less macros and channels |
 | `channels` | gaps between neighbouring slices at the top |
 | `tm2_spacing` | TopMetal2 lines over 5 um wide running beside another for over 50 um keep 5 um |
+| `antenna_gds` | cumulative metal-to-gate ratios on both levels' GDS with the metal inside memories and slices, by a copy of the kit's antenna deck in which a driver or diode counts only on the layers whose metal joins it; a gate over 220 fails, gates from the limit of 200 to 220 are listed |
 | `gate_enables` | no clock-gate enable comes from a slice pin through logic alone, at both levels' RTL (run in `make ci`) |
 
 ## Layout of the repository
