@@ -87,7 +87,7 @@ Detailed route (14 threads)                 02:18    35 min
 Finish, repair round 1 (second attempt)     03:08    21 min
 Repair round 2, sizing stage, GDS           03:59    24 min
 Electrical stage, GDS                       04:27    16 min
-Slice sign-off run (10 threads)             stopped  DRC unfinished
+Slice sign-off run (10 threads)             05:57    1 h 29 min
 =========================================== ======== ==================
 
 The slice
@@ -124,16 +124,24 @@ farther than 25 um, the farthest 61.1 um) and 2 a driver within 25 um.
 The final ``6_final.odb`` has SHA-1 ``75b3d6b7fe00...``.
 
 The sign-off run on the final database (``signoff run
-signoff/htr_slice.toml --record -j 10``, from 04:28, beside ``make ci``
-and the GDS antenna check) passed, by 05:41, ``lock``, ``design``,
-``size``, ``structure``, ``placement``, ``antenna``, ``crossings``,
-``equiv``, ``grid``, ``bench``, ``parasitics``, ``electrical``, ``slack``,
-``corners``, ``coverage``, ``exceptions``, ``constrained``, ``clocks``,
-``sdc``, ``routing``, ``macros``, ``lvs``, ``rtl``, ``power``, ``ir``,
-``gatesim`` (24 of 24) and ``mutants`` (26 checks; ``rebuilt`` and
-``frozen`` not applicable). Its ``drc`` check was still running one of
-its decks when the pass ended DRC_END, so the run has no verdict, no
-``report.json`` and no renewed figures in ``runs/signoff.csv``.
+signoff/htr_slice.toml --record -j 10``, from 04:28 to 05:57, beside
+``make ci`` and the GDS antenna check) ended SIGNOFF PASS with 29 checks
+passed and ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``
+not applicable. It renewed the slice's rows of ``runs/signoff.csv``.
+
+- Setup +0.149 ns (slow, func: ``now[32]`` to the enable of the clock
+  gate ``u_alloc/_13122_``); hold +0.0086 ns (fast:
+  ``u_matcher/ctx_pico[0]`` to the scan input of
+  ``u_det_queue/entry[1][27]``) and +0.095 ns (slow).
+- Port registers 0.495 ns from the mean clock arrival at the slow corner
+  (``u_ctrl/cfg_rdata[15]``, 0 of 900 over the limit of 0.5 ns);
+  clock-pin slew 106.12 ps at typical (``u_matcher/rec_body[55]``).
+- IR drop 0.0648% (0.778 mV, VSS), power 43.626 mW on the full-load
+  window, 3,077,161 um of wire, cell area 1,059,230 um2 (1,053,320 before
+  the diodes), 38,322 cells synthesized.
+- Mutants 28 of 30 and 17 of 20 (control); gate-level simulation 24 of
+  24, DRC (no violation; the check took 5,185 s), LVS, antenna and
+  equivalence pass.
 
 GDS antenna check
 -----------------

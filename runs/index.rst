@@ -114,4 +114,5 @@ Diodes, routed            slice route      n/a                      0           
 Repair, sized c0d48fd     slice repair     +0.165   0        +0.009                        stage's last extraction; slew 5        Eighteenth pass
 Sign-off, sized           slice sign-off                                                   electrical fails: 5 slews 0.5964 ns    Eighteenth pass
 Electrical stage df7415d  slice repair     +0.165   0        +0.009                        stage's last extraction; slew 0        Eighteenth pass
+Sign-off df7415d          slice sign-off   +0.149   0        +0.009 0                  0   SIGNOFF PASS; GDS antenna check passes Eighteenth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

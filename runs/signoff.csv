@@ -5,18 +5,18 @@ htr_slice,bench_full_load_end_ns,1.73051e+06
 htr_slice,bench_full_load_start_ns,1.4889e+06
 htr_slice,bench_hop_kernels,16
 htr_slice,bench_hypothesis_checks_per_cycle,15.94
-htr_slice,cell_area_um2,1.05332e+06
+htr_slice,cell_area_um2,1.05923e+06
 htr_slice,core_area_um2,1.71901e+06
 htr_slice,die_area_um2,1.73983e+06
 htr_slice,excepted_endpoints,0
 htr_slice,exceptions,4
-htr_slice,hold_slack_ns,0.000832
+htr_slice,hold_slack_ns,0.008632
 htr_slice,period_ns,7.35
-htr_slice,power_mw,43.5725
-htr_slice,setup_slack_ns,0.150044
+htr_slice,power_mw,43.6263
+htr_slice,setup_slack_ns,0.148629
 htr_slice,synth_cells,38322
 htr_slice,timed_endpoints,35140
-htr_slice,wire_length_um,3.04839e+06
+htr_slice,wire_length_um,3.07716e+06
 htr_top,bench_cycles,237457
 htr_top,bench_detect_latency_cycles,7
 htr_top,bench_full_load_end_ns,1.72687e+06

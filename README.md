@@ -16,9 +16,8 @@ scheduler, result merge, event formatter, memory BIST and the register port.
 
 ## Status
 
-**The slice with diodes at its memories has passed every check of its
-sign-off run that has ended, with DRC still running when the pass ended;
-the top of the repaired RTL has no signed-off layout.**
+**The slice, with diodes at its memories, is signed off (SIGNOFF PASS,
+eighteenth pass); the top of the repaired RTL has no signed-off layout.**
 The repaired RTL (`15f1cfc` and earlier: nine defects at the block's pins
 in `8360acf`, the allocator's window enables in `ab86be9`, and `05b860e`,
 `15f1cfc` and `aa40784`; the twelfth- to fourteenth-pass run records) is
@@ -28,17 +27,21 @@ The slice now has a diode beside each memory input and each gate that a
 memory drives (`flow/htr_slice/sram_antennas.tcl`, and the repair stage's
 `ECO_MACRO_DIODES`), and an electrical stage after its sizing stage. The
 eighteenth pass (its run record) built it from an empty build folder on
-`df7415d` (`make final-slice SLICE_THREADS=14 SLICE_ECO_THREADS=14`, two
-interrupted steps resumed by hand on the same databases, as the record
-says):
+`df7415d` (`make final-slice SLICE_THREADS=14 SLICE_ECO_THREADS=14`,
+with interrupted stages resumed by hand on the same databases, as the
+record says):
 
 - Its sign-off run (`signoff run signoff/htr_slice.toml --record -j 10`)
-  passed 26 checks, among them `slack`, `electrical`, `clocks`, `ir`,
-  `power`, `lvs`, `antenna`, `equiv`, `gatesim` (24 of 24) and `mutants`,
-  and had not ended its `drc` check when the pass ended, so it has no
-  verdict and the recorded figures were not renewed. The table's slice
-  figures are therefore still those of the seventeenth pass's signed-off
-  slice, the layout before the diodes.
+  ended SIGNOFF PASS with 29 checks passed (`frozen`, `rebuilt`,
+  `levels`, `faults` and `record` not applicable), and renewed the
+  slice's figures in `runs/signoff.csv`: setup +0.149 ns (slow, func:
+  `now[32]` to the enable of a clock gate in `u_alloc`), hold +0.0086 ns
+  (fast: `u_matcher/ctx_pico[0]` to the scan input of
+  `u_det_queue/entry[1][27]`) and +0.095 ns (slow), port registers 0.495
+  ns from the mean clock arrival (limit 0.5), clock-pin slew 106.12 ps
+  (limit 150), IR drop 0.0648%, 43.63 mW on the full-load window, 3.077 m
+  of wire, mutants 28 of 30 and 17 of 20, DRC (no violation, 5,185 s),
+  LVS, antenna, equivalence and gate-level simulation (24 of 24) passing.
 - The own check `antenna_gds` on its GDS found no gate at or over the
   ratio of 200 with the memories' metal counted (PASS).
 - Its repair stage's last extraction read +0.165 ns setup, +0.009 ns
@@ -57,8 +60,8 @@ mends leaf-net clock pins and runs its clock steps in every round; none
 of that has run on a top yet. The two record items are in
 `signoff/pending` until a top sign-off run renews them.
 
-The last top that finished its sign-off is the fifteenth pass's (SIGNOFF
-FAIL on four items, checkout at `5c3b902`; its run record). The last
+The last top whose sign-off run ended here is the fifteenth pass's
+(SIGNOFF FAIL on four items, checkout at `5c3b902`; its run record). The last
 signed-off pair of levels is the tenth pass's, on the RTL before the
 repairs (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`): the
 slice SIGNOFF PASS, the top SIGNOFF OPEN only on `goals` (its listed die
@@ -73,16 +76,16 @@ run record. Every figure below names its run.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Setup, slow corner, func | met | slice +0.150 ns; top +0.136 ns (tenth pass) | sign-off `slack`: slice in the seventeenth pass's slice run (`1e4e88b`); top in the tenth pass's (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`) |
-| Hold, all corners | met | slice +0.0008 ns fast, +0.098 ns slow; top +0.055 ns slow, +0.030 ns fast (tenth pass) | the same runs |
+| Setup, slow corner, func | met | slice +0.149 ns; top +0.136 ns (tenth pass) | sign-off `slack`: slice in the eighteenth pass's slice run (`df7415d`); top in the tenth pass's (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`) |
+| Hold, all corners | met | slice +0.0086 ns fast, +0.095 ns slow; top +0.055 ns slow, +0.030 ns fast (tenth pass) | the same runs |
 | Slew, load and fanout | none over | slice none; top none (tenth pass) | sign-off `electrical`, the same runs |
-| Port registers near the mean clock arrival | 500 ps with macros | slice 0.494 ns (`u_ctrl/cfg_rdata[15]`); top 0.424 ns (`capture_wdata[0]`, tenth pass) | sign-off `clocks`, the same runs |
-| Clock-pin slew at typical | 150 ps | slice 116.12 ps; top 118.04 ps (`u_mbist/fail[2]`, tenth pass) | sign-off `clocks`, the same runs |
-| Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0654% (0.785 mV); top 0.623% (7.48 mV, tenth pass) | sign-off `ir`, the same runs |
+| Port registers near the mean clock arrival | 500 ps with macros | slice 0.495 ns (`u_ctrl/cfg_rdata[15]`); top 0.424 ns (`capture_wdata[0]`, tenth pass) | sign-off `clocks`, the same runs |
+| Clock-pin slew at typical | 150 ps | slice 106.12 ps; top 118.04 ps (`u_mbist/fail[2]`, tenth pass) | sign-off `clocks`, the same runs |
+| Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0648% (0.778 mV); top 0.623% (7.48 mV, tenth pass) | sign-off `ir`, the same runs |
 | Static IR drop at 1.25 x full load, summed | 2% | 0.871% (VDD: top 9.47 mV, slice 0.98 mV) | own `ir_sum`, tenth pass |
 | Idle standard-cell power | 15% of full load | 3.08% (4.43 mW against 143.88 mW) | own `power`, tenth pass |
 | Tracking power | 35% of full load | 30.62% of the total (standard cells 33.87%) | own `power`, tenth pass |
-| Power on the full-load window | none (budget figure) | slice 43.57 mW; top 156.88 mW with the four slices (tenth pass) | sign-off `power`, the same runs |
+| Power on the full-load window | none (budget figure) | slice 43.63 mW; top 156.88 mW with the four slices (tenth pass) | sign-off `power`, the same runs |
 | Flops behind clock gates | 90% | slice 97.23%, top 96.42% | own `clock_gating`, tenth pass |
 | SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`, tenth pass |
 | Channels between slices | 30 um at most | 26.46 um | own `channels`, tenth pass |
@@ -92,10 +95,10 @@ run record. Every figure below names its run.
 | Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,277 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, tenth pass |
 | Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, tenth pass |
 | Utilization, slice / top | 56% / 61% | slice 56.66%; top 33.8% on the routable outline at global placement, 36.71% in the own check after placement repair (61.3% on the 61% outline, which does not pass its clock tree) | own `utilization`, tenth pass; the top floorplan run record (61% outline) |
-| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.4286 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`: slice in the seventeenth pass's slice run (`1e4e88b`); top in the tenth pass's |
-| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`: the seventeenth pass's slice run (`1e4e88b`); the tenth pass's top run |
+| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.4286 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`: slice in the eighteenth pass's slice run (`df7415d`); top in the tenth pass's |
+| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`: the eighteenth pass's slice run (`df7415d`); the tenth pass's top run |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.94 checks per cycle over 16 kernels; tenth pass 15.93) | sign-off `bench`, `+test=workload`, the same runs |
-| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 36,208; top 11,393 (tenth pass) | sign-off `size`: slice in the seventeenth pass's slice run (`1e4e88b`); top in the tenth pass's |
+| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 36,208; top 11,393 (tenth pass) | sign-off `size`: slice in the eighteenth pass's slice run (`df7415d`); top in the tenth pass's |
 | Line and branch coverage | 90% | slice 98.9% and 98.2%; top 98.5% and 98.0% (tenth pass) | sign-off `coverage`, the same runs |
 | Mutants, all / control | 26 of 30 / 14 of 20 | slice 28 / 17; top 26 / 15 (tenth pass; `make ci` of `d733395` on the repaired RTL: 27 / 17) | sign-off `mutants`, the same runs |
 | Netlist simulation from random starts | every run passes | slice passes (24 of 24, synthesized and final); top passes (tenth pass) | sign-off `gatesim`, the same runs, with the bench's SRAM access-rule checks |
@@ -126,11 +129,11 @@ run record. Every figure below names its run.
   out; on the eighteenth pass's slice that split memory nets in round 2 and
   cost 0.34 ns of setup after routing, which the sizing stage won back
   (the run record).
-- **Thin hold in the slice.** The slice's sign-off run (seventeenth pass)
-  reads +0.0008 ns of hold at the fast corner (`u_alloc/lane_sync[156]` to
-  the scan input of `u_arb/ctx_sync[58]`); the repair stage aims at 0.03
-  ns on its own extraction, and its last extraction read +0.001 ns. It
-  passes, with nothing to spare for the views that the top reads.
+- **Thin hold in the slice.** The slice's sign-off run (eighteenth pass)
+  reads +0.0086 ns of hold at the fast corner (`u_matcher/ctx_pico[0]` to
+  the scan input of `u_det_queue/entry[1][27]`); the repair stage aims at
+  0.03 ns on its own extraction, and its last extraction read +0.009 ns.
+  It passes, with little to spare for the views that the top reads.
 - **The slice's repair stage picks its port reference before
   parasitics.** The top's repair stage reads its constraints again after
   each extraction (`ECO_REREAD_CONSTRAINTS`, the sixteenth-pass run
