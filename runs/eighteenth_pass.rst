@@ -167,10 +167,10 @@ on the final netlists, the hand-off views and ``make signoff`` as a whole
 did not run, since each needs the top.
 
 The electrical stage's code for the top was run once on the routed slice
-in a scratch session (``5_route.odb``, placement parasitics, a 0.12 ns
+in a scratch OpenROAD run (``5_route.odb``, placement parasitics, a 0.12 ns
 alignment limit and a 0.07 ns clock-pin limit to make it act): it ran to
 its end, delaying 80 port registers by 32 cells and buffering 119 clock
-pins (its leaf drivers were all of the strongest buffer). That session
+pins (its leaf drivers were all of the strongest buffer). That run
 shows that the code runs, not what it does on a top, and it was run
 before the dry count was limited to early registers.
 
