@@ -100,7 +100,7 @@ run record. Every figure below names its run.
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.94 checks per cycle over 16 kernels; tenth pass 15.93) | sign-off `bench`, `+test=workload`, the same runs |
 | Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 36,208; top 11,393 (tenth pass) | sign-off `size`: slice in the eighteenth pass's slice run (`df7415d`); top in the tenth pass's |
 | Line and branch coverage | 90% | slice 98.9% and 98.2%; top 98.5% and 98.0% (tenth pass) | sign-off `coverage`, the same runs |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 28 / 17; top 26 / 15 (tenth pass; `make ci` of `d733395` on the repaired RTL: 27 / 17) | sign-off `mutants`, the same runs |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 28 / 17; top 26 / 15 (tenth pass; `make ci` of `df7415d` on the repaired RTL: 27 / 18) | sign-off `mutants`, the same runs |
 | Netlist simulation from random starts | every run passes | slice passes (24 of 24, synthesized and final); top passes (tenth pass) | sign-off `gatesim`, the same runs, with the bench's SRAM access-rule checks |
 
 ### Open
