@@ -115,4 +115,8 @@ Repair, sized c0d48fd     slice repair     +0.165   0        +0.009             
 Sign-off, sized           slice sign-off                                                   electrical fails: 5 slews 0.5964 ns    Eighteenth pass
 Electrical stage df7415d  slice repair     +0.165   0        +0.009                        stage's last extraction; slew 0        Eighteenth pass
 Sign-off df7415d          slice sign-off   +0.149   0        +0.009 0                  0   SIGNOFF PASS; GDS antenna check passes Eighteenth pass
+Top on memory diodes      top   route      n/a                      0                  0   7baae9e; 3.24 m global; 1 h 4 min      Nineteenth pass
+Top repair 7baae9e        top   repair     -0.083   -0.148   -0.034                        stage's last extraction; load 1        Nineteenth pass
+Sign-off 7baae9e          slice sign-off   +0.149   0        +0.009 0                  0   SIGNOFF PASS; same 6_final.odb         Nineteenth pass
+Sign-off 7baae9e          top   sign-off   -0.083   -0.148   +0.030 0                  0   FAIL: setup, 1 load pin; clocks pass   Nineteenth pass
 ========================= ===== ========== ======== ======== ====== ================== === ====================================== =============================

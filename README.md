@@ -12,12 +12,14 @@ kernel array, the matcher, the lane allocator and three SRAMs, and is hardened
 once and placed four times. The top (`htr_top`) holds the timebase, search
 scheduler, result merge, event formatter, memory BIST and the register port.
 
-![Routed top of the fifteenth pass (its sign-off failed four items): the four slices on the west and the east column, cells coloured by unit](runs/htr_top_routed.png)
+![Routed top of the nineteenth pass (its sign-off failed on setup and one load pin): the four slices on the west and the east column, cells coloured by unit](runs/htr_top_routed.png)
 
 ## Status
 
 **The slice, with diodes at its memories, is signed off (SIGNOFF PASS,
-eighteenth pass); the top of the repaired RTL has no signed-off layout.**
+eighteenth and nineteenth passes); the top of the repaired RTL has no
+signed-off layout: its sign-off run fails on setup (-0.083 ns) and one
+load pin (303.2 fF against 300 fF), nineteenth pass.**
 The repaired RTL (`15f1cfc` and earlier: nine defects at the block's pins
 in `8360acf`, the allocator's window enables in `ab86be9`, and `05b860e`,
 `15f1cfc` and `aa40784`; the twelfth- to fourteenth-pass run records) is
@@ -47,27 +49,37 @@ record says):
 - Its repair stage's last extraction read +0.165 ns setup, +0.009 ns
   hold and no pin over its slew or load limit.
 
-The top has not been built on this slice. The last top measured is that
-of `make signoff` on a clean checkout of `94b0ba3` (reported from two
-machines, not rerun here): beyond its listed items it failed on the port
-register `u_reg_core/capture_wdata[25]` 0.546 ns before the mean clock
-arrival at the slow corner (limit 0.5 ns), the clock pin of
-`u_event_fmt/store[17][27]` at 150.68 ps at typical (limit 150 ps), and
-the recorded power and excepted endpoints (183.25 mW and 1721 against the
-tenth pass's 156.88 mW and 1737). The top's repair stage now counts the
-scan ports' registers, sizes its delay chains to how early a register is,
-mends leaf-net clock pins and runs its clock steps in every round; none
-of that has run on a top yet. The two record items are in
-`signoff/pending` until a top sign-off run renews them.
+The nineteenth pass (its run record) built the top on this slice in one
+`make signoff THREADS=8 SLICE_THREADS=14 SLICE_ECO_THREADS=14
+TOP_THREADS=10 TOP_ECO_THREADS=10 SIGNOFF_SIDE_THREADS=5
+SIGNOFF_ARGS=--record` of `7baae9e`, in a build folder that kept the
+slice, with no step run by hand:
 
-The last top whose sign-off run ended here is the fifteenth pass's
-(SIGNOFF FAIL on four items, checkout at `5c3b902`; its run record). The last
-signed-off pair of levels is the tenth pass's, on the RTL before the
-repairs (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`): the
-slice SIGNOFF PASS, the top SIGNOFF OPEN only on `goals` (its listed die
-area), every own check passing but the listed utilization. The table
-below is that run's, except where a row names another pass; none of its top
-figures is of the repaired RTL.
+- The slice's sign-off run in it ended SIGNOFF PASS again, with the same
+  figures.
+- The top's sign-off run ended SIGNOFF FAIL with 27 checks passed, on
+  setup (-0.083 ns, `u_reg_core/track_en[0]` to `u_mbist/state[0]`, 2
+  endpoints) and capacitance (`linger[3]` at 303.2 fF against 300 fF, in
+  both modes), with `goals` open on the listed die area. Both misses are
+  left by the last round of the top's electrical stage (the run record).
+  `clocks` passes: port registers 0.488 ns from the mean clock arrival
+  (limit 0.5 ns) and clock-pin slew 89.37 ps (limit 150 ps). Its
+  `--record` renewed the top's figures in `runs/signoff.csv` (183.31 mW,
+  1721 excepted endpoints).
+- Own checks on these layouts: `antenna_gds` passes on both GDS (top: 4
+  gates from 200.6 to 202.9 on Metal2, none over 220), and `bist_netlist`,
+  `scan_shift`, `four_state_reset`, `clock_gating`, `channels` and
+  `tm2_spacing` pass. `flat_timing` fails (setup -0.539 ns, hold -0.011
+  ns), `insertion_delay` fails (5.319 ns against 5.1 ns) and
+  `utilization` fails as listed. The power checks and the hand-off views
+  had not finished when these figures were taken.
+
+The last signed-off pair of levels is the tenth pass's, on the RTL before
+the repairs (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`):
+the slice SIGNOFF PASS, the top SIGNOFF OPEN only on `goals` (its listed
+die area), every own check passing but the listed utilization. The table
+below gives the nineteenth pass's figures where that run measured them,
+and names the run of every other figure.
 
 The top is built on its routable outline (33.8%), since no column at the
 specification's 61% has passed its clock-tree stage (see Open). Release
@@ -76,54 +88,53 @@ run record. Every figure below names its run.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Setup, slow corner, func | met | slice +0.149 ns; top +0.136 ns (tenth pass) | sign-off `slack`: slice in the eighteenth pass's slice run (`df7415d`); top in the tenth pass's (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`) |
-| Hold, all corners | met | slice +0.0086 ns fast, +0.095 ns slow; top +0.055 ns slow, +0.030 ns fast (tenth pass) | the same runs |
-| Slew, load and fanout | none over | slice none; top none (tenth pass) | sign-off `electrical`, the same runs |
-| Port registers near the mean clock arrival | 500 ps with macros | slice 0.495 ns (`u_ctrl/cfg_rdata[15]`); top 0.424 ns (`capture_wdata[0]`, tenth pass) | sign-off `clocks`, the same runs |
-| Clock-pin slew at typical | 150 ps | slice 106.12 ps; top 118.04 ps (`u_mbist/fail[2]`, tenth pass) | sign-off `clocks`, the same runs |
-| Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0648% (0.778 mV); top 0.623% (7.48 mV, tenth pass) | sign-off `ir`, the same runs |
+| Setup, slow corner, func | met | slice +0.149 ns; top -0.083 ns (missed, listed) | sign-off `slack`: the nineteenth pass's `make signoff` of `7baae9e`, both levels |
+| Hold, all corners | met | slice +0.0086 ns fast, +0.095 ns slow; top +0.061 ns slow, +0.030 ns fast | the same runs |
+| Slew, load and fanout | none over | slice none; top one load pin, `linger[3]` 303.2 fF against 300 fF (listed) | sign-off `electrical`, the same runs |
+| Port registers near the mean clock arrival | 500 ps with macros | slice 0.495 ns (`u_ctrl/cfg_rdata[15]`); top 0.488 ns | sign-off `clocks`, the same runs |
+| Clock-pin slew at typical | 150 ps | slice 106.12 ps; top 89.37 ps | sign-off `clocks`, the same runs |
+| Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0648% (0.778 mV); top 0.714% (8.567 mV) | sign-off `ir`, the same runs |
 | Static IR drop at 1.25 x full load, summed | 2% | 0.871% (VDD: top 9.47 mV, slice 0.98 mV) | own `ir_sum`, tenth pass |
 | Idle standard-cell power | 15% of full load | 3.08% (4.43 mW against 143.88 mW) | own `power`, tenth pass |
 | Tracking power | 35% of full load | 30.62% of the total (standard cells 33.87%) | own `power`, tenth pass |
-| Power on the full-load window | none (budget figure) | slice 43.63 mW; top 156.88 mW with the four slices (tenth pass) | sign-off `power`, the same runs |
-| Flops behind clock gates | 90% | slice 97.23%, top 96.42% | own `clock_gating`, tenth pass |
+| Power on the full-load window | none (budget figure) | slice 43.63 mW; top 183.31 mW with the four slices | sign-off `power`, the same runs |
+| Flops behind clock gates | 90% | slice 97.02%, top 96.32% | own `clock_gating`, nineteenth pass |
 | SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`, tenth pass |
-| Channels between slices | 30 um at most | 26.46 um | own `channels`, tenth pass |
-| TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, tenth pass |
-| Insertion delay, flat from `clk`, slow | 5.1 ns | 4.688 ns | own `insertion_delay`, tenth pass |
-| Flat timing across the levels | met | func setup +0.116 ns slow; hold +0.058 ns slow, +0.011 ns fast (func), +0.028 ns fast (shift) | own `flat_timing`, tenth pass (eighth pass on `94dc6fc`: hold -0.056 ns fast) |
-| Scan shift and capture, every chain | 15 chains | 15 of 15 chains (36,277 flops), shift and one capture on `clk` and `hclk` match | own `scan_shift`, tenth pass |
-| Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, tenth pass |
-| Utilization, slice / top | 56% / 61% | slice 56.66%; top 33.8% on the routable outline at global placement, 36.71% in the own check after placement repair (61.3% on the 61% outline, which does not pass its clock tree) | own `utilization`, tenth pass; the top floorplan run record (61% outline) |
-| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.4286 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`: slice in the eighteenth pass's slice run (`df7415d`); top in the tenth pass's |
-| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`: the eighteenth pass's slice run (`df7415d`); the tenth pass's top run |
+| Channels between slices | 30 um at most | 26.46 um | own `channels`, nineteenth pass |
+| TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, nineteenth pass |
+| Insertion delay, flat from `clk`, slow | 5.1 ns | 5.319 ns (missed, listed; tenth pass 4.688 ns) | own `insertion_delay`, nineteenth pass |
+| Flat timing across the levels | met | func setup -0.539 ns slow (missed, listed); hold +0.060 ns slow, -0.006 ns fast (func), -0.011 ns fast (shift) | own `flat_timing`, nineteenth pass (tenth pass: setup +0.116 ns, hold +0.011 ns fast) |
+| Scan shift and capture, every chain | 15 chains | every chain (37,089 flops at the top, 8,198 in each slice), shift and one capture on `clk` and `hclk` match | own `scan_shift`, nineteenth pass |
+| Memory BIST on the final netlists | 12 SRAMs pass, a faulty one named | 12 of 12 pass; a stuck cell in slice 2's hit log fails exactly that SRAM | `make bist-netlist`, nineteenth pass |
+| Utilization, slice / top | 56% / 61% | slice 58.63%; top 36.75% in the own check after placement repair (listed), 33.8% on the routable outline at global placement (61.3% on the 61% outline, which does not pass its clock tree) | own `utilization`, nineteenth pass; the top floorplan run record (61% outline) |
+| Outline, slice / top | 1.74 / 8.05 mm² | 1.7398 / 8.4286 mm² (routable; 7.951 mm² at 61%) | sign-off `goals`, the nineteenth pass's `make signoff` |
+| Lane sample to stamped detect | 12 cycles, constant | 7 cycles in every run | sign-off `bench`, the nineteenth pass's `make signoff` |
 | Search throughput | 0.9 checks per kernel per cycle | 0.996 (15.94 checks per cycle over 16 kernels; tenth pass 15.93) | sign-off `bench`, `+test=workload`, the same runs |
-| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 36,208; top 11,393 (tenth pass) | sign-off `size`: slice in the eighteenth pass's slice run (`df7415d`); top in the tenth pass's |
-| Line and branch coverage | 90% | slice 98.9% and 98.2%; top 98.5% and 98.0% (tenth pass) | sign-off `coverage`, the same runs |
-| Mutants, all / control | 26 of 30 / 14 of 20 | slice 28 / 17; top 26 / 15 (tenth pass; `make ci` of `df7415d` on the repaired RTL: 27 / 18) | sign-off `mutants`, the same runs |
-| Netlist simulation from random starts | every run passes | slice passes (24 of 24, synthesized and final); top passes (tenth pass) | sign-off `gatesim`, the same runs, with the bench's SRAM access-rule checks |
+| Cells, buffers and ties aside, slice / top | 52,500 / 39,000 (1.5 x plan) | slice 36,208; top 11,338 | sign-off `size`, the nineteenth pass's `make signoff` |
+| Line and branch coverage | 90% | slice 98.9% and 98.2%; top 99.0% and 98.5% | sign-off `coverage`, the same runs |
+| Mutants, all / control | 26 of 30 / 14 of 20 | slice 28 / 17; top 27 / 17 | sign-off `mutants`, the same runs |
+| Netlist simulation from random starts | every run passes | slice and top pass (24 of 24 each, synthesized and final) | sign-off `gatesim`, the same runs, with the bench's SRAM access-rule checks |
 
 ### Open
 
-- **No signed-off top on the repaired RTL.** No top has been built on
-  the eighteenth pass's slice. The last top measured (`make signoff` on a
-  clean checkout of `94b0ba3`, reported from two machines) failed on the
-  port register `u_reg_core/capture_wdata[25]` (0.546 ns from the mean
-  clock arrival at the slow corner, limit 0.5 ns), the clock pin of
-  `u_event_fmt/store[17][27]` (150.68 ps at typical in both modes, limit
-  150 ps) and the two record items now in `signoff/pending`. The causes
-  found are in the repair stage's electrical steps, which left out the
-  scan ports' registers and leaf-net clock pins and ran their clock steps
-  in the first round only; `e42ef68` changes them, untried on a top. From
-  an empty build folder the chain to the top's sign-off run takes longer
-  than six hours (the seventeenth-pass run record).
-- **Antenna ratios on the top's GDS not measured.** The own check
-  `antenna_gds` passes on the eighteenth pass's slice GDS (no gate at 200
-  or over, with the memories' metal counted); no top GDS of this slice
-  exists, so its half has not run. The top's diodes at the slice boundary
-  (`flow/htr_top/slice_antennas.tcl`) are legalized among the placed
-  logic, which on the slice's first trial left diodes up to 140 um from
-  their pins; how far they land on the top was not measured.
+- **No signed-off top on the repaired RTL.** The nineteenth pass's top
+  fails its sign-off run on setup (-0.083 ns: `u_reg_core/_0834_`, a
+  `sg13g2_nor4_2`, drives 162.5 fF of routed wire at 2.17 ns of slew) and
+  on one load pin (`linger[3]` at 303.2 fF, where the electrical stage's
+  last round added slice-pin diodes after its load repair), and the own
+  checks `flat_timing` (setup -0.539 ns through a hold buffer at
+  `scan_in[7]`, hold -0.011 ns at the fast corner) and `insertion_delay`
+  (5.319 ns against 5.1 ns) fail. Each is listed in `signoff/pending`.
+  The electrical stage ends on a round whose routing it cannot judge:
+  routing round 1 took setup from +0.131 ns on the estimate to -0.709 ns,
+  and round 2's sizing could not recover it. A scratch trial of one more
+  round, with the diodes placed before the load repair and slews within
+  15% of the limit buffered, estimated +0.159 ns with no load or slew pin
+  over; it was not routed (the nineteenth-pass run record). The last
+  signed-off top is the tenth pass's, on the RTL before the repairs.
+- **Antenna ratios near the limit on the top's GDS.** The own check
+  `antenna_gds` passes on both levels' GDS, and lists 4 gates of the top
+  between 200.6 and 202.9 on Metal2, under the allowance of 220.
 - **Diodes in the repair stage's fanout.** The repair stage counts antenna
   diodes in the fanout that repair_design repairs, which sign-off leaves
   out; on the eighteenth pass's slice that split memory nets in round 2 and
@@ -207,8 +218,8 @@ commit `df7415d` with an empty HOME: 16 of 16 steps in 48.5 minutes on 4
 threads (`CI_THREADS=4`), beside the eighteenth pass's slice sign-off run,
 the slice's floorplan check reading 58.3% in the lane region and 58.4%
 outside it, the slice's mutants catching 28 of 30 and 17
-of 20 and the top's 27 of 30 and 18 of 20. Later commits change documents,
-pictures and `runs/signoff.csv` only, which no CI step reads.
+of 20 and the top's 27 of 30 and 18 of 20. Later commits change
+documents, pictures, `runs/signoff.csv` and `signoff/pending` only.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`). The history of each pass, with
@@ -245,9 +256,9 @@ set each level's flow alone, and `SLICE_ECO_THREADS` and `TOP_ECO_THREADS`
 (both `ECO_THREADS`, default 4, unless given) each level's repair stage,
 since detailed routing may repeat exactly only at a fixed thread count:
 the eighteenth pass's slice was routed and repaired on 14 threads
-(`SLICE_THREADS=14 SLICE_ECO_THREADS=14`), and the seventeenth pass's top
-on 9 and 8 (`TOP_THREADS=9 TOP_ECO_THREADS=8`), so `make signoff THREADS=8
-SLICE_THREADS=14 SLICE_ECO_THREADS=14 TOP_THREADS=9 TOP_ECO_THREADS=8
+(`SLICE_THREADS=14 SLICE_ECO_THREADS=14`), and the nineteenth pass's top
+on 10 and 10 (`TOP_THREADS=10 TOP_ECO_THREADS=10`), so `make signoff THREADS=8
+SLICE_THREADS=14 SLICE_ECO_THREADS=14 TOP_THREADS=10 TOP_ECO_THREADS=10
 SIGNOFF_SIDE_THREADS=5` builds with those counts, and
 `SIGNOFF_ARGS=--record` renews both levels' figures in
 `runs/signoff.csv`. The slice's sign-off run goes beside the top's build
