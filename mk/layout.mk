@@ -127,8 +127,9 @@ own-antenna-gds:
 	  ( $(antenna_gds) --level htr_top --gds $(OWN_TOP_GDS) --top htr_top --out $(ANTENNA_GDS_DIR)/htr_top \
 	    > $(ANTENNA_GDS_DIR)/htr_top.log 2>&1; echo $$? > $(ANTENNA_GDS_DIR)/htr_top.status ) & \
 	  wait
+	@# Indent each log, which ends on its level's summary line
 	@for level in htr_slice htr_top; do \
-	  cat $(ANTENNA_GDS_DIR)/$$level.log; \
+	  sed 's/^/  /' $(ANTENNA_GDS_DIR)/$$level.log; \
 	  if [ -s $(ANTENNA_GDS_DIR)/$$level/summary.txt ]; then cat $(ANTENNA_GDS_DIR)/$$level/summary.txt; \
 	  else echo "FAIL $$level antenna_gds exit_status=$$(cat $(ANTENNA_GDS_DIR)/$$level.status) no summary"; fi; \
 	done | tee $(ANTENNA_GDS_DIR)/report.txt | grep '^PASS\|^FAIL' > $(ANTENNA_GDS_DIR)/summary.txt

@@ -127,6 +127,10 @@ Check                        Result Figure
 ``tm2_spacing``              PASS   no violation
 ``utilization``              FAIL   top 36.75% (listed, ``top_route``);
                                     slice 58.63%
+``power``                    FAIL   tracking 35.57% of full load (limit
+                                    35%); idle cells 2.65%
+``ir_sum``                   PASS   1.017%
+``sram_idle``                PASS   no enable in idle, 12 SRAMs
 ``flat_timing``              FAIL   setup -0.539 ns (func, slow); hold
                                     -0.011 ns (shift, fast)
 ``insertion_delay``          FAIL   5.319 ns against 5.1 ns
@@ -139,10 +143,19 @@ the slices' pins placed a weak delay cell on a long wire, which the
 slice's views, timed at the pin, do not show. Its hold figures of -0.006
 and -0.011 ns at the fast corner are also misses. ``insertion_delay``'s
 latest sinks are the port registers ``u_slice2/u_ctrl/cfg_rdata[*]``
-(the tenth pass read 4.688 ns), and its cause was not analysed. The bad
-cases run so far failed as they must. The power checks (``power``,
-``ir_sum``, ``sram_idle``) and the hand-off views had not finished when
-this record was written; their results are not known.
+(the tenth pass read 4.688 ns), and its cause was not analysed. The ``make signoff`` ended with 26 steps passed and 6 failed:
+``signoff-top``, ``own-flat-timing``, ``own-insertion-delay``,
+``own-power``, ``own-utilization`` and ``own-antenna-gds``. The last
+failed although both levels passed: the make target copied each level's
+log, which ends on its summary line, into the summary, and then counted
+four PASS lines where it expects two. The target now indents the logs;
+the corrected steps were run by hand on this run's logs (two PASS lines)
+and on a copy with the slice's summary removed (FAIL), and the target
+itself was not run again. Every bad case failed as it must, and the hand-off views
+(``make views``) were written and passed their check.
+``power`` reads 68.03 mW in the tracking window against 191.29 mW at full
+load (typical corner); three tracking slices take about 20 mW each, half
+their full-load power, and the cause was not analysed.
 
 A trial of a third round
 ------------------------

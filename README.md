@@ -19,7 +19,8 @@ scheduler, result merge, event formatter, memory BIST and the register port.
 **The slice, with diodes at its memories, is signed off (SIGNOFF PASS,
 eighteenth and nineteenth passes); the top of the repaired RTL has no
 signed-off layout: its sign-off run fails on setup (-0.083 ns) and one
-load pin (303.2 fF against 300 fF), nineteenth pass.**
+load pin (303.2 fF against 300 fF), and tracking power is 35.57% of full
+load against 35%, nineteenth pass.**
 The repaired RTL (`15f1cfc` and earlier: nine defects at the block's pins
 in `8360acf`, the allocator's window enables in `ab86be9`, and `05b860e`,
 `15f1cfc` and `aa40784`; the twelfth- to fourteenth-pass run records) is
@@ -67,12 +68,15 @@ slice, with no step run by hand:
   `--record` renewed the top's figures in `runs/signoff.csv` (183.31 mW,
   1721 excepted endpoints).
 - Own checks on these layouts: `antenna_gds` passes on both GDS (top: 4
-  gates from 200.6 to 202.9 on Metal2, none over 220), and `bist_netlist`,
+  gates from 200.6 to 202.9 on Metal2, none over 220; its make step
+  failed on a miscount of its summary lines, since mended and checked on
+  this run's logs), and `bist_netlist`,
   `scan_shift`, `four_state_reset`, `clock_gating`, `channels` and
   `tm2_spacing` pass. `flat_timing` fails (setup -0.539 ns, hold -0.011
   ns), `insertion_delay` fails (5.319 ns against 5.1 ns) and
-  `utilization` fails as listed. The power checks and the hand-off views
-  had not finished when these figures were taken.
+  `utilization` fails as listed. `power` fails on tracking power, 35.57%
+  of full load against 35% (idle 2.65% passes), and `ir_sum`,
+  `sram_idle` and the hand-off views pass.
 
 The last signed-off pair of levels is the tenth pass's, on the RTL before
 the repairs (`make signoff` from a clean checkout of `bd46ebd`/`c9cd58e`):
@@ -94,12 +98,12 @@ run record. Every figure below names its run.
 | Port registers near the mean clock arrival | 500 ps with macros | slice 0.495 ns (`u_ctrl/cfg_rdata[15]`); top 0.488 ns | sign-off `clocks`, the same runs |
 | Clock-pin slew at typical | 150 ps | slice 106.12 ps; top 89.37 ps | sign-off `clocks`, the same runs |
 | Static IR drop, full-load window | slice 0.2%, top 1.4% | slice 0.0648% (0.778 mV); top 0.714% (8.567 mV) | sign-off `ir`, the same runs |
-| Static IR drop at 1.25 x full load, summed | 2% | 0.871% (VDD: top 9.47 mV, slice 0.98 mV) | own `ir_sum`, tenth pass |
-| Idle standard-cell power | 15% of full load | 3.08% (4.43 mW against 143.88 mW) | own `power`, tenth pass |
-| Tracking power | 35% of full load | 30.62% of the total (standard cells 33.87%) | own `power`, tenth pass |
+| Static IR drop at 1.25 x full load, summed | 2% | 1.017% | own `ir_sum`, nineteenth pass |
+| Idle standard-cell power | 15% of full load | 2.65% (4.61 mW against 191.29 mW) | own `power`, nineteenth pass |
+| Tracking power | 35% of full load | 35.57% of the total (68.03 mW; standard cells 39.10%), missed, listed (tenth pass 30.62%) | own `power`, nineteenth pass |
 | Power on the full-load window | none (budget figure) | slice 43.63 mW; top 183.31 mW with the four slices | sign-off `power`, the same runs |
 | Flops behind clock gates | 90% | slice 97.02%, top 96.32% | own `clock_gating`, nineteenth pass |
-| SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`, tenth pass |
+| SRAM enables in idle | never | 0 cycles of any of the 12 SRAMs, RTL and final netlists | own `sram_idle`, nineteenth pass |
 | Channels between slices | 30 um at most | 26.46 um | own `channels`, nineteenth pass |
 | TopMetal2 spacing beside wide lines | 5 um | no violation | own `tm2_spacing`, nineteenth pass |
 | Insertion delay, flat from `clk`, slow | 5.1 ns | 5.319 ns (missed, listed; tenth pass 4.688 ns) | own `insertion_delay`, nineteenth pass |
@@ -132,6 +136,12 @@ run record. Every figure below names its run.
   15% of the limit buffered, estimated +0.159 ns with no load or slew pin
   over; it was not routed (the nineteenth-pass run record). The last
   signed-off top is the tenth pass's, on the RTL before the repairs.
+- **Tracking power over its budget.** The own check `power` reads
+  68.03 mW in the tracking workload against 191.29 mW at full load,
+  35.57% against 35% (nineteenth pass, typical corner; the tenth pass,
+  on the RTL before the repairs, read 30.62%). Three tracking slices take
+  about 20 mW each, half their full-load power. The cause was not
+  analysed; it is listed in `signoff/pending`.
 - **Antenna ratios near the limit on the top's GDS.** The own check
   `antenna_gds` passes on both levels' GDS, and lists 4 gates of the top
   between 200.6 and 202.9 on Metal2, under the allowance of 220.
@@ -219,7 +229,9 @@ threads (`CI_THREADS=4`), beside the eighteenth pass's slice sign-off run,
 the slice's floorplan check reading 58.3% in the lane region and 58.4%
 outside it, the slice's mutants catching 28 of 30 and 17
 of 20 and the top's 27 of 30 and 18 of 20. Later commits change
-documents, pictures, `runs/signoff.csv` and `signoff/pending` only.
+documents, pictures, `runs/signoff.csv`, `signoff/pending` and the
+`own-antenna-gds` target's summary (which `make ci` does not run); CI was
+not run again on them.
 
 `HOP_KERNELS` is 4, chosen by trial synthesis at 4, 6, 8 and 12 kernels
 (the kernel count trial record in `runs/`). The history of each pass, with
